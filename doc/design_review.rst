@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had no part in it and got
+only the requirements and the plan. Each finding below has a failing case
+that was worked through by hand. The first round gave R1 to R12 and the
+second S1 to S5. The table records the fix and the test or run that must
+cover it. Where that test does not exist yet, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Staging as deep as the six-cycle credit loop. Carriers 2 and 3 hold
+       33-word fragments at 1000, carrier 0 sends two-word fragments 1001
+       to 1041 and carrier 1 one at 1035. The header of 1031 lands in the
+       cycle of the choice, so 1035 leaves before 1031.
+     - serious
+     - Staging is eight words over a loop of at most six cycles. A due
+       fragment follows the previous one's last word with no idle cycle.
+     - bench run ``order``; pipeline model in ``make model``
+   * - R2
+     - All carriers at a delay of 300 and a guard of 16 give a target of
+       316, but a 33-word fragment needs about 155 more cycles to be
+       written, so shorter fragments of other carriers overtake it.
+     - serious
+     - ``dly_max`` adds the time of a 33-word fragment at the measured word
+       period (``4 * WORD_PERIOD + WORD_PERIOD / 8``).
+     - bench run ``target`` at 100 MHz and 50 MHz
+   * - R3
+     - A corrupted timestamp that passes the CRC, 2^30 ahead or behind,
+       wedges one carrier or raises the target of all four.
+     - serious
+     - Once ``dly_valid`` is set, a header more than ``SAMPLE_LIMIT`` from
+       the window is dropped and gives no sample. A head fragment that would
+       wait more than ``RELEASE_LIMIT`` is discarded.
+     - bench run ``errors``
+   * - R4
+     - A carrier whose clock stops keeps a frozen ``dly_max`` that holds the
+       target up while the live carriers drift, and every line overflows.
+     - serious
+     - The history and ``dly_valid`` are cleared by the carrier's reset and
+       after ``SAMPLE_TIMEOUT`` ticks with no sample.
+     - bench run ``target``
+   * - R5
+     - Registered ``scan_mode`` and ``scan_en`` at the partition boundary
+       end up in chains and flip during shift. A registered core reset
+       does not reach the partitions while ``core_clk`` is stopped.
+     - serious
+     - ``core_rst_n``, ``scan_mode`` and ``scan_en`` are exempt from the
+       boundary rule. The partition's one-flop reset stage clears at once.
+     - bench run ``reset_core``; scan shift simulation (not yet written)
+   * - R6
+     - A 120 um spine gives fewer tracks than the 370 to 430 wires that
+       pass just west of the middle.
+     - serious
+     - The spine is sized from its wire count at no more than half of the
+       Metal3 and Metal5 tracks.
+     - top global route (not yet run)
+   * - R7
+     - The middle section could not hold FS0 beside FS1, nor four stacked
+       SRAMs with routable halos under the spine.
+     - serious
+     - The middle section is widened and the frame store arranged around a
+       central band. S3 changed the arrangement again.
+     - top floorplan and global route (not yet run)
+   * - R8
+     - A target that reaches P0 a cycle later than P1 releases carrier 1
+       first on a drop of the target, against the tie rule.
+     - minor
+     - ``dly_target`` travels with ``tb_time`` in registers of equal depth.
+     - bench run ``order``
+   * - R9
+     - Samples from 0xFFFFFFFE to 0x00000003 give a plain maximum of
+       0xFFFFFFFE.
+     - minor
+     - Maximum and minimum are taken relative to the newest sample.
+     - bench run ``order`` (wrap)
+   * - R10
+     - A core reset 15 ns after the core side raised its acknowledge clears
+       the read data that the ``cfg_clk`` side is about to take.
+     - minor
+     - The core side's read-data register has no reset.
+     - bench run ``reset_core``
+   * - R11
+     - The latency count of the plan was off by one.
+     - minor
+     - The count is 10 cycles, and the partition-to-merge path has no spine
+       register.
+     - bench run ``workload`` (``release_to_egress_cycles``)
+   * - R12
+     - A 33-word fragment that arrives with 1,000 words held is dropped
+       whole, so the line does not cover 1024 words.
+     - minor
+     - The span is (1024 - 33) words, 39.6 us at full rate, less the guard.
+     - bench run ``overflow``
+   * - S1
+     - The first header after ``dly_valid`` clears is not checked. A
+       timestamp 1e9 low raises the target of all carriers, and one 1e9
+       high waits 8.5 s at the head of its line.
+     - serious
+     - ``dly_valid`` is set only after ``ACQUIRE_COUNT`` agreeing samples.
+       The release register discards a fragment whose wait is beyond
+       ``RELEASE_LIMIT``.
+     - bench run ``errors``
+   * - S2
+     - After a quiet period longer than the timeout, the target follows
+       carrier 0 alone, and a later-delayed fragment of carrier 3 leaves
+       after carrier 0's next one (F1, F3, F2).
+     - serious
+     - While some enabled carriers lack ``dly_valid``, the target is at
+       least the smallest valid ``dly_max`` plus ``HOLD_SPAN``. With none
+       valid it holds, and ``dly_target_valid`` (a new partition port)
+       stops releases until a target exists.
+     - bench run ``target`` (quiet period)
+   * - S3
+     - FS0 and FS1 at the north edge block the spine's turn into the
+       merge band, leaving about 130 um for 775 wires.
+     - serious
+     - The four frame-store SRAMs stand on end from the south edge of the
+       middle section with pins toward the band, so the spine passes above
+       them along the whole strip.
+     - top floorplan and global route (not yet run)
+   * - S4
+     - An 8,192-cycle sample limit is wider than the line. One accepted
+       sample 6,000 cycles low raises the target beyond what every line
+       holds.
+     - serious
+     - ``SAMPLE_LIMIT`` is a register with a reset value of 64 cycles,
+       and the release register discards waits beyond ``RELEASE_LIMIT``.
+     - bench run ``errors``
+   * - S5
+     - A dropped fragment joins two packets into one that egress presents
+       as good.
+     - serious
+     - Headers carry ``sop`` and a fragment index. Egress ends an open
+       packet with an abort word on a gap and discards up to the next
+       packet start.
+     - bench run ``gap``

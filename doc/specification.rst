@@ -1,0 +1,371 @@
+Bonding receiver specification
+==============================
+
+The receiver ``brx`` takes fragments from four demodulators over
+source-synchronous carrier ports, holds each carrier in a delay line until
+its fragments are due, merges the four streams in timestamp order, buffers
+the result in a frame store and hands packets to the packet switch. It is
+built in IHP SG13G2 at two levels: the carrier partition ``brx_carrier``,
+hardened once and placed four times as ``u_carrier0`` to ``u_carrier3``,
+and the top, which holds the time base, the release target, the merge, the
+frame store, the egress and the register port. Ports and registers are in
+the interface document. This page says what the design does.
+
+Fragments
+---------
+
+A carrier sends fragments. A fragment is one header word followed by 1 to
+32 payload words. A word has 64 bits and crosses the carrier port as four
+16-bit beats, bits 63:48 first. ``rx_frame`` is high on the first beat of a
+header and low on every other beat. A carrier may leave any number of idle
+cycles between beats, and the beat rate is the rate of ``rx_clk``, which is
+at most 100 MHz.
+
+======= ============ =====================================================
+bits    field        meaning
+======= ============ =====================================================
+63:32   timestamp    far-end time of the fragment, in core cycles, wrapped
+31:27   length       payload words minus one (0 to 31)
+26      eop          the fragment ends its packet
+25:23   last_bytes   valid bytes of the last payload word minus one
+22      sop          the fragment starts its packet
+21:16   index        fragment number within its packet, 0 for the first
+15:8    reserved     sent as zero, not checked
+7:0     crc          CRC-8 of bits 63:8, polynomial 0x07, initial value 0
+======= ============ =====================================================
+
+The CRC is computed over bits 63 down to 8, most significant bit first,
+with no reflection and no final XOR. Byte i of a word is bits 8i+7:8i, and
+the valid bytes of the last word are bytes 0 to ``last_bytes``.
+
+A packet is one or more fragments with consecutive indices, the first with
+``sop`` and the last with ``eop``. A single-fragment packet has both. The
+fragments of one packet may arrive on different carriers. The far end
+numbers fragments so that timestamp order is packet order.
+
+Rates
+~~~~~
+
+A carrier at 100 MHz delivers 25 M words/s. The core runs at 117.5 MHz, so
+four carriers at full rate fill 85.1% of the merge's cycles. The merge moves
+one word per cycle and switches between fragments with no idle cycle,
+because a fragment has at least two words and one idle cycle per fragment
+would need 127.7% of the cycles.
+
+Carrier partition
+-----------------
+
+Capture and crossing
+~~~~~~~~~~~~~~~~~~~~
+
+The 17 carrier inputs are captured on the rising edge of ``rx_clk`` by
+flops at the pins. Each beat (data and frame bit) is written into an
+eight-entry asynchronous FIFO whose Gray pointers cross through two-flop
+synchronizers. The core side reads one beat per cycle whenever the FIFO is
+not empty. At 100 MHz against 117.5 MHz the FIFO never fills in normal
+operation. If it is full, the beat is lost and the fragment is caught by
+the gearbox or the header check.
+
+Gearbox and header check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four beats make a word. A beat with the frame bit set starts a header and
+realigns the gearbox. Beats without the frame bit while no fragment is open
+are discarded. The header is checked as soon as its fourth beat is in:
+
+* a CRC error drops the fragment and counts ``CRC_ERRORS``;
+* a fragment followed by beats without a strobe, after its last payload
+  word, has more words than its length field says. The extra beats are
+  discarded up to the next strobe and ``LENGTH_ERRORS`` counts one error
+  for each such run. The fragment itself is kept;
+* a header that arrives before the previous fragment's last word drops the
+  previous fragment (``CUT_SHORT``), and the new header is checked normally.
+
+After a dropped header the gearbox waits for the next strobe.
+
+Tracker
+~~~~~~~
+
+The tracker estimates how long a carrier's fragments take from the far
+end, in core cycles. A sample tick occurs every ``SAMPLE_INTERVAL`` core
+cycles. The first good header after a tick gives one delay sample
+``s = tb_time - timestamp`` (32 bits, wrapped), taken in the cycle in which
+the header leaves the header check. At most one sample is taken per tick.
+
+The history holds the last ``HISTORY_DEPTH`` accepted samples (16 in this
+design). The window maximum and minimum are computed relative to the newest
+sample, as signed 32-bit differences, so a wrap of the samples inside the
+window does no harm. For example, samples from 0xFFFFFFFE to 0x00000003
+give a maximum of 0x00000003. ``RATE`` is the newest sample minus the
+oldest one.
+
+``WORD_PERIOD`` is the number of core cycles between the first and the
+ninth of nine consecutive payload or header words of one fragment, measured
+on every fragment long enough (eight words or more after the header). At
+100 MHz it is about 37.6 and at 50 MHz about 75.2. Its reset value is 38.
+``dly_max`` is the window maximum plus the time that a 33-word fragment
+needs at that rate, ``4 * WORD_PERIOD + WORD_PERIOD / 8`` rounded down,
+because a fragment can leave only once its last word is in the delay line.
+
+Acquisition
+    While ``dly_valid`` is low, a sample is accepted only if it lies within
+    ``SAMPLE_LIMIT`` of the previous sample taken. ``ACQUIRE_COUNT``
+    consecutive samples that agree in this way fill the history with those
+    samples and set ``dly_valid``. A sample that disagrees restarts the
+    count with itself as the first. One corrupted timestamp can therefore
+    not set ``dly_valid`` on its own.
+
+Tracking
+    While ``dly_valid`` is high, a header whose sample lies more than
+    ``SAMPLE_LIMIT`` below the window minimum or above the window maximum
+    is dropped with its fragment, counted in ``OUTLIERS``, and gives no
+    sample. A real step of the delay therefore drops the carrier's traffic
+    until the timeout clears the history and the carrier acquires again.
+
+Timeout
+    When ``SAMPLE_TIMEOUT`` ticks pass with no accepted sample, the history
+    and ``dly_valid`` are cleared. A carrier that stops can therefore not
+    hold the target up.
+
+The carrier's reset (``rx_rst_n``, seen through its synchronizer) also
+clears the history and ``dly_valid``.
+
+Delay line
+~~~~~~~~~~
+
+The delay line holds 1024 words in two 512x64 SRAMs, interleaved on address
+bit 0. It is a circular buffer of whole fragments (header and payload).
+Words are written as they arrive. A fragment's words become visible to the
+read side only when its last word is written, so a dropped fragment leaves
+nothing behind. At its header, a fragment that does not fit in the free
+space (its length plus one word) is dropped whole and counted in
+``LINE_FULL``.
+
+The line therefore covers (1024 - 33) words, which is 39.6 us at full rate,
+less the guard. Reads have priority over writes. A write that meets a read
+of its bank waits in a two-word write buffer.
+
+Release
+~~~~~~~
+
+The header at the head of the line is read into the release register. Its
+fragment is due when ``tb_time - timestamp - dly_target`` is not negative
+(signed 32-bit) and ``dly_target_valid`` is high. A due fragment's words
+stream into the head buffer at one word per cycle, while the buffer has
+room, and a fragment that is already due follows the previous fragment's
+last word with no idle cycle. A fragment whose release condition holds in
+the first cycle that its header is in the release register counts in
+``LATE``.
+
+A fragment whose wait ``timestamp + dly_target - tb_time`` is more than
+``RELEASE_LIMIT`` cycles, while ``dly_target_valid`` is high, is read
+through and discarded (``HEAD_DROPS``). This catches a corrupted timestamp
+that the tracker could not judge, for example the first header after the
+history was cleared, which would otherwise wait for seconds and fill the
+line.
+
+Head buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The head buffer holds eight words. One word leaves on ``out_*`` for each
+credit, in the cycle after the credit counter allows it, with ``out_sof``
+high on a header. Credits start at zero after reset and are granted by the
+top once its own logic is out of reset.
+
+Registers
+~~~~~~~~~
+
+The register bus is a one-cycle request with an acknowledge a fixed number
+of cycles later (registered at the boundary). Partition registers are
+listed in the interface document.
+
+Top
+---
+
+Time base and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb_time`` is a 32-bit count of core cycles since the release of core
+reset. It is sent to every partition through two registers of equal depth,
+and ``dly_target`` and ``dly_target_valid`` travel in the same registers, so
+every carrier applies a new target in the same cycle.
+
+Release target
+~~~~~~~~~~~~~~
+
+In manual mode (``CONTROL`` bit 0 low) the target is ``TARGET_MANUAL`` and
+is always valid. In automatic mode it is computed from the enabled carriers
+(``CONTROL`` bits 7:4) in a registered pipeline of at most eight cycles:
+
+* All enabled carriers have ``dly_valid``: the target is the wrapped
+  maximum of their ``dly_max`` plus ``GUARD``.
+* Some enabled carriers have ``dly_valid`` and some do not: the target is
+  the larger of that value and the wrapped minimum of the valid carriers'
+  ``dly_max`` plus ``HOLD_SPAN``. A carrier that returns after a quiet
+  period, up to ``HOLD_SPAN`` cycles behind the fastest one, is then still
+  in order.
+* No enabled carrier has ``dly_valid``: the target holds its last value,
+  and is not valid if it was never computed since reset. Partitions
+  release nothing while the target is not valid.
+
+Wrapped maximum and minimum are taken relative to the valid ``dly_max`` of
+the lowest-numbered carrier. The target is held in the register
+``TARGET`` and its validity in ``CARRIER_STATE`` bit 4.
+
+Staging and merge
+~~~~~~~~~~~~~~~~~
+
+Each carrier has a staging buffer of eight words beside the merge, and
+eight credits. The credit round trip is six cycles (staging read, credit
+register, partition credit count, head buffer read, partition output
+register, staging write). The staging buffer is two words deeper than that
+loop, so the next header of the carrier being forwarded arrives in time for
+the compare stage. A queue beside each buffer holds the timestamps of the
+headers that the buffer holds.
+
+A compare stage registers the six wrapped comparisons between the
+carriers' candidate timestamps as an order matrix, ties going to the lower
+carrier number. For the carrier being forwarded, the candidate is the
+header behind its current fragment. The choice is made in the cycle in
+which the current fragment's last word leaves, and needs only the matrix,
+the valid bits, a one-hot select and the head update. If the order is
+cyclic, which can happen only when candidates lie more than half the
+timestamp range apart, the lowest-numbered valid carrier goes first and
+``CYCLIC`` counts it.
+
+A fragment is forwarded whole, header first, one word per cycle. The merge
+stalls while the frame store is full (``MERGE_STALLS``).
+
+Frame store
+~~~~~~~~~~~
+
+The frame store holds 2048 words in four 512x64 SRAMs, interleaved on
+address bits 1:0, as a circular buffer. Headers are stored with their
+payload. A write and an egress read of one bank in the same cycle let the
+write go first.
+
+Egress
+~~~~~~
+
+Egress reads headers to learn the length, ``eop``, ``sop``, ``index`` and
+``last_bytes``, and sends payload words only. ``egr_last`` marks the last
+word of a packet, and ``egr_keep`` is all ones except on that word.
+
+Egress checks the fragment sequence. It expects a fragment with ``sop`` and
+index 0 after the end of a packet, and index n + 1 with ``sop`` low after
+fragment n of an open packet. On a gap:
+
+* In an open packet, egress first sends an abort word (``egr_last`` high,
+  ``egr_keep`` and ``egr_data`` zero) and counts ``ABORTED``.
+* The fragment that showed the gap is then sent if it has ``sop`` and
+  index 0, which starts a new packet. Otherwise it and every following
+  fragment up to the next one with ``sop`` and index 0 are discarded and
+  counted in ``DISCARDED``.
+
+For example, with packet A in fragments A1 and A2 and packet B in B1, a lost
+A2 gives A1's payload, the abort word, then B1's payload with ``egr_last``.
+
+Latency
+~~~~~~~
+
+A payload word passes SRAM read, read capture, head buffer, partition
+output register, staging, merge output register, frame-store write,
+frame-store read, read capture and egress register, which is 10 cycles from
+the delay-line read. The header leaves the release register two cycles
+ahead of its first payload word, which hides the cycle of the order matrix.
+The limit is 11 cycles, so the data path from a partition to the merge has
+no spine register.
+
+Seen from the ports, with no contention and egress ready, the first
+payload word of a fragment is valid on ``egr_data`` no later than 18 core
+cycles after the first cycle in which its release condition holds with
+``tb_time`` taken as the number of ``core_clk`` rising edges since
+``core_rst_n`` was first sampled high.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port runs a four-phase request and acknowledge on
+``cfg_clk``. A request crosses to ``core_clk`` through one handshake, with
+address, write data and write enable held, and the read data held on the
+way back. A core-side register bus reaches the partitions. A request waits
+while the core is in reset. ``STATUS`` is answered on the ``cfg_clk`` side
+at once. The read data that the core side holds for the handshake has no
+reset, so a core reset during a read can not complete it with cleared data.
+
+Clocks
+------
+
+========== ========= ================================================
+clock      frequency source
+========== ========= ================================================
+core_clk   117.5 MHz clock pad, west end
+rx_clkN    100 MHz   forwarded by carrier N's demodulator, south edge
+cfg_clk    50 MHz    control processor, west end
+scan_clk   25 MHz    the ``core_clk`` port in shift mode
+========== ========= ================================================
+
+The carrier clocks and ``cfg_clk`` are asynchronous to each other and to
+``core_clk``. Every crossing is listed below.
+
+============ ============== ==============================================
+from         to             scheme
+============ ============== ==============================================
+rx_clkN      core_clk       asynchronous FIFO, Gray pointers synchronized
+cfg_clk      core_clk       four-phase handshake, request synchronized,
+                            address and data held
+core_clk     cfg_clk        acknowledge synchronized, read data held
+resets       every domain   reset synchronizers
+============ ============== ==============================================
+
+Resets
+------
+
+Every reset is asserted asynchronously and released synchronously in its
+own domain. ``core_rst_n`` is synchronized once at the west end and then
+pipelined at equal depth to the top's logic and to every partition, so all
+core flops leave reset in the same cycle. In a partition it enters a local
+reset stage that asserts at once, even with ``core_clk`` stopped.
+
+No port accepts a transfer while the logic behind it is in reset:
+``cfg_ack`` stays low during ``cfg_rst_n``, a carrier's beats are discarded
+during its ``rx_rst_n`` and during core reset, and egress holds
+``egr_valid`` low during core reset.
+
+============== =============================================== =========================
+reset          what it clears                                   minimum length
+============== =============================================== =========================
+core_rst_n     every core flop, delay lines, frame store,       16 ``core_clk`` cycles,
+               staging, credits, the time base, both sides of    4 cycles of every running
+               each carrier FIFO, the core side of the           ``rx_clk`` and 4
+               register handshake                                ``cfg_clk`` cycles
+rx_rst_nN      carrier N's capture and FIFO (both sides), its   4 ``rx_clkN`` and
+               gearbox, and its tracker history and             16 ``core_clk`` cycles
+               ``dly_valid``
+cfg_rst_n      the ``cfg_clk`` side of the register port        4 ``cfg_clk`` and
+                                                                16 ``core_clk`` cycles
+============== =============================================== =========================
+
+A reset of one domain alone:
+
+* ``rx_rst_nN``: the carrier's partial fragment is dropped and counted in
+  ``RESET_DROPS``. Whole fragments already in the delay line are released as
+  usual. The carrier leaves the target until it acquires again.
+* ``core_rst_n``: all traffic in the core and the delay lines is lost.
+  Carriers start again at their next strobe. A register access in flight
+  behaves as the interface document says.
+* ``cfg_rst_n``: an access in flight on the ``cfg_clk`` side is abandoned.
+  The core side completes it and drops its acknowledge when it sees the
+  request low. The core keeps running.
+
+Test
+----
+
+In shift mode the tester drives ``core_clk`` at 25 MHz as ``scan_clk``.
+``scan_mode`` selects it at the ``rx_clk`` and ``cfg_clk`` muxes and holds
+every internal reset inactive, and ``scan_en`` enables every clock gate.
+Each partition has four chains and the top has four, each within 10% of the
+others' length, with lockup latches where a chain passes from one clock
+tree to another. No chain ends on a synchronizer's first stage.
+``scan_mode`` and ``scan_en`` stay static through a shift and pass through
+no chain cell.

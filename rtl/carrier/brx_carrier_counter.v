@@ -1,0 +1,19 @@
+// Event counter of the partition registers: saturates, and a write clears it before the event counts
+module brx_carrier_counter (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        clear,
+    input  wire        event_pulse,
+    output reg  [31:0] count
+);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            count <= 32'd0;
+        else if (clear)
+            count <= {31'd0, event_pulse};
+        else if (event_pulse & ~(&count))
+            count <= count + 32'd1;
+    end
+
+endmodule

@@ -1,0 +1,14 @@
+// Carrier input capture, one flop per pin on the rising edge of rx_clk
+module brx_rx_capture (
+    input  wire        clk,
+    input  wire [15:0] rx_data,
+    input  wire        rx_frame,
+    output reg  [16:0] beat
+);
+
+    // No reset: the FIFO write side takes nothing from these flops while it is in reset
+    always @(posedge clk) begin
+        beat <= {rx_frame, rx_data};
+    end
+
+endmodule
