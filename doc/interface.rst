@@ -166,7 +166,7 @@ address name              type reset        function
 0x05    DLY_MAX           RO   0            ``dly_max``
 0x06    WINDOW_MIN        RO   0            smallest sample in the window
 0x07    RATE              RO   0            newest sample minus oldest, signed
-0x08    WORD_PERIOD       RO   0            core cycles for the last 8 words of a fragment
+0x08    WORD_PERIOD       RO   38           core cycles from a header to its 8th payload word
 0x09    LINE_LEVEL        RO   0            words held in the delay line
 0x0A    STATE             RO   0            bit 0 ``dly_valid``; bit 1 carrier in reset;
                                             bit 2 release waiting for a valid target

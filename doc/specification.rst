@@ -17,9 +17,12 @@ Fragments
 A carrier sends fragments. A fragment is one header word followed by 1 to
 32 payload words. A word has 64 bits and crosses the carrier port as four
 16-bit beats, bits 63:48 first. ``rx_frame`` is high on the first beat of a
-header and low on every other beat. A carrier may leave any number of idle
-cycles between beats, and the beat rate is the rate of ``rx_clk``, which is
-at most 100 MHz.
+header and low on every other beat. Every rising edge of ``rx_clk`` carries
+one beat, so a demodulator with nothing to send stops its forwarded clock
+between beats. The beat rate is therefore at most the rate of ``rx_clk``,
+100 MHz. Because the clock may stop right after the last beat of a
+fragment, the FIFO writes the captured beat on the falling edge of the same
+cycle.
 
 ======= ============ =====================================================
 bits    field        meaning
@@ -101,8 +104,9 @@ oldest one.
 
 ``WORD_PERIOD`` is the number of core cycles between the first and the
 ninth of nine consecutive payload or header words of one fragment, measured
-on every fragment long enough (eight words or more after the header). At
-100 MHz it is about 37.6 and at 50 MHz about 75.2. Its reset value is 38.
+on every fragment with a good CRC and eight payload words or more, from
+its header to its eighth payload word. At 100 MHz it is about 37.6 and at
+50 MHz about 75.2. Its reset value is 38, and a carrier reset keeps it.
 ``dly_max`` is the window maximum plus the time that a 33-word fragment
 needs at that rate, ``4 * WORD_PERIOD + WORD_PERIOD / 8`` rounded down,
 because a fragment can leave only once its last word is in the delay line.
@@ -128,7 +132,9 @@ Timeout
     hold the target up.
 
 The carrier's reset (``rx_rst_n``, seen through its synchronizer) also
-clears the history and ``dly_valid``.
+clears the history and ``dly_valid``. While no window is held, ``dly_max``
+reads 0. ``dly_valid`` rises when the first window is published, a few tens
+of cycles after the header that completed the acquisition.
 
 Delay line
 ~~~~~~~~~~
@@ -175,9 +181,10 @@ top once its own logic is out of reset.
 Registers
 ~~~~~~~~~
 
-The register bus is a one-cycle request with an acknowledge a fixed number
-of cycles later (registered at the boundary). Partition registers are
-listed in the interface document.
+The register bus is a one-cycle request. ``reg_ack`` follows two cycles
+after ``reg_req`` at the partition pins, with ``reg_rdata``, which holds
+until the next request. Partition registers are listed in the interface
+document.
 
 Top
 ---
@@ -235,6 +242,20 @@ timestamp range apart, the lowest-numbered valid carrier goes first and
 
 A fragment is forwarded whole, header first, one word per cycle. The merge
 stalls while the frame store is full (``MERGE_STALLS``).
+
+The choice is made in the cycle in which the current fragment's last word
+leaves, or at once when the merge is idle. After an idle choice the header
+moves in the same cycle, which the latency count needs. The staging depth
+covers the credit loop only while the forwarded carrier's staging is
+backlogged. When a partition releases two due fragments back to back into
+empty staging, the second header lands one cycle after the last word of the
+first. The merge therefore holds its choice, for at most two cycles, while
+the carrier it has just forwarded may still have a header behind its last
+word that is not yet in the order matrix. This costs at most one idle cycle
+when staging runs empty and none under backlog.
+
+Timestamps exactly half the range apart compare as "before" in both
+directions, so the lower carrier goes first.
 
 Frame store
 ~~~~~~~~~~~
