@@ -16,3 +16,32 @@ sdc = ["constraints/brx_carrier.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Port budgets of the partition, the top's share outside. The word outputs
+# cross the spine to the merge with no register, so the outside keeps most
+# of the period there.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["rx_data*", "rx_frame"]
+modes = ["func"]
+input_ns = [1.5, 4.5]
+against = "pin"
+
+[[timing.port]]
+name = ["out_valid", "out_sof", "out_data*"]
+modes = ["func"]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["out_credit", "tb_time*", "dly_target*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["dly_max*", "dly_valid", "reg_ack", "reg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]

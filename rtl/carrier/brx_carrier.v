@@ -2,7 +2,7 @@
 // Every core-side port is registered here except the clock, the core reset and the test controls,
 // and core_rst_n enters one local reset stage that clears at once, even with core_clk stopped.
 module brx_carrier #(
-    parameter HISTORY_DEPTH = 16
+    parameter HISTORY_DEPTH = 12
 ) (
     input  wire        rx_clk,
     input  wire        rx_rst_n,

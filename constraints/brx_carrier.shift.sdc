@@ -1,0 +1,33 @@
+# Carrier partition, scan shift
+
+# The tester drives core_clk at 25 MHz. The rx clock mux selects it too, so
+# both trees run on this one clock.
+create_clock -name scan_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# Test mode selects the test clock at the rx clock mux and holds the internal
+# resets inactive.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift: every scan cell takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [file normalize [info script]]] brx_carrier.common.sdc]
+
+# The chains run from the tester through the top's west pins to this block and
+# back. The tester and the top's path to either pin take up to 16 ns of the
+# 38.8 ns left after uncertainty.
+set scan_arrival [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_arrival -max 16.0 $scan_inputs
+set_input_delay {*}$scan_arrival -min 0.0 $scan_inputs
+set_output_delay {*}$scan_arrival -max 16.0 $scan_outputs
+set_output_delay {*}$scan_arrival -min 0.0 $scan_outputs
+
+# Functional ports hold still during a shift but stay timed, at half the period
+# on the top's side.
+set shift_inputs [concat $carrier_inputs $credit_inputs $release_inputs $register_inputs [get_ports core_rst_n]]
+set shift_outputs [concat $word_outputs $release_outputs $register_outputs]
+set_input_delay {*}$scan_arrival -max 20.0 $shift_inputs
+set_input_delay {*}$scan_arrival -min 0.0 $shift_inputs
+set_output_delay {*}$scan_arrival -max 20.0 $shift_outputs
+set_output_delay {*}$scan_arrival -min 0.0 $shift_outputs

@@ -1,0 +1,13 @@
+# Global placement and scan stitching
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/2_floorplan.odb
+read_sdc $::env(CARRIER_SDC)
+set_carrier_rc
+
+global_placement -timing_driven -routability_driven -density 0.62
+write_db $build/3_1_global_place.odb
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+carrier_stitch_scan 4 30.0
+write_db $build/3_2_scan.odb
