@@ -69,7 +69,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=overflow",
+      "+test=order",
+      "+test=target_rate",
+      "+test=target_live",
+      "+test=gap",
+      "+test=registers",
+      "+test=reset_domains",
+      "+test=reset_minimum +seed=1",
+      "+test=reset_minimum +seed=2",
+      "+test=reset_sweep"
     ],
     "instance": "dut.u_carrier0"
   },

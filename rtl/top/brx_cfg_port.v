@@ -42,7 +42,7 @@ module brx_cfg_port (
         .rst_out_n(rst_n)
     );
 
-    // Acknowledge and reset flags into cfg_clk
+    // Acknowledge into cfg_clk
     wire       ack_seen;
     wire [4:0] running;
 
@@ -53,14 +53,21 @@ module brx_cfg_port (
         .q(ack_seen)
     );
 
-    brx_sync #(
-        .WIDTH(5)
-    ) u_status_sync (
-        .clk(clk),
-        .rst_n(rst_n),
-        .d({rx_rst_n, core_rst_n}),
-        .q(running)
-    );
+    // Each flag is set at once by its reset and cleared on cfg_clk, so
+    // STATUS shows a reset in the same cycle even with the other clock stopped.
+    wire [4:0] domain_rst_n = {rx_rst_n, core_rst_n};
+
+    genvar flag;
+    generate
+        for (flag = 0; flag < 5; flag = flag + 1) begin : status_flag
+            brx_reset_sync u_flag_sync (
+                .clk(clk),
+                .rst_in_n(domain_rst_n[flag]),
+                .scan_mode(scan_mode),
+                .rst_out_n(running[flag])
+            );
+        end
+    endgenerate
 
     wire [31:0] status = {26'd0, 1'b1, ~running};
     wire        status_hit = (cfg_addr == 12'h000);

@@ -22,7 +22,7 @@ module brx_frame_store (
     output wire [63:0] word_data
 );
 
-    localparam [11:0] READY_LEVEL = 12'd2044;
+    localparam [11:0] READY_LEVEL = 12'd2046;
 
     reg  [10:0] write_pointer;
     reg  [10:0] read_pointer;

@@ -1,0 +1,2456 @@
+// Self-checking testbench of the bonding receiver
+`timescale 1ns/1ps
+
+module brx_tb;
+  import brx_ref_pkg::*;
+
+  // register map
+  localparam bit [11:0] A_STATUS = 12'h000;
+  localparam bit [11:0] A_ID = 12'h001;
+  localparam bit [11:0] A_CONTROL = 12'h002;
+  localparam bit [11:0] A_GUARD = 12'h003;
+  localparam bit [11:0] A_TARGET_MANUAL = 12'h004;
+  localparam bit [11:0] A_HOLD_SPAN = 12'h005;
+  localparam bit [11:0] A_TARGET = 12'h006;
+  localparam bit [11:0] A_TIME = 12'h007;
+  localparam bit [11:0] A_CARRIER_STATE = 12'h008;
+  localparam bit [11:0] A_FS_LEVEL = 12'h009;
+  localparam bit [11:0] A_FRAGMENTS = 12'h00A;
+  localparam bit [11:0] A_PACKETS = 12'h00B;
+  localparam bit [11:0] A_CYCLIC = 12'h00C;
+  localparam bit [11:0] A_ABORTED = 12'h00D;
+  localparam bit [11:0] A_DISCARDED = 12'h00E;
+  localparam bit [11:0] A_MERGE_STALLS = 12'h00F;
+
+  localparam int R_SAMPLE_INTERVAL = 8'h00;
+  localparam int R_SAMPLE_TIMEOUT = 8'h01;
+  localparam int R_SAMPLE_LIMIT = 8'h02;
+  localparam int R_RELEASE_LIMIT = 8'h03;
+  localparam int R_ACQUIRE_COUNT = 8'h04;
+  localparam int R_DLY_MAX = 8'h05;
+  localparam int R_WINDOW_MIN = 8'h06;
+  localparam int R_RATE = 8'h07;
+  localparam int R_WORD_PERIOD = 8'h08;
+  localparam int R_LINE_LEVEL = 8'h09;
+  localparam int R_STATE = 8'h0A;
+  localparam int R_COUNTERS = 8'h10;
+
+  localparam bit [31:0] ID_VALUE = 32'h4252_5801;
+  localparam int TRANSFER_ALLOWANCE = 4 * 38 + 38 / 8;
+  // samples in the tracker's window, as the specification sets it
+  localparam int HISTORY_DEPTH = 12;
+
+  // run control
+  string test_name = "";
+  string phase = "bring-up";
+  int unsigned seed = 1;
+  int error_count = 0;
+  bit finished = 0;
+  real watchdog_us = 400.0;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b1;
+  logic rx_clk[4] = '{4{1'b0}};
+  logic rx_rst_n[4] = '{4{1'b1}};
+  logic [15:0] rx_data[4] = '{4{16'h0}};
+  logic rx_frame[4] = '{4{1'b0}};
+  logic egr_valid;
+  logic egr_ready = 1'b0;
+  logic [63:0] egr_data;
+  logic [7:0] egr_keep;
+  logic egr_last;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [11:0] cfg_addr = 12'h0;
+  logic [31:0] cfg_wdata = 32'h0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic [19:0] scan_out;
+
+  brx dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .rx_clk0(rx_clk[0]),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_data0(rx_data[0]),
+    .rx_frame0(rx_frame[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_data1(rx_data[1]),
+    .rx_frame1(rx_frame[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_data2(rx_data[2]),
+    .rx_frame2(rx_frame[2]),
+    .rx_clk3(rx_clk[3]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .rx_data3(rx_data[3]),
+    .rx_frame3(rx_frame[3]),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready),
+    .egr_data(egr_data),
+    .egr_keep(egr_keep),
+    .egr_last(egr_last),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(20'h0),
+    .scan_out(scan_out)
+  );
+
+  brx_ref_model model = new();
+
+  // ------------------------------------------------------------------
+  // random numbers and reporting
+
+  int unsigned rng_state = 32'h1234_5678;
+
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(rnd() % 32'(high - low + 1));
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 25)
+      $display("ERROR at %0.1f ns, cycle %0d, %s: %s", $realtime, cycle, phase, text);
+    if (error_count >= 40)
+      finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    $display("note %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  real core_period = 8.5106;
+  real core_high = 4.2553;
+  real core_low = 4.2553;
+  bit core_run = 1;
+  real cfg_period = 20.0;
+  real rx_period[4] = '{10.0, 10.0, 10.0, 10.0};
+  real rx_offset[4] = '{2.0, 2.6, 3.2, 3.8};
+
+  task automatic core_clock();
+    forever begin
+      #(core_low);
+      while (!core_run)
+        #1;
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic cfg_clock();
+    #3.7;
+    forever begin
+      #(cfg_period / 2);
+      cfg_clk = ~cfg_clk;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // time keeping and egress monitor
+
+  longint cycle = 0;
+  int ref_time = -1;
+  realtime last_core_edge = 0;
+  bit monitor_on = 0;
+  longint egress_payload = 0;
+  longint egress_aborts = 0;
+  longint last_egress_cycle = 0;
+  longint window_start_count = -1;
+  longint window_end_count = -1;
+  longint window_start_cycle = -1;
+  longint window_end_cycle = -1;
+  int first_word_time[int unsigned];
+  bit hold_pending = 0;
+  logic [63:0] hold_data = 64'h0;
+  logic [7:0] hold_keep = 8'h0;
+  logic hold_last = 1'b0;
+  string monitor_message = "";
+
+  always @(posedge core_clk) begin
+    int word_time;
+    word_time = ref_time;
+    last_core_edge = $realtime;
+    if (monitor_on) begin
+      if (!core_rst_n) begin
+        if (egr_valid)
+          fail("egr_valid is high during core reset");
+        hold_pending = 0;
+      end else begin
+        if (hold_pending && (!egr_valid || egr_data != hold_data || egr_keep != hold_keep || egr_last != hold_last))
+          fail("egress outputs changed while a word waited for egr_ready");
+        if (egr_valid && egr_ready) begin
+          monitor_message = model.observe(egr_data, egr_keep, egr_last);
+          if (monitor_message != "")
+            fail(monitor_message);
+          else if (model.last_abort)
+            egress_aborts++;
+          else begin
+            egress_payload++;
+            if (model.last_word == 0 && !first_word_time.exists(model.last_id))
+              first_word_time[model.last_id] = word_time;
+            if (egress_payload == window_start_count)
+              window_start_cycle = cycle;
+            if (egress_payload == window_end_count)
+              window_end_cycle = cycle;
+          end
+        end
+        if (egr_valid)
+          last_egress_cycle = cycle;
+        hold_pending = egr_valid && !egr_ready;
+        hold_data = egr_data;
+        hold_keep = egr_keep;
+        hold_last = egr_last;
+      end
+    end
+    cycle++;
+    if (core_rst_n)
+      ref_time = (ref_time < 0) ? 0 : ref_time + 1;
+    else
+      ref_time = -1;
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target)
+      @(posedge core_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // egress ready pattern
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_PULSE = 3;
+  int ready_mode = READY_ALWAYS;
+  int ready_percent = 100;
+  longint pulse_cycle = -1;
+
+  always @(posedge core_clk) begin
+    #0.5;
+    case (ready_mode)
+      READY_ALWAYS: egr_ready = 1'b1;
+      READY_RANDOM: egr_ready = (rnd() % 100) < 32'(ready_percent);
+      READY_PULSE: egr_ready = (cycle == pulse_cycle);
+      default: egr_ready = 1'b0;
+    endcase
+  end
+
+  // ------------------------------------------------------------------
+  // register port master (four-phase on cfg_clk)
+
+  localparam int CFG_OK = 0;
+  localparam int CFG_ABANDONED = 1;
+  localparam int CFG_TIMEOUT = 2;
+  bit cfg_busy = 0;
+  int cfg_limit = 120;
+  int cfg_ack_wait = 0;
+  realtime core_reset_time = -1000;
+  bit cfg_monitor_on = 0;
+
+  task automatic cfg_access(input bit we, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output int status);
+    int waited;
+    while (cfg_busy)
+      @(posedge cfg_clk);
+    cfg_busy = 1;
+    status = CFG_OK;
+    rdata = 32'h0;
+    waited = 0;
+    @(posedge cfg_clk);
+    while (cfg_ack || !cfg_rst_n) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > 4 * cfg_limit && cfg_rst_n) begin
+        fail("cfg_ack stays high with no request");
+        status = CFG_TIMEOUT;
+        cfg_busy = 0;
+        return;
+      end
+    end
+    #2;
+    cfg_we = we;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+    waited = 0;
+    cfg_ack_wait = 0;
+    forever begin
+      @(posedge cfg_clk);
+      cfg_ack_wait++;
+      if (!cfg_rst_n) begin
+        status = CFG_ABANDONED;
+        break;
+      end
+      if (cfg_ack)
+        break;
+      if (core_rst_n && core_run)
+        waited++;
+      if (waited > cfg_limit) begin
+        status = CFG_TIMEOUT;
+        break;
+      end
+    end
+    rdata = cfg_rdata;
+    #2;
+    cfg_req = 1'b0;
+    if (status == CFG_OK) begin
+      waited = 0;
+      forever begin
+        @(posedge cfg_clk);
+        if (!cfg_ack || !cfg_rst_n)
+          break;
+        if (core_rst_n && core_run)
+          waited++;
+        if (waited > cfg_limit) begin
+          fail($sformatf("cfg_ack stays high after the request fell (address %03h)", addr));
+          break;
+        end
+      end
+    end
+    cfg_busy = 0;
+  endtask
+
+  // an access started in its own process, for races against resets
+  bit [31:0] bg_value = 32'h0;
+  int bg_status = 0;
+  bit bg_done = 1;
+
+  task automatic cfg_access_bg(bit we, bit [11:0] addr, bit [31:0] data);
+    bit [31:0] value;
+    int status;
+    cfg_access(we, addr, data, value, status);
+    bg_value = value;
+    bg_status = status;
+    bg_done = 1;
+  endtask
+
+  task automatic start_bg(bit we, bit [11:0] addr, bit [31:0] data);
+    bg_done = 0;
+    fork
+      cfg_access_bg(we, addr, data);
+    join_none
+    #1;
+    wait (cfg_req);
+  endtask
+
+  task automatic cfg_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    int status;
+    cfg_access(1'b1, addr, data, unused, status);
+    if (status != CFG_OK)
+      fail($sformatf("write of %08h to %03h ended with status %0d", data, addr, status));
+  endtask
+
+  task automatic cfg_read(bit [11:0] addr, output bit [31:0] data);
+    int status;
+    cfg_access(1'b0, addr, 32'h0, data, status);
+    if (status != CFG_OK)
+      fail($sformatf("read of %03h ended with status %0d", addr, status));
+  endtask
+
+  task automatic expect_reg(bit [11:0] addr, bit [31:0] value, string name);
+    bit [31:0] data;
+    cfg_read(addr, data);
+    if (data != value)
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", name, addr, data, value));
+  endtask
+
+  function automatic bit [11:0] part_reg(int n, int r);
+    return 12'((n + 1) * 256 + r);
+  endfunction
+
+  task automatic set_all(int r, bit [31:0] value);
+    for (int n = 0; n < 4; n++)
+      cfg_write(part_reg(n, r), value);
+  endtask
+
+  // protocol monitor
+  logic cfg_ack_prev = 1'b0;
+  logic cfg_req_prev = 1'b0;
+  logic cfg_rst_prev = 1'b0;
+  logic [31:0] cfg_rdata_prev = 32'h0;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_monitor_on) begin
+      if (!cfg_rst_n) begin
+        if (cfg_ack)
+          fail("cfg_ack is high during cfg_rst_n");
+      end else begin
+        if (cfg_ack && !cfg_ack_prev) begin
+          if (!cfg_req)
+            fail("cfg_ack rose with no request");
+          if (cfg_addr != A_STATUS && !core_rst_n && $realtime - core_reset_time > 5 * cfg_period)
+            fail($sformatf("cfg_ack rose for address %03h while the core was in reset", cfg_addr));
+        end
+        if (!cfg_ack && cfg_ack_prev && cfg_req_prev && cfg_rst_prev)
+          fail("cfg_ack fell while cfg_req was still high");
+        if (cfg_ack && cfg_ack_prev && !cfg_we && cfg_rdata != cfg_rdata_prev)
+          fail("cfg_rdata changed while cfg_ack was high");
+      end
+    end
+    cfg_ack_prev = cfg_ack;
+    cfg_req_prev = cfg_req;
+    cfg_rst_prev = cfg_rst_n;
+    cfg_rdata_prev = cfg_rdata;
+  end
+
+  // ------------------------------------------------------------------
+  // carriers
+
+  fragment job_q[4][$];
+  fragment current[4] = '{null, null, null, null};
+  bit [16:0] beat_list[4][$];
+  int beat_pos[4] = '{0, 0, 0, 0};
+  bit rx_stop[4] = '{0, 0, 0, 0};
+  bit rx_force[4] = '{0, 0, 0, 0};
+  realtime force_until[4] = '{0, 0, 0, 0};
+  bit rx_hold[4] = '{0, 0, 0, 0};
+  bit rx_in_reset[4] = '{0, 0, 0, 0};
+  bit core_in_reset = 0;
+  longint maybe_until[4] = '{0, 0, 0, 0};
+  int delay[4] = '{100, 100, 100, 100};
+  longint far_free[4] = '{0, 0, 0, 0};
+  longint far_cursor = 0;
+  longint rx_edges[4] = '{0, 0, 0, 0};
+  longint start_edges[4] = '{0, 0, 0, 0};
+  fragment last_done[4] = '{null, null, null, null};
+  realtime last_beat_time[4] = '{0, 0, 0, 0};
+  int unsigned next_id = 1;
+
+  // far-end time base: the far end's clock may run at a small rate offset
+  longint far_base = 0;
+  real far_rate = 0.0;
+
+  function automatic bit [31:0] farend_ts(longint at);
+    real drift;
+    drift = real'(at) * far_rate;
+    return 32'(far_base + at + longint'($floor(drift)));
+  endfunction
+
+  function automatic fragment make_fragment(int n, int length, bit sop = 1, bit eop = 1, int index = 0,
+                                            int last_bytes = -1, fate_t fate = FATE_DELIVER);
+    fragment f;
+    bit [2:0] bytes;
+    if (last_bytes >= 0)
+      bytes = 3'(last_bytes);
+    else if (length == 1)
+      bytes = 3'(rnd_range(3, 7));
+    else
+      bytes = 3'(rnd());
+    f = new(next_id, n, length, sop, eop, 6'(index), bytes, fate);
+    next_id++;
+    return f;
+  endfunction
+
+  function automatic longint duration(int n, fragment f);
+    return longint'($ceil(real'(f.beat_count()) * rx_period[n] / core_period)) + 1;
+  endfunction
+
+  // The far end sends f on carrier n at far-end cycle tau, or as soon as the
+  // carrier is free, and it reaches the port delay[n] cycles later.
+  function automatic longint far_send(int n, fragment f, longint tau);
+    longint at;
+    if (rx_hold[n])
+      return tau;
+    at = tau;
+    if (at < far_free[n])
+      at = far_free[n];
+    if (!f.ts_fixed)
+      f.ts = farend_ts(at);
+    f.start_cycle = at + delay[n];
+    far_free[n] = at + duration(n, f);
+    job_q[n].push_back(f);
+    return at;
+  endfunction
+
+  // in far-end order, after the previous fragment of a packet stream
+  function automatic longint far_next(int n, fragment f, int gap = 1);
+    longint at = far_cursor + gap;
+    if (at < cycle)
+      at = cycle;
+    far_cursor = far_send(n, f, at);
+    return far_cursor;
+  endfunction
+
+  // back to back, stamped as it starts
+  function automatic void send_now(int n, fragment f);
+    f.stamp_at_start = 1;
+    f.start_cycle = 0;
+    job_q[n].push_back(f);
+  endfunction
+
+  function automatic void start_fragment(int n);
+    fragment f;
+    f = job_q[n].pop_front();
+    if (f.stamp_at_start)
+      f.ts = farend_ts(cycle - delay[n]);
+    f.sent_cycle = cycle;
+    if (rx_hold[n] && (f.fate == FATE_DELIVER || f.fate == FATE_MAYBE))
+      f.fate = FATE_LOST;
+    else if (cycle < maybe_until[n] && f.fate == FATE_DELIVER)
+      f.fate = FATE_MAYBE;
+    beat_list[n] = f.beats();
+    beat_pos[n] = 0;
+    start_edges[n] = rx_edges[n];
+    current[n] = f;
+    model.register(f);
+  endfunction
+
+  function automatic bit next_beat(int n, output bit [16:0] beat);
+    beat = 17'h0;
+    if (rx_stop[n])
+      return 0;
+    if (current[n] != null && beat_pos[n] < beat_list[n].size()) begin
+      beat = beat_list[n][beat_pos[n]];
+      beat_pos[n]++;
+      if (beat_pos[n] == beat_list[n].size()) begin
+        last_done[n] = current[n];
+        last_beat_time[n] = $realtime + rx_period[n] - rx_offset[n];
+      end
+      return 1;
+    end
+    current[n] = null;
+    if (job_q[n].size() > 0 && job_q[n][0].start_cycle <= cycle && (!rx_hold[n] || job_q[n][0].fate == FATE_LOST)) begin
+      start_fragment(n);
+      beat = beat_list[n][0];
+      beat_pos[n] = 1;
+      return 1;
+    end
+    if (rx_force[n] || $realtime < force_until[n]) begin
+      beat = {1'b0, 16'(rnd())};
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every rising edge of rx_clk carries a beat, so an idle carrier stops its
+  // clock. Data change rx_offset after the edge that precedes their capture.
+  task automatic carrier_run(int n);
+    bit [16:0] beat;
+    bit more;
+    forever begin
+      while (!next_beat(n, beat)) begin
+        if (core_run)
+          @(posedge core_clk);
+        else
+          #5;
+      end
+      rx_data[n] = beat[15:0];
+      rx_frame[n] = beat[16];
+      #(rx_period[n] - rx_offset[n]);
+      forever begin
+        rx_clk[n] = 1'b1;
+        rx_edges[n]++;
+        #(rx_offset[n]);
+        more = next_beat(n, beat);
+        if (more) begin
+          rx_data[n] = beat[15:0];
+          rx_frame[n] = beat[16];
+        end
+        #(rx_period[n] / 2 - rx_offset[n]);
+        rx_clk[n] = 1'b0;
+        #(rx_period[n] / 2);
+        if (!more)
+          break;
+      end
+    end
+  endtask
+
+  function automatic bit carriers_idle();
+    for (int n = 0; n < 4; n++)
+      if (job_q[n].size() > 0 || current[n] != null)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void set_delay(int n, int value);
+    delay[n] = value;
+    if (job_q[n].size() == 0 && current[n] == null)
+      far_free[n] = cycle - value;
+  endfunction
+
+  // far_free is kept in far-end cycles, delay[n] ahead of the port
+  function automatic void cancel_jobs(int n);
+    job_q[n].delete();
+    far_free[n] = cycle - delay[n];
+  endfunction
+
+  // the fragment in progress on carrier n is not finished
+  function automatic void abandon(int n, fate_t fate);
+    if (current[n] != null) begin
+      model.change_fate(current[n], fate);
+      beat_pos[n] = beat_list[n].size();
+      current[n] = null;
+    end
+  endfunction
+
+  // a fragment that a reset may catch on its way in
+  function automatic void make_maybe(fragment f);
+    if (f.fate == FATE_DELIVER && !f.survived)
+      model.change_fate(f, FATE_MAYBE);
+  endfunction
+
+  task automatic wait_carriers_idle(int limit = 20000);
+    longint deadline = cycle + limit;
+    while (!carriers_idle() && cycle < deadline)
+      @(posedge core_clk);
+    if (!carriers_idle())
+      fail("carriers still busy");
+  endtask
+
+  // ------------------------------------------------------------------
+  // traffic
+
+  bit gen_stop[4] = '{1, 1, 1, 1};
+  bit gen_active[4] = '{0, 0, 0, 0};
+  int gen_lead[4] = '{0, 0, 0, 0};
+  int gen_running = 0;
+  int gen_len_low[4] = '{1, 1, 1, 1};
+  int gen_len_high[4] = '{4, 4, 4, 4};
+  int gen_gap_low[4] = '{20, 20, 20, 20};
+  int gen_gap_high[4] = '{60, 60, 60, 60};
+  int gen_crc_percent = 0;
+
+  // single-fragment packets on carrier n at random gaps
+  task automatic generator(int n);
+    fragment f;
+    int length;
+    gen_running++;
+    gen_active[n] = 1;
+    while (!gen_stop[n]) begin
+      length = rnd_range(gen_len_low[n], gen_len_high[n]);
+      if (gen_crc_percent > 0 && rnd_range(1, 100) <= gen_crc_percent) begin
+        f = make_fragment(n, length, 1, 1, 0, -1, FATE_CRC);
+        f.crc_flip = rnd_range(0, 63);
+      end else
+        f = make_fragment(n, length);
+      void'(far_send(n, f, cycle - gen_lead[n]));
+      while (job_q[n].size() > 2 && !gen_stop[n])
+        @(posedge core_clk);
+      cycles(rnd_range(gen_gap_low[n], gen_gap_high[n]));
+    end
+    gen_active[n] = 0;
+    gen_running--;
+  endtask
+
+  task automatic wait_generator(int n);
+    while (gen_active[n])
+      @(posedge core_clk);
+  endtask
+
+  task automatic start_traffic(bit [3:0] mask);
+    for (int n = 0; n < 4; n++)
+      if (mask[n]) begin
+        automatic int c = n;
+        gen_stop[c] = 1;
+        wait_generator(c);
+        gen_stop[c] = 0;
+        fork
+          generator(c);
+        join_none
+      end
+    #0;
+  endtask
+
+  task automatic stop_traffic(bit [3:0] mask);
+    for (int n = 0; n < 4; n++)
+      if (mask[n])
+        gen_stop[n] = 1;
+  endtask
+
+  task automatic wait_generators();
+    while (gen_running > 0)
+      @(posedge core_clk);
+  endtask
+
+  // wait for every fragment that egress owes
+  task automatic drain(string what, int limit = 20000);
+    longint deadline;
+    stop_traffic(4'hF);
+    wait_generators();
+    deadline = cycle + limit;
+    while (!carriers_idle() && cycle < deadline)
+      @(posedge core_clk);
+    // fragments that may be lost are settled once egress has been quiet a while
+    while ((model.owed() > 0 || (model.maybe_pending() > 0 && cycle - last_egress_cycle < 400)) && cycle < deadline)
+      cycles(16);
+    if (model.owed() > 0)
+      fail($sformatf("%s: %s", what, model.missing()));
+    cycles(40);
+    model.settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  function automatic real max_rx_period();
+    real longest = 0;
+    for (int n = 0; n < 4; n++)
+      if (rx_period[n] > longest)
+        longest = rx_period[n];
+    return longest;
+  endfunction
+
+  function automatic real min_core_reset();
+    real length = 16 * core_period;
+    if (4 * max_rx_period() > length)
+      length = 4 * max_rx_period();
+    if (4 * cfg_period > length)
+      length = 4 * cfg_period;
+    return length + 0.01;
+  endfunction
+
+  function automatic real min_rx_reset(int n);
+    real length = 16 * core_period;
+    if (4 * rx_period[n] > length)
+      length = 4 * rx_period[n];
+    return length + 0.01;
+  endfunction
+
+  function automatic real min_cfg_reset();
+    real length = 16 * core_period;
+    if (4 * cfg_period > length)
+      length = 4 * cfg_period;
+    return length + 0.01;
+  endfunction
+
+  function automatic void carrier_gate(int n);
+    rx_hold[n] = core_in_reset || rx_in_reset[n];
+    rx_force[n] = rx_hold[n];
+  endfunction
+
+  function automatic void assert_core_reset();
+    core_rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_time = $realtime;
+    model.core_reset();
+    for (int n = 0; n < 4; n++) begin
+      cancel_jobs(n);
+      carrier_gate(n);
+    end
+  endfunction
+
+  function automatic void release_core_reset();
+    core_rst_n = 1'b1;
+    core_in_reset = 0;
+    for (int n = 0; n < 4; n++) begin
+      carrier_gate(n);
+      if (!rx_hold[n]) begin
+        maybe_until[n] = cycle + 16;
+        force_until[n] = $realtime + 12 * rx_period[n];
+      end
+    end
+  endfunction
+
+  // A fragment whose last beat was captured just before a carrier reset may
+  // still be crossing into the core, where the reset drops it as partial.
+  function automatic void assert_rx_reset(int n);
+    realtime since = $realtime - last_beat_time[n];
+    if (last_done[n] != null && since < 4 * rx_period[n] + 12 * core_period) begin
+      note($sformatf("carrier %0d reset %0.1f ns after the last beat of %s", n, since, last_done[n].describe()));
+      make_maybe(last_done[n]);
+    end
+    rx_rst_n[n] = 1'b0;
+    rx_in_reset[n] = 1;
+    cancel_jobs(n);
+    rx_stop[n] = 0;
+    carrier_gate(n);
+  endfunction
+
+  function automatic void release_rx_reset(int n);
+    rx_rst_n[n] = 1'b1;
+    rx_in_reset[n] = 0;
+    carrier_gate(n);
+    if (!rx_hold[n]) begin
+      maybe_until[n] = cycle + 16;
+      force_until[n] = $realtime + 12 * rx_period[n];
+    end
+  endfunction
+
+  function automatic void assert_cfg_reset();
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+  endfunction
+
+  // core reset alone, asserted now, egress checked at once
+  task automatic core_reset(real length);
+    assert_core_reset();
+    #1;
+    if (egr_valid)
+      fail("egr_valid still high 1 ns after core_rst_n fell");
+    #(length - 1);
+    release_core_reset();
+  endtask
+
+  // the partial fragment is dropped; length covers the carrier's clock
+  task automatic rx_reset(int n, real length, fate_t partial = FATE_RESET);
+    abandon(n, partial);
+    assert_rx_reset(n);
+    #(length);
+    release_rx_reset(n);
+  endtask
+
+  task automatic cfg_reset(real length);
+    assert_cfg_reset();
+    #(length);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // configuration
+
+  bit [31:0] target_manual = 0;
+  bit [3:0] enable_mask = 4'hF;
+
+  // manual target under which a fragment stamped now is due wait cycles later
+  task automatic manual_target(int wait_cycles, bit [3:0] enable = 4'hF);
+    bit [31:0] target;
+    target = 32'(wait_cycles) + 32'(ref_time) - farend_ts(cycle);
+    target_manual = target;
+    enable_mask = enable;
+    cfg_write(A_TARGET_MANUAL, target);
+    cfg_write(A_CONTROL, {24'h0, enable, 4'h0});
+  endtask
+
+  task automatic auto_target(bit [3:0] enable = 4'hF);
+    enable_mask = enable;
+    cfg_write(A_CONTROL, {24'h0, enable, 4'h1});
+  endtask
+
+  task automatic wait_state(bit [31:0] mask, bit [31:0] value, int limit, string what);
+    bit [31:0] data;
+    longint deadline = cycle + limit;
+    cfg_read(A_CARRIER_STATE, data);
+    while ((data & mask) != value && cycle < deadline) begin
+      cycles(64);
+      cfg_read(A_CARRIER_STATE, data);
+    end
+    if ((data & mask) != value)
+      fail($sformatf("%s: CARRIER_STATE reads %02h, expected %02h under mask %02h", what, data, value, mask));
+  endtask
+
+  string part_names[9] = '{"FRAGMENTS", "CRC_ERRORS", "LENGTH_ERRORS", "CUT_SHORT", "OUTLIERS",
+                           "LINE_FULL", "LATE", "HEAD_DROPS", "RESET_DROPS"};
+  string top_names[6] = '{"FRAGMENTS", "PACKETS", "CYCLIC", "ABORTED", "DISCARDED", "MERGE_STALLS"};
+
+  task automatic check_counters(string when);
+    bit [31:0] value;
+    for (int n = 0; n < 4; n++)
+      for (int c = 0; c < P_COUNTERS; c++) begin
+        cfg_read(part_reg(n, R_COUNTERS + c), value);
+        if (!model.part_ok(n, c, value))
+          fail($sformatf("%s: carrier %0d %s reads %0d, expected %s", when, n, part_names[c], value,
+                         model.range_text(model.part_low[n][c], model.part_high[n][c])));
+      end
+    for (int c = 0; c < T_COUNTERS; c++) begin
+      cfg_read(A_FRAGMENTS + 12'(c), value);
+      if (!model.top_ok(c, value))
+        fail($sformatf("%s: top %s reads %0d, expected %s", when, top_names[c], value,
+                       model.range_text(model.top_low[c], model.top_high[c])));
+    end
+  endtask
+
+  task automatic read_counter(int n, int c, output bit [31:0] value);
+    cfg_read(part_reg(n, R_COUNTERS + c), value);
+  endtask
+
+  // counters that only a test can judge are set from the register
+  task automatic adopt_counter(int n, int c);
+    bit [31:0] value;
+    read_counter(n, c, value);
+    model.part_set(n, c, value);
+  endtask
+
+  task automatic adopt_top(int c);
+    bit [31:0] value;
+    cfg_read(A_FRAGMENTS + 12'(c), value);
+    model.top_set(c, value);
+  endtask
+
+  longint target_read_cycle = 0;
+
+  // A snapshot of the target inputs is taken twice, and only a snapshot that
+  // did not change in between is judged against the automatic rule.
+  task automatic check_target_rule(string when, bit [31:0] guard, bit [31:0] hold_span, output bit [31:0] target,
+                                   input int tolerance = 0);
+    bit [31:0] state[2];
+    bit [31:0] dly_max[2][4];
+    bit [31:0] read_target[2];
+    bit [31:0] expected;
+    bit [31:0] inputs[4];
+    bit expected_valid;
+    bit stable = 0;
+    int attempts = (tolerance == 0) ? 6 : 2;
+    target = 0;
+    for (int attempt = 0; attempt < attempts && !stable; attempt++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        cfg_read(A_CARRIER_STATE, state[pass]);
+        for (int n = 0; n < 4; n++)
+          cfg_read(part_reg(n, R_DLY_MAX), dly_max[pass][n]);
+        cfg_read(A_TARGET, read_target[pass]);
+        target_read_cycle = cycle;
+      end
+      stable = state[0] == state[1] && read_target[0] == read_target[1];
+      for (int n = 0; n < 4; n++)
+        if (dly_max[0][n] != dly_max[1][n])
+          stable = 0;
+    end
+    // while every sample drifts, a snapshot can straddle a tick; it is then judged within a tolerance
+    if (!stable && tolerance == 0) begin
+      fail($sformatf("%s: the target inputs never held still for a snapshot", when));
+      return;
+    end
+    for (int n = 0; n < 4; n++)
+      inputs[n] = dly_max[1][n];
+    expected = model.auto_target(enable_mask, state[1][3:0], inputs, guard, hold_span, read_target[1], state[1][4],
+                                 expected_valid);
+    target = read_target[1];
+    if (state[1][4] != expected_valid || (expected_valid && (stable ? read_target[1] != expected
+                                                             : (wrap_diff(read_target[1], expected) > tolerance
+                                                                || wrap_diff(read_target[1], expected) < -tolerance))))
+      fail($sformatf("%s: TARGET %08h valid %0d, the rule gives %08h valid %0d (dly_valid %04b, DLY_MAX %08h %08h %08h %08h)",
+                     when, read_target[1], state[1][4], expected, expected_valid, state[1][3:0], inputs[0], inputs[1],
+                     inputs[2], inputs[3]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // bring-up
+
+  task automatic bring_up();
+    // resets fall just after time zero so that every asynchronous reset acts
+    for (int n = 0; n < 4; n++)
+      rx_force[n] = 1;
+    #1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    for (int n = 0; n < 4; n++)
+      rx_rst_n[n] = 1'b0;
+    core_in_reset = 1;
+    for (int n = 0; n < 4; n++)
+      rx_in_reset[n] = 1;
+    repeat (4) @(posedge core_clk);
+    monitor_on = 1;
+    cfg_monitor_on = 1;
+    #300;
+    cfg_rst_n = 1'b1;
+    for (int n = 0; n < 4; n++)
+      release_rx_reset(n);
+    #37;
+    release_core_reset();
+    cycles(24);
+  endtask
+
+  // ==================================================================
+  // workload: four carriers at full rate with two-word fragments
+
+  task automatic test_workload();
+    fragment probe;
+    fragment probes[$];
+    int latency;
+    int worst = -1000;
+    real load;
+    real offered;
+    bit [31:0] target;
+    watchdog_us = 250;
+    phase = "workload setup";
+    delay = '{200, 230, 260, 290};
+    set_all(R_SAMPLE_INTERVAL, 256);
+    manual_target(450);
+
+    // latency with no contention
+    phase = "latency";
+    for (int n = 0; n < 4; n++) begin
+      probe = make_fragment(n, 1, 1, 1, 0, 7);
+      probes.push_back(probe);
+      void'(far_send(n, probe, cycle));
+      cycles(120);
+    end
+    probe = make_fragment(0, 32, 1, 1, 0, 7);
+    probes.push_back(probe);
+    void'(far_send(0, probe, cycle));
+    drain("latency probes", 3000);
+    foreach (probes[i]) begin
+      if (!first_word_time.exists(probes[i].id)) begin
+        fail($sformatf("no payload word of %s", probes[i].describe()));
+        continue;
+      end
+      latency = int'(32'(first_word_time[probes[i].id]) - (probes[i].ts + target_manual));
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE release_to_egress_cycles %0d", worst);
+    if (worst > 18)
+      fail($sformatf("first payload word %0d cycles after release, the limit is 18", worst));
+
+    // acquisition at a light load
+    phase = "acquisition";
+    for (int n = 0; n < 4; n++) begin
+      gen_len_low[n] = 1;
+      gen_len_high[n] = 1;
+      gen_gap_low[n] = 30;
+      gen_gap_high[n] = 60;
+    end
+    start_traffic(4'hF);
+    cycles(1400);
+    drain("acquisition traffic");
+    wait_state(32'h1F, 32'h1F, 2000, "acquisition");
+
+    // full rate under the automatic target
+    phase = "full rate";
+    auto_target(4'hF);
+    cycles(20);
+    check_target_rule("automatic target before the load", 16, 4096, target);
+    window_start_count = egress_payload + 400;
+    window_end_count = egress_payload + 2200;
+    for (int n = 0; n < 4; n++)
+      for (int i = 0; i < 640; i++)
+        send_now(n, make_fragment(n, 1, 1, 1, 0, 7));
+    drain("full-rate traffic", 12000);
+    if (window_start_cycle < 0 || window_end_cycle <= window_start_cycle)
+      fail("the measurement window was not reached");
+    else begin
+      load = 200.0 * real'(window_end_count - window_start_count) / real'(window_end_cycle - window_start_cycle);
+      $display("FIGURE merge_load_pct %0.2f", load);
+      // the carriers offer 85.1% at the design's period, and less at a shorter one
+      offered = 100.0 * core_period / rx_period[0];
+      if (load < ((offered >= 85.0) ? 85.0 : offered - 0.1))
+        fail($sformatf("merge load %0.2f%%, at least 85%% expected", load));
+    end
+    model.top_set(T_MERGE_STALLS, 0);
+    check_counters("after the workload");
+  endtask
+
+  // ==================================================================
+  // error injection on the carrier ports
+
+  task automatic test_errors();
+    fragment f;
+    int flips[4] = '{63, 30, 12, 7};
+    watchdog_us = 250;
+    phase = "errors setup";
+    delay = '{80, 110, 140, 170};
+    set_all(R_SAMPLE_INTERVAL, 256);
+    set_all(R_SAMPLE_TIMEOUT, 4);
+    manual_target(500);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    for (int n = 0; n < 4; n++) begin
+      gen_len_low[n] = 1;
+      gen_len_high[n] = 8;
+      gen_gap_low[n] = 20;
+      gen_gap_high[n] = 50;
+    end
+    start_traffic(4'hF);
+    wait_state(32'h0F, 32'h0F, 3000, "acquisition");
+
+    // CRC errors, one bit of the header each
+    phase = "crc errors";
+    for (int i = 0; i < 4; i++) begin
+      f = make_fragment(0, rnd_range(1, 6), 1, 1, 0, -1, FATE_CRC);
+      f.crc_flip = flips[i];
+      void'(far_send(0, f, cycle));
+      cycles(60);
+    end
+
+    // fragments cut short by a new strobe, inside a word and at a word edge
+    phase = "cut short";
+    f = make_fragment(1, 8, 1, 1, 0, -1, FATE_CUT);
+    f.cut_beats = 13;
+    void'(far_send(1, f, cycle));
+    void'(far_send(1, make_fragment(1, 3), cycle));
+    cycles(80);
+    f = make_fragment(1, 4, 1, 1, 0, -1, FATE_CUT);
+    f.cut_beats = 8;
+    void'(far_send(1, f, cycle));
+    void'(far_send(1, make_fragment(1, 2), cycle));
+    cycles(80);
+
+    // extra beats after a complete fragment
+    phase = "extra beats";
+    f = make_fragment(2, 3);
+    f.extra_beats = 5;
+    void'(far_send(2, f, cycle));
+    cycles(60);
+    f = make_fragment(2, 1, 1, 1, 0, 7);
+    f.extra_beats = 1;
+    void'(far_send(2, f, cycle));
+    cycles(60);
+    f = make_fragment(2, 2);
+    f.extra_beats = 4;
+    void'(far_send(2, f, cycle));
+    cycles(60);
+
+    // wild timestamps with a good CRC while the tracker holds a window
+    phase = "wild timestamps";
+    f = make_fragment(3, 2, 1, 1, 0, -1, FATE_OUTLIER);
+    f.ts_offset = 32'h4000_0000;
+    void'(far_send(3, f, cycle));
+    cycles(80);
+    f = make_fragment(3, 2, 1, 1, 0, -1, FATE_OUTLIER);
+    f.ts_offset = -32'sh4000_0000;
+    void'(far_send(3, f, cycle));
+    cycles(80);
+    f = make_fragment(3, 4, 1, 1, 0, -1, FATE_OUTLIER);
+    f.ts_offset = 32'd6000;
+    void'(far_send(3, f, cycle));
+    cycles(80);
+    f = make_fragment(0, 1, 1, 1, 0, 7, FATE_OUTLIER);
+    f.ts_offset = 32'h4000_0000;
+    void'(far_send(0, f, cycle));
+    cycles(300);
+    wait_state(32'h1F, 32'h1F, 10, "after the wild timestamps");
+
+    // first header after carrier 1's history clears has a wild timestamp
+    phase = "first header after a timeout";
+    stop_traffic(4'h2);
+    cycles(200);
+    wait_state(32'h02, 32'h00, 3000, "carrier 1 quiet past the timeout");
+    f = make_fragment(1, 3, 1, 1, 0, -1, FATE_HEAD);
+    f.ts_offset = 32'h4000_0000;
+    void'(far_send(1, f, cycle));
+    cycles(100);
+    start_traffic(4'h2);
+    wait_state(32'h02, 32'h02, 3000, "carrier 1 acquires again");
+    cycles(400);
+    drain("error injection", 6000);
+    check_counters("after error injection");
+  endtask
+
+  // ==================================================================
+  // overflow: frame store full under backpressure, delay line at and beyond its span
+
+  task automatic test_overflow();
+    bit [31:0] level;
+    bit [31:0] highest = 0;
+    bit [31:0] stalls;
+    bit [31:0] line_level;
+    bit [31:0] line_highest = 0;
+    bit [31:0] target;
+    bit [31:0] full_count;
+    fragment f;
+    int wait_span = 4640;
+    longint deadline;
+    watchdog_us = 600;
+
+    // frame store
+    phase = "frame store full";
+    delay = '{80, 100, 120, 140};
+    manual_target(400);
+    ready_mode = READY_LOW;
+    // fragments held behind a stalled merge are already due at the release register
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+    for (int n = 0; n < 4; n++)
+      for (int i = 0; i < 380; i++)
+        send_now(n, make_fragment(n, 1, 1, 1, 0, 7));
+    deadline = cycle + 3900;
+    while (cycle < deadline) begin
+      cfg_read(A_FS_LEVEL, level);
+      if (level > highest)
+        highest = level;
+      cycles(100);
+    end
+    if (highest != 2048)
+      fail($sformatf("FS_LEVEL reached %0d under backpressure, the frame store holds 2048 words", highest));
+    if (highest > 2048)
+      fail("FS_LEVEL above the frame store's size");
+    cfg_read(A_MERGE_STALLS, stalls);
+    if (stalls == 0)
+      fail("MERGE_STALLS stayed zero while the frame store was full");
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    drain("backlog after backpressure", 12000);
+    ready_mode = READY_ALWAYS;
+    expect_reg(A_FS_LEVEL, 0, "FS_LEVEL after the backlog");
+    adopt_top(T_MERGE_STALLS);
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+    check_counters("after the frame store was full");
+
+    // delay line span: carrier 1 runs 4468 cycles behind carrier 0
+    phase = "delay line at its span";
+    rx_reset(1, min_rx_reset(1));
+    cycles(40);
+    set_delay(1, delay[0] + wait_span - 16 - TRANSFER_ALLOWANCE);
+    set_all(R_SAMPLE_INTERVAL, 256);
+    auto_target(4'h3);
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+
+    // carrier 1 acquires first, so that the hold span covers it
+    gen_len_low[1] = 1;
+    gen_len_high[1] = 1;
+    gen_gap_low[1] = 60;
+    gen_gap_high[1] = 90;
+    gen_lead[1] = delay[1] - 20;
+    start_traffic(4'h2);
+    wait_state(32'h12, 32'h12, 4000, "carrier 1 acquires");
+    gen_len_low[0] = 1;
+    gen_len_high[0] = 1;
+    gen_gap_low[0] = 60;
+    gen_gap_high[0] = 90;
+    start_traffic(4'h1);
+    wait_state(32'h13, 32'h13, 4000, "carrier 0 acquires");
+    stop_traffic(4'h1);
+    wait_generator(0);
+    cycles(100);
+    check_target_rule("span target", 16, 4096, target);
+
+    // 33-word fragments back to back on carrier 0
+    for (int i = 0; i < 40; i++)
+      send_now(0, make_fragment(0, 32, 1, 1, 0, 7));
+    while (job_q[0].size() > 0)
+      begin
+        cfg_read(part_reg(0, R_LINE_LEVEL), line_level);
+        if (line_level > line_highest)
+          line_highest = line_level;
+        cycles(150);
+      end
+    read_counter(0, P_LINE_FULL, full_count);
+    if (full_count != 0)
+      fail($sformatf("LINE_FULL counted %0d at the delay line's span", full_count));
+    note($sformatf("delay line held up to %0d words at its span", line_highest));
+
+    // the guard pushes the wait beyond the span: whole fragments drop
+    phase = "delay line beyond its span";
+    cfg_write(A_GUARD, 16 + 330);
+    for (int i = 0; i < 22; i++)
+      send_now(0, make_fragment(0, 32, 1, 1, 0, 7, FATE_MAYBE_FULL));
+    while (job_q[0].size() > 0)
+      begin
+        cfg_read(part_reg(0, R_LINE_LEVEL), line_level);
+        if (line_level > line_highest)
+          line_highest = line_level;
+        cycles(150);
+      end
+    if (line_highest > 1024)
+      fail($sformatf("LINE_LEVEL reads %0d, above the line's 1024 words", line_highest));
+    stop_traffic(4'h2);
+    wait_generator(1);
+    wait_carriers_idle();
+    cycles(600);
+    read_counter(0, P_LINE_FULL, full_count);
+    if (full_count == 0)
+      fail("no fragment dropped with the wait beyond the delay line's span");
+    note($sformatf("%0d fragments dropped beyond the span", full_count));
+
+    // flush the lines with a low manual target
+    manual_target(0);
+    drain("delay line flush", 8000);
+    check_counters("after the delay line overflowed");
+  endtask
+
+  // ==================================================================
+  // merge order
+
+  task automatic order_group(longint tau, int lengths[4], string label);
+    fragment f;
+    bit [31:0] ts = farend_ts(tau);
+    for (int n = 0; n < 4; n++) begin
+      f = make_fragment(n, lengths[n]);
+      f.ts = ts;
+      f.ts_fixed = 1;
+      f.label = $sformatf("%s c%0d", label, n);
+      void'(far_send(n, f, tau));
+    end
+  endtask
+
+  task automatic test_order();
+    fragment f;
+    longint tau;
+    longint start;
+    int lengths[4];
+    int carrier;
+    int pieces;
+    int stamps[8] = '{1000, 1000, 1001, 1011, 1021, 1031, 1035, 1041};
+    int order_carriers[8] = '{2, 3, 0, 0, 0, 0, 1, 0};
+    watchdog_us = 300;
+    phase = "order setup";
+    delay = '{60, 90, 120, 150};
+
+    // far-end time wraps through zero early in the run
+    far_base = -cycle - 2500;
+    manual_target(450);
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+
+    // packets of one to four fragments across carriers while the timestamp wraps
+    phase = "timestamp wrap";
+    far_cursor = cycle;
+    while (farend_ts(far_cursor) >= 32'hFFFF_F000 || farend_ts(far_cursor) < 32'd100) begin
+      pieces = rnd_range(1, 4);
+      for (int p = 0; p < pieces; p++) begin
+        carrier = rnd_range(0, 3);
+        f = make_fragment(carrier, rnd_range(1, 12), p == 0, p == pieces - 1, p);
+        void'(far_next(carrier, f, rnd_range(1, 12)));
+      end
+      while (far_cursor > cycle + 60)
+        @(posedge core_clk);
+    end
+    drain("timestamp wrap");
+
+    // R1: two 33-word fragments at 1000, then carrier 0 and carrier 1 behind them
+    phase = "staging depth case";
+    tau = cycle + 40 + longint'(wrap_diff(32'd1000, farend_ts(cycle + 40)));
+    if (tau < cycle + 40)
+      fail("the far-end time passed 1000 before the staging depth case");
+    for (int i = 0; i < 8; i++) begin
+      f = make_fragment(order_carriers[i], (stamps[i] == 1000) ? 32 : 1, 1, 1, 0, 7);
+      f.ts = stamps[i];
+      f.ts_fixed = 1;
+      f.label = $sformatf("ts %0d", stamps[i]);
+      void'(far_send(order_carriers[i], f, tau + stamps[i] - 1000));
+    end
+    drain("staging depth case");
+
+    // equal timestamps on all carriers
+    phase = "equal timestamps";
+    start = cycle + 10;
+    for (int g = 0; g < 12; g++) begin
+      for (int n = 0; n < 4; n++)
+        lengths[n] = rnd_range(1, 32);
+      order_group(start + 170 * g, lengths, $sformatf("group %0d", g));
+    end
+    drain("equal timestamps");
+
+    // R8: the target drops while equal timestamps wait on every carrier
+    phase = "target change";
+    ready_mode = READY_ALWAYS;
+    for (int g = 0; g < 8; g++) begin
+      manual_target(1500);
+      tau = cycle + 5;
+      for (int n = 0; n < 4; n++)
+        lengths[n] = (g % 2 == 0) ? rnd_range(1, 32) : 1 + (3 - n) * 8;
+      order_group(tau, lengths, $sformatf("target drop %0d", g));
+      wait_cycle(tau + 150 + 320);
+      if (g % 3 == 0)
+        manual_target(600 + 10 * g);
+      else
+        manual_target(-300);
+      drain("target change");
+    end
+    check_counters("after the order cases");
+  endtask
+
+  // ==================================================================
+  // target: a fragment's own transfer time (R2)
+
+  task automatic rate_groups(int count, int spacing, bit [3:0] extra);
+    fragment f;
+    longint start = cycle + 20;
+    int lengths[4];
+    for (int g = 0; g < count; g++) begin
+      lengths = '{1, 1, 1, 32};
+      order_group(start + spacing * g, lengths, $sformatf("group %0d", g));
+      for (int k = 1; k < 4; k++)
+        if (extra[k - 1]) begin
+          f = make_fragment(rnd_range(0, 2), 1);
+          void'(far_send(f.carrier, f, start + spacing * g + k * spacing / 4));
+        end
+      while (far_free[3] > cycle + 2 * spacing)
+        @(posedge core_clk);
+    end
+  endtask
+
+  task automatic check_word_period(int low, int high, string when);
+    bit [31:0] period;
+    bit [31:0] dly_max;
+    bit [31:0] window_min;
+    int allowance;
+    int span;
+    cfg_read(part_reg(3, R_WORD_PERIOD), period);
+    if (period < low || period > high)
+      fail($sformatf("%s: WORD_PERIOD of carrier 3 reads %0d, expected %0d to %0d", when, period, low, high));
+    cfg_read(part_reg(3, R_DLY_MAX), dly_max);
+    cfg_read(part_reg(3, R_WINDOW_MIN), window_min);
+    allowance = 4 * int'(period) + int'(period) / 8;
+    span = int'(dly_max - window_min) - allowance;
+    if (span < -2 || span > 12)
+      fail($sformatf("%s: DLY_MAX %0d minus WINDOW_MIN %0d is %0d over the 33-word allowance %0d", when, dly_max,
+                     window_min, span, allowance));
+  endtask
+
+  task automatic test_target_rate();
+    bit [31:0] target;
+    fragment f;
+    watchdog_us = 300;
+    phase = "rate setup";
+    delay = '{300, 300, 300, 300};
+    set_all(R_SAMPLE_INTERVAL, 256);
+    set_all(R_SAMPLE_TIMEOUT, 64);
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+
+    // acquisition, with 33-word fragments on carrier 3 from the start
+    phase = "rate acquisition";
+    for (int n = 0; n < 3; n++) begin
+      gen_len_low[n] = 1;
+      gen_len_high[n] = 1;
+      gen_gap_low[n] = 40;
+      gen_gap_high[n] = 80;
+    end
+    start_traffic(4'h7);
+    for (int i = 0; i < 8; i++)
+      void'(far_send(3, make_fragment(3, 32), cycle));
+    wait_state(32'h1F, 32'h1F, 4000, "acquisition");
+    drain("rate acquisition");
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+
+    // 100 MHz
+    phase = "33-word fragments at 100 MHz";
+    check_word_period(37, 38, "100 MHz");
+    check_target_rule("100 MHz", 16, 4096, target);
+    rate_groups(16, 170, 3'b111);
+    drain("33-word fragments at 100 MHz");
+    check_counters("at 100 MHz");
+
+    // carrier 3 slows to 50 MHz; its first fragments set the new word period
+    phase = "carrier 3 at 50 MHz";
+    rx_period[3] = 20.0;
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+    for (int i = 0; i < 4; i++)
+      void'(far_send(3, make_fragment(3, 32), cycle));
+    drain("carrier 3 alone at 50 MHz");
+    cycles(600);
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+    check_word_period(74, 76, "50 MHz");
+    check_target_rule("50 MHz", 16, 4096, target);
+    phase = "33-word fragments at 50 MHz";
+    rate_groups(10, 330, 3'b111);
+    drain("33-word fragments at 50 MHz");
+    check_counters("at 50 MHz");
+  endtask
+
+  // ==================================================================
+  // target: wrapped samples, a stopped carrier, a quiet period
+
+  task automatic test_target_live();
+    bit [31:0] target;
+    bit [31:0] first_target;
+    bit [31:0] dly_max;
+    bit [31:0] window_min;
+    bit [31:0] rate;
+    bit [31:0] held;
+    bit [31:0] before_quiet;
+    longint first_read;
+    int span;
+    int drift;
+    longint crossing;
+    longint tau;
+    fragment f;
+    fragment quiet[3];
+    watchdog_us = 500;
+    phase = "live setup";
+    delay = '{100, 110, 120, 130};
+    set_all(R_SAMPLE_INTERVAL, 256);
+    set_all(R_SAMPLE_TIMEOUT, 4);
+
+    // far end 1/64 fast; delay samples cross zero about 4000 cycles in
+    far_rate = 1.0 / 64.0;
+    crossing = cycle + 4000;
+    far_base = 0;
+    far_base = longint'(32'(ref_time + (crossing - cycle)) - farend_ts(crossing - 100));
+    for (int n = 0; n < 4; n++) begin
+      gen_len_low[n] = 1;
+      gen_len_high[n] = 6;
+      gen_gap_low[n] = 25;
+      gen_gap_high[n] = 60;
+    end
+    start_traffic(4'hF);
+    wait_state(32'h1F, 32'h1F, 4000, "acquisition");
+    // fragments held until every carrier acquired are late when the target falls
+    cycles(600);
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+
+    // R9: the window holds samples on both sides of zero
+    phase = "samples across zero";
+    wait_cycle(crossing + 2100);
+    cfg_read(part_reg(0, R_DLY_MAX), dly_max);
+    cfg_read(part_reg(0, R_WINDOW_MIN), window_min);
+    cfg_read(part_reg(0, R_RATE), rate);
+    span = int'(dly_max - window_min) - TRANSFER_ALLOWANCE;
+    // samples fall by 4 a tick, so the window spans 4 * (HISTORY_DEPTH - 1)
+    if (span < 4 * (HISTORY_DEPTH - 1) - 10 || span > 4 * (HISTORY_DEPTH - 1) + 10)
+      fail($sformatf("DLY_MAX %08h and WINDOW_MIN %08h span %0d, about %0d expected with the samples across zero",
+                     dly_max, window_min, span, 4 * (HISTORY_DEPTH - 1)));
+    if (int'(rate) > -4 * (HISTORY_DEPTH - 1) + 10 || int'(rate) < -4 * (HISTORY_DEPTH - 1) - 10)
+      fail($sformatf("RATE reads %0d, about -%0d expected", int'(rate), 4 * (HISTORY_DEPTH - 1)));
+    if (int'(window_min) > 0 || int'(dly_max) - TRANSFER_ALLOWANCE < 0)
+      fail($sformatf("the window (%08h to %08h) does not straddle zero", window_min, dly_max - TRANSFER_ALLOWANCE));
+    check_target_rule("samples across zero", 16, 4096, target, 8);
+    for (int n = 0; n < 4; n++) begin
+      read_counter(n, P_LATE, rate);
+      if (!model.part_ok(n, P_LATE, rate))
+        fail($sformatf("carrier %0d LATE reads %0d with samples across zero, %0d before", n, rate,
+                       model.part_low[n][P_LATE]));
+      model.part_unknown(n, P_LATE);
+    end
+
+    // R4: carrier 2's clock stops in the middle of a 33-word fragment
+    phase = "stopped carrier";
+    cfg_write(A_HOLD_SPAN, 512);
+    stop_traffic(4'h4);
+    wait_generator(2);
+    while (current[2] != null || job_q[2].size() > 0)
+      @(posedge core_clk);
+    f = make_fragment(2, 32);
+    void'(far_send(2, f, cycle));
+    while (current[2] != f || beat_pos[2] < 60)
+      @(posedge core_clk);
+    rx_stop[2] = 1;
+    model.change_fate(f, FATE_RESET);
+    wait_state(32'h04, 32'h00, 3000, "carrier 2 times out");
+    check_target_rule("carrier 2 stopped", 16, 512, first_target, 8);
+    first_read = target_read_cycle;
+    cycles(2048);
+    check_target_rule("carrier 2 stopped, later", 16, 512, target, 8);
+    span = int'(target - first_target);
+    drift = int'((target_read_cycle - first_read) / 64);
+    if (span > -drift + 8 || span < -drift - 8)
+      fail($sformatf("the target moved by %0d over %0d cycles of drift, about %0d expected", span,
+                     target_read_cycle - first_read, -drift));
+
+    // carrier 2 is reset with its clock running and joins again
+    rx_reset(2, min_rx_reset(2));
+    start_traffic(4'h4);
+    wait_state(32'h04, 32'h04, 4000, "carrier 2 acquires again");
+    cycles(100);
+    check_target_rule("carrier 2 back", 16, 512, target, 8);
+
+    // quiet period: carriers stop two ticks apart, then F1, F2 and F3
+    phase = "quiet period";
+    cfg_write(A_HOLD_SPAN, 4096);
+    for (int n = 0; n < 4; n++) begin
+      stop_traffic(4'(1 << n));
+      if (n == 2)
+        cfg_read(part_reg(3, R_DLY_MAX), before_quiet);
+      cycles(512);
+    end
+    wait_generators();
+    wait_state(32'h1F, 32'h10, 4000, "all carriers quiet past the timeout");
+    cfg_read(A_TARGET, held);
+    span = int'(held - before_quiet) - 4096;
+    if (span < -80 || span > 16)
+      fail($sformatf("held target %08h is not the hold span above carrier 3's last DLY_MAX %08h", held, before_quiet));
+    drain("before the quiet case");
+    tau = cycle;
+    quiet[0] = make_fragment(0, 1, 1, 1, 0, 7);
+    quiet[0].label = "F1";
+    void'(far_send(0, quiet[0], tau));
+    quiet[1] = make_fragment(3, 1, 1, 1, 0, 7);
+    quiet[1].label = "F2";
+    quiet[1].ts = quiet[0].ts + 1;
+    quiet[1].ts_fixed = 1;
+    delay[3] = delay[0] + 3525;
+    void'(far_send(3, quiet[1], tau + 1));
+    quiet[2] = make_fragment(0, 1, 1, 1, 0, 7);
+    quiet[2].label = "F3";
+    quiet[2].ts = quiet[0].ts + 10;
+    quiet[2].ts_fixed = 1;
+    void'(far_send(0, quiet[2], tau + 10));
+    drain("quiet period", 9000);
+    for (int i = 0; i < 3; i++)
+      if (!first_word_time.exists(quiet[i].id))
+        fail($sformatf("%s never left egress", quiet[i].describe()));
+
+    // all carriers again, then a flush
+    phase = "after the quiet period";
+    start_traffic(4'hF);
+    cycles(800);
+    stop_traffic(4'hF);
+    wait_generators();
+    wait_carriers_idle();
+    cycles(400);
+    manual_target(0);
+    drain("after the quiet period", 9000);
+    check_counters("after the live target cases");
+  endtask
+
+  // ==================================================================
+  // gaps inside packets
+
+  task automatic gap_packet(int carriers[$], int drops[$], string label);
+    fragment f;
+    int n;
+    for (int i = 0; i < carriers.size(); i++) begin
+      n = carriers[i];
+      case (drops[i])
+        1: begin
+          f = make_fragment(n, rnd_range(1, 5), i == 0, i == carriers.size() - 1, i, -1, FATE_CRC);
+          f.crc_flip = rnd_range(8, 63);
+        end
+        2: begin
+          f = make_fragment(n, rnd_range(3, 6), i == 0, i == carriers.size() - 1, i, -1, FATE_CUT);
+          f.cut_beats = rnd_range(1, 4 * f.length - 1);
+        end
+        3: begin
+          f = make_fragment(n, rnd_range(1, 5), i == 0, i == carriers.size() - 1, i, -1, FATE_OUTLIER);
+          f.ts_offset = 32'h4000_0000;
+        end
+        default: f = make_fragment(n, rnd_range(1, 5), i == 0, i == carriers.size() - 1, i);
+      endcase
+      f.label = $sformatf("%s%0d", label, i + 1);
+      void'(far_next(n, f, rnd_range(2, 8)));
+      // a cut-short fragment is ended by the next header on its carrier
+      if (drops[i] == 2) begin
+        f = make_fragment(n, 1, 1, 1, 0, 7);
+        f.label = $sformatf("%s cut", label);
+        void'(far_next(n, f, 1));
+      end
+    end
+  endtask
+
+  task automatic test_gap();
+    int carriers[$];
+    int drops[$];
+    int pieces;
+    watchdog_us = 300;
+    phase = "gap setup";
+    delay = '{50, 80, 110, 140};
+    set_all(R_SAMPLE_INTERVAL, 256);
+    manual_target(450);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    far_cursor = cycle;
+
+    // tracker window for the outlier drops
+    for (int n = 0; n < 4; n++) begin
+      gen_len_low[n] = 1;
+      gen_len_high[n] = 3;
+      gen_gap_low[n] = 30;
+      gen_gap_high[n] = 60;
+    end
+    start_traffic(4'hF);
+    wait_state(32'h0F, 32'h0F, 3000, "acquisition");
+    drain("acquisition");
+    far_cursor = cycle;
+
+    // A2 lost: A1's payload, the abort word, then B1
+    phase = "A1 A2 B1";
+    gap_packet('{0, 1}, '{0, 1}, "A");
+    gap_packet('{2}, '{0}, "B");
+    // middle fragment lost: C1, abort, C3 discarded, D1
+    phase = "dropped middle";
+    gap_packet('{1, 2, 3}, '{0, 1, 0}, "C");
+    gap_packet('{0}, '{0}, "D");
+    // cut short inside a packet, three fragments discarded
+    gap_packet('{3, 0, 1, 2, 3}, '{0, 2, 0, 0, 0}, "E");
+    gap_packet('{1}, '{0}, "F");
+    // first fragment lost: the rest is discarded without an abort
+    gap_packet('{2, 3, 0}, '{1, 0, 0}, "G");
+    gap_packet('{1, 2}, '{0, 0}, "H");
+    // last fragment lost, then a two-fragment packet
+    gap_packet('{0, 1}, '{0, 3}, "I");
+    gap_packet('{2, 3}, '{0, 0}, "J");
+    drain("directed gaps");
+    check_counters("after the directed gaps");
+
+    // random packets with random losses
+    phase = "random gaps";
+    for (int p = 0; p < 60; p++) begin
+      carriers.delete();
+      drops.delete();
+      pieces = rnd_range(1, 5);
+      for (int i = 0; i < pieces; i++) begin
+        carriers.push_back(rnd_range(0, 3));
+        drops.push_back(rnd_range(1, 100) <= 12 ? rnd_range(1, 3) : 0);
+      end
+      gap_packet(carriers, drops, $sformatf("P%0d.", p));
+      while (far_cursor > cycle + 80)
+        @(posedge core_clk);
+    end
+    drain("random gaps");
+    check_counters("after the random gaps");
+  endtask
+
+  // ==================================================================
+  // registers
+
+  task automatic align_cfg_edge();
+    // a cfg_clk edge 2 ns to 3 ns after a core_clk edge, so that crossings repeat exactly
+    int tries = 0;
+    @(posedge cfg_clk);
+    while (!($realtime - last_core_edge >= 2.0 && $realtime - last_core_edge < 3.0) && tries < 200) begin
+      @(posedge cfg_clk);
+      tries++;
+    end
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] second;
+    bit [31:0] results[$];
+    int transitions;
+    longint anchor;
+    fragment f;
+    bit [11:0] unused_addresses[12] = '{12'h010, 12'h0FF, 12'h10B, 12'h10F, 12'h119, 12'h1FF, 12'h20C, 12'h3F0,
+                                         12'h4FF, 12'h500, 12'h7A5, 12'hFFF};
+    bit [11:0] read_only[5] = '{A_ID, A_TARGET, A_CARRIER_STATE, A_FS_LEVEL, A_STATUS};
+    bit [31:0] part_reset[11] = '{1024, 16, 64, 8192, 3, 0, 0, 0, 38, 0, 0};
+    string part_reg_names[11] = '{"SAMPLE_INTERVAL", "SAMPLE_TIMEOUT", "SAMPLE_LIMIT", "RELEASE_LIMIT", "ACQUIRE_COUNT",
+                                  "DLY_MAX", "WINDOW_MIN", "RATE", "WORD_PERIOD", "LINE_LEVEL", "STATE"};
+    bit [31:0] part_pattern[5] = '{32'h0000_02A5, 32'h0000_0009, 32'h0000_0155, 32'h0000_1AB3, 32'h0000_0005};
+    watchdog_us = 400;
+
+    // reset values
+    phase = "reset values";
+    expect_reg(A_STATUS, 32'h20, "STATUS");
+    expect_reg(A_ID, ID_VALUE, "ID");
+    expect_reg(A_CONTROL, 32'hF1, "CONTROL");
+    expect_reg(A_GUARD, 16, "GUARD");
+    expect_reg(A_TARGET_MANUAL, 0, "TARGET_MANUAL");
+    expect_reg(A_HOLD_SPAN, 4096, "HOLD_SPAN");
+    expect_reg(A_TARGET, 0, "TARGET");
+    expect_reg(A_CARRIER_STATE, 0, "CARRIER_STATE");
+    expect_reg(A_FS_LEVEL, 0, "FS_LEVEL");
+    for (int c = 0; c < T_COUNTERS; c++)
+      expect_reg(A_FRAGMENTS + 12'(c), 0, {"top ", top_names[c]});
+    for (int n = 0; n < 4; n++) begin
+      for (int r = 0; r < 11; r++)
+        expect_reg(part_reg(n, r), part_reset[r], $sformatf("carrier %0d %s", n, part_reg_names[r]));
+      for (int c = 0; c < P_COUNTERS; c++)
+        expect_reg(part_reg(n, R_COUNTERS + c), 0, $sformatf("carrier %0d %s", n, part_names[c]));
+    end
+
+    // a fragment waits for a target that was never computed
+    phase = "waiting for a target";
+    delay = '{60, 70, 80, 90};
+    f = make_fragment(0, 2);
+    void'(far_send(0, f, cycle));
+    cycles(120);
+    expect_reg(part_reg(0, R_STATE), 32'h4, "carrier 0 STATE with no valid target");
+    expect_reg(A_CARRIER_STATE, 0, "CARRIER_STATE with no valid target");
+    manual_target(300);
+    expect_reg(A_TARGET, target_manual, "TARGET in manual mode");
+    drain("fragment behind an invalid target");
+    expect_reg(part_reg(0, R_STATE), 32'h0, "carrier 0 STATE after release");
+    expect_reg(A_CARRIER_STATE, 32'h10, "CARRIER_STATE in manual mode");
+    model.part_unknown(0, P_LATE);
+    adopt_counter(0, P_LATE);
+
+    // TIME runs with the core clock
+    phase = "time";
+    cfg_read(A_TIME, value);
+    if (int'(value) < ref_time - 60 || int'(value) > ref_time)
+      fail($sformatf("TIME reads %0d with %0d cycles since reset", value, ref_time));
+    cycles(500);
+    cfg_read(A_TIME, second);
+    if (int'(second - value) < 480 || int'(second - value) > 560)
+      fail($sformatf("TIME advanced by %0d over about 500 cycles", second - value));
+
+    // read and write
+    phase = "read and write";
+    cfg_write(A_CONTROL, 32'h50);
+    expect_reg(A_CONTROL, 32'h50, "CONTROL");
+    cfg_write(A_CONTROL, 32'hA1);
+    expect_reg(A_CONTROL, 32'hA1, "CONTROL");
+    cfg_write(A_GUARD, 32'h0A5);
+    expect_reg(A_GUARD, 32'h0A5, "GUARD");
+    cfg_write(A_TARGET_MANUAL, 32'hA5C3_1E2D);
+    expect_reg(A_TARGET_MANUAL, 32'hA5C3_1E2D, "TARGET_MANUAL");
+    cfg_write(A_TARGET_MANUAL, 32'h5A3C_E1D2);
+    expect_reg(A_TARGET_MANUAL, 32'h5A3C_E1D2, "TARGET_MANUAL");
+    cfg_write(A_HOLD_SPAN, 32'h0C3A);
+    expect_reg(A_HOLD_SPAN, 32'h0C3A, "HOLD_SPAN");
+    for (int n = 0; n < 4; n++)
+      for (int r = 0; r < 5; r++)
+        cfg_write(part_reg(n, r), part_pattern[r] + 32'(n));
+    for (int n = 0; n < 4; n++)
+      for (int r = 0; r < 5; r++)
+        expect_reg(part_reg(n, r), part_pattern[r] + 32'(n), $sformatf("carrier %0d %s", n, part_reg_names[r]));
+
+    // read-only registers ignore writes
+    phase = "read-only registers";
+    foreach (read_only[i])
+      cfg_write(read_only[i], 32'hFFFF_FFFF);
+    // back in automatic mode with no carrier valid, the manual target is held and stays valid
+    expect_reg(A_ID, ID_VALUE, "ID after a write");
+    expect_reg(A_TARGET, target_manual, "TARGET held after a write");
+    expect_reg(A_CARRIER_STATE, 32'h10, "CARRIER_STATE held after a write");
+    expect_reg(A_FS_LEVEL, 0, "FS_LEVEL after a write");
+    expect_reg(A_STATUS, 32'h20, "STATUS after a write");
+    cfg_write(A_TIME, 32'h0);
+    cfg_read(A_TIME, value);
+    if (int'(value) < ref_time - 60 || int'(value) > ref_time)
+      fail($sformatf("TIME reads %0d after a write, %0d cycles since reset", value, ref_time));
+    for (int n = 0; n < 4; n++)
+      for (int r = R_DLY_MAX; r <= R_STATE; r++) begin
+        cfg_read(part_reg(n, r), value);
+        cfg_write(part_reg(n, r), ~value);
+        expect_reg(part_reg(n, r), value, $sformatf("carrier %0d %s after a write", n, part_reg_names[r]));
+      end
+
+    // unused addresses read as zero and ignore writes
+    phase = "unused addresses";
+    foreach (unused_addresses[i]) begin
+      cfg_write(unused_addresses[i], 32'hC0DE_0000 | 32'(i));
+      expect_reg(unused_addresses[i], 0, "unused address");
+    end
+    expect_reg(A_GUARD, 32'h0A5, "GUARD after writes to unused addresses");
+    expect_reg(part_reg(0, R_SAMPLE_INTERVAL), part_pattern[0], "carrier 0 SAMPLE_INTERVAL after unused writes");
+
+    // settings back to their reset values
+    cfg_write(A_CONTROL, 32'hF1);
+    cfg_write(A_GUARD, 16);
+    cfg_write(A_TARGET_MANUAL, 0);
+    cfg_write(A_HOLD_SPAN, 4096);
+    for (int n = 0; n < 4; n++)
+      for (int r = 0; r < 5; r++)
+        cfg_write(part_reg(n, r), part_reset[r]);
+
+    // counters count events and clear on a write
+    phase = "counters";
+    manual_target(300);
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 2 + n; i++)
+        void'(far_send(n, make_fragment(n, rnd_range(1, 4)), cycle));
+      f = make_fragment(n, 2, 1, 1, 0, -1, FATE_CRC);
+      f.crc_flip = 40 + n;
+      void'(far_send(n, f, cycle));
+      f = make_fragment(n, 4, 1, 1, 0, -1, FATE_CUT);
+      f.cut_beats = 6;
+      void'(far_send(n, f, cycle));
+      f = make_fragment(n, 1, 1, 1, 0, 7);
+      f.extra_beats = 3 + n;
+      void'(far_send(n, f, cycle));
+      // the extra run ends at the next strobe
+      void'(far_send(n, make_fragment(n, 2), cycle));
+    end
+    // a three-fragment packet with its middle fragment lost gives an abort and a discard
+    far_cursor = cycle + 300;
+    f = make_fragment(1, 2, 1, 0, 0);
+    void'(far_next(1, f));
+    f = make_fragment(2, 2, 0, 0, 1, -1, FATE_CRC);
+    f.crc_flip = 50;
+    void'(far_next(2, f));
+    f = make_fragment(3, 2, 0, 1, 2);
+    void'(far_next(3, f));
+    drain("counter events");
+    check_counters("counters after events");
+    for (int n = 0; n < 4; n++)
+      for (int c = 0; c < P_COUNTERS; c++)
+        cfg_write(part_reg(n, R_COUNTERS + c), 32'hDEAD_BEEF);
+    for (int c = 0; c < T_COUNTERS; c++)
+      cfg_write(A_FRAGMENTS + 12'(c), 32'h1234_5678);
+    model.clear_counters();
+    model.top_set(T_MERGE_STALLS, 0);
+    check_counters("counters after clearing writes");
+
+    // a clearing write to PACKETS against one packet completing on egress,
+    // swept over the cycles around the write
+    phase = "write racing an event";
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 30; k++) begin
+      for (int i = 0; i < 3; i++)
+        void'(far_send(0, make_fragment(0, 1, 1, 1, 0, 7), cycle));
+      cycles(420);
+      for (int i = 0; i < 2; i++) begin
+        pulse_cycle = cycle + 2;
+        ready_mode = READY_PULSE;
+        cycles(8);
+      end
+      ready_mode = READY_LOW;
+      cycles(6);
+      align_cfg_edge();
+      anchor = cycle;
+      pulse_cycle = anchor + 1 + k;
+      ready_mode = READY_PULSE;
+      cfg_write(A_PACKETS, 32'h0);
+      wait_cycle(anchor + 34);
+      ready_mode = READY_LOW;
+      cfg_read(A_PACKETS, value);
+      results.push_back(value);
+      model.top_set(T_PACKETS, 0);
+      cfg_write(A_PACKETS, 32'h0);
+    end
+    ready_mode = READY_ALWAYS;
+    transitions = 0;
+    foreach (results[k]) begin
+      if (results[k] > 1)
+        fail($sformatf("PACKETS reads %0d after a clearing write against one packet (offset %0d)", results[k], k));
+      if (k > 0 && results[k] != results[k - 1])
+        transitions++;
+    end
+    if (results[0] != 0 || results[results.size() - 1] != 1 || transitions != 1)
+      fail($sformatf("PACKETS after the racing write, by offset: %p", results));
+    note($sformatf("PACKETS after the racing write, by offset: %p", results));
+    drain("after the racing writes");
+    model.top_set(T_PACKETS, 0);
+    adopt_top(T_PACKETS);
+
+    // STATUS answers at once during a core reset; other accesses wait
+    phase = "status during core reset";
+    assert_core_reset();
+    #1;
+    if (egr_valid)
+      fail("egr_valid high 1 ns after core_rst_n fell");
+    cycles(3);
+    cfg_read(A_STATUS, value);
+    if (value != 32'h21)
+      fail($sformatf("STATUS reads %02h during core reset, expected 21", value));
+    if (cfg_ack_wait > 3)
+      fail($sformatf("STATUS took %0d cfg_clk cycles during core reset", cfg_ack_wait));
+    fork
+      begin
+        #400;
+        release_core_reset();
+      end
+    join_none
+    cfg_read(A_GUARD, value);
+    if ($realtime < core_reset_time + 400)
+      fail("a GUARD read completed during core reset");
+    if (value != 16)
+      fail($sformatf("GUARD reads %0d in the first access after core reset", value));
+    cycles(10);
+    expect_reg(A_STATUS, 32'h20, "STATUS after core reset");
+
+    // STATUS and STATE show a carrier reset
+    phase = "status during carrier reset";
+    assert_rx_reset(2);
+    cycles(12);
+    expect_reg(A_STATUS, 32'h28, "STATUS during carrier 2 reset");
+    expect_reg(part_reg(2, R_STATE), 32'h2, "carrier 2 STATE during its reset");
+    release_rx_reset(2);
+    cycles(20);
+    expect_reg(A_STATUS, 32'h20, "STATUS after carrier 2 reset");
+    expect_reg(part_reg(2, R_STATE), 32'h0, "carrier 2 STATE after its reset");
+
+    // traffic again
+    phase = "traffic after the register tests";
+    manual_target(300);
+    for (int n = 0; n < 4; n++)
+      void'(far_send(n, make_fragment(n, 3), cycle));
+    drain("traffic after the register tests");
+    check_counters("after the register tests");
+  endtask
+
+  // ==================================================================
+  // each reset alone in traffic
+
+  task automatic reset_traffic_on();
+    for (int n = 0; n < 4; n++) begin
+      gen_len_low[n] = 6;
+      gen_len_high[n] = 16;
+      gen_gap_low[n] = 10;
+      gen_gap_high[n] = 50;
+    end
+    start_traffic(4'hF);
+  endtask
+
+  task automatic test_reset_domains();
+    bit [31:0] value;
+    bit [31:0] time_before;
+    fragment f;
+    watchdog_us = 400;
+    phase = "reset setup";
+    delay = '{60, 90, 120, 150};
+    set_all(R_SAMPLE_INTERVAL, 256);
+    manual_target(520);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    reset_traffic_on();
+    wait_state(32'h1F, 32'h1F, 3000, "acquisition");
+
+    // each carrier reset alone, in the middle of a fragment
+    for (int n = 0; n < 4; n++) begin
+      phase = $sformatf("carrier %0d reset", n);
+      while (current[n] == null || beat_pos[n] < 14 || beat_list[n].size() - beat_pos[n] < 14)
+        @(posedge core_clk);
+      abandon(n, FATE_RESET);
+      assert_rx_reset(n);
+      // a whole fragment sent during the reset is discarded
+      f = make_fragment(n, 2, 1, 1, 0, -1, FATE_LOST);
+      job_q[n].push_back(f);
+      cycles(14);
+      expect_reg(A_STATUS, 32'h20 | (32'h2 << n), "STATUS during a carrier reset");
+      expect_reg(part_reg(n, R_STATE), 32'h2, "STATE during a carrier reset");
+      wait (current[n] == null && job_q[n].size() == 0);
+      #(min_rx_reset(n));
+      release_rx_reset(n);
+      // a fragment in the first cycle after the reset, then one that must pass
+      f = make_fragment(n, 1, 1, 1, 0, 7);
+      job_q[n].push_back(f);
+      void'(far_send(n, make_fragment(n, 2), cycle + 20));
+      cycles(20);
+      expect_reg(A_STATUS, 32'h20, "STATUS after a carrier reset");
+      wait_state(32'(1 << n), 32'h0, 400, "carrier reset clears dly_valid");
+      wait_state(32'h1F, 32'h1F, 3000, "carrier acquires again");
+    end
+
+    // core reset alone, with a read waiting for its end
+    phase = "core reset";
+    cfg_write(part_reg(1, R_SAMPLE_INTERVAL), 256);
+    assert_core_reset();
+    #1;
+    if (egr_valid)
+      fail("egr_valid high 1 ns after core_rst_n fell");
+    fork
+      begin
+        #500;
+        release_core_reset();
+      end
+    join_none
+    cycles(4);
+    cfg_read(A_GUARD, value);
+    if (value != 16)
+      fail($sformatf("GUARD reads %0d in the first access after core reset", value));
+    if ($realtime < core_reset_time + 500)
+      fail("a GUARD read completed during core reset");
+    expect_reg(A_CONTROL, 32'hF1, "CONTROL after core reset");
+    expect_reg(A_FS_LEVEL, 0, "FS_LEVEL after core reset");
+
+    // a partition register in the first access after a second core reset
+    assert_core_reset();
+    fork
+      begin
+        #300;
+        release_core_reset();
+      end
+    join_none
+    cycles(4);
+    cfg_read(part_reg(1, R_SAMPLE_INTERVAL), value);
+    if (value != 1024)
+      fail($sformatf("carrier 1 SAMPLE_INTERVAL reads %0d in the first access after core reset", value));
+    // a write waiting for the end of a third core reset
+    assert_core_reset();
+    fork
+      begin
+        #300;
+        release_core_reset();
+      end
+    join_none
+    cycles(4);
+    cfg_write(A_GUARD, 32'h77);
+    expect_reg(A_GUARD, 32'h77, "GUARD written across a core reset");
+    cfg_write(A_GUARD, 16);
+    set_all(R_SAMPLE_INTERVAL, 256);
+    manual_target(520);
+    cycles(3000);
+    wait_state(32'h1F, 32'h1F, 3000, "acquisition after core reset");
+
+    // cfg reset alone during a write, late and early in the handshake
+    phase = "cfg reset";
+    cfg_read(A_TIME, time_before);
+    start_bg(1'b1, A_GUARD, 32'h55);
+    repeat (4) @(posedge cfg_clk);
+    #3;
+    cfg_reset(400);
+    wait (bg_done);
+    // the first access after the reset ends
+    cfg_read(A_GUARD, value);
+    if (value != 32'h55)
+      fail($sformatf("GUARD reads %0d after a cfg reset late in its write, the core side completes it", value));
+    cfg_read(A_TIME, value);
+    if (int'(value - time_before) < 50)
+      fail("TIME did not advance across a cfg reset");
+    start_bg(1'b1, A_GUARD, 32'h66);
+    #1;
+    cfg_reset(min_cfg_reset());
+    wait (bg_done);
+    cfg_read(A_GUARD, value);
+    if (value != 32'h55 && value != 32'h66)
+      fail($sformatf("GUARD reads %0d after a cfg reset early in its write", value));
+    cfg_write(A_GUARD, 16);
+    cycles(600);
+    drain("after the domain resets", 8000);
+    check_counters("after the domain resets");
+  endtask
+
+  // ==================================================================
+  // resets at their minimum length from a random state
+
+  bit background_reads = 0;
+
+  task automatic id_reader();
+    bit [31:0] value;
+    int status;
+    while (background_reads) begin
+      cfg_access(1'b0, A_ID, 32'h0, value, status);
+      if (status == CFG_OK && value != ID_VALUE)
+        fail($sformatf("ID reads %08h around a reset", value));
+      if (status == CFG_TIMEOUT)
+        fail("ID read timed out");
+      repeat (rnd_range(1, 12)) @(posedge cfg_clk);
+    end
+  endtask
+
+  task automatic test_reset_minimum();
+    int kinds[$];
+    int kind;
+    int n;
+    int longest;
+    real length;
+    bit [31:0] value;
+    watchdog_us = 500;
+    phase = "random start";
+    longest = 0;
+    for (int c = 0; c < 4; c++) begin
+      delay[c] = rnd_range(40, 220);
+      if (delay[c] > longest)
+        longest = delay[c];
+      rx_period[c] = 10.0 + real'(rnd_range(0, 40)) / 1000.0;
+      gen_len_low[c] = 1;
+      gen_len_high[c] = rnd_range(4, 32);
+      gen_gap_low[c] = rnd_range(2, 20);
+      gen_gap_high[c] = rnd_range(40, 120);
+    end
+    gen_crc_percent = 5;
+    ready_mode = READY_RANDOM;
+    ready_percent = rnd_range(50, 100);
+    cfg_write(A_GUARD, rnd_range(0, 64));
+    cfg_write(A_HOLD_SPAN, rnd_range(1000, 6000));
+    set_all(R_SAMPLE_INTERVAL, rnd_range(64, 512));
+    manual_target(longest + 420);
+    for (int c = 0; c < 4; c++)
+      model.part_unknown(c, P_LATE);
+    start_traffic(4'hF);
+    background_reads = 1;
+    fork
+      id_reader();
+    join_none
+
+    // core alone, each carrier, cfg alone, all together, core with one carrier
+    kinds = '{0, 1, 2, 3, 4, 5, 6, 7};
+    for (int i = kinds.size() - 1; i > 0; i--) begin
+      int j = rnd_range(0, i);
+      int swap = kinds[i];
+      kinds[i] = kinds[j];
+      kinds[j] = swap;
+    end
+    foreach (kinds[i]) begin
+      kind = kinds[i];
+      cycles(rnd_range(500, 2000));
+      #(real'(rnd_range(0, 199)) / 10.0);
+      n = rnd_range(0, 3);
+      case (kind)
+        0: begin
+          phase = "core reset at its minimum";
+          core_reset(min_core_reset());
+        end
+        1, 2, 3, 4: begin
+          n = kind - 1;
+          phase = $sformatf("carrier %0d reset at its minimum", n);
+          rx_reset(n, min_rx_reset(n), FATE_MAYBE);
+        end
+        5: begin
+          phase = "cfg reset at its minimum";
+          cfg_reset(min_cfg_reset());
+        end
+        default: begin
+          phase = "resets together at their minimum";
+          length = min_core_reset();
+          abandon(0, FATE_MAYBE);
+          abandon(1, FATE_MAYBE);
+          abandon(2, FATE_MAYBE);
+          abandon(3, FATE_MAYBE);
+          for (int c = 0; c < 4; c++)
+            if (kind == 7 || c == n)
+              assert_rx_reset(c);
+          if (kind == 7)
+            assert_cfg_reset();
+          assert_core_reset();
+          #(length);
+          for (int c = 0; c < 4; c++)
+            if (kind == 7 || c == n)
+              release_rx_reset(c);
+          if (kind == 7)
+            cfg_rst_n = 1'b1;
+          release_core_reset();
+        end
+      endcase
+      if (kind == 0 || kind >= 6) begin
+        // the first access after the core reset sees reset values
+        expect_reg(A_GUARD, 16, "GUARD after a core reset");
+        expect_reg(A_CONTROL, 32'hF1, "CONTROL after a core reset");
+        expect_reg(part_reg(rnd_range(0, 3), R_SAMPLE_INTERVAL), 1024, "SAMPLE_INTERVAL after a core reset");
+        expect_reg(A_FS_LEVEL, 0, "FS_LEVEL after a core reset");
+        cfg_write(A_GUARD, rnd_range(0, 64));
+        manual_target(longest + 420);
+        for (int c = 0; c < 4; c++)
+          model.part_unknown(c, P_LATE);
+      end
+      cycles(20);
+      expect_reg(A_STATUS, 32'h20, "STATUS after the resets");
+    end
+    phase = "after the minimum resets";
+    cycles(1500);
+    background_reads = 0;
+    wait (!cfg_busy);
+    drain("after the minimum resets", 10000);
+    check_counters("after the minimum resets");
+  endtask
+
+  // ==================================================================
+  // resets swept across transfers between clocks
+
+  int sweep_held = 0;
+  int sweep_again = 0;
+
+  task automatic sweep_core_reset_read(int offset, bit write);
+    bit [31:0] value;
+    bit [31:0] known;
+    bit acked_before;
+    int status;
+    known = (write ? 32'h2000 : 32'h1000) + 32'(offset);
+    if (!write)
+      cfg_write(A_GUARD, known);
+    align_cfg_edge();
+    start_bg(write, A_GUARD, known);
+    #(real'(offset) * core_period + 1.3);
+    acked_before = cfg_ack;
+    core_reset(min_core_reset());
+    wait (bg_done);
+    value = bg_value;
+    status = bg_status;
+    if (status != CFG_OK)
+      fail($sformatf("access at reset offset %0d ended with status %0d", offset, status));
+    if (!write) begin
+      if (value != known && value != 16)
+        fail($sformatf("read across a core reset at offset %0d returned %08h, expected %08h or 16", offset, value, known));
+      if (acked_before && value != known)
+        fail($sformatf("read acknowledged before the core reset at offset %0d returned %08h", offset, value));
+      if (value == known)
+        sweep_held++;
+      else
+        sweep_again++;
+    end else begin
+      cfg_read(A_GUARD, value);
+      if (value != known && value != 16)
+        fail($sformatf("write across a core reset at offset %0d left GUARD at %08h", offset, value));
+      if (acked_before && value != 16)
+        fail($sformatf("write acknowledged before the core reset at offset %0d survived it (%08h)", offset, value));
+    end
+  endtask
+
+  task automatic sweep_cfg_reset(int offset, bit write);
+    bit [31:0] value;
+    bit [31:0] known;
+    bit [31:0] previous;
+    int status;
+    previous = 32'h3000 + 32'(offset);
+    cfg_write(A_GUARD, previous);
+    known = 32'h4000 + 32'(offset);
+    align_cfg_edge();
+    start_bg(write, A_GUARD, known);
+    #(real'(offset) * core_period + 1.3);
+    cfg_reset(min_cfg_reset());
+    wait (bg_done);
+    value = bg_value;
+    status = bg_status;
+    if (status == CFG_OK && !write && value != previous)
+      fail($sformatf("read completed across a cfg reset at offset %0d with %08h", offset, value));
+    cfg_read(A_GUARD, value);
+    if (write ? (value != previous && value != known) : (value != previous))
+      fail($sformatf("GUARD reads %08h after a cfg reset at offset %0d", value, offset));
+  endtask
+
+  task automatic test_reset_sweep();
+    fragment first;
+    longint edge_mark;
+    bit [31:0] value;
+    watchdog_us = 600;
+    delay = '{40, 50, 60, 70};
+
+    // R10: core reset in each cycle of a register read, then of a write
+    phase = "core reset across a read";
+    for (int k = 0; k < 36; k++)
+      sweep_core_reset_read(k, 0);
+    note($sformatf("reads across a core reset: %0d completed with held data, %0d performed again", sweep_held,
+                   sweep_again));
+    phase = "core reset across a write";
+    for (int k = 0; k < 36; k++)
+      sweep_core_reset_read(k, 1);
+
+    // cfg reset in each cycle of a read and of a write
+    phase = "cfg reset across a read";
+    for (int k = 0; k < 30; k++)
+      sweep_cfg_reset(k, 0);
+    phase = "cfg reset across a write";
+    for (int k = 0; k < 30; k++)
+      sweep_cfg_reset(k, 1);
+
+    // carrier reset swept across the last beats of a fragment and their crossing
+    phase = "carrier reset across a FIFO write";
+    manual_target(300);
+    for (int k = 0; k < 30; k++) begin
+      while (!carriers_idle())
+        @(posedge core_clk);
+      first = make_fragment(1, 1, 1, 1, 0, 7);
+      send_now(1, first);
+      while (current[1] != first)
+        @(posedge core_clk);
+      edge_mark = start_edges[1] + 5;
+      wait (rx_edges[1] >= edge_mark);
+      #(real'(k) * 3.9);
+      make_maybe(first);
+      rx_reset(1, min_rx_reset(1), FATE_MAYBE);
+      void'(far_send(1, make_fragment(1, 2), cycle + 20));
+      cycles(40);
+    end
+    drain("carrier reset sweep", 6000);
+    check_counters("after the carrier reset sweep");
+
+    // core reset swept the same way
+    phase = "core reset across a FIFO write";
+    for (int k = 0; k < 12; k++) begin
+      while (!carriers_idle())
+        @(posedge core_clk);
+      first = make_fragment(2, 1, 1, 1, 0, 7);
+      send_now(2, first);
+      while (current[2] != first)
+        @(posedge core_clk);
+      edge_mark = start_edges[2] + 5;
+      wait (rx_edges[2] >= edge_mark);
+      #(real'(k) * 8.3);
+      core_reset(min_core_reset());
+      manual_target(200);
+      void'(far_send(2, make_fragment(2, 2), cycle + 20));
+      void'(far_send(0, make_fragment(0, 1), cycle + 25));
+      drain("core reset sweep", 3000);
+    end
+    check_counters("after the core reset sweep");
+
+    // R5: core reset while core_clk is stopped, with old data in the core
+    phase = "core reset with core_clk stopped";
+    ready_mode = READY_LOW;
+    for (int n = 0; n < 4; n++)
+      for (int i = 0; i < 6; i++)
+        void'(far_send(n, make_fragment(n, rnd_range(1, 8)), cycle + 10 * i));
+    cycles(700);
+    @(negedge core_clk);
+    core_run = 0;
+    #40;
+    assert_core_reset();
+    #1;
+    if (egr_valid)
+      fail("egr_valid high 1 ns after core_rst_n fell with core_clk stopped");
+    cfg_read(A_STATUS, value);
+    if (value != 32'h21)
+      fail($sformatf("STATUS reads %02h during core reset with core_clk stopped", value));
+    // a whole fragment while core_clk is stopped must be discarded
+    first = make_fragment(3, 2, 1, 1, 0, -1, FATE_LOST);
+    job_q[3].push_back(first);
+    fork
+      begin
+        #600;
+        core_run = 1;
+        #(min_core_reset());
+        release_core_reset();
+      end
+    join_none
+    cfg_read(A_GUARD, value);
+    if (value != 16)
+      fail($sformatf("GUARD reads %0d after core reset with core_clk stopped", value));
+    ready_mode = READY_ALWAYS;
+    cycles(300);
+    manual_target(300);
+    for (int n = 0; n < 4; n++)
+      void'(far_send(n, make_fragment(n, rnd_range(1, 8)), cycle + 5));
+    drain("after core reset with core_clk stopped", 3000);
+    check_counters("after core reset with core_clk stopped");
+  endtask
+
+  // ==================================================================
+  // main
+
+  initial begin
+    string text;
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed) == 0)
+      seed = 1;
+    if ($value$plusargs("period_ns=%s", text))
+      core_period = text.atoreal();
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng_state == 0)
+      rng_state = 1;
+    core_high = real'(int'(core_period * 500.0)) / 1000.0;
+    core_low = core_period - core_high;
+    fork
+      core_clock();
+      cfg_clock();
+    join_none
+    for (int n = 0; n < 4; n++) begin
+      automatic int c = n;
+      fork
+        carrier_run(c);
+      join_none
+    end
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "errors": test_errors();
+      "overflow": test_overflow();
+      "order": test_order();
+      "target_rate": test_target_rate();
+      "target_live": test_target_live();
+      "gap": test_gap();
+      "registers": test_registers();
+      "reset_domains": test_reset_domains();
+      "reset_minimum": test_reset_minimum();
+      "reset_sweep": test_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    phase = "end";
+    if (model.ambiguous > 0)
+      fail($sformatf("%0d expectations were ambiguous", model.ambiguous));
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #1000;
+    while ($realtime < watchdog_us * 1000.0)
+      #1000;
+    fail($sformatf("watchdog after %0.0f us in %s", watchdog_us, phase));
+    finish_run();
+  end
+
+endmodule
