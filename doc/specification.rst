@@ -239,9 +239,11 @@ carrier number. For the carrier being forwarded, the candidate is the
 header behind its current fragment. The choice is made in the cycle in
 which the current fragment's last word leaves, and needs only the matrix,
 the valid bits, a one-hot select and the head update. If the order is
-cyclic, which can happen only when candidates lie more than half the
-timestamp range apart, the lowest-numbered valid carrier goes first and
-``CYCLIC`` counts it.
+cyclic, which can happen only when candidates lie half the timestamp
+range apart or more, the lowest-numbered valid carrier goes first and
+``CYCLIC`` counts it. Each pair is compared once: carrier j goes before a
+lower carrier i only when ``ts_j - ts_i`` is negative as a signed 32-bit
+number.
 
 A fragment is forwarded whole, header first, one word per cycle. The merge
 stalls while the frame store is full (``MERGE_STALLS``).
@@ -257,8 +259,8 @@ the carrier it has just forwarded may still have a header behind its last
 word that is not yet in the order matrix. This costs at most one idle cycle
 when staging runs empty and none under backlog.
 
-Timestamps exactly half the range apart compare as "before" in both
-directions, so the lower carrier goes first.
+Timestamps exactly half the range apart therefore leave the lower
+carrier first.
 
 Frame store
 ~~~~~~~~~~~
