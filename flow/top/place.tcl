@@ -1,0 +1,40 @@
+# Repair and detailed placement of the top
+source [file dirname [info script]]/setup.tcl
+load_stage scan
+
+set_dont_use $dont_use_cells
+
+# The partial blockages of the spine and the port rows guide only the global
+# placer. The legalizer takes minutes with them instead of seconds.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout, with the buffers for the long spine wires
+repair_design
+
+# Buffers on nets that pass a partition can land on it, far from any row.
+detailed_placement -max_displacement {1000 300}
+optimize_mirroring
+
+# Setup at placement, judged with the placement parasitics
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+
+detailed_placement -max_displacement {1000 300}
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage place

@@ -1,0 +1,59 @@
+# Settings of the top's stages
+
+# outline
+set aspect_ratio 5.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# About 400 wires cross the spine just west of the middle. Metal3 and Metal5
+# give 2.38 tracks/um each, 3.21/um after the global-route adjustments below,
+# and at half of that the wires need 249 um, which is 66 rows. The placed top
+# has 568 there, 73% of those tracks, and routes globally without overflow.
+set spine_height 249.48
+
+# Three rows along the south edge, under the partitions' halos, hold the
+# carrier ports' input buffers right under the partition pins.
+set port_rows 11.34
+
+# Of the west entry region, only a column beside the west pins takes cells:
+# the register port, cfg_clk logic and the clock and reset entry. The rest is
+# what the 5:1 strip leaves over, and it is kept free so that the core's
+# registers stay in the middle section.
+set entry_open 40.0
+
+# Plain channels between partitions, and between a partition and the middle
+set partition_channel 20.0
+
+# Middle section, west to east: FS0 and FS1 stand on end with their pins to
+# the east, the merge band, then FS2 and FS3 with their pins to the west. The
+# channel between FS0 and FS1 (and FS3 and FS2) holds the hold delay cells,
+# ties and buffers of the outer macro's pin edge.
+set sram_channel 40.0
+
+# density of the band's cells, with 15% growth for scan, repair and the tree
+set band_density 0.5
+
+# keep-out around every macro, for pin access and the TopMetal1 straps
+set macro_halo 10.0
+
+# Repeaters, broadcast registers and the clock trunk only, in the spine over
+# the partitions
+set spine_max_density 15.0
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set supply_layer TopMetal1
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# power grid
+set strap_width 2.2
+set strap_pitch 75.6
+
+# placement
+set place_density 0.55
+
+# scan
+set scan_chains 4
+set scan_balance 0.10
+set scan_first_port 16
