@@ -19,9 +19,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "brx_carrier"
-lef = "build/brx_carrier/views/brx_carrier.lef"
+lef = "build/brx_carrier/brx_carrier.lef"
 gds = "build/brx_carrier/final.gds"
-lib = { slow = "build/brx_carrier/views/brx_carrier_slow.lib", fast = "build/brx_carrier/views/brx_carrier_fast.lib" }
+lib = { slow = "build/brx_carrier/brx_carrier_slow.lib", fast = "build/brx_carrier/brx_carrier_fast.lib" }
 
 # Shift-mode budgets of our own: the tester's pins, at the 40 ns scan clock
 [[timing.port]]

@@ -37,11 +37,33 @@ modes = ["func"]
 output_ns = [0.0, 6.5]
 
 [[timing.port]]
-name = ["out_credit", "tb_time*", "dly_target*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+name = ["out_credit", "tb_time*", "dly_target*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "core_rst_n", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["dly_max*", "dly_valid", "reg_ack", "reg_rdata*"]
+name = ["dly_max*", "dly_valid", "reg_ack", "reg_rdata*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
+
+# Shift: the scan ports at the tester's budget, every other port loose, at
+# the 40 ns scan clock
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["core_rst_n", "rx_data*", "rx_frame", "out_credit", "tb_time*", "dly_target*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["out_valid", "out_sof", "out_data*", "dly_max*", "dly_valid", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
