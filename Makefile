@@ -43,12 +43,14 @@ check-early: carrier-place top-synth
 	signoff run signoff/brx_carrier.toml --early $(BUILD)/brx_carrier/3_place.odb --out $(CI_OUT)/brx_carrier.early
 	signoff run signoff/brx.toml --early $(BUILD)/brx/synth.v --out $(CI_OUT)/brx.early
 
+CARRIER_CHECK = env CHECK_LEVEL=brx_carrier CHECK_ODB=$(BUILD)/brx_carrier/3_place.odb \
+                CHECK_SIZING_ODB=$(BUILD)/brx_carrier/2_floorplan.odb \
+                openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
 check-floorplan: carrier-place
-	env CHECK_LEVEL=brx_carrier CHECK_ODB=$(BUILD)/brx_carrier/3_place.odb CHECK_SETTINGS=flow/carrier/config.mk \
-	    openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
-	! env CHECK_LEVEL=brx_carrier CHECK_ODB=$(BUILD)/brx_carrier/3_place.odb \
-	    CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
-	    openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+	env CHECK_SETTINGS=flow/carrier/floorplan.tcl $(CARRIER_CHECK)
+	! env CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl $(CARRIER_CHECK) > $(CI_OUT)/floorplan_bad.log 2>&1
+	grep -q "outside Metal1 to Metal5\|TopMetal2" $(CI_OUT)/floorplan_bad.log
 
 $(CI_OUT):
 	mkdir -p $@

@@ -129,6 +129,9 @@ set halo_setting [setting macro_halo]
 if {$halo_setting eq ""} {
     set halo_setting [lindex [setting macro_place_halo] 0]
 }
+if {$halo_setting eq ""} {
+    set halo_setting [setting halo]
+}
 if {$level eq "brx" && ($halo_setting eq "" || $halo_setting <= 0)} {
     fail "the settings give no macro halo"
 }
@@ -137,15 +140,24 @@ set before $failures
 set halo_boxes {}
 foreach inst $macros {
     set halo [$inst getHalo]
+    set box [$inst getBBox]
     if {$halo eq "NULL"} {
-        fail "macro [$inst getName] has no halo"
+        # A keep-out made by cut rows alone: the rows and cells checks below
+        # then hold it to the settings' width.
+        if {$halo_setting eq "" || $halo_setting <= 0} {
+            fail "macro [$inst getName] has no halo, and the settings give none"
+            continue
+        }
+        set width [expr {round($halo_setting * [$block getDbUnitsPerMicron])}]
+        lappend halo_boxes [list [$inst getName] \
+            [expr {[$box xMin] - $width}] [expr {[$box yMin] - $width}] \
+            [expr {[$box xMax] + $width}] [expr {[$box yMax] + $width}]]
         continue
     }
     set widths [list [um [$halo xMin]] [um [$halo yMin]] [um [$halo xMax]] [um [$halo yMax]]]
     if {$halo_setting ne "" && [tcl::mathfunc::min {*}$widths] < $halo_setting - 1e-6} {
         fail "macro [$inst getName] has a halo of [tcl::mathfunc::min {*}$widths] um, less than $halo_setting"
     }
-    set box [$inst getBBox]
     lappend halo_boxes [list [$inst getName] \
         [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
         [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
@@ -421,6 +433,14 @@ if {$level eq "brx"} {
                 fail "[$inst getName] is [$inst getOrient], not $orient"
             }
         }
+    }
+    # The outline is sized at the floorplan, before placement adds buffers,
+    # so utilization is judged on CHECK_SIZING_ODB where one is given.
+    if {[info exists ::env(CHECK_SIZING_ODB)]} {
+        set placed_block $block
+        set sizing_db [odb::dbDatabase_create]
+        odb::read_db $sizing_db $::env(CHECK_SIZING_ODB)
+        set block [[$sizing_db getChip] getBlock]
     }
     set core [$block getCoreArea]
     set free [expr {[um [$core dx]] * [um [$core dy]]}]

@@ -1,0 +1,77 @@
+Runs
+====
+
+Every run that decided something, in the order it was made. Figures are at
+the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, with
+ideal clocks before the tree. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - c1
+     - ``brx_carrier``, depth 16
+     - detailed placement
+     - +1.025
+     - 0
+     - +0.031
+     - not routed
+     - not run
+     - 363k um2 placed, die 978.7 x 1013.0 um
+   * - h1
+     - ``brx_carrier``, depth 8, 12, 16, 32
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,651 / 14,918 / 15,345 / 16,164 cells
+   * - c2
+     - ``brx_carrier``, depth 12
+     - detailed placement
+     - +1.076
+     - 0
+     - +0.073
+     - not routed
+     - not run
+     - 351k um2 placed, die 978.7 x 990.4 um
+   * - t1
+     - ``brx``
+     - detailed placement
+     - -0.94
+     - -4.45
+     - not judged
+     - 5,244 (trial global route)
+     - not run
+     - 
+   * - t2
+     - ``brx``
+     - detailed placement
+     - -2.16
+     - -3.49
+     - not judged
+     - 
+     - not run
+     - 
+   * - t3
+     - ``brx``
+     - detailed placement
+     - -0.13
+     - -0.15
+     - not judged
+     - 0.0%, 3 gcells (trial global route)
+     - not run
+     - 483k um2 placed, die 6426.2 x 1285.2 um
+
+Records: ``carrier_place.rst`` (c1, h1, c2) and ``top_place.rst`` (t1 to
+t3). The top's overflow figures come from global routes run on the placed
+database outside the committed flow, which ends at placement.
