@@ -32,7 +32,7 @@ cover it. Where that test does not exist yet, the last column says so.
      - serious
      - ``dly_max`` adds the time of a 33-word fragment at the measured word
        period (``4 * WORD_PERIOD + WORD_PERIOD / 8``).
-     - bench run ``target`` at 100 MHz and 50 MHz
+     - bench run ``target_rate`` at 100 MHz and 50 MHz
    * - R3
      - A corrupted timestamp that passes the CRC, 2^30 ahead or behind,
        wedges one carrier or raises the target of all four.
@@ -47,7 +47,7 @@ cover it. Where that test does not exist yet, the last column says so.
      - serious
      - The history and ``dly_valid`` are cleared by the carrier's reset and
        after ``SAMPLE_TIMEOUT`` ticks with no sample.
-     - bench run ``target``
+     - bench run ``target_live``
    * - R5
      - Registered ``scan_mode`` and ``scan_en`` at the partition boundary
        end up in chains and flip during shift. A registered core reset
@@ -55,21 +55,23 @@ cover it. Where that test does not exist yet, the last column says so.
      - serious
      - ``core_rst_n``, ``scan_mode`` and ``scan_en`` are exempt from the
        boundary rule. The partition's one-flop reset stage clears at once.
-     - bench run ``reset_core``; scan shift simulation (not yet written)
+     - bench run ``reset_sweep`` (core reset with ``core_clk`` stopped);
+       scan shift simulation (not yet written)
    * - R6
      - A 120 um spine gives fewer tracks than the 370 to 430 wires that
        pass just west of the middle.
      - serious
      - The spine is sized from its wire count at no more than half of the
        Metal3 and Metal5 tracks.
-     - top global route (not yet run)
+     - trial global route of the placed top, run t3 (0.0% overflow); the
+       committed flow does not route the top yet
    * - R7
      - The middle section could not hold FS0 beside FS1, nor four stacked
        SRAMs with routable halos under the spine.
      - serious
      - The middle section is widened and the frame store arranged around a
        central band. S3 changed the arrangement again.
-     - top floorplan and global route (not yet run)
+     - top floorplan and placement, runs t1 to t3
    * - R8
      - A target that reaches P0 a cycle later than P1 releases carrier 1
        first on a drop of the target, against the tie rule.
@@ -81,13 +83,13 @@ cover it. Where that test does not exist yet, the last column says so.
        0xFFFFFFFE.
      - minor
      - Maximum and minimum are taken relative to the newest sample.
-     - bench run ``order`` (wrap)
+     - bench run ``target_live`` (samples across zero)
    * - R10
      - A core reset 15 ns after the core side raised its acknowledge clears
        the read data that the ``cfg_clk`` side is about to take.
      - minor
      - The core side's read-data register has no reset.
-     - bench run ``reset_core``
+     - bench run ``reset_sweep`` (core reset in each cycle of a read)
    * - R11
      - The latency count of the plan was off by one.
      - minor
@@ -118,7 +120,7 @@ cover it. Where that test does not exist yet, the last column says so.
        least the smallest valid ``dly_max`` plus ``HOLD_SPAN``. With none
        valid it holds, and ``dly_target_valid`` (a new partition port)
        stops releases until a target exists.
-     - bench run ``target`` (quiet period)
+     - bench run ``target_live`` (quiet period)
    * - S3
      - FS0 and FS1 at the north edge block the spine's turn into the
        merge band, leaving about 130 um for 775 wires.
@@ -126,7 +128,7 @@ cover it. Where that test does not exist yet, the last column says so.
      - The four frame-store SRAMs stand on end from the south edge of the
        middle section with pins toward the band, so the spine passes above
        them along the whole strip.
-     - top floorplan and global route (not yet run)
+     - top placement and trial global route, runs t1 to t3
    * - S4
      - An 8,192-cycle sample limit is wider than the line. One accepted
        sample 6,000 cycles low raises the target beyond what every line
