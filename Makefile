@@ -18,6 +18,7 @@ all: carrier-place top-place
 -include flow/top/top.mk
 -include model/model.mk
 -include tb/bench.mk
+-include scripts/own_checks.mk
 
 # CI: function checks, the partition through placement, early sign-off on
 # both levels, and our own floorplan and constraint gates
@@ -27,7 +28,7 @@ CI_PLACE_CHECK = env CI_ODB=$(BUILD)/brx_carrier/3_place.odb openroad -no_init -
 
 .PHONY: check check-function check-flow check-early check-floorplan
 
-check: check-function check-flow check-early check-floorplan
+check: check-function check-flow check-early check-floorplan x-check scan-sim-carrier
 
 check-function:
 	signoff run signoff/brx_carrier.toml --only lock,design,bench,mutants --out $(CI_OUT)/brx_carrier

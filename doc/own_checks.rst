@@ -1,0 +1,156 @@
+Scan shift and reset state checks
+=================================
+
+The flow stitches four scan chains in each partition and four in the top,
+after global placement, with a lockup latch wherever a chain passes from
+one clock tree to another. Sign-off does not trace the chains, and the
+testbench runs in two states (Verilator), so two of our own checks cover
+what they leave. ``make scan-sim`` shifts a pattern through every chain of the
+placed netlists, and ``make x-check`` runs the RTL in four-state Icarus
+through the resets and looks for unknown outputs. Each check also runs on a
+broken input and must fail there. Both write under ``build/own_checks/``.
+
+Scan shift
+----------
+
+``scripts/scan_sim.sh`` reads a placed database in OpenROAD
+(``scripts/scan_sim.tcl``), writes its netlist with ``write_verilog`` and
+traces every chain from ``scan_in`` to ``scan_out``. A step of the trace
+goes from a net to the ``SCD`` pin of the next scan cell, to the ``D`` pin of
+a lockup latch (``sg13g2_dllrq_1``) or to the chain's ``scan_out`` port,
+through any buffers, delay cells and inverters on the way. A net that leads
+to more than one of these, or to none, or a cell that is reached twice,
+stops the check. The trace gives each chain's length and polarity, which
+the testbench (``scripts/scan_shift_tb.v``) then expects.
+
+The testbench holds the level in shift mode: ``scan_mode`` and ``scan_en``
+high, every reset inactive, ``core_clk`` at 40 ns (25 MHz) and ``rx_clk``
+and ``cfg_clk`` low, because ``scan_mode`` selects ``core_clk`` at their
+muxes. Each chain gets its own pseudo-random sequence (PRBS31) for the
+longest chain's length plus 256 cycles. The bit seen on ``scan_out`` in
+cycle n must equal the bit driven on ``scan_in`` in cycle n minus the
+chain's length, and be neither X nor Z, for every n from the length on. A
+chain that fails is searched for the delay that it does give, which
+usually names the fault.
+
+Inputs change a quarter period before the rising edge, after the falling
+edge. Chain 0 of the partition starts with the 153 cells of the FIFO's write
+side (storage, write pointer, read-pointer synchronizer and the carrier's
+reset synchronizer), which are clocked on the falling edge of ``rx_clk``.
+A falling-edge cell at the head of a chain takes its bit half a cycle
+after the input changes. With this timing it does so in the same cycle as a rising-edge
+cell would, and the chain gives its input back after exactly its 831 cells.
+When we changed the inputs just after the rising edge instead, the same
+chain gave the pattern back after 830 cycles. A tester program must use
+the first timing or count the chain one shorter.
+
+The netlist runs on the kit's cell models (``-DFUNCTIONAL`` for the SRAM).
+In zero delay, a flop behind a clock tree sees its clock a few events late
+and can take the bit that its neighbour has just shifted. The script
+therefore gives every flop and latch output of a run-time copy of the cell
+models a delay of 0.1 ns. The placed databases have no tree yet, and the
+partition also passed with the unchanged models. The kit's
+``sg13g2_slgcp_1`` model simulates in Icarus as it is, so we wrote no
+model of our own.
+
+At the top, the partitions are empty modules written from their abstract,
+so only the top's own chains (``scan_in[19:16]``) are shifted there.
+
+The broken input is a second netlist from the same session. The cell after
+the middle of the first chain takes its ``SCD`` from the net that feeds the
+middle cell, so the middle cell drops out and the chain is one cell
+shorter. The make target runs it and requires that chain to fail.
+
+========================= ===== ===== ============= ======= ====== ======== ======
+database                  chain cells falling edge  lockups shifts compared result
+========================= ===== ===== ============= ======= ====== ======== ======
+brx_carrier/3_place.odb   0     831   153           1       1088   257      pass
+brx_carrier/3_place.odb   1     831   0             0       1088   257      pass
+brx_carrier/3_place.odb   2     831   0             0       1088   257      pass
+brx_carrier/3_place.odb   3     832   0             0       1088   256      pass
+brx/place.odb             16    1225  0             1       1481   256      pass
+brx/place.odb             17    1225  0             0       1481   256      pass
+brx/place.odb             18    1224  0             0       1481   257      pass
+brx/place.odb             19    1225  0             0       1481   256      pass
+========================= ===== ===== ============= ======= ====== ======== ======
+
+The databases are ``build/brx_carrier/3_place.odb`` and
+``build/brx/place.odb``. The traced lengths agree with the stitching logs
+(3,325 cells in the partition and 4,899 at the top), and no chain is
+inverted. The chains of a level differ by one cell, well inside the 10%
+that the specification allows. One run took 12 to 17 s for the partition
+and 22 to 28 s for the top, nearly all of it in Icarus.
+
+============================================================ ======================================================
+broken input                                                 result
+============================================================ ======================================================
+partition, ``u_header_check/out_data[28]`` bypassed          chain 0 fails, 125 of 257 bits wrong, back after 830
+top, ``u_core_regs.u_aborted.value[11]`` bypassed            chain 16 fails, 124 of 256 bits wrong, back after 1224
+============================================================ ======================================================
+
+The shift leaves out the following:
+
+* capture, and every path that shift mode does not use;
+* the routed netlist and the clock tree, since the check runs on the placed
+  databases, and timing, since the models have no delays beyond the 0.1 ns;
+* the partitions' chains as seen from the top ports (``scan_in[15:0]``),
+  which are checked in the partition's own netlist only;
+* that ``scan_mode`` and ``scan_en`` reach no chain cell, and that no chain
+  ends on a synchronizer's first stage. Sign-off's crossing check covers
+  the second rule.
+
+Reset state
+-----------
+
+``scripts/x_check.sh`` builds ``rtl/`` in Icarus (``-g2012``) with the
+kit's cell and SRAM models and runs ``scripts/x_check_tb.v``. Every state
+element starts unknown. All clocks run from the start: ``core_clk`` at
+8.5106 ns, ``cfg_clk`` at 20 ns and ``rx_clk0`` to ``rx_clk3`` at 10.0,
+10.1, 12.5 and 20.0 ns. The inputs stay idle (no strobe, no register
+request, ``egr_ready`` high, scan off).
+
+Every reset is asserted together and held for exactly its minimum length
+from the specification's reset table. With these clocks, 16 ``core_clk``
+cycles bound every one, so each is held 136.18 ns. After 200 core cycles,
+each reset is applied again alone at its minimum length (``core_rst_n``,
+``rx_rst_n0`` to ``rx_rst_n3``, then ``cfg_rst_n``), with 100 core cycles
+after each. The outputs are sampled on every falling edge of their clock
+from the end of the first reset to the end of the run.
+
+We count ``egr_valid``, ``egr_last``, ``egr_keep`` and ``cfg_ack`` as control
+outputs, with ``scan_out``. The switch and the processor sample them in
+every cycle, so an unknown there can start a false transfer or frame a
+word wrongly, and each of them must be 0 or 1 in every sample.
+``egr_data`` and ``cfg_rdata`` are data, read only with ``egr_valid`` or
+``cfg_ack`` high. They fail the check only when they are unknown while
+qualified, and are otherwise counted.
+
+====================================== ================ ================ =======================
+run                                    core_clk samples cfg_clk samples  unknown samples
+====================================== ================ ================ =======================
+all resets                             895              381              0 (data 0)
+``core_rst_n`` left out at the start   895              381              199, check fails
+``cfg_rst_n`` left out at the start    895              381              0 (``cfg_rdata`` 332)
+``rx_rst_nN`` left out, each N         895              381              0 (data 0)
+====================================== ================ ================ =======================
+
+Building and running take about 1 s. Without the first ``core_rst_n``,
+``egr_valid``, ``egr_last`` and ``egr_keep`` are unknown from the first sample
+(144.67 ns) until the later core reset clears them, and the make target
+requires this failure. The check does not see a missing carrier reset,
+because core reset clears both sides of each FIFO and the idle beats fill
+the capture flops within a few ``rx_clk`` cycles. Nor does it see a
+missing ``cfg_rst_n`` at ``cfg_ack``. Icarus takes the default branch of the
+handshake's ``case`` on an unknown state, and that branch lowers
+``cfg_ack`` and returns to idle, so only ``cfg_rdata`` stays unknown until
+the later ``cfg_rst_n``.
+
+The reset check leaves out the following:
+
+* any unknown that four-state simulation hides. An ``if`` or ``case`` on an
+  unknown value takes one branch in Icarus, so a pass does not prove that
+  every flop that needs a reset has one;
+* the netlists, which are not simulated in four states;
+* traffic, register accesses and resets in the middle of a transfer, which
+  the testbench covers in two states;
+* other clock phases and rates, and scan mode.

@@ -1,0 +1,31 @@
+# Own checks: scan shift through every chain, and unknown outputs after reset
+
+OWN_CHECKS := $(BUILD)/own_checks
+
+.PHONY: scan-sim scan-sim-carrier scan-sim-top x-check
+
+# With SCAN_SIM_FLOW empty the shift reads the databases that are there and
+# asks the flow for none.
+SCAN_SIM_FLOW ?= 1
+
+scan-sim: scan-sim-carrier scan-sim-top
+
+# Each level must pass on its stitched netlist and fail on a copy in which
+# one cell of its first chain is bypassed.
+scan-sim-carrier: $(if $(SCAN_SIM_FLOW),carrier-place)
+	scripts/scan_sim.sh brx_carrier $(BUILD)/brx_carrier/3_place.odb $(OWN_CHECKS)/scan_carrier
+	! scripts/scan_sim.sh brx_carrier $(BUILD)/brx_carrier/3_place.odb $(OWN_CHECKS)/scan_carrier bad \
+	    > $(OWN_CHECKS)/scan_carrier_bad.log 2>&1
+	grep -q '^chain 0: FAIL.*comes back after' $(OWN_CHECKS)/scan_carrier/netlist_bad.sim.log
+
+scan-sim-top: $(if $(SCAN_SIM_FLOW),top-place)
+	scripts/scan_sim.sh brx $(BUILD)/brx/place.odb $(OWN_CHECKS)/scan_top
+	! scripts/scan_sim.sh brx $(BUILD)/brx/place.odb $(OWN_CHECKS)/scan_top bad \
+	    > $(OWN_CHECKS)/scan_top_bad.log 2>&1
+	grep -q '^chain 16: FAIL.*comes back after' $(OWN_CHECKS)/scan_top/netlist_bad.sim.log
+
+# The run must fail when core_rst_n is left out of the first assertion.
+x-check:
+	scripts/x_check.sh $(OWN_CHECKS)/x_check
+	! scripts/x_check.sh $(OWN_CHECKS)/x_check core_rst_n > $(OWN_CHECKS)/x_check_bad.log 2>&1
+	grep -q '^control outputs unknown: [1-9]' $(OWN_CHECKS)/x_check/x_check_core_rst_n.log
