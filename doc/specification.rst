@@ -259,9 +259,6 @@ the carrier it has just forwarded may still have a header behind its last
 word that is not yet in the order matrix. This costs at most one idle cycle
 when staging runs empty and none under backlog.
 
-Timestamps exactly half the range apart therefore leave the lower
-carrier first.
-
 Frame store
 ~~~~~~~~~~~
 

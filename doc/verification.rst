@@ -145,7 +145,11 @@ run                             what it checks                                  
                                 exactly (33-word fragments at 1000 on carriers 2 and 3,
                                 carrier 0 at 1001 to 1041, carrier 1 at 1035). Equal
                                 timestamps on all four carriers. The target dropped
-                                while equal timestamps wait on every carrier.
+                                while equal timestamps wait on every carrier. Each
+                                counterexample of the pipeline model, lined up cycle
+                                for cycle, with and without frame-store stalls. A
+                                cyclic order (B, B+2^31, B+2^30 on carriers 0 to 2):
+                                carrier 0 first and ``CYCLIC`` counts one.
 ``test=target_rate``            33-word fragments on carrier 3 and two-word fragments    R2
                                 elsewhere, equal timestamps in every group, at 100 MHz
                                 and with carrier 3 at 50 MHz. ``WORD_PERIOD`` (37 to 38,
@@ -240,9 +244,7 @@ The bench takes these readings where the documents leave a choice.
 Not covered
 -----------
 
-The merge's cyclic order (``CYCLIC``) needs candidates more than half the
-timestamp range apart in staging at once, which only a stalled merge and
-three target changes can arrange. No run does it, so ``CYCLIC`` is only
-checked to stay zero. Saturating counters, a change of ``SAMPLE_INTERVAL``
-restarting the tick counter, and the scan chains are not exercised by this
-bench.
+Saturating counters, a change of ``SAMPLE_INTERVAL`` restarting the tick
+counter, and the scan chains are not exercised by this bench. The extra
+credit that the message model catches runs between the top and the
+partitions, so no port shows it.

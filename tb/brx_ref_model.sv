@@ -113,6 +113,9 @@ package brx_ref_pkg;
     longint sent_cycle = -1;
     bit survived = 0;
     string label = "";
+    // placed behind every pending fragment, where the compare of stamps far
+    // apart can not place it
+    bit order_last = 0;
 
     function new(int unsigned id, int carrier, int length, bit sop, bit eop, bit [5:0] index,
                  bit [2:0] last_bytes, fate_t fate);
@@ -360,6 +363,10 @@ package brx_ref_pkg;
 
     function void insert_pending(fragment f);
       int i = pending.size();
+      if (f.order_last) begin
+        pending.push_back(f);
+        return;
+      end
       while (i > 0 && goes_first(f, pending[i - 1]))
         i--;
       pending.insert(i, f);

@@ -262,6 +262,7 @@ module brx_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_PULSE = 3;
+  localparam int READY_FROM = 4;
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   longint pulse_cycle = -1;
@@ -272,6 +273,7 @@ module brx_tb;
       READY_ALWAYS: egr_ready = 1'b1;
       READY_RANDOM: egr_ready = (rnd() % 100) < 32'(ready_percent);
       READY_PULSE: egr_ready = (cycle == pulse_cycle);
+      READY_FROM: egr_ready = (cycle >= pulse_cycle);
       default: egr_ready = 1'b0;
     endcase
   end
@@ -1296,6 +1298,236 @@ module brx_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // merge pipeline cases: fragments whose release condition first holds in
+  // a chosen cycle, and frame-store stalls
+
+  typedef struct {
+    int carrier;
+    int due;
+    int length;
+  } due_fragment_t;
+
+  int case_wait = 300;
+  localparam int STALL_RESUME_LOW = 3;
+  localparam int STALL_RESUME_HIGH = 5;
+
+  // Stamped at its far-end send time and sent then, so its delay sample is
+  // the carrier's own. Cycle zero + due is where its release condition first
+  // holds under the manual target of case_wait.
+  function automatic void send_due(due_fragment_t d, longint zero, string label);
+    fragment f;
+    longint due = zero + d.due;
+    f = make_fragment(d.carrier, d.length, 1, 1, 0, 7);
+    f.ts = farend_ts(due - case_wait);
+    f.ts_fixed = 1;
+    f.label = label;
+    void'(far_send(d.carrier, f, due - case_wait));
+  endfunction
+
+  // Brings the frame store to target words with egress held and nothing
+  // left in the merge. At 2047 fs_ready is low. A filler of 2047 - level
+  // words always passes the merge whole, whatever gaps it has.
+  task automatic fill_store(int n, int target, string what);
+    bit [31:0] level;
+    bit [31:0] again;
+    int words;
+    int length;
+    longint deadline = cycle + 30000;
+    ready_mode = READY_LOW;
+    for (int c = 0; c < 4; c++)
+      model.part_unknown(c, P_LATE);
+    forever begin
+      wait_carriers_idle();
+      do begin
+        cfg_read(A_FS_LEVEL, level);
+        cycles(case_wait + 40);
+        cfg_read(A_FS_LEVEL, again);
+      end while (again != level && cycle < deadline);
+      if (level >= target || cycle >= deadline)
+        break;
+      words = target - int'(level);
+      // one word short: let one payload word leave egress first
+      if (words == 1) begin
+        pulse_cycle = cycle + 2;
+        ready_mode = READY_PULSE;
+        cycles(8);
+        ready_mode = READY_LOW;
+        continue;
+      end
+      // whole fragments on every carrier first, the rest on carrier n
+      while (words > 200) begin
+        for (int c = 0; c < 4; c++)
+          send_now(c, make_fragment(c, 32, 1, 1, 0, 7));
+        words -= 4 * 33;
+      end
+      while (words > 0) begin
+        length = (words > 33) ? 33 : words;
+        if (words - length == 1)
+          length = words - 2;
+        send_now(n, make_fragment(n, length - 1, 1, 1, 0, 7));
+        words -= length;
+      end
+    end
+    if (level != target)
+      fail($sformatf("%s: FS_LEVEL reads %0d, the stall case needs %0d", what, level, target));
+  endtask
+
+  // One case: the fragments in list, due relative to cycle zero. With
+  // resume >= 0 the frame store holds level words at zero, with egress held
+  // until cycle zero + resume, and fs_ready is high a fixed number of cycles
+  // after that.
+  task automatic due_case(string label, due_fragment_t list[$], int resume = -1, int level = 2047);
+    longint zero;
+    int count[4] = '{0, 0, 0, 0};
+    if (resume >= 0)
+      fill_store(3, level, label);
+    zero = cycle + case_wait + 20;
+    foreach (list[i]) begin
+      send_due(list[i], zero, $sformatf("%s c%0d.%0d", label, list[i].carrier, count[list[i].carrier]));
+      count[list[i].carrier]++;
+    end
+    if (resume >= 0) begin
+      pulse_cycle = zero + resume;
+      ready_mode = READY_FROM;
+    end
+    wait_cycle(zero + 80);
+  endtask
+
+  function automatic due_fragment_t due_at(int n, int due, int length = 1);
+    due_fragment_t d;
+    d.carrier = n;
+    d.due = due;
+    d.length = length;
+    return d;
+  endfunction
+
+  // The pipeline model's counterexamples, mid-run with every credit in the
+  // partitions. Cycle 0 is the cycle in which carrier 0's first fragment
+  // becomes due, and every fragment has one payload word unless a length is
+  // given. Each case must leave in stamp order.
+  task automatic pipeline_cases();
+    due_fragment_t list[$];
+    int resume;
+    phase = "pipeline cases";
+    manual_target(case_wait);
+    ready_mode = READY_ALWAYS;
+
+    // hold at the last word, which has just arrived (pipeline_no_fresh)
+    list = '{due_at(0, 0), due_at(0, 1), due_at(1, 1)};
+    due_case("last word fresh", list);
+
+    // hold one cycle later, the header behind it has just arrived
+    // (pipeline_no_watch)
+    list = '{due_at(0, 0), due_at(0, 2), due_at(1, 2)};
+    due_case("header behind fresh", list);
+
+    // hold at the last word with the header right behind it, both just
+    // arrived, after a choice made while another fragment ended
+    // (pipeline_no_second)
+    list = '{due_at(0, 0), due_at(0, 3), due_at(1, 2), due_at(1, 2)};
+    due_case("second word fresh", list);
+
+    // hold after an idle choice whose carrier had a second header queued
+    // (pipeline_no_recheck)
+    list = '{due_at(0, 0), due_at(0, 1), due_at(1, 0), due_at(1, 0)};
+    due_case("recheck", list);
+    drain("pipeline cases without stalls");
+
+    // The stall cases hold egress until the frame store is full or nearly
+    // so. Egress then starts in three neighbouring cycles, one of which ends
+    // the stall in the trace's cycle.
+    phase = "pipeline stall cases";
+    for (resume = STALL_RESUME_LOW; resume <= STALL_RESUME_HIGH; resume++) begin
+      // staging as deep as the loop, stall in cycles 4 to 9 (pipeline_depth6)
+      list = '{due_at(0, 0), due_at(0, 0), due_at(0, 0), due_at(0, 0), due_at(1, 11)};
+      due_case($sformatf("depth %0d", resume), list, resume + 10);
+
+      // equal stamps released together, stall in cycles 4 to 7
+      // (pipeline_depth6_tie)
+      list = '{due_at(0, 0), due_at(0, 0), due_at(0, 0), due_at(0, 0), due_at(1, 9)};
+      due_case($sformatf("tie %0d", resume), list, resume + 8);
+
+      // a loop one cycle longer than the RTL's with staging as deep as it
+      // (pipeline_loop7). Carrier 0's first fragment leaves in cycles 4 and
+      // 5, then the store is full until cycle 11.
+      list = '{due_at(0, 0), due_at(0, 0), due_at(0, 0), due_at(0, 0), due_at(0, 0), due_at(1, 14)};
+      due_case($sformatf("loop %0d", resume), list, resume + 12, 2046);
+
+      // four headers queued on carrier 1 behind a stalled fragment of
+      // carrier 0 (pipeline_queue3). The store has room for three words, so
+      // carrier 0's fragment stalls after its second payload word.
+      list = '{due_at(0, 0, 4), due_at(1, 0), due_at(1, 0), due_at(1, 0), due_at(1, 0)};
+      due_case($sformatf("queue %0d", resume), list, resume + 16, 2045);
+    end
+    ready_mode = READY_ALWAYS;
+    drain("pipeline stall cases");
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+  endtask
+
+  // Three candidates at once with stamps B, B + 2^31 and B + 2^30 on carriers
+  // 0, 1 and 2. They can never be due together under one target, so they
+  // are released one at a time by two target steps of -2^30 while carrier
+  // 3's fragment is held in the merge by a full frame store. Each pair then
+  // compares as carrier 1 before 0, 0 before 2 and 2 before 1. The merge must
+  // send carrier 0 first and count one in CYCLIC, then carrier 2 and 1.
+  task automatic cyclic_case();
+    fragment f;
+    bit [31:0] base;
+    bit [31:0] offsets[3] = '{32'h0, 32'h4000_0000, 32'h8000_0000};
+    int carriers[3] = '{0, 2, 1};
+    bit [31:0] level;
+    longint start;
+    phase = "cyclic order";
+    manual_target(case_wait);
+
+    // no window, so no stamp is an outlier, and no release limit
+    fill_store(3, 2037, "cyclic order");
+    for (int n = 0; n < 3; n++)
+      rx_reset(n, min_rx_reset(n));
+    cycles(40);
+    for (int n = 0; n < 3; n++)
+      cfg_write(part_reg(n, R_RELEASE_LIMIT), 32'h7FFF_FFFF);
+
+    // carrier 3's fragment stops in the merge with the store full
+    send_now(3, make_fragment(3, 32, 1, 1, 0, 7));
+    wait_carriers_idle();
+    cycles(case_wait + 80);
+    cfg_read(A_FS_LEVEL, level);
+    if (level < 2047)
+      fail($sformatf("cyclic order: FS_LEVEL reads %0d, carrier 3's fragment did not stall the merge", level));
+
+    // B is due under the present target, the others are not
+    start = cycle;
+    base = farend_ts(start);
+    for (int i = 0; i < 3; i++) begin
+      f = make_fragment(carriers[i], 1, 1, 1, 0, 7);
+      f.ts = base + offsets[i];
+      f.ts_fixed = 1;
+      f.order_last = 1;
+      f.label = $sformatf("cyclic c%0d", carriers[i]);
+      void'(far_send(carriers[i], f, start - delay[carriers[i]] + 10 * i));
+    end
+    wait_carriers_idle();
+    cycles(case_wait + 40);
+    for (int step = 0; step < 2; step++) begin
+      target_manual = target_manual - 32'h4000_0000;
+      cfg_write(A_TARGET_MANUAL, target_manual);
+      cycles(40);
+    end
+    model.top_add(T_CYCLIC, 1, 1);
+
+    // back to a target near the far end's time, then the merge goes on
+    manual_target(case_wait);
+    ready_mode = READY_ALWAYS;
+    drain("cyclic order");
+    for (int n = 0; n < 3; n++)
+      cfg_write(part_reg(n, R_RELEASE_LIMIT), 8192);
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+  endtask
+
   task automatic test_order();
     fragment f;
     longint tau;
@@ -1305,7 +1537,7 @@ module brx_tb;
     int pieces;
     int stamps[8] = '{1000, 1000, 1001, 1011, 1021, 1031, 1035, 1041};
     int order_carriers[8] = '{2, 3, 0, 0, 0, 0, 1, 0};
-    watchdog_us = 300;
+    watchdog_us = 900;
     phase = "order setup";
     delay = '{60, 90, 120, 150};
 
@@ -1370,6 +1602,9 @@ module brx_tb;
         manual_target(-300);
       drain("target change");
     end
+
+    pipeline_cases();
+    cyclic_case();
     check_counters("after the order cases");
   endtask
 

@@ -34,15 +34,16 @@ module brx_merge (
     output reg          event_stall
 );
 
-    // a goes ahead of b when signed(a - b) < 0, and on a tie, because a is
-    // always the lower carrier number
+    // a is always the lower carrier number, and b goes first only when
+    // signed(b - a) < 0. One compare per pair, so a tie goes to a, and only
+    // the sign bit is needed.
     function ahead;
         input [31:0] a;
         input [31:0] b;
-        reg signed [31:0] difference;
+        reg [31:0] difference;
         begin
-            difference = a - b;
-            ahead = (difference <= 32'sd0);
+            difference = b - a;
+            ahead = !difference[31];
         end
     endfunction
 
