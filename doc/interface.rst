@@ -128,7 +128,7 @@ Top registers
 -------------
 
 Counters count up, stop at ``0xFFFFFFFF``, and are cleared by a write of
-any value.
+any value. Every RW setting except ``CONTROL`` holds all 32 bits written.
 
 ======= ================= ==== ============ =================================================
 address name              type reset        function

@@ -1209,6 +1209,10 @@ module brx_tb;
     for (int n = 0; n < 4; n++)
       adopt_counter(n, P_LATE);
     check_counters("after the frame store was full");
+    // a clearing write takes MERGE_STALLS back to zero once the merge runs freely
+    cfg_write(A_MERGE_STALLS, 32'h0);
+    model.top_set(T_MERGE_STALLS, 0);
+    expect_reg(A_MERGE_STALLS, 0, "MERGE_STALLS after a clearing write");
 
     // delay line span: carrier 1 runs 4468 cycles behind carrier 0
     phase = "delay line at its span";
@@ -1972,6 +1976,7 @@ module brx_tb;
     string part_reg_names[11] = '{"SAMPLE_INTERVAL", "SAMPLE_TIMEOUT", "SAMPLE_LIMIT", "RELEASE_LIMIT", "ACQUIRE_COUNT",
                                   "DLY_MAX", "WINDOW_MIN", "RATE", "WORD_PERIOD", "LINE_LEVEL", "STATE"};
     bit [31:0] part_pattern[5] = '{32'h0000_02A5, 32'h0000_0009, 32'h0000_0155, 32'h0000_1AB3, 32'h0000_0005};
+    bit [31:0] full_width[3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5AA5_C33C};
     watchdog_us = 400;
 
     // reset values
@@ -2034,6 +2039,20 @@ module brx_tb;
     expect_reg(A_TARGET_MANUAL, 32'h5A3C_E1D2, "TARGET_MANUAL");
     cfg_write(A_HOLD_SPAN, 32'h0C3A);
     expect_reg(A_HOLD_SPAN, 32'h0C3A, "HOLD_SPAN");
+    // settings hold every bit of the data word
+    foreach (full_width[k]) begin
+      cfg_write(A_GUARD, full_width[k]);
+      expect_reg(A_GUARD, full_width[k], "GUARD, full width");
+      cfg_write(A_HOLD_SPAN, full_width[k]);
+      expect_reg(A_HOLD_SPAN, full_width[k], "HOLD_SPAN, full width");
+      for (int n = 0; n < 4; n++)
+        for (int r = 0; r < 5; r++) begin
+          cfg_write(part_reg(n, r), full_width[k]);
+          expect_reg(part_reg(n, r), full_width[k], $sformatf("carrier %0d %s, full width", n, part_reg_names[r]));
+        end
+    end
+    cfg_write(A_GUARD, 32'h0A5);
+    cfg_write(A_HOLD_SPAN, 32'h0C3A);
     for (int n = 0; n < 4; n++)
       for (int r = 0; r < 5; r++)
         cfg_write(part_reg(n, r), part_pattern[r] + 32'(n));
