@@ -33,8 +33,17 @@ set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
 
 # Carrier reset is asynchronous and enters reset synchronizers on both sides.
-# The bound keeps the two copies within half a core cycle of each other.
-set_max_delay 4.0 -from [get_ports rx_rst_n]
+# The bound keeps the two copies within half a core cycle of each other. An
+# arrival at the edge of the clock on the core_clk port (core_clk, or
+# scan_clk in shift) gives the bound a start to time from.
+set reset_clock core_clk
+foreach clock [all_clocks] {
+    if {[get_name $clock] eq "scan_clk"} {
+        set reset_clock scan_clk
+    }
+}
+set_input_delay -clock $reset_clock 0.0 [get_ports rx_rst_n]
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports rx_rst_n]
 # Its release is resynchronized, so hold at the first stages is meaningless.
 set_false_path -hold -from [get_ports rx_rst_n]
 

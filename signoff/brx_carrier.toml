@@ -67,3 +67,9 @@ input_ns = [0.0, 20.0]
 name = ["out_valid", "out_sof", "out_data*", "dly_max*", "dly_valid", "reg_ack", "reg_rdata*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# The carrier reset is asynchronous; its input delay of 0 only gives its
+# set_max_delay a start
+[[timing.port]]
+name = ["rx_rst_n"]
+input_ns = [0.0, 0.0]
