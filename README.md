@@ -45,7 +45,7 @@ from commit `HEAD` of this branch and the runs in `runs/`.
 | partition cells at first synthesis | about 15,000 | 14,918 (history depth 12) | h1 |
 | top cells at synthesis | about 14,000 | 16,337 | t3 |
 | scan chains, four a level within 10% | | 831/831/831/832 and 1225/1225/1224/1225 | c2, t3 |
-| mutants caught (all / control) | 85% / 70% | 83.3% / passed | CI mutants run |
+| mutants caught (all / control) | 85% / 70% | 90% (27 of 30) / 70% (14 of 20) | `signoff --only mutants` on commit ccdf281 |
 
 ## Tools
 
