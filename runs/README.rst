@@ -71,7 +71,16 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0.0%, 3 gcells (trial global route)
      - not run
      - 483k um2 placed, die 6426.2 x 1285.2 um
+   * - t4
+     - ``brx``, merge compare on the sign of (b - a)
+     - detailed placement
+     - -0.36
+     - -0.96
+     - not judged
+     - not run
+     - not run
+     - 473k um2 placed, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2) and ``top_place.rst`` (t1 to
-t3). The top's overflow figures come from global routes run on the placed
+t4). The top's overflow figures come from global routes run on the placed
 database outside the committed flow, which ends at placement.

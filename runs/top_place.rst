@@ -1,4 +1,4 @@
-Top through placement (t1 to t3)
+Top through placement (t1 to t4)
 ================================
 
 The top was placed with the partition's placed abstract, four frame-store
@@ -56,3 +56,33 @@ rather than half. A trial global route on t3 still gave 0.0% overflow with
 would need a 352 um spine and an outline of about 6948 x 1390 um.
 
 Not checked: hold repair, the clock tree and routing of the top.
+
+t4: the bench's cyclic-order case showed that the merge's compare resolved
+stamps exactly half the range apart to the lower carrier, against the
+specification's pair rule. The compare now takes only the sign of
+(b - a), which also drops the 32-bit zero detect. The compare stage went
+from -0.13 to +2.60 ns, and the worst path is now the time base's 32-bit
+add, mapped as a ripple-carry chain of about 40 gates:
+
+::
+
+   worst slack max -0.36
+   tns max -0.96
+   u_time_base.low[24]$_DFF_P_/D (sg13g2_sdfrbpq_1)    7.89    8.25   -0.36 (VIOLATED)
+   class: merge compare stage     2.601 ns  u_staging3.time_read_pointer[0] -> u_merge.order[4]
+
+========================  ============  ============
+path                      t3 (ns)       t4 (ns)
+========================  ============  ============
+worst (WNS)               -0.13         -0.36
+merge compare             -0.13         +2.60
+time base add             not worst     -0.36
+SRAM read, FS0 to FS3     +0.57 to +0.64 +0.62 to +0.74
+``egr_ready``             +1.0          +1.54
+egress outputs            +2.9          +2.98
+========================  ============  ============
+
+Both are inside the 5% of the period aimed at for placement. The time
+base's add can be split over two cycles, since the target changes only
+once per sample tick, or given a faster adder mapping. Synthesis gave
+15,405 cells of the top's own logic without buffers and ties.

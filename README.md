@@ -11,9 +11,9 @@ in a frame store of four SRAMs and sends packets to the packet switch on a
 clock controls it. The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`.
 
-![Placed top, run t3](runs/brx_place.png)
+![Placed top, run t4](runs/brx_place.png)
 
-The picture shows the placed top (run t3): the west entry region, P0 and P1,
+The picture shows the placed top (run t4): the west entry region, P0 and P1,
 the middle section with the four frame-store SRAMs standing on end around
 the merge band, P2 and P3 mirrored, and the spine along the north edge.
 
@@ -29,22 +29,22 @@ from commit `HEAD` of this branch and the runs in `runs/`.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk setup, partition | slack >= 0 at 8.51 ns | +1.076 ns placed | c2 |
-| core_clk setup, top | slack >= 0 at 8.51 ns | -0.13 ns placed (merge compare) | t3 |
+| core_clk setup, top | slack >= 0 at 8.51 ns | -0.36 ns placed (time base add) | t4 |
 | hold, slow and fast, 50 ps uncertainty | slack >= 0 | not measured after a tree | |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports (10 from the SRAM read, limit 11) | 16 cycles | bench `workload` |
 | partition utilization | 52% | 51.8% at the floorplan, 55.0% placed | c2 |
-| channels between partitions | <= 40 um | 20.16 um | t3 |
-| egress output delay 3.8 ns, ready input delay 3.4 ns | slack >= 0 | +2.9 ns, +1.0 ns placed | t3 |
-| register port 8 ns each way | slack >= 0 | +4.0 ns or more placed | t3 |
+| channels between partitions | <= 40 um | 20.16 um | t4 |
+| egress output delay 3.8 ns, ready input delay 3.4 ns | slack >= 0 | +2.98 ns, +1.54 ns placed | t4 |
+| register port 8 ns each way | slack >= 0 | +4.95 ns or more placed | t4 |
 | carrier ports 1.5 / 4.5 ns at the pins | slack >= 0 | constrained, not measured after a tree | |
 | lane spread, data minus clock, 17 flops | <= 0.6 ns | not measured yet | |
 | rx_clk insertion from the top port | <= 2.7 ns | not measured yet | |
 | core_clk insertion / skew block / skew partition | 5.1 / 0.8 / 0.5 ns | not measured yet | |
 | static IR drop per rail | 1.5% partition + 1.5% top | not measured yet | |
 | partition cells at first synthesis | about 15,000 | 14,918 (history depth 12) | h1 |
-| top cells at synthesis | about 14,000 | 16,337 | t3 |
-| scan chains, four a level within 10% | | 831/831/831/832 and 1225/1225/1224/1225 | c2, t3 |
+| top cells at synthesis | about 14,000 | 15,405 | t4 |
+| scan chains, four a level within 10% | | 831/831/831/832 and 1225/1225/1224/1225 | c2, t4 |
 | mutants caught (all / control) | 85% / 70% | 90% (27 of 30) / 70% (14 of 20) | `signoff --only mutants` on commit ccdf281 |
 
 ## Tools
