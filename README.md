@@ -25,7 +25,8 @@ top ends at placement. `signoff/pending` lists what fails.
 
 Slow corner, 1.08 V, 125 C, 5% OCV, ideal clocks unless stated. The figures
 come from the files of commit 4782a18 (the partition's RTL and flow have not
-changed since runs h1 and c2) and from the runs recorded in `runs/`.
+changed since runs h1 and c2, and a CI run with the later carrier-reset
+constraint gave the same placed slack) and from the runs recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
