@@ -91,8 +91,10 @@ foreach {from to} {rx_clk core_clk core_clk rx_clk} {
     if {[llength $scan_pins]} {
         # Chains pass between the trees through lockup latches, and a chain
         # opens on the rx side from its scan input. Scan data is not sampled
-        # while scan_en is low, so a period's bound is enough.
-        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from] -to $scan_pins
+        # while scan_en is low, so a bound of one rx period is enough. Note
+        # that the scan inputs' delay already counts from the core tree's
+        # mean arrival, which this bound does not ignore.
+        set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $from] -to $scan_pins
         # Shift hold is timed in shift mode, on one clock.
         set_false_path -hold -from [get_clocks $from] -to $scan_pins
     }

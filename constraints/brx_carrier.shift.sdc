@@ -25,9 +25,16 @@ set_output_delay {*}$scan_arrival -min 0.0 $scan_outputs
 
 # Functional ports hold still during a shift but stay timed, at half the period
 # on the top's side.
-set shift_inputs [concat $carrier_inputs $credit_inputs $release_inputs $register_inputs [get_ports core_rst_n]]
+set shift_inputs [concat $credit_inputs $release_inputs $register_inputs [get_ports core_rst_n]]
 set shift_outputs [concat $word_outputs $release_outputs $register_outputs]
 set_input_delay {*}$scan_arrival -max 20.0 $shift_inputs
 set_input_delay {*}$scan_arrival -min 0.0 $shift_inputs
+# The carrier pins come from the demodulator, not the tester, and reach only
+# the D pins of the capture flops, which take their scan input while scan_en
+# is high. They count as asynchronous during a shift, bound to half the
+# period, and their hold is not checked: the rx tree lies a mux behind the
+# core tree here, and nothing that they drive is sampled.
+set_max_delay 20.0 -ignore_clock_latency -from $carrier_inputs
+set_false_path -hold -from $carrier_inputs
 set_output_delay {*}$scan_arrival -max 20.0 $shift_outputs
 set_output_delay {*}$scan_arrival -min 0.0 $shift_outputs

@@ -22,6 +22,16 @@ CARRIER_ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CARRIER_FLOW)/config
                     CARRIER_VERILOG="$(CARRIER_VERILOG)"
 CARRIER_SYNTH_OUT = $(CARRIER_ORFS)/results/ihp-sg13g2/brx_carrier/base/1_2_yosys.v
 
+# streaming: the kit's cells and the SRAM, and the platform's layer map
+CARRIER_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+CARRIER_SRAM      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CARRIER_LEF_FILES = $(CARRIER_PLATFORM)/lef/sg13g2_tech.lef $(CARRIER_PLATFORM)/lef/sg13g2_stdcell.lef \
+                    $(CARRIER_SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+CARRIER_GDS_FILES = $(CARRIER_PLATFORM)/gds/sg13g2_stdcell.gds \
+                    $(CARRIER_SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+# The SRAM's GDS leaves these bit-cell frames empty.
+CARRIER_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 CARRIER_ENV      = CARRIER_BUILD=$(CARRIER_BUILD) CARRIER_SDC=$(CARRIER_SDC) THREADS=$(THREADS)
 CARRIER_OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
@@ -35,15 +45,28 @@ CARRIER_PLACE_KEY := $(call CARRIER_KEY,$(CARRIER_FLOORPLAN_KEY) $(CARRIER_SDCS)
     $(CARRIER_FLOW)/global_place.tcl $(CARRIER_FLOW)/scan_stitch.tcl \
     $(CARRIER_FLOW)/detail_place.tcl $(CARRIER_FLOW)/report_place.tcl \
     have:$(wildcard $(CARRIER_BUILD)/3_place.odb))
-CARRIER_ABSTRACT_KEY := $(call CARRIER_KEY,$(CARRIER_PLACE_KEY) $(CARRIER_SDCS) \
-    $(CARRIER_FLOW)/abstract.tcl have:$(wildcard $(CARRIER_BUILD)/brx_carrier.lef))
+CARRIER_CTS_KEY := $(call CARRIER_KEY,$(CARRIER_PLACE_KEY) $(CARRIER_SDCS) \
+    $(CARRIER_FLOW)/cts.tcl $(CARRIER_FLOW)/report_clock.tcl \
+    have:$(wildcard $(CARRIER_BUILD)/4_cts.odb))
+CARRIER_ROUTE_KEY := $(call CARRIER_KEY,$(CARRIER_CTS_KEY) $(CARRIER_SDCS) \
+    $(CARRIER_FLOW)/route.tcl $(CARRIER_FLOW)/report_clock.tcl \
+    have:$(wildcard $(CARRIER_BUILD)/final.odb))
+CARRIER_GDS_KEY := $(call CARRIER_KEY,$(CARRIER_ROUTE_KEY) $(CARRIER_GDS_FILES) \
+    $(CARRIER_PLATFORM)/sg13g2.lyt $(FLOW_HOME)/util/def2stream.py \
+    have:$(wildcard $(CARRIER_BUILD)/final.gds))
+CARRIER_VIEWS_KEY := $(call CARRIER_KEY,$(CARRIER_GDS_KEY) $(CARRIER_SDCS) \
+    $(CARRIER_FLOW)/abstract.tcl $(CARRIER_FLOW)/report_clock.tcl \
+    have:$(wildcard $(CARRIER_BUILD)/brx_carrier.lef))
 
-.PHONY: carrier-synth carrier-floorplan carrier-place carrier-abstract
+.PHONY: carrier-synth carrier-floorplan carrier-place carrier-cts carrier-route carrier-gds carrier-views
 
 carrier-synth: $(CARRIER_STAMP)/synth.$(CARRIER_SYNTH_KEY)
 carrier-floorplan: $(CARRIER_STAMP)/floorplan.$(CARRIER_FLOORPLAN_KEY)
 carrier-place: $(CARRIER_STAMP)/place.$(CARRIER_PLACE_KEY)
-carrier-abstract: $(CARRIER_STAMP)/abstract.$(CARRIER_ABSTRACT_KEY)
+carrier-cts: $(CARRIER_STAMP)/cts.$(CARRIER_CTS_KEY)
+carrier-route: $(CARRIER_STAMP)/route.$(CARRIER_ROUTE_KEY)
+carrier-gds: $(CARRIER_STAMP)/gds.$(CARRIER_GDS_KEY)
+carrier-views: $(CARRIER_STAMP)/views.$(CARRIER_VIEWS_KEY)
 
 # ORFS judges by dates, so its synthesis results are cleared first.
 $(CARRIER_STAMP)/synth.$(CARRIER_SYNTH_KEY):
@@ -68,12 +91,42 @@ $(CARRIER_STAMP)/place.$(CARRIER_PLACE_KEY): | $(CARRIER_STAMP)/floorplan.$(CARR
 	test -f $(CARRIER_BUILD)/3_place.odb
 	touch $@
 
-# One session for each corner, slow first: with both loaded, the fast view
-# would take the slow corner's clock-to-output.
-$(CARRIER_STAMP)/abstract.$(CARRIER_ABSTRACT_KEY): | $(CARRIER_STAMP)/place.$(CARRIER_PLACE_KEY)
-	rm -f $(CARRIER_STAMP)/abstract.*
-	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/4_abstract_lef.log
-	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) CARRIER_VIEW_CORNER=slow $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/4_abstract_slow.log
-	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) CARRIER_VIEW_CORNER=fast $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/4_abstract_fast.log
+$(CARRIER_STAMP)/cts.$(CARRIER_CTS_KEY): | $(CARRIER_STAMP)/place.$(CARRIER_PLACE_KEY)
+	rm -f $(CARRIER_STAMP)/cts.* $(CARRIER_BUILD)/4_cts.odb
+	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) $(CARRIER_OPENROAD) $(CARRIER_FLOW)/cts.tcl 2>&1 | tee $(CARRIER_BUILD)/4_cts.log
+	test -f $(CARRIER_BUILD)/4_cts.odb
+	touch $@
+
+$(CARRIER_STAMP)/route.$(CARRIER_ROUTE_KEY): | $(CARRIER_STAMP)/cts.$(CARRIER_CTS_KEY)
+	rm -f $(CARRIER_STAMP)/route.* $(CARRIER_BUILD)/final.odb $(CARRIER_BUILD)/final.def
+	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) $(CARRIER_OPENROAD) $(CARRIER_FLOW)/route.tcl 2>&1 | tee $(CARRIER_BUILD)/5_route.log
+	test -f $(CARRIER_BUILD)/final.odb -a -f $(CARRIER_BUILD)/final.def
+	touch $@
+
+# KLayout reads the LEFs named in a run-time copy of the platform's .lyt, by
+# paths relative to the DEF's folder; with wrong paths the GDS loses its vias
+# with only a warning.
+$(CARRIER_STAMP)/gds.$(CARRIER_GDS_KEY): | $(CARRIER_STAMP)/route.$(CARRIER_ROUTE_KEY)
+	rm -f $(CARRIER_STAMP)/gds.* $(CARRIER_BUILD)/final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CARRIER_PLATFORM)/sg13g2.lyt \
+	    --output $(CARRIER_BUILD)/klayout.lyt --lef-files $(CARRIER_LEF_FILES) \
+	    --reference-dir $(CARRIER_BUILD) --map-files $(CARRIER_PLATFORM)/sg13g2.map
+	set -o pipefail; cd $(CARRIER_BUILD) && GDS_ALLOW_EMPTY='$(CARRIER_GDS_EMPTY)' klayout -zz \
+	    -rd design_name=brx_carrier -rd in_def=$(CARRIER_BUILD)/final.def \
+	    -rd in_files="$(CARRIER_GDS_FILES)" -rd seal_file="" -rd layer_map="" \
+	    -rd out_file=$(CARRIER_BUILD)/final.gds -rd tech_file=$(CARRIER_BUILD)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CARRIER_BUILD)/6_gds.log
+	test -f $(CARRIER_BUILD)/final.gds
+	touch $@
+
+# Views for the top from the routed database. One session for each corner,
+# slow first: with both loaded, the fast view would take the slow corner's
+# clock-to-output.
+$(CARRIER_STAMP)/views.$(CARRIER_VIEWS_KEY): | $(CARRIER_STAMP)/gds.$(CARRIER_GDS_KEY)
+	rm -f $(CARRIER_STAMP)/views.*
+	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/7_views_lef.log
+	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) CARRIER_VIEW_CORNER=slow $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/7_views_slow.log
+	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) CARRIER_VIEW_CORNER=fast $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/7_views_fast.log
+	test -f $(CARRIER_BUILD)/brx_carrier.lef -a -f $(CARRIER_BUILD)/brx_carrier.v
 	test -f $(CARRIER_BUILD)/brx_carrier_slow.lib -a -f $(CARRIER_BUILD)/brx_carrier_fast.lib
 	touch $@

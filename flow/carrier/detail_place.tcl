@@ -19,13 +19,29 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets scan_mode] \
 repair_design
 write_db $build/3_3_repair.odb
 
+# The port buffers and the fanout trees come after global placement, and the
+# legaliser packed them into the top of the interface column at up to 99%,
+# which the detailed router could not finish. Taken out and placed again
+# incrementally, they spread with the cells around them.
+set block [ord::get_db_block]
+set replaced 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(input|output|fanout|wire)[0-9]+$|/fanout[0-9]+$|^scan_mode_port_buffer$} [$inst getName]]} {
+        $inst setPlacementStatus NONE
+        incr replaced
+    }
+}
+puts "buffers placed again: $replaced"
+global_placement -incremental -timing_driven -routability_driven -density 0.62
+estimate_parasitics -placement
+
 # SRAM inputs ask for up to 1 ns of hold at the slow corner. Delay cells go
 # on each input that falls short, beside its pin just outside the halo, where
 # they keep the pin's own wire short. The tree is not built yet, so this
 # covers the macro's own hold time; repair after the tree does the rest.
 set hold_target 0.05
 set hold_cells 0
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set dbu [$block getDbUnitsPerMicron]
 foreach pin [get_pins -hierarchical */u_macro/A_*] {
     if {[get_property $pin direction] ne "input" || [string match */A_CLK [get_full_name $pin]]} {
         continue
