@@ -73,3 +73,39 @@ output_ns = [0.0, 20.0]
 [[timing.port]]
 name = ["rx_rst_n"]
 input_ns = [0.0, 0.0]
+
+# Scan is stitched after global placement. Functional mode holds scan_en low;
+# shift is checked by our own chain flush.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and their ports are stitched by the flow after global placement"
+
+# A chain passes from the rx tree to the core tree through one latch, open
+# while the launching clock is low.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the rx and core clock trees"
+
+# Carrier FIFO pointers. The top bit of the Gray read pointer equals the
+# binary one, and synthesis keeps only the binary register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_binary[3]"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.bank[*].value"]
+to = ["u_fifo.read_beat"]
+reason = "FIFO words read only behind the synchronized write pointer"
+
+# Resets. scan_mode bypasses the synchronizers in test modes, which our own
+# scan simulation covers.
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "reset_stage"]
+modes = ["func"]
+reason = "carrier and core resets asserted asynchronously and released through synchronizers"
