@@ -33,7 +33,9 @@ set_input_delay {*}$scan_arrival -min 0.0 $shift_inputs
 # the D pins of the capture flops, which take their scan input while scan_en
 # is high. They count as asynchronous during a shift, bound to half the
 # period, and their hold is not checked: the rx tree lies a mux behind the
-# core tree here, and nothing that they drive is sampled.
+# core tree here, and nothing that they drive is sampled. The input delay of 0
+# only gives the bound a start, as for rx_rst_n.
+set_input_delay -clock scan_clk 0.0 $carrier_inputs
 set_max_delay 20.0 -ignore_clock_latency -from $carrier_inputs
 set_false_path -hold -from $carrier_inputs
 set_output_delay {*}$scan_arrival -max 20.0 $shift_outputs

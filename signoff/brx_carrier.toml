@@ -59,7 +59,7 @@ modes = ["shift"]
 output_ns = [0.0, 16.0]
 
 [[timing.port]]
-name = ["core_rst_n", "rx_data*", "rx_frame", "out_credit", "tb_time*", "dly_target*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+name = ["core_rst_n", "out_credit", "tb_time*", "dly_target*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 
@@ -72,6 +72,12 @@ output_ns = [0.0, 20.0]
 # set_max_delay a start
 [[timing.port]]
 name = ["rx_rst_n"]
+input_ns = [0.0, 0.0]
+
+# The carrier pins are asynchronous during a shift, in the same way
+[[timing.port]]
+name = ["rx_data*", "rx_frame"]
+modes = ["shift"]
 input_ns = [0.0, 0.0]
 
 # Scan is stitched after global placement. Functional mode holds scan_en low;
