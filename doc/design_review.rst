@@ -56,7 +56,8 @@ cover it. Where that test does not exist yet, the last column says so.
      - ``core_rst_n``, ``scan_mode`` and ``scan_en`` are exempt from the
        boundary rule. The partition's one-flop reset stage clears at once.
      - bench run ``reset_sweep`` (core reset with ``core_clk`` stopped);
-       scan shift simulation (not yet written)
+       scan shift simulation of every chain on both levels
+       (``make scan-sim``)
    * - R6
      - A 120 um spine gives fewer tracks than the 370 to 430 wires that
        pass just west of the middle.

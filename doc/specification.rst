@@ -66,8 +66,14 @@ flops at the pins. Each beat (data and frame bit) is written into an
 eight-entry asynchronous FIFO whose Gray pointers cross through two-flop
 synchronizers. The core side reads one beat per cycle whenever the FIFO is
 not empty. At 100 MHz against 117.5 MHz the FIFO never fills in normal
-operation. If it is full, the beat is lost and the fragment is caught by
-the gearbox or the header check.
+operation. If it is full, the beat is lost, and the write side then stores
+nothing until the next beat with the frame bit set. The fragment that lost
+beats is caught by the gearbox or the header check (``CUT_SHORT`` once the
+next header arrives). The full flag sees the core side two carrier clock
+edges late, and the carrier clock stops between fragments, so after an
+overflow the next fragment's first beats can be lost as well. That
+fragment then loses its header and is never seen, which no counter shows,
+but none of its words are joined to another fragment.
 
 Gearbox and header check
 ~~~~~~~~~~~~~~~~~~~~~~~~

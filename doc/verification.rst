@@ -133,6 +133,13 @@ run                             what it checks                                  
                                 a timestamp 2^30 ahead as the first header after a
                                 carrier's history timed out (read through,
                                 ``HEAD_DROPS``). Each costs exactly its own fragment.
+                                A ``core_clk`` stall of 30 beats fills carrier 0's
+                                FIFO inside a 17-word fragment, and the strobe of the
+                                fragment right behind it cuts that one short. Then the
+                                FIFO fills again and carrier 0's clock stops until the
+                                next fragment, which loses its header to the stale full
+                                flag and must vanish whole, while the cut fragment is
+                                closed by the header after it.
 ``test=overflow``               Frame store full under egress backpressure (``FS_LEVEL`` R12
                                 2048, ``MERGE_STALLS``), then the backlog in order.
                                 Carrier 1 runs 4,468 cycles behind carrier 0 so that
@@ -152,18 +159,21 @@ run                             what it checks                                  
                                 carrier 0 first and ``CYCLIC`` counts one.
 ``test=target_rate``            33-word fragments on carrier 3 and two-word fragments    R2
                                 elsewhere, equal timestamps in every group, at 100 MHz
-                                and with carrier 3 at 50 MHz. ``WORD_PERIOD`` (37 to 38,
-                                74 to 76), the 33-word allowance in ``DLY_MAX``, no new
-                                ``LATE``.
+                                and with carrier 3 at 50 MHz, then carriers 0 and 2 at
+                                50 MHz as well. ``WORD_PERIOD`` (37 to 38, 74 to 76),
+                                the 33-word allowance in ``DLY_MAX``, no new ``LATE``.
 ``test=target_live``            Far end 1/64 fast, so samples fall 4 per tick and cross  R4, R9
-                                zero: ``DLY_MAX``, ``WINDOW_MIN`` and ``RATE`` over a
-                                full window. Carrier 2's clock stops inside a fragment:
-                                it times out and the target follows the live carriers
-                                and their drift; a carrier reset drops the partial
-                                fragment and carrier 2 joins again. Quiet period: all
-                                carriers stop two ticks apart, the held target is the
-                                hold span above the last carrier, then F1, F2 (3,525
-                                cycles later in delay) and F3 leave in that order.
+                                zero: ``DLY_MAX``, ``WINDOW_MIN`` and ``RATE`` of every
+                                carrier over a full window. Carrier 2's clock stops
+                                inside a fragment: it times out and the target follows
+                                the live carriers and their drift; a carrier reset drops
+                                the partial fragment and carrier 2 joins again. Quiet
+                                period: all carriers stop two ticks apart, the held
+                                target is the hold span above the last carrier, then F1,
+                                F2 (3,525 cycles later in delay) and F3 leave in that
+                                order. Then a ``SAMPLE_INTERVAL`` of 16, the smallest
+                                allowed, with a header at least every second tick: no
+                                carrier times out.
 ``test=gap``                    A2 lost after A1 (abort word, then B1), a lost middle    (egress rule)
                                 fragment, a cut-short fragment inside a packet, a lost
                                 first fragment (discards with no abort), a lost last
@@ -173,7 +183,9 @@ run                             what it checks                                  
                                 a fragment waits for a target, counters counted and
                                 cleared, a clearing write to ``PACKETS`` swept over 30
                                 cycles against one packet completing, ``STATUS`` during
-                                core and carrier resets.
+                                core and carrier resets. A core reset under
+                                ``scan_mode`` clears no setting and does not restart
+                                ``TIME``.
 ``test=reset_domains``          Each carrier reset alone in the middle of a fragment     (resets)
                                 (``RESET_DROPS``, a fragment sent during the reset is
                                 discarded, one sent at once after it may pass whole),
@@ -218,6 +230,10 @@ The bench takes these readings where the documents leave a choice.
 * ``PACKETS`` counts packets that end with a normal last word. An abort word
   counts in ``ABORTED`` only.
 * Invalid bytes of the last word of a packet are not compared.
+* A carrier FIFO can fill only while ``core_clk`` stalls or a carrier runs
+  faster than the core. The bench stalls ``core_clk``, once with the
+  carrier's clock running until the FIFO has drained and once with it
+  stopped right after the overflow.
 * The 6,000-cycle-low sample is injected while the carrier's window is
   held, where the sample limit drops it. As the first header after a
   timeout it would wait 6,000 cycles at the head, inside the release limit.
@@ -241,6 +257,32 @@ The bench takes these readings where the documents leave a choice.
   was counted in the write's cycle or the next cannot be told from the
   ports.
 
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage of the RTL over all twelve runs,
+with every instance of a module counted as one, and draws its mutants from
+the RTL. The partition is measured with the same bench through
+``dut.u_carrier0``. The figures below come from
+``signoff run signoff/<level>.toml --only design,bench,coverage,mutants``
+on both levels, with the bench as it stands in this revision.
+
+================= ===================== ===================== =========== ===========
+level             lines                 branches              mutants     control
+================= ===================== ===================== =========== ===========
+``brx``           100% (1080 of 1080)   99.8% (472 of 473)    27 of 30    16 of 20
+``brx_carrier``   100% (634 of 634)     99.6% (264 of 265)    28 of 30    14 of 20
+================= ===================== ===================== =========== ===========
+
+The bars are 90% of lines and of branches, 26 of 30 mutants over all
+modules and 14 of 20 in control logic. No coverage exclusion is used.
+One branch stays open on both levels. In the tracker, the count of
+agreeing samples during acquisition stops at 2^32 - 1, which takes that
+many samples while ``dly_valid`` is low (about ten minutes of traffic at
+the shortest sample interval, with ``ACQUIRE_COUNT`` at its largest). No
+run gets there, but an input does, so the branch is left open rather than
+excluded.
+
 Not covered
 -----------
 
@@ -248,3 +290,15 @@ Saturating counters, a change of ``SAMPLE_INTERVAL`` restarting the tick
 counter, and the scan chains are not exercised by this bench. The extra
 credit that the message model catches runs between the top and the
 partitions, so no port shows it.
+
+Design faults found
+-------------------
+
+A FIFO overflow followed at once by a pause of the carrier's clock first
+failed the specification: the next fragment lost its first two beats with
+the strobe to the stale full flag, and its other beats were joined to the
+damaged fragment, which could leave egress with foreign words where the
+lengths fitted. The FIFO's write side now stores nothing after a lost beat
+until the next strobe. The new case in the ``errors`` run fails on the
+earlier FIFO (a fragment's words joined to another, ``LENGTH_ERRORS`` 1)
+and passes on the present one.

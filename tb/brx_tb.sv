@@ -68,6 +68,7 @@ module brx_tb;
   logic [31:0] cfg_wdata = 32'h0;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
+  logic scan_mode = 1'b0;
   logic [19:0] scan_out;
 
   brx dut (
@@ -102,7 +103,7 @@ module brx_tb;
     .cfg_wdata(cfg_wdata),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(20'h0),
     .scan_out(scan_out)
@@ -1156,6 +1157,39 @@ module brx_tb;
     wait_state(32'h02, 32'h02, 3000, "carrier 1 acquires again");
     cycles(400);
     drain("error injection", 6000);
+
+    // core_clk stalls for 30 beats while carrier 0 sends, so its FIFO fills
+    // and beats are lost. The strobe of the fragment right behind it then
+    // cuts it short.
+    phase = "carrier FIFO full";
+    f = make_fragment(0, 16, 1, 1, 0, -1, FATE_CUT);
+    void'(far_send(0, f, cycle));
+    while (current[0] != f || beat_pos[0] < 4)
+      @(posedge core_clk);
+    send_now(0, make_fragment(0, 3));
+    @(negedge core_clk);
+    core_run = 0;
+    #(30 * rx_period[0]);
+    core_run = 1;
+    drain("after the FIFO was full", 3000);
+
+    // The FIFO fills again and the carrier clock then stops until the next
+    // fragment. The full flag is still stale at that fragment's first edges,
+    // so it loses its header and must vanish whole. The cut fragment is
+    // closed by the header after it.
+    phase = "carrier FIFO full, then the carrier clock stops";
+    f = make_fragment(0, 3, 1, 1, 0, -1, FATE_CUT);
+    void'(far_send(0, f, cycle));
+    while (current[0] != f || beat_pos[0] < 4)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    core_run = 0;
+    #(22 * rx_period[0]);
+    core_run = 1;
+    void'(far_send(0, make_fragment(0, 3, 1, 1, 0, -1, FATE_LOST), cycle + 20));
+    cycles(200);
+    void'(far_send(0, make_fragment(0, 2), cycle + 20));
+    drain("after the carrier clock stopped", 3000);
     check_counters("after error injection");
   endtask
 
@@ -1652,6 +1686,7 @@ module brx_tb;
 
   task automatic test_target_rate();
     bit [31:0] target;
+    bit [31:0] period;
     fragment f;
     watchdog_us = 300;
     phase = "rate setup";
@@ -1702,6 +1737,26 @@ module brx_tb;
     rate_groups(10, 330, 3'b111);
     drain("33-word fragments at 50 MHz");
     check_counters("at 50 MHz");
+
+    // carriers 0 and 2 slow down as well
+    phase = "carriers 0 and 2 at 50 MHz";
+    rx_period[0] = 20.0;
+    rx_period[2] = 20.0;
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+    for (int i = 0; i < 2; i++) begin
+      void'(far_send(0, make_fragment(0, 32), cycle));
+      void'(far_send(2, make_fragment(2, 32), cycle));
+    end
+    drain("carriers 0 and 2 at 50 MHz");
+    for (int n = 0; n < 3; n += 2) begin
+      cfg_read(part_reg(n, R_WORD_PERIOD), period);
+      if (period < 74 || period > 76)
+        fail($sformatf("carrier %0d WORD_PERIOD reads %0d at 50 MHz, expected 74 to 76", n, period));
+    end
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+    check_counters("with three carriers at 50 MHz");
   endtask
 
   // ==================================================================
@@ -1763,6 +1818,18 @@ module brx_tb;
       fail($sformatf("RATE reads %0d, about -%0d expected", int'(rate), 4 * (HISTORY_DEPTH - 1)));
     if (int'(window_min) > 0 || int'(dly_max) - TRANSFER_ALLOWANCE < 0)
       fail($sformatf("the window (%08h to %08h) does not straddle zero", window_min, dly_max - TRANSFER_ALLOWANCE));
+    // the other carriers drift alike
+    for (int n = 1; n < 4; n++) begin
+      cfg_read(part_reg(n, R_DLY_MAX), dly_max);
+      cfg_read(part_reg(n, R_WINDOW_MIN), window_min);
+      cfg_read(part_reg(n, R_RATE), rate);
+      span = int'(dly_max - window_min) - TRANSFER_ALLOWANCE;
+      if (span < 4 * (HISTORY_DEPTH - 1) - 10 || span > 4 * (HISTORY_DEPTH - 1) + 10)
+        fail($sformatf("carrier %0d DLY_MAX %08h and WINDOW_MIN %08h span %0d, about %0d expected", n, dly_max,
+                       window_min, span, 4 * (HISTORY_DEPTH - 1)));
+      if (int'(rate) > -4 * (HISTORY_DEPTH - 1) + 10 || int'(rate) < -4 * (HISTORY_DEPTH - 1) - 10)
+        fail($sformatf("carrier %0d RATE reads %0d, about -%0d expected", n, int'(rate), 4 * (HISTORY_DEPTH - 1)));
+    end
     check_target_rule("samples across zero", 16, 4096, target, 8);
     for (int n = 0; n < 4; n++) begin
       read_counter(n, P_LATE, rate);
@@ -1843,8 +1910,29 @@ module brx_tb;
     phase = "after the quiet period";
     start_traffic(4'hF);
     cycles(800);
+
+    // shortest sample interval, with a header at least every second tick, so
+    // no carrier times out and samples meet ticks in every phase
+    phase = "shortest sample interval";
+    for (int n = 0; n < 4; n++) begin
+      gen_len_low[n] = 1;
+      gen_len_high[n] = 1;
+      gen_gap_low[n] = 6;
+      gen_gap_high[n] = 24;
+      gen_lead[n] = delay[n] - 4;
+    end
+    set_all(R_SAMPLE_INTERVAL, 16);
+    wait_state(32'h1F, 32'h1F, 3000, "every carrier valid at the shortest interval");
+    for (int i = 0; i < 24; i++) begin
+      cycles(250);
+      cfg_read(A_CARRIER_STATE, held);
+      if (held[3:0] != 4'hF)
+        fail($sformatf("CARRIER_STATE reads %02h with a header at least every second tick", held));
+    end
+    check_target_rule("shortest sample interval", 16, 4096, target, 8);
     stop_traffic(4'hF);
     wait_generators();
+    gen_lead = '{0, 0, 0, 0};
     wait_carriers_idle();
     cycles(400);
     manual_target(0);
@@ -2178,6 +2266,27 @@ module brx_tb;
     drain("after the racing writes");
     model.top_set(T_PACKETS, 0);
     adopt_top(T_PACKETS);
+
+    // scan_mode holds every internal reset inactive, so a core reset pulse
+    // under it leaves the settings and the time base as they were
+    phase = "core reset under scan_mode";
+    cfg_write(A_GUARD, 32'h5C);
+    cfg_read(A_TIME, value);
+    anchor = cycle;
+    scan_mode = 1'b1;
+    cycles(4);
+    core_rst_n = 1'b0;
+    #(min_core_reset());
+    core_rst_n = 1'b1;
+    cycles(4);
+    scan_mode = 1'b0;
+    cycles(4);
+    expect_reg(A_GUARD, 32'h5C, "GUARD after a core reset under scan_mode");
+    anchor = cycle - anchor;
+    cfg_read(A_TIME, second);
+    if (int'(second - value) < anchor)
+      fail($sformatf("TIME went from %0d to %0d over %0d cycles with a core reset under scan_mode", value, second,
+                     anchor));
 
     // STATUS answers at once during a core reset; other accesses wait
     phase = "status during core reset";

@@ -1,5 +1,6 @@
 // Eight-entry asynchronous FIFO of 17-bit beats from the carrier clock into the core clock.
-// Every write-clock edge stores one beat unless the FIFO is full, in which case the beat is lost.
+// Every write-clock edge stores one beat unless the FIFO is full, in which case the beat is lost,
+// and so is every beat after it up to the next frame strobe (bit 16).
 // The pointers cross as Gray code through two-flop synchronizers, and the read side moves one
 // beat per cycle into its output register whenever the FIFO is not empty.
 module brx_async_fifo (
@@ -24,8 +25,24 @@ module brx_async_fifo (
     // write side
     wire [3:0] write_binary_next = write_binary + 4'd1;
     wire       full = (write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]});
-    wire       write_enable = ~full;
+    wire       strobe = write_beat[16];
+    reg        discarding;
+    wire       write_enable = ~full & (~discarding | strobe);
     wire [7:0] write_select = 8'd1 << write_binary[2:0];
+
+    // After a lost beat, nothing more is stored until a strobe. The full flag
+    // sees the read side two write-clock edges late, and the carrier's clock
+    // stops between fragments, so the next fragment's strobe can be lost too.
+    // Its other beats would then be spliced onto the cut fragment.
+    always @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            discarding <= 1'b0;
+        end else if (full) begin
+            discarding <= 1'b1;
+        end else if (strobe) begin
+            discarding <= 1'b0;
+        end
+    end
 
     always @(posedge write_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
