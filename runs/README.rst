@@ -80,7 +80,27 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - not run
      - not run
      - 473k um2 placed, die 6426.2 x 1285.2 um
+   * - c6
+     - ``brx_carrier``, routed
+     - GDS, sign-off
+     - +0.605
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 401k um2, die 978.7 x 990.4 um
+   * - c7
+     - ``brx_carrier``, FIFO drops to the next strobe
+     - GDS, sign-off
+     - +0.585
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 401k um2, die 978.7 x 990.4 um
 
-Records: ``carrier_place.rst`` (c1, h1, c2) and ``top_place.rst`` (t1 to
-t4). The top's overflow figures come from global routes run on the placed
-database outside the committed flow, which ends at placement.
+Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
+c7, with c3 to c5 as steps towards c6) and ``top_place.rst`` (t1 to t4).
+Routed figures are sign-off's, on extracted wires with propagated clocks,
+hold at the worst corner. The overflow figures of t1 to t4 come from
+trial global routes on the placed database.

@@ -147,8 +147,39 @@ The remaining failures are in the sign-off configuration, which this flow
 does not write. The scan cells, scan ports and the lockup latch have no
 ``[[inserted]]`` and ``[[allow]]`` entries, so ``equiv`` and ``rtl`` find
 3,316 registers with other next states and ``structure`` finds one latch.
-The 151 crossings of the FIFO and the reset synchronizers have no
-``[[crossing]]`` entries, and ``runs/signoff.csv`` has no row yet. The DRC
+The 151 crossings of the FIFO and the reset synchronizers had no
+``[[crossing]]`` entries, and ``runs/signoff.csv`` had no row yet. With
+those entries added, c6 passed sign-off (``SIGNOFF PASS``, 29 checks). The DRC
 run left out the density rules and the extra rules, and both views take
 nominal extracted wires, because the platform's extraction rules have one
 process corner.
+
+c7: the FIFO fix
+----------------
+
+A bench case showed that a FIFO overflow followed by a pause of the carrier
+clock joined the next fragment's beats to the cut one (see the
+verification document, design faults found). The FIFO's write side now
+drops every beat after a lost one up to the next strobe, which adds one
+register and a few gates in the rx domain. The whole partition flow ran
+again from synthesis with no other change, in about 20 minutes at 8
+threads, and converged at once:
+
+=====================================  ==================  ==================
+figure                                  c6                  c7
+=====================================  ==================  ==================
+synthesized cells (sign-off count)      15,706              15,793
+global route, setup / hold slow (ns)                        +0.231 / +0.226
+router violations, antenna              0, 0                0, 0
+setup func slow (ns, sign-off)          +0.605              +0.585
+hold, worst corner (ns, sign-off)       +0.061              +0.041
+core_clk registers, slow (ns)           1.48 to 1.72        1.47 to 1.69
+rx insertion at capture, slow / fast    1.11 / 0.48         1.09 / 0.46
+rx lane spread, slow / fast (ns)        0.03 / 0.01         0.014 / 0.006
+SRAM clock ahead of its row, slow       0.24                0.32 / 0.37
+cell area without fill (um2)            401,461             400,770
+power, workload (mW)                    23.1                22.9
+=====================================  ==================  ==================
+
+Sign-off on c7 passes all 30 checks that apply (``signoff_brx_carrier.rst``).
+The DRC run leaves out the density rules, as before.

@@ -2,16 +2,16 @@ name,figure,value
 brx_carrier,bench_cycles,10875
 brx_carrier,bench_merge_load_pct,85.11
 brx_carrier,bench_release_to_egress_cycles,16
-brx_carrier,cell_area_um2,401461
+brx_carrier,cell_area_um2,400772
 brx_carrier,core_area_um2,958112
 brx_carrier,die_area_um2,969285
 brx_carrier,excepted_endpoints,150
 brx_carrier,exceptions,19
-brx_carrier,hold_slack_ns,0.060572
+brx_carrier,hold_slack_ns,0.040727
 brx_carrier,max_delays_ns,34
 brx_carrier,period_ns,8.5106
-brx_carrier,power_mw,23.0698
-brx_carrier,setup_slack_ns,0.604962
-brx_carrier,synth_cells,15706
-brx_carrier,timed_endpoints,15078
-brx_carrier,wire_length_um,1.17468e+06
+brx_carrier,power_mw,22.9206
+brx_carrier,setup_slack_ns,0.58512
+brx_carrier,synth_cells,15793
+brx_carrier,timed_endpoints,15083
+brx_carrier,wire_length_um,1.16207e+06
