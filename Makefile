@@ -19,6 +19,7 @@ all: carrier-place top-place
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/own_checks.mk
+-include scripts/handoff.mk
 
 # CI: function checks, the partition through placement, early sign-off on
 # both levels, and our own floorplan and constraint gates
@@ -31,8 +32,8 @@ CI_PLACE_CHECK = env CI_ODB=$(BUILD)/brx_carrier/3_place.odb openroad -no_init -
 check: check-function check-flow check-early check-floorplan x-check scan-sim-carrier
 
 check-function:
-	signoff run signoff/brx_carrier.toml --only lock,design,bench,mutants --out $(CI_OUT)/brx_carrier
-	signoff run signoff/brx.toml --only lock,design,bench,mutants --out $(CI_OUT)/brx
+	signoff run signoff/brx_carrier.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/brx_carrier
+	signoff run signoff/brx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/brx
 
 check-flow: carrier-place
 	env CI_SDC=constraints/brx_carrier.func.sdc $(CI_PLACE_CHECK)
@@ -60,6 +61,36 @@ check-flow check-function check-early check-floorplan: | $(CI_OUT)
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Hand-off views of the top for chip integration: GDS, abstract LEF, netlist,
+# SDC of each mode, and SPEF and Liberty of each corner, one session a corner
+VIEWS := $(BUILD)/views
+VIEWS_OPENROAD = env TOP_BUILD=$(BUILD)/brx TOP_VIEWS=$(VIEWS) CARRIER_VIEWS=$(BUILD)/brx_carrier \
+                 THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit flow/top/views.tcl
+
+.PHONY: views
+views: top-gds
+	mkdir -p $(VIEWS)
+	$(VIEWS_OPENROAD) > $(VIEWS)/views.log 2>&1
+	for corner in slow typ fast; do \
+	    env TOP_VIEW_CORNER=$$corner $(VIEWS_OPENROAD) > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/brx/final.gds $(VIEWS)/brx.gds
+	cp constraints/brx.func.sdc constraints/brx.shift.sdc $(VIEWS)/
+	test -s $(VIEWS)/brx.lef -a -s $(VIEWS)/brx.v -a -s $(VIEWS)/brx_slow.lib \
+	    -a -s $(VIEWS)/brx_typ.lib -a -s $(VIEWS)/brx_fast.lib
+
+# Both levels from the RTL to GDS, sign-off of each (the partition first: the
+# top's levels check reads its run), and our own hand-off checks
+.PHONY: signoff signoff-carrier signoff-top
+
+signoff: signoff-top views handoff x-check scan-sim
+
+signoff-carrier: carrier-views
+	signoff run signoff/brx_carrier.toml
+
+signoff-top: signoff-carrier top-gds
+	signoff run signoff/brx.toml
 
 # Placement picture of the top for the README (runs/brx_place.png)
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \

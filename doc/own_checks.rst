@@ -1,14 +1,17 @@
-Scan shift and reset state checks
-=================================
+Own checks
+==========
 
-The flow stitches four scan chains in each partition and four in the top,
-after global placement, with a lockup latch wherever a chain passes from
-one clock tree to another. Sign-off does not trace the chains, and the
-testbench runs in two states (Verilator), so two of our own checks cover
-what they leave. ``make scan-sim`` shifts a pattern through every chain of the
-placed netlists, and ``make x-check`` runs the RTL in four-state Icarus
-through the resets and looks for unknown outputs. Each check also runs on a
-broken input and must fail there. Both write under ``build/own_checks/``.
+Sign-off judges each level alone, and the top sees a partition only
+through its timing views. A few targets of the specification fall outside
+it, and our own scripts cover them. ``make scan-sim`` shifts a pattern
+through every chain of the placed netlists, and ``make x-check`` runs the
+RTL in four-state Icarus through the resets and looks for unknown outputs.
+Both write under ``build/own_checks/``. ``make handoff`` times the whole
+block flat across both levels, reports the clock insertion, skew and
+per-lane spread that go with the hand-off, looks for TopMetal2 in both
+GDS files, and runs the floorplan check on the routed partition. It writes
+under ``build/handoff/``. Each check also runs on a broken input and must
+fail there with its own message.
 
 Scan shift
 ----------
@@ -154,3 +157,142 @@ The reset check leaves out the following:
 * traffic, register accesses and resets in the middle of a transfer, which
   the testbench covers in two states;
 * other clock phases and rates, and scan mode.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in ``sta``, one mode and one corner per
+session, on the netlists and parasitics that sign-off wrote for each level
+(``layout/final.v`` and ``parasitics/CORNER.spef`` of its run). The top's
+netlist is linked with the partition's, which gives the four instances
+``u_carrier0`` to ``u_carrier3``. The cells' Liberty is the flow
+platform's copy, which the flow and sign-off read as well, and the SRAM's
+is the PDK's. The constraints are the top's SDC of the mode
+(``constraints/brx.func.sdc`` or ``brx.shift.sdc``) with every clock
+propagated, 5% OCV and recovery, removal and clock-gating checks on.
+
+The top's SDC sees a partition only as a timing view, so the crossings
+inside a partition have no exceptions there. In func mode the script gives
+each instance the bounds of the partition's own SDC again: 4 ns without
+clock latency and no hold check from ``rx_clkN`` to ``core_clk`` and back,
+10 ns into the scan data pins between the two trees, and 14 ns from
+``rx_rst_nN`` through the partition pin, which is the top's 10 ns to the
+pin plus the partition's 4 ns behind it.
+
+Parasitics need care. OpenSTA keeps one parasitic network for each net, on
+the net at the highest level. After ``read_spef`` of the top and
+``read_spef -path`` of each instance, a net that crosses the partition's
+edge keeps only the part that was read last. The top's part ends at the
+partition pin and contains neither a driver inside the partition nor the
+loads there, so such a net is timed with its pin loads only, and
+``report_parasitic_annotation`` does not notice. ``scripts/stitch_spef.py``
+therefore writes the top's SPEF again with the partition's part of every
+boundary net joined to it at the pin. The partition's other nets are read
+with ``-path`` first, then the joined top. The stitcher writes ``/`` as
+divider and escapes every ``/`` inside a partition name, because the
+reader drops the escape of any other character and would look for a
+hierarchy in ``u_delay_path/u_out_gate/u_cell``.
+
+The script fails, and exits with 1, when:
+
+* an input file is missing, or an instance has no Liberty cell after the
+  link (it then stops);
+* a driver with a load has no parasitics, or some of its loads have none,
+  or a net on a partition pin has no wire at all (the sign of an unjoined
+  top SPEF);
+* the setup or hold WNS of the mode and corner is negative;
+* in func mode, a clock or lane figure below is over its limit.
+
+Besides ``setup.rpt``, ``hold.rpt`` and ``violators.rpt``, ``summary.txt``
+gives WNS and TNS and the worst slack by where a path starts and ends:
+inside one instance, into or out of an instance, or within the top. The
+top's own sign-off sees the paths into and out of an instance only through
+the partition's views, and the partition's sign-off sees them with its
+port budgets in place of the top, so this table is where the two levels
+are compared with the real paths.
+
+Clocks and lanes
+----------------
+
+In func mode the same session sources ``scripts/clock_report.tcl``, which
+writes ``clock.rpt`` and ``lanes.rpt``. A clock sink is the clock pin of an
+edge-triggered register or SRAM that the clock reaches in func mode, and
+latency is its late arrival from the clock's port at the top, with the
+SDC's derate. The rx FIFO's write side, which is clocked on the falling
+edge, counts from that edge. ``all_registers`` lists it under ``core_clk``
+as well, through the test side of the rx clock mux, so sinks are kept only
+where the clock actually arrives.
+
+============================================ =======
+figure                                       limit
+============================================ =======
+``core_clk`` insertion, every sink           5.1 ns
+``core_clk`` skew over the block             0.8 ns
+``core_clk`` skew within each instance       0.5 ns
+``rx_clkN`` insertion to the capture flops   2.7 ns
+per-lane spread                              0.6 ns
+============================================ =======
+
+The capture flops of lane N are the registers whose data pins ``rx_dataN``
+and ``rx_frameN`` reach, and there must be exactly 17. For each flop we take
+data arrival minus clock arrival, late against late and early against
+early, and the spread is the larger of the two ranges over the 17 flops.
+The input delay counts in the data arrival, so a bit that the SDC gives a
+later arrival widens the spread as a longer board trace would. Skew here
+is the range of late arrivals, so it includes the 5% derate.
+
+TopMetal2
+---------
+
+``scripts/check_gds_layers.py`` runs in Python with the ``klayout`` module
+(``$PYTHON_EXE``). It takes the GDS layer of TopMetal2 from the kit's layer
+map (``sg13g2.map``, layer 134) and counts the shapes of every datatype on
+that layer in every cell, texts included. Any shape fails, and the cell,
+datatype and extent are printed. ``make handoff`` runs it on both levels'
+``final.gds``.
+
+Routed partition
+----------------
+
+``make handoff-floorplan`` runs ``scripts/check_floorplan.tcl`` on the
+partition's ``final.odb``, with utilization taken at the floorplan's
+database as in CI. Channels between partitions are judged only at the top.
+
+Broken inputs
+-------------
+
+``make handoff-fails`` runs every check on a broken input at the slow
+corner in func mode and requires the failure and its message. Inputs that
+would be large are made at run time from the real ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken input
+     - expected failure
+   * - partition SPEF path that does not exist
+     - ``missing input``
+   * - partition netlist with one ``sg13g2_buf_4`` renamed to ``sg13g2_nosuch_4``
+     - 4 instances without a Liberty cell
+   * - partition SPEF without every 50th net (``tests/cases/spef_drop_nets.awk``)
+     - loaded drivers unannotated
+   * - the top's SPEF as sign-off wrote it, not joined
+     - boundary nets without wire
+   * - ``tests/cases/flat_tight_clock.sdc``, 5 ns of setup uncertainty on ``core_clk``
+     - negative setup WNS
+   * - ``tests/cases/flat_lane_skew.sdc``, ``rx_data0[3]`` 1 ns later than its lane
+     - lane 0 spread over 0.6 ns
+   * - ``tests/cases/flat_slow_clock_tree.sdc``, clock paths 2.5 times slower late
+     - ``rx_clk0`` insertion over 2.7 ns
+   * - GDS with a TopMetal2 strap in a child cell (``tests/cases/topmetal2_gds.py``)
+     - 1 shape on TopMetal2 134/0
+   * - ``tests/cases/floorplan_bad_settings.tcl`` on the routed partition
+     - ``max_routing_layer`` is TopMetal2
+
+The flat timing leaves out the following:
+
+* the typical corner, and any corner mix within one session;
+* signal integrity, since coupling capacitance is grounded as in sign-off;
+* the partition's own port budgets, which the flat run replaces by the
+  real paths;
+* shift mode's clock report, since ``scan_clk`` alone runs there.

@@ -77,6 +77,26 @@ if {$top_layer > $metal5} {
     fail "the database routes signals up to routing level $top_layer, above Metal5"
 }
 
+# routing layers of a net's signal wire, its vias by their top layer
+proc wire_layers {wire} {
+    set layers {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                lappend layers [[$shape getTechVia] getTopLayer]
+            } else {
+                lappend layers [$shape getTechLayer]
+            }
+        }
+    }
+    return [lsort -unique $layers]
+}
+
 set on_top_metal2 0
 foreach net [$block getNets] {
     foreach wire [$net getSWires] {
@@ -88,8 +108,8 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [odb::getWireShapes $wire] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $metal5} {
+        foreach layer [wire_layers $wire] {
+            if {[$layer getRoutingLevel] > $metal5} {
                 fail "net [$net getName] has signal wiring above Metal5"
                 break
             }

@@ -1,0 +1,173 @@
+Hand-off checks on the routed partition
+=======================================
+
+These runs bring up the hand-off checks of ``make handoff``: flat timing
+with the clock and lane report, the TopMetal2 check and the floorplan check
+on the routed partition. The partition's inputs are those of its full
+sign-off run on ``build/brx_carrier/final.odb`` (29 checks passed, only the
+run record missing), written to ``build/so_carrier_full2``: its
+``layout/final.v`` and ``parasitics/CORNER.spef``. The routed top was not
+there yet. Its clock tree had been built again and it was still in global
+routing when these runs ended, so no figure below comes from a routed top,
+and no flat figure below is a hand-off figure.
+
+Partition alone
+---------------
+
+To check the timing set-up we first timed the partition alone in ``sta``,
+with its own func SDC and the same netlist and SPEF that sign-off read.
+
+=================== =============== =============== =================
+corner              sign-off        our ``sta``     ``sta``, PDK's
+                                                    cell Liberty
+=================== =============== =============== =================
+slow, setup         0.605           0.605           0.600
+slow, hold          0.205           0.205           0.154
+fast, setup         1.280           1.280
+fast, hold          0.061           0.061
+=================== =============== =============== =================
+
+Slack in ns, worst over every path group. With the flow platform's cell
+Liberty, which sign-off and the flow read, the figures agree to the
+picosecond. The PDK's own copy (revision 0.1.4 against the platform's
+0.1.3) has other pin capacitances and gives 50 ps less hold slack at the
+slow corner. ``flat_timing.tcl`` therefore reads the platform's copy.
+
+The same session gives the partition's clock figures from its own pins.
+The top's part, from the block pins to the partition pins, comes on top of
+these.
+
+================================================= ============ ============
+figure                                            slow         fast
+================================================= ============ ============
+``core_clk`` latency at 3,157 sinks, SRAMs too    1.742-2.082  0.742-0.888
+``core_clk`` skew in the partition                0.341        0.146
+``rx_clk`` insertion to the 17 capture flops      1.238-1.252  0.518-0.530
+lane spread, late and early                       0.026, 0.020 0.014, 0.012
+================================================= ============ ============
+
+All figures in ns, late arrivals with the 5% derate. Against the limits
+(0.5 ns of skew in a partition, 2.7 ns of rx insertion, 0.6 ns of lane
+spread) the partition leaves 1.45 ns of rx insertion to the top at the
+slow corner.
+
+Boundary nets lose their parasitics
+-----------------------------------
+
+The first flat runs read the top's SPEF and then each instance's with
+``read_spef -path``. A small test showed what OpenSTA does with a net that
+crosses the boundary. One instance drove ``out_valid`` into a top wire of
+500 ohm and 50 fF:
+
+============================================= ============ ===================
+SPEF read                                     wire on net  ``output6826`` delay
+============================================= ============ ===================
+none                                          0 fF         0.125 ns
+partition only (``-path``)                    12.5 fF      0.141 ns
+partition, then the top                       0 fF         0.128 ns
+partition, then the joined top                72.5 fF      0.227 ns
+============================================= ============ ===================
+
+The net keeps one parasitic network, the last one read. The top's part
+holds neither the driver inside the partition nor the loads there, so the
+net is timed with its pin loads only, and ``report_parasitic_annotation``
+reports nothing. ``scripts/stitch_spef.py`` now writes the top's SPEF with
+the partition's part of each boundary net joined at the pin, and the flat
+timing fails where a net on a partition pin has no wire.
+
+A second trap was in the names. Written with the SPEF's own divider
+``|``, a partition name such as ``u_delay_path/u_out_gate/u_cell`` became
+``u_carrier0/u_delay_path/u_out_gate/u_cell`` in the reader, which then
+looked for a hierarchy and warned 183,607 times. With ``/`` as divider and
+``\/`` inside the partition's names every name was found.
+
+Flat runs without a routed top
+------------------------------
+
+To run the scripts at full size we used the top's netlist written from
+``build/brx/place.odb`` (no clock tree, no routing) and, where a SPEF was
+needed, a synthetic one made in a scratch session: every top net as a star
+of 100 ohm and 2 fF per pin. Its figures mean nothing as timing. What the
+runs showed:
+
+* The netlists link with no cell missing: 112,571 instances, 18,216
+  registers, 12 SRAMs.
+* The join finds 1,084 boundary pins (271 on each instance) and joins a
+  partition net to each. With it, no loaded driver is unannotated and no
+  boundary net is without wire. With the top's SPEF as written, 546
+  boundary nets have no wire and 1,011 drivers are partly annotated.
+* The partition's crossings, applied to each instance, find one scan pin
+  from ``rx_clkN`` into ``core_clk`` (``u_fifo/read_binary[0]``) and none
+  back.
+* A session takes 1.5 minutes in func mode on 4 threads, of which the join
+  takes 7 s.
+
+Note that the partition's own SDC bounds ``u_fifo/bank[1].value[14]/SCD``
+as a crossing from ``core_clk``. That path runs from an rx register, which
+``all_registers`` lists under ``core_clk`` as well, so the bound relaxes an
+rx to rx scan path. Scan data is not sampled in func mode, so nothing is
+at risk, but the flat run does not repeat it.
+
+Broken inputs
+-------------
+
+``make handoff-fails`` ran with ``HANDOFF_FLOW`` empty, the top's netlist
+from placement and the synthetic SPEF standing in for the top's sign-off
+run.
+
+================================================== ===================================== ======
+broken input                                       message                               result
+================================================== ===================================== ======
+partition SPEF that does not exist                 ``missing input``                     fails
+one ``sg13g2_buf_4`` renamed in the partition      4 instances have no Liberty cell      fails
+every 50th partition net dropped                   1,728 loaded drivers unannotated      fails
+the top's SPEF not joined                          546 boundary nets have no wire        fails
+5 ns of setup uncertainty on ``core_clk``          setup WNS negative                    fails
+``rx_data0[3]`` 1 ns late                          lane 0 spread 1.005 ns                fails
+clock paths 2.5 times slower                       ``rx_clk0`` insertion 2.926 ns        fails
+TopMetal2 strap in a child cell                    1 shape on TopMetal2 134/0            fails
+bad floorplan settings on ``final.odb``            crash, see below                      open
+================================================== ===================================== ======
+
+TopMetal2 and the routed floorplan
+----------------------------------
+
+``check_gds_layers.py`` finds no shape on layer 134 in
+``build/brx_carrier/final.gds`` (208 cells, 34 layers). The top's GDS was
+not there.
+
+``check_floorplan.tcl`` stops on the routed partition:
+
+::
+
+   Error: check_floorplan.tcl, 98 invalid command name "odb::getWireShapes"
+
+OpenROAD 26Q2 has no ``odb::getWireShapes``. The placed databases that CI
+checks have no wires, so the loop never called it. A run-time copy of the
+script in which the loop walks the wires with ``odb::dbWirePathItr``
+instead gave these figures on ``final.odb``:
+
+=============================================== ===========================
+item                                            result
+=============================================== ===========================
+routing layers                                  ok, highest signal layer Metal5, nothing on TopMetal2
+keep-outs                                       ok, 2 SRAMs
+SRAM orientation                                ok, A in R0 at the north edge, B in MX at the south
+scan chains                                     ok, 831, 831, 831 and 832 flops
+utilization at the floorplan's database         51.8%
+utilization of ``final.odb`` itself             62.9%, after tree, repair and diodes
+pin sides                                       ok
+channels                                        judged only at the top
+=============================================== ===========================
+
+The committed script, and so ``make handoff-floorplan``, fails until that
+loop is changed.
+
+What was not run
+----------------
+
+* Flat timing, the clock report and the lane report on the routed top, in
+  both modes and at both corners, and so the comparison of the top's
+  sign-off slack with the flat slack.
+* The TopMetal2 check on the top's GDS.
+* The typical corner, which the hand-off does not time flat.
