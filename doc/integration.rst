@@ -57,10 +57,22 @@ partition N uses ``4N`` to ``4N+3``.
 Hand-off views
 --------------
 
-The hand-off is GDS, LEF, Liberty (slow and fast, each written in a session
-of its own corner), netlist, SPEF and SDC for the partition and the top.
-Only the partition's placed views exist at the moment. They are estimates,
-because they come from a database with ideal clocks. The partition's LEF
-covers its TopMetal1 straps with an obstruction, which the top's grid has to
-join through openings that the abstract does not have yet. This is listed
-as open work.
+``make views`` writes the top's hand-off views to ``build/views``: the GDS
+(partitions and SRAMs merged in), an abstract LEF, the routed netlist, the
+SDC of each mode, and SPEF and Liberty of the slow, typical and fast
+corners. Each Liberty view is written in an OpenROAD session of its own
+corner, with ideal drive at the ports, because with several corners loaded
+the fast view would take the slow corner's clock-to-output, and the SDC's
+driving cell would be counted into every arc. The platform's extraction
+rules have one process corner, so every SPEF holds nominal wires.
+
+The partition's views for the top (``make carrier-views``) are built the
+same way. Its LEF leaves TopMetal1 open, since the partition uses that
+layer only for its supply straps, which the top continues to its north
+edge.
+
+The per-lane skew report of the hand-off is the lane table of
+``make handoff`` (``build/handoff/flat/func_CORNER/lanes.rpt``): for each
+carrier, the spread of data arrival minus clock arrival over its 17
+capture flops at the slow and fast corners, from flat timing of both
+levels' sign-off netlists and SPEF.

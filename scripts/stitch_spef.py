@@ -65,6 +65,7 @@ class Spef:
                 if section == "names":
                     if head == "*PORTS":
                         section = "ports"
+                        continue
                     elif head == "*D_NET":
                         section = "nets"
                     else:
@@ -116,12 +117,13 @@ def main():
     instances = sys.argv[4:]
     top = Spef(top_path)
     carrier = Spef(carrier_path)
-    if top.divider != carrier.divider:
-        sys.exit(f"stitch_spef: dividers differ, {top.divider} and {carrier.divider}")
-    divider = top.divider
 
+    # Names are written with "/" as divider. A file with another divider
+    # holds "/" only inside leaf names, which then need an escape.
     def top_name(name):
-        return name.replace("/", "\\/").replace(divider, "/") if divider != "/" else name
+        if top.divider == "/":
+            return name
+        return name.replace("/", "\\/").replace(top.divider, "/")
 
     # Boundary pins of the top: (instance, port) to the top net and the
     # internal node that joins both parts
@@ -155,7 +157,7 @@ def main():
     # escaped and the file's divider is "/", because the reader drops the
     # escape of any other character and then looks for a hierarchy.
     def inside(name):
-        return name.replace("/", "\\/") if divider != "/" else name
+        return name.replace("/", "\\/") if carrier.divider != "/" else name
 
     def carrier_node(instance, offset, node):
         owner, colon, rest = node.rpartition(":")
