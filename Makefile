@@ -12,7 +12,7 @@ THREADS ?= 8
 
 .PHONY: all model bench signoff clean
 
-all: carrier-place top-place
+all: views
 
 -include flow/carrier/carrier.mk
 -include flow/top/top.mk

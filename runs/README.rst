@@ -98,9 +98,55 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0
      - 0
      - 401k um2, die 978.7 x 990.4 um
+   * - t5
+     - ``brx``, routed partition views, own clock trees
+     - global route
+     - -0.10 (placed)
+     - -0.10 (placed)
+     - +0.09 (tree)
+     - 105 (Metal3 to Metal5, by FS2 and FS3)
+     - not run
+     - 
+   * - t6
+     - ``brx``, Metal4 and Metal5 kept freer
+     - global route
+     - -4.47
+     - 
+     - -2.63
+     - 1
+     - not run
+     - 
+   * - t7
+     - ``brx``, inner SRAMs' far-side cells in the band
+     - global route
+     - -0.527
+     - 
+     - 
+     - 0
+     - not run
+     - 
+   * - t8
+     - ``brx``, no chain removal at global route
+     - GDS, sign-off so_brx_1
+     - -0.072
+     - -0.133
+     - -0.091 (func), -1.664 (shift)
+     - 0
+     - not run (router 5)
+     - 559k um2 cells, 62.3% with macros
+   * - t9
+     - ``brx``, ECO on t8 and a new route
+     - GDS, sign-off so_brx_2
+     - -0.739
+     - 
+     - -0.063 (func, fast)
+     - 0
+     - not run (router about 9,800, patches lost)
+     - 
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
-c7, with c3 to c5 as steps towards c6) and ``top_place.rst`` (t1 to t4).
+c7, with c3 to c5 as steps towards c6), ``top_place.rst`` (t1 to t4) and
+``top_route.rst`` (t5 to t9).
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

@@ -1,6 +1,11 @@
 # Views for the top from the routed partition: the abstract LEF and netlist,
 # or the parasitics and timing view of one corner
 
+# setup.tcl reads the libraries of the corners named here; the typical view
+# is the only stage that needs the typical ones.
+set lib_files(typ) [list \
+    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
 if {[info exists ::env(CARRIER_VIEW_CORNER)]} {
     set carrier_corners $::env(CARRIER_VIEW_CORNER)
 }
@@ -8,10 +13,110 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_clock.tcl]
 read_db $build/final.odb
 
+# Any TopMetal1 shape of the partition other than its supply straps, from
+# the routed DEF and from the masters that it places
+proc top_metal_shapes {def_file} {
+    set found {}
+    set file [open $def_file]
+    set def [read $file]
+    close $file
+    set special_start [string first "\nSPECIALNETS " $def]
+    set nets_start [string first "\nNETS " $def]
+    set nets_end [string first "\nEND NETS" $def]
+    if {$special_start < 0 || $nets_start < 0 || $nets_end < 0} {
+        error "$def_file has no SPECIALNETS or NETS section"
+    }
+    set signal_shapes [regexp -all {TopMetal1|TopVia1} [string range $def $nets_start $nets_end]]
+    if {$signal_shapes} {
+        lappend found "$signal_shapes signal wires or vias"
+    }
+    regsub -all {\n\s*- } [string range $def $special_start $nets_start] \x01 special
+    foreach item [lrange [split $special \x01] 1 end] {
+        set name [lindex [split $item] 0]
+        if {$name ni {VDD VSS} && [regexp {TopMetal1|TopVia1} $item]} {
+            lappend found "special net $name"
+        }
+    }
+
+    set layer [[[ord::get_db] getTech] findLayer TopMetal1]
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    }
+    dict for {name master} $masters {
+        foreach box [$master getObstructions] {
+            if {[$box getTechLayer] eq $layer} {
+                lappend found "obstruction of $name"
+                break
+            }
+        }
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] eq $layer} {
+                        lappend found "pin [$mterm getName] of $name"
+                    }
+                }
+            }
+        }
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] eq $layer} {
+                    lappend found "port [$bterm getName]"
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Drops one layer from every OBS section of a LEF file.
+proc drop_obstruction_layer {lef_file layer_name} {
+    set file [open $lef_file]
+    set lines [split [read $file] \n]
+    close $file
+    set kept {}
+    set in_obs 0
+    set skipping 0
+    foreach line $lines {
+        set words [regexp -inline -all {\S+} $line]
+        set first [lindex $words 0]
+        if {$first eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && $first eq "END"} {
+            set in_obs 0
+            set skipping 0
+        } elseif {$in_obs && $first eq "LAYER"} {
+            set skipping [expr {[lindex $words 1] eq $layer_name}]
+        }
+        if {!$skipping} {
+            lappend kept $line
+        }
+    }
+    set file [open $lef_file w]
+    puts -nonewline $file [join $kept \n]
+    close $file
+}
+
 if {![info exists ::env(CARRIER_VIEW_CORNER)]} {
     # Every layer that the block uses is closed to the top, pins aside.
     write_abstract_lef -bloat_occupied_layers $build/brx_carrier.lef
     write_verilog $build/brx_carrier.v
+
+    # The top continues the supply straps over the partition on TopMetal1,
+    # so the abstract leaves that layer open. This holds only while the
+    # straps are the partition's one use of TopMetal1.
+    set others [top_metal_shapes $build/final.def]
+    if {[llength $others]} {
+        error "TopMetal1 holds more than the supply straps: [join $others {, }]"
+    }
+    drop_obstruction_layer $build/brx_carrier.lef TopMetal1
+    puts "abstract: TopMetal1 holds only the supply straps; its obstruction is dropped"
 } else {
     # No port drivers here: write_timing_model would count the clock port's
     # driver into every arc.
@@ -21,8 +126,8 @@ if {![info exists ::env(CARRIER_VIEW_CORNER)]} {
     set_carrier_rc
     set corner $::env(CARRIER_VIEW_CORNER)
 
-    # The platform's extraction rules have one process corner, so both views
-    # take nominal wires.
+    # The platform's extraction rules have one process corner, so every view
+    # takes nominal wires.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/brx_carrier_$corner.spef

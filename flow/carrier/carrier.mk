@@ -10,8 +10,8 @@ CARRIER_ORFS  := $(CARRIER_BUILD)/orfs
 CARRIER_FLOW  := $(ROOT)/flow/carrier
 CARRIER_STAMP := $(CARRIER_BUILD)/stamps
 CARRIER_SDC   := $(ROOT)/constraints/brx_carrier.func.sdc
-CARRIER_SDCS  := $(CARRIER_SDC) $(ROOT)/constraints/brx_carrier.shift.sdc \
-                 $(ROOT)/constraints/brx_carrier.common.sdc
+# The stages read the functional SDC alone; shift is judged by sign-off.
+CARRIER_SDCS  := $(CARRIER_SDC) $(ROOT)/constraints/brx_carrier.common.sdc
 CARRIER_KEY    = $(shell $(ROOT)/scripts/flow_hash.sh $(1))
 
 CARRIER_VERILOG ?= $(sort $(wildcard $(ROOT)/rtl/carrier/*.v)) \
@@ -120,13 +120,15 @@ $(CARRIER_STAMP)/gds.$(CARRIER_GDS_KEY): | $(CARRIER_STAMP)/route.$(CARRIER_ROUT
 	touch $@
 
 # Views for the top from the routed database. One session for each corner,
-# slow first: with both loaded, the fast view would take the slow corner's
-# clock-to-output.
+# slow first: with several loaded, the fast view would take the slow
+# corner's clock-to-output.
 $(CARRIER_STAMP)/views.$(CARRIER_VIEWS_KEY): | $(CARRIER_STAMP)/gds.$(CARRIER_GDS_KEY)
 	rm -f $(CARRIER_STAMP)/views.*
 	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/7_views_lef.log
 	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) CARRIER_VIEW_CORNER=slow $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/7_views_slow.log
+	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) CARRIER_VIEW_CORNER=typ $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/7_views_typ.log
 	set -o pipefail; cd $(ROOT) && $(CARRIER_ENV) CARRIER_VIEW_CORNER=fast $(CARRIER_OPENROAD) $(CARRIER_FLOW)/abstract.tcl 2>&1 | tee $(CARRIER_BUILD)/7_views_fast.log
 	test -f $(CARRIER_BUILD)/brx_carrier.lef -a -f $(CARRIER_BUILD)/brx_carrier.v
-	test -f $(CARRIER_BUILD)/brx_carrier_slow.lib -a -f $(CARRIER_BUILD)/brx_carrier_fast.lib
+	test -f $(CARRIER_BUILD)/brx_carrier_slow.lib -a -f $(CARRIER_BUILD)/brx_carrier_typ.lib \
+	    -a -f $(CARRIER_BUILD)/brx_carrier_fast.lib
 	touch $@

@@ -24,6 +24,7 @@ optimize_mirroring
 # Setup at placement, judged with the placement parasitics
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+remove_rebuffer_chains
 
 detailed_placement -max_displacement {1000 300}
 optimize_mirroring

@@ -57,3 +57,25 @@ set place_density 0.55
 set scan_chains 4
 set scan_balance 0.10
 set scan_first_port 16
+
+# clock trees
+# The core trunk runs in the spine from the west port to a hub at the middle
+# of the strip, and from there west and east to the partitions' core_clk
+# pins. A buf_16 every 400 um keeps the trunk's slew near 0.2 ns at the slow
+# corner with the placement's clock wire estimate.
+set trunk_buffer sg13g2_buf_16
+set trunk_step 400.0
+set tap_buffer sg13g2_buf_8
+
+# The routed partition reaches its registers 1.48 to 1.72 ns after its
+# core_clk pin at the slow corner, 1.64 ns on the mean. The top's registers
+# are aimed at that mean, so that the block's registers all arrive together.
+set partition_core_insertion 1.64
+
+# Each frame-store SRAM clock leads its read capture row by this much at the
+# slow corner. The read path has only about 0.6 ns to spare, while the
+# SRAM's inputs ask for up to 1 ns of hold, which a leading clock also helps.
+set sram_clock_lead 0.3
+
+# taps are padded until they lie this close to their target
+set balance_tolerance 0.05

@@ -80,3 +80,190 @@ proc um {value} {
 proc dbu {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# repair_timing can string rebuffer cells one after another on a side path
+# and then fail on it. Such chains are taken out by name; remove_buffers
+# with no names would strip every buffer, the clock tree too.
+proc is_rebuffer {iterm} {
+    return [expr {$iterm ne "NULL" && [string match rebuffer* [[$iterm getInst] getName]]}]
+}
+
+proc remove_rebuffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set into_chain [expr {[llength $loads] == 1 && [is_rebuffer [lindex $loads 0]]}]
+        if {[is_rebuffer [$input getFirstOutput]] || $into_chain} {
+            lappend chained [$inst getName]
+        }
+    }
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+    puts "rebuffer chains: [llength $chained] buffers removed"
+}
+
+# Slow and fast corners in one session, for the stages that repair hold
+proc read_top_corners {} {
+    global platform sram_dir sram
+    define_corners slow fast
+    read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty -corner slow $::env(CARRIER_LIB)
+    read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+    read_liberty -corner fast $::env(CARRIER_LIB_FAST)
+}
+
+proc load_corners_stage {name} {
+    global build platform
+    read_top_corners
+    read_db $build/$name.odb
+    source $platform/setRC.tcl
+    set_top_routing
+}
+
+# Clock arrival at a pin, in ns, the mean of early and late
+proc clock_arrival {pin clock {corner slow}} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrivals $clock $corner]} {
+        return ""
+    }
+    return [expr {[dict get $arrivals $clock $corner] * 1e9}]
+}
+
+# Clock tap balancing. Delay cells go in front of a tap buffer until the
+# mean arrival that it sets reaches its target, or come out again where the
+# tap is late. Partition pins are held to the latest of them, the top's
+# register groups to that plus the partition's own insertion, and each SRAM
+# to its capture row's first register less the lead. The taps are kept in
+# balance_partitions, balance_registers and balance_srams, as tap name and
+# pins, between stages in clock_taps.tcl.
+set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin core_clk]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc tap_pad {tap} {
+    set driver [[[[ord::get_db_block] findInst $tap] findITerm A] getNet]
+    set inst [[$driver getFirstOutput] getInst]
+    if {[string match clock_pad_* [$inst getName]]} {
+        return [$inst getName]
+    }
+    return ""
+}
+
+proc estimate {parasitics} {
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+    } else {
+        estimate_parasitics -global_routing
+    }
+}
+
+proc pad_tap {tap pins target parasitics} {
+    global pad_cells balance_tolerance
+    set block [ord::get_db_block]
+    set before [mean_arrival $pins]
+    while {[mean_arrival $pins] > $target + $balance_tolerance && [tap_pad $tap] ne ""} {
+        remove_buffers [tap_pad $tap]
+        estimate $parasitics
+    }
+    set location [lmap value [[$block findInst $tap] getLocation] {um $value}]
+    foreach cell $pad_cells {
+        while {[mean_arrival $pins] < $target - $balance_tolerance} {
+            set index 0
+            while {[$block findInst clock_pad_$index] ne "NULL"} {
+                incr index
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] -location $location \
+                -buffer_name clock_pad_$index -net_name clock_pad_net_$index
+            estimate $parasitics
+            if {[mean_arrival $pins] > $target + $balance_tolerance} {
+                remove_buffers [tap_pad $tap]
+                estimate $parasitics
+                break
+            }
+        }
+    }
+    puts [format "clock tap %s: %.3f to %.3f ns, target %.3f" $tap $before [mean_arrival $pins] $target]
+}
+
+proc balance_clock_taps {parasitics} {
+    global balance_partitions balance_registers balance_srams partition_core_insertion sram_clock_lead
+    estimate $parasitics
+    set pin_target 0.0
+    dict for {tap pins} $balance_partitions {
+        set pin_target [expr {max($pin_target, [mean_arrival $pins])}]
+    }
+
+    # Register groups later than the partitions allow lose their pads first.
+    dict for {tap pins} $balance_registers {
+        while {[mean_arrival $pins] > $pin_target + $partition_core_insertion && [tap_pad $tap] ne ""} {
+            remove_buffers [tap_pad $tap]
+            estimate $parasitics
+        }
+        set pin_target [expr {max($pin_target, [mean_arrival $pins] - $partition_core_insertion)}]
+    }
+    set register_target [expr {$pin_target + $partition_core_insertion}]
+    puts [format "clock targets: partition pins %.3f ns, top registers %.3f ns" $pin_target $register_target]
+
+    dict for {tap pins} $balance_partitions {
+        pad_tap $tap $pins $pin_target $parasitics
+    }
+    dict for {tap pins} $balance_registers {
+        pad_tap $tap $pins $register_target $parasitics
+    }
+    dict for {tap pins} $balance_srams {
+        lassign $pins macro row
+        set first [tcl::mathfunc::min {*}[lmap pin $row {clock_arrival $pin core_clk}]]
+        pad_tap $tap [list $macro] [expr {$first - $sram_clock_lead}] $parasitics
+    }
+}
+
+proc save_clock_taps {} {
+    global build balance_partitions balance_registers balance_srams
+    set out [open $build/clock_taps.tcl w]
+    puts $out "# Clock taps of the core tree, written by the clock tree stage"
+    foreach name {balance_partitions balance_registers balance_srams} {
+        set names [dict map {tap pins} [set $name] {
+            if {$name eq "balance_srams"} {
+                list [get_full_name [lindex $pins 0]] [lmap pin [lindex $pins 1] {get_full_name $pin}]
+            } else {
+                lmap pin $pins {get_full_name $pin}
+            }
+        }]
+        puts $out [list set ::$name $names]
+    }
+    close $out
+}
+
+proc load_clock_taps {} {
+    global build balance_partitions balance_registers balance_srams
+    source $build/clock_taps.tcl
+    set balance_partitions [dict map {tap names} $balance_partitions {get_pins $names}]
+    set balance_registers [dict map {tap names} $balance_registers {get_pins $names}]
+    set balance_srams [dict map {tap names} $balance_srams {
+        list [get_pins [lindex $names 0]] [get_pins [lindex $names 1]]
+    }]
+}

@@ -1,4 +1,4 @@
-# Top level brx: ORFS synthesis, then our own stages through placement.
+# Top level brx: ORFS synthesis, then our own stages to GDS.
 # Every stage runs under scripts/stage_top_run, which reruns it only when
 # the content of its inputs has changed.
 
@@ -7,30 +7,43 @@ TOP_BUILD := $(BUILD)/brx
 TOP_ORFS  := $(TOP_BUILD)/orfs
 TOP_STAGE := scripts/stage_top_run
 
-# Partition abstract from the partition flow; our own estimate until it exists
+# Partition abstract from the partition flow; our own estimate until it
+# exists. Any goal past placement builds the routed partition and its views
+# first and takes those.
 CARRIER_VIEWS ?= $(BUILD)/brx_carrier
+TOP_ROUTED_GOALS := top-cts top-route top-eco top-final top-gds top-picture views signoff signoff-top \
+                    handoff handoff-spef handoff-gds handoff-flat all
+ifneq ($(filter $(TOP_ROUTED_GOALS),$(or $(MAKECMDGOALS),all)),)
+CARRIER_LEF ?= $(CARRIER_VIEWS)/brx_carrier.lef
+CARRIER_LIB ?= $(CARRIER_VIEWS)/brx_carrier_slow.lib
+CARRIER_LIB_FAST ?= $(CARRIER_VIEWS)/brx_carrier_fast.lib
+TOP_CARRIER := carrier-views
+else
+TOP_CARRIER = $(CARRIER_LEF) $(CARRIER_LIB)
+endif
 TOP_ESTIMATE  := $(TOP_BUILD)/carrier_estimate
 CARRIER_LEF ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier.lef) $(TOP_ESTIMATE)/brx_carrier.lef)
 CARRIER_LIB ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier_slow.lib $(CARRIER_VIEWS)/brx_carrier.lib) \
                            $(TOP_ESTIMATE)/brx_carrier.lib)
+CARRIER_LIB_FAST ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier_fast.lib) $(CARRIER_LIB))
 
 TOP_VERILOG ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
 
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) THREADS=$(THREADS) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) CARRIER_LIB=$(abspath $(CARRIER_LIB)) \
-          PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+          CARRIER_LIB_FAST=$(abspath $(CARRIER_LIB_FAST)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 TOP_OPENROAD = env $(TOP_ENV) openroad -no_init -threads $(THREADS) -exit
 
 TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-report \
-        top-check top-check-fails
+        top-check top-check-fails top-cts top-route top-eco top-final top-gds top-picture
 
 $(TOP_ESTIMATE)/brx_carrier.lef $(TOP_ESTIMATE)/brx_carrier.lib: scripts/top_carrier_estimate.tcl
 	tclsh scripts/top_carrier_estimate.tcl $(TOP_ESTIMATE)
 
 # Synthesis in ORFS
-top-synth: $(CARRIER_LEF) $(CARRIER_LIB)
+top-synth: $(TOP_CARRIER)
 	$(TOP_STAGE) $(TOP_BUILD)/synth.stamp $(TOP_BUILD)/synth.v \
 	    $(TOP_VERILOG) $(TOP_FLOW)/config.mk constraints/brx.func.sdc $(CARRIER_LEF) $(CARRIER_LIB) -- \
 	    $(TOP_FLOW)/synth.sh $(abspath $(TOP_ORFS)) $(abspath $(TOP_BUILD)/synth.v) \
@@ -51,6 +64,26 @@ $(eval $(call top_stage,pdn,top-floorplan,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,global_place,top-pdn,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,scan,top-global_place,$(TOP_BUILD)/global_place.odb))
 $(eval $(call top_stage,place,top-scan,$(TOP_BUILD)/scan.odb constraints/brx.func.sdc))
+$(eval $(call top_stage,cts,top-place,$(TOP_BUILD)/place.odb constraints/brx.func.sdc $(CARRIER_LIB_FAST)))
+$(eval $(call top_stage,route,top-cts,$(TOP_BUILD)/cts.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
+    constraints/brx.func.sdc))
+$(eval $(call top_stage,eco,top-route,$(TOP_BUILD)/route.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
+    constraints/brx.func.sdc))
+$(eval $(call top_stage,final,top-eco,$(TOP_BUILD)/eco.odb))
+
+# GDS: the top's DEF with the cells', SRAM's and partition's GDS merged in
+TOP_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_LEF_FILES = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+                $(TOP_SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(abspath $(CARRIER_LEF))
+TOP_GDS_FILES = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds \
+                $(TOP_SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(abspath $(CARRIER_VIEWS))/final.gds
+
+top-gds: top-final $(TOP_CARRIER)
+	$(TOP_STAGE) $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final.gds \
+	    $(TOP_FLOW)/gds.sh $(TOP_BUILD)/final.def $(TOP_LEF_FILES) $(TOP_GDS_FILES) -- \
+	    $(TOP_FLOW)/run.sh $(TOP_BUILD)/logs/gds.log $(TOP_FLOW)/gds.sh $(abspath $(TOP_BUILD)) \
+	        "$(TOP_LEF_FILES)" "$(TOP_GDS_FILES)"
 
 top-global-place: top-global_place
 
@@ -70,3 +103,9 @@ top-check: top-place
 # the same check must refuse a settings file that breaks the targets
 top-check-fails: top-place
 	! env CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl $(TOP_CHECK)
+
+# Picture of the routed top for the run records (runs/brx_routed.png)
+.PHONY: top-picture
+top-picture: top-gds
+	klayout -zz -rd gds=$(TOP_BUILD)/final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    -rd out=runs/brx_routed.png -rd width=1400 -r $(TOP_FLOW)/picture.py

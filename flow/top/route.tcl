@@ -1,0 +1,170 @@
+# Antenna diodes, global route with repair and tap balancing, detailed
+# route and fill of the top
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/report_clock.tcl
+load_corners_stage cts
+set ::clock_tree_built 1
+read_sdc [file normalize constraints/brx.func.sdc]
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+load_clock_taps
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# The top's own scan ports were joined to their chains after the port
+# buffers went in, so each gets its buffer here.
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set buffered 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$bterm getNet] getName]] \
+            -location [list [expr {[um $x] + 12.0}] [um $y]] \
+            -buffer_name scan_port_buffer_$scan_buffers -net_name scan_port_net_$scan_buffers
+        incr scan_buffers
+    }
+}
+puts "scan port buffers: $scan_buffers"
+
+# The partition's abstract carries no antenna figures, so wires that end on
+# its inputs, or start at its outputs, are unseen by the checker. A diode
+# goes just outside the halo beside each input pin, and beside each gate
+# input that a partition output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [dbu $x] [dbu $y]
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+
+foreach inst [macros brx_carrier] {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$y > ([$box yMin] + [$box yMax]) / 2} {
+                add_diode $net [um $x] [expr {[um [$box yMax]] + $macro_halo + 0.5}]
+            } else {
+                add_diode $net [um $x] [expr {[um [$box yMin]] - $macro_halo - 4.0}]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [[$load getInst] getLocation] x y
+                    add_diode $net [um $x] [um $y]
+                }
+            }
+        }
+    }
+}
+puts "partition diodes: $diodes"
+detailed_placement
+global_connect
+
+# The trunk gets double width and spacing.
+create_ndr -name clock_trunk -spacing *2 -width *2
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[regexp {^core_clock_(entry|feed_[0-9]+|west_[0-9]+|east_[0-9]+)_clock$} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "clock trunk: $trunk_nets nets at double width and spacing"
+
+# global route. The outer SRAMs' buses reach the band on Metal5 alone,
+# straight over their neighbours, where the global router found too few
+# tracks at the adjustment that the placement stages use; Metal4 and Metal5
+# keep more of their tracks here.
+set_top_adjustments
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.0
+pin_access
+global_route -congestion_iterations 50 -verbose -allow_congestion \
+    -congestion_report_file $build/reports/route_congestion.rpt
+write_guides $build/route_first.guide
+write_db $build/route_first.odb
+estimate_parasitics -global_routing
+puts "global route:"
+report_worst_slack -max
+report_worst_slack -min
+
+# The taps were balanced on the placement's wire estimate; on the routed
+# trunk they are balanced again.
+balance_clock_taps global_routing
+report_top_clocks stdout
+
+# Repair on the routed estimates, then route the moved cells again. Diodes
+# added later load their nets, hence the margins.
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+file delete -force $build/reports/route_congestion_repair.rpt
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+set report [open $build/reports/route_global.rpt w]
+puts $report "Global route after repair, global-route parasitics, 5% OCV"
+report_top_clocks $report
+report_top_slack $report
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 >> $build/reports/route_global.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $build/reports/route_global.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/route_global.rpt
+puts [exec head -40 $build/reports/route_global.rpt]
+
+repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+global_connect
+write_guides $build/route.guide
+write_db $build/route_global.odb
+
+# Detailed routing starts only from a clean global route with timing nearly
+# met. The first pass may leave a few overflows beside the frame store,
+# which the incremental pass after repair must have cleared. Setup reads
+# about 0.6 ns worse on the global-route estimate than on extracted wires
+# (the time base's add read +0.21 ns on placement estimates and -0.31 ns
+# here), so up to 0.35 ns short is let through.
+if {[file exists $build/reports/route_congestion_repair.rpt]
+    && [file size $build/reports/route_congestion_repair.rpt] > 0} {
+    error "global route after repair: overflow remains, see route_congestion_repair.rpt"
+}
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_worst < -0.35 || $hold_worst < -0.05} {
+    error [format "global route: setup %.3f ns, hold %.3f ns; not routing in detail" $setup_worst $hold_worst]
+}
+
+# detailed route
+set route_args [list -output_drc $build/reports/route_drc.rpt -output_maze $build/route_maze.log \
+    -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# Each antenna repair needs another detailed route.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/route_antennas.rpt
+save_stage route
