@@ -263,15 +263,16 @@ Coverage and mutants
 Sign-off measures line and branch coverage of the RTL over all twelve runs,
 with every instance of a module counted as one, and draws its mutants from
 the RTL. The partition is measured with the same bench through
-``dut.u_carrier0``. The figures below come from
-``signoff run signoff/<level>.toml --only design,bench,coverage,mutants``
-on both levels, with the bench as it stands in this revision.
+``dut.u_carrier0``. The partition's figures below
+come from its sign-off of run c7, and the top's from
+``signoff run signoff/brx.toml --only design,bench,coverage,mutants``,
+both on the RTL and bench as they stand in this revision.
 
 ================= ===================== ===================== =========== ===========
 level             lines                 branches              mutants     control
 ================= ===================== ===================== =========== ===========
 ``brx``           100% (1080 of 1080)   99.8% (472 of 473)    27 of 30    16 of 20
-``brx_carrier``   100% (634 of 634)     99.6% (264 of 265)    28 of 30    14 of 20
+``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    29 of 30    14 of 20
 ================= ===================== ===================== =========== ===========
 
 The bars are 90% of lines and of branches, 26 of 30 mutants over all

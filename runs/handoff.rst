@@ -1,15 +1,12 @@
-Hand-off checks on the routed partition
-=======================================
+Hand-off checks
+===============
 
 These runs bring up the hand-off checks of ``make handoff``: flat timing
 with the clock and lane report, the TopMetal2 check and the floorplan check
-on the routed partition. The partition's inputs are those of its full
-sign-off run on ``build/brx_carrier/final.odb`` (29 checks passed, only the
-run record missing), written to ``build/so_carrier_full2``: its
-``layout/final.v`` and ``parasitics/CORNER.spef``. The routed top was not
-there yet. Its clock tree had been built again and it was still in global
-routing when these runs ended, so no figure below comes from a routed top,
-and no flat figure below is a hand-off figure.
+on the routed partition. The first ones read the partition's c6 sign-off
+(``build/so_carrier_full2``: its ``layout/final.v`` and
+``parasitics/CORNER.spef``) before the top was routed. The last section
+reads the routed top of run t8 with the partition of c7.
 
 Partition alone
 ---------------
@@ -160,14 +157,46 @@ pin sides                                       ok
 channels                                        judged only at the top
 =============================================== ===========================
 
-The committed script, and so ``make handoff-floorplan``, fails until that
-loop is changed.
+The committed script now walks the wires with the path iterator, and gives
+the same results on ``final.odb`` of c7 (utilization 51.9% at the floorplan).
 
-What was not run
-----------------
+The routed top, run t8
+----------------------
 
-* Flat timing, the clock report and the lane report on the routed top, in
-  both modes and at both corners, and so the comparison of the top's
-  sign-off slack with the flat slack.
-* The TopMetal2 check on the top's GDS.
-* The typical corner, which the hand-off does not time flat.
+``make -k handoff HANDOFF_FLOW= TOP_SIGNOFF=build/so_brx_1`` read the
+sign-off netlist and SPEF of the top's run t8 and of the partition's c7.
+The stitched SPEF joined all 1,084 boundary pins. Slack in ns:
+
+=========== =============== ============ ============
+mode        corner          setup WNS    hold WNS
+=========== =============== ============ ============
+func        slow            -0.072       -0.087
+func        fast            +3.395       -0.091
+shift       slow            -2.566       -1.664
+shift       fast            +0.419       -0.802
+=========== =============== ============ ============
+
+In func mode the flat figures equal the top's own sign-off (setup -0.072 ns
+on frame-store SRAM 3's read path, hold -0.087 ns on SRAM data inputs), and
+the partitions keep +0.834 ns of setup and +0.187 ns of hold inside, with
+at least +2.5 ns of setup and +0.48 ns of hold across their boundary. In
+shift mode the worst setup paths run from ``rx_rst_n2`` and ``rx_rst_n3``
+into the far partitions, whose 4 ns bound to their reset synchronizers
+the top's long wires break. The top's sign-off times the partitions by
+their Liberty views and does not see these. The shift hold misses are the
+cfg_clk crossings that run t9 fixed.
+
+=============================================== ============ ============ =======
+clock figure                                    slow         fast         limit
+=============================================== ============ ============ =======
+``core_clk`` insertion from the port, latest    4.726        2.071        5.1
+``core_clk`` skew over the block                0.673        0.298        0.8
+``core_clk`` skew in a partition, worst          0.453        0.196        0.5
+``rx_clkN`` insertion to the capture flops      1.331-1.334  0.556-0.557  2.7
+lane spread, late, worst of four                0.110        0.033        0.6
+=============================================== ============ ============ =======
+
+``check_gds_layers.py`` finds no TopMetal2 in the GDS of t8 and of c7, and
+every bad input of ``make handoff-fails`` fails with its own message. The
+typical corner is not timed flat, and the figures of the later runs t9 and
+t10 were not repeated here.
