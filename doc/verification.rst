@@ -271,7 +271,7 @@ both on the RTL and bench as they stand in this revision.
 ================= ===================== ===================== =========== ===========
 level             lines                 branches              mutants     control
 ================= ===================== ===================== =========== ===========
-``brx``           100% (1080 of 1080)   99.8% (472 of 473)    27 of 30    16 of 20
+``brx``           100% (1087 of 1087)   99.8% (476 of 477)    27 of 30    16 of 20
 ``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    29 of 30    14 of 20
 ================= ===================== ===================== =========== ===========
 

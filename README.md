@@ -11,43 +11,78 @@ in a frame store of four SRAMs and sends packets to the packet switch on a
 clock controls it. The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`.
 
-![Placed top, run t4](runs/brx_place.png)
+![Routed top, run t9](runs/brx_routed.png)
 
-The picture shows the placed top (run t4): the west entry region, P0 and P1,
-the middle section with the four frame-store SRAMs standing on end around
-the merge band, P2 and P3 mirrored, and the spine along the north edge.
+The picture shows the routed top (run t9): the west entry region, P0 and
+P1, the middle section with the four frame-store SRAMs standing on end
+around the merge band, P2 and P3 mirrored, and the spine along the north
+edge.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock trees, routing and GDS of the partition are in progress, and the
-top ends at placement. `signoff/pending` lists what fails.
+**Status: not signed off.** The partition `brx_carrier` is routed to GDS and
+passes sign-off (run c7, `SIGNOFF PASS`). The top `brx` is routed to GDS
+with the partitions and SRAMs merged in, and its sign-off is open on the
+items listed in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets
 
-Slow corner, 1.08 V, 125 C, 5% OCV, ideal clocks unless stated. The figures
-come from the files of commit 4782a18 (the partition's RTL and flow have not
-changed since runs h1 and c2, and a CI run with the later carrier-reset
-constraint gave the same placed slack) and from the runs recorded in `runs/`.
+Sign-off figures are on extracted wires with propagated clocks, 5% OCV and
+the specification's uncertainties; setup at the slow corner (1.08 V,
+125 C), hold at the worst of slow, typical and fast. Flat figures come from
+`make handoff`, which times both levels' sign-off netlists and SPEF
+together in `sta`. Each run is recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, partition | slack >= 0 at 8.51 ns | +1.076 ns placed | c2 |
-| core_clk setup, top | slack >= 0 at 8.51 ns | -0.36 ns placed (time base add) | t4 |
-| hold, slow and fast, 50 ps uncertainty | slack >= 0 | not measured after a tree | |
+| core_clk setup, partition | slack >= 0 at 8.51 ns | +0.585 ns | c7 sign-off |
+| hold, partition | slack >= 0 | +0.041 ns (fast) | c7 sign-off |
+| core_clk setup, top | slack >= 0 at 8.51 ns | -0.739 ns (t8: -0.072 ns) | t9 sign-off |
+| hold, top | slack >= 0 | -0.063 ns (fast) | t9 sign-off |
+| core_clk insertion from the top port | <= 5.1 ns | 4.73 ns (slow) | t8, `make handoff` |
+| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.67 / 0.45 ns (slow) | t8, `make handoff` |
+| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.33 ns (slow) | t8, `make handoff` |
+| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.11 ns slow, 0.03 ns fast | t8, `make handoff` |
+| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, 0.11% top | c7, t9 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
-| release to first egress word, no contention | <= 18 cycles at the ports (10 from the SRAM read, limit 11) | 16 cycles | bench `workload` |
-| partition utilization | 52% | 51.8% at the floorplan, 55.0% placed | c2 |
+| release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
+| partition utilization | 52% | 51.8% at the floorplan | c2, c7 |
+| partition outline | | 978.72 x 990.36 um (0.969 mm2) | c7 |
+| top outline | | 6426.24 x 1285.20 um (8.259 mm2) | t4 onwards |
 | channels between partitions | <= 40 um | 20.16 um | t4 |
-| egress output delay 3.8 ns, ready input delay 3.4 ns | slack >= 0 | +2.98 ns, +1.54 ns placed | t4 |
-| register port 8 ns each way | slack >= 0 | +4.95 ns or more placed | t4 |
-| carrier ports 1.5 / 4.5 ns at the pins | slack >= 0 | constrained, not measured after a tree | |
-| lane spread, data minus clock, 17 flops | <= 0.6 ns | not measured yet | |
-| rx_clk insertion from the top port | <= 2.7 ns | not measured yet | |
-| core_clk insertion / skew block / skew partition | 5.1 / 0.8 / 0.5 ns | not measured yet | |
-| static IR drop per rail | 1.5% partition + 1.5% top | not measured yet | |
 | partition cells at first synthesis | about 15,000 | 14,918 (history depth 12) | h1 |
 | top cells at synthesis | about 14,000 | 15,405 | t4 |
-| scan chains, four a level within 10% | | 831/831/831/832 and 1225/1225/1224/1225 | c2, t4 |
-| mutants caught (all / control) | 85% / 70% | 90% (27 of 30) / 70% (14 of 20) | `signoff --only mutants` on commit ccdf281 |
+| scan chains, four a level within 10% | | 831/832/831/832 and 1225/1225/1224/1225 | c7, t4 |
+| line / branch coverage | 90% / 90% | 100% / 99.8% top, 100% / 99.6% partition | `make check` at commit e5f4660, c7 sign-off |
+| mutants caught (all / control) | 85% / 70% | 90% / 80% top, 97% / 70% partition | `make check` at commit e5f4660, c7 sign-off |
+
+## RTL freeze
+
+The RTL is frozen as of commit e06a1a7. The last change before the freeze
+came from a failing bench case: the carrier FIFO now drops every beat after
+a lost one up to the next frame strobe (see the verification document,
+design faults found). After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
+
+## Open items and known weaknesses
+
+`signoff/pending` lists every item that the top's sign-off fails, with its
+figure and cause. Beyond those:
+
+* Flat timing (`make handoff`, run t8) fails in shift mode: the carrier
+  resets `rx_rst_n0` to `rx_rst_n3` miss the partition's 4 ns bound to its
+  reset synchronizers by up to 2.57 ns, because the top's wires to the far
+  partitions are long, and the cfg_clk crossings miss hold by up to 1.66 ns.
+  The top's own sign-off does not see the first, since it times the
+  partitions by their Liberty views. In func mode flat setup and hold
+  follow the top's misses above.
+* The DRC run of the partition leaves out the density rules, and the top's
+  GDS has not been through DRC.
+* `scan_mode` reaches the partitions on an unbuffered net, because the flow
+  holds it by case analysis, so repair never buffers it.
+* The time base's 32-bit add has about 0.3 ns of negative slack on the
+  global-route estimate and is met only on extracted wires.
+* The spine carries 561 nets at 73% of the adjusted tracks rather than the
+  planned half. Global and detailed routing of the top were clean at this
+  width (runs t8 and t9), so the outline stands.
 
 ## Tools
 
@@ -62,11 +97,14 @@ OpenROAD-flow-scripts, Yosys, Verilator, KLayout and the IHP SG13G2 kit in
 | `make check` | the test command: what CI runs (`.ci/run` calls it) |
 | `make bench` | builds the testbench in Verilator and runs all twelve runs |
 | `make model` | the Murphi models of the merge's order and credit protocol (outside CI) |
-| `make carrier-place`, `make top-place` | each level through placement |
-| `make carrier-route`, `make carrier-gds`, `make carrier-views` | the partition after placement |
-| `make picture` | the placement picture above |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on each (the partition first), the top's hand-off views and our own hand-off checks |
+| `make carrier-place`, `make carrier-cts`, `make carrier-route`, `make carrier-gds`, `make carrier-views` | the partition's stages, each from the one before |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | the top's stages; they build the partition's views first |
+| `make views` | the top's hand-off views in `build/views`: GDS, LEF, netlist, SDC, and SPEF and Liberty of each corner |
+| `make handoff` | flat timing of both levels with the clock and per-lane skew report, the TopMetal2 check and the routed floorplan check, each also on a bad input |
+| `make scan-sim`, `make x-check` | the scan shift through every chain, and the four-state run after reset |
 
-`make check` runs `signoff run --only lock,design,bench,mutants` on both
+`make check` runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, places the partition and holds it to its constraints, macros and
 supplies (`scripts/ci_place_check.tcl`), runs `signoff run --early` on the
 placed partition and on the top's synthesized netlist, and checks the
