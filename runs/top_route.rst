@@ -180,9 +180,10 @@ What failed or went unchecked
 -----------------------------
 
 The drc check and the function group (bench, coverage, mutants, gatesim)
-were not run on the top, and the ECO has not been run again since its
-save was moved ahead of the extraction. ``goals`` fails only because the bench did not run
+were not run on the top's layout; bench, coverage and mutants pass in CI on
+the same RTL. The ECO has not been run again since its save was moved ahead
+of the extraction. ``goals`` fails only because the bench did not run
 (bench_merge_load_pct), and ``record`` because ``runs/signoff.csv`` has no
-row for ``brx``. The flat timing across both levels was not run here, so the
-block-wide skew and insertion above rest on the global-route estimate of the
-top and the partition's views. Both views take nominal extracted wires.
+row for ``brx``. Flat timing across both levels was run on t8 only
+(``handoff.rst``); the t9 figures above rest on the top's own extraction
+and the partition's views, which take nominal extracted wires.
