@@ -80,6 +80,9 @@ figure and cause. Beyond those:
   holds it by case analysis, so repair never buffers it.
 * The time base's 32-bit add has about 0.3 ns of negative slack on the
   global-route estimate and is met only on extracted wires.
+* One CI dry run failed in `signoff`'s mutants check with "Text file busy"
+  while starting a bench run, and the same commit passed when run again. CI
+  can therefore fail now and then without a fault in the project.
 * The spine carries 561 nets at 73% of the adjusted tracks rather than the
   planned half. Global and detailed routing of the top were clean at this
   width (runs t8 and t9), so the outline stands.
