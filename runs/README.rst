@@ -143,10 +143,19 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0
      - not run (router about 9,800, patches lost)
      - 
+   * - t10
+     - ``brx``, t9's ECO saved ahead of its extraction
+     - GDS, sign-off so_brx_t10
+     - -0.739
+     - -1.07
+     - -0.063 (func, fast)
+     - 0
+     - 0 router markers, DRC not run
+     - 562k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``top_place.rst`` (t1 to t4) and
-``top_route.rst`` (t5 to t9).
+``top_route.rst`` (t5 to t10).
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

@@ -1,5 +1,5 @@
-Top from placement to GDS (t5 to t9)
-=====================================
+Top from placement to GDS (t5 to t10)
+======================================
 
 These runs take ``brx`` from placement through the clock trees
 (``flow/top/cts.tcl``), global and detailed routing (``flow/top/route.tcl``),
@@ -173,8 +173,26 @@ as the partition's flow gives its own ``scan_mode`` pin. t9's worst setup
 path runs from the register port's request synchronizer through a fanout
 tree that the new route stretched (a ``buf_1`` driving 352 fF).
 
-The picture ``brx_routed.png`` shows Metal2 to TopMetal1 of the t9 GDS,
+The picture ``brx_routed.png`` shows Metal2 to TopMetal1 of the t10 GDS,
 drawn by ``flow/top/picture.py`` in KLayout (``make top-picture``).
+
+t10: the ECO saved in order
+---------------------------
+
+``make top-gds`` ran the committed flow again from the tree onward, with
+``eco.tcl`` saving its database before the final extraction. The route was
+the same as t8's and the ECO gave the same repairs as in t9 (setup -0.091 ns
+and hold -0.049 ns on its own extraction), and the router's patches stayed
+in place. Sign-off (so_brx_t10, without drc and the function group) now
+passes routing and crossings. Its timing, electrical, clocks and antenna
+figures equal t9's, and each is a row of ``signoff/pending``:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.73947 ns, u_core_regs.u_req_sync.stage2$_DFF_PN0_/Q to u_core_regs.access_wdata[22]$_DFFE_PP_/D
+   fail hold/func/fast_1p32V_m40C: -0.063456 ns, u_merge.merge_data[20]$_DFF_P_/Q to u_frame_store.bank_slice[3].u_sram.u_macro/A_DIN[20]
+   fail slew/func/slow_1p08V_125C: 31 pins over; worst partition_diode_2141/A 4.356 ns (at most 2.507)
+   fail nets: 1 nets break an antenna rule: clknet_4_9__leaf_u_staging2.g_word[6].slot_clk on Metal2 (ratio 210.83, at most 200.00)
 
 What failed or went unchecked
 -----------------------------

@@ -11,9 +11,9 @@ in a frame store of four SRAMs and sends packets to the packet switch on a
 clock controls it. The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`.
 
-![Routed top, run t9](runs/brx_routed.png)
+![Routed top, run t10](runs/brx_routed.png)
 
-The picture shows the routed top (run t9): the west entry region, P0 and
+The picture shows the routed top (run t10): the west entry region, P0 and
 P1, the middle section with the four frame-store SRAMs standing on end
 around the merge band, P2 and P3 mirrored, and the spine along the north
 edge.
@@ -35,13 +35,13 @@ together in `sta`. Each run is recorded in `runs/`.
 |---|---|---|---|
 | core_clk setup, partition | slack >= 0 at 8.51 ns | +0.585 ns | c7 sign-off |
 | hold, partition | slack >= 0 | +0.041 ns (fast) | c7 sign-off |
-| core_clk setup, top | slack >= 0 at 8.51 ns | -0.739 ns (t8: -0.072 ns) | t9 sign-off |
-| hold, top | slack >= 0 | -0.063 ns (fast) | t9 sign-off |
+| core_clk setup, top | slack >= 0 at 8.51 ns | -0.739 ns (t8: -0.072 ns) | t10 sign-off |
+| hold, top | slack >= 0 | -0.063 ns (fast) | t10 sign-off |
 | core_clk insertion from the top port | <= 5.1 ns | 4.73 ns (slow) | t8, `make handoff` |
 | core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.67 / 0.45 ns (slow) | t8, `make handoff` |
 | rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.33 ns (slow) | t8, `make handoff` |
 | lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.11 ns slow, 0.03 ns fast | t8, `make handoff` |
-| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, 0.11% top | c7, t9 sign-off |
+| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, 0.11% top | c7, t10 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
 | partition utilization | 52% | 51.8% at the floorplan | c2, c7 |
@@ -85,7 +85,7 @@ figure and cause. Beyond those:
   can therefore fail now and then without a fault in the project.
 * The spine carries 561 nets at 73% of the adjusted tracks rather than the
   planned half. Global and detailed routing of the top were clean at this
-  width (runs t8 and t9), so the outline stands.
+  width (runs t8 to t10), so the outline stands.
 
 ## Tools
 
