@@ -82,3 +82,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_merge_load_pct"
 min = 85.0
+
+# outline at RTL freeze: the 5:1 strip around four partitions, the frame store and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 8260000

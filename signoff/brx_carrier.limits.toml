@@ -40,3 +40,8 @@ uncertainty_ns = [0.05, 0.30]
 [[goal]]
 figure = "macro_area_um2"
 min = 300000
+
+# outline at RTL freeze: 52% utilization of the partition at its floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 970000
