@@ -29,7 +29,7 @@ CI_PLACE_CHECK = env CI_ODB=$(BUILD)/brx_carrier/3_place.odb openroad -no_init -
 
 .PHONY: check check-function check-flow check-early check-floorplan
 
-check: check-function check-flow check-early check-floorplan x-check scan-sim-carrier
+check: check-function check-flow check-early check-floorplan x-check scan-sim-carrier equiv-time-base
 
 check-function:
 	signoff run signoff/brx_carrier.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/brx_carrier

@@ -19,6 +19,7 @@
     "rtl/carrier/brx_rx_capture.v",
     "rtl/carrier/brx_tracker.v",
     "rtl/top/brx.v",
+    "rtl/top/brx_carry_select_adder.v",
     "rtl/top/brx_cfg_counter.v",
     "rtl/top/brx_cfg_port.v",
     "rtl/top/brx_core_regs.v",

@@ -53,6 +53,7 @@
       "rtl/common/brx_sram_512x64.v",
       "rtl/common/brx_sync.v",
       "rtl/top/brx.v",
+      "rtl/top/brx_carry_select_adder.v",
       "rtl/top/brx_cfg_counter.v",
       "rtl/top/brx_cfg_port.v",
       "rtl/top/brx_core_regs.v",

@@ -1,8 +1,9 @@
-# Own checks: scan shift through every chain, and unknown outputs after reset
+# Own checks: scan shift through every chain, unknown outputs after reset, and
+# equivalence of the time base
 
 OWN_CHECKS := $(BUILD)/own_checks
 
-.PHONY: scan-sim scan-sim-carrier scan-sim-top x-check
+.PHONY: scan-sim scan-sim-carrier scan-sim-top x-check equiv-time-base
 
 # With SCAN_SIM_FLOW empty the shift reads the databases that are there and
 # asks the flow for none.
@@ -29,3 +30,11 @@ x-check:
 	scripts/x_check.sh $(OWN_CHECKS)/x_check
 	! scripts/x_check.sh $(OWN_CHECKS)/x_check core_rst_n > $(OWN_CHECKS)/x_check_bad.log 2>&1
 	grep -q '^control outputs unknown: [1-9]' $(OWN_CHECKS)/x_check/x_check_core_rst_n.log
+
+# The time base must be proven equal to its revision before the carry-select
+# sums, and must fail on a copy in which one block carry ignores its carry-in.
+equiv-time-base:
+	scripts/equiv_time_base.sh $(OWN_CHECKS)/equiv_time_base
+	! scripts/equiv_time_base.sh $(OWN_CHECKS)/equiv_time_base bad \
+	    > $(OWN_CHECKS)/equiv_time_base_bad.log 2>&1
+	grep -q 'are proven and [1-9][0-9]* are unproven' $(OWN_CHECKS)/equiv_time_base/bad/equiv.log

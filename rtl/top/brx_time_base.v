@@ -58,6 +58,23 @@ module brx_time_base (
     end
 
     // Offsets to the reference
+    // The registered 32-bit sums use carry-select adders, because the area
+    // mapping turned plain adds into full-width ripple chains that missed the
+    // period once wired. The target compare maps shallow enough as it is.
+    wire [127:0] difference;
+
+    genvar carrier;
+    generate
+        for (carrier = 0; carrier < 4; carrier = carrier + 1) begin : g_difference
+            brx_carry_select_adder u_difference (
+                .a(max_in[32*carrier +: 32]),
+                .b(~reference_in),
+                .carry_in(1'b1),
+                .sum(difference[32*carrier +: 32])
+            );
+        end
+    endgenerate
+
     reg signed [31:0] offset0;
     reg signed [31:0] offset1;
     reg signed [31:0] offset2;
@@ -67,10 +84,10 @@ module brx_time_base (
     reg               all_offset;
 
     always @(posedge clk) begin
-        offset0 <= valid_in[0] ? (max_in[31:0] - reference_in) : 32'd0;
-        offset1 <= valid_in[1] ? (max_in[63:32] - reference_in) : 32'd0;
-        offset2 <= valid_in[2] ? (max_in[95:64] - reference_in) : 32'd0;
-        offset3 <= valid_in[3] ? (max_in[127:96] - reference_in) : 32'd0;
+        offset0 <= valid_in[0] ? difference[31:0] : 32'd0;
+        offset1 <= valid_in[1] ? difference[63:32] : 32'd0;
+        offset2 <= valid_in[2] ? difference[95:64] : 32'd0;
+        offset3 <= valid_in[3] ? difference[127:96] : 32'd0;
         reference <= reference_in;
     end
 
@@ -115,6 +132,23 @@ module brx_time_base (
                               | ({32{bottom[2]}} & offset2)
                               | ({32{bottom[3]}} & offset3);
 
+    wire [31:0] guard_sum;
+    wire [31:0] hold_sum;
+
+    brx_carry_select_adder u_guard_sum (
+        .a(reference),
+        .b(cfg_guard),
+        .carry_in(1'b0),
+        .sum(guard_sum)
+    );
+
+    brx_carry_select_adder u_hold_sum (
+        .a(reference),
+        .b(cfg_hold_span),
+        .carry_in(1'b0),
+        .sum(hold_sum)
+    );
+
     reg [31:0] high_offset;
     reg [31:0] low_offset;
     reg [31:0] reference_guard;
@@ -125,8 +159,8 @@ module brx_time_base (
     always @(posedge clk) begin
         high_offset <= top_offset;
         low_offset <= bottom_offset;
-        reference_guard <= reference + cfg_guard;
-        reference_hold <= reference + cfg_hold_span;
+        reference_guard <= guard_sum;
+        reference_hold <= hold_sum;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -140,14 +174,31 @@ module brx_time_base (
     end
 
     // Wrapped maximum plus GUARD, wrapped minimum plus HOLD_SPAN
+    wire [31:0] high_sum;
+    wire [31:0] low_sum;
+
+    brx_carry_select_adder u_high_sum (
+        .a(reference_guard),
+        .b(high_offset),
+        .carry_in(1'b0),
+        .sum(high_sum)
+    );
+
+    brx_carry_select_adder u_low_sum (
+        .a(reference_hold),
+        .b(low_offset),
+        .carry_in(1'b0),
+        .sum(low_sum)
+    );
+
     reg [31:0] high;
     reg [31:0] low;
     reg        any_sum;
     reg        all_sum;
 
     always @(posedge clk) begin
-        high <= reference_guard + high_offset;
-        low <= reference_hold + low_offset;
+        high <= high_sum;
+        low <= low_sum;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -183,13 +234,21 @@ module brx_time_base (
     end
 
     // Time base
-    reg [31:0] tb_time;
+    reg  [31:0] tb_time;
+    wire [31:0] tb_time_next;
+
+    brx_carry_select_adder u_tb_time_next (
+        .a(tb_time),
+        .b(32'd0),
+        .carry_in(1'b1),
+        .sum(tb_time_next)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tb_time <= 32'd0;
         end else begin
-            tb_time <= tb_time + 32'd1;
+            tb_time <= tb_time_next;
         end
     end
 
