@@ -103,6 +103,94 @@ proc drop_obstruction_layer {lef_file layer_name} {
     close $file
 }
 
+# Gate and diffusion areas of every cell pin, from the libraries' LEF
+proc lef_antenna_areas {lef_files} {
+    set areas {}
+    foreach lef_file $lef_files {
+        set file [open $lef_file]
+        set macro ""
+        set pin ""
+        while {[gets $file line] >= 0} {
+            set words [regexp -inline -all {\S+} $line]
+            switch -- [lindex $words 0] {
+                MACRO { set macro [lindex $words 1] }
+                PIN { set pin [lindex $words 1] }
+                END {
+                    if {[lindex $words 1] eq $pin} {
+                        set pin ""
+                    }
+                }
+                ANTENNAGATEAREA - ANTENNADIFFAREA {
+                    if {$pin ne ""} {
+                        set kind [expr {[lindex $words 0] eq "ANTENNAGATEAREA" ? "gate" : "diff"}]
+                        dict set areas $macro/$pin $kind [lindex $words 1]
+                    }
+                }
+            }
+        }
+        close $file
+    }
+    return $areas
+}
+
+# The abstract gets the gate and diffusion area that each signal port sees
+# inside the block, so that the top's antenna check covers nets into it.
+proc add_port_antenna_areas {lef_file cell_areas} {
+    set port_areas {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set gate 0.0
+        set diff 0.0
+        foreach iterm [$net getITerms] {
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $cell_areas $key gate]} {
+                set gate [expr {$gate + [dict get $cell_areas $key gate]}]
+            }
+            if {[dict exists $cell_areas $key diff]} {
+                set diff [expr {$diff + [dict get $cell_areas $key diff]}]
+            }
+        }
+        dict set port_areas [$bterm getName] [list $gate $diff]
+    }
+
+    set file [open $lef_file]
+    set lines [split [read $file] \n]
+    close $file
+    set edited {}
+    set pin ""
+    set ports 0
+    foreach line $lines {
+        set words [regexp -inline -all {\S+} $line]
+        lappend edited $line
+        if {[lindex $words 0] eq "PIN"} {
+            set pin [lindex $words 1]
+        } elseif {[lindex $words 0] eq "DIRECTION" && [dict exists $port_areas $pin]} {
+            lassign [dict get $port_areas $pin] gate diff
+            if {$diff > 0} {
+                lappend edited [format "    ANTENNADIFFAREA %.4f LAYER Metal2 ;" $diff]
+            }
+            if {$gate > 0} {
+                lappend edited "    ANTENNAMODEL OXIDE1 ;"
+                lappend edited [format "      ANTENNAGATEAREA %.4f LAYER Metal2 ;" $gate]
+            }
+            if {$gate == 0 && $diff == 0} {
+                error "port $pin sees neither gate nor diffusion inside the block"
+            }
+            incr ports
+        }
+    }
+    if {$ports != [dict size $port_areas]} {
+        error "antenna areas written for $ports of [dict size $port_areas] ports of $lef_file"
+    }
+    set file [open $lef_file w]
+    puts -nonewline $file [join $edited \n]
+    close $file
+    return $ports
+}
+
 if {![info exists ::env(CARRIER_VIEW_CORNER)]} {
     # Every layer that the block uses is closed to the top, pins aside.
     write_abstract_lef -bloat_occupied_layers $build/brx_carrier.lef
@@ -117,6 +205,10 @@ if {![info exists ::env(CARRIER_VIEW_CORNER)]} {
     }
     drop_obstruction_layer $build/brx_carrier.lef TopMetal1
     puts "abstract: TopMetal1 holds only the supply straps; its obstruction is dropped"
+
+    set cell_areas [lef_antenna_areas [list $platform/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram.lef]]
+    set ports [add_port_antenna_areas $build/brx_carrier.lef $cell_areas]
+    puts "abstract: antenna areas written for $ports ports"
 } else {
     # No port drivers here: write_timing_model would count the clock port's
     # driver into every arc.
