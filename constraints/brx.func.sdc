@@ -30,6 +30,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
+# The specification's 300 fF on any driven net sits below most of the
+# Liberty's own limits, so repair is given it here.
+set_max_capacitance 0.300 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

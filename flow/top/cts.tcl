@@ -163,9 +163,11 @@ foreach iterm $loads {
     dict lappend groups ${region}_$kind $iterm
 }
 
-# The cfg_clk mux takes core_clk as its test clock, from the entry buffer.
+# The cfg_clk mux takes core_clk as its test clock, through a tap of its own
+# on the entry buffer, which balance_cfg_scan_tap pads.
 foreach iterm $scan_pins {
-    $iterm connect $entry_net
+    lassign [location_um $iterm] x y
+    $iterm connect [clock_buffer core_clock_tap_cfg_scan $tap_buffer $x [expr {$y + 3.78}] $entry_net]
 }
 
 # One tap buffer at the centre of each group, fed from the nearest stage
@@ -256,7 +258,7 @@ set tree_nets [concat [lmap name [dict keys $register_taps] {
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100
+    -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -276,6 +278,7 @@ dict for {name iterm} $sram_taps {
         [get_pins "u_frame_store.bank_slice?${bank}?.capture_data*/CLK"]]
 }
 balance_clock_taps placement
+balance_cfg_scan_tap placement
 save_clock_taps
 
 detailed_placement
@@ -290,8 +293,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair at both corners
-repair_design
+# Repair at all three corners
+repair_design_all
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.1

@@ -1,5 +1,6 @@
-# ECO on the routed top against extracted wires: the cfg_clk mux's test
-# clock, trunk antennas, electrical and timing repair, then a new route
+# ECO on the routed top against extracted wires: the last electrical and
+# timing misses are repaired, and only the nets that the repair touched are
+# routed again
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report_clock.tcl
 load_corners_stage route
@@ -17,105 +18,124 @@ proc extract {} {
     global build platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/eco.spef
-    foreach corner {slow fast} {
+    foreach corner {slow typ fast} {
         read_spef -corner $corner $build/eco.spef
     }
 }
 define_process_corner -ext_model_index 0 X
 extract
 
-# The pads below are short nets beside each other and are timed without
-# wires here.
-proc estimate {parasitics} {
-}
-
-
-# In shift mode the cfg_clk registers take scan_clk through the clock mux,
-# whose test input hung on the entry buffer: they were clocked 2.2 ns ahead
-# of the core registers. A tap of its own, padded by the func-mode delay of
-# the cfg_clk tree, puts them at the core registers' mean.
-set mux [$block findInst u_cfg_clock_mux.u_cell]
-set test_pin [$mux findITerm A1]
-set entry_net [$test_pin getNet]
-$test_pin disconnect
-set cfg_tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] core_clock_tap_cfg_scan]
-set cfg_net [odb::dbNet_create $block core_clock_tap_cfg_scan_clock]
-$cfg_net setSigType CLOCK
-[$cfg_tap findITerm A] connect $entry_net
-[$cfg_tap findITerm X] connect $cfg_net
-$test_pin connect $cfg_net
-lassign [$mux getLocation] x y
-$cfg_tap setLocation $x [expr {$y + [dbu 3.78]}]
-$cfg_tap setPlacementStatus PLACED
-extract
-
-set cfg_registers [all_registers -clock cfg_clk -clock_pins]
-set cfg_tree 0.0
-foreach pin $cfg_registers {
-    set cfg_tree [expr {$cfg_tree + [clock_arrival $pin cfg_clk] / [llength $cfg_registers]}]
-}
-set cfg_tree [expr {$cfg_tree - [clock_arrival [get_pins u_cfg_clock_mux.u_cell/A0] cfg_clk]}]
-set core_mean 0.0
-set count 0
-dict for {tap pins} $balance_registers {
-    foreach pin $pins {
-        set core_mean [expr {$core_mean + [clock_arrival $pin core_clk]}]
-        incr count
+proc eco_misses {} {
+    set misses {}
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup < 0.0} {
+        lappend misses [format "setup %.3f ns" $setup]
     }
-}
-set core_mean [expr {$core_mean / $count}]
-puts [format "cfg_clk tree %.3f ns from the mux, core registers at %.3f ns" $cfg_tree $core_mean]
-pad_tap core_clock_tap_cfg_scan [get_pins u_cfg_clock_mux.u_cell/A1] [expr {$core_mean - $cfg_tree}] extracted
-
-# The trunk's double-width wires collect more charge than the checker's
-# repair foresaw (one net broke the Metal2 ratio at 248 against 200), so
-# each trunk input gets a diode beside it.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach net [$block getNets] {
-    if {![regexp {^core_clock_(entry|feed_[0-9]+|west_[0-9]+|east_[0-9]+)_clock$} [$net getName]]} {
-        continue
+    if {$hold < 0.0} {
+        lappend misses [format "hold %.3f ns" $hold]
     }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+    unset_case_analysis [get_ports scan_mode]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    set_case_analysis 0 [get_ports scan_mode]
+    if {$slews > 0} {
+        lappend misses "$slews slew"
+    }
+    if {$caps > 0} {
+        lappend misses "$caps capacitance"
+    }
+    return $misses
+}
+
+set misses [eco_misses]
+puts "ECO, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
+
+if {[llength $misses]} {
+    set_top_adjustments
+    set_global_routing_layer_adjustment Metal4 0.05
+    set_global_routing_layer_adjustment Metal5 0.0
+
+    # Cells and connections before the repair, to find the nets that it
+    # touches
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+                list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+            }]]
+        }
+    }
+
+    global_route -start_incremental
+    repair_design_all -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.1
+
+    # Only new and resized cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+            && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
             continue
         }
-        set diode [odb::dbInst_create $block $diode_master trunk_diode_$diodes]
-        [$diode findITerm A] connect $net
-        $diode setLocation {*}[[$iterm getInst] getLocation]
-        $diode setPlacementStatus PLACED
-        incr diodes
+        set pins [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+        set changed [expr {![dict exists $pins_before [$net getName]]
+            || [dict get $pins_before [$net getName]] ne $pins}]
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {![dict exists $before $name]
+                || [lindex [dict get $before $name] 0] ne [[$iterm getInst] getLocation]} {
+                set changed 1
+            }
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
     }
-}
-puts "trunk diodes: $diodes"
+    puts "ECO: $touched nets routed again"
+    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
-# Repair on extracted wires
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.08
-detailed_placement
-check_placement -verbose
-global_connect
-
-# An incremental detailed route stopped on the wires that it kept at the
-# SRAMs' off-grid pins (DRT-1010), so every signal net is routed afresh from
-# a new global route, as in the route stage.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
+    # An incremental detailed route once stopped on wires that it kept at the
+    # SRAMs' off-grid pins (DRT-1010). Every signal net is then routed afresh
+    # from a new global route.
+    if {[catch {detailed_route {*}$route_args} message]} {
+        puts "ECO: incremental detailed route failed ($message); routing every signal net again"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -congestion_iterations 50 -congestion_report_file $build/reports/eco_congestion.rpt
+        detailed_route {*}$route_args
     }
-}
-set_top_adjustments
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.0
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/eco_congestion.rpt
-
-set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    global_connect
-    detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas sg13g2_antennanp -iterations 1
+        global_connect
+        detailed_route {*}$route_args
+    }
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
@@ -125,6 +145,8 @@ save_stage eco
 extract
 set report [open $build/reports/eco.rpt w]
 puts $report "ECO, extracted wires at nominal RC, 5% OCV"
+puts $report "before the ECO: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
+puts $report "after the ECO: [expr {[llength [eco_misses]] ? [join [eco_misses] {, }] : {no misses}}]"
 report_top_clocks $report
 report_top_slack $report
 close $report

@@ -15,7 +15,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout, with the buffers for the long spine wires
-repair_design
+repair_design_all
 
 # Buffers on nets that pass a partition can land on it, far from any row.
 detailed_placement -max_displacement {1000 300}

@@ -50,6 +50,23 @@ proc report_top_clocks {out} {
         }
         spread "$corner cfg_clk registers" $cfg $out
     }
+
+    # The tree is built to the specification's 150 ps at the slow corner, so
+    # that the typical corner, where it is signed off, keeps a margin.
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > 0.150} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $out [format "register clock pins: worst slew %.3f ns at %s, %d over 0.150 ns" $worst $worst_pin $over]
 }
 
 # setup and hold per corner

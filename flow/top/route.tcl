@@ -36,46 +36,29 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan port buffers: $scan_buffers"
 
-# The partition's abstract carries no antenna figures, so wires that end on
-# its inputs, or start at its outputs, are unseen by the checker. A diode
-# goes just outside the halo beside each input pin, and beside each gate
-# input that a partition output drives.
+# The trunk's double-width wires collect more charge than the antenna
+# repair foresaw (one net broke the Metal2 ratio at 248 against 200 in t8),
+# so each trunk input gets a diode beside it. Nets into the partitions need
+# none here: the abstract carries their gate and diffusion areas, and the
+# antenna repair below sees them.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation [dbu $x] [dbu $y]
-    $diode setPlacementStatus PLACED
-    incr diodes
-}
-
-foreach inst [macros brx_carrier] {
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+foreach net [$block getNets] {
+    if {![regexp {^core_clock_(entry|feed_[0-9]+|west_[0-9]+|east_[0-9]+)_clock$} [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            if {$y > ([$box yMin] + [$box yMax]) / 2} {
-                add_diode $net [um $x] [expr {[um [$box yMax]] + $macro_halo + 0.5}]
-            } else {
-                add_diode $net [um $x] [expr {[um [$box yMin]] - $macro_halo - 4.0}]
-            }
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    lassign [[$load getInst] getLocation] x y
-                    add_diode $net [um $x] [um $y]
-                }
-            }
-        }
+        set diode [odb::dbInst_create $block $diode_master trunk_diode_$diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation {*}[[$iterm getInst] getLocation]
+        $diode setPlacementStatus PLACED
+        incr diodes
     }
 }
-puts "partition diodes: $diodes"
+puts "trunk diodes: $diodes"
 detailed_placement
 global_connect
 
@@ -110,11 +93,13 @@ report_worst_slack -min
 # The taps were balanced on the placement's wire estimate; on the routed
 # trunk they are balanced again.
 balance_clock_taps global_routing
+balance_cfg_scan_tap global_routing
 report_top_clocks stdout
 
 # Repair on the routed estimates, then route the moved cells again. Diodes
-# added later load their nets, hence the margins.
-repair_design -slew_margin 30 -cap_margin 20
+# added later load their nets, and detailed routes run longer than the
+# global ones, hence the margins.
+repair_design_all -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 file delete -force $build/reports/route_congestion_repair.rpt

@@ -36,6 +36,10 @@ set band_density 0.5
 # keep-out around every macro, for pin access and the TopMetal1 straps
 set macro_halo 10.0
 
+# side of the box that holds the register port's synchronizer and the held
+# request registers that it enables
+set register_port_box 160.0
+
 # Repeaters, broadcast registers and the clock trunk only, in the spine over
 # the partitions
 set spine_max_density 15.0

@@ -116,16 +116,31 @@ proc remove_rebuffer_chains {} {
     puts "rebuffer chains: [llength $chained] buffers removed"
 }
 
-# Slow and fast corners in one session, for the stages that repair hold
+# Slow, typical and fast corners in one session, for the stages that repair
+# hold. The frame-store SRAMs' data inputs miss hold first at fast and then at
+# typical, so repair sees all three with the SRAM's own views.
 proc read_top_corners {} {
     global platform sram_dir sram
-    define_corners slow fast
+    define_corners slow typ fast
     read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
     read_liberty -corner slow $::env(CARRIER_LIB)
+    read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty -corner typ $sram_dir/lib/${sram}_typ_1p20V_25C.lib
+    read_liberty -corner typ $::env(CARRIER_LIB_TYP)
     read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
     read_liberty -corner fast $::env(CARRIER_LIB_FAST)
+}
+
+# The func SDC holds scan_mode at 0, and repair leaves a constant net alone,
+# so its net to the partitions and the test muxes would stay unbuffered.
+# Every electrical repair lifts that case analysis for the time it runs.
+# scan_en is free in the flow already.
+proc repair_design_all {args} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_mode]
 }
 
 proc load_corners_stage {name} {
@@ -266,4 +281,27 @@ proc load_clock_taps {} {
     set balance_srams [dict map {tap names} $balance_srams {
         list [get_pins [lindex $names 0]] [get_pins [lindex $names 1]]
     }]
+}
+
+# In shift mode the cfg_clk registers take scan_clk through the cfg_clk mux,
+# whose test input has a tap of its own on the trunk entry. The tap is padded
+# by the func-mode delay of the cfg_clk tree, so that those registers sit at
+# the core registers' mean in shift mode too.
+proc balance_cfg_scan_tap {parasitics} {
+    global balance_registers
+    estimate $parasitics
+    set cfg_registers [all_registers -clock cfg_clk -clock_pins]
+    set cfg_tree 0.0
+    foreach pin $cfg_registers {
+        set cfg_tree [expr {$cfg_tree + [clock_arrival $pin cfg_clk] / [llength $cfg_registers]}]
+    }
+    set cfg_tree [expr {$cfg_tree - [clock_arrival [get_pins u_cfg_clock_mux.u_cell/A0] cfg_clk]}]
+    set core_pins {}
+    dict for {tap pins} $balance_registers {
+        lappend core_pins {*}$pins
+    }
+    set core_mean [mean_arrival $core_pins]
+    puts [format "cfg_clk tree %.3f ns from the mux, core registers at %.3f ns" $cfg_tree $core_mean]
+    pad_tap core_clock_tap_cfg_scan [get_pins u_cfg_clock_mux.u_cell/A1] \
+        [expr {$core_mean - $cfg_tree}] $parasitics
 }

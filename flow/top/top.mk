@@ -17,6 +17,7 @@ ifneq ($(filter $(TOP_ROUTED_GOALS),$(or $(MAKECMDGOALS),all)),)
 CARRIER_LEF ?= $(CARRIER_VIEWS)/brx_carrier.lef
 CARRIER_LIB ?= $(CARRIER_VIEWS)/brx_carrier_slow.lib
 CARRIER_LIB_FAST ?= $(CARRIER_VIEWS)/brx_carrier_fast.lib
+CARRIER_LIB_TYP ?= $(CARRIER_VIEWS)/brx_carrier_typ.lib
 TOP_CARRIER := carrier-views
 else
 TOP_CARRIER = $(CARRIER_LEF) $(CARRIER_LIB)
@@ -26,12 +27,14 @@ CARRIER_LEF ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier.lef) $(TOP_ES
 CARRIER_LIB ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier_slow.lib $(CARRIER_VIEWS)/brx_carrier.lib) \
                            $(TOP_ESTIMATE)/brx_carrier.lib)
 CARRIER_LIB_FAST ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier_fast.lib) $(CARRIER_LIB))
+CARRIER_LIB_TYP ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier_typ.lib) $(CARRIER_LIB))
 
 TOP_VERILOG ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
 
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) THREADS=$(THREADS) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) CARRIER_LIB=$(abspath $(CARRIER_LIB)) \
-          CARRIER_LIB_FAST=$(abspath $(CARRIER_LIB_FAST)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+          CARRIER_LIB_FAST=$(abspath $(CARRIER_LIB_FAST)) CARRIER_LIB_TYP=$(abspath $(CARRIER_LIB_TYP)) \
+          PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 TOP_OPENROAD = env $(TOP_ENV) openroad -no_init -threads $(THREADS) -exit
 
 TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl
@@ -64,7 +67,8 @@ $(eval $(call top_stage,pdn,top-floorplan,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,global_place,top-pdn,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,scan,top-global_place,$(TOP_BUILD)/global_place.odb))
 $(eval $(call top_stage,place,top-scan,$(TOP_BUILD)/scan.odb constraints/brx.func.sdc))
-$(eval $(call top_stage,cts,top-place,$(TOP_BUILD)/place.odb constraints/brx.func.sdc $(CARRIER_LIB_FAST)))
+$(eval $(call top_stage,cts,top-place,$(TOP_BUILD)/place.odb constraints/brx.func.sdc \
+    $(CARRIER_LIB_FAST) $(CARRIER_LIB_TYP)))
 $(eval $(call top_stage,route,top-cts,$(TOP_BUILD)/cts.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
     constraints/brx.func.sdc))
 $(eval $(call top_stage,eco,top-route,$(TOP_BUILD)/route.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
