@@ -7,8 +7,10 @@ BUILD := build
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-# threads for each flow run; runs repeat exactly at a fixed count
+# threads for each flow run; runs repeat exactly at a fixed count, so the
+# partition keeps its own count while the top takes more.
 THREADS ?= 8
+CARRIER_THREADS ?= 4
 
 .PHONY: all model bench signoff clean
 

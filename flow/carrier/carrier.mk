@@ -18,7 +18,7 @@ CARRIER_VERILOG ?= $(sort $(wildcard $(ROOT)/rtl/carrier/*.v)) \
                    $(sort $(wildcard $(ROOT)/rtl/common/*.v))
 
 CARRIER_ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CARRIER_FLOW)/config.mk \
-                    WORK_HOME=$(CARRIER_ORFS) NUM_CORES=$(THREADS) \
+                    WORK_HOME=$(CARRIER_ORFS) NUM_CORES=$(CARRIER_THREADS) \
                     CARRIER_VERILOG="$(CARRIER_VERILOG)"
 CARRIER_SYNTH_OUT = $(CARRIER_ORFS)/results/ihp-sg13g2/brx_carrier/base/1_2_yosys.v
 
@@ -32,14 +32,14 @@ CARRIER_GDS_FILES = $(CARRIER_PLATFORM)/gds/sg13g2_stdcell.gds \
 # The SRAM's GDS leaves these bit-cell frames empty.
 CARRIER_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-CARRIER_ENV      = CARRIER_BUILD=$(CARRIER_BUILD) CARRIER_SDC=$(CARRIER_SDC) THREADS=$(THREADS)
-CARRIER_OPENROAD = openroad -no_init -threads $(THREADS) -exit
+CARRIER_ENV      = CARRIER_BUILD=$(CARRIER_BUILD) CARRIER_SDC=$(CARRIER_SDC) THREADS=$(CARRIER_THREADS)
+CARRIER_OPENROAD = openroad -no_init -threads $(CARRIER_THREADS) -exit
 
 # stage keys
 CARRIER_SYNTH_KEY := $(call CARRIER_KEY,$(CARRIER_VERILOG) $(CARRIER_FLOW)/config.mk \
     $(CARRIER_SDC) $(ROOT)/scripts/flow_hash.sh have:$(wildcard $(CARRIER_BUILD)/synth.v))
 CARRIER_FLOORPLAN_KEY := $(call CARRIER_KEY,$(CARRIER_SYNTH_KEY) $(CARRIER_FLOW)/setup.tcl \
-    $(CARRIER_FLOW)/floorplan.tcl $(CARRIER_FLOW)/pdn.tcl THREADS=$(THREADS) \
+    $(CARRIER_FLOW)/floorplan.tcl $(CARRIER_FLOW)/pdn.tcl THREADS=$(CARRIER_THREADS) \
     have:$(wildcard $(CARRIER_BUILD)/2_floorplan.odb))
 CARRIER_PLACE_KEY := $(call CARRIER_KEY,$(CARRIER_FLOORPLAN_KEY) $(CARRIER_SDCS) \
     $(CARRIER_FLOW)/global_place.tcl $(CARRIER_FLOW)/scan_stitch.tcl \
