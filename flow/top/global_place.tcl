@@ -11,31 +11,64 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[[$block findBTerm scan_mode] getNet] getName]] \
     -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
 
+global_placement -density $place_density -timing_driven -routability_driven
+
 # Register port, core side. The synchronized request enables every held
 # address and data register, and t10 placed those registers along 2.5 mm of
-# the strip, so that the enable tree spanned it. They stay in one box
-# beside the synchronizer, at the west end of the middle section above FS0.
+# the strip, so that the enable tree spanned it. The registers, with the
+# logic that drives their D pins two levels back, move into one box beside
+# the synchronizer at the west end of the middle section, above FS0. The
+# global placer diverges on a region this small (GPL-0304), so they are
+# moved after it, and the legalizer settles them.
 set west_partition [lindex [macros brx_carrier] 1]
 set first_bank [lindex [macros $sram] 0]
 set box_x [expr {[um [[$west_partition getBBox] xMax]] + $partition_channel}]
 set box_y [expr {[um [[$first_bank getBBox] yMax]] + $macro_halo + 10.0}]
-set region [odb::dbRegion_create $block register_port]
-odb::dbBox_create $region [dbu $box_x] [dbu $box_y] \
-    [dbu [expr {$box_x + $register_port_box}]] [dbu [expr {$box_y + $register_port_box}]]
-set group [odb::dbGroup_create $region register_port]
-set members 0
+
+set group {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_core_regs\.(access_|u_req_sync\.)} [$inst getName]]} {
-        $group addInst $inst
-        incr members
+        dict set group [$inst getName] $inst
     }
 }
-if {$members < 40} {
-    error "register port group: only $members registers matched"
+set registers [dict size $group]
+if {$registers < 40} {
+    error "register port group: only $registers registers matched"
 }
-puts [format "register port group: %d registers in %.0f um at %.1f %.1f" \
-    $members $register_port_box $box_x $box_y]
+set level [dict values $group]
+foreach step {1 2} {
+    set next {}
+    foreach inst $level {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set cell [$driver getInst]
+            set master [$cell getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $group [$cell getName]]} {
+                continue
+            }
+            dict set group [$cell getName] $cell
+            lappend next $cell
+        }
+    }
+    set level $next
+}
 
-global_placement -density $place_density -timing_driven -routability_driven
+set columns [expr {int(ceil(sqrt([dict size $group])))}]
+set pitch [expr {$register_port_box / $columns}]
+set index 0
+foreach inst [dict values $group] {
+    set x [expr {$box_x + ($index % $columns + 0.5) * $pitch}]
+    set y [expr {$box_y + ($index / $columns + 0.5) * $pitch}]
+    $inst setLocation [dbu $x] [dbu $y]
+    incr index
+}
+puts [format "register port group: %d registers and %d cells of their logic moved into %.0f um at %.1f %.1f" \
+    $registers [expr {[dict size $group] - $registers}] $register_port_box $box_x $box_y]
 
 save_stage global_place
