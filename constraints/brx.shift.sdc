@@ -22,11 +22,17 @@ set_load 0.010 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Scan ports, budgets of our own: the tester drives and samples within
-# 40% of the shift period, and holds its inputs 2 ns past the edge.
+# Scan ports, budgets of our own: the tester drives its scan inputs within
+# 10% of the shift period and samples within 40%, and holds its inputs 2 ns
+# past the edge. A partition takes its scan inputs 16 ns after the edge, and
+# its first chain may begin on a falling-edge register, so the tester's 4 ns
+# leave the top 12 ns from its west pins to the partition pins. The far
+# partition's path is about 8 ns at the slow corner.
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -max 4.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -min 2.0 [get_ports {scan_in[*]}]
+set_max_delay 16.0 -from [get_ports {scan_in[*]}] -to [get_pins {u_carrier*/scan_in[*]}] \
+    -ignore_clock_latency
 set_output_delay {*}$scan_outside -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
 
@@ -43,9 +49,18 @@ set_output_delay {*}$scan_outside -min 0.0 $outputs
 
 # Resets
 # scan_mode holds the synchronized resets inactive, but the ports still reach
-# the synchronizers' own clears. The bound keeps that assertion within a
-# shift cycle.
+# the synchronizers' own clears. A reset that the tester changes at a rising
+# edge must settle at every clear before the next edge that clocks it.
+# core_rst_n and cfg_rst_n clear rising-edge registers only, which gives them
+# the whole shift cycle.
 set resets [get_ports {core_rst_n cfg_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
-set_max_delay 40.0 -from $resets -to [get_clocks scan_clk] -ignore_clock_latency
-set_max_delay 40.0 -to [get_pins {u_carrier*/rx_rst_n}] -ignore_clock_latency
+set_max_delay 40.0 -from [get_ports {core_rst_n cfg_rst_n}] -to [get_clocks scan_clk] -ignore_clock_latency
 set_false_path -hold -from $resets
+
+# A carrier reset also clears the rx side's synchronizer in its partition,
+# which runs on the falling edge, so it gets half the cycle (20 ns). The top
+# keeps 16 ns of that up to the partition pin and the partition 4 ns behind
+# it. In flat timing the 20 ns bounds the whole path.
+set carrier_resets [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+set_max_delay 20.0 -from $carrier_resets -to [get_clocks scan_clk] -ignore_clock_latency
+set_max_delay 16.0 -from $carrier_resets -to [get_pins {u_carrier*/rx_rst_n}] -ignore_clock_latency

@@ -44,7 +44,41 @@ every port                       driven by the equal of ``sg13g2_buf_4``,
 The carrier clocks and ``cfg_clk`` are asynchronous to ``core_clk`` and to
 each other, and the block handles every crossing itself. The resets are
 asynchronous and may be driven from any domain. Their minimum lengths are
-in the specification's reset table.
+in the specification's reset table. In shift mode every reset must be held
+inactive, because the reset synchronizers are scan cells.
+
+Partition budgets
+-----------------
+
+Each partition pin's budget is split between the top, which owns the path
+from the block pin or the launching register to the partition pin, and the
+partition, which owns the path from its pin onward. The partition's SDC
+takes the top's share as its input or output delay, or as the part of a
+bound that it leaves out. All figures are in ns.
+
+=============================== ======= ============= ============= ================
+partition pins                  mode    top           partition     bound
+=============================== ======= ============= ============= ================
+``out_valid``, ``out_sof``,     func    6.5           1.75          8.255, the core
+``out_data``                                                        cycle less
+                                                                    uncertainty
+other core inputs and outputs   func    5.0           3.25          8.255
+(``core_rst_n`` included)
+``rx_rst_n``                    func    10            4             14
+``rx_rst_n``                    shift   16            4             20
+``scan_in``                     shift   16, of which  4             20, a falling
+                                        the tester                  edge at the
+                                        takes 4                     first cell
+=============================== ======= ============= ============= ================
+
+The reasons for the reset bounds are given in the specification's reset
+timing. The top's sign-off checks its share at the partition pin against
+the partition's Liberty view, whose checks at ``rx_rst_n`` contain the
+partition's own path and clock insertion. At the slow corner these are a
+setup of +0.335 ns against the falling edge of ``rx_clk`` and -0.735 ns
+against ``core_clk``, so the top's share is held to 9.665 ns in func mode
+and to 16.735 ns in shift mode, where only the core clock pin is clocked.
+Flat timing checks the sum and each share as written.
 
 Test
 ----

@@ -175,9 +175,12 @@ The top's SDC sees a partition only as a timing view, so the crossings
 inside a partition have no exceptions there. In func mode the script gives
 each instance the bounds of the partition's own SDC again: 4 ns without
 clock latency and no hold check from ``rx_clkN`` to ``core_clk`` and back,
-10 ns into the scan data pins between the two trees, and 14 ns from
-``rx_rst_nN`` through the partition pin, which is the top's 10 ns to the
-pin plus the partition's 4 ns behind it.
+and 10 ns into the scan data pins between the two trees. In both modes a
+carrier reset is bounded through the partition pin by the sum of the two
+shares that the specification's reset timing gives (14 ns in func, 20 ns
+in shift), and ``resets.rpt`` checks each share on its own: the top's from
+the port to the partition pin, and the partition's from its pin to every
+clear behind it.
 
 Parasitics need care. OpenSTA keeps one parasitic network for each net, on
 the net at the highest level. After ``read_spef`` of the top and
@@ -284,6 +287,8 @@ would be large are made at run time from the real ones.
      - lane 0 spread over 0.6 ns
    * - ``tests/cases/flat_slow_clock_tree.sdc``, clock paths 2.5 times slower late
      - ``rx_clk0`` insertion over 2.7 ns
+   * - ``tests/cases/flat_late_reset.sdc``, ``rx_rst_n3`` driven 17 ns late and ``u_carrier2`` eight times as slow
+     - ``rx_rst_n3`` over the top's share, ``u_carrier2/rx_rst_n`` over the partition's
    * - GDS with a TopMetal2 strap in a child cell (``tests/cases/topmetal2_gds.py``)
      - 1 shape on TopMetal2 134/0
    * - ``tests/cases/floorplan_bad_settings.tcl`` on the routed partition

@@ -387,6 +387,64 @@ A reset of one domain alone:
   The core side completes it and drops its acknowledge when it sees the
   request low. The core keeps running.
 
+Reset timing
+~~~~~~~~~~~~
+
+A reset port has no clock of its own, so it is timed as a bound from the
+port to every clear or synchronizer input that it reaches, with no hold
+check. The release is retimed in each domain and needs nothing more. In
+functional mode the bounds are as follows.
+
+================== ================================================ ======== ======== =========
+reset              reaches                                          bound    top      partition
+================== ================================================ ======== ======== =========
+``core_rst_n``     the top's reset synchronizer, its two top stages 8.51 ns  8.51 ns  none
+                   and the four partition copies
+``cfg_rst_n``      the ``cfg_clk`` reset synchronizer                20 ns    20 ns    none
+``rx_rst_nN``      partition N's rx-side, core-side and             14 ns    10 ns    4 ns
+                   carrier-reset synchronizers
+``rx_rst_nN``      its ``STATUS`` flag synchronizer (``cfg_clk``)    10 ns    10 ns    none
+================== ================================================ ======== ======== =========
+
+``core_rst_n`` and ``cfg_rst_n`` get one period of the fastest clock that
+they clear. A partition's own ``core_rst_n`` pin is driven by the
+partition's copy in the top's reset pipeline, so it is an ordinary core
+input there, with 5.0 ns for the top and the rest of the cycle for the
+partition.
+
+A carrier reset clears the two sides of the carrier FIFO through separate
+synchronized copies. Both copies must see the assertion within half a core
+cycle of each other, so that each side is in reset before the other side's
+pointer, now jumping to zero, can pass its synchronizer. The copies share
+the path up to the partition pin, so the partition's 4 ns from its pin
+holds that alone. The top's 10 ns up to the pin is one ``rx_clk`` period.
+Flat timing checks the 14 ns through the pin.
+
+In shift mode ``scan_mode`` holds every synchronized reset inactive, so a
+reset port reaches only the synchronizer flops' own clears. Those flops are
+scan cells, and an assertion would clear part of a chain, so the tester
+must hold every reset port inactive through a shift. A reset that it
+changes at a rising edge of ``scan_clk`` must settle at every clear before
+the next edge that clocks it.
+
+================== ================================================ ======== ======== =========
+reset              reaches in shift mode                            bound    top      partition
+================== ================================================ ======== ======== =========
+``core_rst_n``     the clears of the top's reset pipeline           40 ns    40 ns    none
+``cfg_rst_n``      the clears of the ``cfg_clk`` reset synchronizer  40 ns    40 ns    none
+``rx_rst_nN``      partition N's three synchronizers and its        20 ns    16 ns    4 ns
+                   ``STATUS`` flag synchronizer
+================== ================================================ ======== ======== =========
+
+``core_rst_n`` and ``cfg_rst_n`` clear only registers on the rising edge,
+which gives them the whole 40 ns cycle. A carrier reset also clears the
+rx-side synchronizer, which runs on the falling edge in shift mode, so it
+has half the cycle. The half-cycle rule between the two copies does not
+apply here, because neither copy clears anything. The partition keeps its
+4 ns all the same, since its wire from the pin is the same in both modes,
+and the top gets the remaining 16 ns. A partition's ``core_rst_n`` pin is
+held high by ``scan_mode`` at the top and is not a reset during a shift.
+
 Test
 ----
 

@@ -180,11 +180,12 @@ In func mode the flat figures equal the top's own sign-off (setup -0.072 ns
 on frame-store SRAM 3's read path, hold -0.087 ns on SRAM data inputs), and
 the partitions keep +0.834 ns of setup and +0.187 ns of hold inside, with
 at least +2.5 ns of setup and +0.48 ns of hold across their boundary. In
-shift mode the worst setup paths run from ``rx_rst_n2`` and ``rx_rst_n3``
-into the far partitions, whose 4 ns bound to their reset synchronizers
-the top's long wires break. The top's sign-off times the partitions by
-their Liberty views and does not see these. The shift hold misses are the
-cfg_clk crossings that run t9 fixed.
+shift mode the worst setup paths run from ``scan_in[12]`` and
+``scan_in[8]`` into the first cell of chain 0 in the far partitions
+(-2.566 and -2.397 ns), which the section on run t10 explains. The top's
+sign-off times the partitions by their Liberty views and does not see
+these. The shift hold misses are the cfg_clk crossings
+(``u_cfg_port.xfer_wdata[24]`` to ``u_core_regs.access_wdata[24]``).
 
 =============================================== ============ ============ =======
 clock figure                                    slow         fast         limit
@@ -198,5 +199,139 @@ lane spread, late, worst of four                0.110        0.033        0.6
 
 ``check_gds_layers.py`` finds no TopMetal2 in the GDS of t8 and of c7, and
 every bad input of ``make handoff-fails`` fails with its own message. The
-typical corner is not timed flat, and the figures of the later runs t9 and
-t10 were not repeated here.
+typical corner is not timed flat.
+
+The routed top, run t10, with the reset split
+---------------------------------------------
+
+``make -k handoff HANDOFF=build/h_reset/handoff HANDOFF_FLOW=
+TOP_SIGNOFF=build/so_brx_t10 CARRIER_SIGNOFF=build/signoff/brx_carrier``
+read the sign-off netlist and SPEF of the top's run t10 and of the
+partition's c7. The carrier resets now have the split of the
+specification's reset timing in both modes: 10 ns for the top and 4 ns for
+the partition in func mode, 16 ns and 4 ns of 20 ns in shift mode. The flat
+run bounds each carrier reset through its partition pin by the sum, and
+``resets.rpt`` gives each level's share. Slack in ns:
+
+=========== =============== ============ ============ ============ ============
+mode        corner          t8 setup     t8 hold      t10 setup    t10 hold
+=========== =============== ============ ============ ============ ============
+func        slow            -0.072       -0.087       -0.739       +0.117
+func        fast            +3.395       -0.091       +3.395       -0.063
+shift       slow            -2.566       -1.664       -2.201       +0.117
+shift       fast            +0.419       -0.802       +0.651       -0.063
+=========== =============== ============ ============ ============ ============
+
+The same run with the shift SDCs as they were before the split gave the
+same WNS in every mode and corner. No worst path moved, since every carrier
+reset keeps more than 18 ns of slack against its new 20 ns in shift mode.
+
+The worst paths of t10:
+
+* func, slow, setup -0.739 ns: ``u_core_regs.u_req_sync.stage2`` to
+  ``u_core_regs.access_wdata[22]/D``, the fanout tree that the ECO's route
+  stretched, as in the top's own sign-off.
+* func and shift, fast, hold -0.063 ns: ``u_merge.merge_data[20]`` to
+  ``A_DIN[20]`` of frame-store SRAM 3, as in the top's own sign-off.
+* shift, slow, setup -2.201 ns: ``scan_in[12]`` to
+  ``u_carrier3/u_fifo/bank[1].value[1]/SCD``, and the same path of the
+  other partitions (-1.976 ns on ``scan_in[8]``, -0.332 ns on
+  ``scan_in[4]``, -0.305 ns on ``scan_in[0]``).
+
+The shift setup misses are not reset paths. Chain 0 of every partition
+begins with the FIFO's write side, which runs on the falling edge of
+``scan_clk``. Both levels give the tester 16 ns after the rising edge on
+``scan_in``: the top at its west pins, and the partition at its own pins,
+where its SDC counts the tester and the top's path together. The flat path
+therefore has the top's run from the west pins to the far partition on
+top of the tester's 16 ns, against a falling edge 20 ns after the rising
+one:
+
+::
+
+   16.000   20.481 ^ input external delay
+    0.304   20.818 ^ input4741/X (sg13g2_buf_4)
+    ...                four repeaters along the spine
+    0.669   23.369 ^ place13248/X (sg13g2_buf_4)
+    0.695   24.064 ^ u_carrier3/input6734/X (sg13g2_buf_4)
+    0.606   24.670 ^ u_carrier3/u_fifo/scan_entry_delay_09667/X (sg13g2_dlygate4sd3_1)
+    0.605   25.275 ^ u_carrier3/u_fifo/scan_entry_delay_19668/X (sg13g2_dlygate4sd3_1)
+           23.074   data required time
+           -2.201   slack (VIOLATED)
+
+The scan simulation changes its inputs after the falling edge, and with
+that timing the first cell takes its bit a full cycle later. The shift
+budgets of the scan ports do not say so, and the overlap of the two
+levels' 16 ns stays open.
+
+The carrier resets reach every partition register well inside their
+bounds. The top's part ends at the partition's first cell, and the
+partition's part includes the recovery time:
+
+=========== ============= ============= ============= ============= =============
+reset       top, slow     partition,    total, slow   total, fast   bound, func /
+                          slow                                      shift
+=========== ============= ============= ============= ============= =============
+rx_rst_n0   0.245         1.065         1.310         0.484         14 / 20
+rx_rst_n1   0.311         1.103         1.413         0.519         14 / 20
+rx_rst_n2   0.607         1.248         1.855         0.638         14 / 20
+rx_rst_n3   0.570         1.233         1.803         0.627         14 / 20
+=========== ============= ============= ============= ============= =============
+
+Each ``rx_rst_nN`` pin sits in its carrier's pin group on the south edge,
+under its partition (``rx_rst_n3`` at x = 5539.7 um), so the top's part is short for the far partitions
+too. The longest reset path of the top runs from ``rx_rst_n3`` to its
+``STATUS`` flag synchronizer at the west end (1.82 ns at the slow corner
+in the top's own timing, against 20 ns in shift and 10 ns in func mode).
+
+The cfg_clk crossings no longer miss hold in shift mode, because the ECO
+gave the cfg_clk mux's test input its own tap. Shift hold is +0.117 ns at
+the slow corner and -0.063 ns at the fast corner, both on the frame
+store's SRAM inputs. A session of our own on the same inputs gave the
+crossings themselves:
+
+=================================================== ========== ==========
+worst shift hold                                    slow       fast
+=================================================== ========== ==========
+``u_cfg_port.xfer_*`` to ``u_core_regs.access_*``   +0.362     +0.056
+``u_core_regs`` to ``u_cfg_port``                   +1.753     +0.636
+=================================================== ========== ==========
+
+The worst of them is ``u_cfg_port.xfer_wdata[24]`` to
+``u_core_regs.access_wdata[24]/D``. At the slow corner its launching clock
+pin now sees 3.902 ns of early insertion against 4.372 ns late at the
+capturing one (1.855 and 4.346 ns in t8). At the fast corner it keeps only
+56 ps.
+
+The new shift SDCs pass sign-off's sdc, constrained and exceptions checks
+at both levels. The partition ran with ``--only
+timing,sdc,constrained,exceptions`` on a scratch copy of its configuration
+that reads c7's database as sign-off exported it (so_carrier), because
+``build/brx_carrier/final.odb`` was being rebuilt. It passes every check,
+with the same slack as c7's sign-off and 20 exceptions (19 before, the
+shift bound of ``rx_rst_n`` now has its own line). The top ran the same
+checks on the t10 snapshot with c7's views (so_top): sdc, constrained and
+exceptions pass, and slack, clocks and electrical keep the misses of
+``signoff/pending``. Electrical counts 453 pins over their capacitance in
+func mode at the slow corner (18 in so_brx_t10), because the func SDC
+that it read sets the 300 fF limit on every net.
+
+The clock and lane figures of t10 at the slow corner are 4.801 ns of
+``core_clk`` insertion, 0.726 ns of skew over the block, 0.453 ns within a
+partition, 1.331 to 1.334 ns of ``rx_clkN`` insertion and at most 0.109 ns
+of lane spread.
+
+Every bad input of ``make handoff-fails`` failed with its own message up to
+the floorplan case, including the new ``tests/cases/flat_late_reset.sdc``
+(``rx_rst_n3`` driven 17 ns after the edge, and every cell of
+``u_carrier2`` eight times as slow), which gave:
+
+::
+
+   FAIL: u_carrier2/rx_rst_n takes 7.078 ns to u_carrier2/u_rx_reset_sync/stage1$_DFF_PN0_/RESET_B, over the partition's 4.0 ns
+   FAIL: rx_rst_n3 reaches u_carrier3/rx_rst_n at 17.570 ns, over the top's 16.0 ns
+
+The floorplan check and its bad case did not run, because
+``build/brx_carrier/final.odb`` was absent while the partition's flow was
+being run again. The TopMetal2 check read ``build/brx/final.gds``, which
+is not t10's GDS. The typical corner is not timed flat.

@@ -208,12 +208,18 @@ if {$mode eq "func"} {
         }
 
         puts "u_carrier$n: [llength $into_core] scan pins from rx_clk$n into core_clk, [llength $into_rx] back"
-
-        # The top bounds rx_rst_nN to the partition pin, where flat timing
-        # finds no endpoint, and the partition bounds it from its pin on.
-        # The path through gets the sum.
-        set_max_delay 14.0 -ignore_clock_latency -from [get_ports rx_rst_n$n] -through [get_pins u_carrier$n/rx_rst_n]
     }
+}
+
+# Carrier resets, split between the levels
+# The top bounds rx_rst_nN up to the partition pin, where flat timing finds
+# no endpoint, and the partition bounds it from its pin on. The path through
+# gets the sum, which in shift equals the top's own 20 ns to scan_clk.
+set reset_split [dict create func {10.0 4.0} shift {16.0 4.0}]
+lassign [dict get $reset_split $mode] top_share partition_share
+set reset_bound [expr {$top_share + $partition_share}]
+foreach n {0 1 2 3} {
+    set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rx_rst_n$n] -through [get_pins u_carrier$n/rx_rst_n]
 }
 read_parasitics
 
@@ -366,6 +372,53 @@ foreach {check side} {setup max hold min} {
 puts $report ""
 puts $report [join $worst_lines "\n"]
 close $report
+
+# Each level's share of the carrier resets. The top's part ends at the
+# partition's first cell, so it holds the whole boundary net. The
+# partition's part runs from there and includes the recovery or setup time.
+set reset_file [open [file join $out resets.rpt] w]
+puts $reset_file [format "%-10s %-20s %8s %8s %10s %8s %8s" reset pin top budget partition budget total]
+foreach n {0 1 2 3} {
+    set pin u_carrier$n/rx_rst_n
+    set ends [sta::find_timing_paths -from [get_ports rx_rst_n$n] -through [get_pins $pin] -path_delay max \
+        -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set top_part {}
+    set partition_part {}
+    foreach end $ends {
+        set points [get_property $end points]
+        set entry {}
+        foreach point [lrange $points 0 end-1] {
+            if {[string match u_carrier$n/* [get_full_name [get_property $point pin]]]} {
+                set entry [get_property $point arrival]
+                break
+            }
+        }
+        if {$entry eq ""} {
+            continue
+        }
+        set inside [expr {([$end data_arrival_time] + [$end margin]) * 1e9 - $entry}]
+        if {$top_part eq "" || $entry > $top_part} {
+            set top_part $entry
+        }
+        if {$partition_part eq "" || $inside > $partition_part} {
+            set partition_part $inside
+            set partition_end [get_full_name [get_property $end endpoint]]
+        }
+    }
+    if {$top_part eq ""} {
+        fail "no path from rx_rst_n$n through $pin"
+        continue
+    }
+    puts $reset_file [format "%-10s %-20s %8.3f %8.3f %10.3f %8.3f %8.3f" rx_rst_n$n $pin \
+        $top_part $top_share $partition_part $partition_share [expr {$top_part + $partition_part}]]
+    if {$top_part > $top_share} {
+        fail [format "rx_rst_n%d reaches %s at %.3f ns, over the top's %.1f ns" $n $pin $top_part $top_share]
+    }
+    if {$partition_part > $partition_share} {
+        fail [format "%s takes %.3f ns to %s, over the partition's %.1f ns" $pin $partition_part $partition_end $partition_share]
+    }
+}
+close $reset_file
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > [file join $out setup.rpt]
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > [file join $out hold.rpt]

@@ -1,7 +1,7 @@
 # Hand-off checks: flat timing with the clock and lane report, TopMetal2 in
 # the GDS, and the floorplan check on the routed partition
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 PYTHON_EXE ?= python3
 
@@ -98,6 +98,12 @@ handoff-fails: handoff-spef | $(HANDOFF_CASES)
 	    $(FLAT_TIMING) > $(HANDOFF_CASES)/slow_tree.log 2>&1
 	grep -q '^FAIL: rx_clk0 insertion' $(HANDOFF_CASES)/slow_tree.log
 	grep -q '^flat_timing: [1-9][0-9]* failures' $(HANDOFF_CASES)/slow_tree.log
+	! env $(FLAT_NETLISTS) $(SLOW_SPEF) FLAT_MODE=shift FLAT_CORNER=slow_1p08V_125C \
+	    FLAT_SDC=tests/cases/flat_late_reset.sdc FLAT_OUT=$(HANDOFF_CASES)/late_reset \
+	    $(FLAT_TIMING) > $(HANDOFF_CASES)/late_reset.log 2>&1
+	grep -q '^FAIL: rx_rst_n3 reaches u_carrier3/rx_rst_n at .* over the top' $(HANDOFF_CASES)/late_reset.log
+	grep -q '^FAIL: u_carrier2/rx_rst_n takes .* over the partition' $(HANDOFF_CASES)/late_reset.log
+	grep -q '^flat_timing: [1-9][0-9]* failures' $(HANDOFF_CASES)/late_reset.log
 	$(PYTHON_EXE) tests/cases/topmetal2_gds.py $(HANDOFF_CASES)/topmetal2.gds
 	! $(PYTHON_EXE) scripts/check_gds_layers.py $(HANDOFF_CASES)/topmetal2.gds > $(HANDOFF_CASES)/topmetal2.log 2>&1
 	grep -q '^FAIL: 1 shapes on TopMetal2 134/0 in cell strap' $(HANDOFF_CASES)/topmetal2.log

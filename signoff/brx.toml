@@ -23,9 +23,16 @@ lef = "build/brx_carrier/brx_carrier.lef"
 gds = "build/brx_carrier/final.gds"
 lib = { slow = "build/brx_carrier/brx_carrier_slow.lib", typical = "build/brx_carrier/brx_carrier_typ.lib", fast = "build/brx_carrier/brx_carrier_fast.lib" }
 
-# Shift-mode budgets of our own: the tester's pins, at the 40 ns scan clock
+# Shift-mode budgets of our own: the tester's pins, at the 40 ns scan clock.
+# Scan inputs come within 4 ns, so that the top's path to the far
+# partition's scan inputs fits the partition's 16 ns.
 [[timing.port]]
-name = ["scan_in*", "rx_clk*", "rx_data*", "rx_frame*", "egr_ready", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [2.0, 4.0]
+
+[[timing.port]]
+name = ["rx_clk*", "rx_data*", "rx_frame*", "egr_ready", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
 modes = ["shift"]
 input_ns = [2.0, 16.0]
 
