@@ -10,15 +10,16 @@ set block [ord::get_db_block]
 set partitions [macros brx_carrier]
 set banks [macros $sram]
 
-# The inner SRAMs (FS1 and FS2) face the band, but the global placer left
-# part of their capture rows in the channel on their far side, so those
-# wires, and the capture clock, crossed the macro on Metal5 and the global
-# router sent them round it. Such cells are mirrored into the band.
+# Every SRAM faces the band or its neighbour, but the global placer left
+# part of their capture rows on the macro's far side (FS1 and FS2 in t6, FS3
+# in t11, where its tap was padded to 7.2 ns), so those wires, and the
+# capture clock, crossed the macro on Metal5 and the global router sent them
+# round it. Such cells are mirrored to the pin side.
 set moved 0
 foreach bank $banks {
     set box [$bank getBBox]
     set pins_east [expr {[$bank getOrient] eq "R90"}]
-    if {[regexp {bank_slice\\?\[([0-9]+)} [$bank getName] -> index] && $index in {1 2}} {
+    if {[regexp {bank_slice\\?\[([0-9]+)} [$bank getName] -> index]} {
         set prefix "u_frame_store.bank_slice\\\[$index\\\]."
         foreach inst [$block getInsts] {
             if {[string first $prefix [$inst getName]] != 0 || [[$inst getMaster] isBlock]} {
@@ -37,7 +38,7 @@ foreach bank $banks {
         }
     }
 }
-puts "inner SRAM cells moved to the band: $moved"
+puts "SRAM cells moved to the pin side: $moved"
 detailed_placement -max_displacement {500 100}
 
 proc location_um {iterm} {

@@ -13,13 +13,16 @@ insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[[$block findBTerm scan_
 
 global_placement -density $place_density -timing_driven -routability_driven
 
-# Register port, core side. The synchronized request enables every held
-# address and data register, and t10 placed those registers along 2.5 mm of
-# the strip, so that the enable tree spanned it. The registers, with the
-# logic that drives their D pins two levels back, move into one box beside
-# the synchronizer at the west end of the middle section, above FS0. The
-# global placer diverges on a region this small (GPL-0304), so they are
-# moved after it, and the legalizer settles them.
+# Register port. The synchronized request enables every held address and
+# data register, and t10 placed those registers along 2.5 mm of the strip,
+# so that the enable tree spanned it. The cfg_clk side of the port spread
+# over 3 mm as well, and its clock tree with it (clock-pin slews up to
+# 0.57 ns at global route). The core side's held registers and synchronizer,
+# every cfg_clk register with the cfg_clk mux, and the logic that drives
+# their D pins two levels back therefore move into one box beside the
+# synchronizer, at the west end of the middle section above FS0. The global
+# placer diverges on a region this small (GPL-0304), so they are moved after
+# it, and the legalizer settles them.
 set west_partition [lindex [macros brx_carrier] 1]
 set first_bank [lindex [macros $sram] 0]
 set box_x [expr {[um [[$west_partition getBBox] xMax]] + $partition_channel}]
@@ -27,12 +30,12 @@ set box_y [expr {[um [[$first_bank getBBox] yMax]] + $macro_halo + 10.0}]
 
 set group {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_core_regs\.(access_|u_req_sync\.)} [$inst getName]]} {
+    if {[regexp {^(u_core_regs\.(access_|u_req_sync\.)|u_cfg_port\.|u_cfg_clock_mux\.)} [$inst getName]]} {
         dict set group [$inst getName] $inst
     }
 }
 set registers [dict size $group]
-if {$registers < 40} {
+if {$registers < 100} {
     error "register port group: only $registers registers matched"
 }
 set level [dict values $group]
@@ -59,8 +62,14 @@ foreach step {1 2} {
     set level $next
 }
 
+set area 0.0
+foreach inst [dict values $group] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set side [expr {max($register_port_box, sqrt($area / $register_port_density))}]
 set columns [expr {int(ceil(sqrt([dict size $group])))}]
-set pitch [expr {$register_port_box / $columns}]
+set pitch [expr {$side / $columns}]
 set index 0
 foreach inst [dict values $group] {
     set x [expr {$box_x + ($index % $columns + 0.5) * $pitch}]
@@ -68,7 +77,7 @@ foreach inst [dict values $group] {
     $inst setLocation [dbu $x] [dbu $y]
     incr index
 }
-puts [format "register port group: %d registers and %d cells of their logic moved into %.0f um at %.1f %.1f" \
-    $registers [expr {[dict size $group] - $registers}] $register_port_box $box_x $box_y]
+puts [format "register port group: %d registers and %d cells of their logic, %.0f um2, moved into %.0f um at %.1f %.1f" \
+    $registers [expr {[dict size $group] - $registers}] $area $side $box_x $box_y]
 
 save_stage global_place
