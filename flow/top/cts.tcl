@@ -247,7 +247,7 @@ foreach index {0 1 2 3} {
     $sink connect [clock_buffer rx_clock_entry_$index $tap_buffer [um $x] [expr {$core_margin_y}] $net]
 }
 
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 
 # Local trees below the taps, the gated nets and the cfg_clk mux. The kit's
@@ -261,7 +261,9 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
     -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
-detailed_placement
+detailed_placement -max_displacement {1000 300}
+repair_clock_pin_slew placement
+detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 
 # Taps as the balancing in setup.tcl takes them: partition pins, register
@@ -282,7 +284,7 @@ balance_clock_taps placement
 balance_cfg_scan_tap placement
 save_clock_taps
 
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 write_db $build/cts_tree.odb
 
@@ -299,7 +301,7 @@ repair_design_all
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.1
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 optimize_mirroring
 check_placement -verbose
 global_connect

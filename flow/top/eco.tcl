@@ -25,6 +25,10 @@ proc extract {} {
 define_process_corner -ext_model_index 0 X
 extract
 
+# The wires are extracted already.
+proc estimate {parasitics} {
+}
+
 proc eco_misses {} {
     set misses {}
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -44,6 +48,15 @@ proc eco_misses {} {
     }
     if {$caps > 0} {
         lappend misses "$caps capacitance"
+    }
+    set clock_pins 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > 0.150} {
+            incr clock_pins
+        }
+    }
+    if {$clock_pins > 0} {
+        lappend misses "$clock_pins clock-pin slew"
     }
     return $misses
 }
@@ -72,6 +85,7 @@ if {[llength $misses]} {
     }
 
     global_route -start_incremental
+    repair_clock_pin_slew extracted
     repair_design_all -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.1
@@ -85,7 +99,7 @@ if {[llength $misses]} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    detailed_placement -max_displacement {1000 300}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -103,9 +117,9 @@ if {[llength $misses]} {
         set changed [expr {![dict exists $pins_before [$net getName]]
             || [dict get $pins_before [$net getName]] ne $pins}]
         foreach iterm [$net getITerms] {
-            set name [[$iterm getInst] getName]
-            if {![dict exists $before $name]
-                || [lindex [dict get $before $name] 0] ne [[$iterm getInst] getLocation]} {
+            set inst [$iterm getInst]
+            if {![dict exists $before [$inst getName]]
+                || [dict get $before [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
                 set changed 1
             }
         }

@@ -13,16 +13,15 @@ insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[[$block findBTerm scan_
 
 global_placement -density $place_density -timing_driven -routability_driven
 
-# Register port. The synchronized request enables every held address and
-# data register, and t10 placed those registers along 2.5 mm of the strip,
-# so that the enable tree spanned it. The cfg_clk side of the port spread
-# over 3 mm as well, and its clock tree with it (clock-pin slews up to
-# 0.57 ns at global route). The core side's held registers and synchronizer,
-# every cfg_clk register with the cfg_clk mux, and the logic that drives
-# their D pins two levels back therefore move into one box beside the
-# synchronizer, at the west end of the middle section above FS0. The global
-# placer diverges on a region this small (GPL-0304), so they are moved after
-# it, and the legalizer settles them.
+# Register port, core side. The synchronized request enables every held
+# address and data register, and t10 placed those registers along 2.5 mm of
+# the strip, so that the enable tree spanned it. The registers, with the
+# logic that drives their D pins two levels back, move into one box beside
+# the synchronizer at the west end of the middle section, above FS0. The
+# global placer diverges on a region this small (GPL-0304), so they are
+# moved after it, and the legalizer settles them. The cfg_clk side stays
+# where the placer put it: in the box its address decode lay 2.8 mm from the
+# west pins, and the register port's read path missed by 2.8 ns.
 set west_partition [lindex [macros brx_carrier] 1]
 set first_bank [lindex [macros $sram] 0]
 set box_x [expr {[um [[$west_partition getBBox] xMax]] + $partition_channel}]
@@ -30,12 +29,12 @@ set box_y [expr {[um [[$first_bank getBBox] yMax]] + $macro_halo + 10.0}]
 
 set group {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_core_regs\.(access_|u_req_sync\.)|u_cfg_port\.|u_cfg_clock_mux\.)} [$inst getName]]} {
+    if {[regexp {^u_core_regs\.(access_|u_req_sync\.)} [$inst getName]]} {
         dict set group [$inst getName] $inst
     }
 }
 set registers [dict size $group]
-if {$registers < 100} {
+if {$registers < 40} {
     error "register port group: only $registers registers matched"
 }
 set level [dict values $group]

@@ -59,7 +59,7 @@ foreach net [$block getNets] {
     }
 }
 puts "trunk diodes: $diodes"
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 global_connect
 
 # The trunk gets double width and spacing.
@@ -92,6 +92,7 @@ report_worst_slack -min
 
 # The taps were balanced on the placement's wire estimate; on the routed
 # trunk they are balanced again.
+repair_clock_pin_slew global_routing
 balance_clock_taps global_routing
 balance_cfg_scan_tap global_routing
 report_top_clocks stdout
@@ -104,7 +105,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 file delete -force $build/reports/route_congestion_repair.rpt
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -36,8 +36,8 @@ set band_density 0.5
 # keep-out around every macro, for pin access and the TopMetal1 straps
 set macro_halo 10.0
 
-# smallest side of the box that holds the register port's cfg_clk side,
-# synchronizer and held request registers, and its density
+# smallest side of the box that holds the register port's synchronizer and
+# held request registers, and its density
 set register_port_box 160.0
 set register_port_density 0.45
 

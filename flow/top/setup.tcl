@@ -305,3 +305,37 @@ proc balance_cfg_scan_tap {parasitics} {
     pad_tap core_clock_tap_cfg_scan [get_pins u_cfg_clock_mux.u_cell/A1] \
         [expr {$core_mean - $cfg_tree}] $parasitics
 }
+
+# The tree builder sizes its buffers for skew, not for the slew at the
+# register clock pins, which the specification limits to 150 ps at the
+# typical corner. Buffers whose registers see more than that at the slow
+# corner are upsized one step a round, and the taps are balanced after.
+proc repair_clock_pin_slew {parasitics} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate $parasitics
+        set drivers {}
+        foreach pin [all_registers -clock_pins] {
+            if {[get_property $pin slew_max] <= 0.150} {
+                continue
+            }
+            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set name [get_full_name [get_cells -of_objects $driver]]
+                dict set drivers $name [$block findInst $name]
+            }
+        }
+        set upsized 0
+        dict for {name inst} $drivers {
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index >= 0 && $index < [llength $sizes] - 1} {
+                replace_cell $name [lindex $sizes [expr {$index + 1}]]
+                incr upsized
+            }
+        }
+        puts "clock-pin slew, round $round: [dict size $drivers] drivers over 0.150 ns, $upsized upsized"
+        if {$upsized == 0} {
+            break
+        }
+    }
+}
