@@ -261,6 +261,54 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
     -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The cfg_clk registers lie sparse along 3 mm of the strip, and the tree
+# builder clustered some of them across 1.9 mm under one leaf buffer (clock
+# pins at 0.51 ns at global route in t13). Sinks of a cfg_clk tree net that
+# lie over 100 um from its driver get a buffer of their own for each group.
+set split 0
+foreach net [$block getNets] {
+    if {![string match *cfg_clock* [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [location_um $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [location_um $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 100.0} {
+            lappend far [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    set far [lsort -real -index 0 $far]
+    while {[llength $far]} {
+        set first_x [lindex $far 0 0]
+        set group {}
+        set rest {}
+        foreach sink $far {
+            if {[lindex $sink 0] - $first_x <= 100.0} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set far $rest
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set pins [lmap sink $group {get_pins "[[lindex $sink 2] getName]/[lindex $sink 3]"}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+            -buffer_name cfg_clock_split_$split -net_name cfg_clock_split_net_$split
+        incr split
+    }
+}
+puts "cfg_clk sinks split from distant drivers: $split buffers"
+
 detailed_placement -max_displacement {1000 300}
 repair_clock_pin_slew placement
 detailed_placement -max_displacement {1000 300}
@@ -301,6 +349,7 @@ repair_design_all
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.1
+repair_design_all
 detailed_placement -max_displacement {1000 300}
 optimize_mirroring
 check_placement -verbose

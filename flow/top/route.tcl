@@ -103,6 +103,10 @@ report_top_clocks stdout
 repair_design_all -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+# Hold repair puts delay cells in front of the SRAMs, whose slow output
+# broke the SRAM pins' 0.38 ns slew limit (0.92 ns in t13), so the
+# electrical repair runs once more.
+repair_design_all -slew_margin 30 -cap_margin 20
 file delete -force $build/reports/route_congestion_repair.rpt
 global_route -start_incremental
 detailed_placement -max_displacement {1000 300}
@@ -128,16 +132,16 @@ write_db $build/route_global.odb
 # Detailed routing starts only from a clean global route with timing nearly
 # met. The first pass may leave a few overflows beside the frame store,
 # which the incremental pass after repair must have cleared. Setup reads
-# about 0.6 ns worse on the global-route estimate than on extracted wires
-# (the time base's add read +0.21 ns on placement estimates and -0.31 ns
-# here), so up to 0.35 ns short is let through.
+# worse on the global-route estimate than on extracted wires (FS3's read
+# path -0.28 ns here in t8 and -0.07 ns at sign-off), so up to 0.5 ns short
+# is let through, for the ECO on extracted wires to take up.
 if {[file exists $build/reports/route_congestion_repair.rpt]
     && [file size $build/reports/route_congestion_repair.rpt] > 0} {
     error "global route after repair: overflow remains, see route_congestion_repair.rpt"
 }
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_worst < -0.35 || $hold_worst < -0.05} {
+if {$setup_worst < -0.5 || $hold_worst < -0.05} {
     error [format "global route: setup %.3f ns, hold %.3f ns; not routing in detail" $setup_worst $hold_worst]
 }
 

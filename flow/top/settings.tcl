@@ -78,9 +78,11 @@ set tap_buffer sg13g2_buf_8
 set partition_core_insertion 1.64
 
 # Each frame-store SRAM clock leads its read capture row by this much at the
-# slow corner. The read path has only about 0.6 ns to spare, while the
-# SRAM's inputs ask for up to 1 ns of hold, which a leading clock also helps.
-set sram_clock_lead 0.3
+# slow corner. The read path has only about 0.6 ns to spare, and at 0.3 ns
+# of lead FS2 and FS3 read -0.39 ns at global route in t13. The SRAM's
+# inputs ask for up to 1 ns of hold, which the lead takes from them; hold
+# repair at all three corners pads them back.
+set sram_clock_lead 0.45
 
 # taps are padded until they lie this close to their target
 set balance_tolerance 0.05

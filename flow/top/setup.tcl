@@ -306,35 +306,65 @@ proc balance_cfg_scan_tap {parasitics} {
         [expr {$core_mean - $cfg_tree}] $parasitics
 }
 
+# The database escapes the brackets in a flat register name, and the timer
+# does not.
+proc odb_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [regsub -all {(\[|\])} $name {\\\1}]]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance $name in the database"
+    }
+    return $inst
+}
+
 # The tree builder sizes its buffers for skew, not for the slew at the
 # register clock pins, which the specification limits to 150 ps at the
-# typical corner. Buffers whose registers see more than that at the slow
-# corner are upsized one step a round, and the taps are balanced after.
+# typical corner. Where registers see more than that at the slow corner,
+# their driver is upsized one step a round, and a driver at the largest size
+# gets a buffer beside those registers that takes them over.
 proc repair_clock_pin_slew {parasitics} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set block [ord::get_db_block]
     for {set round 1} {$round <= 3} {incr round} {
         estimate $parasitics
-        set drivers {}
+        set over {}
         foreach pin [all_registers -clock_pins] {
             if {[get_property $pin slew_max] <= 0.150} {
                 continue
             }
             foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-                set name [get_full_name [get_cells -of_objects $driver]]
-                dict set drivers $name [$block findInst $name]
+                dict lappend over [get_full_name [get_cells -of_objects $driver]] $pin
             }
         }
         set upsized 0
-        dict for {name inst} $drivers {
+        set inserted 0
+        dict for {name pins} $over {
+            set inst [odb_inst $name]
             set index [lsearch -exact $sizes [[$inst getMaster] getName]]
             if {$index >= 0 && $index < [llength $sizes] - 1} {
                 replace_cell $name [lindex $sizes [expr {$index + 1}]]
                 incr upsized
+                continue
             }
+            set x 0.0
+            set y 0.0
+            foreach pin $pins {
+                lassign [[odb_inst [get_full_name [get_cells -of_objects $pin]]] getLocation] px py
+                set x [expr {$x + [um $px] / [llength $pins]}]
+                set y [expr {$y + [um $py] / [llength $pins]}]
+            }
+            set number 0
+            while {[$block findInst clock_slew_buffer_$number] ne "NULL"} {
+                incr number
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+                -buffer_name clock_slew_buffer_$number -net_name clock_slew_net_$number
+            incr inserted
         }
-        puts "clock-pin slew, round $round: [dict size $drivers] drivers over 0.150 ns, $upsized upsized"
-        if {$upsized == 0} {
+        puts "clock-pin slew, round $round: [dict size $over] drivers over 0.150 ns, $upsized upsized, $inserted buffered"
+        if {$upsized + $inserted == 0} {
             break
         }
     }
