@@ -133,9 +133,10 @@ run                             what it checks                                  
                                 a timestamp 2^30 ahead as the first header after a
                                 carrier's history timed out (read through,
                                 ``HEAD_DROPS``). Each costs exactly its own fragment.
-                                A ``core_clk`` stall of 30 beats fills carrier 0's
+                                A ``core_clk`` stall of 30 beats fills a carrier's
                                 FIFO inside a 17-word fragment, and the strobe of the
-                                fragment right behind it cuts that one short. Then the
+                                fragment right behind it cuts that one short, on each
+                                carrier in turn. Then the
                                 FIFO fills again and carrier 0's clock stops until the
                                 next fragment, which loses its header to the stale full
                                 flag and must vanish whole, while the cut fragment is
@@ -146,7 +147,10 @@ run                             what it checks                                  
                                 carrier 0's 33-word fragments wait 4,640 cycles (39.5
                                 us, the line's span): no drop. A guard of 346 pushes the
                                 wait past the span: whole fragments drop and
-                                ``LINE_FULL`` counts them.
+                                ``LINE_FULL`` counts them. Every line filled to 20 free
+                                words: a 21-word fragment drops, a three-word one whose
+                                payload words carry 31 in the length bits passes, and a
+                                17-word one fills the line exactly.
 ``test=order``                  Packets of one to four fragments across carriers while   R1, R8, R9
                                 the timestamp wraps through zero. The staging-depth case
                                 exactly (33-word fragments at 1000 on carriers 2 and 3,
@@ -162,6 +166,11 @@ run                             what it checks                                  
                                 and with carrier 3 at 50 MHz, then carriers 0 and 2 at
                                 50 MHz as well. ``WORD_PERIOD`` (37 to 38, 74 to 76),
                                 the 33-word allowance in ``DLY_MAX``, no new ``LATE``.
+                                Then the tracker cases below: a ramp of samples, an
+                                acquisition restarted by a disagreeing sample,
+                                acquisition on six samples and on one, word periods
+                                with a pause of 1,100 and 66,000 cycles, and a bad CRC
+                                behind a short fragment.
 ``test=target_live``            Far end 1/64 fast, so samples fall 4 per tick and cross  R4, R9
                                 zero: ``DLY_MAX``, ``WINDOW_MIN`` and ``RATE`` of every
                                 carrier over a full window. Carrier 2's clock stops
@@ -183,9 +192,13 @@ run                             what it checks                                  
                                 a fragment waits for a target, counters counted and
                                 cleared, a clearing write to ``PACKETS`` swept over 30
                                 cycles against one packet completing, ``STATUS`` during
-                                core and carrier resets. A core reset under
+                                core and carrier resets. Head drops under a
+                                ``RELEASE_LIMIT`` of 100 and ``LATE`` under a target
+                                of zero, counted exactly before and after the clearing
+                                writes. A core reset under
                                 ``scan_mode`` clears no setting and does not restart
-                                ``TIME``.
+                                ``TIME``, and a fragment right after a carrier reset
+                                under ``scan_mode`` passes whole.
 ``test=reset_domains``          Each carrier reset alone in the middle of a fragment     (resets)
                                 (``RESET_DROPS``, a fragment sent during the reset is
                                 discarded, one sent at once after it may pass whole),
@@ -211,6 +224,60 @@ twice the payload words over the cycles between the first and the last
 word of the window. Since each carrier's rate is exactly one fragment per
 80 ns, the figure can reach 85% only if the merge keeps up with 85.1% of
 its cycles.
+
+Tracker cases
+-------------
+
+The tracker cases at the end of ``test=target_rate`` read the window
+registers after every sample, on all four carriers at once. A new
+``SAMPLE_INTERVAL`` of 640 restarts the tick counters, so the bench knows
+each carrier's tick phase to a few cycles and sends one one-word fragment
+200 cycles after every tick. Each fragment's timestamp is lowered by a
+chosen offset, which raises its sample by the same amount and keeps the CRC
+good. The base of a carrier is its ``WINDOW_MIN`` after three samples at
+offset 0. Every reading is judged within 6 cycles, because a header's
+crossing of the carrier FIFO moves its sample by a cycle or two.
+
+Ramp
+    Offsets 0, 0 and 0, then up by 40 to 560 and down by 40 to 0 again, 31
+    samples in all. After each sample from the third on, ``WINDOW_MIN``,
+    ``DLY_MAX`` less the allowance and ``RATE`` must give the lowest offset,
+    the highest offset, and the newest minus the oldest offset of the last
+    12 samples. Steps of 40 stay inside ``SAMPLE_LIMIT`` (64), and every
+    slot of the history holds the oldest sample once on the way up and once
+    on the way down.
+
+Restart
+    After a carrier reset, one sample 1000 high and then three at the base.
+    The second sample disagrees and starts the count again, so ``dly_valid``
+    rises only after the fourth, and the window holds the last three alone
+    (``DLY_MAX`` is the base plus the allowance and ``RATE`` is 0).
+
+Six samples
+    With ``ACQUIRE_COUNT`` at 6, ``dly_valid`` must still be low after five
+    agreeing samples and high after the sixth.
+
+One sample
+    With ``ACQUIRE_COUNT`` at 1 and only carrier N enabled in automatic mode,
+    a carrier reset and one fragment must set ``dly_valid``, with ``DLY_MAX``
+    equal to ``WINDOW_MIN`` plus the allowance, ``RATE`` 0 and ``TARGET``
+    equal to ``DLY_MAX`` plus ``GUARD``. The target held over from manual
+    mode lies 4,000 cycles ahead. Fragment W on carrier N+1 is stamped so
+    that the new target makes it due about 150 cycles after the sample. W
+    and the sampled fragment must not leave egress before their stamp plus
+    ``TARGET``. A ``dly_valid`` that rose before the window was published
+    would bring a target of ``GUARD`` alone, since ``DLY_MAX`` still reads
+    0, and release W at once.
+
+Word period
+    Every carrier's clock stops after the fourth payload word of a nine-word
+    fragment, first for 1,100 cycles and then for 66,000 cycles.
+    ``WORD_PERIOD`` must read the carrier's own pause plus 32 to 44 cycles
+    in the first case, which sets bit 10, and 65,535 in the second. A third
+    round with no pause must bring it back to the same range, which is 37 or
+    38 on the carrier that stops last. Last, a fragment of two payload words
+    is followed 300 cycles later by one of eight with a bad CRC, and
+    ``WORD_PERIOD`` must not change.
 
 Readings of the specification
 -----------------------------
@@ -248,6 +315,15 @@ The bench takes these readings where the documents leave a choice.
   whenever ``core_rst_n`` is low, also with ``core_clk`` stopped.
 * The 33-word allowance in ``DLY_MAX`` is computed from the value that
   ``WORD_PERIOD`` reads.
+* A word period longer than the 16 bits of ``WORD_PERIOD`` reads 65,535,
+  the largest value the register holds.
+* ``ACQUIRE_COUNT`` may be 1. One sample then sets ``dly_valid``, once its
+  window is published.
+* Under ``scan_mode`` a carrier's capture and FIFO run on the test clock
+  with their resets held off, so a fragment that starts in the first cycle
+  after a carrier reset must pass whole. What a carrier reset does under
+  ``scan_mode`` to a fragment that arrives while it is asserted is not
+  judged.
 * After a core reset the time base restarts from zero while the far end's
   timestamps go on, so the bench sets ``TARGET_MANUAL`` again from its own
   count.
@@ -262,18 +338,20 @@ Coverage and mutants
 
 Sign-off measures line and branch coverage of the RTL over all twelve runs,
 with every instance of a module counted as one, and draws its mutants from
-the RTL. The partition is measured with the same bench through
-``dut.u_carrier0``. The partition's figures below
-come from its sign-off of run c7, and the top's from
-``signoff run signoff/brx.toml --only design,bench,coverage,mutants``,
-both on the RTL and bench as they stand in this revision.
+the RTL. The partition is measured with the same bench, through its four
+instances in ``dut``. The figures below come from the command that
+``make check`` runs on each level, ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants``, on the RTL and bench of this
+revision. The second draw adds ``--seed 2``.
 
-================= ===================== ===================== =========== ===========
-level             lines                 branches              mutants     control
-================= ===================== ===================== =========== ===========
-``brx``           100% (1087 of 1087)   99.8% (476 of 477)    27 of 30    16 of 20
-``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    29 of 30    14 of 20
-================= ===================== ===================== =========== ===========
+================= ===================== ===================== =========== =========== ========
+level             lines                 branches              mutants     control     draw
+================= ===================== ===================== =========== =========== ========
+``brx``           100% (1087 of 1087)   99.8% (476 of 477)    30 of 30    20 of 20    default
+``brx``           100% (1087 of 1087)   99.8% (476 of 477)    27 of 30    17 of 20    seed 2
+``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    29 of 30    20 of 20    default
+``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    26 of 30    19 of 20    seed 2
+================= ===================== ===================== =========== =========== ========
 
 The bars are 90% of lines and of branches, 26 of 30 mutants over all
 modules and 14 of 20 in control logic. No coverage exclusion is used.
@@ -283,6 +361,183 @@ many samples while ``dly_valid`` is low (about ten minutes of traffic at
 the shortest sample interval, with ``ACQUIRE_COUNT`` at its largest). No
 run gets there, but an input does, so the branch is left open rather than
 excluded.
+
+Surviving mutants and the cases that catch them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default draw left eight survivors on the partition and five on the top
+before the cases below were added. For each one we worked out from the
+specification what the mutant changes at the ports, and added a case that
+looks there. Every case runs on all four carriers, so the same mutant
+drawn in another partition instance is caught as well. The mutant itself
+was the bad input on which each new check was first seen to fail, in the
+mutants check of the default draw (the runs of the table above). Mutants
+are named by their place in the RTL and their number in that draw (P for
+the partition, T for the top).
+
+======================================== ======================================================= ===============
+case                                     mutant it catches                                       run
+======================================== ======================================================= ===============
+window over a ramp of samples            ``brx_tracker.v:370``, ``write_slot == 0`` inverted     ``target_rate``
+                                         in the slot before the newest (T104)
+window over a ramp of samples            ``brx_tracker.v:349``, ``issue`` stuck at 1 at the      ``target_rate``
+                                         clock gate of history slot 0 (T106)
+window over a ramp of samples            ``brx_tracker.v:472``, ``distance_first`` stuck at 0,   ``target_rate``
+                                         so the low distance carries over between scans (T100)
+acquisition restarted                    ``brx_tracker.v:322``, ``pending_restart`` never        ``target_rate``
+                                         loaded, so the history keeps the disagreeing sample
+                                         (P94)
+acquisition on a single sample           ``brx_tracker.v:310``, ``pending_tag`` inverted, so     ``target_rate``
+                                         the completing scan never sets ``dly_valid`` (P109)
+acquisition on a single sample           ``brx_tracker.v:558``, ``window_ready`` stuck at 1 in   ``target_rate``
+                                         ``dly_valid`` (T28)
+word period, pause of 1,100 cycles       ``brx_tracker.v:522``, bit 10 of the period timer       ``target_rate``
+                                         stuck at 0 (P108)
+word period, pause of 66,000 cycles      ``brx_tracker.v:529``, the period timer wraps instead   ``target_rate``
+                                         of stopping at 65,535 (P102)
+fragment into a nearly full delay line   ``brx_delay_line.v:46``, the header check of the free   ``overflow``
+                                         space also applied to payload words (P107)
+``LATE`` counted before clearing         ``brx_carrier_counter.v:16``, bit 9 of the increment    ``registers``
+                                         of ``LATE`` stuck at 1 (P93)
+carrier reset under ``scan_mode``        ``brx_reset_sync.v:23``, ``scan_mode`` stuck at 0 in    ``registers``
+                                         carrier 3's rx-side reset synchronizer (T1)
+acquisition on six samples               ``brx_tracker.v:299``, bit 2 of the agreeing-sample     ``target_rate``
+                                         count's increment stuck at 1 (P101, seed 2)
+word period over a bad CRC               ``brx_header_check.v:57``, payload words of a dropped   ``target_rate``
+                                         fragment passed on (P30, seed 2)
+fragment into a nearly full delay line   ``brx_delay_line.v:82``, bit 4 of the header pointer    ``overflow``
+                                         inverted in the free space (P5, seed 2)
+carrier FIFO full, on every carrier      ``brx_async_fifo.v:30``, a full FIFO written all the    ``errors``
+                                         same, in carrier 2 (T6, seed 2)
+counters before clearing                 ``brx_carrier_regs.v:162``, the clearing write to       ``registers``
+                                         ``HEAD_DROPS`` of carrier 3 lost (T19, seed 2)
+======================================== ======================================================= ===============
+
+The first error that each mutant gave:
+
+.. code-block:: text
+
+    T104  sample 4 of the ramp: carrier 1 RATE reads 40, newest minus oldest is 80
+    T106  sample 16 of the ramp: carrier 2 WINDOW_MIN is 160 above the base, the
+          window's lowest sample 120
+    T100  sample 17 of the ramp: carrier 0 WINDOW_MIN is 85 above the base, the
+          window's lowest sample 160
+    P94   acquisition after a disagreeing sample: carrier 0 DLY_MAX less the
+          allowance is 1000 above the base, the window's highest sample 0
+    P109  carrier 0 valid on one sample: CARRIER_STATE reads 1c, expected 01 under
+          mask 01
+    T28   fragment 391 (carrier 0 ts 0000b46a len 1 sop eop idx 0) left egress 293
+          cycles before it was due under TARGET 0000024a
+    P108  word period with a pause of 1100 cycles: carrier 0 WORD_PERIOD reads 143,
+          expected 1162 to 1174
+    P102  word period with a pause of 66000 cycles: carrier 0 WORD_PERIOD reads 531,
+          expected 65535 to 65535
+    P107  expected word 0 of fragment 16254776 probe (carrier 0 ...), seen word 0 of
+          fragment 1848 exact fit (carrier 0 ...)
+    P93   counters before clearing: carrier 0 LATE reads 513, expected 1
+    T1    fragment 146 after a reset under scan_mode (carrier 3 ts 000088ad len 2
+          sop eop idx 0) never left egress
+
+Before these cases the bench read the window registers only a few times,
+with tolerances wider than one step between samples, and it never saw a
+carrier acquire on one sample or a word period beyond 76 cycles. ``LATE``
+was never predicted exactly, and no fragment reached a delay line with
+fewer than 33 words free.
+
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two partition mutants of the default draw cannot be caught by any legal
+stimulus, for the reasons below.
+
+``brx_sram_512x64.v:12``, ``A_REN`` stuck at 1 on bank 1 of the delay line (P11)
+    With ``A_WEN`` and ``A_REN`` both high the macro writes through, so its
+    output takes the written word instead of holding the last one read.
+    The delay line uses a bank's output only through its capture register,
+    and only in the cycle after a read of that bank, where
+    ``captured_bank`` and ``captured_header_bank`` select it. A bank is
+    never written in a cycle in which it is read, because a write waits in
+    the write buffer while its bank is read. A write-through therefore
+    changes the output only in cycles that no read uses. Sign-off set this
+    mutant aside by its rule for unused reads in the final run, after it had
+    survived in an earlier one in which that analysis did not finish.
+
+``brx_clock_mux.v:9``, the test clock inverted at the carrier's rx clock mux (P16)
+    The test input of the mux is selected only under ``scan_mode``, where
+    the carrier's rx side then runs on the falling edge of ``core_clk``
+    instead of the rising one. The capture flops take each beat half a
+    cycle early, and the FIFO write side, which normally writes on the
+    falling edge, writes on the next rising edge. The new write pointer
+    reaches the core side's synchronizer at the same rising edge in both
+    cases, because it is written either half a cycle before that edge or at
+    the edge itself, where the synchronizer still samples the old value.
+    The core side therefore reads the same beats in the same cycles,
+    provided ``rx_data`` and ``rx_frame`` hold from the falling edge to the
+    next rising edge. The top's shift-mode budget requires that, since the
+    carrier pins change 2 ns to 16 ns after the rising edge of the 40 ns
+    ``scan_clk``. The full flag moves by half a cycle, but under
+    ``scan_mode`` the FIFO is written and read once per cycle and holds
+    about three beats, so it never fills. The ``rx_rst_n`` synchronizer on
+    that clock is held inactive by ``scan_mode`` either way.
+
+Second draw
+~~~~~~~~~~~
+
+With ``--seed 2``, the bench with the cases above for the default draw
+caught 24 of 30 on the partition and 25 of 30 on the top, below the bar of
+26. The last five rows of the table above came from that draw, and their
+first errors were:
+
+.. code-block:: text
+
+    P101  five agreeing samples of six: CARRIER_STATE reads 1f, expected 00 under
+          mask 0f
+    P30   carrier 0 WORD_PERIOD after a bad CRC (108) reads 00000148, expected
+          00000043
+    P5    expected word 0 of fragment 1753 (carrier 1 ...), seen word 19 of
+          fragment 1849 one word too long (carrier 1 ...)
+    T6    after error injection: carrier 2 CRC_ERRORS reads 1, expected 0
+    T19   counters after clearing writes: carrier 3 HEAD_DROPS reads 1, expected 0
+
+These survivors of the second draw remain. We did not chase them further,
+and none is claimed to be equivalent unless the reason says so.
+
+* ``brx_carrier_counter.v:16``, bit 13 of the ``HEAD_DROPS`` increment
+  stuck at 0 (P9), and ``brx_tracker.v:283``, bit 13 of the agreeing-sample
+  count inverted (P25). Both show only after 8,192 events, head drops or
+  agreeing samples while ``dly_valid`` is low, which no short run reaches.
+* ``brx_sram_512x64.v:16``, ``A_REN`` stuck at 1 on bank 1 (P104). The
+  same write-through as P11 above, which no port shows.
+* ``brx_reset_sync.v:23``, the FIFO read side's reset synchronizer held
+  inactive as under ``scan_mode`` (P12). A carrier or core reset still
+  clears the write side, and the read side then reads at most 15 stale
+  beats, which arrive while the gearbox is held by the carrier or core
+  reset of at least 16 cycles. We found no legal stimulus that shows it,
+  but have not proved that none exists.
+* ``brx_sync.v:14``, the first stage of the read pointer's synchronizer
+  into the write side not reset (P15), or its bit 0 stuck at 1 in carrier
+  3 (T25). The first shows only after a core reset during which the
+  carrier's clock stood still, the second only with seven or more beats in
+  the FIFO. The FIFO-full case reaches neither exactly.
+* ``brx_clock_mux.v:9``, the test clock inverted at carrier 0's
+  ``cfg_clk`` mux (T24). It acts only under ``scan_mode``, like P16, and
+  the bench makes no register access under ``scan_mode``.
+* ``brx_tracker.v:283``, ``run_next != 1`` stuck at 1 in carrier 2 (T30).
+  The count is 1 only while the history is empty, where a restart and a
+  continued count both give one entry and a count of 2, so we expect no
+  port to show it.
+* ``brx_tracker.v:507``, ``scan_done`` inverted as the enable of
+  ``window_max`` in carrier 2 (T92), and ``brx_tracker.v:322``,
+  ``take_sample`` stuck at 1 as the enable of ``pending_tag`` in carrier 3
+  (T98). The first lets ``window_max`` follow a scan while it runs, and the
+  second lets a sample that waits for a running scan take its tag a few
+  cycles late. Both move ``DLY_MAX`` or the rise of ``dly_valid`` by about
+  one scan, a dozen cycles or so, which the bench's register reads are too
+  slow to see. This is a known weakness of the bench.
+* ``brx_carrier.v:58``, the partition's credit input register of carrier 1
+  not reset (T101). It follows ``out_credit``, which the top holds low in
+  reset, so after a core reset of the specified length with ``core_clk``
+  running it is low. We expect no port to show it.
 
 Not covered
 -----------

@@ -1162,16 +1162,18 @@ module brx_tb;
     // and beats are lost. The strobe of the fragment right behind it then
     // cuts it short.
     phase = "carrier FIFO full";
-    f = make_fragment(0, 16, 1, 1, 0, -1, FATE_CUT);
-    void'(far_send(0, f, cycle));
-    while (current[0] != f || beat_pos[0] < 4)
-      @(posedge core_clk);
-    send_now(0, make_fragment(0, 3));
-    @(negedge core_clk);
-    core_run = 0;
-    #(30 * rx_period[0]);
-    core_run = 1;
-    drain("after the FIFO was full", 3000);
+    for (int n = 0; n < 4; n++) begin
+      f = make_fragment(n, 16, 1, 1, 0, -1, FATE_CUT);
+      void'(far_send(n, f, cycle));
+      while (current[n] != f || beat_pos[n] < 4)
+        @(posedge core_clk);
+      send_now(n, make_fragment(n, 3));
+      @(negedge core_clk);
+      core_run = 0;
+      #(30 * rx_period[n]);
+      core_run = 1;
+      drain("after the FIFO was full", 3000);
+    end
 
     // The FIFO fills again and the carrier clock then stops until the next
     // fragment. The full flag is still stale at that fragment's first edges,
@@ -1207,6 +1209,7 @@ module brx_tb;
     fragment f;
     int wait_span = 4640;
     longint deadline;
+    int unsigned first_id;
     watchdog_us = 600;
 
     // frame store
@@ -1319,6 +1322,54 @@ module brx_tb;
     manual_target(0);
     drain("delay line flush", 8000);
     check_counters("after the delay line overflowed");
+
+    // Each line is filled to 20 free words. A fragment of 21 words is then
+    // dropped whole, a probe of three words passes, and one of 17 words
+    // fills the line exactly. The probe's payload words carry 31 in the
+    // header's length field (bits 31:27), which must not count against the
+    // free space.
+    phase = "fragment into a nearly full delay line";
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LINE_FULL);
+    rx_reset(1, min_rx_reset(1));
+    cycles(40);
+    set_delay(1, 100);
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+    manual_target(7000);
+    for (int n = 0; n < 4; n++)
+      for (int i = 0; i < 30; i++)
+        send_now(n, make_fragment(n, 32, 1, 1, 0, 7));
+    wait_carriers_idle(8000);
+    cycles(20);
+    for (int n = 0; n < 4; n++) begin
+      cfg_read(part_reg(n, R_LINE_LEVEL), line_level);
+      send_now(n, make_fragment(n, 1024 - int'(line_level) - 21, 1, 1, 0, 7));
+    end
+    wait_carriers_idle(2000);
+    cycles(20);
+    for (int n = 0; n < 4; n++) begin
+      expect_reg(part_reg(n, R_LINE_LEVEL), 1024 - 20, $sformatf("carrier %0d LINE_LEVEL ahead of the probe", n));
+      f = make_fragment(n, 20, 1, 1, 0, 7, FATE_LOST);
+      f.label = "one word too long";
+      send_now(n, f);
+      model.part_add(n, P_LINE_FULL, 1, 1);
+      first_id = next_id;
+      next_id = 32'h00F8_0000 + first_id;
+      f = make_fragment(n, 2, 1, 1, 0, 7);
+      f.label = "probe";
+      send_now(n, f);
+      next_id = first_id;
+      f = make_fragment(n, 16, 1, 1, 0, 7);
+      f.label = "exact fit";
+      send_now(n, f);
+    end
+    wait_carriers_idle(2000);
+    manual_target(0);
+    drain("nearly full delay line", 12000);
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+    check_counters("after the nearly full delay line");
   endtask
 
   // ==================================================================
@@ -1757,6 +1808,319 @@ module brx_tb;
     for (int n = 0; n < 4; n++)
       adopt_counter(n, P_LATE);
     check_counters("with three carriers at 50 MHz");
+    tracker_cases();
+  endtask
+
+  // ------------------------------------------------------------------
+  // tracker window, acquisition and word period, read back after every sample
+
+  int tick_phase[4] = '{0, 0, 0, 0};
+  localparam int TICK = 640;
+
+  // A new SAMPLE_INTERVAL restarts the tick counter, so the tick phase of
+  // each carrier is known to a few cycles from the end of the write.
+  task automatic restart_ticks();
+    for (int n = 0; n < 4; n++) begin
+      cfg_write(part_reg(n, R_SAMPLE_INTERVAL), TICK);
+      tick_phase[n] = int'(cycle);
+    end
+  endtask
+
+  // the first tick step whose arrival point lies at least margin cycles ahead
+  function automatic int next_step(int n, int margin);
+    int step = 1;
+    while (longint'(tick_phase[n] + step * TICK + 200) < cycle + margin)
+      step++;
+    return step;
+  endfunction
+
+  // A one-word fragment reaches carrier n's port 200 cycles after tick step,
+  // well clear of the ticks, with its sample raised by offset.
+  function automatic fragment sample_fragment(int n, int step, int offset);
+    fragment f;
+    longint arrive = tick_phase[n] + step * TICK + 200;
+    f = make_fragment(n, 1, 1, 1, 0, 7);
+    f.ts = farend_ts(arrive - delay[n]) - 32'(offset);
+    f.ts_fixed = 1;
+    void'(far_send(n, f, arrive - delay[n]));
+    return f;
+  endfunction
+
+  function automatic longint step_end(int step);
+    int latest = tick_phase[0];
+    for (int n = 1; n < 4; n++)
+      if (tick_phase[n] > latest)
+        latest = tick_phase[n];
+    return longint'(latest + step * TICK + 280);
+  endfunction
+
+  function automatic int allowance_of(bit [31:0] period);
+    return 4 * int'(period) + int'(period) / 8;
+  endfunction
+
+  // The window holds samples first to newest of the list. A sample's
+  // distance from the carrier's base shows up to a few cycles late, because
+  // the header crosses the carrier FIFO.
+  task automatic check_window(int n, int offsets[$], int first, int newest, int base, int allowance, string when);
+    bit [31:0] dly_max;
+    bit [31:0] window_min;
+    bit [31:0] rate;
+    int low;
+    int high;
+    int oldest;
+    int tolerance = 6;
+    if (newest - first >= HISTORY_DEPTH)
+      first = newest - HISTORY_DEPTH + 1;
+    oldest = offsets[first];
+    low = oldest;
+    high = oldest;
+    for (int k = first; k <= newest; k++) begin
+      if (offsets[k] < low)
+        low = offsets[k];
+      if (offsets[k] > high)
+        high = offsets[k];
+    end
+    cfg_read(part_reg(n, R_DLY_MAX), dly_max);
+    cfg_read(part_reg(n, R_WINDOW_MIN), window_min);
+    cfg_read(part_reg(n, R_RATE), rate);
+    if (int'(window_min) - base < low - tolerance || int'(window_min) - base > low + tolerance)
+      fail($sformatf("%s: carrier %0d WINDOW_MIN is %0d above the base, the window's lowest sample %0d", when, n,
+                     int'(window_min) - base, low));
+    if (int'(dly_max) - allowance - base < high - tolerance || int'(dly_max) - allowance - base > high + tolerance)
+      fail($sformatf("%s: carrier %0d DLY_MAX less the allowance is %0d above the base, the window's highest sample %0d",
+                     when, n, int'(dly_max) - allowance - base, high));
+    if (int'(rate) < offsets[newest] - oldest - tolerance || int'(rate) > offsets[newest] - oldest + tolerance)
+      fail($sformatf("%s: carrier %0d RATE reads %0d, newest minus oldest is %0d", when, n, int'(rate),
+                     offsets[newest] - oldest));
+  endtask
+
+  // Every carrier's samples climb by 40 a tick past a full window and then
+  // fall back. DLY_MAX, WINDOW_MIN and RATE are read after every sample, so
+  // each slot of the history is the oldest one once on the way up and once
+  // on the way down.
+  task automatic window_ramp();
+    int offsets[$];
+    int base[4];
+    int allowance[4];
+    bit [31:0] value;
+    int first_step;
+    phase = "window over a ramp of samples";
+    for (int n = 0; n < 4; n++) begin
+      rx_period[n] = 10.0;
+      model.part_unknown(n, P_LATE);
+    end
+    manual_target(1200);
+    for (int n = 0; n < 4; n++)
+      rx_reset(n, min_rx_reset(n));
+    restart_ticks();
+    for (int n = 0; n < 4; n++) begin
+      cfg_read(part_reg(n, R_WORD_PERIOD), value);
+      allowance[n] = allowance_of(value);
+    end
+    for (int k = 0; k < 3; k++)
+      offsets.push_back(0);
+    for (int k = 1; k <= 14; k++)
+      offsets.push_back(40 * k);
+    for (int k = 1; k <= 14; k++)
+      offsets.push_back(560 - 40 * k);
+    first_step = next_step(3, 100);
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < offsets.size(); k++)
+        void'(sample_fragment(n, first_step + k, offsets[k]));
+    for (int k = 0; k < offsets.size(); k++) begin
+      wait_cycle(step_end(first_step + k));
+      if (k < 2)
+        continue;
+      for (int n = 0; n < 4; n++) begin
+        if (k == 2) begin
+          cfg_read(part_reg(n, R_WINDOW_MIN), value);
+          base[n] = int'(value);
+        end
+        check_window(n, offsets, 0, k, base[n], allowance[n], $sformatf("sample %0d of the ramp", k));
+      end
+      if (k == 2)
+        wait_state(32'h0F, 32'h0F, 10, "three agreeing samples");
+    end
+    drain("window ramp");
+
+    // A first sample 1000 high, then three at the base: the second sample
+    // disagrees and starts the count again, so the first never enters the
+    // history.
+    phase = "acquisition restarted by a disagreeing sample";
+    for (int n = 0; n < 4; n++)
+      rx_reset(n, min_rx_reset(n));
+    offsets = '{1000, 0, 0, 0};
+    first_step = next_step(3, 100);
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < offsets.size(); k++)
+        void'(sample_fragment(n, first_step + k, offsets[k]));
+    wait_cycle(step_end(first_step + offsets.size() - 1));
+    wait_state(32'h0F, 32'h0F, 10, "three agreeing samples after a disagreeing one");
+    for (int n = 0; n < 4; n++)
+      check_window(n, offsets, 1, 3, base[n], allowance[n], "acquisition after a disagreeing sample");
+    drain("acquisition restarted");
+
+    // ACQUIRE_COUNT of 6: five agreeing samples are not enough
+    phase = "acquisition on six samples";
+    set_all(R_ACQUIRE_COUNT, 6);
+    for (int n = 0; n < 4; n++)
+      rx_reset(n, min_rx_reset(n));
+    first_step = next_step(3, 100);
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 6; k++)
+        void'(sample_fragment(n, first_step + k, 0));
+    wait_cycle(step_end(first_step + 4));
+    wait_state(32'h0F, 32'h00, 10, "five agreeing samples of six");
+    wait_cycle(step_end(first_step + 5));
+    wait_state(32'h0F, 32'h0F, 10, "six agreeing samples");
+    set_all(R_ACQUIRE_COUNT, 3);
+    drain("acquisition on six samples");
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+  endtask
+
+  // ACQUIRE_COUNT of 1: the first sample after a carrier reset sets
+  // dly_valid, once its window is published. The target is held from manual
+  // mode, far ahead. Fragment W on the next carrier is stamped so that it is
+  // due under the published target about 150 cycles after the sample, and
+  // would be due at once under a target taken before the window is in.
+  task automatic single_sample_acquisition();
+    fragment sampled;
+    fragment waiting;
+    fragment judged[2];
+    bit [31:0] target;
+    bit [31:0] dly_max;
+    bit [31:0] window_min;
+    bit [31:0] rate;
+    bit [31:0] period;
+    int step;
+    int m;
+    int margin;
+    longint arrive;
+    phase = "acquisition on a single sample";
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+    for (int n = 0; n < 4; n++) begin
+      m = (n + 1) % 4;
+      wait_carriers_idle();
+      rx_reset(n, min_rx_reset(n));
+      rx_reset(m, min_rx_reset(m));
+      cfg_write(part_reg(n, R_ACQUIRE_COUNT), 1);
+      manual_target(4000);
+      auto_target(4'(1 << n));
+      step = next_step(n, 400);
+      arrive = tick_phase[n] + step * TICK + 200;
+      waiting = make_fragment(m, 1, 1, 1, 0, 7);
+      waiting.ts = farend_ts(arrive - 130);
+      waiting.ts_fixed = 1;
+      waiting.label = "W";
+      void'(far_send(m, waiting, cycle));
+      sampled = sample_fragment(n, step, 0);
+      wait_cycle(arrive);
+      wait_state(32'(1 << n), 32'(1 << n), 1500, $sformatf("carrier %0d valid on one sample", n));
+      cfg_read(A_TARGET, target);
+      cfg_read(part_reg(n, R_DLY_MAX), dly_max);
+      cfg_read(part_reg(n, R_WINDOW_MIN), window_min);
+      cfg_read(part_reg(n, R_RATE), rate);
+      cfg_read(part_reg(n, R_WORD_PERIOD), period);
+      if (int'(dly_max - window_min) != allowance_of(period) || rate != 0)
+        fail($sformatf("carrier %0d on one sample: DLY_MAX %08h, WINDOW_MIN %08h, RATE %0d, allowance %0d", n, dly_max,
+                       window_min, int'(rate), allowance_of(period)));
+      if (int'(target - dly_max) != 16)
+        fail($sformatf("TARGET %08h with carrier %0d alone valid at DLY_MAX %08h", target, n, dly_max));
+      drain($sformatf("single sample on carrier %0d", n));
+      judged = '{sampled, waiting};
+      foreach (judged[i]) begin
+        if (!first_word_time.exists(judged[i].id)) begin
+          fail($sformatf("no payload word of %s", judged[i].describe()));
+          continue;
+        end
+        margin = int'(32'(first_word_time[judged[i].id]) - (judged[i].ts + target));
+        if (margin < 0)
+          fail($sformatf("%s left egress %0d cycles before it was due under TARGET %08h", judged[i].describe(), -margin,
+                         target));
+      end
+      cfg_write(part_reg(n, R_ACQUIRE_COUNT), 3);
+    end
+    manual_target(1200);
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+  endtask
+
+  // Every carrier's clock stops for at least pause cycles after the fourth
+  // payload word of a nine-word fragment, so the word period takes its own
+  // pause. A period beyond 16 bits reads as the largest value.
+  task automatic paused_word_period(int pause, string when);
+    fragment f[4];
+    bit [31:0] period;
+    longint stopped[4];
+    int low;
+    int high;
+    phase = when;
+    // due only once every fragment is whole, so that they leave in stamp order
+    manual_target(pause + 800);
+    for (int n = 0; n < 4; n++) begin
+      model.part_unknown(n, P_LATE);
+      f[n] = make_fragment(n, 8);
+      void'(far_send(n, f[n], cycle + 10 * n));
+    end
+    for (int n = 0; n < 4; n++) begin
+      while (current[n] != f[n] || beat_pos[n] < 20)
+        @(posedge core_clk);
+      rx_stop[n] = 1;
+      stopped[n] = cycle;
+    end
+    cycles(pause);
+    rx_stop = '{0, 0, 0, 0};
+    drain(when, 3000);
+    for (int n = 0; n < 4; n++) begin
+      low = pause + int'(stopped[3] - stopped[n]) + 32;
+      high = low + 12;
+      if (low > 65535) begin
+        low = 65535;
+        high = 65535;
+      end
+      cfg_read(part_reg(n, R_WORD_PERIOD), period);
+      if (period < low || period > high)
+        fail($sformatf("%s: carrier %0d WORD_PERIOD reads %0d, expected %0d to %0d", when, n, period, low, high));
+      else
+        note($sformatf("%s: carrier %0d WORD_PERIOD %0d", when, n, period));
+      adopt_counter(n, P_LATE);
+    end
+    manual_target(1200);
+  endtask
+
+  task automatic tracker_cases();
+    bit [31:0] period[4];
+    fragment f;
+    watchdog_us = 1400;
+    window_ramp();
+    single_sample_acquisition();
+    check_counters("after the window cases");
+
+    // past bit 10 of the period timer, and past its 16 bits, where it stops
+    // at the largest value
+    paused_word_period(1100, "word period with a pause of 1100 cycles");
+    paused_word_period(66000, "word period with a pause of 66000 cycles");
+    paused_word_period(0, "word period with no pause");
+
+    // A fragment with a bad CRC gives no word period, even when the fragment
+    // before it was too short to give one.
+    phase = "word period over a fragment with a bad CRC";
+    for (int n = 0; n < 4; n++) begin
+      model.part_unknown(n, P_LATE);
+      cfg_read(part_reg(n, R_WORD_PERIOD), period[n]);
+      void'(far_send(n, make_fragment(n, 2), cycle + 10 * n));
+      f = make_fragment(n, 8, 1, 1, 0, -1, FATE_CRC);
+      f.crc_flip = 40;
+      void'(far_send(n, f, cycle + 300 + 10 * n));
+    end
+    drain(phase, 3000);
+    for (int n = 0; n < 4; n++) begin
+      expect_reg(part_reg(n, R_WORD_PERIOD), period[n], $sformatf("carrier %0d WORD_PERIOD after a bad CRC", n));
+      adopt_counter(n, P_LATE);
+    end
+    check_counters("after the word period cases");
   endtask
 
   // ==================================================================
@@ -2216,6 +2580,23 @@ module brx_tb;
     void'(far_next(3, f));
     drain("counter events");
     check_counters("counters after events");
+
+    // head drops and late fragments as well, so that the clearing writes
+    // below have something to clear
+    phase = "counters before clearing";
+    set_all(R_RELEASE_LIMIT, 100);
+    for (int n = 0; n < 4; n++)
+      void'(far_send(n, make_fragment(n, 1, 1, 1, 0, 7, FATE_HEAD), cycle + 20 * n));
+    drain("head drops");
+    set_all(R_RELEASE_LIMIT, 8192);
+    manual_target(0);
+    for (int n = 0; n < 4; n++) begin
+      void'(far_send(n, make_fragment(n, 1, 1, 1, 0, 7), cycle + 20 * n));
+      model.part_add(n, P_LATE, 1, 1);
+    end
+    drain("late fragments before clearing");
+    manual_target(300);
+    check_counters("counters before clearing");
     for (int n = 0; n < 4; n++)
       for (int c = 0; c < P_COUNTERS; c++)
         cfg_write(part_reg(n, R_COUNTERS + c), 32'hDEAD_BEEF);
@@ -2224,6 +2605,18 @@ module brx_tb;
     model.clear_counters();
     model.top_set(T_MERGE_STALLS, 0);
     check_counters("counters after clearing writes");
+
+    // under a target of zero every fragment is due at the release register
+    phase = "late fragments";
+    manual_target(0);
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 1 + n; i++)
+        void'(far_send(n, make_fragment(n, 1, 1, 1, 0, 7), cycle + 40 * i));
+      model.part_add(n, P_LATE, 1 + n, 1 + n);
+    end
+    drain("late fragments");
+    check_counters("counters after late fragments");
+    manual_target(300);
 
     // a clearing write to PACKETS against one packet completing on egress,
     // swept over the cycles around the write
@@ -2287,6 +2680,46 @@ module brx_tb;
     if (int'(second - value) < anchor)
       fail($sformatf("TIME went from %0d to %0d over %0d cycles with a core reset under scan_mode", value, second,
                      anchor));
+
+    // Under scan_mode each carrier's capture and FIFO run on core_clk and
+    // their resets are held off, so a fragment driven in core_clk beats from
+    // the first edge after a carrier reset ends passes whole. The beats that
+    // follow it have no strobe and count as a length error.
+    phase = "carrier reset under scan_mode";
+    manual_target(300);
+    for (int n = 0; n < 4; n++) begin
+      bit [16:0] scan_beats[$];
+      wait_carriers_idle();
+      @(posedge core_clk);
+      #1;
+      scan_mode = 1'b1;
+      cycles(4);
+      #1;
+      rx_rst_n[n] = 1'b0;
+      cycles(20);
+      #1;
+      rx_rst_n[n] = 1'b1;
+      f = make_fragment(n, 2, 1, 1, 0, 7);
+      f.ts = farend_ts(cycle - delay[n]);
+      f.ts_fixed = 1;
+      f.sent_cycle = cycle;
+      f.label = "after a reset under scan_mode";
+      model.register(f);
+      model.part_unknown(n, P_LENGTH_ERRORS);
+      scan_beats = f.beats();
+      foreach (scan_beats[i]) begin
+        #1;
+        rx_data[n] = scan_beats[i][15:0];
+        rx_frame[n] = scan_beats[i][16];
+        @(posedge core_clk);
+      end
+      #2;
+      rx_frame[n] = 1'b0;
+      cycles(8);
+      #1;
+      scan_mode = 1'b0;
+      drain("fragment after a carrier reset under scan_mode", 3000);
+    end
 
     // STATUS answers at once during a core reset; other accesses wait
     phase = "status during core reset";

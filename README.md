@@ -81,8 +81,19 @@ figure and cause. Beyond those:
 * The time base's 32-bit add has about 0.3 ns of negative slack on the
   global-route estimate and is met only on extracted wires.
 * One CI dry run failed in `signoff`'s mutants check with "Text file busy"
-  while starting a bench run, and the same commit passed when run again. CI
-  can therefore fail now and then without a fault in the project.
+  while starting a bench run, and the same commit passed when run again. The
+  cause lies in `signoff`, not in the project. Its mutants check first runs
+  each bench run on the bench binary, then writes a wrapper script for it
+  (`mutants/bench0/test=NAME.sh`, a CPU-time limit and an `exec` of the
+  binary) and starts that script about 0.3 ms later, while other threads of
+  the same process (24 of them with `-j 4`) start other runs. A child forked
+  by another thread in that gap holds the script open for writing until it
+  calls `exec`, and Linux refuses to run a file that is open for writing.
+  The project gives no bench command and runs nothing beside `signoff`, so
+  CI can still fail now and then without a fault in the project. This is an
+  open item of the tool (tool: the mutants check writes and executes each
+  wrapper while other threads fork). It has no row in `signoff/pending`,
+  because a row under which nothing fails makes a full run fail.
 * The spine carries 561 nets at 73% of the adjusted tracks rather than the
   planned half. Global and detailed routing of the top were clean at this
   width (runs t8 to t10), so the outline stands.
