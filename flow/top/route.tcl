@@ -107,10 +107,13 @@ repair_timing -hold -hold_margin 0.1
 # broke the SRAM pins' 0.38 ns slew limit (0.92 ns in t13), so the
 # electrical repair runs once more.
 repair_design_all -slew_margin 30 -cap_margin 20
-file delete -force $build/reports/route_congestion_repair.rpt
-global_route -start_incremental
+# An incremental global route after the repair left four nets over FS2 with
+# no track (t13), and kept the report in the first route's file, so the
+# detailed router refused its guides (DRT-0352). The whole design is routed
+# globally again instead.
 detailed_placement -max_displacement {1000 300}
-global_route -end_incremental -allow_congestion \
+file delete -force $build/reports/route_congestion.rpt $build/reports/route_congestion_repair.rpt
+global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $build/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 set report [open $build/reports/route_global.rpt w]
