@@ -99,22 +99,46 @@ report_top_clocks stdout
 
 # Repair on the routed estimates, then route the moved cells again. Diodes
 # added later load their nets, and detailed routes run longer than the
-# global ones, hence the margins.
-repair_design_all -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.1
-# Hold repair puts delay cells in front of the SRAMs, whose slow output
-# broke the SRAM pins' 0.38 ns slew limit (0.92 ns in t13), so the
-# electrical repair runs once more.
-repair_design_all -slew_margin 30 -cap_margin 20
-# An incremental global route after the repair left four nets over FS2 with
-# no track (t13), and kept the report in the first route's file, so the
-# detailed router refused its guides (DRT-0352). The whole design is routed
-# globally again instead.
-detailed_placement -max_displacement {1000 300}
-file delete -force $build/reports/route_congestion.rpt $build/reports/route_congestion_repair.rpt
-global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $build/reports/route_congestion_repair.rpt
+# global ones, hence the margins. Hold repair puts delay cells in front of
+# the SRAMs, whose slow output broke the SRAM pins' 0.38 ns slew limit
+# (0.92 ns in t13), so the electrical repair runs once more after it.
+# An incremental route after the repair can leave a few nets over FS2 with
+# no track (four in t13), which the detailed router refuses (DRT-0352). The
+# design is then routed globally afresh, and since that moves other nets
+# (FS3's write enable read -4.9 ns in t14), it is repaired again.
+proc route_congested {} {
+    global build
+    set report $build/reports/route_congestion.rpt
+    return [expr {[file exists $report] && [file size $report] > 0}]
+}
+
+set routed 0
+for {set round 1} {$round <= 3 && !$routed} {incr round} {
+    repair_design_all -slew_margin 30 -cap_margin 20
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.1
+    repair_design_all -slew_margin 30 -cap_margin 20
+    file delete -force $build/reports/route_congestion.rpt
+    global_route -start_incremental
+    detailed_placement -max_displacement {1000 300}
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt
+    if {![route_congested]} {
+        puts "global route after repair, round $round: incremental, no overflow"
+        set routed 1
+        break
+    }
+    file delete -force $build/reports/route_congestion.rpt
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $build/reports/route_congestion.rpt
+    estimate_parasitics -global_routing
+    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "global route after repair, round %d: routed afresh, overflow %s, setup %.3f ns, hold %.3f ns" \
+        $round [expr {[route_congested] ? "remains" : "none"}] $setup_after $hold_after]
+    if {![route_congested] && $setup_after >= -0.5 && $hold_after >= -0.05} {
+        set routed 1
+    }
+}
 estimate_parasitics -global_routing
 set report [open $build/reports/route_global.rpt w]
 puts $report "Global route after repair, global-route parasitics, 5% OCV"
@@ -138,9 +162,8 @@ write_db $build/route_global.odb
 # worse on the global-route estimate than on extracted wires (FS3's read
 # path -0.28 ns here in t8 and -0.07 ns at sign-off), so up to 0.5 ns short
 # is let through, for the ECO on extracted wires to take up.
-if {[file exists $build/reports/route_congestion_repair.rpt]
-    && [file size $build/reports/route_congestion_repair.rpt] > 0} {
-    error "global route after repair: overflow remains, see route_congestion_repair.rpt"
+if {[route_congested]} {
+    error "global route after repair: overflow remains, see route_congestion.rpt"
 }
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
