@@ -5,8 +5,8 @@ brx_carrier,bench_release_to_egress_cycles,16
 brx_carrier,cell_area_um2,400772
 brx_carrier,core_area_um2,958112
 brx_carrier,die_area_um2,969285
-brx_carrier,excepted_endpoints,150
-brx_carrier,exceptions,19
+brx_carrier,excepted_endpoints,156
+brx_carrier,exceptions,20
 brx_carrier,hold_slack_ns,0.040727
 brx_carrier,max_delays_ns,34
 brx_carrier,period_ns,8.5106
