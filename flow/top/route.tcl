@@ -102,43 +102,33 @@ report_top_clocks stdout
 # global ones, hence the margins. Hold repair puts delay cells in front of
 # the SRAMs, whose slow output broke the SRAM pins' 0.38 ns slew limit
 # (0.92 ns in t13), so the electrical repair runs once more after it.
-# An incremental route after the repair can leave a few nets over FS2 with
-# no track (four in t13), which the detailed router refuses (DRT-0352). The
-# design is then routed globally afresh, and since that moves other nets
-# (FS3's write enable read -4.9 ns in t14), it is repaired again.
-proc route_congested {} {
+repair_design_all -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+repair_design_all -slew_margin 30 -cap_margin 20
+
+# The incremental route after the repair leaves four nets over FS2 in
+# gcells with no track (t13). Routing everything afresh does not clear them
+# and sends FS3's nets the long way round (-4.9 to -5.7 ns in t14 and t15),
+# so up to ten such gcells are left to the detailed router.
+proc route_overflow {} {
     global build
     set report $build/reports/route_congestion.rpt
-    return [expr {[file exists $report] && [file size $report] > 0}]
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set overflow [regexp -all {violation type} [read $file]]
+    close $file
+    return $overflow
 }
 
-set routed 0
-for {set round 1} {$round <= 3 && !$routed} {incr round} {
-    repair_design_all -slew_margin 30 -cap_margin 20
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.1
-    repair_design_all -slew_margin 30 -cap_margin 20
-    file delete -force $build/reports/route_congestion.rpt
-    global_route -start_incremental
-    detailed_placement -max_displacement {1000 300}
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt
-    if {![route_congested]} {
-        puts "global route after repair, round $round: incremental, no overflow"
-        set routed 1
-        break
-    }
-    file delete -force $build/reports/route_congestion.rpt
-    global_route -congestion_iterations 50 -allow_congestion \
-        -congestion_report_file $build/reports/route_congestion.rpt
-    estimate_parasitics -global_routing
-    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "global route after repair, round %d: routed afresh, overflow %s, setup %.3f ns, hold %.3f ns" \
-        $round [expr {[route_congested] ? "remains" : "none"}] $setup_after $hold_after]
-    if {![route_congested] && $setup_after >= -0.5 && $hold_after >= -0.05} {
-        set routed 1
-    }
-}
+file delete -force $build/reports/route_congestion.rpt
+global_route -start_incremental
+detailed_placement -max_displacement {1000 300}
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt
+set overflow [route_overflow]
+puts "global route after repair: $overflow gcells over capacity"
 estimate_parasitics -global_routing
 set report [open $build/reports/route_global.rpt w]
 puts $report "Global route after repair, global-route parasitics, 5% OCV"
@@ -162,14 +152,21 @@ write_db $build/route_global.odb
 # worse on the global-route estimate than on extracted wires (FS3's read
 # path -0.28 ns here in t8 and -0.07 ns at sign-off), so up to 0.5 ns short
 # is let through, for the ECO on extracted wires to take up.
-if {[route_congested]} {
-    error "global route after repair: overflow remains, see route_congestion.rpt"
+if {$overflow > 10} {
+    error "global route after repair: $overflow gcells over capacity, see route_congestion.rpt"
 }
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_worst < -0.5 || $hold_worst < -0.05} {
     error [format "global route: setup %.3f ns, hold %.3f ns; not routing in detail" $setup_worst $hold_worst]
 }
+
+# The detailed router refused t13's guides as congested (DRT-0352). They
+# are read back from the guide file, without the global router's state, so
+# that the router settles the few gcells over capacity itself; any marker
+# that it leaves there shows in its report and in sign-off's routing check.
+grt::clear_route_guides
+read_guides $build/route.guide
 
 # detailed route
 set route_args [list -output_drc $build/reports/route_drc.rpt -output_maze $build/route_maze.log \
