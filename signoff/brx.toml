@@ -1,4 +1,6 @@
 include = "signoff/brx.limits.toml"
+# 8.3 mm2: the DRC run alone takes over an hour on four cores
+patience = 4
 design = "designs/brx.json"
 
 [files]

@@ -131,6 +131,15 @@ if {[llength $misses]} {
     puts "ECO: $touched nets routed again"
     global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
+    # Guides read back from a file, as in the route stage (DRT-0352)
+    proc reload_guides {} {
+        global build
+        write_guides $build/eco.guide
+        grt::clear_route_guides
+        read_guides $build/eco.guide
+    }
+    reload_guides
+
     set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
     # An incremental detailed route once stopped on wires that it kept at the
     # SRAMs' off-grid pins (DRT-1010). Every signal net is then routed afresh
@@ -142,12 +151,14 @@ if {[llength $misses]} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        global_route -congestion_iterations 50 -congestion_report_file $build/reports/eco_congestion.rpt
+        global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+        reload_guides
         detailed_route {*}$route_args
     }
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp -iterations 1
         global_connect
+        reload_guides
         detailed_route {*}$route_args
     }
 }

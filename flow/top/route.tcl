@@ -162,11 +162,17 @@ if {$setup_worst < -0.5 || $hold_worst < -0.05} {
 }
 
 # The detailed router refused t13's guides as congested (DRT-0352). They
-# are read back from the guide file, without the global router's state, so
+# are read back from a guide file, without the global router's state, so
 # that the router settles the few gcells over capacity itself; any marker
 # that it leaves there shows in its report and in sign-off's routing check.
-grt::clear_route_guides
-read_guides $build/route.guide
+# Each antenna repair routes globally again and needs the same.
+proc reload_guides {} {
+    global build
+    write_guides $build/route.guide
+    grt::clear_route_guides
+    read_guides $build/route.guide
+}
+reload_guides
 
 # detailed route
 set route_args [list -output_drc $build/reports/route_drc.rpt -output_maze $build/route_maze.log \
@@ -177,6 +183,7 @@ detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1
     global_connect
+    reload_guides
     detailed_route {*}$route_args
 }
 check_antennas -report_file $build/reports/route_antennas.rpt
