@@ -150,12 +150,76 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - -1.07
      - -0.063 (func, fast)
      - 0
-     - 0 router markers, DRC not run
+     - 0 router markers; DRC clean (drc check on its GDS, later)
      - 562k um2, die 6426.2 x 1285.2 um
+   * - c8
+     - ``brx_carrier``, c7 on 4 threads, antenna areas in the abstract
+     - GDS, sign-off
+     - +0.585
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 401k um2, die 978.7 x 990.4 um
+   * - t11
+     - ``brx``, carry-select time base, register-port box, three-corner hold
+     - global route
+     - +0.21 (placed)
+     - 0 (placed)
+     - 
+     - 
+     - not run
+     - 
+   * - t12
+     - ``brx``, cfg_clk side in the box
+     - clock tree (DPL-0036)
+     - -2.76 (placed)
+     - -32.7 (placed)
+     - 
+     - 
+     - not run
+     - 
+   * - t13
+     - ``brx``, far-side cells of all SRAMs, cfg_clk sinks split, SRAM lead 0.45 ns
+     - global route (DRT-0352)
+     - +0.375 (global route)
+     - 0
+     - +0.100 (fast)
+     - 4 gcells
+     - not run
+     - 
+   * - t14
+     - ``brx``, fresh global route after repair
+     - global route
+     - -4.873 (global route)
+     - -4.873
+     - +0.092 (fast)
+     - 0
+     - not run
+     - 
+   * - t15
+     - ``brx``, fresh route and repair, three rounds
+     - global route
+     - -5.654 (global route)
+     - 
+     - +0.098
+     - 4 gcells
+     - not run
+     - 
+   * - t16
+     - ``brx``, guides read back before the detailed route
+     - detailed route, antenna round (DRT-0352)
+     - +0.375 (global route)
+     - 0
+     - +0.100 (fast)
+     - 4 gcells
+     - 0 router markers before the antenna repair
+     - 
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
-c7, with c3 to c5 as steps towards c6), ``top_place.rst`` (t1 to t4) and
-``top_route.rst`` (t5 to t10).
+c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
+``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
+``top_closure.rst`` (t11 to t17).
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.
