@@ -215,6 +215,15 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 4 gcells
      - 0 router markers before the antenna repair
      - 
+   * - t17
+     - ``brx``, guides read back before every detailed route
+     - GDS, sign-off so_brx_t17 (no drc, no function group)
+     - -1.402
+     - -14.1
+     - +0.072
+     - 4 gcells
+     - 0 router markers
+     - 572k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),

@@ -114,3 +114,86 @@ detailed route, with the guides read back, ended clean:
 The antenna repair that follows routes globally again, and the next
 detailed route refused its guides (DRT-0352). t17 reads the guides back
 before every detailed route, in the route stage and in the ECO.
+
+t17
+---
+
+The route stage ran through. The global route after repair had the four
+gcells over FS2 and met timing at all three corners, and the detailed route
+and two antenna rounds ended with no router marker and no antenna net:
+
+::
+
+   slow core_clk partition pins                     4  2.814 to 2.876 ns, mean 2.834, spread 0.062
+   slow core_clk top registers                   4803  4.216 to 4.660 ns, mean 4.450, spread 0.444
+   register clock pins: worst slew 0.139 ns at u_cfg_port.xfer_wdata[22]$_DFFE_PP_/CLK, 0 over 0.150 ns
+   slow setup WNS 0.375 ns, TNS 0.000 ns; hold WNS 0.169 ns, TNS 0.000 ns
+   typ setup WNS 2.363 ns, TNS 0.000 ns; hold WNS 0.144 ns, TNS 0.000 ns
+   fast setup WNS 3.213 ns, TNS 0.000 ns; hold WNS 0.100 ns, TNS 0.000 ns
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+With the partition's 1.47 to 1.69 ns inside, core insertion is at most
+4.57 ns against 5.1, and the block's registers spread over 0.44 ns against
+0.8, on the global router's estimate. The time base's sums have room here,
+where t8 missed by 0.28 ns.
+
+The ECO stage found on its own extraction (nominal RC, all three corners):
+
+::
+
+   ECO, extracted wires: hold -0.190 ns, 21 slew, 381 capacitance
+
+Setup is met on extracted wires. The capacitance misses come from the
+300 fF limit, which repair met on the global-route estimate with a 20%
+margin; extracted wires are longer. The ECO repaired and touched 504 nets,
+and the incremental detailed route stopped again on the SRAMs' off-grid
+pins (DRT-1010), so every signal net was routed afresh, as in t9 and t10.
+
+After the full reroute the ECO's extraction read setup -1.121 ns at the slow
+corner (FS3's read path), hold +0.085 ns, 11 slew and 234 capacitance
+misses. Sign-off on t17 (``signoff_brx.rst``, without drc and the function
+group) passes 20 checks, among them antenna (the nets into the partitions
+now counted), clocks (the clock-pin slew of t10 is gone), crossings, equiv,
+routing, lvs, ir and power (125.9 mW), and hold at every corner (+0.072 ns).
+It fails on:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -1.402 ns (at least 0), u_frame_store.bank_slice[3].u_sram.u_macro/A_DOUT[18] to u_frame_store.bank_slice[3].capture_data[18]$_DFF_P_/D; 65 of 10681 endpoints miss, by 14.1 ns in all
+   fail slew/func/slow_1p08V_125C: 43 pins over; worst u_frame_store.bank_slice[3].u_sram.u_macro/A_DIN[54] 3.363 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 377 pins over; worst wire13813/X 1104 fF (at most 300)
+   fail fanout/func/slow_1p08V_125C: 4 pins over; worst wire16136/X 12 (at most 8)
+
+=====================================  ==================  ==================
+figure                                  t10 (so_brx_t10)    t17 (so_brx_t17)
+=====================================  ==================  ==================
+setup func slow (ns)                    -0.739              -1.402
+hold, worst corner (ns)                 -0.063 (fast)       +0.072
+clock-pin slew at typical               162.6 ps, 6 pins    pass
+slew / capacitance pins over (slow)     31 / 453            43 / 377
+antenna nets (partition pins counted)   1 (not counted)     0
+synthesized cells                       16,726              17,570
+cell area without fill (um2)            562k                572k
+power, workload (mW)                    125.2               125.9
+=====================================  ==================  ==================
+
+t10's capacitance count is the one that sign-off gives with the SDC's
+300 fF, as so_t10_scanbudget read it; its own run, before that line, had 18.
+
+What failed or went unchecked
+-----------------------------
+
+The misses of t17 come from the ECO's fallback. The route stage's database
+met timing on the global router's estimate, and on the ECO's extraction it
+met setup and missed only hold (-0.190 ns) and the 300 fF limit. The ECO
+then repaired, but its incremental detailed route stopped on the SRAMs'
+off-grid pins (DRT-1010), and the fallback routed every signal net afresh,
+which sends the nets across FS2 round the macros, as t14 did at global
+route. The next step is an ECO that keeps the routed wires: destroy only the
+touched nets and those with a pin that lacks access, as the router's
+message names them, and route again incrementally.
+
+The drc check and the function group were not run on t17. ``make handoff``
+(flat timing, clock report, TopMetal2 and floorplan checks), ``make
+scan-sim`` and ``make x-check`` were not run on t17 either.

@@ -11,21 +11,20 @@ in a frame store of four SRAMs and sends packets to the packet switch on a
 clock controls it. The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`.
 
-![Routed top, run t10](runs/brx_routed.png)
+![Routed top, run t17](runs/brx_routed.png)
 
-The picture shows the routed top (run t10): the west entry region, P0 and
+The picture shows the routed top (run t17): the west entry region, P0 and
 P1, the middle section with the four frame-store SRAMs standing on end
 around the merge band, P2 and P3 mirrored, and the spine along the north
 edge.
 
 **Status: not signed off.** The partition `brx_carrier` is routed to GDS and
 passes sign-off (run c8, `SIGNOFF PASS`, row in `runs/signoff.csv`). The top
-`brx` is not signed off. Its flow now takes each class of t10's sign-off
-misses at its cause (record in `runs/top_closure.rst`), and run t17 is the
-first route of that flow; what it reached is given below and in the
-record. `signoff/pending` lists no row, because no full sign-off of the top
-was run on the new flow. The RTL is frozen, with one change since (see
-below).
+`brx` is routed to GDS (run t17) and fails sign-off on setup and on
+electrical limits, both after the ECO's fallback routed every net afresh;
+`signoff/pending` lists the two items and the closure record
+(`runs/top_closure.rst`) gives the cause. The RTL is frozen, with one change
+since (see below).
 
 ## Targets
 
@@ -40,14 +39,15 @@ together in `sta`. Each run is recorded in `runs/`.
 |---|---|---|---|
 | core_clk setup, partition | slack >= 0 at 8.51 ns | +0.585 ns | c8 sign-off |
 | hold, partition | slack >= 0 | +0.041 ns (fast) | c8 sign-off |
-| core_clk setup, top | slack >= 0 at 8.51 ns | +0.375 ns at global route; -0.739 ns at t10 sign-off | t13, t10 |
-| hold, top | slack >= 0 | +0.100 ns (fast) at global route; -0.063 ns at t10 sign-off | t13, t10 |
-| clock-pin slew at the registers | <= 150 ps (typical) | 139 ps at the slow corner, at global route | t13 |
+| core_clk setup, top | slack >= 0 at 8.51 ns | -1.402 ns at sign-off; +0.375 ns at global route before the ECO | t17 |
+| hold, top | slack >= 0 | +0.072 ns at sign-off (worst corner) | t17 |
+| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 139 ps at the slow corner at global route | t17 |
+| core_clk insertion / block spread, global-route estimate | <= 5.1 / 0.8 ns | 4.57 / 0.44 ns (slow) | t17 route stage |
 | core_clk insertion from the top port | <= 5.1 ns | 4.73 ns (slow) | t8, `make handoff` |
 | core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.67 / 0.45 ns (slow) | t8, `make handoff` |
 | rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.33 ns (slow) | t8, `make handoff` |
 | lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.11 ns slow, 0.03 ns fast | t8, `make handoff` |
-| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, 0.11% top | c8, t10 sign-off |
+| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, top passes | c8, t17 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
 | partition utilization | 52% | 51.8% at the floorplan | c2, c8 |
@@ -74,17 +74,20 @@ old one, and the bench passes unchanged.
 
 ## Open items and known weaknesses
 
-* The top is not signed off. t17 is the first run of the new flow to route
-  in detail; the record gives how far it got. No full `signoff run` of the
-  top has been made on the new flow, so its DRC, antenna, electrical and
-  gate-level results are open. On t10's GDS the DRC check found nothing
-  (71 minutes on four cores, so `signoff/brx.toml` sets patience 4), and
-  gate-level simulation passed 24 of 24.
+* The top is not signed off (t17): setup -1.40 ns on FS3's read path and
+  electrical misses (SRAM input slew, 377 pins over 300 fF, four fanout
+  misses), all after the ECO's incremental detailed route stopped on the
+  SRAMs' off-grid pins (DRT-1010) and its fallback routed every net afresh.
+  The drc check and the function group were not run on t17; on t10's GDS
+  the drc check found nothing (71 minutes on four cores, so
+  `signoff/brx.toml` sets patience 4) and gate-level simulation passed 24
+  of 24. `make handoff`, `make scan-sim` and `make x-check` were not run on
+  t17.
 * Four gcells over FS2 have no horizontal track left, and the global
   router's incremental pass after repair routes four of FS3's nets through
   them. A fresh global route moves FS3's nets round the macro and breaks
   their timing (t14, t15). The route stage leaves up to ten such gcells to
-  the detailed router, which finished at 0 violations in t16. The cause
+  the detailed router, which finished at 0 violations in t16 and t17. The cause
   lies in FS3's capture row standing in the band beyond FS2.
 * The detailed router refuses guides that the global router marked
   congested (DRT-0352), so each detailed route reads its guides back from
