@@ -4,6 +4,12 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report_clock.tcl
 load_corners_stage route
+# The platform's wire model reads Metal5 at less than half the extracted
+# capacitance, and Metal2 and Metal3 at 3.5 to 6 times the extracted
+# resistance (t17: 381 nets over 300 fF and hold -0.19 ns at fast once extracted,
+# where the global-route estimate showed five and +0.10 ns). The top's
+# routed wires are estimated with a fit to its own extraction.
+source $flow_dir/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc [file normalize constraints/brx.func.sdc]
 unset_case_analysis [get_ports scan_en]
@@ -29,6 +35,31 @@ extract
 proc estimate {parasitics} {
 }
 
+# Drivers over the fanout limit of 8, antenna diodes not counted, as
+# sign-off counts them
+proc fanout_misses {} {
+    set block [ord::get_db_block]
+    with_output_to_variable report {
+        report_check_types -max_fanout -violators
+    }
+    set misses 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9]+\s+[0-9]+\s+} $line -> name term]} {
+            continue
+        }
+        set loads 0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/$term]] -filter "direction == input"] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        if {$loads > 8} {
+            incr misses
+        }
+    }
+    return $misses
+}
+
 proc eco_misses {} {
     set misses {}
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -42,12 +73,16 @@ proc eco_misses {} {
     unset_case_analysis [get_ports scan_mode]
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
+    set fanouts [fanout_misses]
     set_case_analysis 0 [get_ports scan_mode]
     if {$slews > 0} {
         lappend misses "$slews slew"
     }
     if {$caps > 0} {
         lappend misses "$caps capacitance"
+    }
+    if {$fanouts > 0} {
+        lappend misses "$fanouts fanout"
     }
     set clock_pins 0
     foreach pin [all_registers -clock_pins] {
@@ -61,10 +96,269 @@ proc eco_misses {} {
     return $misses
 }
 
+# A detailed route that stops on nets that it names (DRT-1010, a
+# non-orthogonal wire, or DRT-1231, a pin without an access point) has those
+# nets' wires destroyed and runs again, up to four times. A failure that
+# names no net stops the stage.
+proc eco_failed_nets {output} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [split $output "\n"] {
+        if {![regexp {\[ERROR DRT-[0-9]+\]} $line]} {
+            continue
+        }
+        set names {}
+        if {[regexp {on net (\S+)} $line -> name]} {
+            lappend names $name
+        }
+        if {[regexp {(?:access point for|Pin) (\S+)/(\S+)} $line -> inst term]} {
+            set db_inst [$block findInst [string map {\\ {}} $inst]]
+            if {$db_inst eq "NULL"} {
+                set db_inst [$block findInst $inst]
+            }
+            if {$db_inst ne "NULL"} {
+                set iterm [$db_inst findITerm $term]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend names [[$iterm getNet] getName]
+                }
+            }
+        }
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+proc eco_detailed_route {route_args} {
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set nets [eco_failed_nets $output]
+        if {![llength $nets]} {
+            error "ECO: detailed route failed and names no net: $message"
+        }
+        set destroyed 0
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts "ECO: detailed route attempt $attempt failed ($message); $destroyed of [llength $nets] named nets routed again"
+        if {!$destroyed} {
+            error "ECO: detailed route failed again on nets without wires: $message"
+        }
+        reload_guides
+    }
+    error "ECO: detailed route failed in four attempts"
+}
+
+# Guides read back from a file, as in the route stage (DRT-0352)
+proc reload_guides {} {
+    global build
+    write_guides $build/eco.guide
+    grt::clear_route_guides
+    read_guides $build/eco.guide
+}
+
+# Clock nets over the capacitance limit. Repair leaves clock nets alone, and
+# the tree was built on the placement's wire estimate; on routed wires t18's
+# global route read the cfg_clk leaf clkbuf_4_11_0_cfg_clock at 0.48 pF and
+# the frame store's SRAM feed at 0.37 pF. Each such net's loads are split
+# in two halves along its longer side, and each half gets a buffer halfway
+# between the driver and the half's centre, so that every sink of the net
+# gains the same delay and the driver's wire is about halved.
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set pending {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [odb_inst [get_full_name [get_cells -of_objects $pin]]]
+        lappend pending [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+            lappend pending [[$inst findITerm A_CLK] getNet]
+        } elseif {$master eq "brx_carrier"} {
+            lappend pending [[$inst findITerm core_clk] getNet] [[$inst findITerm rx_clk] getNet]
+        }
+    }
+    # up through the tree's buffers, inverters and delay cells
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT"
+                || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc repair_clock_net_cap {limit} {
+    set block [ord::get_db_block]
+    set clocks [clock_nets]
+    set_max_capacitance $limit [current_design]
+    unset_case_analysis [get_ports scan_mode]
+    with_output_to_variable report {
+        report_check_types -max_capacitance -violators
+    }
+    set_case_analysis 0 [get_ports scan_mode]
+    set_max_capacitance 0.300 [current_design]
+    set split 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name term]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [regsub -all {(\[|\])} $name {\\\1}]]
+        }
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL" || [$iterm getNet] eq "NULL"
+            || ![dict exists $clocks [[$iterm getNet] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/$term]] -filter "direction == input"] {
+            set cell [odb_inst [get_full_name [get_cells -of_objects $pin]]]
+            if {[[$cell getMaster] getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            lassign [$cell getLocation] x y
+            lappend loads [list $pin [um $x] [um $y]]
+        }
+        if {[llength $loads] < 2} {
+            continue
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -real -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+            set pins [lmap load $group {lindex $load 0}]
+            set x [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
+            set y [expr "([join [lmap load $group {lindex $load 2}] +]) / double([llength $group])"]
+            set x [expr {($x + [um $driver_x]) / 2.0}]
+            set y [expr {($y + [um $driver_y]) / 2.0}]
+            set number 0
+            while {[$block findInst clock_cap_buffer_$number] ne "NULL"} {
+                incr number
+            }
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+                -buffer_name clock_cap_buffer_$number -net_name clock_cap_net_$number
+        }
+        puts "clock net of $name/$term over [format %.3f $limit] pF: [llength $loads] loads split between two buffers"
+        incr split
+    }
+    puts "clock nets over [format %.3f $limit] pF: $split split"
+}
+
+# Nets driven by a partition's output over the capacitance limit. The
+# partition's Liberty gives each output the load of its own wire inside
+# (up to 0.15 pF), and repair does not buffer a net that a hardened block
+# drives: t17's ECO left 234 such pins over 300 fF. Each gets a buffer just
+# outside the partition's edge, in front of all its loads.
+proc buffer_partition_outputs {limit} {
+    set block [ord::get_db_block]
+    set_max_capacitance $limit [current_design]
+    unset_case_analysis [get_ports scan_mode]
+    with_output_to_variable report {
+        report_check_types -max_capacitance -violators
+    }
+    set_case_analysis 0 [get_ports scan_mode]
+    set_max_capacitance 0.300 [current_design]
+    set buffered 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(u_carrier[0-3])/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name term]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm $term]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            set iterm [$inst findITerm [regsub -all {(\[|\])} $term {\\\1}]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set box [$inst getBBox]
+        set x [um $x]
+        set y [um $y]
+        # 8 um beyond the nearest edge
+        set edges [list [list [expr {abs($y - [um [$box yMax]])}] $x [expr {[um [$box yMax]] + 8.0}]] \
+                        [list [expr {abs($y - [um [$box yMin]])}] $x [expr {[um [$box yMin]] - 8.0}]] \
+                        [list [expr {abs($x - [um [$box xMax]])}] [expr {[um [$box xMax]] + 8.0}] $y] \
+                        [list [expr {abs($x - [um [$box xMin]])}] [expr {[um [$box xMin]] - 8.0}] $y]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] distance bx by
+        set number 0
+        while {[$block findInst partition_out_buffer_$number] ne "NULL"} {
+            incr number
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $name/$term]] \
+            -location [list $bx $by] -buffer_name partition_out_buffer_$number \
+            -net_name partition_out_net_$number
+        incr buffered
+    }
+    puts "partition outputs over [format %.3f $limit] pF: $buffered buffered"
+}
+
+# The detailed router cannot take up a routed database that was read back
+# from file. t18's ECO stopped in four attempts on wires that meet at right
+# angles on one layer at a pin's end, which it merges into one diagonal
+# segment (DRT-1010), about twenty new nets an attempt; with those wires
+# destroyed too (2,361 nets), its first pass stood at 260,000 violations.
+# The ECO therefore destroys every signal wire and routes in detail again
+# on the route stage's guides, which the incremental global route changed
+# only for the touched nets. t17's fallback instead routed globally afresh,
+# which sent FS3's nets round the macros (-1.4 ns).
+proc destroy_signal_wires {} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "ECO: wires of all $destroyed routed signal nets destroyed; guides kept"
+}
+
 set misses [eco_misses]
+set first_misses $misses
 puts "ECO, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
 
-if {[llength $misses]} {
+# Each round repairs on the extracted wires and routes again; the detailed
+# route on the kept guides moves some nets that the repair had not touched
+# (t18's first round left 14 pins over 300 fF and one SRAM input over its
+# slew limit, from 23 before), so up to three rounds run while a miss stays.
+set rounds 0
+while {[llength $misses] && $rounds < 3} {
+    incr rounds
     set_top_adjustments
     set_global_routing_layer_adjustment Metal4 0.05
     set_global_routing_layer_adjustment Metal5 0.0
@@ -85,10 +379,13 @@ if {[llength $misses]} {
     }
 
     global_route -start_incremental
+    repair_clock_net_cap 0.270
+    buffer_partition_outputs 0.270
     repair_clock_pin_slew extracted
     repair_design_all -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.1
+    repair_design_all -slew_margin 20 -cap_margin 20
 
     # Only new and resized cells move.
     set locked {}
@@ -130,48 +427,32 @@ if {[llength $misses]} {
     }
     puts "ECO: $touched nets routed again"
     global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-
-    # Guides read back from a file, as in the route stage (DRT-0352)
-    proc reload_guides {} {
-        global build
-        write_guides $build/eco.guide
-        grt::clear_route_guides
-        read_guides $build/eco.guide
-    }
+    destroy_signal_wires
     reload_guides
 
     set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
-    # An incremental detailed route once stopped on wires that it kept at the
-    # SRAMs' off-grid pins (DRT-1010). Every signal net is then routed afresh
-    # from a new global route.
-    if {[catch {detailed_route {*}$route_args} message]} {
-        puts "ECO: incremental detailed route failed ($message); routing every signal net again"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
-        reload_guides
-        detailed_route {*}$route_args
-    }
+    eco_detailed_route $route_args
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp -iterations 1
         global_connect
         reload_guides
-        detailed_route {*}$route_args
+        eco_detailed_route $route_args
     }
+    check_antennas -report_file $build/reports/eco_antennas.rpt
+    # Saved ahead of the extraction, which drops the router's patches.
+    save_stage eco
+    extract
+    set misses [eco_misses]
+    puts "ECO round $rounds, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
 }
-check_antennas -report_file $build/reports/eco_antennas.rpt
-
-# Saved ahead of the extraction, which drops the router's patches.
-save_stage eco
-
-extract
+if {!$rounds} {
+    check_antennas -report_file $build/reports/eco_antennas.rpt
+    save_stage eco
+}
 set report [open $build/reports/eco.rpt w]
 puts $report "ECO, extracted wires at nominal RC, 5% OCV"
-puts $report "before the ECO: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
-puts $report "after the ECO: [expr {[llength [eco_misses]] ? [join [eco_misses] {, }] : {no misses}}]"
+puts $report "before the ECO: [expr {[llength $first_misses] ? [join $first_misses {, }] : {no misses}}]"
+puts $report "after the ECO ($rounds rounds): [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
 report_top_clocks $report
 report_top_slack $report
 close $report

@@ -3,6 +3,12 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report_clock.tcl
 load_corners_stage cts
+# The platform's wire model reads Metal5 at less than half the extracted
+# capacitance, and Metal2 and Metal3 at 3.5 to 6 times the extracted
+# resistance (t17: 381 nets over 300 fF and hold -0.19 ns at fast once extracted,
+# where the global-route estimate showed five and +0.10 ns). The top's
+# routed wires are estimated with a fit to its own extraction.
+source $flow_dir/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc [file normalize constraints/brx.func.sdc]
 unset_case_analysis [get_ports scan_en]

@@ -40,7 +40,7 @@ TOP_OPENROAD = env $(TOP_ENV) openroad -no_init -threads $(THREADS) -exit
 TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-report \
-        top-check top-check-fails top-cts top-route top-eco top-final top-gds top-picture
+        top-check top-check-fails top-cts top-route top-eco top-final top-gds top-picture top-fit-rc
 
 $(TOP_ESTIMATE)/brx_carrier.lef $(TOP_ESTIMATE)/brx_carrier.lib: scripts/top_carrier_estimate.tcl
 	tclsh scripts/top_carrier_estimate.tcl $(TOP_ESTIMATE)
@@ -70,9 +70,9 @@ $(eval $(call top_stage,place,top-scan,$(TOP_BUILD)/scan.odb constraints/brx.fun
 $(eval $(call top_stage,cts,top-place,$(TOP_BUILD)/place.odb constraints/brx.func.sdc \
     $(CARRIER_LIB_FAST) $(CARRIER_LIB_TYP)))
 $(eval $(call top_stage,route,top-cts,$(TOP_BUILD)/cts.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
-    constraints/brx.func.sdc))
+    $(TOP_FLOW)/layer_rc.tcl constraints/brx.func.sdc))
 $(eval $(call top_stage,eco,top-route,$(TOP_BUILD)/route.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
-    constraints/brx.func.sdc))
+    $(TOP_FLOW)/layer_rc.tcl constraints/brx.func.sdc))
 $(eval $(call top_stage,final,top-eco,$(TOP_BUILD)/eco.odb))
 
 # GDS: the top's DEF with the cells', SRAM's and partition's GDS merged in
@@ -90,6 +90,15 @@ top-gds: top-final $(TOP_CARRIER)
 	        "$(TOP_LEF_FILES)" "$(TOP_GDS_FILES)"
 
 top-global-place: top-global_place
+
+# Refit the top's wire model (flow/top/layer_rc.tcl, committed) to the
+# extraction of the routed database; not part of the build, since the
+# route stage reads the file. TOP_FIT_RUN names the run in its header.
+TOP_FIT_RUN ?= unnamed
+top-fit-rc:
+	$(TOP_FLOW)/run.sh $(TOP_BUILD)/logs/fit_rc.log $(TOP_OPENROAD) $(TOP_FLOW)/fit_rc.tcl
+	python3 scripts/fit_layer_rc.py $(TOP_BUILD)/fit_rc.def $(TOP_BUILD)/fit_rc.spef $(TOP_FIT_RUN) \
+	    $(TOP_FLOW)/layer_rc.tcl
 
 # placed timing at the slow corner
 top-report: top-place

@@ -106,7 +106,10 @@ old one, and the bench passes unchanged.
   CI can still fail now and then without a fault in the project. This is an
   open item of the tool (tool: the mutants check writes and executes each
   wrapper while other threads fork). It has no row in `signoff/pending`,
-  because a row under which nothing fails makes a full run fail.
+  because a row under which nothing fails makes a full run fail. Tried again
+  on `signoff` 1.6d, the mutants check passed at both levels
+  (so_carrier_mut3, so_brx_mut3); one pass does not show that the race is
+  gone.
 * Flat timing on t10 with c7 (`runs/handoff.rst`) was made before the scan
   input budget changed, and shows shift setup missed by 2.2 ns on `scan_in`
   into the far partitions. With the tester's 4 ns, sign-off's timing check
