@@ -20,16 +20,22 @@ load_clock_taps
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-proc extract {} {
-    global build platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/eco.spef
+# The saved database is extracted in a session of its own (extract.tcl), and
+# its SPEF read here at every corner. With the extraction in this session,
+# t18's incremental detailed route stopped in every attempt on wires that
+# meet at right angles on one layer at a pin's end, merged into one diagonal
+# segment (DRT-1010), about twenty new nets an attempt; with it in a session
+# of its own, the same route ran without that error.
+proc extract {odb} {
+    global build flow_dir
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$build/eco.spef THREADS=$::env(THREADS) \
+        openroad -no_init -exit -threads $::env(THREADS) $flow_dir/extract.tcl \
+        >& $build/logs/eco_extract.log
     foreach corner {slow typ fast} {
         read_spef -corner $corner $build/eco.spef
     }
 }
-define_process_corner -ext_model_index 0 X
-extract
+extract $build/route.odb
 
 # The wires are extracted already.
 proc estimate {parasitics} {
@@ -98,7 +104,7 @@ proc eco_misses {} {
 
 # A detailed route that stops on nets that it names (DRT-1010, a
 # non-orthogonal wire, or DRT-1231, a pin without an access point) has those
-# nets' wires destroyed and runs again, up to four times. A failure that
+# nets' wires destroyed and runs again, up to three times. A failure that
 # names no net stops the stage.
 proc eco_failed_nets {output} {
     set block [ord::get_db_block]
@@ -137,7 +143,7 @@ proc eco_failed_nets {output} {
 }
 
 proc eco_detailed_route {route_args} {
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
         set output [utl::teeStringEnd]
@@ -161,7 +167,7 @@ proc eco_detailed_route {route_args} {
         }
         reload_guides
     }
-    error "ECO: detailed route failed in four attempts"
+    error "ECO: detailed route failed in three attempts"
 }
 
 # Guides read back from a file, as in the route stage (DRT-0352)
@@ -172,13 +178,16 @@ proc reload_guides {} {
     read_guides $build/eco.guide
 }
 
-# Clock nets over the capacitance limit. Repair leaves clock nets alone, and
-# the tree was built on the placement's wire estimate; on routed wires t18's
-# global route read the cfg_clk leaf clkbuf_4_11_0_cfg_clock at 0.48 pF and
-# the frame store's SRAM feed at 0.37 pF. Each such net's loads are split
-# in two halves along its longer side, and each half gets a buffer halfway
-# between the driver and the half's centre, so that every sink of the net
-# gains the same delay and the driver's wire is about halved.
+# Nets over the capacitance limit on extracted wires. Repair adds no buffer
+# on extracted wires (t18: it found 310 pins over its margin and buffered
+# none), and leaves clock nets alone, so each such net's loads are split in
+# two halves along its longer side, and each half gets a buffer halfway
+# between the driver and the half's centre; a net with one load gets one
+# buffer halfway. Every sink of a split clock net gains the same delay. On
+# t18's global route the cfg_clk leaf clkbuf_4_11_0_cfg_clock read 0.48 pF
+# and the frame store's SRAM feed 0.37 pF; after its first ECO round nine
+# signal nets stayed over 300 fF, one at 0.59 pF on a detour round FS2.
+# Partition outputs are left to buffer_partition_outputs.
 proc clock_nets {} {
     set block [ord::get_db_block]
     set nets {}
@@ -218,7 +227,40 @@ proc clock_nets {} {
     return $nets
 }
 
-proc repair_clock_net_cap {limit} {
+# The point on the way from (x, y) to the driver at (dx, dy) that first lies
+# 12 um clear of every SRAM and partition, so also out of the 20 um channels
+# between partitions. Buffers placed halfway across a partition were
+# legalized up to 730 um away in t18.
+proc outside_macros {x y dx dy} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[um [$box xMin]] - 12.0}] [expr {[um [$box yMin]] - 12.0}] \
+                               [expr {[um [$box xMax]] + 12.0}] [expr {[um [$box yMax]] + 12.0}]]
+        }
+    }
+    set length [expr {abs($dx - $x) + abs($dy - $y)}]
+    set steps [expr {max(1, int($length / 5.0))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set px [expr {$x + ($dx - $x) * $step / double($steps)}]
+        set py [expr {$y + ($dy - $y) * $step / double($steps)}]
+        set inside 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            return [list $px $py]
+        }
+    }
+    return [list $dx $dy]
+}
+
+proc split_capacitance_misses {limit} {
     set block [ord::get_db_block]
     set clocks [clock_nets]
     set_max_capacitance $limit [current_design]
@@ -237,46 +279,56 @@ proc repair_clock_net_cap {limit} {
         if {$inst eq "NULL"} {
             set inst [$block findInst [regsub -all {(\[|\])} $name {\\\1}]]
         }
-        if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL" || [$iterm getNet] eq "NULL"
-            || ![dict exists $clocks [[$iterm getNet] getName]]} {
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq "brx_carrier"
+            || [set iterm [$inst findITerm $term]] eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
+        set cell [expr {[dict exists $clocks [[$iterm getNet] getName]] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
         set loads {}
         foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/$term]] -filter "direction == input"] {
-            set cell [odb_inst [get_full_name [get_cells -of_objects $pin]]]
-            if {[[$cell getMaster] getName] eq "sg13g2_antennanp"} {
+            set load [odb_inst [get_full_name [get_cells -of_objects $pin]]]
+            if {[[$load getMaster] getName] eq "sg13g2_antennanp"} {
                 continue
             }
-            lassign [$cell getLocation] x y
+            lassign [$load getLocation] x y
             lappend loads [list $pin [um $x] [um $y]]
         }
-        if {[llength $loads] < 2} {
+        if {![llength $loads]} {
             continue
         }
         lassign [$inst getLocation] driver_x driver_y
-        set xs [lmap load $loads {lindex $load 1}]
-        set ys [lmap load $loads {lindex $load 2}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set loads [lsort -real -index $axis $loads]
-        set half [expr {[llength $loads] / 2}]
-        foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        if {[llength $loads] == 1} {
+            set groups [list $loads]
+        } else {
+            set xs [lmap load $loads {lindex $load 1}]
+            set ys [lmap load $loads {lindex $load 2}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+            set loads [lsort -real -index $axis $loads]
+            set half [expr {[llength $loads] / 2}]
+            set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+        }
+        foreach group $groups {
             set pins [lmap load $group {lindex $load 0}]
             set x [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
             set y [expr "([join [lmap load $group {lindex $load 2}] +]) / double([llength $group])"]
-            set x [expr {($x + [um $driver_x]) / 2.0}]
-            set y [expr {($y + [um $driver_y]) / 2.0}]
+            lassign [outside_macros [expr {($x + [um $driver_x]) / 2.0}] [expr {($y + [um $driver_y]) / 2.0}] \
+                [um $driver_x] [um $driver_y]] x y
+            # a buffer beside the driver would not shorten its wire
+            if {abs($x - [um $driver_x]) + abs($y - [um $driver_y]) < 30.0} {
+                continue
+            }
             set number 0
-            while {[$block findInst clock_cap_buffer_$number] ne "NULL"} {
+            while {[$block findInst cap_split_buffer_$number] ne "NULL"} {
                 incr number
             }
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
-                -buffer_name clock_cap_buffer_$number -net_name clock_cap_net_$number
+            insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+                -buffer_name cap_split_buffer_$number -net_name cap_split_net_$number
         }
-        puts "clock net of $name/$term over [format %.3f $limit] pF: [llength $loads] loads split between two buffers"
+        puts "net of $name/$term over [format %.3f $limit] pF: [llength $loads] loads behind [llength $groups] buffers"
         incr split
     }
-    puts "clock nets over [format %.3f $limit] pF: $split split"
+    puts "nets over [format %.3f $limit] pF: $split split"
 }
 
 # Nets driven by a partition's output over the capacitance limit. The
@@ -328,15 +380,12 @@ proc buffer_partition_outputs {limit} {
     puts "partition outputs over [format %.3f $limit] pF: $buffered buffered"
 }
 
-# The detailed router cannot take up a routed database that was read back
-# from file. t18's ECO stopped in four attempts on wires that meet at right
-# angles on one layer at a pin's end, which it merges into one diagonal
-# segment (DRT-1010), about twenty new nets an attempt; with those wires
-# destroyed too (2,361 nets), its first pass stood at 260,000 violations.
-# The ECO therefore destroys every signal wire and routes in detail again
-# on the route stage's guides, which the incremental global route changed
-# only for the touched nets. t17's fallback instead routed globally afresh,
-# which sent FS3's nets round the macros (-1.4 ns).
+# Where the incremental detailed route still fails, every signal wire is
+# destroyed and routed again on the route stage's guides, which the
+# incremental global route changed only for the touched nets. t17's
+# fallback instead routed globally afresh, which sent FS3's nets round the
+# macros (-1.4 ns). Rounds that routed every wire afresh in t18 moved nets
+# that the repair had not touched and left 13 or 14 pins over 300 fF each.
 proc destroy_signal_wires {} {
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -352,10 +401,8 @@ set misses [eco_misses]
 set first_misses $misses
 puts "ECO, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
 
-# Each round repairs on the extracted wires and routes again; the detailed
-# route on the kept guides moves some nets that the repair had not touched
-# (t18's first round left 14 pins over 300 fF and one SRAM input over its
-# slew limit, from 23 before), so up to three rounds run while a miss stays.
+# Each round repairs on the extracted wires and routes the touched nets
+# again, up to three rounds while a miss stays.
 set rounds 0
 while {[llength $misses] && $rounds < 3} {
     incr rounds
@@ -379,13 +426,12 @@ while {[llength $misses] && $rounds < 3} {
     }
 
     global_route -start_incremental
-    repair_clock_net_cap 0.270
     buffer_partition_outputs 0.270
     repair_clock_pin_slew extracted
     repair_design_all -slew_margin 20 -cap_margin 20
+    split_capacitance_misses 0.270
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.1
-    repair_design_all -slew_margin 20 -cap_margin 20
 
     # Only new and resized cells move.
     set locked {}
@@ -426,12 +472,19 @@ while {[llength $misses] && $rounds < 3} {
         }
     }
     puts "ECO: $touched nets routed again"
-    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-    destroy_signal_wires
+    # The four gcells over FS2 that the route stage leaves to the detailed
+    # router stay over capacity; without -allow_congestion the incremental
+    # global route worked on them for over 10 minutes in t18.
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
     reload_guides
 
     set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
-    eco_detailed_route $route_args
+    if {[catch {eco_detailed_route $route_args} message]} {
+        puts "ECO: incremental detailed route failed ($message); every signal wire is routed again on the kept guides"
+        destroy_signal_wires
+        reload_guides
+        eco_detailed_route $route_args
+    }
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp -iterations 1
         global_connect
@@ -439,9 +492,8 @@ while {[llength $misses] && $rounds < 3} {
         eco_detailed_route $route_args
     }
     check_antennas -report_file $build/reports/eco_antennas.rpt
-    # Saved ahead of the extraction, which drops the router's patches.
     save_stage eco
-    extract
+    extract $build/eco.odb
     set misses [eco_misses]
     puts "ECO round $rounds, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
 }
@@ -449,6 +501,7 @@ if {!$rounds} {
     check_antennas -report_file $build/reports/eco_antennas.rpt
     save_stage eco
 }
+
 set report [open $build/reports/eco.rpt w]
 puts $report "ECO, extracted wires at nominal RC, 5% OCV"
 puts $report "before the ECO: [expr {[llength $first_misses] ? [join $first_misses {, }] : {no misses}}]"
