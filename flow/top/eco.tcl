@@ -78,7 +78,12 @@ proc eco_misses {} {
     }
     unset_case_analysis [get_ports scan_mode]
     set slews [sta::max_slew_violation_count]
+    # Sign-off read t18's nets 10% heavier than this session does at the
+    # slow corner (wire13809/X 386 against 350 fF), so capacitance counts
+    # against 270 fF here.
+    set_max_capacitance 0.270 [current_design]
     set caps [sta::max_capacitance_violation_count]
+    set_max_capacitance 0.300 [current_design]
     set fanouts [fanout_misses]
     set_case_analysis 0 [get_ports scan_mode]
     if {$slews > 0} {
@@ -178,7 +183,8 @@ proc reload_guides {} {
     read_guides $build/eco.guide
 }
 
-# Nets over the capacitance limit on extracted wires. Repair adds no buffer
+# Nets over the capacitance limit on extracted wires (250 fF here, for
+# sign-off's 300 fF). Repair adds no buffer
 # on extracted wires (t18: it found 310 pins over its margin and buffered
 # none), and leaves clock nets alone, so each such net's loads are split in
 # two halves along its longer side, and each half gets a buffer halfway
@@ -260,6 +266,64 @@ proc outside_macros {x y dx dy} {
     return [list $dx $dy]
 }
 
+# Halfway along the shortest way from (dx, dy) to (lx, ly) round the macro
+# that the straight line between them crosses first, 12 um clear of it;
+# empty if the line crosses none.
+proc round_macro {dx dy lx ly} {
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[um [$box xMin]] - 12.0}]
+        set y0 [expr {[um [$box yMin]] - 12.0}]
+        set x1 [expr {[um [$box xMax]] + 12.0}]
+        set y1 [expr {[um [$box yMax]] + 12.0}]
+        set crosses 0
+        for {set step 1} {$step < 100} {incr step} {
+            set px [expr {$dx + ($lx - $dx) * $step / 100.0}]
+            set py [expr {$dy + ($ly - $dy) * $step / 100.0}]
+            if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                set crosses 1
+                break
+            }
+        }
+        if {!$crosses} {
+            continue
+        }
+        # round the bottom, top, left or right side: the corner pair of that
+        # side, and the way's length through them
+        foreach {ax ay bx by} [list $x0 $y0 $x1 $y0  $x0 $y1 $x1 $y1  $x0 $y0 $x0 $y1  $x1 $y0 $x1 $y1] {
+            if {abs($dx - $ax) + abs($dy - $ay) > abs($dx - $bx) + abs($dy - $by)} {
+                lassign [list $bx $by $ax $ay] ax ay bx by
+            }
+            set legs [list [expr {abs($dx - $ax) + abs($dy - $ay)}] [expr {abs($bx - $ax) + abs($by - $ay)}] \
+                           [expr {abs($lx - $bx) + abs($ly - $by)}]]
+            set length [expr [join $legs +]]
+            if {$best eq "" || $length < [lindex $best 0]} {
+                set best [list $length $ax $ay $bx $by $legs]
+            }
+        }
+        break
+    }
+    if {$best eq ""} {
+        return [list "" ""]
+    }
+    lassign $best length ax ay bx by legs
+    lassign $legs first middle last
+    set half [expr {$length / 2.0}]
+    if {$half <= $first} {
+        set t [expr {$first > 0 ? $half / $first : 0.0}]
+        return [list [expr {$dx + ($ax - $dx) * $t}] [expr {$dy + ($ay - $dy) * $t}]]
+    } elseif {$half <= $first + $middle} {
+        set t [expr {$middle > 0 ? ($half - $first) / $middle : 0.0}]
+        return [list [expr {$ax + ($bx - $ax) * $t}] [expr {$ay + ($by - $ay) * $t}]]
+    }
+    set t [expr {$last > 0 ? ($half - $first - $middle) / $last : 0.0}]
+    return [list [expr {$bx + ($lx - $bx) * $t}] [expr {$by + ($ly - $by) * $t}]]
+}
+
 proc split_capacitance_misses {limit} {
     set block [ord::get_db_block]
     set clocks [clock_nets]
@@ -312,10 +376,17 @@ proc split_capacitance_misses {limit} {
             set pins [lmap load $group {lindex $load 0}]
             set x [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
             set y [expr "([join [lmap load $group {lindex $load 2}] +]) / double([llength $group])"]
+            set gx $x
+            set gy $y
             lassign [outside_macros [expr {($x + [um $driver_x]) / 2.0}] [expr {($y + [um $driver_y]) / 2.0}] \
                 [um $driver_x] [um $driver_y]] x y
-            # a buffer beside the driver would not shorten its wire
+            # Where that lands beside the driver, the wire runs round a macro
+            # between driver and loads: the buffer goes halfway along the
+            # shortest way round it.
             if {abs($x - [um $driver_x]) + abs($y - [um $driver_y]) < 30.0} {
+                lassign [round_macro [um $driver_x] [um $driver_y] $gx $gy] x y
+            }
+            if {$x eq "" || abs($x - [um $driver_x]) + abs($y - [um $driver_y]) < 30.0} {
                 continue
             }
             set number 0
@@ -331,7 +402,8 @@ proc split_capacitance_misses {limit} {
     puts "nets over [format %.3f $limit] pF: $split split"
 }
 
-# Nets driven by a partition's output over the capacitance limit. The
+# Nets driven by a partition's output over the capacitance limit (250 fF
+# here, for sign-off's 300 fF). The
 # partition's Liberty gives each output the load of its own wire inside
 # (up to 0.15 pF), and repair does not buffer a net that a hardened block
 # drives: t17's ECO left 234 such pins over 300 fF. Each gets a buffer just
@@ -426,10 +498,10 @@ while {[llength $misses] && $rounds < 3} {
     }
 
     global_route -start_incremental
-    buffer_partition_outputs 0.270
+    buffer_partition_outputs 0.250
     repair_clock_pin_slew extracted
     repair_design_all -slew_margin 20 -cap_margin 20
-    split_capacitance_misses 0.270
+    split_capacitance_misses 0.250
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.1
 
@@ -476,6 +548,17 @@ while {[llength $misses] && $rounds < 3} {
     # router stay over capacity; without -allow_congestion the incremental
     # global route worked on them for over 10 minutes in t18.
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+    # The incremental detailed route left eight of the trunk's double-width
+    # nets open at their pins in t18, none of them touched, so the nets with
+    # a non-default rule are routed afresh each round.
+    set trunk 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr trunk
+        }
+    }
+    puts "ECO: $trunk nets with a non-default rule routed again"
     reload_guides
 
     set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
