@@ -224,11 +224,29 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 4 gcells
      - 0 router markers
      - 572k um2, die 6426.2 x 1285.2 um
+   * - t18
+     - ``brx``, wire model fitted to t17's extraction; ECO on kept guides, extraction in its own session
+     - GDS, sign-off so_brx_t18 (every check)
+     - +0.108
+     - 0
+     - +0.100
+     - 4 gcells
+     - 8 open trunk nets, 11 minimum-area markers on them
+     - 583k um2, die 6426.2 x 1285.2 um
+   * - t19
+     - ``brx``, t18's route stage; ECO routes the trunk afresh each round, splits nets from 250 fF
+     - GDS, sign-off so_brx_t19 (no drc, no function group)
+     - -0.561
+     - -1.0
+     - -0.057
+     - 4 gcells
+     - not run (routing check passes)
+     - 589k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
-``top_closure.rst`` (t11 to t17).
+``top_closure.rst`` (t11 to t19).
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

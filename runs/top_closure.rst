@@ -1,4 +1,4 @@
-Top closure (t11 to t17)
+Top closure (t11 to t19)
 ========================
 
 These runs take the violation classes of t10's sign-off back to the stage
@@ -181,19 +181,162 @@ power, workload (mW)                    125.2               125.9
 t10's capacitance count is the one that sign-off gives with the SDC's
 300 fF, as so_t10_scanbudget read it; its own run, before that line, had 18.
 
+t18: a wire model from the top's own extraction, and an ECO that keeps the wires
+--------------------------------------------------------------------------------
+
+t18 runs t17's flow from the same tree-stage database with two changes,
+each at the cause of one of t17's miss classes.
+
+*The wire model.* t17's route stage met the 300 fF limit and hold on the
+global router's estimate (five capacitance misses, hold +0.10 ns), and
+missed both once extracted (381 capacitance misses, hold -0.190 ns). The
+platform's layer RC is far from the extraction rules on this design:
+
+=========  ==============================  ==============================
+layer      platform (ohm/um, fF/um)        fit to t17's extraction
+=========  ==============================  ==============================
+Metal2     2.54, 0.169                     0.437, 0.129
+Metal3     1.54, 0.183                     0.440, 0.148
+Metal4     0.63, 0.166                     0.434, 0.154
+Metal5     0.68, 0.086                     0.441, 0.204
+Via1-4     2 ohm a cut                     20.1 ohm a cut
+=========  ==============================  ==============================
+
+The fit (``scripts/fit_layer_rc.py``, least squares over 28,404 signal
+nets of t17's routed top against their extracted capacitance and
+resistance; median error of a net's capacitance 16%) is committed as
+``flow/top/layer_rc.tcl`` and read by the route stage and the ECO. Its
+resistance agrees with the extraction rules (0.44 ohm/um at minimum width)
+and its via resistance with the technology LEF (20 ohm). Metal5, where the
+long buses run side by side under the TopMetal1 straps, carries more than
+twice the platform's capacitance, and every metal a sixth to two thirds of
+its resistance.
+
+*The ECO.* t17's ECO fell back to a fresh global route when its
+incremental detailed route stopped (DRT-1010), and that sent FS3's nets
+round the macros. In t18 the cause of the stop was found by elimination:
+
+1. Destroying the wires of the nets that each stop named and routing
+   again: four attempts, each naming about twenty new nets (79 in all).
+2. Destroying in advance the 2,361 nets with two segments that meet at
+   right angles on one layer at a pin's end (every named net had that
+   form): the detailed router's first pass stood at 260,000 violations, and
+   the run was stopped.
+3. Destroying every signal wire and routing in detail on the route stage's
+   guides: two rounds each ended with 13 or 14 pins over 300 fF, on nets
+   that the repair had not touched, and the run was stopped.
+4. Extracting in a session of its own (``flow/top/extract.tcl``) rather
+   than in the ECO's: the incremental detailed route then runs without
+   DRT-1010. The extraction in the ECO's session had changed the wires that
+   the router kept.
+
+With that (t18's ECO), repair on extracted wires still added no buffer: it
+found 310 pins over its margin and buffered none. The ECO now buffers
+partition outputs over its limit beside the partition's edge, and splits
+every other net over its limit behind buffers halfway to its loads, placed
+clear of the macros and of the channels between partitions, or halfway
+round the macro that the net crosses. Clock nets get the same split, so
+that all their sinks gain the same delay.
+
+t18 at global route after repair (route stage report):
+
+::
+
+   slow setup WNS 0.082 ns, TNS 0.000 ns; hold WNS 0.181 ns, TNS 0.000 ns
+   fast setup WNS 3.303 ns, TNS 0.000 ns; hold WNS 0.100 ns, TNS 0.000 ns
+   register clock pins: worst slew 0.121 ns, 0 over 0.150 ns
+   global route after repair: 4 gcells over capacity
+
+The detailed route ended at 0 router markers and 0 antenna nets. t18's ECO
+went from hold -0.013 ns and 23 pins over 300 fF to setup +0.209 ns, hold
++0.101 ns and 3 pins over 300 fF in three rounds. Its sign-off
+(so_brx_t18, every check, 70 minutes on 12 jobs) passed 24 checks, among
+them setup (+0.108 ns; the pending setup row had no miss left under it),
+hold (+0.100 ns), clocks, gatesim (24 of 24), mutants, antenna, ir and
+power (125.9 mW), and read:
+
+::
+
+   FAIL  routing: opens: 8 of 29274 signal nets open: core_clock_feed_9_clock (core_clock_sram_feed/A on Metal1 at 3600.080 425.457 um does not reach core_clock_feed_9/X), core_clock_west_2_clock, ... and 3 more
+   FAIL  lvs: opens: 8 opens (the same nets)
+   FAIL  parasitics: 8 of 29209 loaded nets have no or partial parasitics (the same nets)
+   FAIL  drc: M2.d 2, M3.d 7, M4.d 2 (minimum metal area), all on those trunk nets
+   OPEN  electrical: capacitance/func/slow_1p08V_125C: 14 pins over; worst wire13809/X 386.2 fF (at most 300), wire16153/X 376 fF
+
+The drc check found nothing else on t18's GDS.
+
+Two causes follow. The incremental detailed route left eight of the
+trunk's double-width nets open at their pins, none of which the ECO had
+touched. And sign-off reads a net about 10% heavier at the slow corner than
+the ECO's own session does (wire13809/X: 386 against 350 fF), so the ECO's
+300 fF let misses through.
+
+t19 is t18's route stage with the ECO changed at both causes: every net
+with a non-default rule (250, the trunk and the tree's roots) is routed
+afresh in each round, the ECO counts capacitance against 270 fF, and it
+buffers and splits from 250 fF.
+
+t19 at the end of its ECO (``eco.rpt``):
+
+::
+
+   before the ECO: hold -0.013 ns, 135 capacitance
+   after the ECO (3 rounds): hold -0.064 ns, 11 capacitance, 1 fanout
+   slow setup WNS 0.009 ns, TNS 0.000 ns; hold WNS 0.180 ns, TNS 0.000 ns
+   fast setup WNS 3.357 ns, TNS 0.000 ns; hold WNS -0.064 ns, TNS -0.107 ns
+
+The rounds went from 135 pins over 270 fF to 39 (with one slew and one
+fanout miss), 16 (hold -0.030 ns) and 11. Routing the trunk and the tree's
+roots afresh in every round moves the clock arrivals after the round's hold
+repair, which is why hold at the fast corner got worse from round to round,
+and the splits add a buffer stage to long nets (setup +0.009 ns against
++0.209 ns in t18).
+
 What failed or went unchecked
 -----------------------------
 
-The misses of t17 come from the ECO's fallback. The route stage's database
-met timing on the global router's estimate, and on the ECO's extraction it
-met setup and missed only hold (-0.190 ns) and the 300 fF limit. The ECO
-then repaired, but its incremental detailed route stopped on the SRAMs'
-off-grid pins (DRT-1010), and the fallback routed every signal net afresh,
-which sends the nets across FS2 round the macros, as t14 did at global
-route. The next step is an ECO that keeps the routed wires: destroy only the
-touched nets and those with a pin that lacks access, as the router's
-message names them, and route again incrementally.
+Neither t18 nor t19 signs off. t18 (so_brx_t18, every check) met setup
+(+0.108 ns) and hold (+0.100 ns) but left eight trunk nets open, which
+fails routing, lvs, parasitics and drc, and 14 pins over 300 fF. t19
+(so_brx_t19, every check but drc and the function group) closes the
+opens, so that lvs, parasitics and routing pass, and fails on:
 
-The drc check and the function group were not run on t17. ``make handoff``
-(flat timing, clock report, TopMetal2 and floorplan checks), ``make
-scan-sim`` and ``make x-check`` were not run on t17 either.
+::
+
+   fail setup/func/slow_1p08V_125C: -0.56088 ns (at least 0), u_core_regs.u_req_sync.stage2$_DFF_PN0_/Q to u_core_regs.access_wdata[26]$_DFFE_PP_/D; 3 of 10679 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.057299 ns (at least 0), u_cfg_port.xfer_wdata[10]$_DFFE_PP_/Q to u_cfg_port.status_flag[0].u_flag_sync.stage1$_DFF_PN0_/SCD; 2 of 10648 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 11 pins over; worst wire15501/X 407.5 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_frame_store.bank_slice[3].u_sram.u_macro/A_DIN[24] 0.6379 ns (at most 0.5952)
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst wire16927/X 12 (at most 8)
+   fail antenna nets: net16242 on Metal2 at cap_split_buffer_016943/A (ratio 587.69, at most 200.00)
+
+=====================================  ==================  ==================  ==================
+figure                                  t17 (so_brx_t17)    t18 (so_brx_t18)    t19 (so_brx_t19)
+=====================================  ==================  ==================  ==================
+setup func slow (ns)                    -1.402              +0.108              -0.561
+hold, worst corner (ns)                 +0.072              +0.100              -0.057 (fast)
+capacitance pins over 300 fF (slow)     377                 14                  11
+slew pins over (slow)                   43                  0                   1
+open nets / drc markers                 0 / not run         8 / 11              0 / not run
+antenna nets                            0                   0                   1
+power, workload (mW)                    125.9               125.9               126.1
+=====================================  ==================  ==================  ==================
+
+The ECO's repair is where the remaining misses lie, and the next run should
+change three things there: route the trunk and the tree's roots afresh only
+in the first round, so that later rounds' hold repair sees the final clock
+(t19's hold went from -0.013 to -0.064 ns over its rounds); split only nets
+whose driver sees more than sign-off's limit after the 10% correlation,
+rather than every net over 250 fF (t19 split 223 nets in its first round,
+which cost setup on the register port's enable); and check antennas after
+the last split. The cause behind the capacitance misses is that the
+incremental detailed route still detours nets round FS2 and FS3, where the
+route stage leaves four gcells over capacity; the floorplan's band beyond
+FS2 is where that should be fixed.
+
+Not run on t18 or t19: ``make handoff`` (flat timing, clock report,
+TopMetal2 and floorplan checks). ``make scan-sim`` and ``make x-check``
+passed on t18's placement database, which t19 shares. The drc check and
+the function group were not run on t19; on t18 the function group passed
+(bench 20 of 20, gatesim 24 of 24, coverage, mutants) and drc found only
+the eleven minimum-area markers on the open trunk nets.

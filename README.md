@@ -11,20 +11,22 @@ in a frame store of four SRAMs and sends packets to the packet switch on a
 clock controls it. The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`.
 
-![Routed top, run t17](runs/brx_routed.png)
+![Routed top, run t19](runs/brx_routed.png)
 
-The picture shows the routed top (run t17): the west entry region, P0 and
+The picture shows the routed top (run t19): the west entry region, P0 and
 P1, the middle section with the four frame-store SRAMs standing on end
 around the merge band, P2 and P3 mirrored, and the spine along the north
 edge.
 
 **Status: not signed off.** The partition `brx_carrier` is routed to GDS and
 passes sign-off (run c8, `SIGNOFF PASS`, row in `runs/signoff.csv`). The top
-`brx` is routed to GDS (run t17) and fails sign-off on setup and on
-electrical limits, both after the ECO's fallback routed every net afresh;
-`signoff/pending` lists the two items and the closure record
-(`runs/top_closure.rst`) gives the cause. The RTL is frozen, with one change
-since (see below).
+`brx` is routed to GDS and does not sign off. Run t18 met setup and hold at
+sign-off but its ECO left eight clock-trunk nets open; run t19, the
+committed flow, closes the opens and misses setup on three register-port
+endpoints, hold on two, and the 300 fF limit on 11 pins, with one antenna
+net. `signoff/pending` lists the items and the closure record
+(`runs/top_closure.rst`) gives the causes and the next step. The RTL is
+frozen, with one change since (see below).
 
 ## Targets
 
@@ -39,15 +41,15 @@ together in `sta`. Each run is recorded in `runs/`.
 |---|---|---|---|
 | core_clk setup, partition | slack >= 0 at 8.51 ns | +0.585 ns | c8 sign-off |
 | hold, partition | slack >= 0 | +0.041 ns (fast) | c8 sign-off |
-| core_clk setup, top | slack >= 0 at 8.51 ns | -1.402 ns at sign-off; +0.375 ns at global route before the ECO | t17 |
-| hold, top | slack >= 0 | +0.072 ns at sign-off (worst corner) | t17 |
-| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 139 ps at the slow corner at global route | t17 |
-| core_clk insertion / block spread, global-route estimate | <= 5.1 / 0.8 ns | 4.57 / 0.44 ns (slow) | t17 route stage |
+| core_clk setup, top | slack >= 0 at 8.51 ns | -0.561 ns at sign-off (t19); +0.108 ns (t18); +0.082 ns at global route | t19, t18 |
+| hold, top | slack >= 0 | -0.057 ns at sign-off, fast (t19); +0.100 ns (t18) | t19, t18 |
+| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 121 ps at the slow corner at global route | t19, t18 route stage |
+| core_clk insertion / block spread, global-route estimate | <= 5.1 / 0.8 ns | 4.57 / 0.44 ns (slow) | t17 route stage (t18 and t19 share its tree) |
 | core_clk insertion from the top port | <= 5.1 ns | 4.73 ns (slow) | t8, `make handoff` |
 | core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.67 / 0.45 ns (slow) | t8, `make handoff` |
 | rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.33 ns (slow) | t8, `make handoff` |
 | lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.11 ns slow, 0.03 ns fast | t8, `make handoff` |
-| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, top passes | c8, t17 sign-off |
+| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, top passes | c8, t19 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
 | partition utilization | 52% | 51.8% at the floorplan | c2, c8 |
@@ -74,20 +76,31 @@ old one, and the bench passes unchanged.
 
 ## Open items and known weaknesses
 
-* The top is not signed off (t17): setup -1.40 ns on FS3's read path and
-  electrical misses (SRAM input slew, 377 pins over 300 fF, four fanout
-  misses), all after the ECO's incremental detailed route stopped on the
-  SRAMs' off-grid pins (DRT-1010) and its fallback routed every net afresh.
-  The drc check and the function group were not run on t17; on t10's GDS
-  the drc check found nothing (71 minutes on four cores, so
-  `signoff/brx.toml` sets patience 4) and gate-level simulation passed 24
-  of 24. `make handoff`, `make scan-sim` and `make x-check` were not run on
-  t17.
+* The top is not signed off. t19 (so_brx_t19, every check but drc and
+  the function group) misses setup by 0.561 ns on three register-port
+  endpoints, hold by 0.057 ns at fast on two cfg_clk flag synchronizers,
+  300 fF on 11 pins at slow, one SRAM data input's slew and one fanout, and
+  one antenna net; lvs, routing and parasitics pass. t18 (so_brx_t18, every check) met setup (+0.108 ns) and hold
+  (+0.100 ns), and failed routing, lvs, parasitics and drc on eight clock
+  trunk nets that its ECO left open, and 300 fF on 14 pins. The ECO's
+  repair is where these misses lie (`runs/top_closure.rst`). The top's
+  wire model is now fitted to its own extraction (`flow/top/layer_rc.tcl`,
+  from `make top-fit-rc`), which took the capacitance misses at the ECO's
+  start from 381 to 23.
+* Sign-off reads the top's nets about 10% heavier at the slow corner than
+  the ECO's own extraction with the same rules (wire13809/X: 386 against
+  350 fF in t18); the cause was not found, and the ECO allows for it by
+  judging capacitance at 270 fF.
+* `make handoff` was not run on t18 or t19. `make scan-sim` and `make
+  x-check` passed on t18's placement database, which t19 shares. The drc
+  check on t18's GDS found only eleven minimum-area markers, all on the
+  open trunk nets (70 minutes on 12 jobs); the function group passed on
+  t18 (gate-level simulation 24 of 24).
 * Four gcells over FS2 have no horizontal track left, and the global
   router's incremental pass after repair routes four of FS3's nets through
   them. A fresh global route moves FS3's nets round the macro and breaks
   their timing (t14, t15). The route stage leaves up to ten such gcells to
-  the detailed router, which finished at 0 violations in t16 and t17. The cause
+  the detailed router, which finished at 0 violations in t16 to t18. The cause
   lies in FS3's capture row standing in the band beyond FS2.
 * The detailed router refuses guides that the global router marked
   congested (DRT-0352), so each detailed route reads its guides back from
