@@ -335,3 +335,38 @@ The floorplan check and its bad case did not run, because
 ``build/brx_carrier/final.odb`` was absent while the partition's flow was
 being run again. The TopMetal2 check read ``build/brx/final.gds``, which
 is not t10's GDS. The typical corner is not timed flat.
+
+Run t19
+-------
+
+``make -k handoff HANDOFF_FLOW= TOP_SIGNOFF=build/so_brx_t19`` timed both
+levels flat in ``sta`` on t19's sign-off netlist and SPEF (so_brx_t19) with
+c8's, in both modes at slow and fast, with the reset budgets of the
+specification's reset section. Three of the four sessions fail, each on
+the miss that sign-off reports too:
+
+::
+
+   func  slow  FAIL: setup WNS -0.561 ns in func at slow_1p08V_125C
+   func  fast  FAIL: hold WNS -0.057 ns in func at fast_1p32V_m40C
+   shift slow  flat_timing: pass
+   shift fast  FAIL: hold WNS -0.057 ns in shift at fast_1p32V_m40C
+
+Shift mode now meets setup at slow: the carrier resets take 1.31 to 1.69 ns
+of their 20 ns (top 0.25 to 0.63 ns against 16, partition 1.05 to 1.19 ns
+against 4), where t8 missed the old 4 ns bound by up to 2.57 ns. Clock
+report, slow corner (func):
+
+::
+
+   core_clk sinks           count  late min  late max      skew     limit
+   block                    17435     3.872     4.644     0.772       0.8
+   u_carrier0                3157     4.119     4.572     0.453       0.5
+   lane     flops  insertion  early min late spread early spread   limit
+   rx_clk0     17      1.327      1.186       0.080       0.061     0.6
+   rx_clk3     17      1.329      1.188       0.082       0.063     0.6
+
+At fast the lanes' insertion is 0.554 to 0.556 ns with a late spread of
+0.019 to 0.024 ns. The TopMetal2, floorplan and bad-input parts of ``make
+handoff`` ran in the same call; their results are in the build folder and
+were not read for this record.

@@ -334,8 +334,10 @@ incremental detailed route still detours nets round FS2 and FS3, where the
 route stage leaves four gcells over capacity; the floorplan's band beyond
 FS2 is where that should be fixed.
 
-Not run on t18 or t19: ``make handoff`` (flat timing, clock report,
-TopMetal2 and floorplan checks). ``make scan-sim`` and ``make x-check``
+``make handoff`` on t19 (``handoff.rst``) fails flat setup at slow and hold
+at fast in func mode, and hold at fast in shift mode, with sign-off's
+figures, and meets shift setup at slow, resets included. ``make scan-sim``
+and ``make x-check``
 passed on t18's placement database, which t19 shares. The drc check and
 the function group were not run on t19; on t18 the function group passed
 (bench 20 of 20, gatesim 24 of 24, coverage, mutants) and drc found only

@@ -45,10 +45,10 @@ together in `sta`. Each run is recorded in `runs/`.
 | hold, top | slack >= 0 | -0.057 ns at sign-off, fast (t19); +0.100 ns (t18) | t19, t18 |
 | clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 121 ps at the slow corner at global route | t19, t18 route stage |
 | core_clk insertion / block spread, global-route estimate | <= 5.1 / 0.8 ns | 4.57 / 0.44 ns (slow) | t17 route stage (t18 and t19 share its tree) |
-| core_clk insertion from the top port | <= 5.1 ns | 4.73 ns (slow) | t8, `make handoff` |
-| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.67 / 0.45 ns (slow) | t8, `make handoff` |
-| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.33 ns (slow) | t8, `make handoff` |
-| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.11 ns slow, 0.03 ns fast | t8, `make handoff` |
+| core_clk insertion from the top port | <= 5.1 ns | 4.64 ns (slow) | t19, `make handoff` |
+| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.77 / 0.45 ns (slow) | t19, `make handoff` |
+| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.33 ns (slow) | t19, `make handoff` |
+| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.08 ns slow, 0.02 ns fast | t19, `make handoff` |
 | static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, top passes | c8, t19 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
@@ -91,7 +91,9 @@ old one, and the bench passes unchanged.
   the ECO's own extraction with the same rules (wire13809/X: 386 against
   350 fF in t18); the cause was not found, and the ECO allows for it by
   judging capacitance at 270 fF.
-* `make handoff` was not run on t18 or t19. `make scan-sim` and `make
+* `make handoff` on t19 (`runs/handoff.rst`) fails flat setup in func at
+  slow and hold at fast, as sign-off does, and passes shift mode at slow:
+  the carrier resets now meet their split budget. `make scan-sim` and `make
   x-check` passed on t18's placement database, which t19 shares. The drc
   check on t18's GDS found only eleven minimum-area markers, all on the
   open trunk nets (70 minutes on 12 jobs); the function group passed on
@@ -123,11 +125,9 @@ old one, and the bench passes unchanged.
   on `signoff` 1.6d, the mutants check passed at both levels
   (so_carrier_mut3, so_brx_mut3); one pass does not show that the race is
   gone.
-* Flat timing on t10 with c7 (`runs/handoff.rst`) was made before the scan
-  input budget changed, and shows shift setup missed by 2.2 ns on `scan_in`
-  into the far partitions. With the tester's 4 ns, sign-off's timing check
-  on t10 meets shift setup (so_t10_scanbudget); flat timing has not been
-  run again.
+* Flat timing on t10 with c7 missed shift setup by 2.2 ns on `scan_in`
+  into the far partitions, before the scan input budget changed; on t19
+  flat shift timing meets setup at slow (`runs/handoff.rst`).
 * The spine carries 561 nets at 73% of the adjusted tracks rather than the
   planned half. Global and detailed routing of the top were clean at this
   width (runs t8 to t10, t16), so the outline stands.
