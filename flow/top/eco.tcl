@@ -3,13 +3,24 @@
 # routed again
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report_clock.tcl
-load_corners_stage route
+
+# The stage read, the stage written and the most rounds; eco_more.tcl
+# runs the same rounds again on this stage's database.
+foreach {name value} {eco_from route eco_to eco eco_rounds 4} {
+    if {![info exists ::$name]} {
+        set ::$name $value
+    }
+}
+set stage $::eco_to
+load_corners_stage $::eco_from
 # The platform's wire model reads Metal5 at less than half the extracted
 # capacitance, and Metal2 and Metal3 at 3.5 to 6 times the extracted
 # resistance (t17: 381 nets over 300 fF and hold -0.19 ns at fast once extracted,
 # where the global-route estimate showed five and +0.10 ns). The top's
-# routed wires are estimated with a fit to its own extraction.
-source $flow_dir/layer_rc.tcl
+# routed wires are estimated with a fit to its own extraction, at each
+# corner as sign-off scales it.
+source $flow_dir/corner_rc.tcl
+source_corner_rc $flow_dir/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc [file normalize constraints/brx.func.sdc]
 unset_case_analysis [get_ports scan_en]
@@ -27,15 +38,15 @@ file mkdir $build/reports
 # segment (DRT-1010), about twenty new nets an attempt; with it in a session
 # of its own, the same route ran without that error.
 proc extract {odb} {
-    global build flow_dir
-    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$build/eco.spef THREADS=$::env(THREADS) \
+    global build flow_dir stage
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$build/$stage.spef THREADS=$::env(THREADS) \
         openroad -no_init -exit -threads $::env(THREADS) $flow_dir/extract.tcl \
-        >& $build/logs/eco_extract.log
-    foreach corner {slow typ fast} {
-        read_spef -corner $corner $build/eco.spef
-    }
+        >& $build/logs/${stage}_extract.log
+    read_spef -corner slow $build/$stage.slow.spef
+    read_spef -corner typ $build/$stage.spef
+    read_spef -corner fast $build/$stage.fast.spef
 }
-extract $build/route.odb
+extract $build/$::eco_from.odb
 
 # The wires are extracted already.
 proc estimate {parasitics} {
@@ -78,10 +89,10 @@ proc eco_misses {} {
     }
     unset_case_analysis [get_ports scan_mode]
     set slews [sta::max_slew_violation_count]
-    # Sign-off read t18's nets 10% heavier than this session does at the
-    # slow corner (wire13809/X 386 against 350 fF), so capacitance counts
-    # against 270 fF here.
-    set_max_capacitance 0.270 [current_design]
+    # Sign-off read t18's nets 10% heavier than this session did at the
+    # slow corner (wire13809/X 386 against 350 fF), before the extraction
+    # took sign-off's corner scaling; 10 fF are kept for the last reroute.
+    set_max_capacitance 0.290 [current_design]
     set caps [sta::max_capacitance_violation_count]
     set_max_capacitance 0.300 [current_design]
     set fanouts [fanout_misses]
@@ -177,13 +188,13 @@ proc eco_detailed_route {route_args} {
 
 # Guides read back from a file, as in the route stage (DRT-0352)
 proc reload_guides {} {
-    global build
-    write_guides $build/eco.guide
+    global build stage
+    write_guides $build/$stage.guide
     grt::clear_route_guides
-    read_guides $build/eco.guide
+    read_guides $build/$stage.guide
 }
 
-# Nets over the capacitance limit on extracted wires (250 fF here, for
+# Nets over the capacitance limit on extracted wires (270 fF here, for
 # sign-off's 300 fF). Repair adds no buffer
 # on extracted wires (t18: it found 310 pins over its margin and buffered
 # none), and leaves clock nets alone, so each such net's loads are split in
@@ -233,10 +244,14 @@ proc clock_nets {} {
     return $nets
 }
 
-# The point on the way from (x, y) to the driver at (dx, dy) that first lies
-# 12 um clear of every SRAM and partition, so also out of the 20 um channels
-# between partitions. Buffers placed halfway across a partition were
-# legalized up to 730 um away in t18.
+# A point for a buffer 12 um clear of every SRAM and partition, so also out
+# of the 20 um channels between partitions: (x, y) itself, or else the
+# nearest point outside the macro's margin, or else the first clear point
+# on the way to the driver at (dx, dy). Buffers placed halfway across a
+# partition were legalized up to 730 um away in t18. In t20 every point on
+# the way from a band net's driver lay within 12 um of the partitions' top
+# edge, so band nets got no buffer until the nearest point outside was
+# taken.
 proc outside_macros {x y dx dy} {
     set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -246,6 +261,39 @@ proc outside_macros {x y dx dy} {
                                [expr {[um [$box xMax]] + 12.0}] [expr {[um [$box yMax]] + 12.0}]]
         }
     }
+    set core [[ord::get_db_block] getCoreArea]
+    set core [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+
+    # nearest edge of the margin, up to four macros deep
+    set px $x
+    set py $y
+    for {set tries 0} {$tries < 4} {incr tries} {
+        set inside ""
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                set inside $box
+                break
+            }
+        }
+        if {$inside eq ""} {
+            return [list $px $py]
+        }
+        lassign $inside x0 y0 x1 y1
+        lassign $core cx0 cy0 cx1 cy1
+        set exits {}
+        foreach {ex ey} [list $px [expr {$y1 + 0.5}] $px [expr {$y0 - 0.5}] [expr {$x0 - 0.5}] $py [expr {$x1 + 0.5}] $py] {
+            if {$ex > $cx0 && $ex < $cx1 && $ey > $cy0 && $ey < $cy1} {
+                lappend exits [list [expr {abs($ex - $px) + abs($ey - $py)}] $ex $ey]
+            }
+        }
+        if {![llength $exits]} {
+            break
+        }
+        lassign [lindex [lsort -real -index 0 $exits] 0] distance px py
+    }
+
+    # first clear point on the way to the driver
     set length [expr {abs($dx - $x) + abs($dy - $y)}]
     set steps [expr {max(1, int($length / 5.0))}]
     for {set step 0} {$step <= $steps} {incr step} {
@@ -266,10 +314,10 @@ proc outside_macros {x y dx dy} {
     return [list $dx $dy]
 }
 
-# Halfway along the shortest way from (dx, dy) to (lx, ly) round the macro
-# that the straight line between them crosses first, 12 um clear of it;
-# empty if the line crosses none.
-proc round_macro {dx dy lx ly} {
+# The point at the given fraction of the shortest way from (dx, dy) to
+# (lx, ly) round the macro that the straight line between them crosses
+# first, 12 um clear of it; empty if the line crosses none.
+proc round_macro {dx dy lx ly {fraction 0.5}} {
     set best ""
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -312,7 +360,7 @@ proc round_macro {dx dy lx ly} {
     }
     lassign $best length ax ay bx by legs
     lassign $legs first middle last
-    set half [expr {$length / 2.0}]
+    set half [expr {$length * $fraction}]
     if {$half <= $first} {
         set t [expr {$first > 0 ? $half / $first : 0.0}]
         return [list [expr {$dx + ($ax - $dx) * $t}] [expr {$dy + ($ay - $dy) * $t}]]
@@ -336,7 +384,7 @@ proc split_capacitance_misses {limit} {
     set_max_capacitance 0.300 [current_design]
     set split 0
     foreach line [split $report "\n"] {
-        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name term]} {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name term cap]} {
             continue
         }
         set inst [$block findInst $name]
@@ -372,37 +420,69 @@ proc split_capacitance_misses {limit} {
             set half [expr {[llength $loads] / 2}]
             set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
         }
+        set dx [um $driver_x]
+        set dy [um $driver_y]
         foreach group $groups {
             set pins [lmap load $group {lindex $load 0}]
-            set x [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
-            set y [expr "([join [lmap load $group {lindex $load 2}] +]) / double([llength $group])"]
-            set gx $x
-            set gy $y
-            lassign [outside_macros [expr {($x + [um $driver_x]) / 2.0}] [expr {($y + [um $driver_y]) / 2.0}] \
-                [um $driver_x] [um $driver_y]] x y
-            # Where that lands beside the driver, the wire runs round a macro
-            # between driver and loads: the buffer goes halfway along the
-            # shortest way round it.
-            if {abs($x - [um $driver_x]) + abs($y - [um $driver_y]) < 30.0} {
-                lassign [round_macro [um $driver_x] [um $driver_y] $gx $gy] x y
+            set gx [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
+            set gy [expr "([join [lmap load $group {lindex $load 2}] +]) / double([llength $group])"]
+            # A long net in the crowded band above the partitions reads up
+            # to 0.46 fF/um with its coupling (t19: 0.33 pF on 724 um), so
+            # one buffer halfway left nets over the limit for the next
+            # round, three rounds in a row. The way to the group is cut into
+            # segments of at most 0.18 pF of the group's share of the net
+            # and at most 450 um, with a buffer at each cut.
+            set share [expr {$cap / [llength $groups]}]
+            set length [expr {abs($gx - $dx) + abs($gy - $dy)}]
+            set segments [expr {max(2, int(ceil($share / 0.18)), int(ceil($length / 450.0)))}]
+            set points {}
+            for {set cut $segments} {[incr cut -1] >= 1} {} {
+                set fraction [expr {$cut / double($segments)}]
+                lassign [outside_macros [expr {$dx + ($gx - $dx) * $fraction}] [expr {$dy + ($gy - $dy) * $fraction}] \
+                    $dx $dy] x y
+                # Where that lands beside the driver, the wire runs round a
+                # macro between driver and loads: the buffer goes at the
+                # same fraction of the shortest way round it. (t20's second
+                # round left FS3's read data over 300 fF where the way to
+                # the capture registers beyond FS2 ran round FS2, and every
+                # cut on the straight line fell on FS2.)
+                if {abs($x - $dx) + abs($y - $dy) < 30.0} {
+                    lassign [round_macro $dx $dy $gx $gy $fraction] x y
+                }
+                if {$x eq "" || abs($x - $dx) + abs($y - $dy) < 30.0} {
+                    continue
+                }
+                # none within 30 um of the one nearer the loads
+                if {[llength $points] && abs($x - [lindex $points end 0]) + abs($y - [lindex $points end 1]) < 30.0} {
+                    continue
+                }
+                lappend points [list $x $y]
             }
-            if {$x eq "" || abs($x - [um $driver_x]) + abs($y - [um $driver_y]) < 30.0} {
-                continue
+            # from the loads back to the driver: each buffer drives the one
+            # after it
+            foreach point $points {
+                set number 0
+                while {[$block findInst cap_split_buffer_$number] ne "NULL"} {
+                    incr number
+                }
+                insert_buffer -buffer_cell $cell -load_pins $pins -location $point \
+                    -buffer_name cap_split_buffer_$number -net_name cap_split_net_$number
+                # insert_buffer appends a number to the name that it is
+                # given: the new buffer is found as the loads' driver.
+                set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+                if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne $cell} {
+                    error "split: no new $cell drives [get_full_name [lindex $pins 0]]"
+                }
+                set pins [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
             }
-            set number 0
-            while {[$block findInst cap_split_buffer_$number] ne "NULL"} {
-                incr number
-            }
-            insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-                -buffer_name cap_split_buffer_$number -net_name cap_split_net_$number
         }
-        puts "net of $name/$term over [format %.3f $limit] pF: [llength $loads] loads behind [llength $groups] buffers"
+        puts "net of $name/$term at [format %.3f $cap] pF, over [format %.3f $limit] pF: [llength $loads] loads in [llength $groups] groups"
         incr split
     }
     puts "nets over [format %.3f $limit] pF: $split split"
 }
 
-# Nets driven by a partition's output over the capacitance limit (250 fF
+# Nets driven by a partition's output over the capacitance limit (270 fF
 # here, for sign-off's 300 fF). The
 # partition's Liberty gives each output the load of its own wire inside
 # (up to 0.15 pF), and repair does not buffer a net that a hardened block
@@ -474,10 +554,16 @@ set first_misses $misses
 puts "ECO, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
 
 # Each round repairs on the extracted wires and routes the touched nets
-# again, up to three rounds while a miss stays.
+# again, while a miss stays. Nets that a round splits or buffers have no
+# parasitics until the next extraction, so timing repair in the same round
+# does not see them: in t19 the third and last round split a cfg_clk leaf
+# net for the third time (hold -0.057 ns at sign-off) and the register
+# port's request enable (setup -0.561 ns). The last round therefore only
+# repairs timing and resizes.
 set rounds 0
-while {[llength $misses] && $rounds < 3} {
+while {[llength $misses] && $rounds < $::eco_rounds} {
     incr rounds
+    set split [expr {$rounds < $::eco_rounds}]
     set_top_adjustments
     set_global_routing_layer_adjustment Metal4 0.05
     set_global_routing_layer_adjustment Metal5 0.0
@@ -498,10 +584,14 @@ while {[llength $misses] && $rounds < 3} {
     }
 
     global_route -start_incremental
-    buffer_partition_outputs 0.250
+    if {$split} {
+        buffer_partition_outputs 0.270
+    }
     repair_clock_pin_slew extracted
     repair_design_all -slew_margin 20 -cap_margin 20
-    split_capacitance_misses 0.250
+    if {$split} {
+        split_capacitance_misses 0.270
+    }
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.1
 
@@ -547,7 +637,7 @@ while {[llength $misses] && $rounds < 3} {
     # The four gcells over FS2 that the route stage leaves to the detailed
     # router stay over capacity; without -allow_congestion the incremental
     # global route worked on them for over 10 minutes in t18.
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${stage}_congestion.rpt
     # The incremental detailed route left eight of the trunk's double-width
     # nets open at their pins in t18, none of them touched, so the nets with
     # a non-default rule are routed afresh each round.
@@ -561,36 +651,38 @@ while {[llength $misses] && $rounds < 3} {
     puts "ECO: $trunk nets with a non-default rule routed again"
     reload_guides
 
-    set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
+    set route_args [list -output_drc $build/reports/${stage}_drc.rpt -output_maze $build/${stage}_maze.log -verbose 1]
     if {[catch {eco_detailed_route $route_args} message]} {
         puts "ECO: incremental detailed route failed ($message); every signal wire is routed again on the kept guides"
         destroy_signal_wires
         reload_guides
         eco_detailed_route $route_args
     }
+    # t19 left one net at a Metal2 ratio of 588 after three passes of one
+    # diode each; each pass now repairs in up to three iterations.
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        repair_antennas sg13g2_antennanp -iterations 1
+        repair_antennas sg13g2_antennanp -iterations 3
         global_connect
         reload_guides
         eco_detailed_route $route_args
     }
-    check_antennas -report_file $build/reports/eco_antennas.rpt
-    save_stage eco
-    extract $build/eco.odb
+    check_antennas -report_file $build/reports/${stage}_antennas.rpt
+    save_stage $stage
+    extract $build/$stage.odb
     set misses [eco_misses]
     puts "ECO round $rounds, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
 }
 if {!$rounds} {
-    check_antennas -report_file $build/reports/eco_antennas.rpt
-    save_stage eco
+    check_antennas -report_file $build/reports/${stage}_antennas.rpt
+    save_stage $stage
 }
 
-set report [open $build/reports/eco.rpt w]
-puts $report "ECO, extracted wires at nominal RC, 5% OCV"
+set report [open $build/reports/$stage.rpt w]
+puts $report "ECO, extracted wires at sign-off's corner RC, 5% OCV"
 puts $report "before the ECO: [expr {[llength $first_misses] ? [join $first_misses {, }] : {no misses}}]"
 puts $report "after the ECO ($rounds rounds): [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
 report_top_clocks $report
 report_top_slack $report
 close $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/eco.rpt
-puts [exec head -40 $build/reports/eco.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/$stage.rpt
+puts [exec head -40 $build/reports/$stage.rpt]
