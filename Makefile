@@ -22,6 +22,7 @@ all: views
 -include tb/bench.mk
 -include scripts/own_checks.mk
 -include scripts/handoff.mk
+-include scripts/release.mk
 
 # CI: function checks, the partition through placement, early sign-off on
 # both levels, and our own floorplan and constraint gates

@@ -97,16 +97,72 @@ SDC of each mode, and SPEF and Liberty of the slow, typical and fast
 corners. Each Liberty view is written in an OpenROAD session of its own
 corner, with ideal drive at the ports, because with several corners loaded
 the fast view would take the slow corner's clock-to-output, and the SDC's
-driving cell would be counted into every arc. The platform's extraction
-rules have one process corner, so every SPEF holds nominal wires.
+driving cell would be counted into every arc.
 
-The partition's views for the top (``make carrier-views``) are built the
-same way. Its LEF leaves TopMetal1 open, since the partition uses that
-layer only for its supply straps, which the top continues to its north
-edge.
+The top's views carry sign-off's RC at each corner. The platform's
+extraction rules have one process corner, so sign-off scales the nominal
+capacitance by 1.12 at the slow corner and by 0.88 at the fast corner, and
+keeps resistance nominal, with the cut layers' resistance taken from the
+technology LEF. The views are extracted the same way, and each corner's
+SPEF differs from the nominal one in its ``*C_UNIT`` line alone (``1.12
+PF``, ``1 PF`` and ``0.88 PF``). Each Liberty view is written on its own
+corner's SPEF.
+
+The partition's views for the top (``make carrier-views``) are built in
+sessions of their own corner too, but on nominal wires at every corner, so
+they do not carry sign-off's scaling. Its LEF leaves TopMetal1 open, since
+the partition uses that layer only for its supply straps, which the top
+continues to its north edge.
 
 The per-lane skew report of the hand-off is the lane table of
 ``make handoff`` (``build/handoff/flat/func_CORNER/lanes.rpt``): for each
 carrier, the spread of data arrival minus clock arrival over its 17
 capture flops at the slow and fast corners, from flat timing of both
-levels' sign-off netlists and SPEF.
+levels' sign-off netlists and SPEF. The release holds it, and the clock
+report beside it, under ``reports/``.
+
+Release contents
+----------------
+
+The hand-off package is built by ``make release`` in
+``build/release/brx-1.0``. It first runs ``make carrier-views views
+handoff``, and with ``HANDOFF_FLOW`` empty it takes what the build holds
+and runs no flow. It stops without writing the package when a file is
+missing or when an SDC of the views differs from the checkout's.
+
+================================== ======================================= ===================
+file                               contents                                corner
+================================== ======================================= ===================
+``top/brx.gds``                    layout, partitions and SRAMs merged in
+``top/brx.lef``                    abstract
+``top/brx.v``                      routed netlist
+``top/brx.func.sdc``               functional constraints
+``top/brx.shift.sdc``              scan shift constraints
+``top/brx_slow.lib``               timing model                            slow, C x 1.12
+``top/brx_slow.spef``              parasitics                              slow, C x 1.12
+``top/brx_typ.lib``                timing model                            typical, nominal
+``top/brx_typ.spef``               parasitics                              typical, nominal
+``top/brx_fast.lib``               timing model                            fast, C x 0.88
+``top/brx_fast.spef``              parasitics                              fast, C x 0.88
+``top/brx.odb``                    routed database
+``partition/brx_carrier.gds``      layout, SRAMs merged in
+``partition/brx_carrier.lef``      abstract, TopMetal1 open
+``partition/brx_carrier.v``        routed netlist
+``partition/brx_carrier_*.lib``    timing view of each corner              slow, typical, fast
+                                                                           on nominal wires
+``partition/brx_carrier_*.spef``   parasitics                              nominal
+``partition/brx_carrier.odb``      routed database
+``reports/lanes_*.rpt``            per-lane skew from flat timing          slow and fast,
+                                                                           sign-off's RC
+``reports/clock_*.rpt``            clock insertion and skew from flat      slow and fast,
+                                   timing                                  sign-off's RC
+``doc/integration.rst``            these notes
+``MANIFEST``                       commit, sign-off verdicts, and the
+                                   sha256, size and source of every file
+================================== ======================================= ===================
+
+The MANIFEST gives the commit of the checkout and any file that differs
+from it, and records each level's sign-off verdict as its sign-off report
+gives it, or "no sign-off run" where there is none. It also says whether
+that run judged the routed database in the package, and which checks it
+left out.

@@ -150,6 +150,7 @@ OpenROAD-flow-scripts, Yosys, Verilator, KLayout and the IHP SG13G2 kit in
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | the top's stages; they build the partition's views first |
 | `make views` | the top's hand-off views in `build/views`: GDS, LEF, netlist, SDC, and SPEF and Liberty of each corner |
 | `make handoff` | flat timing of both levels with the clock and per-lane skew report, the TopMetal2 check and the routed floorplan check, each also on a bad input |
+| `make release` | the hand-off package in `build/release/brx-1.0`: both levels' GDS, abstracts, timing models, SPEF and routed databases, the per-lane skew report, the integration notes and a MANIFEST with each level's sign-off verdict |
 | `make scan-sim`, `make x-check` | the scan shift through every chain, and the four-state run after reset |
 
 `make check` runs `signoff run --only lock,design,bench,coverage,mutants` on both
