@@ -244,46 +244,60 @@ proc clock_nets {} {
     return $nets
 }
 
-# A point for a buffer 12 um clear of every SRAM and partition, so also out
-# of the 20 um channels between partitions: (x, y) itself, or else the
-# nearest point outside the macro's margin, or else the first clear point
-# on the way to the driver at (dx, dy). Buffers placed halfway across a
-# partition were legalized up to 730 um away in t18. In t20 every point on
-# the way from a band net's driver lay within 12 um of the partitions' top
-# edge, so band nets got no buffer until the nearest point outside was
-# taken.
-proc outside_macros {x y dx dy} {
+# SRAM and partition outlines, and the same 12 um wider: buffers are kept
+# out of the margin, so also out of the 20 um channels between partitions.
+# Buffers placed halfway across a partition were legalized up to 730 um
+# away in t18.
+proc macro_boxes {} {
     set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend boxes [list [expr {[um [$box xMin]] - 12.0}] [expr {[um [$box yMin]] - 12.0}] \
-                               [expr {[um [$box xMax]] + 12.0}] [expr {[um [$box yMax]] + 12.0}]]
+            set outline [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            lassign $outline x0 y0 x1 y1
+            lappend boxes [list $outline [list [expr {$x0 - 12.0}] [expr {$y0 - 12.0}] \
+                                                [expr {$x1 + 12.0}] [expr {$y1 + 12.0}]]]
         }
     }
+    return $boxes
+}
+
+proc inside {x y box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+}
+
+# A point for a buffer near (x, y) and clear of the margins. A point in a
+# margin but outside the macro moves to the margin's nearest edge: in t20
+# every point on a band net lay within 12 um of the partitions' top edge,
+# so such nets got no buffer. A point inside a macro moves towards the
+# driver at (dx, dy) until it is clear.
+proc outside_macros {x y dx dy} {
+    set boxes [macro_boxes]
     set core [[ord::get_db_block] getCoreArea]
     set core [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 
-    # nearest edge of the margin, up to four macros deep
     set px $x
     set py $y
     for {set tries 0} {$tries < 4} {incr tries} {
-        set inside ""
+        set found ""
         foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
-                set inside $box
+            if {[inside $px $py [lindex $box 1]]} {
+                set found $box
                 break
             }
         }
-        if {$inside eq ""} {
+        if {$found eq ""} {
             return [list $px $py]
         }
-        lassign $inside x0 y0 x1 y1
-        lassign $core cx0 cy0 cx1 cy1
+        lassign $found outline margin
+        if {[inside $px $py $outline]} {
+            break
+        }
+        lassign $margin x0 y0 x1 y1
         set exits {}
         foreach {ex ey} [list $px [expr {$y1 + 0.5}] $px [expr {$y0 - 0.5}] [expr {$x0 - 0.5}] $py [expr {$x1 + 0.5}] $py] {
-            if {$ex > $cx0 && $ex < $cx1 && $ey > $cy0 && $ey < $cy1} {
+            if {[inside $ex $ey $core]} {
                 lappend exits [list [expr {abs($ex - $px) + abs($ey - $py)}] $ex $ey]
             }
         }
@@ -293,21 +307,19 @@ proc outside_macros {x y dx dy} {
         lassign [lindex [lsort -real -index 0 $exits] 0] distance px py
     }
 
-    # first clear point on the way to the driver
     set length [expr {abs($dx - $x) + abs($dy - $y)}]
     set steps [expr {max(1, int($length / 5.0))}]
     for {set step 0} {$step <= $steps} {incr step} {
         set px [expr {$x + ($dx - $x) * $step / double($steps)}]
         set py [expr {$y + ($dy - $y) * $step / double($steps)}]
-        set inside 0
+        set clear 1
         foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
-                set inside 1
+            if {[inside $px $py [lindex $box 1]]} {
+                set clear 0
                 break
             }
         }
-        if {!$inside} {
+        if {$clear} {
             return [list $px $py]
         }
     }
@@ -315,60 +327,60 @@ proc outside_macros {x y dx dy} {
 }
 
 # The point at the given fraction of the shortest way from (dx, dy) to
-# (lx, ly) round the macro that the straight line between them crosses
-# first, 12 um clear of it; empty if the line crosses none.
+# (lx, ly) round the first macro that the straight line between them
+# enters, along its margin; empty if the line enters none. A macro whose
+# margin holds either end, such as the partition that drives the net, is
+# not counted. In t21 buffers
+# for FS3's read data, whose loads stand in the channel beyond FS2, were
+# placed on FS2's near side, and their nets ran round FS2 at up to 1.1 pF.
 proc round_macro {dx dy lx ly {fraction 0.5}} {
-    set best ""
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
+    set boxes {}
+    foreach box [macro_boxes] {
+        if {![inside $dx $dy [lindex $box 1]] && ![inside $lx $ly [lindex $box 1]]} {
+            lappend boxes $box
         }
-        set box [$inst getBBox]
-        set x0 [expr {[um [$box xMin]] - 12.0}]
-        set y0 [expr {[um [$box yMin]] - 12.0}]
-        set x1 [expr {[um [$box xMax]] + 12.0}]
-        set y1 [expr {[um [$box yMax]] + 12.0}]
-        set crosses 0
-        for {set step 1} {$step < 100} {incr step} {
-            set px [expr {$dx + ($lx - $dx) * $step / 100.0}]
-            set py [expr {$dy + ($ly - $dy) * $step / 100.0}]
-            if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
-                set crosses 1
+    }
+    set crossed ""
+    for {set step 1} {$step < 200 && $crossed eq ""} {incr step} {
+        set px [expr {$dx + ($lx - $dx) * $step / 200.0}]
+        set py [expr {$dy + ($ly - $dy) * $step / 200.0}]
+        foreach box $boxes {
+            if {[inside $px $py [lindex $box 0]]} {
+                set crossed [lindex $box 1]
                 break
             }
         }
-        if {!$crosses} {
-            continue
-        }
-        # round the bottom, top, left or right side: the corner pair of that
-        # side, and the way's length through them
-        foreach {ax ay bx by} [list $x0 $y0 $x1 $y0  $x0 $y1 $x1 $y1  $x0 $y0 $x0 $y1  $x1 $y0 $x1 $y1] {
-            if {abs($dx - $ax) + abs($dy - $ay) > abs($dx - $bx) + abs($dy - $by)} {
-                lassign [list $bx $by $ax $ay] ax ay bx by
-            }
-            set legs [list [expr {abs($dx - $ax) + abs($dy - $ay)}] [expr {abs($bx - $ax) + abs($by - $ay)}] \
-                           [expr {abs($lx - $bx) + abs($ly - $by)}]]
-            set length [expr [join $legs +]]
-            if {$best eq "" || $length < [lindex $best 0]} {
-                set best [list $length $ax $ay $bx $by $legs]
-            }
-        }
-        break
     }
-    if {$best eq ""} {
+    if {$crossed eq ""} {
         return [list "" ""]
+    }
+    lassign $crossed x0 y0 x1 y1
+
+    # round the bottom, top, left or right side: the corner pair of that
+    # side, and the way's length through them
+    set best ""
+    foreach {ax ay bx by} [list $x0 $y0 $x1 $y0  $x0 $y1 $x1 $y1  $x0 $y0 $x0 $y1  $x1 $y0 $x1 $y1] {
+        if {abs($dx - $ax) + abs($dy - $ay) > abs($dx - $bx) + abs($dy - $by)} {
+            lassign [list $bx $by $ax $ay] ax ay bx by
+        }
+        set legs [list [expr {abs($dx - $ax) + abs($dy - $ay)}] [expr {abs($bx - $ax) + abs($by - $ay)}] \
+                       [expr {abs($lx - $bx) + abs($ly - $by)}]]
+        set length [expr [join $legs +]]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $ax $ay $bx $by $legs]
+        }
     }
     lassign $best length ax ay bx by legs
     lassign $legs first middle last
-    set half [expr {$length * $fraction}]
-    if {$half <= $first} {
-        set t [expr {$first > 0 ? $half / $first : 0.0}]
+    set along [expr {$length * $fraction}]
+    if {$along <= $first} {
+        set t [expr {$first > 0 ? $along / $first : 0.0}]
         return [list [expr {$dx + ($ax - $dx) * $t}] [expr {$dy + ($ay - $dy) * $t}]]
-    } elseif {$half <= $first + $middle} {
-        set t [expr {$middle > 0 ? ($half - $first) / $middle : 0.0}]
+    } elseif {$along <= $first + $middle} {
+        set t [expr {$middle > 0 ? ($along - $first) / $middle : 0.0}]
         return [list [expr {$ax + ($bx - $ax) * $t}] [expr {$ay + ($by - $ay) * $t}]]
     }
-    set t [expr {$last > 0 ? ($half - $first - $middle) / $last : 0.0}]
+    set t [expr {$last > 0 ? ($along - $first - $middle) / $last : 0.0}]
     return [list [expr {$bx + ($lx - $bx) * $t}] [expr {$by + ($ly - $by) * $t}]]
 }
 
@@ -402,13 +414,13 @@ proc split_capacitance_misses {limit} {
             if {[[$load getMaster] getName] eq "sg13g2_antennanp"} {
                 continue
             }
-            lassign [$load getLocation] x y
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
             lappend loads [list $pin [um $x] [um $y]]
         }
         if {![llength $loads]} {
             continue
         }
-        lassign [$inst getLocation] driver_x driver_y
+        lassign [$iterm getAvgXY] found driver_x driver_y
         if {[llength $loads] == 1} {
             set groups [list $loads]
         } else {
@@ -426,30 +438,26 @@ proc split_capacitance_misses {limit} {
             set pins [lmap load $group {lindex $load 0}]
             set gx [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
             set gy [expr "([join [lmap load $group {lindex $load 2}] +]) / double([llength $group])"]
-            # A long net in the crowded band above the partitions reads up
-            # to 0.46 fF/um with its coupling (t19: 0.33 pF on 724 um), so
-            # one buffer halfway left nets over the limit for the next
-            # round, three rounds in a row. The way to the group is cut into
-            # segments of at most 0.18 pF of the group's share of the net
-            # and at most 450 um, with a buffer at each cut.
+            # One buffer halfway left long nets over the limit for the next
+            # round, three rounds in a row in t19 (0.33 pF on 1450 um in
+            # the band, two thirds of it coupling). The way to the group is
+            # cut into segments of at most 0.18 pF of the group's share of
+            # the net and at most 450 um, with a buffer at each cut.
             set share [expr {$cap / [llength $groups]}]
             set length [expr {abs($gx - $dx) + abs($gy - $dy)}]
             set segments [expr {max(2, int(ceil($share / 0.18)), int(ceil($length / 450.0)))}]
             set points {}
             for {set cut $segments} {[incr cut -1] >= 1} {} {
                 set fraction [expr {$cut / double($segments)}]
-                lassign [outside_macros [expr {$dx + ($gx - $dx) * $fraction}] [expr {$dy + ($gy - $dy) * $fraction}] \
-                    $dx $dy] x y
-                # Where that lands beside the driver, the wire runs round a
-                # macro between driver and loads: the buffer goes at the
-                # same fraction of the shortest way round it. (t20's second
-                # round left FS3's read data over 300 fF where the way to
-                # the capture registers beyond FS2 ran round FS2, and every
-                # cut on the straight line fell on FS2.)
-                if {abs($x - $dx) + abs($y - $dy) < 30.0} {
-                    lassign [round_macro $dx $dy $gx $gy $fraction] x y
+                # Where the straight line enters a macro, the wire runs round
+                # it, and the cut goes at the same fraction of the way round.
+                lassign [round_macro $dx $dy $gx $gy $fraction] x y
+                if {$x eq ""} {
+                    set x [expr {$dx + ($gx - $dx) * $fraction}]
+                    set y [expr {$dy + ($gy - $dy) * $fraction}]
                 }
-                if {$x eq "" || abs($x - $dx) + abs($y - $dy) < 30.0} {
+                lassign [outside_macros $x $y $dx $dy] x y
+                if {abs($x - $dx) + abs($y - $dy) < 30.0} {
                     continue
                 }
                 # none within 30 um of the one nearer the loads
