@@ -106,6 +106,10 @@ proc eco_misses {} {
     if {$fanouts > 0} {
         lappend misses "$fanouts fanout"
     }
+    set sram_loads [llength [sram_output_misses 0.98]]
+    if {$sram_loads > 0} {
+        lappend misses "$sram_loads SRAM output load"
+    }
     set clock_pins 0
     foreach pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] > 0.150} {
@@ -328,15 +332,17 @@ proc outside_macros {x y dx dy} {
 
 # The point at the given fraction of the shortest way from (dx, dy) to
 # (lx, ly) round the first macro that the straight line between them
-# enters, along its margin; empty if the line enters none. A macro whose
-# margin holds either end, such as the partition that drives the net, is
+# enters, along its margin; empty if the line enters none. A macro with
+# either end on its outline, such as the partition that drives the net, is
 # not counted. In t21 buffers
 # for FS3's read data, whose loads stand in the channel beyond FS2, were
 # placed on FS2's near side, and their nets ran round FS2 at up to 1.1 pF.
 proc round_macro {dx dy lx ly {fraction 0.5}} {
     set boxes {}
     foreach box [macro_boxes] {
-        if {![inside $dx $dy [lindex $box 1]] && ![inside $lx $ly [lindex $box 1]]} {
+        lassign [lindex $box 0] x0 y0 x1 y1
+        set touch [list [expr {$x0 - 1.0}] [expr {$y0 - 1.0}] [expr {$x1 + 1.0}] [expr {$y1 + 1.0}]]
+        if {![inside $dx $dy $touch] && ![inside $lx $ly $touch]} {
             lappend boxes $box
         }
     }
@@ -384,6 +390,59 @@ proc round_macro {dx dy lx ly {fraction 0.5}} {
     return [list [expr {$bx + ($lx - $bx) * $t}] [expr {$by + ($ly - $by) * $t}]]
 }
 
+# SRAM outputs loaded over the given share of their Liberty limit (64 fF)
+# at the slow corner, as report lines of the capacitance check. The func SDC's design
+# limit takes the place of the pins' own limits there, so only the shift
+# mode, which sets none, showed FS3's A_DOUT[42] at 64.3 fF in t21.
+proc sram_output_misses {share} {
+    set lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+            # report_net writes past with_output_to_variable
+            sta::redirect_string_begin
+            report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects [get_pins $pin]]]
+            set report [sta::redirect_string_end]
+            if {![regexp {Total capacitance:\s+[0-9.]+-([0-9.]+)} $report -> cap]
+                && ![regexp {Total capacitance:\s+([0-9.]+)} $report -> cap]} {
+                error "sram_output_misses: no total capacitance for $pin"
+            }
+            if {$cap > $share * 0.064} {
+                lappend lines [format "%s 0.064 %.4f -%.4f (VIOLATED)" $pin $cap [expr {abs($cap - 0.064)}]]
+            }
+        }
+    }
+    return $lines
+}
+
+# Drivers of pins over their slew limit, as report lines of the capacitance
+# check: repair adds no buffer on extracted wires, and t21 left FS2's
+# A_DIN[10] at 0.599 ns (limit 0.595) on a net routed round FS2.
+proc slew_misses {limit} {
+    unset_case_analysis [get_ports scan_mode]
+    with_output_to_variable report {
+        report_check_types -max_slew -violators
+    }
+    set_case_analysis 0 [get_ports scan_mode]
+    set lines {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            lappend lines [format "%s %.3f %.3f -0.001 (VIOLATED)" [get_full_name $driver] $limit $limit]
+        }
+    }
+    return $lines
+}
+
 proc split_capacitance_misses {limit} {
     set block [ord::get_db_block]
     set clocks [clock_nets]
@@ -394,7 +453,9 @@ proc split_capacitance_misses {limit} {
     }
     set_case_analysis 0 [get_ports scan_mode]
     set_max_capacitance 0.300 [current_design]
+    set report [join [concat [split $report "\n"] [sram_output_misses 0.95] [slew_misses $limit]] "\n"]
     set split 0
+    set done {}
     foreach line [split $report "\n"] {
         if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name term cap]} {
             continue
@@ -404,9 +465,11 @@ proc split_capacitance_misses {limit} {
             set inst [$block findInst [regsub -all {(\[|\])} $name {\\\1}]]
         }
         if {$inst eq "NULL" || [[$inst getMaster] getName] eq "brx_carrier"
-            || [set iterm [$inst findITerm $term]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+            || [set iterm [$inst findITerm $term]] eq "NULL" || [$iterm getNet] eq "NULL"
+            || [dict exists $done [[$iterm getNet] getName]]} {
             continue
         }
+        dict set done [[$iterm getNet] getName] 1
         set cell [expr {[dict exists $clocks [[$iterm getNet] getName]] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
         set loads {}
         foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/$term]] -filter "direction == input"] {
@@ -434,6 +497,42 @@ proc split_capacitance_misses {limit} {
         }
         set dx [um $driver_x]
         set dy [um $driver_y]
+
+        # A clock net's second half gets a copy of its driver, fed from the
+        # same net, so that both halves keep their stage count. Buffers in
+        # series on a cfg_clk leaf in t21 put three port registers 0.71 ns
+        # after the mean (limit 0.6).
+        set input [$inst findITerm A]
+        if {[dict exists $clocks [[$iterm getNet] getName]] && [llength $groups] == 2
+            && $input ne "NULL" && [$input getNet] ne "NULL" && $term eq "X"} {
+            set number 0
+            while {[$block findInst cap_split_clone_$number] ne "NULL"} {
+                incr number
+            }
+            set clone [odb::dbInst_create $block [$inst getMaster] cap_split_clone_$number]
+            [$clone findITerm A] connect [$input getNet]
+            set net [odb::dbNet_create $block cap_split_clone_net_$number]
+            $net setSigType CLOCK
+            [$clone findITerm X] connect $net
+            set group [lindex $groups 1]
+            foreach load $group {
+                set load_iterm [sta::sta_to_db_pin [lindex $load 0]]
+                $load_iterm disconnect
+                $load_iterm connect $net
+            }
+            set gx [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
+            set gy [expr "([join [lmap load $group {lindex $load 2}] +]) / double([llength $group])"]
+            set length [expr {max(1.0, abs($gx - $dx) + abs($gy - $dy))}]
+            set step [expr {min(20.0, $length / 2.0) / $length}]
+            lassign [outside_macros [expr {$dx + ($gx - $dx) * $step}] [expr {$dy + ($gy - $dy) * $step}] $dx $dy] x y
+            set units [$block getDbUnitsPerMicron]
+            $clone setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+            $clone setPlacementStatus PLACED
+            puts "net of $name/$term at [format %.3f $cap] pF, over [format %.3f $limit] pF: clock net, [llength $group] of [llength $loads] loads moved to cap_split_clone_$number"
+            incr split
+            continue
+        }
+
         foreach group $groups {
             set pins [lmap load $group {lindex $load 0}]
             set gx [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
