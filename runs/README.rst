@@ -242,11 +242,38 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 4 gcells
      - not run (routing check passes)
      - 589k um2, die 6426.2 x 1285.2 um
+   * - t20
+     - ``brx``, t18's route stage; ECO at sign-off's corner RC, nets cut into segments
+     - ECO stage (four rounds), no GDS
+     - +0.087
+     - 0
+     - +0.101
+     - 4 gcells
+     - not run
+     - not reported
+   * - t21
+     - ``brx``, t18's route stage; ECO cuts round the first macro on the way, from pin positions
+     - GDS, sign-off so_brx_t21full (every check)
+     - +0.132
+     - 0
+     - +0.100
+     - 4 gcells
+     - 0 (drc passes)
+     - 593k um2, die 6426.2 x 1285.2 um
+   * - t22
+     - ``brx``, t18's route stage; ECO clones clock drivers, splits SRAM loads and slew misses
+     - GDS, sign-off so_brx_t22 (no drc, no function group)
+     - +0.150
+     - 0
+     - +0.100
+     - 4 gcells
+     - not run (routing check passes)
+     - 595k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
-``top_closure.rst`` (t11 to t19).
+``top_closure.rst`` (t11 to t19) and ``top_eco.rst`` (t20 to t22).
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

@@ -370,3 +370,61 @@ At fast the lanes' insertion is 0.554 to 0.556 ns with a late spread of
 0.019 to 0.024 ns. The TopMetal2, floorplan and bad-input parts of ``make
 handoff`` ran in the same call; their results are in the build folder and
 were not read for this record.
+
+Run t21
+-------
+
+``make -k handoff HANDOFF_FLOW= TOP_SIGNOFF=build/so_brx_t21
+HANDOFF=build/handoff_t21 HANDOFF_THREADS=2`` timed both levels flat on
+t21's sign-off netlist and SPEF (so_brx_t21) with c8's, and every part of
+the target passed, the bad-input cases included:
+
+::
+
+   func  slow  setup WNS  0.132 ns, hold WNS 0.187 ns   flat_timing: pass
+   func  fast  setup WNS  3.388 ns, hold WNS 0.050 ns   flat_timing: pass
+   shift slow  setup WNS  9.704 ns, hold WNS 0.187 ns   flat_timing: pass
+   shift fast  setup WNS 12.707 ns, hold WNS 0.050 ns   flat_timing: pass
+
+Flat hold at fast is 0.050 ns where sign-off, which times the partitions
+by their Liberty views, reads 0.100 ns. The carrier resets take 1.31 to
+1.74 ns of their 20 ns in shift mode at slow (top 0.25 to 0.58 ns against
+16, partition 1.05 to 1.21 ns against 4). Clock report, slow corner
+(func):
+
+::
+
+   core_clk sinks           count  late min  late max      skew     limit
+   block                    17435     3.868     4.658     0.790       0.8
+   u_carrier0                3157     4.138     4.591     0.453       0.5
+   lane     flops  insertion  early min late spread early spread   limit
+   rx_clk0     17      1.327      1.186       0.080       0.061     0.6
+   rx_clk3     17      1.329      1.188       0.082       0.063     0.6
+
+At fast the block's core_clk skew is 0.356 ns, and the lanes' insertion
+0.554 to 0.556 ns with a late spread of 0.019 to 0.024 ns. The block skew
+at slow leaves 10 ps to the 0.8 ns limit. The TopMetal2 check found no
+shape on that layer in either GDS, and the routed partition meets its
+floorplan targets.
+
+Release package from t21
+------------------------
+
+The top's views were written from t21's final database at sign-off's
+corner RC (``flow/top/views.tcl``, one OpenROAD session a corner), and
+``make release HANDOFF_FLOW= HANDOFF=build/handoff_t21
+TOP_SIGNOFF=build/so_brx_t21full`` gathered the package of 27 files. Each
+view session's own timing on its SPEF equals sign-off's figures:
+
+::
+
+   slow  *C_UNIT 1.12 PF   worst slack max 0.132   worst slack min 0.285
+   typ   *C_UNIT 1 PF      worst slack max 2.579   worst slack min 0.165
+   fast  *C_UNIT 0.88 PF   worst slack max 3.422   worst slack min 0.100
+
+Its MANIFEST is committed as ``release_brx-1.0_t21.MANIFEST``. It records
+the partition as SIGNOFF PASS and the top as SIGNOFF FAIL on the packaged
+databases. The top's verdict is FAIL rather than OPEN only because no
+signoff.csv row is recorded for a run that does not pass. The package was
+gathered from a checkout of ``abcf567`` whose pending rows were t21's, as
+the MANIFEST says, and t21's ECO itself ran at ``820a480``.

@@ -119,3 +119,92 @@ lines as printed, notes left out:
    PASS  levels       1 of 1 items passed, 0 s
    figures: synth_cells=17570 die_area_um2=8.259e+06 core_area_um2=8.0878e+06 cell_area_um2=5.8894e+05 wire_length_um=3.9252e+06 power_mw=126.13 period_ns=8.5106 setup_slack_ns=-0.56088 hold_slack_ns=-0.057307 timed_endpoints=22671 exceptions=22 excepted_endpoints=317 max_delays_ns=94.511
    SIGNOFF FAIL brx (not signed off): 19 passed; failed: antenna; open: slack, electrical; not applicable: frozen; not run: lock, design, bench, coverage, mutants, gatesim, drc, rebuilt, goals, faults, record
+
+Run t21 (so_brx_t21full, every check)
+-------------------------------------
+
+``signoff run signoff/brx.toml -j 7 --out build/so_brx_t21full`` on t21's GDS and
+database, with the pending rows of t21. Excerpt of the summary (long item
+lines cut at 200 characters):
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 5 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  equiv        6 of 6 items passed, 39 s
+   PASS  placement    3 of 3 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 136 s
+   PASS  antenna      1 of 1 items passed, 211 s
+   PASS  crossings    7 of 7 items passed, 216 s
+   PASS  bench        20 of 20 items passed, 301 s
+   PASS  parasitics   3 of 3 items passed, 302 s
+   OPEN  electrical   14 of 19 items passed, 304 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_frame_store.bank_slice[2].u_sram.u_macro/A_DIN[10] 0.5993 ns (at most 0.5952) [open: run t21: 3 pins over 300 fF at slow (worst wire13809/X
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst wire13809/X 355.1 fF (at most 300), wire16019/X 313.6 fF (at most 300) [open: run t21: 3 pins over 300 fF at slow (worst wire13809/X 3
+           fail capacitance/func/typ_1p20V_25C: 1 pins over; worst wire13809/X 317.5 fF (at most 300) [open: run t21: 3 pins over 300 fF at slow (worst wire13809/X 355.1 fF, FS3's read data to capture re
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_frame_store.bank_slice[2].u_sram.u_macro/A_DIN[10] 0.5993 ns (at most 0.5952) [open: run t21: 3 pins over 300 fF at slow (worst wire13809/
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_frame_store.bank_slice[3].u_sram.u_macro/A_DOUT[42] 64.29 fF (at most 64) [open: run t21: 3 pins over 300 fF at slow (worst wire138
+   PASS  slack        39 of 39 items passed, 306 s
+   PASS  corners      12 of 12 items passed, 308 s
+   OPEN  clocks       12 of 13 items passed, 447 s
+           fail port_skew/func/slow_1p08V_125C/cfg_clk: 0.70904 ns (at most 0.6), u_cfg_port.xfer_wdata[21]$_DFFE_PP_/CLK at 3.689, mean 2.98; 3 of 82 port registers over [open: run t21: cfg_clk port reg
+   PASS  constrained  19 of 19 items passed, 448 s
+   PASS  exceptions   3 of 3 items passed, 454 s
+   PASS  sdc          25 of 25 items passed, 480 s
+   PASS  coverage     3 of 3 items passed, 491 s
+   PASS  routing      6 of 6 items passed, 494 s
+   PASS  rtl          6 of 6 items passed, 511 s
+   PASS  macros       11 of 11 items passed, 511 s
+   PASS  power        8 of 8 items passed, 651 s
+   PASS  ir           2 of 2 items passed, 771 s
+   PASS  lvs          11 of 11 items passed, 776 s
+   PASS  gatesim      24 of 24 items passed, 779 s
+   PASS  mutants      2 of 2 items passed, 1184 s
+   PASS  drc          3 of 3 items passed, 4536 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for brx: run once with --record, and commit it
+   SIGNOFF FAIL brx (not signed off): 28 passed; failed: record; open: clocks, electrical; not applicable: frozen, rebuilt, faults
+
+Run t22 (so_brx_t22, every check but drc and the function group)
+-----------------------------------------------------------------
+
+``signoff run signoff/brx.toml --only logic,timing,layout,lvs,levels,size -j 12
+--out build/so_brx_t22``, with t21's pending rows. Excerpt (long item lines cut
+at 200 characters):
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  placement    3 of 3 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  antenna      1 of 1 items passed, 36 s
+   PASS  equiv        6 of 6 items passed, 37 s
+   PASS  crossings    7 of 7 items passed, 44 s
+   PASS  grid         7 of 7 items passed, 49 s
+   PASS  parasitics   3 of 3 items passed, 108 s
+   OPEN  electrical   17 of 19 items passed, 110 s
+           fail capacitance/func/slow_1p08V_125C: 4 pins over; worst partition_out_buffer_017088/X 319.9 fF (at most 300), place13304/X 316.4 fF (at most 300) [open: run t21: 3 pins over 300 fF at slow (
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_frame_store.bank_slice[3].u_sram.u_macro/A_DOUT[42] 64.27 fF (at most 64) [open: run t21: 3 pins over 300 fF at slow (worst wire138
+   PASS  slack        39 of 39 items passed, 110 s
+   PASS  corners      12 of 12 items passed, 114 s
+   PASS  macros       11 of 11 items passed, 123 s
+   PASS  rtl          6 of 6 items passed, 129 s
+   FAIL  clocks       13 of 14 items passed, 178 s
+           fail pending/*: nothing fails under the pending row brx:clocks: remove the row
+   PASS  constrained  19 of 19 items passed, 178 s
+   PASS  exceptions   3 of 3 items passed, 178 s
+   PASS  sdc          25 of 25 items passed, 178 s
+   PASS  power        8 of 8 items passed, 370 s
+   PASS  routing      6 of 6 items passed, 383 s
+   PASS  ir           2 of 2 items passed, 448 s
+   PASS  lvs          11 of 11 items passed, 650 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL brx (not signed off): 20 passed; failed: clocks; open: electrical; not applicable: frozen; not run: lock, design, bench, coverage, mutants, gatesim, drc, rebuilt, goals, faults, record

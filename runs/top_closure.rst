@@ -342,3 +342,6 @@ passed on t18's placement database, which t19 shares. The drc check and
 the function group were not run on t19; on t18 the function group passed
 (bench 20 of 20, gatesim 24 of 24, coverage, mutants) and drc found only
 the eleven minimum-area markers on the open trunk nets.
+
+The ECO changes that these runs point to were made in t20 to t22, whose
+record is ``top_eco.rst``.
