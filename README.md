@@ -106,12 +106,12 @@ old one, and the bench passes unchanged.
   partitions. Sign-off's antenna check passes. Diodes beside the partitions'
   inputs before global routing are the fix, and not yet made.
 * The partition's timing views are written on nominal wires at every
-  corner. The top's views carry sign-off's corner scaling since this
-  revision, but have not been written from a signed-off top.
+  corner. The top's views carry sign-off's corner scaling, and were
+  written from t21, which is not signed off.
 * `make handoff` on t21 (`runs/handoff.rst`) passes flat setup and hold in
-  both modes at both corners. `make scan-sim` passed on t21's final
-  database (the top's four chains, by `scripts/scan_sim.sh` on
-  `final.odb`), and `make x-check` runs in CI.
+  both modes at both corners. The scan shift of the top's four chains
+  (`scripts/scan_sim.sh brx` on t21's `final.odb`, where `make scan-sim`
+  reads the placed database) passes, and `make x-check` runs in CI.
 * Four gcells over FS2 have no horizontal track left, and the global
   router's incremental pass after repair routes four of FS3's nets through
   them. A fresh global route moves FS3's nets round the macro and breaks
