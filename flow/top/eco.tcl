@@ -274,8 +274,9 @@ proc inside {x y box} {
 # A point for a buffer near (x, y) and clear of the margins. A point in a
 # margin but outside the macro moves to the margin's nearest edge: in t20
 # every point on a band net lay within 12 um of the partitions' top edge,
-# so such nets got no buffer. A point inside a macro moves towards the
-# driver at (dx, dy) until it is clear.
+# so such nets got no buffer. A point inside a macro leaves by the
+# macro's nearest side when that is within 60 um, and otherwise moves
+# towards the driver at (dx, dy) until it is clear.
 proc outside_macros {x y dx dy} {
     set boxes [macro_boxes]
     set core [[ord::get_db_block] getCoreArea]
@@ -295,9 +296,6 @@ proc outside_macros {x y dx dy} {
             return [list $px $py]
         }
         lassign $found outline margin
-        if {[inside $px $py $outline]} {
-            break
-        }
         lassign $margin x0 y0 x1 y1
         set exits {}
         foreach {ex ey} [list $px [expr {$y1 + 0.5}] $px [expr {$y0 - 0.5}] [expr {$x0 - 0.5}] $py [expr {$x1 + 0.5}] $py] {
@@ -308,7 +306,15 @@ proc outside_macros {x y dx dy} {
         if {![llength $exits]} {
             break
         }
-        lassign [lindex [lsort -real -index 0 $exits] 0] distance px py
+        lassign [lindex [lsort -real -index 0 $exits] 0] distance ex ey
+        # A point inside a macro leaves by its nearest side only when that
+        # side is near: t22's cut for FS3's A_DOUT[42], whose wire runs along
+        # FS3's edge, lay 1 um inside FS3 and fell back to the driver.
+        if {[inside $px $py $outline] && $distance > 60.0} {
+            break
+        }
+        set px $ex
+        set py $ey
     }
 
     set length [expr {abs($dx - $x) + abs($dy - $y)}]
@@ -472,12 +478,14 @@ proc split_capacitance_misses {limit} {
         dict set done [[$iterm getNet] getName] 1
         set cell [expr {[dict exists $clocks [[$iterm getNet] getName]] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
         set loads {}
+        set diodes {}
         foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/$term]] -filter "direction == input"] {
             set load [odb_inst [get_full_name [get_cells -of_objects $pin]]]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
             if {[[$load getMaster] getName] eq "sg13g2_antennanp"} {
+                lappend diodes [list $pin [um $x] [um $y]]
                 continue
             }
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
             lappend loads [list $pin [um $x] [um $y]]
         }
         if {![llength $loads]} {
@@ -498,6 +506,31 @@ proc split_capacitance_misses {limit} {
         set dx [um $driver_x]
         set dy [um $driver_y]
 
+        # Each antenna diode goes with the group of the load nearest to it,
+        # which is the gate that it was placed beside. Left on the driver's
+        # net, a diode kept the whole way to its old place: t22's last four
+        # nets over 300 fF each ran over 1000 um to diodes alone, and 52
+        # diodes stood over 50 um from every pin of their nets.
+        set group_diodes [lrepeat [llength $groups] {}]
+        foreach diode $diodes {
+            lassign $diode pin x y
+            set nearest ""
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                foreach load [lindex $groups $index] {
+                    set distance [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $index]
+                    }
+                }
+            }
+            # a diode beside the driver stays on the driver's net
+            if {abs($dx - $x) + abs($dy - $y) < [lindex $nearest 0]} {
+                continue
+            }
+            set index [lindex $nearest 1]
+            lset group_diodes $index [concat [lindex $group_diodes $index] [list $pin]]
+        }
+
         # A clock net's second half gets a copy of its driver, fed from the
         # same net, so that both halves keep their stage count. Buffers in
         # series on a cfg_clk leaf in t21 put three port registers 0.71 ns
@@ -515,8 +548,8 @@ proc split_capacitance_misses {limit} {
             $net setSigType CLOCK
             [$clone findITerm X] connect $net
             set group [lindex $groups 1]
-            foreach load $group {
-                set load_iterm [sta::sta_to_db_pin [lindex $load 0]]
+            foreach pin [concat [lmap load $group {lindex $load 0}] [lindex $group_diodes 1]] {
+                set load_iterm [sta::sta_to_db_pin $pin]
                 $load_iterm disconnect
                 $load_iterm connect $net
             }
@@ -533,8 +566,9 @@ proc split_capacitance_misses {limit} {
             continue
         }
 
-        foreach group $groups {
-            set pins [lmap load $group {lindex $load 0}]
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            set pins [concat [lmap load $group {lindex $load 0}] [lindex $group_diodes $index]]
             set gx [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
             set gy [expr "([join [lmap load $group {lindex $load 2}] +]) / double([llength $group])"]
             # One buffer halfway left long nets over the limit for the next
@@ -587,6 +621,82 @@ proc split_capacitance_misses {limit} {
         incr split
     }
     puts "nets over [format %.3f $limit] pF: $split split"
+}
+
+# Antenna diodes over 50 um from every other pin of their nets. A diode is
+# placed beside the gate that it guards; where a split or a repair has moved
+# that gate behind a buffer, the diode goes to the net, among those that the
+# same signal reaches through buffers, whose nearest input stands closest to
+# it. Diodes on the clock trunks stand along their wires by design and are
+# left alone. Returns the diodes moved and those left.
+proc reattach_stranded_diodes {} {
+    set clocks [clock_nets]
+    set moved 0
+    set left 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+            continue
+        }
+        set diode [$inst findITerm A]
+        set net [$diode getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] || [dict exists $clocks [$net getName]]} {
+            continue
+        }
+        lassign [$diode getAvgXY] found x y
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $diode || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found ox oy
+            set distance [expr {(abs($ox - $x) + abs($oy - $y)) / 1000.0}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest ne "" && $nearest <= 50.0} {
+            continue
+        }
+        # the nets behind the buffers that this net feeds, six levels deep
+        set best ""
+        set pending [list $net]
+        set seen {}
+        for {set level 0} {$level < 6 && [llength $pending]} {incr level} {
+            set next {}
+            foreach other $pending {
+                if {[dict exists $seen [$other getName]]} {
+                    continue
+                }
+                dict set seen [$other getName] 1
+                foreach iterm [$other getITerms] {
+                    if {[$iterm getIoType] ne "INPUT"
+                        || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                        continue
+                    }
+                    lassign [$iterm getAvgXY] found ox oy
+                    set distance [expr {(abs($ox - $x) + abs($oy - $y)) / 1000.0}]
+                    if {$other ne $net && ($best eq "" || $distance < [lindex $best 0])} {
+                        set best [list $distance $other]
+                    }
+                    if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+                        set output [[$iterm getInst] findITerm X]
+                        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set pending $next
+        }
+        if {$best ne "" && ($nearest eq "" || [lindex $best 0] < $nearest)} {
+            $diode disconnect
+            $diode connect [lindex $best 1]
+            incr moved
+        } else {
+            incr left
+        }
+    }
+    return [list $moved $left]
 }
 
 # Nets driven by a partition's output over the capacitance limit (270 fF
@@ -691,6 +801,8 @@ while {[llength $misses] && $rounds < $::eco_rounds} {
     }
 
     global_route -start_incremental
+    lassign [reattach_stranded_diodes] moved left
+    puts "antenna diodes over 50 um from their nets' pins: $moved moved to a net of the same signal, $left left"
     if {$split} {
         buffer_partition_outputs 0.270
     }
