@@ -19,9 +19,11 @@ scan-sim-carrier: $(if $(SCAN_SIM_FLOW),carrier-place)
 	    > $(OWN_CHECKS)/scan_carrier_bad.log 2>&1
 	grep -q '^chain 0: FAIL.*comes back after' $(OWN_CHECKS)/scan_carrier/netlist_bad.sim.log
 
-scan-sim-top: $(if $(SCAN_SIM_FLOW),top-place)
-	scripts/scan_sim.sh brx $(BUILD)/brx/place.odb $(OWN_CHECKS)/scan_top
-	! scripts/scan_sim.sh brx $(BUILD)/brx/place.odb $(OWN_CHECKS)/scan_top bad \
+# The top's chains shift on its final database, where the route stage and
+# the ECO have added buffers on the scan paths.
+scan-sim-top: $(if $(SCAN_SIM_FLOW),top-gds)
+	scripts/scan_sim.sh brx $(BUILD)/brx/final.odb $(OWN_CHECKS)/scan_top
+	! scripts/scan_sim.sh brx $(BUILD)/brx/final.odb $(OWN_CHECKS)/scan_top bad \
 	    > $(OWN_CHECKS)/scan_top_bad.log 2>&1
 	grep -q '^chain 16: FAIL.*comes back after' $(OWN_CHECKS)/scan_top/netlist_bad.sim.log
 

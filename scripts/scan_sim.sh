@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift simulation of one level's own chains, from its placed database
+# Scan shift simulation of one level's own chains, from a placed or routed database
 #
 # usage: scripts/scan_sim.sh brx_carrier|brx DATABASE OUTPUT [bad]
 set -euo pipefail
