@@ -114,6 +114,24 @@ they do not carry sign-off's scaling. Its LEF leaves TopMetal1 open, since
 the partition uses that layer only for its supply straps, which the top
 continues to its north edge.
 
+Written again in a scratch folder with sign-off's scaling, the partition's
+views differ from the delivered ones by up to 75 ps in clock-to-output and
+28 ps in setup and hold at slow (``reg_rdata[5]``, ``reg_addr[7]``), where
+the delivered view is the faster one, and by up to 32 ps at fast, where it
+is the slower one. The top's timing on the partition's Liberty agrees with
+flat timing on sign-off's own SPEF of both levels as follows (run t24):
+
+==================  ==========================  ===========================
+figure              top, partition by Liberty   flat, both levels' SPEF
+==================  ==========================  ===========================
+setup, func, slow   +0.044 ns                   +0.044 ns
+hold, func, fast    +0.071 ns                   +0.050 ns
+==================  ==========================  ===========================
+
+The worst setup path lies in the top alone. Flat hold at fast is 21 ps
+tighter than the top's sign-off reads through the partition's views, so
+an integrator who times the chip with the views should keep that margin.
+
 The per-lane skew report of the hand-off is the lane table of
 ``make handoff`` (``build/handoff/flat/func_CORNER/lanes.rpt``): for each
 carrier, the spread of data arrival minus clock arrival over its 17

@@ -269,11 +269,29 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 4 gcells
      - not run (routing check passes)
      - 595k um2, die 6426.2 x 1285.2 um
+   * - t23
+     - ``brx``, t18's route stage; ECO moves antenna diodes with their loads
+     - GDS, sign-off so_brx_t23full and a second run, both stopped in drc; ``make handoff`` fails the block's core_clk skew (1.002 ns)
+     - +0.135 (ECO)
+     - 0
+     - +0.100 (ECO)
+     - 4 gcells
+     - not finished
+     - not recorded, die 6426.2 x 1285.2 um
+   * - t24
+     - ``brx``, t23 with the clock ECO stage (SRAM taps back to their lead)
+     - GDS, SIGNOFF PASS (build/signoff/brx, every check, recorded); ``make handoff`` passes
+     - +0.044
+     - 0
+     - +0.071
+     - 4 gcells
+     - 0 (drc passes)
+     - 594k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
-``top_closure.rst`` (t11 to t19) and ``top_eco.rst`` (t20 to t22).
+``top_closure.rst`` (t11 to t19) and ``top_eco.rst`` (t20 to t24).
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

@@ -407,6 +407,62 @@ at slow leaves 10 ps to the 0.8 ns limit. The TopMetal2 check found no
 shape on that layer in either GDS, and the routed partition meets its
 floorplan targets.
 
+Run t23
+-------
+
+``make -k handoff HANDOFF_FLOW= TOP_SIGNOFF=build/signoff/brx
+HANDOFF=build/handoff_t23 HANDOFF_THREADS=2`` on t23's sign-off netlist
+and SPEF with c8's failed one item, in func mode at slow:
+
+::
+
+   FAIL: core_clk skew 1.002 ns in block, over 0.8 ns
+
+   core_clk sinks           count  late min  late max      skew     limit
+   block                    17435     3.670     4.672     1.002       0.8
+   u_frame_store.bank_slice[0..3] A_CLK, late: 3.717, 3.727, 3.687, 3.670
+
+The four frame-store SRAMs' clocks arrived about 0.2 ns earlier than on
+t21 (3.868 to 3.915 ns). The other three sessions passed. ``top_eco.rst``
+(t24) gives the cause and the fix. t23 was not signed off to the end: its
+full run was stopped in drc to sign off t24.
+
+Run t24
+-------
+
+``make -k handoff HANDOFF_FLOW= TOP_SIGNOFF=build/signoff/brx
+HANDOFF=build/handoff_t24 HANDOFF_THREADS=2`` timed both levels flat on
+t24's sign-off netlist and SPEF with c8's, and every part passed, the
+bad-input cases included:
+
+::
+
+   func  slow  setup WNS  0.044 ns, hold WNS 0.187 ns   flat_timing: pass
+   func  fast  setup WNS  3.204 ns, hold WNS 0.050 ns   flat_timing: pass
+   shift slow  setup WNS  9.919 ns, hold WNS 0.187 ns   flat_timing: pass
+   shift fast  setup WNS 12.746 ns, hold WNS 0.050 ns   flat_timing: pass
+
+Clock report, slow corner (func):
+
+::
+
+   core_clk sinks           count  late min  late max      skew     limit
+   block                    17435     3.985     4.671     0.686       0.8
+   u_carrier0                3157     4.154     4.607     0.453       0.5
+   u_frame_store.bank_slice[0..3] A_CLK, late: 4.002, 4.061, 3.985, 4.100
+   lane     flops  insertion  early min late spread early spread   limit
+   rx_clk0     17      1.327      1.186       0.080       0.061     0.6
+   rx_clk3     17      1.329      1.188       0.082       0.063     0.6
+
+At fast the block's core_clk skew is 0.313 ns, the partitions' 0.196 ns,
+and the lanes' insertion 0.554 to 0.556 ns with a late spread of 0.019 to
+0.024 ns. The carrier resets take 1.31 to 1.76 ns of their 20 ns in shift
+mode at slow (top 0.25 to 0.58 ns against 16, partition 1.05 to 1.22 ns
+against 4). The TopMetal2 check found no shape on that layer in either
+GDS, and the routed partition meets its floorplan targets. Flat hold at
+fast is 0.050 ns where sign-off, which times the partitions by their
+Liberty views, reads 0.071 ns.
+
 Release package from t21
 ------------------------
 

@@ -1,8 +1,8 @@
 Sign-off of brx
 ===============
 
-Two runs of ``signoff`` 1.6d on the routed top, with the partition views of
-c8.
+Runs of ``signoff`` 1.6d on the routed top, with the partition views of
+c8. t24 is the run that signs the top off.
 
 Run t18: ``signoff run signoff/brx.toml -j 12 --record`` (every check,
 70 minutes). The verdict is SIGNOFF FAIL: the ECO left eight clock-trunk
@@ -208,3 +208,57 @@ at 200 characters):
    PASS  lvs          11 of 11 items passed, 650 s
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF FAIL brx (not signed off): 20 passed; failed: clocks; open: electrical; not applicable: frozen; not run: lock, design, bench, coverage, mutants, gatesim, drc, rebuilt, goals, faults, record
+
+Run t24 (build/signoff/brx, every check, recorded)
+--------------------------------------------------
+
+``signoff run signoff/brx.toml -j 12 --record`` on t24's GDS and
+database, with ``signoff/pending`` empty: SIGNOFF PASS, 30 checks passed,
+in 82 minutes (drc alone 4837 s). The run wrote the top's 16 figures into
+``runs/signoff.csv``. Check lines as printed, notes left out:
+
+::
+
+   signoff 1.6d: brx (block, ihp-sg13g2); logs in /var/cache/secchia-brx/build/signoff/brx
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  equiv        6 of 6 items passed, 46 s
+   PASS  antenna      1 of 1 items passed, 64 s
+   PASS  placement    3 of 3 items passed, 108 s
+   PASS  crossings    7 of 7 items passed, 131 s
+   PASS  bench        20 of 20 items passed, 136 s
+   PASS  grid         7 of 7 items passed, 138 s
+   PASS  parasitics   3 of 3 items passed, 174 s
+   PASS  electrical   19 of 19 items passed, 177 s
+   PASS  slack        39 of 39 items passed, 179 s
+   PASS  corners      12 of 12 items passed, 187 s
+   PASS  coverage     3 of 3 items passed, 187 s
+   PASS  macros       11 of 11 items passed, 270 s
+   PASS  clocks       13 of 13 items passed, 355 s
+   PASS  constrained  19 of 19 items passed, 355 s
+   PASS  exceptions   3 of 3 items passed, 356 s
+   PASS  sdc          25 of 25 items passed, 357 s
+   PASS  rtl          6 of 6 items passed, 361 s
+   PASS  gatesim      24 of 24 items passed, 442 s
+   PASS  power        8 of 8 items passed, 493 s
+   PASS  routing      6 of 6 items passed, 556 s
+   PASS  ir           2 of 2 items passed, 618 s
+   PASS  mutants      2 of 2 items passed, 750 s
+   PASS  lvs          11 of 11 items passed, 841 s
+   PASS  drc          3 of 3 items passed, 4837 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_release_to_egress_cycles=16 bench_merge_load_pct=85.11 bench_cycles=10875 synth_cells=17570 die_area_um2=8.259e+06 core_area_um2=8.0878e+06 cell_area_um2=5.9429e+05 wire_length_um=3.8841e+06 power_mw=126.18 period_ns=8.5106 setup_slack_ns=0.043955 hold_slack_ns=0.071182 timed_endpoints=22670 exceptions=22 excepted_endpoints=316 max_delays_ns=94.511
+   SIGNOFF PASS brx: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.044 ns at slow is on FS2's read path (``bank_slice[2].u_sram``
+to ``capture_data[45]``), hold +0.071 ns at fast. Static IR drop is
+0.059% on VDD and 0.080% on VSS, with ideal supplies on the TopMetal1 pin
+shapes. The drc check treats the partitions and the SRAMs as black boxes
+and leaves out density, as its notes say.

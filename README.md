@@ -11,27 +11,23 @@ in a frame store of four SRAMs and sends packets to the packet switch on a
 clock controls it. The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`.
 
-![Routed top, run t21](runs/brx_routed.png)
+![Routed top, run t24](runs/brx_routed.png)
 
-The picture shows the routed top (run t21): the west entry region, P0 and
+The picture shows the routed top (run t24): the west entry region, P0 and
 P1, the middle section with the four frame-store SRAMs standing on end
 around the merge band, P2 and P3 mirrored, and the spine along the north
 edge.
 
-**Status: not signed off.** The partition `brx_carrier` is routed to GDS and
-passes sign-off (run c8, `SIGNOFF PASS`, row in `runs/signoff.csv`). The top
-`brx` is routed to GDS and does not sign off. Run t21 (every check,
-so_brx_t21full) meets setup and hold, passes drc, lvs, routing, antenna,
-the function group and `make handoff`, and stays open on three nets over
-300 fF, two SRAM pins over their own limits and the cfg_clk port-register
-spread. Run t22, the committed flow, meets setup, hold and the clock
-checks in every check but drc and the function group (so_brx_t22), and
-stays open on four nets over 300 fF (worst 320 fF) and FS3's A_DOUT[42] at
-64.3 fF against its own 64 fF. `signoff/pending` lists the items, and the ECO record (`runs/top_eco.rst`)
-gives the causes and the next step. The hand-off package `brx-1.0` was
-gathered from t21 by `make release`; its MANIFEST
-(`runs/release_brx-1.0_t21.MANIFEST`) records the top as not signed off. The RTL is
-frozen, with one change since (see below).
+**Status: signed off.** Both levels are routed to GDS and pass sign-off
+with every check run and nothing pending. The partition `brx_carrier`
+passes in run c8 and the top `brx` in run t24 (`SIGNOFF PASS`, both rows
+in `runs/signoff.csv`). t24 was built by make from the flow of commit
+5d50e3b, ECO stages included (`runs/top_eco.rst`). On t24's databases
+`make handoff` passes flat setup and hold in both modes at both corners,
+and the scan shift and the four-state run after reset pass. `make
+release` gathered the hand-off package `brx-1.0` from t24; its MANIFEST is
+`runs/release_brx-1.0.MANIFEST`. The RTL is frozen, with one change since
+(see below).
 
 ## Targets
 
@@ -46,15 +42,15 @@ together in `sta`. Each run is recorded in `runs/`.
 |---|---|---|---|
 | core_clk setup, partition | slack >= 0 at 8.51 ns | +0.585 ns | c8 sign-off |
 | hold, partition | slack >= 0 | +0.041 ns (fast) | c8 sign-off |
-| core_clk setup, top | slack >= 0 at 8.51 ns | +0.132 ns at sign-off (t21); +0.082 ns at global route | t21, t18 route stage |
-| hold, top | slack >= 0 | +0.100 ns at sign-off, fast (t21) | t21 |
-| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 121 ps at the slow corner at global route | t21, t18 route stage |
-| core_clk insertion / block spread, global-route estimate | <= 5.1 / 0.8 ns | 4.57 / 0.44 ns (slow) | t17 route stage (t18 to t22 share its tree) |
-| core_clk insertion from the top port | <= 5.1 ns | 4.66 ns (slow) | t21, `make handoff` |
-| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.79 / 0.45 ns (slow) | t21, `make handoff` |
-| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.33 ns (slow) | t21, `make handoff` |
-| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.08 ns slow, 0.02 ns fast | t21, `make handoff` |
-| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, 0.080% top | c8, t21 sign-off |
+| core_clk setup, top | slack >= 0 at 8.51 ns | +0.044 ns at sign-off; +0.082 ns at global route | t24, t18 route stage |
+| hold, top | slack >= 0 | +0.071 ns at sign-off, fast | t24 |
+| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 121 ps at the slow corner at global route | t24, t18 route stage |
+| core_clk insertion / block spread, global-route estimate | <= 5.1 / 0.8 ns | 4.57 / 0.44 ns (slow) | t17 route stage (t18 to t24 share its tree) |
+| core_clk insertion from the top port | <= 5.1 ns | 4.67 ns (slow) | t24, `make handoff` |
+| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.686 / 0.453 ns (slow) | t24, `make handoff` |
+| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.33 ns (slow) | t24, `make handoff` |
+| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.08 ns slow, 0.02 ns fast | t24, `make handoff` |
+| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, 0.080% top | c8, t24 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
 | partition utilization | 52% | 51.8% at the floorplan | c2, c8 |
@@ -81,37 +77,36 @@ old one, and the bench passes unchanged.
 
 ## Open items and known weaknesses
 
-* The top is not signed off. t21 (so_brx_t21full, every check) is open on
-  three pins over 300 fF at slow (worst wire13809/X 355.1 fF), FS2's
-  A_DIN[10] at 0.599 ns slew (limit 0.595), FS3's A_DOUT[42] at 64.3 fF in
-  shift mode (limit 64) and the cfg_clk port registers, three of which
-  arrive 0.71 ns after their mean (limit 0.6). Setup (+0.132 ns), hold
-  (+0.100 ns) and every other check pass. t22 (the committed flow,
-  so_brx_t22 without drc and the function group) meets setup (+0.150 ns),
-  hold (+0.100 ns) and the clock checks, and is open on four pins over
-  300 fF at slow (worst partition_out_buffer_017088/X 319.9 fF) and on
-  FS3's A_DOUT[42] at 64.27 fF in shift mode. The causes and the next step
-  are in `runs/top_eco.rst`.
+* Setup at the top is met by 0.044 ns at slow, on FS2's read path. The
+  clock ECO stage pads the frame-store SRAMs' clocks so that the block's
+  core_clk skew stays under 0.8 ns, which leaves the SRAMs 0.36 to 0.42 ns
+  ahead of their capture rows against the 0.45 ns that the route stage
+  aims for. Bringing the top's latest register groups earlier would give
+  the lead back; that needs a run from the placement (`runs/top_eco.rst`).
 * Sign-off times the slow corner with the extraction rules' capacitance
   times 1.12 and the fast corner with 0.88. The ECO's extraction does the
-  same since t20, and t21's setup and hold at sign-off equal the ECO's to
-  the picosecond. The route stage still estimates with the nominal fit of
-  `flow/top/layer_rc.tcl`.
+  same since t20, and t21's and t24's setup and hold at sign-off equal the
+  ECO's to the picosecond. The route stage still estimates with the
+  nominal fit of `flow/top/layer_rc.tcl`.
 * Cells stand in the 40 um channel between FS2 and FS3, and their nets to
-  the middle region run round FS2. The last capacitance misses lie there.
-  Keeping cells out of the SRAM channels needs a run from the placement.
+  the middle region run round FS2; the ECO splits them. Keeping cells out
+  of the SRAM channels needs a run from the placement.
 * The stricter antenna deck of the sign-off tool's closing help, run by
-  hand on t21's GDS, finds 98 gates, 59 over a ratio of 220 on Metal3
-  (worst 985), 4 on Metal2 and 3 on Metal4, 8 of them inside the
-  partitions. Sign-off's antenna check passes. Diodes beside the partitions'
-  inputs before global routing are the fix, and not yet made.
+  hand, finds 92 gates on t24's GDS (98 on t21's), 58 of them with a ratio
+  over 220 (66 on t21's), worst 985, counted by the largest ratio that the
+  report gives a gate. Sign-off's antenna check passes. Diodes beside the
+  partitions' inputs before global routing are the fix, and not yet made.
 * The partition's timing views are written on nominal wires at every
-  corner. The top's views carry sign-off's corner scaling, and were
-  written from t21, which is not signed off.
-* `make handoff` on t21 (`runs/handoff.rst`) passes flat setup and hold in
-  both modes at both corners. The scan shift of the top's four chains
-  (`scripts/scan_sim.sh brx` on t21's `final.odb`, where `make scan-sim`
-  reads the placed database) passes, and `make x-check` runs in CI.
+  corner. Written in a scratch folder with sign-off's corner scaling, the
+  views differ by up to 75 ps in clock-to-output and 28 ps in setup at slow
+  (`reg_rdata[5]`, `reg_addr[7]`), and by up to 32 ps at fast, where the
+  nominal view is the slower one. The top's sign-off times the partitions
+  by these views; `make handoff` times both levels flat on sign-off's own
+  SPEF and passes (t24: setup +0.044 ns at slow, hold +0.050 ns at fast).
+  Changing the views reruns the top from synthesis. The top's views carry
+  sign-off's corner scaling and were written from t24.
+* `make scan-sim` shifts the top's four chains on its final database since
+  t23 (the partition's on its placed one), and `make x-check` runs in CI.
 * Four gcells over FS2 have no horizontal track left, and the global
   router's incremental pass after repair routes four of FS3's nets through
   them. A fresh global route moves FS3's nets round the macro and breaks
