@@ -478,9 +478,28 @@ view session's own timing on its SPEF equals sign-off's figures:
    typ   *C_UNIT 1 PF      worst slack max 2.579   worst slack min 0.165
    fast  *C_UNIT 0.88 PF   worst slack max 3.422   worst slack min 0.100
 
-Its MANIFEST is committed as ``release_brx-1.0_t21.MANIFEST``. It records
+Its MANIFEST was committed as ``release_brx-1.0_t21.MANIFEST`` and is
+replaced by t24's (below). It recorded
 the partition as SIGNOFF PASS and the top as SIGNOFF FAIL on the packaged
 databases. The top's verdict is FAIL rather than OPEN only because no
 signoff.csv row is recorded for a run that does not pass. The package was
 gathered from a checkout of ``abcf567`` whose pending rows were t21's, as
 the MANIFEST says, and t21's ECO itself ran at ``820a480``.
+
+Release package from t24
+------------------------
+
+The top's views were written from t24's final database (``make views
+THREADS=8``), and ``make release HANDOFF_FLOW= HANDOFF=build/handoff_t24
+TOP_SIGNOFF=build/signoff/brx`` gathered the package of 27 files from a
+checkout of ``ba1a815`` with no change against it. Each view session's own
+timing on its SPEF equals sign-off's figures:
+
+::
+
+   slow  worst slack max 0.044   worst slack min 0.262
+   typ   worst slack max 2.346   worst slack min 0.132
+   fast  worst slack max 3.249   worst slack min 0.071
+
+Its MANIFEST, committed as ``release_brx-1.0.MANIFEST``, records both
+levels as SIGNOFF PASS on the packaged databases.
