@@ -29,6 +29,21 @@ release` gathered the hand-off package `brx-1.0` from t24; its MANIFEST is
 `runs/release_brx-1.0.MANIFEST`. The RTL is frozen, with one change since
 (see below).
 
+## Release brx-1.0
+
+| | |
+|---|---|
+| package | `brx-1.0`, 27 files, from `make release`; MANIFEST in `runs/release_brx-1.0.MANIFEST` |
+| commit | ba1a815 (gathered with no change against it); flow of 5d50e3b |
+| signed off by | c8 (`brx_carrier`) and t24 (`brx`), each `SIGNOFF PASS`; `signoff run --release` passes on both levels on c836ce4 |
+| closed | every sign-off check at both levels, nothing pending; `make handoff`, the top's scan shift and `make x-check` on t24 |
+| open | the weaknesses below: setup margin on the SRAM read path, the strict antenna deck, the partition's views on nominal wires, and the figures below that are not yet measured |
+
+Not yet measured: the delay-line read to the egress port (the
+specification's 10 cycles against the limit of 11) as a figure of its own
+in the bench, and power at each corner; sign-off reports power at one
+corner (126.2 mW in t24, typical corner, on the bench run `workload`).
+
 ## Targets
 
 Sign-off figures are on extracted wires with propagated clocks, 5% OCV and
