@@ -120,6 +120,12 @@ old one, and the bench passes unchanged.
   SPEF and passes (t24: setup +0.044 ns at slow, hold +0.050 ns at fast).
   Changing the views reruns the top from synthesis. The top's views carry
   sign-off's corner scaling and were written from t24.
+* `flow/top/eco_clock.tcl` repeats the incremental placement and routing
+  of a round of `flow/top/eco.tcl` (about 70 lines, found by the
+  `duplicates` tool). Moving that round into one procedure changes
+  `eco.tcl`, whose content keys the ECO stages, and so reruns both ECO
+  stages and the clock ECO; it is left for the next run from the route
+  stage.
 * `make scan-sim` shifts the top's four chains on its final database since
   t23 (the partition's on its placed one), and `make x-check` runs in CI.
 * Four gcells over FS2 have no horizontal track left, and the global
