@@ -87,3 +87,8 @@ min = 85.0
 [[goal]]
 figure = "die_area_um2"
 max = 8260000
+
+# a delay-line read reaches the egress port within 11 core cycles with no contention
+[[goal]]
+figure = "bench_read_to_egress_cycles"
+max = 11
