@@ -218,12 +218,14 @@ if {![info exists ::env(CARRIER_VIEW_CORNER)]} {
     set_carrier_rc
     set corner $::env(CARRIER_VIEW_CORNER)
 
-    # The platform's extraction rules have one process corner, so every view
-    # takes nominal wires.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/brx_carrier_$corner.spef
-    read_spef $build/brx_carrier_$corner.spef
+    # Each view takes its corner's wires as sign-off extracts them, and the
+    # top's sign-off times the partition by these views.
+    source [file join [file dirname [info script]] .. common extract_rc.tcl]
+    set spef $build/brx_carrier_$corner.spef
+    extract_nominal $spef.nominal
+    write_corner_spef $spef.nominal $spef $corner
+    file delete $spef.nominal
+    read_spef $spef
 
     write_timing_model -library_name brx_carrier_$corner -cell_name brx_carrier $build/brx_carrier_$corner.lib
 

@@ -36,38 +36,12 @@ read_sdc [file normalize constraints/brx.func.sdc]
 # SDC's driving cell into every arc, and the chip's own drivers come on top.
 set_drive 0 [all_inputs]
 
-# Extraction as sign-off does it. Each cut layer takes the resistance that
-# the technology LEF gives it, and the corner's SPEF scales the nominal
-# capacitance by sign-off's factor (its headers: C_UNIT 1.12 PF at slow and
-# 0.88 PF at fast), because the platform's rules have one process corner.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extraction and corner scaling as sign-off does them
+source [file dirname [info script]]/../common/extract_rc.tcl
 set spef $views/brx_$corner.spef
-write_spef $spef.nominal
-
-# corner SPEF
-set unit [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-set in [open $spef.nominal]
-set out [open $spef w]
-set found 0
-while {!$found && [gets $in line] >= 0} {
-    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-        set line "*C_UNIT $unit PF"
-        set found 1
-    }
-    puts $out $line
-}
-fcopy $in $out
-close $in
-close $out
+extract_nominal $spef.nominal
+write_corner_spef $spef.nominal $spef $corner
 file delete $spef.nominal
-if {!$found} {
-    file delete $spef
-    error "views: no '*C_UNIT 1 PF' line in the extracted SPEF"
-}
 read_spef $spef
 
 write_timing_model -library_name brx_$corner -cell_name brx $views/brx_$corner.lib
