@@ -43,7 +43,7 @@ CARRIER_FLOORPLAN_KEY := $(call CARRIER_KEY,$(CARRIER_SYNTH_KEY) $(CARRIER_FLOW)
     have:$(wildcard $(CARRIER_BUILD)/2_floorplan.odb))
 CARRIER_PLACE_KEY := $(call CARRIER_KEY,$(CARRIER_FLOORPLAN_KEY) $(CARRIER_SDCS) \
     $(CARRIER_FLOW)/global_place.tcl $(CARRIER_FLOW)/scan_stitch.tcl \
-    $(CARRIER_FLOW)/detail_place.tcl $(CARRIER_FLOW)/report_place.tcl \
+    $(CARRIER_FLOW)/detail_place.tcl $(CARRIER_FLOW)/report_place.tcl $(ROOT)/flow/common/spare_cells.tcl \
     have:$(wildcard $(CARRIER_BUILD)/3_place.odb))
 CARRIER_CTS_KEY := $(call CARRIER_KEY,$(CARRIER_PLACE_KEY) $(CARRIER_SDCS) \
     $(CARRIER_FLOW)/cts.tcl $(CARRIER_FLOW)/report_clock.tcl \
@@ -55,7 +55,7 @@ CARRIER_GDS_KEY := $(call CARRIER_KEY,$(CARRIER_ROUTE_KEY) $(CARRIER_GDS_FILES) 
     $(CARRIER_PLATFORM)/sg13g2.lyt $(FLOW_HOME)/util/def2stream.py \
     have:$(wildcard $(CARRIER_BUILD)/final.gds))
 CARRIER_VIEWS_KEY := $(call CARRIER_KEY,$(CARRIER_GDS_KEY) $(CARRIER_SDCS) \
-    $(CARRIER_FLOW)/abstract.tcl $(CARRIER_FLOW)/report_clock.tcl \
+    $(CARRIER_FLOW)/abstract.tcl $(CARRIER_FLOW)/report_clock.tcl $(ROOT)/flow/common/extract_rc.tcl \
     have:$(wildcard $(CARRIER_BUILD)/brx_carrier.lef))
 
 .PHONY: carrier-synth carrier-floorplan carrier-place carrier-cts carrier-route carrier-gds carrier-views

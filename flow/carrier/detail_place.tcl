@@ -68,6 +68,12 @@ foreach pin [get_pins -hierarchical */u_macro/A_*] {
 }
 puts "SRAM input hold: $hold_cells delay cells"
 
+# Spare cells, about 1% of the partition's, most of them by the register
+# block and the tracker
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+set spares [place_spare_cells {u_regs/* 6 u_tracker/* 6 u_delay_path/* 4 u_header_check/* 2 u_fifo/* 1 u_gearbox/* 1}]
+puts "spare cells: $spares"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

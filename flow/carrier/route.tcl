@@ -115,6 +115,8 @@ if {![design_is_routed -verbose]} {
     error "the partition has unrouted nets"
 }
 report_design_area
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+puts "spare cells: [spare_cell_count]"
 
 write_db $build/final.odb
 write_def $build/final.def
