@@ -127,9 +127,31 @@ foreach inst $partitions x $pin_x {
     dict set partition_taps $name [$inst findITerm core_clk]
 }
 
+# Longer side of the box that holds a clock gate's registers, in um
+proc gated_extent {gate} {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [location_um $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        return 0.0
+    }
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
 # The top's own sinks, by region along the strip and by kind. Clock gates
 # get taps of their own, so that their registers, one gate later, can be
-# padded apart from the ungated ones.
+# padded apart from the ungated ones. Gates whose registers spread wide
+# have a deeper tree below them and get a tap of their own again: on one
+# tap with the rest in t24, the 512 registers of u_staging2's word gates,
+# spread over 760 um, came 0.2 ns after the gated mean and set the block's
+# latest register at 4.45 ns.
 set p0_west [um [[[lindex $partitions 0] getBBox] xMin]]
 set middle_west [um [[[lindex $partitions 1] getBBox] xMax]]
 set middle_east [um [[[lindex $partitions 2] getBBox] xMin]]
@@ -160,7 +182,10 @@ foreach iterm $loads {
     } else {
         set region east
     }
-    set kind [expr {$master eq "sg13g2_slgcp_1" ? "gates" : "registers"}]
+    set kind registers
+    if {$master eq "sg13g2_slgcp_1"} {
+        set kind [expr {[gated_extent $inst] > $wide_gate_extent ? "wide_gates" : "gates"}]
+    }
     dict lappend groups ${region}_$kind $iterm
 }
 

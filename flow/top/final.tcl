@@ -12,6 +12,8 @@ if {![design_is_routed -verbose]} {
     error "the top has unrouted nets"
 }
 report_design_area
+source $flow_dir/../common/spare_cells.tcl
+puts "spare cells: [spare_cell_count]"
 
 save_stage final
 write_def $build/final.def

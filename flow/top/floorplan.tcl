@@ -135,6 +135,19 @@ foreach inst [concat $partitions $banks] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The channels between the SRAM pairs are for the outer macro's pin cells.
+# The global placer put band logic there in t24, whose nets then ran round
+# the inner macro, so it gets none. The halos close the channels between
+# SRAMs and partitions already.
+foreach {outer inner} {0 1 3 2} {
+    set outer_box [[lindex $banks $outer] getBBox]
+    set inner_box [[lindex $banks $inner] getBBox]
+    set x1 [expr {min([um [$outer_box xMax]], [um [$inner_box xMax]]) + $macro_halo}]
+    set x2 [expr {max([um [$outer_box xMin]], [um [$inner_box xMin]]) - $macro_halo}]
+    create_blockage -region [list $x1 [um [$outer_box yMin]] $x2 [expr {[um [$outer_box yMax]] + $macro_halo}]] \
+        -max_density $sram_channel_max_density
+}
+
 # The spine over the partitions keeps room for repeaters, the broadcast
 # registers and the clock trunk. West of P0 it starts at the open column.
 set core_top [expr {$height - $core_margin_y}]

@@ -4,8 +4,15 @@ load_stage scan
 
 set_dont_use $dont_use_cells
 
-# The partial blockages of the spine and the port rows guide only the global
-# placer. The legalizer takes minutes with them instead of seconds.
+# Spare cells, about 1% of the top's, most of them by the register blocks
+# and the merge
+source $flow_dir/../common/spare_cells.tcl
+set spares [place_spare_cells {u_core_regs.* 5 u_cfg_port.* 2 u_merge.* 5 u_staging0.* 2 u_staging1.* 2
+    u_staging2.* 2 u_staging3.* 2 u_egress.* 2 u_frame_store.* 2 u_time_base.* 2}]
+puts "spare cells: $spares"
+
+# The partial blockages of the spine, the port rows and the SRAM channels
+# guide only the global placer. The legalizer takes minutes with them instead of seconds.
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
         odb::dbBlockage_destroy $blockage

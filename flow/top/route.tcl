@@ -7,8 +7,10 @@ load_corners_stage cts
 # capacitance, and Metal2 and Metal3 at 3.5 to 6 times the extracted
 # resistance (t17: 381 nets over 300 fF and hold -0.19 ns at fast once extracted,
 # where the global-route estimate showed five and +0.10 ns). The top's
-# routed wires are estimated with a fit to its own extraction.
-source $flow_dir/layer_rc.tcl
+# routed wires are estimated with a fit to its own extraction, at each
+# corner as sign-off scales it.
+source $flow_dir/corner_rc.tcl
+source_corner_rc $flow_dir/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc [file normalize constraints/brx.func.sdc]
 unset_case_analysis [get_ports scan_en]
@@ -44,9 +46,8 @@ puts "scan port buffers: $scan_buffers"
 
 # The trunk's double-width wires collect more charge than the antenna
 # repair foresaw (one net broke the Metal2 ratio at 248 against 200 in t8),
-# so each trunk input gets a diode beside it. Nets into the partitions need
-# none here: the abstract carries their gate and diffusion areas, and the
-# antenna repair below sees them.
+# so each trunk input gets a diode beside it. The partition's inputs have
+# theirs inside it, and the top's loads of partition outputs get one each.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach net [$block getNets] {
@@ -65,6 +66,7 @@ foreach net [$block getNets] {
     }
 }
 puts "trunk diodes: $diodes"
+puts "partition output diodes: [partition_output_diodes]"
 detailed_placement -max_displacement {1000 300}
 global_connect
 
@@ -131,7 +133,9 @@ proc route_overflow {} {
 
 file delete -force $build/reports/route_congestion.rpt
 global_route -start_incremental
+puts "partition output diodes after repair: [partition_output_diodes]"
 detailed_placement -max_displacement {1000 300}
+global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt
 set overflow [route_overflow]
 puts "global route after repair: $overflow gcells over capacity"

@@ -30,6 +30,9 @@ set partition_channel 20.0
 # ties and buffers of the outer macro's pin edge.
 set sram_channel 40.0
 
+# global placement density in those channels, which repair may fill later
+set sram_channel_max_density 1.0
+
 # density of the band's cells, with 15% growth for scan, repair and the tree
 set band_density 0.5
 
@@ -71,6 +74,9 @@ set scan_first_port 16
 set trunk_buffer sg13g2_buf_16
 set trunk_step 400.0
 set tap_buffer sg13g2_buf_8
+
+# a clock gate whose registers span more than this (um) is balanced apart
+set wide_gate_extent 600.0
 
 # The routed partition reaches its registers 1.48 to 1.72 ns after its
 # core_clk pin at the slow corner, 1.64 ns on the mean. The top's registers

@@ -66,20 +66,20 @@ $(eval $(call top_stage,floorplan,top-synth,$(TOP_BUILD)/synth.v constraints/brx
 $(eval $(call top_stage,pdn,top-floorplan,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,global_place,top-pdn,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,scan,top-global_place,$(TOP_BUILD)/global_place.odb))
-$(eval $(call top_stage,place,top-scan,$(TOP_BUILD)/scan.odb constraints/brx.func.sdc))
+$(eval $(call top_stage,place,top-scan,$(TOP_BUILD)/scan.odb flow/common/spare_cells.tcl constraints/brx.func.sdc))
 $(eval $(call top_stage,cts,top-place,$(TOP_BUILD)/place.odb constraints/brx.func.sdc \
     $(CARRIER_LIB_FAST) $(CARRIER_LIB_TYP)))
 $(eval $(call top_stage,route,top-cts,$(TOP_BUILD)/cts.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
-    $(TOP_FLOW)/layer_rc.tcl constraints/brx.func.sdc))
+    $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl constraints/brx.func.sdc))
 $(eval $(call top_stage,eco,top-route,$(TOP_BUILD)/route.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
-    $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl $(TOP_FLOW)/extract.tcl constraints/brx.func.sdc))
+    $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl $(TOP_FLOW)/extract.tcl flow/common/extract_rc.tcl constraints/brx.func.sdc))
 $(eval $(call top_stage,eco_more,top-eco,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/clock_taps.tcl \
-    $(TOP_FLOW)/report_clock.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl $(TOP_FLOW)/extract.tcl \
+    $(TOP_FLOW)/report_clock.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl $(TOP_FLOW)/extract.tcl flow/common/extract_rc.tcl \
     constraints/brx.func.sdc))
 $(eval $(call top_stage,eco_clock,top-eco_more,$(TOP_BUILD)/eco_more.odb $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/clock_taps.tcl \
-    $(TOP_FLOW)/report_clock.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl $(TOP_FLOW)/extract.tcl \
+    $(TOP_FLOW)/report_clock.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl $(TOP_FLOW)/extract.tcl flow/common/extract_rc.tcl \
     constraints/brx.func.sdc))
-$(eval $(call top_stage,final,top-eco_clock,$(TOP_BUILD)/eco_clock.odb))
+$(eval $(call top_stage,final,top-eco_clock,$(TOP_BUILD)/eco_clock.odb flow/common/spare_cells.tcl))
 
 # GDS: the top's DEF with the cells', SRAM's and partition's GDS merged in
 TOP_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
