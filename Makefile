@@ -23,6 +23,9 @@ all: views
 -include scripts/own_checks.mk
 -include scripts/handoff.mk
 -include scripts/release.mk
+-include scripts/antenna.mk
+-include scripts/power.mk
+-include scripts/sdc.mk
 
 # CI: function checks, the partition through placement, early sign-off on
 # both levels, and our own floorplan and constraint gates
@@ -87,7 +90,7 @@ views: top-gds
 # top's levels check reads its run), and our own hand-off checks
 .PHONY: signoff signoff-carrier signoff-top
 
-signoff: signoff-top views handoff x-check scan-sim
+signoff: signoff-top views handoff x-check scan-sim sdc-check sdc-fails power antenna-strict-fails antenna-strict
 
 signoff-carrier: carrier-views
 	signoff run signoff/brx_carrier.toml

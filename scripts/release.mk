@@ -15,10 +15,15 @@ RELEASE_TOP = top/brx.gds=$(VIEWS)/brx.gds top/brx.lef=$(VIEWS)/brx.lef top/brx.
     $(foreach corner,$(RELEASE_CORNERS),top/brx_$(corner).lib=$(VIEWS)/brx_$(corner).lib \
         top/brx_$(corner).spef=$(VIEWS)/brx_$(corner).spef)
 RELEASE_SDC = $(foreach mode,func shift,top/brx.$(mode).sdc=$(VIEWS)/brx.$(mode).sdc)
+# Written SDC of both levels (scripts/sdc.mk), one a mode and corner, with
+# the log of its own check
+release_sdc_path = $(if $(filter brx,$(call sdc_level,$(1))),top,partition)/$(notdir $(call sdc_file,$(1)))
+RELEASE_WRITTEN_SDC = $(foreach set,$(SDC_SETS),$(call release_sdc_path,$(set))=$(call sdc_file,$(set)))
+RELEASE_SDC_CHECKS = $(foreach set,$(SDC_SETS),--sdc $(call release_sdc_path,$(set)) $(SDC_OUT)/logs/check_$(set).log)
 RELEASE_DATABASES = partition/brx_carrier.odb=$(CARRIER_VIEWS)/final.odb top/brx.odb=$(TOP_BUILD)/final.odb
 RELEASE_REPORTS = $(foreach corner,$(FLAT_CORNERS),reports/lanes_$(corner).rpt=$(HANDOFF)/flat/func_$(corner)/lanes.rpt \
     reports/clock_$(corner).rpt=$(HANDOFF)/flat/func_$(corner)/clock.rpt)
-RELEASE_FILES = $(RELEASE_PARTITION) $(RELEASE_TOP) $(RELEASE_SDC) $(RELEASE_DATABASES) $(RELEASE_REPORTS) \
+RELEASE_FILES = $(RELEASE_PARTITION) $(RELEASE_TOP) $(RELEASE_SDC) $(RELEASE_WRITTEN_SDC) $(RELEASE_DATABASES) $(RELEASE_REPORTS) \
     doc/integration.rst=doc/integration.rst
 
 .PHONY: release release-build
@@ -43,7 +48,7 @@ release: $(if $(HANDOFF_FLOW),release-build)
 	done
 	@$(PYTHON_EXE) scripts/release_manifest.py $(RELEASE_STAGE) $(RELEASE_NAME) $(addprefix --file ,$(RELEASE_FILES)) \
 	    --level brx_carrier $(CARRIER_SIGNOFF)/report.json partition/brx_carrier.odb \
-	    --level brx $(TOP_SIGNOFF)/report.json top/brx.odb || { rm -rf $(RELEASE_STAGE); exit 1; }
+	    --level brx $(TOP_SIGNOFF)/report.json top/brx.odb $(RELEASE_SDC_CHECKS) || { rm -rf $(RELEASE_STAGE); exit 1; }
 	rm -rf $(RELEASE)
 	mv $(RELEASE_STAGE) $(RELEASE)
 
@@ -51,4 +56,4 @@ release: $(if $(HANDOFF_FLOW),release-build)
 # estimate, only when a routed goal is named on make's command line
 # (flow/top/top.mk), so the flow runs in a make of its own with those goals.
 release-build:
-	$(MAKE) carrier-views views handoff
+	$(MAKE) carrier-views views handoff sdc-check

@@ -2,6 +2,7 @@
 # MANIFEST of a release folder: checkout, sign-off verdicts, and every file
 #
 # usage: release_manifest.py FOLDER NAME --file PATH=SOURCE ... --level LEVEL REPORT_JSON DATABASE ...
+#        [--sdc PATH CHECK_LOG ...]
 
 import argparse
 import hashlib
@@ -72,6 +73,23 @@ def signoff_line(level, report_path, database, database_hash):
     return line
 
 
+# One line for a written SDC: the corner that its first line names, and the
+# verdict of its own check as the check's log gives it.
+def sdc_line(folder, path, log_path):
+    with open(os.path.join(folder, path)) as file:
+        heading = file.readline().strip()
+    if not heading.startswith("# ") or not heading.endswith(" only"):
+        fail(f"{path} does not open with the line that names its corner")
+    heading = heading[2:]
+    if not os.path.exists(log_path):
+        return f"{path}: {heading}; no check run ({log_path} does not exist)"
+    with open(log_path) as file:
+        verdicts = [line.strip() for line in file if line.startswith("check_sdc: ")]
+    if not verdicts:
+        return f"{path}: {heading}; the check in {log_path} did not finish"
+    return f"{path}: {heading}; {verdicts[-1]}, {log_path}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
@@ -79,6 +97,7 @@ def main():
     parser.add_argument("--file", action="append", default=[], metavar="PATH=SOURCE")
     parser.add_argument("--level", action="append", nargs=3, default=[],
                         metavar=("LEVEL", "REPORT_JSON", "DATABASE"))
+    parser.add_argument("--sdc", action="append", nargs=2, default=[], metavar=("PATH", "CHECK_LOG"))
     options = parser.parse_args()
 
     sources = {}
@@ -113,6 +132,12 @@ def main():
             fail(f"database {database} of {level} is not in the release")
         levels.append(signoff_line(level, report_path, database, hashes[database]))
 
+    constraints = []
+    for path, log_path in options.sdc:
+        if path not in hashes:
+            fail(f"written SDC {path} is not in the release")
+        constraints.append(sdc_line(options.folder, path, log_path))
+
     with open(os.path.join(options.folder, "MANIFEST"), "w") as file:
         print(f"{options.name}, written by scripts/release_manifest.py", file=file)
         print("", file=file)
@@ -123,6 +148,12 @@ def main():
         for line in levels:
             print(line, file=file)
         print("", file=file)
+        if constraints:
+            print("written SDC of each level, mode and corner, and its check alone in sta against the project SDC",
+                  file=file)
+            for line in constraints:
+                print(line, file=file)
+            print("", file=file)
         print("sha256                                                                   bytes  path  source",
               file=file)
         for row in rows:

@@ -1,0 +1,92 @@
+Stricter antenna deck on c8 and t24
+===================================
+
+The top reaches each partition's pins with its own wires, and the
+partition's abstract carries no antenna values, so sign-off's antenna check
+never judges a gate whose net crosses the edge of ``brx_carrier``. The
+kit's ``antenna.drc`` passes most of these gates too, because it lets a
+diode protect the whole net even where only a higher metal joins it.
+``make antenna-strict`` therefore runs a stricter copy of the kit's deck on
+the final GDS of both levels and fails on any gate over a ratio of 220. The
+kit's limit is 200, and the sign-off tool's closing help (section
+ihp-sg13g2) lets a ratio up to 220 stand.
+
+How it runs
+-----------
+
+``scripts/antenna_strict.sh`` writes the deck into its output folder at
+every run, with the sed line of that help, from the kit's
+``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``. In the copy a
+layer's area counts unless a diode is already connected at that layer. The
+script fails if any of the edits is missing from the copy, since a reworded
+kit deck would otherwise run in its lenient form. KLayout runs in batch on
+one thread and writes its report to an absolute path in the same folder.
+
+``scripts/antenna_report.py`` reads the report. Each marker is one
+transistor gate, so a cell input usually shows as two markers (its n and p
+gates). The deck marks a gate once for each metal at which its cumulative
+ratio is 200 or more. The reader keys a gate by its marker polygon and
+keeps the largest cumulative ratio, which is the one that rule Ant.b
+judges, with the lowest metal at which it is reached. A marker of any other
+rule fails without allowance. A missing or unreadable report, a KLayout
+error and a report without the Ant.b category of every metal fail as well.
+``make antenna-strict-fails`` runs the reader on a small report in
+``tests/cases/`` with one gate at 236.4 and one at 212, and on a missing
+report. Both must fail, the first with exactly one gate over 220.
+
+Results
+-------
+
+Both runs read the GDS that sign-off passed (``SIGNOFF PASS`` with its own
+antenna check), one KLayout thread each, side by side.
+
+================= ===== ===== ======== ====== ====== ================== ======= ======
+level             run   gates over 220 worst  metal  location (um)      verdict time
+================= ===== ===== ======== ====== ====== ================== ======= ======
+``brx_carrier``   c8    2     0        218.1  Metal4 (388.46, 823.87)   pass    319 s
+``brx``           t24   92    78       1066.4 Metal3 (4465.87, 1038.49) FAIL    1143 s
+================= ===== ===== ======== ====== ====== ================== ======= ======
+
+t24 fails the check. Its report reads::
+
+    gates: 92
+    gates over 220: 78
+    worst: 1066.4 on Metal3 at (4465.87, 1038.49) in brx
+    FAIL: gate at (4465.87, 1038.49) in brx, ratio 1066.4 on Metal3
+    FAIL: gate at (4465.87, 1036.865) in brx, ratio 1066.4 on Metal3
+    FAIL: gate at (4760.11, 1038.49) in brx, ratio 770.3 on Metal3
+    ...
+    antenna_strict: brx FAIL, 78 of 92 gates over 220
+
+Of the 78 gates, 57 reach their ratio on Metal3, 17 on Metal4 and 4 on
+Metal2. Of these, 36 stand in the top's band north of ``u_carrier1`` to
+``u_carrier3``, 34 in the middle section and 8 inside the outlines of
+``u_carrier1`` and ``u_carrier2``, on nets that cross the partition's edge.
+The worst two are the input of ``place13168`` (sg13g2_buf_2) just north of
+``u_carrier2``, on ``dly_max[102]``, which is bit 6 of that partition's
+``dly_max``. The top's Metal3 on that net alone gives a ratio
+of 984.6. The net reaches its driver inside the partition only above
+Metal3, so the gate has no diode while Metal3 is made.
+
+The two gates of c8 at 218.1 also appear in t24's report. Their markers
+lie in the partition's cell and stand for all four instances. They are
+under 220 and may stand.
+
+Counting
+--------
+
+Counted by the largest single-layer ratio that a marker carries, the same
+report gives 58 gates over 220 and a worst of 985 on Metal3 (the
+``m3_ratio`` of the gate above). The figures of 58 and 985 given earlier
+for t24 come from this measure. It leaves out the lower layers, and 28 of
+the 92 marked gates have no single layer at 200 although the deck marks
+them on their cumulative ratio. The check counts the cumulative ratio, as
+the rule does.
+
+Not done
+--------
+
+No fix has been made. Diodes beside the partitions' inputs, and beside
+the top's gates on partition outputs, go in before global routing, so they
+need new runs of both levels. The deck was not run on t21. No marker of the
+via rules (Ant.d) or of the diode rules appeared on either level.
