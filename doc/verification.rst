@@ -120,7 +120,8 @@ run.
 run                             what it checks                                           review cases
 =============================== ======================================================== ==============
 ``test=workload``               Latency of a fragment released with no contention        R11
-                                (``FIGURE release_to_egress_cycles``, at most 18). Four
+                                (``FIGURE release_to_egress_cycles``, at most 18, and
+                                ``FIGURE read_to_egress_cycles``, at most 10). Four
                                 carriers at 100 MHz sending two-word fragments back to
                                 back under the automatic target, egress always ready:
                                 ``FIGURE merge_load_pct`` over 1,800 payload words, at
@@ -140,7 +141,10 @@ run                             what it checks                                  
                                 FIFO fills again and carrier 0's clock stops until the
                                 next fragment, which loses its header to the stale full
                                 flag and must vanish whole, while the cut fragment is
-                                closed by the header after it.
+                                closed by the header after it. Last, four rounds with
+                                ``core_clk`` stopped over an empty FIFO, in which each
+                                carrier writes exactly eight beats and then the strobe
+                                of the next fragment (see below).
 ``test=overflow``               Frame store full under egress backpressure (``FS_LEVEL`` R12
                                 2048, ``MERGE_STALLS``), then the backlog in order.
                                 Carrier 1 runs 4,468 cycles behind carrier 0 so that
@@ -169,8 +173,9 @@ run                             what it checks                                  
                                 Then the tracker cases below: a ramp of samples, an
                                 acquisition restarted by a disagreeing sample,
                                 acquisition on six samples and on one, word periods
-                                with a pause of 1,100 and 66,000 cycles, and a bad CRC
-                                behind a short fragment.
+                                with a pause of 1,100 and 66,000 cycles, a bad CRC
+                                behind a short fragment, the target held through a scan
+                                and an acquisition behind a running scan.
 ``test=target_live``            Far end 1/64 fast, so samples fall 4 per tick and cross  R4, R9
                                 zero: ``DLY_MAX``, ``WINDOW_MIN`` and ``RATE`` of every
                                 carrier over a full window. Carrier 2's clock stops
@@ -192,7 +197,8 @@ run                             what it checks                                  
                                 a fragment waits for a target, counters counted and
                                 cleared, a clearing write to ``PACKETS`` swept over 30
                                 cycles against one packet completing, ``STATUS`` during
-                                core and carrier resets. Head drops under a
+                                core and carrier resets. Past 8,192 events (see below).
+                                Head drops under a
                                 ``RELEASE_LIMIT`` of 100 and ``LATE`` under a target
                                 of zero, counted exactly before and after the clearing
                                 writes. A core reset under
@@ -224,6 +230,41 @@ twice the payload words over the cycles between the first and the last
 word of the window. Since each carrier's rate is exactly one fragment per
 80 ns, the figure can reach 85% only if the merge keeps up with 85.1% of
 its cycles.
+
+Read to egress
+~~~~~~~~~~~~~~
+
+The latency section of the specification counts 10 cycles from the
+delay-line read of a payload word to egress, and the limit is 11. The read
+is not visible at the ports, so the workload derives its cycle from the
+release. A due fragment's header leaves the release register in the cycle
+in which its first payload read is issued, and the release condition is
+evaluated on the partition's own ``tb_time``. That time lags the bench's
+count of ``core_clk`` edges by 6 cycles:
+
+===================================================== ======
+stage                                                 cycles
+===================================================== ======
+reset synchronizer, second stage, and two top stages  3
+broadcast registers at the top                        2
+partition boundary register                           1
+===================================================== ======
+
+The first of these is counted from the edge at which ``core_rst_n`` is
+first sampled high, which is where the bench's count starts. The latency
+probes of ``test=workload`` (one-word fragments on every carrier 120 cycles
+apart and one 32-word fragment, egress always ready) give
+``release_to_egress_cycles`` as the worst distance from the first cycle of
+the release condition to the first payload word on ``egr_data``.
+``read_to_egress_cycles`` is that figure less 6, and the run fails when it
+exceeds 10. On this revision the run prints 16 and 10.
+
+The check was seen to fail on a copy of the RTL with one more register
+after the partition's output register, which lengthens the path by one
+cycle. The workload then printed 17 and 11 and failed with::
+
+    ERROR at 10447.3 ns, cycle 1227, latency: first payload word 11 cycles
+    after its delay-line read, the specification gives 10
 
 Tracker cases
 -------------
@@ -278,6 +319,50 @@ Word period
     38 on the carrier that stops last. Last, a fragment of two payload words
     is followed 300 cycles later by one of eight with a bad CRC, and
     ``WORD_PERIOD`` must not change.
+
+Target through a scan
+    Every carrier first holds a full window of samples at its base. Then,
+    carrier by carrier, only carrier N sets the automatic target, and one
+    sample arrives 1,000 below the base. The window maximum and the target
+    must not move. Twenty-five one-word fragments on the next carrier fall
+    due every four cycles from 20 cycles before that sample's arrival, and
+    each must reach egress within 18 cycles of its release.
+
+Acquisition behind a running scan
+    With ``ACQUIRE_COUNT`` at 14 and a ``SAMPLE_INTERVAL`` of 16, one
+    fragment arrives per tick. The 13th follows the 12th within 10 cycles,
+    so its sample waits for the 12th sample's scan of eleven entries. The
+    14th reaches the port 500 cycles late while its timestamp stays in
+    order, so its sample lies 500 above the rest. Only carrier N sets the
+    target, which is held 4,000 cycles ahead from manual mode. Fragment W
+    on the next carrier is due 200 cycles before the 14th sample under the
+    window of the first 13, and 300 cycles after it under the final
+    target, and must not leave before its stamp plus the final ``TARGET``.
+    The bench knows the 16-cycle tick phase only to a few cycles, so each
+    carrier runs the train at four offsets, four cycles apart.
+
+Two more cases sit in other runs.
+
+FIFO exactly full (``test=errors``)
+    In each of four rounds, with every FIFO empty, ``core_clk`` is stopped
+    within a cycle of the first beat of a one-word fragment on every
+    carrier. Each carrier writes that fragment's eight beats and then the
+    strobe of a second fragment. The first must pass whole, and the second
+    must vanish, because its strobe meets a full FIFO. The carrier clock
+    then runs idle until the full flag has caught up, and a fragment with
+    one extra beat moves the read pointer by one beat for the next round.
+    The four rounds put the read pointer at every position modulo four, so
+    the full flag is seen at each bit pattern of the Gray code's low bits.
+
+Past 8,192 events (``test=registers``)
+    After a reset of every carrier, ``ACQUIRE_COUNT`` is 8,193, the
+    ``SAMPLE_INTERVAL`` is 16 and the ``RELEASE_LIMIT`` is 100. Every
+    carrier then sends one-word fragments back to back for about 8,230
+    ticks, so every tick gives one agreeing sample, and every fragment is
+    read through at the head. ``CARRIER_STATE`` must show no ``dly_valid``
+    40 ticks before the 8,193rd sample and all four 40 ticks after it, and
+    ``HEAD_DROPS`` must count every fragment, about 14,000 on each carrier.
+    This phase takes most of the run's time.
 
 Readings of the specification
 -----------------------------
@@ -339,19 +424,22 @@ Coverage and mutants
 Sign-off measures line and branch coverage of the RTL over all twelve runs,
 with every instance of a module counted as one, and draws its mutants from
 the RTL. The partition is measured with the same bench, through its four
-instances in ``dut``. The figures below come from the command that
-``make check`` runs on each level, ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants``, on the RTL and bench of this
-revision. The second draw adds ``--seed 2``.
+instances in ``dut``. The default-draw figures below come from
+``signoff run signoff/NAME.toml --only bench,coverage,mutants`` on the RTL
+and bench of this revision, and the second draw adds ``--seed 2``.
 
 ================= ===================== ===================== =========== =========== ========
 level             lines                 branches              mutants     control     draw
 ================= ===================== ===================== =========== =========== ========
 ``brx``           100% (1087 of 1087)   99.8% (476 of 477)    30 of 30    20 of 20    default
 ``brx``           100% (1087 of 1087)   99.8% (476 of 477)    27 of 30    17 of 20    seed 2
-``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    29 of 30    20 of 20    default
+``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    28 of 30    20 of 20    default
 ``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    26 of 30    19 of 20    seed 2
 ================= ===================== ===================== =========== =========== ========
+
+The seed 2 rows were measured before the cases for P9, P25, T25, T92 and
+T98 (below) were added. Those cases were checked one mutant at a time on a
+copy of the RTL, and the second draw has not been run again since.
 
 The bars are 90% of lines and of branches, 26 of 30 mutants over all
 modules and 14 of 20 in control logic. No coverage exclusion is used.
@@ -411,6 +499,18 @@ carrier FIFO full, on every carrier      ``brx_async_fifo.v:30``, a full FIFO wr
                                          same, in carrier 2 (T6, seed 2)
 counters before clearing                 ``brx_carrier_regs.v:162``, the clearing write to       ``registers``
                                          ``HEAD_DROPS`` of carrier 3 lost (T19, seed 2)
+past 8,192 events                        ``brx_carrier_counter.v:16``, bit 13 of the             ``registers``
+                                         ``HEAD_DROPS`` increment stuck at 0 (P9, seed 2)
+past 8,192 events                        ``brx_tracker.v:283``, bit 13 of the agreeing-sample    ``registers``
+                                         count inverted (P25, seed 2)
+FIFO exactly full                        ``brx_sync.v:14``, bit 0 of the read pointer's first    ``errors``
+                                         synchronizer stage into the write side stuck at 1 in
+                                         carrier 3 (T25, seed 2)
+target through a scan                    ``brx_tracker.v:507``, ``scan_done`` inverted as the    ``target_rate``
+                                         enable of ``window_max`` in carrier 2 (T92, seed 2)
+acquisition behind a running scan        ``brx_tracker.v:322``, ``take_sample`` stuck at 1 as    ``target_rate``
+                                         the enable of ``pending_tag`` in carrier 3 (T98,
+                                         seed 2)
 ======================================== ======================================================= ===============
 
 The first error that each mutant gave:
@@ -458,9 +558,10 @@ stimulus, for the reasons below.
     ``captured_bank`` and ``captured_header_bank`` select it. A bank is
     never written in a cycle in which it is read, because a write waits in
     the write buffer while its bank is read. A write-through therefore
-    changes the output only in cycles that no read uses. Sign-off set this
-    mutant aside by its rule for unused reads in the final run, after it had
-    survived in an earlier one in which that analysis did not finish.
+    changes the output only in cycles that no read uses. Sign-off sets this
+    mutant aside by its rule for unused reads when that analysis finishes,
+    and counts it as a survivor when it does not, as in the run of the table
+    above.
 
 ``brx_clock_mux.v:9``, the test clock inverted at the carrier's rx clock mux (P16)
     The test input of the mux is selected only under ``scan_mode``, where
@@ -485,8 +586,8 @@ Second draw
 
 With ``--seed 2``, the bench with the cases above for the default draw
 caught 24 of 30 on the partition and 25 of 30 on the top, below the bar of
-26. The last five rows of the table above came from that draw, and their
-first errors were:
+26. The rows for P101, P30, P5, T6 and T19 in the table above came from
+that draw, and their first errors were:
 
 .. code-block:: text
 
@@ -499,13 +600,33 @@ first errors were:
     T6    after error injection: carrier 2 CRC_ERRORS reads 1, expected 0
     T19   counters after clearing writes: carrier 3 HEAD_DROPS reads 1, expected 0
 
-These survivors of the second draw remain. We did not chase them further,
-and none is claimed to be equivalent unless the reason says so.
+The last five rows of the table came from the survivors of that draw
+that a port can show. Each was applied by hand to a copy of the RTL, and
+the run named in the table failed on it and passed without it. Their first
+errors were:
 
-* ``brx_carrier_counter.v:16``, bit 13 of the ``HEAD_DROPS`` increment
-  stuck at 0 (P9), and ``brx_tracker.v:283``, bit 13 of the agreeing-sample
-  count inverted (P25). Both show only after 8,192 events, head drops or
-  agreeing samples while ``dly_valid`` is low, which no short run reaches.
+.. code-block:: text
+
+    P9    past 8,192 events: carrier 0 HEAD_DROPS reads 5827, expected 14019
+    P25   past 8,192 events: 40 ticks after the last agreeing sample:
+          CARRIER_STATE reads 10, expected 0f under mask 0f
+    T25   carrier FIFO exactly full: expected word 0 of fragment 347 (carrier 3
+          ...), seen word 0 of fragment 345 (carrier 2 ...), then carrier 3
+          FRAGMENTS reads 67, expected 69
+    T92   window maximum during a scan: fragment 518 comb (carrier 3 ...) left
+          egress 22 cycles after it was due under TARGET 00000249, during a
+          scan of carrier 2
+    T98   acquisition behind a running scan: expected word 0 of fragment 779
+          (carrier 3 ...), seen word 0 of fragment 791 W (carrier 0 ...)
+
+P9 and P25 show only after 8,192 head drops or agreeing samples, T25 only
+with seven or more beats in a stalled FIFO, and T92 and T98 move the target
+for about one scan, a dozen cycles, which the register reads could not
+resolve. The new cases look at egress instead, where a cycle shows.
+
+These survivors of the second draw remain. None is claimed to be
+equivalent unless the reason says so.
+
 * ``brx_sram_512x64.v:16``, ``A_REN`` stuck at 1 on bank 1 (P104). The
   same write-through as P11 above, which no port shows.
 * ``brx_reset_sync.v:23``, the FIFO read side's reset synchronizer held
@@ -515,10 +636,17 @@ and none is claimed to be equivalent unless the reason says so.
   reset of at least 16 cycles. We found no legal stimulus that shows it,
   but have not proved that none exists.
 * ``brx_sync.v:14``, the first stage of the read pointer's synchronizer
-  into the write side not reset (P15), or its bit 0 stuck at 1 in carrier
-  3 (T25). The first shows only after a core reset during which the
-  carrier's clock stood still, the second only with seven or more beats in
-  the FIFO. The FIFO-full case reaches neither exactly.
+  into the write side not reset (P15). A carrier or core reset clears both
+  sides of the FIFO at once, so the read pointer is zero from the start of
+  the reset until the write side has stored a beat. The write side's reset
+  synchronizer releases only on the second falling edge of the carrier
+  clock after the reset ends, and each of those edges loads the unreset
+  first stage with that zero while the second stage is still held in
+  reset. A stale pointer therefore never reaches the full flag, whether or
+  not the carrier clock ran during the reset. Under ``scan_mode`` neither
+  stage is reset at all. With that stage left unreset on a copy of the
+  RTL, ``test=errors``, ``test=registers`` and all four reset runs still
+  passed.
 * ``brx_clock_mux.v:9``, the test clock inverted at carrier 0's
   ``cfg_clk`` mux (T24). It acts only under ``scan_mode``, like P16, and
   the bench makes no register access under ``scan_mode``.
@@ -526,14 +654,6 @@ and none is claimed to be equivalent unless the reason says so.
   The count is 1 only while the history is empty, where a restart and a
   continued count both give one entry and a count of 2, so we expect no
   port to show it.
-* ``brx_tracker.v:507``, ``scan_done`` inverted as the enable of
-  ``window_max`` in carrier 2 (T92), and ``brx_tracker.v:322``,
-  ``take_sample`` stuck at 1 as the enable of ``pending_tag`` in carrier 3
-  (T98). The first lets ``window_max`` follow a scan while it runs, and the
-  second lets a sample that waits for a running scan take its tag a few
-  cycles late. Both move ``DLY_MAX`` or the rise of ``dly_valid`` by about
-  one scan, a dozen cycles or so, which the bench's register reads are too
-  slow to see. This is a known weakness of the bench.
 * ``brx_carrier.v:58``, the partition's credit input register of carrier 1
   not reset (T101). It follows ``out_credit``, which the top holds low in
   reset, so after a core reset of the specified length with ``core_clk``

@@ -40,6 +40,14 @@ module brx_tb;
   // samples in the tracker's window, as the specification sets it
   localparam int HISTORY_DEPTH = 12;
 
+  // The partition's tb_time is six cycles behind the count of core_clk edges
+  // since core_rst_n was first sampled high. The time base leaves reset three
+  // edges after that sample (second synchronizer stage and two top stages),
+  // and the broadcast passes two registers and the partition's boundary
+  // register.
+  localparam int PARTITION_TIME_LAG = 6;
+  localparam int READ_TO_EGRESS = 10;
+
   // run control
   string test_name = "";
   string phase = "bring-up";
@@ -992,6 +1000,7 @@ module brx_tb;
     fragment probes[$];
     int latency;
     int worst = -1000;
+    int read_to_egress;
     real load;
     real offered;
     bit [31:0] target;
@@ -1025,6 +1034,16 @@ module brx_tb;
     $display("FIGURE release_to_egress_cycles %0d", worst);
     if (worst > 18)
       fail($sformatf("first payload word %0d cycles after release, the limit is 18", worst));
+
+    // The first payload read is issued in the cycle in which the release
+    // condition holds on the partition's own tb_time, so the read cycle is
+    // the release cycle counted here plus the time base's lag at the
+    // partition, which no port shows.
+    read_to_egress = worst - PARTITION_TIME_LAG;
+    $display("FIGURE read_to_egress_cycles %0d", read_to_egress);
+    if (read_to_egress > READ_TO_EGRESS)
+      fail($sformatf("first payload word %0d cycles after its delay-line read, the specification gives %0d",
+                     read_to_egress, READ_TO_EGRESS));
 
     // acquisition at a light load
     phase = "acquisition";
@@ -1069,6 +1088,7 @@ module brx_tb;
 
   task automatic test_errors();
     fragment f;
+    fragment exact[4];
     int flips[4] = '{63, 30, 12, 7};
     watchdog_us = 250;
     phase = "errors setup";
@@ -1192,6 +1212,41 @@ module brx_tb;
     cycles(200);
     void'(far_send(0, make_fragment(0, 2), cycle + 20));
     drain("after the carrier clock stopped", 3000);
+
+    // With core_clk stopped and every FIFO empty, each carrier writes a
+    // one-word fragment, exactly eight beats, and then the strobe of the next
+    // one. The first must pass whole and the second vanish. The carrier clock
+    // then runs idle until the stale full flag has cleared. A fragment with
+    // one extra beat moves the read pointer by one beat between rounds, so
+    // the four rounds meet the full flag at every position of the Gray code.
+    phase = "carrier FIFO exactly full";
+    for (int round = 0; round < 4; round++) begin
+      wait_carriers_idle();
+      cycles(40);
+      for (int n = 0; n < 4; n++) begin
+        exact[n] = make_fragment(n, 1, 1, 1, 0, 7);
+        send_now(n, exact[n]);
+        send_now(n, make_fragment(n, 1, 1, 1, 0, 7, FATE_LOST));
+      end
+      // stopped within a cycle of the first beat, before any beat can cross
+      do
+        @(negedge core_clk);
+      while (current[0] != exact[0] || current[1] != exact[1] || current[2] != exact[2] || current[3] != exact[3]);
+      core_run = 0;
+      #(24 * 10.0);
+      core_run = 1;
+      for (int n = 0; n < 4; n++)
+        force_until[n] = $realtime + 8 * rx_period[n];
+      cycles(60);
+      for (int n = 0; n < 4; n++) begin
+        f = make_fragment(n, 1, 1, 1, 0, 7);
+        f.extra_beats = 1;
+        void'(far_send(n, f, cycle));
+      end
+    end
+    for (int n = 0; n < 4; n++)
+      void'(far_send(n, make_fragment(n, 2), cycle + 40));
+    drain("after the FIFO was exactly full", 3000);
     check_counters("after error injection");
   endtask
 
@@ -2047,6 +2102,150 @@ module brx_tb;
       adopt_counter(n, P_LATE);
   endtask
 
+  int base_target[4] = '{0, 0, 0, 0};
+
+  function automatic longint ref_at(longint at);
+    return longint'(ref_time) + at - cycle;
+  endfunction
+
+  // a one-word fragment on carrier n that reaches the port at cycle at
+  function automatic fragment fragment_at(int n, longint at, bit [31:0] ts);
+    fragment f;
+    f = make_fragment(n, 1, 1, 1, 0, 7);
+    f.ts = ts;
+    f.ts_fixed = 1;
+    f.start_cycle = at;
+    job_q[n].push_back(f);
+    return f;
+  endfunction
+
+  task automatic judge_not_early(fragment f, bit [31:0] target);
+    int margin;
+    if (!first_word_time.exists(f.id)) begin
+      fail($sformatf("no payload word of %s", f.describe()));
+      return;
+    end
+    margin = int'(32'(first_word_time[f.id]) - (f.ts + target));
+    if (margin < 0)
+      fail($sformatf("%s left egress %0d cycles before it was due under TARGET %08h", f.describe(), -margin, target));
+  endtask
+
+  // A sample 1,000 below a window of equal samples leaves its maximum, and
+  // so the automatic target, as they were. Carrier N alone sets the target,
+  // and while its scan runs, fragments on the next carrier fall due every
+  // four cycles. Each must reach egress within the 18 cycles of the
+  // latency limit.
+  task automatic window_maximum_during_scan();
+    fragment comb[$];
+    fragment f;
+    bit [31:0] target;
+    int step;
+    int m;
+    int latency;
+    longint arrive;
+    phase = "window maximum during a scan";
+    set_all(R_SAMPLE_LIMIT, 4000);
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+    step = next_step(3, 100);
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < HISTORY_DEPTH + 2; k++)
+        void'(sample_fragment(n, step + k, 0));
+    wait_cycle(step_end(step + HISTORY_DEPTH + 1));
+    wait_state(32'h0F, 32'h0F, 10, "a full window at the base");
+    for (int n = 0; n < 4; n++) begin
+      m = (n + 1) % 4;
+      auto_target(4'(1 << n));
+      cycles(40);
+      cfg_read(A_TARGET, target);
+      base_target[n] = int'(target);
+      step = next_step(n, 500);
+      arrive = tick_phase[n] + step * TICK + 200;
+      comb.delete();
+      for (int k = 0; k < 25; k++) begin
+        f = fragment_at(m, arrive - 400, 32'(ref_at(arrive) - 20 + 4 * k) - target);
+        f.label = "comb";
+        comb.push_back(f);
+      end
+      void'(sample_fragment(n, step, -1000));
+      wait_cycle(arrive + 200);
+      drain($sformatf("target held through a scan of carrier %0d", n));
+      foreach (comb[k]) begin
+        if (!first_word_time.exists(comb[k].id)) begin
+          fail($sformatf("no payload word of %s", comb[k].describe()));
+          continue;
+        end
+        latency = int'(32'(first_word_time[comb[k].id]) - (comb[k].ts + target));
+        if (latency > 18)
+          fail($sformatf("%s left egress %0d cycles after it was due under TARGET %08h, during a scan of carrier %0d",
+                         comb[k].describe(), latency, target, n));
+      end
+    end
+    set_all(R_SAMPLE_LIMIT, 64);
+    manual_target(1200);
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+  endtask
+
+  // ACQUIRE_COUNT of 14 at a SAMPLE_INTERVAL of 16. The 13th sample comes
+  // right behind the 12th and waits for its scan, and the 14th reaches the
+  // port 500 cycles late, so its sample lies 500 above the others while
+  // the timestamps stay in order. dly_valid must rise only with the window
+  // that holds the 14th. Fragment W on the next carrier is stamped so that
+  // it is due 200 cycles before the 14th sample under the window without
+  // it, and 300 cycles after it under the final target. The tick phase is
+  // known only to a few cycles, so the train runs at four offsets.
+  task automatic waiting_sample_acquisition();
+    fragment train[$];
+    fragment waiting;
+    bit [31:0] target;
+    int m;
+    longint first;
+    longint arrive;
+    phase = "acquisition behind a running scan";
+    for (int n = 0; n < 4; n++)
+      model.part_unknown(n, P_LATE);
+    for (int n = 0; n < 4; n++) begin
+      m = (n + 1) % 4;
+      for (int shift = 0; shift < 16; shift += 4) begin
+        wait_carriers_idle();
+        rx_reset(n, min_rx_reset(n));
+        rx_reset(m, min_rx_reset(m));
+        cfg_write(part_reg(n, R_ACQUIRE_COUNT), 14);
+        cfg_write(part_reg(n, R_SAMPLE_LIMIT), 1000);
+        manual_target(4000);
+        auto_target(4'(1 << n));
+        cfg_write(part_reg(n, R_SAMPLE_INTERVAL), 16);
+        first = cycle + 30 + shift;
+        train.delete();
+        for (int k = 0; k < 17; k++) begin
+          arrive = first + 16 * k;
+          if (k == 12)
+            arrive = first + 16 * 11 + 9;
+          if (k < 13)
+            train.push_back(fragment_at(n, arrive, farend_ts(arrive - delay[n])));
+          else
+            train.push_back(fragment_at(n, arrive + 500, farend_ts(arrive - delay[n])));
+        end
+        arrive = first + 16 * 13 + 500;
+        waiting = fragment_at(m, cycle + 10, 32'(ref_at(arrive) - 200 - base_target[n]));
+        waiting.label = "W";
+        wait_cycle(arrive + 300);
+        wait_state(32'(1 << n), 32'(1 << n), 10, $sformatf("carrier %0d valid on 14 samples", n));
+        cfg_read(A_TARGET, target);
+        drain($sformatf("acquisition behind a running scan on carrier %0d", n));
+        judge_not_early(waiting, target);
+        cfg_write(part_reg(n, R_SAMPLE_INTERVAL), TICK);
+        tick_phase[n] = int'(cycle);
+      end
+      cfg_write(part_reg(n, R_ACQUIRE_COUNT), 3);
+      cfg_write(part_reg(n, R_SAMPLE_LIMIT), 64);
+    end
+    manual_target(1200);
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+  endtask
+
   // Every carrier's clock stops for at least pause cycles after the fourth
   // payload word of a nine-word fragment, so the word period takes its own
   // pause. A period beyond 16 bits reads as the largest value.
@@ -2093,9 +2292,11 @@ module brx_tb;
   task automatic tracker_cases();
     bit [31:0] period[4];
     fragment f;
-    watchdog_us = 1400;
+    watchdog_us = 2000;
     window_ramp();
     single_sample_acquisition();
+    window_maximum_during_scan();
+    waiting_sample_acquisition();
     check_counters("after the window cases");
 
     // past bit 10 of the period timer, and past its 16 bits, where it stops
@@ -2414,6 +2615,10 @@ module brx_tb;
     end
   endtask
 
+  // one more than the 13 bits that every shorter run stays within
+  localparam int LONG_ACQUIRE = 8193;
+  bit long_feed = 0;
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] second;
@@ -2429,7 +2634,7 @@ module brx_tb;
                                   "DLY_MAX", "WINDOW_MIN", "RATE", "WORD_PERIOD", "LINE_LEVEL", "STATE"};
     bit [31:0] part_pattern[5] = '{32'h0000_02A5, 32'h0000_0009, 32'h0000_0155, 32'h0000_1AB3, 32'h0000_0005};
     bit [31:0] full_width[3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5AA5_C33C};
-    watchdog_us = 400;
+    watchdog_us = 1600;
 
     // reset values
     phase = "reset values";
@@ -2580,6 +2785,37 @@ module brx_tb;
     void'(far_next(3, f));
     drain("counter events");
     check_counters("counters after events");
+
+    // Past 8,192 events. Under a SAMPLE_INTERVAL of 16, one-word fragments
+    // back to back give a sample at every tick, and a RELEASE_LIMIT of 100
+    // reads every one of them through at the head. dly_valid must still be
+    // low 40 ticks before the last of LONG_ACQUIRE agreeing samples and high
+    // 40 ticks after it, and HEAD_DROPS counts each fragment far past 8,192.
+    phase = "past 8,192 events";
+    set_all(R_RELEASE_LIMIT, 100);
+    set_all(R_ACQUIRE_COUNT, LONG_ACQUIRE);
+    for (int n = 0; n < 4; n++)
+      rx_reset(n, min_rx_reset(n));
+    set_all(R_SAMPLE_INTERVAL, 16);
+    anchor = cycle;
+    long_feed = 1;
+    fork
+      while (long_feed) begin
+        for (int n = 0; n < 4; n++)
+          while (job_q[n].size() < 2)
+            send_now(n, make_fragment(n, 1, 1, 1, 0, 7, FATE_HEAD));
+        @(posedge core_clk);
+      end
+    join_none
+    wait_cycle(anchor + 16 * (LONG_ACQUIRE - 40));
+    wait_state(32'h0F, 32'h00, 10, "40 ticks before the last agreeing sample");
+    wait_cycle(anchor + 16 * (LONG_ACQUIRE + 40));
+    wait_state(32'h0F, 32'h0F, 10, "40 ticks after the last agreeing sample");
+    long_feed = 0;
+    drain("past 8,192 events", 3000);
+    set_all(R_SAMPLE_INTERVAL, 1024);
+    set_all(R_ACQUIRE_COUNT, 3);
+    check_counters("past 8,192 events");
 
     // head drops and late fragments as well, so that the clearing writes
     // below have something to clear
