@@ -766,59 +766,44 @@ proc destroy_signal_wires {} {
     puts "ECO: wires of all $destroyed routed signal nets destroyed; guides kept"
 }
 
-set misses [eco_misses]
-set first_misses $misses
-puts "ECO, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
-
-# Each round repairs on the extracted wires and routes the touched nets
-# again, while a miss stays. Nets that a round splits or buffers have no
-# parasitics until the next extraction, so timing repair in the same round
-# does not see them: in t19 the third and last round split a cfg_clk leaf
-# net for the third time (hold -0.057 ns at sign-off) and the register
-# port's request enable (setup -0.561 ns). The last round therefore only
-# repairs timing and resizes.
-set rounds 0
-while {[llength $misses] && $rounds < $::eco_rounds} {
-    incr rounds
-    set split [expr {$rounds < $::eco_rounds}]
+# Cells and connections before a round's edits, to find the nets that they
+# touch
+proc begin_eco_round {} {
+    set block [ord::get_db_block]
     set_top_adjustments
     set_global_routing_layer_adjustment Metal4 0.05
     set_global_routing_layer_adjustment Metal5 0.0
 
-    # Cells and connections before the repair, to find the nets that it
-    # touches
-    set before {}
+    set cells {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
-    set pins_before {}
+    set pins {}
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
-            dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+            dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
                 list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
             }]]
         }
     }
 
     global_route -start_incremental
-    lassign [reattach_stranded_diodes] moved left
-    puts "antenna diodes over 50 um from their nets' pins: $moved moved to a net of the same signal, $left left"
-    if {$split} {
-        buffer_partition_outputs 0.270
-    }
-    repair_clock_pin_slew extracted
-    repair_design_all -slew_margin 20 -cap_margin 20
-    if {$split} {
-        split_capacitance_misses 0.270
-    }
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.1
+    return [list $cells $pins]
+}
+
+# New and resized cells legalized, the nets that the round touched routed
+# again, and the stage saved and extracted
+proc finish_eco_round {snapshot label} {
+    global build stage
+    set block [ord::get_db_block]
+    lassign $snapshot cells pins_before
+    puts "$label: [partition_output_diodes] diodes beside new loads of partition outputs"
 
     # Only new and resized cells move.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
-            && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]]
+            && [lindex [dict get $cells [$inst getName]] 1] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -842,8 +827,8 @@ while {[llength $misses] && $rounds < $::eco_rounds} {
             || [dict get $pins_before [$net getName]] ne $pins}]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![dict exists $before [$inst getName]]
-                || [dict get $before [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            if {![dict exists $cells [$inst getName]]
+                || [dict get $cells [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
                 set changed 1
             }
         }
@@ -852,7 +837,7 @@ while {[llength $misses] && $rounds < $::eco_rounds} {
             incr touched
         }
     }
-    puts "ECO: $touched nets routed again"
+    puts "$label: $touched nets routed again"
     # The four gcells over FS2 that the route stage leaves to the detailed
     # router stay over capacity; without -allow_congestion the incremental
     # global route worked on them for over 10 minutes in t18.
@@ -867,12 +852,12 @@ while {[llength $misses] && $rounds < $::eco_rounds} {
             incr trunk
         }
     }
-    puts "ECO: $trunk nets with a non-default rule routed again"
+    puts "$label: $trunk nets with a non-default rule routed again"
     reload_guides
 
     set route_args [list -output_drc $build/reports/${stage}_drc.rpt -output_maze $build/${stage}_maze.log -verbose 1]
     if {[catch {eco_detailed_route $route_args} message]} {
-        puts "ECO: incremental detailed route failed ($message); every signal wire is routed again on the kept guides"
+        puts "$label: incremental detailed route failed ($message); every signal wire is routed again on the kept guides"
         destroy_signal_wires
         reload_guides
         eco_detailed_route $route_args
@@ -888,6 +873,54 @@ while {[llength $misses] && $rounds < $::eco_rounds} {
     check_antennas -report_file $build/reports/${stage}_antennas.rpt
     save_stage $stage
     extract $build/$stage.odb
+}
+
+# Stage report: the given heading lines, then clocks, slack and the
+# electrical violators
+proc write_eco_report {lines} {
+    global build stage
+    set report [open $build/reports/$stage.rpt w]
+    foreach line $lines {
+        puts $report $line
+    }
+    report_top_clocks $report
+    report_top_slack $report
+    close $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/$stage.rpt
+    puts [exec head -40 $build/reports/$stage.rpt]
+}
+
+set misses [eco_misses]
+set first_misses $misses
+puts "ECO, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
+
+# Each round repairs on the extracted wires and routes the touched nets
+# again, while a miss stays. Nets that a round splits or buffers have no
+# parasitics until the next extraction, so timing repair in the same round
+# does not see them: in t19 the third and last round split a cfg_clk leaf
+# net for the third time (hold -0.057 ns at sign-off) and the register
+# port's request enable (setup -0.561 ns). The last round therefore only
+# repairs timing and resizes.
+set rounds 0
+while {[llength $misses] && $rounds < $::eco_rounds} {
+    incr rounds
+    set split [expr {$rounds < $::eco_rounds}]
+    set snapshot [begin_eco_round]
+
+    lassign [reattach_stranded_diodes] moved left
+    puts "antenna diodes over 50 um from their nets' pins: $moved moved to a net of the same signal, $left left"
+    if {$split} {
+        buffer_partition_outputs 0.270
+    }
+    repair_clock_pin_slew extracted
+    repair_design_all -slew_margin 20 -cap_margin 20
+    if {$split} {
+        split_capacitance_misses 0.270
+    }
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.1
+
+    finish_eco_round $snapshot ECO
     set misses [eco_misses]
     puts "ECO round $rounds, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
 }
@@ -896,12 +929,6 @@ if {!$rounds} {
     save_stage $stage
 }
 
-set report [open $build/reports/$stage.rpt w]
-puts $report "ECO, extracted wires at sign-off's corner RC, 5% OCV"
-puts $report "before the ECO: [expr {[llength $first_misses] ? [join $first_misses {, }] : {no misses}}]"
-puts $report "after the ECO ($rounds rounds): [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
-report_top_clocks $report
-report_top_slack $report
-close $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/$stage.rpt
-puts [exec head -40 $build/reports/$stage.rpt]
+write_eco_report [list "ECO, extracted wires at sign-off's corner RC, 5% OCV" \
+    "before the ECO: [expr {[llength $first_misses] ? [join $first_misses {, }] : {no misses}}]" \
+    "after the ECO ($rounds rounds): [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"]

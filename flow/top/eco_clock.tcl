@@ -15,7 +15,8 @@
 #
 # The first ECO's script gives the session: it reads eco_more.odb and its
 # extraction, and with no rounds asked for it saves the database unchanged.
-# The round below follows that script's round.
+# The clock ECO's round runs between that script's begin_eco_round and
+# finish_eco_round, as its own rounds do.
 set ::eco_from eco_more
 set ::eco_to eco_clock
 set ::eco_rounds 0
@@ -33,23 +34,8 @@ dict for {tap pins} $balance_registers {
 set floor [expr {$latest - $skew_budget}]
 puts [format "SRAM clocks: latest top register %.3f ns, earliest SRAM at %.3f ns" $latest $floor]
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-    }
-}
+set snapshot [begin_eco_round]
 
-set_top_adjustments
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.0
-global_route -start_incremental
 # The targets lie above the floor by the balance tolerance, so that a tap
 # padded to within the tolerance of its target stays at or above it.
 dict for {tap pins} $balance_srams {
@@ -61,80 +47,10 @@ dict for {tap pins} $balance_srams {
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
-        && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement -max_displacement {1000 300}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-set touched 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set pins [lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-    set changed [expr {![dict exists $pins_before [$net getName]]
-        || [dict get $pins_before [$net getName]] ne $pins}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $before [$inst getName]]
-            || [dict get $before [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            set changed 1
-        }
-    }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
-    }
-}
-puts "clock ECO: $touched nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${stage}_congestion.rpt
-set trunk 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr trunk
-    }
-}
-puts "clock ECO: $trunk nets with a non-default rule routed again"
-reload_guides
-
-set route_args [list -output_drc $build/reports/${stage}_drc.rpt -output_maze $build/${stage}_maze.log -verbose 1]
-if {[catch {eco_detailed_route $route_args} message]} {
-    puts "clock ECO: incremental detailed route failed ($message); every signal wire is routed again on the kept guides"
-    destroy_signal_wires
-    reload_guides
-    eco_detailed_route $route_args
-}
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 3
-    global_connect
-    reload_guides
-    eco_detailed_route $route_args
-}
-check_antennas -report_file $build/reports/${stage}_antennas.rpt
-save_stage $stage
-extract $build/$stage.odb
+finish_eco_round $snapshot "clock ECO"
 set misses [eco_misses]
 
-set report [open $build/reports/$stage.rpt w]
-puts $report "Clock ECO, extracted wires at sign-off's corner RC, 5% OCV"
-puts $report [format "SRAM clocks no earlier than %.3f ns at slow (latest top register %.3f ns less %.2f)" \
-    $floor $latest $skew_budget]
-puts $report "after the clock ECO: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
-report_top_clocks $report
-report_top_slack $report
-close $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/$stage.rpt
-puts [exec head -40 $build/reports/$stage.rpt]
+write_eco_report [list "Clock ECO, extracted wires at sign-off's corner RC, 5% OCV" \
+    [format "SRAM clocks no earlier than %.3f ns at slow (latest top register %.3f ns less %.2f)" \
+        $floor $latest $skew_budget] \
+    "after the clock ECO: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"]
