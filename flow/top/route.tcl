@@ -7,11 +7,10 @@ load_corners_stage cts
 # capacitance, and Metal2 and Metal3 at 3.5 to 6 times the extracted
 # resistance (t17: 381 nets over 300 fF and hold -0.19 ns at fast once extracted,
 # where the global-route estimate showed five and +0.10 ns). The top's
-# routed wires are estimated with a fit to its own extraction. With each
-# corner scaled as sign-off scales it (corner_rc.tcl), the first tap
-# balancing after a resize stopped with EST-0104 (inconsistent parasitics
-# state) in t25, so the route stage keeps the nominal fit at every corner.
-source $flow_dir/layer_rc.tcl
+# routed wires are estimated with a fit to its own extraction, at each
+# corner as sign-off scales it.
+source $flow_dir/corner_rc.tcl
+source_corner_rc $flow_dir/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc [file normalize constraints/brx.func.sdc]
 unset_case_analysis [get_ports scan_en]
@@ -100,8 +99,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # The taps were balanced on the placement's wire estimate; on the routed
-# trunk they are balanced again.
-repair_clock_pin_slew global_routing
+# trunk they are balanced again. Clock-pin slew is left to the ECO: the
+# upsizing in repair_clock_pin_slew bypasses the resizer, and the next
+# estimate on the global route stopped with EST-0104 (inconsistent
+# parasitics state) in t25.
 balance_clock_taps global_routing
 balance_cfg_scan_tap global_routing
 report_top_clocks stdout

@@ -70,7 +70,7 @@ $(eval $(call top_stage,place,top-scan,$(TOP_BUILD)/scan.odb flow/common/spare_c
 $(eval $(call top_stage,cts,top-place,$(TOP_BUILD)/place.odb constraints/brx.func.sdc \
     $(CARRIER_LIB_FAST) $(CARRIER_LIB_TYP)))
 $(eval $(call top_stage,route,top-cts,$(TOP_BUILD)/cts.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
-    $(TOP_FLOW)/layer_rc.tcl constraints/brx.func.sdc))
+    $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl constraints/brx.func.sdc))
 $(eval $(call top_stage,eco,top-route,$(TOP_BUILD)/route.odb $(TOP_BUILD)/clock_taps.tcl $(TOP_FLOW)/report_clock.tcl \
     $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl $(TOP_FLOW)/extract.tcl flow/common/extract_rc.tcl constraints/brx.func.sdc))
 $(eval $(call top_stage,eco_more,top-eco,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/clock_taps.tcl \
