@@ -108,18 +108,18 @@ SPEF differs from the nominal one in its ``*C_UNIT`` line alone (``1.12
 PF``, ``1 PF`` and ``0.88 PF``). Each Liberty view is written on its own
 corner's SPEF.
 
-The partition's views for the top (``make carrier-views``) are built in
-sessions of their own corner too, but on nominal wires at every corner, so
-they do not carry sign-off's scaling. Its LEF leaves TopMetal1 open, since
-the partition uses that layer only for its supply straps, which the top
-continues to its north edge.
+The partition's views for the top (``make carrier-views``) are built the
+same way, one session a corner, each on its own corner's SPEF with
+sign-off's scaling. Its LEF leaves TopMetal1 open, since the partition uses
+that layer only for its supply straps, which the top continues to its north
+edge.
 
-Written again in a scratch folder with sign-off's scaling, the partition's
-views differ from the delivered ones by up to 75 ps in clock-to-output and
-28 ps in setup and hold at slow (``reg_rdata[5]``, ``reg_addr[7]``), where
-the delivered view is the faster one, and by up to 32 ps at fast, where it
-is the slower one. The top's timing on the partition's Liberty agrees with
-flat timing on sign-off's own SPEF of both levels as follows (run t24):
+Up to run t24 the partition's views were written on nominal wires at every
+corner. Against views with sign-off's scaling they differed by up to 75 ps
+in clock-to-output and 28 ps in setup and hold at slow (``reg_rdata[5]``,
+``reg_addr[7]``), and by up to 32 ps at fast. In t24 the top's timing on
+the partition's Liberty agreed with flat timing on sign-off's own SPEF of
+both levels as follows:
 
 ==================  ==========================  ===========================
 figure              top, partition by Liberty   flat, both levels' SPEF
@@ -128,9 +128,9 @@ setup, func, slow   +0.044 ns                   +0.044 ns
 hold, func, fast    +0.071 ns                   +0.050 ns
 ==================  ==========================  ===========================
 
-The worst setup path lies in the top alone. Flat hold at fast is 21 ps
-tighter than the top's sign-off reads through the partition's views, so
-an integrator who times the chip with the views should keep that margin.
+The worst setup path lies in the top alone. Flat hold at fast was 21 ps
+tighter than the top's sign-off read through the nominal views, so an
+integrator who times the chip with those views should keep that margin.
 
 The per-lane skew report of the hand-off is the lane table of
 ``make handoff`` (``build/handoff/flat/func_CORNER/lanes.rpt``): for each
@@ -138,6 +138,99 @@ carrier, the spread of data arrival minus clock arrival over its 17
 capture flops at the slow and fast corners, from flat timing of both
 levels' sign-off netlists and SPEF. The release holds it, and the clock
 report beside it, under ``reports/``.
+
+Constraints for each corner
+---------------------------
+
+The project's own SDC (``top/brx.func.sdc`` and ``top/brx.shift.sdc``)
+counts the egress, register-port and scan budgets from each clock's mean
+register arrival, which the sign-off tool measures on the layout while the
+SDC is read, so they need that tool's helper. For integration, ``make sdc``
+writes the SDC of both levels with these arrivals resolved, one file for
+each level, mode and corner, because the arrivals differ between corners
+(``core_clk`` reaches the top's reference register 4.41 ns late at slow and
+1.94 ns at fast in t24).
+
+========================================== ============ =========== ================
+file                                       level        mode        corner
+========================================== ============ =========== ================
+``top/brx.func.slow.sdc``                  brx          functional  slow_1p08V_125C
+``top/brx.func.fast.sdc``                  brx          functional  fast_1p32V_m40C
+``top/brx.shift.slow.sdc``                 brx          scan shift  slow_1p08V_125C
+``top/brx.shift.fast.sdc``                 brx          scan shift  fast_1p32V_m40C
+``partition/brx_carrier.func.slow.sdc``    brx_carrier  functional  slow_1p08V_125C
+``partition/brx_carrier.func.fast.sdc``    brx_carrier  functional  fast_1p32V_m40C
+``partition/brx_carrier.shift.slow.sdc``   brx_carrier  scan shift  slow_1p08V_125C
+``partition/brx_carrier.shift.fast.sdc``   brx_carrier  scan shift  fast_1p32V_m40C
+========================================== ============ =========== ================
+
+Each file holds the clocks, case analysis, drivers and loads, derates,
+design rules, port delays and every timing exception with its reason, and
+sets propagated clocks and on-chip variation as sign-off does. A port delay
+that the project's SDC counts from a clock's mean arrival is written as a
+delay from the clock's edge, and the arrival is named in the file's header
+with its run. The late arrival goes into a maximum delay and the early one
+into a minimum. The files source nothing and call no procedure, but each
+must be read at its own corner only. Read at slow, the partition's fast
+functional file gives -0.562 ns of setup slack where the slow one gives
++0.585 ns (c8). ``make sdc-check`` reads each file into ``sta`` with only
+the netlist, the SPEF and the Liberty of its corner (and the partition's
+view at the top), and requires setup and hold WNS and TNS within 1 ps of
+the project SDC's and the same count of timed endpoints.
+
+Power
+-----
+
+Sign-off gives power at the typical corner. ``make power`` computes it at
+each corner in ``sta`` from the activity that sign-off applied, the bench
+run ``test=workload`` (0 to 92,554 ns at the 8.5106 ns core period), on
+each corner's Liberty and SPEF. The top's own figure holds its cells and
+the four frame-store SRAMs. The partition's timing view has no power
+tables, so the block adds four copies of the partition's own figure, each
+with the activity of ``u_carrier0``, the busiest carrier. Glitch power is
+not counted. Figures in mW, runs t24 and c8:
+
+=========================== ======== ========= ======== ========
+level                       corner   dynamic   leakage  total
+=========================== ======== ========= ======== ========
+``brx``, own cells, SRAMs   slow     28.068    0.0518   28.120
+``brx``, own cells, SRAMs   typical  34.487    0.0106   34.497
+``brx``, own cells, SRAMs   fast     42.946    0.0231   42.969
+``brx_carrier``, one copy   slow     18.516    0.0298   18.545
+``brx_carrier``, one copy   typical  22.914    0.0063   22.921
+``brx_carrier``, one copy   fast     28.280    0.0141   28.294
+block                       slow     102.130   0.1710   102.301
+block                       typical  126.145   0.0358   126.181
+block                       fast     156.067   0.0795   156.146
+=========================== ======== ========= ======== ========
+
+The typical total equals sign-off's 126.2 mW. The fast corner draws the
+most, at -40 C and 1.32 V.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only changes, about 1% of their
+cells, in groups beside the logic that a fix is most likely to touch. Each
+group has two ``sg13g2_inv_2``, two ``sg13g2_buf_2``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1`` and two
+``sg13g2_sdfrbpq_1``. Every input is tied low by the group's
+``sg13g2_tielo`` (``spare_NN_tie`` on net ``spare_NN_low``), and every
+output is open. The flops' clock pins are on the clock net of the nearest
+register of their logic, so a fix needs no clock wire. The cells are named
+``spare_NN_K``, so ``get_cells spare_*`` finds them. Gates, tie cells and
+tie nets are dont_touch. The flops are not, because the clock tree builder
+refuses dont_touch sinks.
+
+=============== ======= ======= ==================================================
+level           groups  cells   placed beside
+=============== ======= ======= ==================================================
+``brx_carrier`` 20      220     register block (6), tracker (6), delay path (4),
+                                header check (2), FIFO (1), gearbox (1)
+``brx``         26      286     core registers (5), register port (2), merge (5),
+                                each staging buffer (2 each), egress (2), frame
+                                store (2), time base (2)
+=============== ======= ======= ==================================================
 
 Release contents
 ----------------
@@ -155,7 +248,9 @@ file                               contents                                corne
 ``top/brx.lef``                    abstract
 ``top/brx.v``                      routed netlist
 ``top/brx.func.sdc``               functional constraints
-``top/brx.shift.sdc``              scan shift constraints
+``top/brx.shift.sdc``              scan shift constraints, as the project
+                                   reads them
+``top/brx.MODE.CORNER.sdc``        standalone constraints of each mode     slow, fast
 ``top/brx_slow.lib``               timing model                            slow, C x 1.12
 ``top/brx_slow.spef``              parasitics                              slow, C x 1.12
 ``top/brx_typ.lib``                timing model                            typical, nominal
@@ -166,9 +261,10 @@ file                               contents                                corne
 ``partition/brx_carrier.gds``      layout, SRAMs merged in
 ``partition/brx_carrier.lef``      abstract, TopMetal1 open
 ``partition/brx_carrier.v``        routed netlist
-``partition/brx_carrier_*.lib``    timing view of each corner              slow, typical, fast
-                                                                           on nominal wires
-``partition/brx_carrier_*.spef``   parasitics                              nominal
+``partition/*.MODE.CORNER.sdc``    standalone constraints of each mode     slow, fast
+``partition/brx_carrier_*.lib``    timing view of each corner              slow, typical, fast,
+                                                                           sign-off's RC
+``partition/brx_carrier_*.spef``   parasitics                              sign-off's RC
 ``partition/brx_carrier.odb``      routed database
 ``reports/lanes_*.rpt``            per-lane skew from flat timing          slow and fast,
                                                                            sign-off's RC
