@@ -117,20 +117,23 @@ edge.
 Up to run t24 the partition's views were written on nominal wires at every
 corner. Against views with sign-off's scaling they differed by up to 75 ps
 in clock-to-output and 28 ps in setup and hold at slow (``reg_rdata[5]``,
-``reg_addr[7]``), and by up to 32 ps at fast. In t24 the top's timing on
-the partition's Liberty agreed with flat timing on sign-off's own SPEF of
-both levels as follows:
+``reg_addr[7]``), and by up to 32 ps at fast. The top's timing on the
+partition's Liberty agrees with flat timing on sign-off's own SPEF of both
+levels as follows:
 
 ==================  ==========================  ===========================
 figure              top, partition by Liberty   flat, both levels' SPEF
 ==================  ==========================  ===========================
-setup, func, slow   +0.044 ns                   +0.044 ns
-hold, func, fast    +0.071 ns                   +0.050 ns
+setup, func, slow   +0.088 ns (t25 on c9)       +0.088 ns
+hold, func, fast    +0.081 ns (t25 on c9)       +0.067 ns
+setup, func, slow   +0.044 ns (t24 on c8)       +0.044 ns
+hold, func, fast    +0.071 ns (t24 on c8)       +0.050 ns
 ==================  ==========================  ===========================
 
-The worst setup path lies in the top alone. Flat hold at fast was 21 ps
-tighter than the top's sign-off read through the nominal views, so an
-integrator who times the chip with those views should keep that margin.
+The worst setup path lies in the top alone. Flat hold at fast is 14 ps
+tighter than the top's sign-off reads through the views on sign-off's RC
+(21 ps on the nominal views of c8), so an integrator who times the chip
+with the views should keep that margin.
 
 The per-lane skew report of the hand-off is the lane table of
 ``make handoff`` (``build/handoff/flat/func_CORNER/lanes.rpt``): for each
@@ -148,8 +151,8 @@ register arrival, which the sign-off tool measures on the layout while the
 SDC is read, so they need that tool's helper. For integration, ``make sdc``
 writes the SDC of both levels with these arrivals resolved, one file for
 each level, mode and corner, because the arrivals differ between corners
-(``core_clk`` reaches the top's reference register 4.41 ns late at slow and
-1.94 ns at fast in t24).
+(in t25 ``core_clk`` reaches the top's reference register 4.47 ns late at
+slow and 1.97 ns at fast).
 
 ========================================== ============ =========== ================
 file                                       level        mode        corner
@@ -172,7 +175,7 @@ delay from the clock's edge, and the arrival is named in the file's header
 with its run. The late arrival goes into a maximum delay and the early one
 into a minimum. The files source nothing and call no procedure, but each
 must be read at its own corner only. Read at slow, the partition's fast
-functional file gives -0.562 ns of setup slack where the slow one gives
+functional file gave -0.562 ns of setup slack where the slow one gave
 +0.585 ns (c8). ``make sdc-check`` reads each file into ``sta`` with only
 the netlist, the SPEF and the Liberty of its corner (and the partition's
 view at the top), and requires setup and hold WNS and TNS within 1 ps of
@@ -188,23 +191,23 @@ each corner's Liberty and SPEF. The top's own figure holds its cells and
 the four frame-store SRAMs. The partition's timing view has no power
 tables, so the block adds four copies of the partition's own figure, each
 with the activity of ``u_carrier0``, the busiest carrier. Glitch power is
-not counted. Figures in mW, runs t24 and c8:
+not counted. Figures in mW, runs t25 and c9:
 
 =========================== ======== ========= ======== ========
 level                       corner   dynamic   leakage  total
 =========================== ======== ========= ======== ========
-``brx``, own cells, SRAMs   slow     28.068    0.0518   28.120
-``brx``, own cells, SRAMs   typical  34.487    0.0106   34.497
-``brx``, own cells, SRAMs   fast     42.946    0.0231   42.969
-``brx_carrier``, one copy   slow     18.516    0.0298   18.545
-``brx_carrier``, one copy   typical  22.914    0.0063   22.921
-``brx_carrier``, one copy   fast     28.280    0.0141   28.294
-block                       slow     102.130   0.1710   102.301
-block                       typical  126.145   0.0358   126.181
-block                       fast     156.067   0.0795   156.146
+``brx``, own cells, SRAMs   slow     27.938    0.0518   27.990
+``brx``, own cells, SRAMs   typical  34.367    0.0106   34.378
+``brx``, own cells, SRAMs   fast     42.790    0.0232   42.813
+``brx_carrier``, one copy   slow     18.676    0.0301   18.705
+``brx_carrier``, one copy   typical  23.165    0.0064   23.171
+``brx_carrier``, one copy   fast     28.582    0.0142   28.596
+block                       slow     102.640   0.1720   102.812
+block                       typical  127.026   0.0361   127.062
+block                       fast     157.118   0.0801   157.198
 =========================== ======== ========= ======== ========
 
-The typical total equals sign-off's 126.2 mW. The fast corner draws the
+The typical total equals sign-off's 127.1 mW. The fast corner draws the
 most, at -40 C and 1.32 V.
 
 Spare cells

@@ -287,11 +287,30 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 4 gcells
      - 0 (drc passes)
      - 594k um2, die 6426.2 x 1285.2 um
+   * - c9
+     - ``brx_carrier``, c8 with 220 spare cells and views on sign-off's RC
+     - GDS, SIGNOFF PASS (build/signoff/brx_carrier, every check, recorded)
+     - +0.579
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 405k um2, die 978.7 x 990.4 um
+   * - t25
+     - ``brx``, from synthesis on c9: wide clock gates on their own tap, no placement in the SRAM channels, diodes at partition-output loads, corner RC at the route stage, spare cells
+     - GDS, SIGNOFF PASS (build/signoff/brx, every check, recorded); ``make handoff`` passes; the stricter antenna deck fails (16 gates over 220)
+     - +0.088
+     - 0
+     - +0.081
+     - 0 gcells
+     - 0 (drc passes)
+     - 608k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
-``top_closure.rst`` (t11 to t19) and ``top_eco.rst`` (t20 to t24).
+``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
+``top_t25.rst`` (c9 and t25).
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

@@ -83,10 +83,16 @@ the 92 marked gates have no single layer at 200 although the deck marks
 them on their cumulative ratio. The check counts the cumulative ratio, as
 the rule does.
 
-Not done
---------
+c9 and t25
+----------
 
-No fix has been made. Diodes beside the partitions' inputs, and beside
-the top's gates on partition outputs, go in before global routing, so they
-need new runs of both levels. The deck was not run on t21. No marker of the
-via rules (Ant.d) or of the diode rules appeared on either level.
+c9 and t25 carry the diodes beside the top's loads of partition outputs.
+c9's GDS passes with no gate at all (348 s). t25's fails with 23 gates,
+16 of them over 220, worst 477.2 on Metal3 at (2293.085, 1036.74), on the
+input of ``place12910``. Five of the eight cells are inside the partitions
+on inputs whose first load alone has a diode, and three are top buffers on
+nets that a top cell drives into the partitions (``runs/top_t25.rst``).
+The fix is a diode beside every load of a net that crosses a partition's
+edge, on both sides, and it needs new runs of both levels. The deck was
+not run on t21. No marker of the via rules (Ant.d) or of the diode rules
+appeared on any level.

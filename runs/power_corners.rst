@@ -3,8 +3,8 @@ Power at each corner
 
 Sign-off gives power at the typical corner alone. ``make power`` computes
 it at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
--40 C) corners in ``sta``, on the signed-off netlists of the top (run t24)
-and of the partition (run c8). Each corner reads its own cell and SRAM
+-40 C) corners in ``sta``, on the signed-off netlists of the top and of the
+partition. Each corner reads its own cell and SRAM
 Liberty, the partition's timing view of that corner, and the run's SPEF of
 that corner, which carries sign-off's capacitance scaling (1.12 at slow,
 0.88 at fast). The SRAM's fast view is characterized at -55 C. Every port
@@ -14,7 +14,7 @@ The activity is the one that sign-off applied, from the bench run
 ``test=workload`` at a core period of 8.5106 ns. No window is set, so it
 covers the whole run from 0 to 92,553.7 ns. The partition's activity comes
 from ``u_carrier0`` in the same run. Every pin of both netlists is
-annotated (93,245 at the top, 70,584 in the partition).
+annotated (93,245 at the top and 70,584 in the partition in t24 and c8).
 
 What is counted
 ---------------
@@ -33,6 +33,8 @@ pads.
 Results
 -------
 
+Power in mW, first on t24 and c8, and again by ``make power`` on t25 and c9:
+
 =============== ======== ======== ========= ======== ======== =====================================
 level           corner   internal switching leakage  total    run
 =============== ======== ======== ========= ======== ======== =====================================
@@ -45,14 +47,23 @@ level           corner   internal switching leakage  total    run
 block           slow     81.952   20.178    0.1710   102.301  t24 and four copies of c8
 block           typical  101.768  24.377    0.0358   126.181  t24 and four copies of c8
 block           fast     127.041  29.026    0.0795   156.146  t24 and four copies of c8
+``brx``, own    slow     21.928   6.010     0.0518   27.990   t25
+``brx``, own    typical  27.282   7.085     0.0106   34.378   t25
+``brx``, own    fast     34.583   8.207     0.0232   42.813   t25
+``brx_carrier`` slow     15.096   3.580     0.0301   18.705   c9
+``brx_carrier`` typical  18.798   4.367     0.0064   23.171   c9
+``brx_carrier`` fast     23.327   5.255     0.0142   28.596   c9
+block           slow     82.311   20.329    0.1720   102.812  t25 and four copies of c9
+block           typical  102.474  24.552    0.0361   127.062  t25 and four copies of c9
+block           fast     127.893  29.225    0.0801   157.198  t25 and four copies of c9
 =============== ======== ======== ========= ======== ======== =====================================
 
-Power in mW. The typical figures agree with sign-off's to within 0.001%:
+The typical figures agree with sign-off's to within 0.001%:
 
 .. code-block:: text
 
-   brx typical: 126.1805 mW here, 126.1802 mW at sign-off (+0.0002 %)
-   brx_carrier typical: 22.9208 mW here, 22.9206 mW at sign-off (+0.0006 %)
+   brx typical: 127.0621 mW here, 127.0616 mW at sign-off (+0.0004 %)
+   brx_carrier typical: 23.1711 mW here, 23.1710 mW at sign-off (+0.0007 %)
 
 ``scripts/power_table.tcl`` fails when either level is more than 0.1% off.
 
@@ -77,9 +88,9 @@ must fail with its own message:
 
 .. code-block:: text
 
-   FAIL: missing input build/h_power/cases/missing.tcl
-   FAIL: activity annotates 17542 of 70584 pins (24.9 %, at least 95 %)
-   FAIL: no number for total_mw in build/h_power/cases/garbled/brx_carrier_slow_1p08V_125C/power.txt
+   FAIL: missing input build/own_checks/power/cases/missing.tcl
+   FAIL: activity annotates 17682 of 71155 pins (24.8 %, at least 95 %)
+   FAIL: no number for total_mw in build/own_checks/power/cases/garbled/brx_carrier_slow_1p08V_125C/power.txt
 
 Not checked: activity of each partition copy of its own, glitch power, and
 the static IR drop at the slow and fast corners, which sign-off judges at

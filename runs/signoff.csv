@@ -1,20 +1,21 @@
 name,figure,value
 brx,bench_cycles,10875
 brx,bench_merge_load_pct,85.11
+brx,bench_read_to_egress_cycles,10
 brx,bench_release_to_egress_cycles,16
-brx,cell_area_um2,594294
+brx,cell_area_um2,607693
 brx,core_area_um2,8.0878e+06
 brx,die_area_um2,8.259e+06
-brx,excepted_endpoints,316
+brx,excepted_endpoints,315
 brx,exceptions,22
-brx,hold_slack_ns,0.071182
+brx,hold_slack_ns,0.081411
 brx,max_delays_ns,94.5106
 brx,period_ns,8.5106
-brx,power_mw,126.18
-brx,setup_slack_ns,0.043955
+brx,power_mw,127.062
+brx,setup_slack_ns,0.088058
 brx,synth_cells,17570
 brx,timed_endpoints,22670
-brx,wire_length_um,3.88408e+06
+brx,wire_length_um,3.74636e+06
 brx_carrier,bench_cycles,10875
 brx_carrier,bench_merge_load_pct,85.11
 brx_carrier,bench_read_to_egress_cycles,10

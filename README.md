@@ -11,23 +11,32 @@ in a frame store of four SRAMs and sends packets to the packet switch on a
 clock controls it. The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`.
 
-![Routed top, run t24](runs/brx_routed.png)
+![Routed top, run t25](runs/brx_routed.png)
 
-The picture shows the routed top (run t24): the west entry region, P0 and
+The picture shows the routed top (run t25): the west entry region, P0 and
 P1, the middle section with the four frame-store SRAMs standing on end
 around the merge band, P2 and P3 mirrored, and the spine along the north
 edge.
 
-**Status: signed off.** Both levels are routed to GDS and pass sign-off
-with every check run and nothing pending. The partition `brx_carrier`
-passes in run c8 and the top `brx` in run t24 (`SIGNOFF PASS`, both rows
-in `runs/signoff.csv`). t24 was built by make from the flow of commit
-5d50e3b, ECO stages included (`runs/top_eco.rst`). On t24's databases
-`make handoff` passes flat setup and hold in both modes at both corners,
-and the scan shift and the four-state run after reset pass. `make
-release` gathered the hand-off package `brx-1.0` from t24; its MANIFEST is
-`runs/release_brx-1.0.MANIFEST`. The RTL is frozen, with one change since
-(see below).
+**Status: both levels sign off on the current flow, and brx-1.0 is still
+the released design.** The partition `brx_carrier` passes sign-off in run
+c9 and the top `brx` in run t25 (`SIGNOFF PASS`, every check run, nothing
+pending, both recorded in `runs/signoff.csv`): setup +0.088 ns at slow,
+hold +0.081 ns at fast. t25 was built by make from synthesis with the flow
+of commit 7a86229, in an existing `build/`, on c9's views. c9 took c8's
+synthesis and floorplan stages through their content stamps. On t25's and c9's databases `make handoff`, the
+scan shift, the four-state run, the standalone SDC check and `make power`
+pass. The stricter antenna deck passes c9 and fails t25 on eight cells
+(see below), so t25 is not released. The RTL is frozen, with one change
+since (see below).
+
+Since brx-1.0 the flow has gained spare cells on both levels, the
+partition's views on sign-off's corner RC, diodes beside the top's loads of
+partition outputs, no placement in the channels between the frame-store
+SRAMs, a tap of its own for the clock gates with wide register groups,
+corner RC at the top's route stage, and the ECO's routing round as one
+procedure (`runs/top_t25.rst`). Release brx-1.1 needs the remaining
+antenna fix and then a clean `make signoff` of one commit.
 
 ## Release brx-1.0
 
@@ -37,12 +46,7 @@ release` gathered the hand-off package `brx-1.0` from t24; its MANIFEST is
 | commit | ba1a815 (gathered with no change against it); flow of 5d50e3b |
 | signed off by | c8 (`brx_carrier`) and t24 (`brx`), each `SIGNOFF PASS`; `signoff run --release` passes on both levels on c836ce4 |
 | closed | every sign-off check at both levels, nothing pending; `make handoff`, the top's scan shift and `make x-check` on t24 |
-| open | the weaknesses below: setup margin on the SRAM read path, the strict antenna deck, the partition's views on nominal wires, and the figures below that are not yet measured |
-
-Not yet measured: the delay-line read to the egress port (the
-specification's 10 cycles against the limit of 11) as a figure of its own
-in the bench, and power at each corner; sign-off reports power at one
-corner (126.2 mW in t24, typical corner, on the bench run `workload`).
+| open | setup margin on the SRAM read path (+0.044 ns), the stricter antenna deck (t24 fails it), partition views on nominal wires, no spare cells, hand-off SDC that need the sign-off tool's helper |
 
 ## Targets
 
@@ -55,19 +59,21 @@ together in `sta`. Each run is recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, partition | slack >= 0 at 8.51 ns | +0.585 ns | c8 sign-off |
-| hold, partition | slack >= 0 | +0.041 ns (fast) | c8 sign-off |
-| core_clk setup, top | slack >= 0 at 8.51 ns | +0.044 ns at sign-off; +0.082 ns at global route | t24, t18 route stage |
-| hold, top | slack >= 0 | +0.071 ns at sign-off, fast | t24 |
-| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 121 ps at the slow corner at global route | t24, t18 route stage |
-| core_clk insertion / block spread, global-route estimate | <= 5.1 / 0.8 ns | 4.57 / 0.44 ns (slow) | t17 route stage (t18 to t24 share its tree) |
-| core_clk insertion from the top port | <= 5.1 ns | 4.67 ns (slow) | t24, `make handoff` |
-| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.686 / 0.453 ns (slow) | t24, `make handoff` |
-| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.33 ns (slow) | t24, `make handoff` |
-| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.08 ns slow, 0.02 ns fast | t24, `make handoff` |
-| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, 0.080% top | c8, t24 sign-off |
+| core_clk setup, partition | slack >= 0 at 8.51 ns | +0.579 ns (c8: +0.585 ns) | c9 sign-off |
+| hold, partition | slack >= 0 | +0.057 ns (fast; c8: +0.041 ns) | c9 sign-off |
+| core_clk setup, top | slack >= 0 at 8.51 ns | +0.088 ns at sign-off (t24: +0.044 ns); +0.129 ns at global route | t25 |
+| hold, top | slack >= 0 | +0.081 ns at sign-off, fast (t24: +0.071 ns) | t25 |
+| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 141 ps at the slow corner after the clock ECO | t25 |
+| core_clk insertion / top register spread, global-route estimate | <= 5.1 / 0.8 ns | 4.52 / 0.41 ns (slow) | t25 route stage |
+| core_clk insertion from the top port | <= 5.1 ns | 4.67 ns (slow) | t25, `make handoff` |
+| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.598 / 0.443 ns (slow; t24: 0.686 / 0.453) | t25, `make handoff` |
+| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.34 ns (slow) | t25, `make handoff` |
+| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.08 ns slow, 0.02 ns fast | t25, `make handoff` |
+| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, 0.128% top | c9, t25 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
+| delay-line read to egress, no contention | <= 11 cycles | 10 cycles (`FIGURE read_to_egress_cycles`) | bench `workload`, t25 sign-off |
+| power, bench `workload` activity | | 102.8 / 127.1 / 157.2 mW at slow / typical / fast (`make power`) | t25 and c9 |
 | partition utilization | 52% | 51.8% at the floorplan | c2, c8 |
 | partition outline | <= 970,000 um2 | 978.72 x 990.36 um (969,285 um2) | c8 |
 | top outline | <= 8,260,000 um2 | 6426.24 x 1285.20 um (8,258,804 um2) | t4 onwards |
@@ -75,8 +81,8 @@ together in `sta`. Each run is recorded in `runs/`.
 | partition cells at first synthesis | about 15,000 | 14,918 (history depth 12) | h1 |
 | top cells at synthesis | about 14,000 | 15,405 | t4 |
 | scan chains, four a level within 10% | | 831/832/831/832 and 1225/1225/1224/1225 | c7, t4 |
-| line / branch coverage | 90% / 90% | 100% / 99.8% top, 100% / 99.6% partition | c8 sign-off, `make check` |
-| mutants caught (all / control), default draw | 85% / 70% | 100% / 100% top, 97% / 100% partition | CI dry run of commit ad09279, c8 sign-off |
+| line / branch coverage | 90% / 90% | 100% / 99.8% top, 100% / 99.6% partition | t25 and c9 sign-off |
+| mutants caught (all / control), default draw | 85% / 70% | 100% / 100% top, 93% / 100% partition | t25 and c9 sign-off |
 
 ## RTL freeze
 
@@ -92,48 +98,51 @@ old one, and the bench passes unchanged.
 
 ## Open items and known weaknesses
 
-* Setup at the top is met by 0.044 ns at slow, on FS2's read path. The
-  clock ECO stage pads the frame-store SRAMs' clocks so that the block's
-  core_clk skew stays under 0.8 ns, which leaves the SRAMs 0.36 to 0.42 ns
-  ahead of their capture rows against the 0.45 ns that the route stage
-  aims for. Bringing the top's latest register groups earlier would give
-  the lead back; that needs a run from the placement (`runs/top_eco.rst`).
-* Sign-off times the slow corner with the extraction rules' capacitance
-  times 1.12 and the fast corner with 0.88. The ECO's extraction does the
-  same since t20, and t21's and t24's setup and hold at sign-off equal the
-  ECO's to the picosecond. The route stage still estimates with the
-  nominal fit of `flow/top/layer_rc.tcl`.
-* Cells stand in the 40 um channel between FS2 and FS3, and their nets to
-  the middle region run round FS2; the ECO splits them. Keeping cells out
-  of the SRAM channels needs a run from the placement.
-* The stricter antenna deck of the sign-off tool's closing help, run by
-  hand, finds 92 gates on t24's GDS (98 on t21's), 58 of them with a ratio
-  over 220 (66 on t21's), worst 985, counted by the largest ratio that the
-  report gives a gate. Sign-off's antenna check passes. Diodes beside the
-  partitions' inputs before global routing are the fix, and not yet made.
-* The partition's timing views are written on nominal wires at every
-  corner. Written in a scratch folder with sign-off's corner scaling, the
-  views differ by up to 75 ps in clock-to-output and 28 ps in setup at slow
-  (`reg_rdata[5]`, `reg_addr[7]`), and by up to 32 ps at fast, where the
-  nominal view is the slower one. The top's sign-off times the partitions
-  by these views; `make handoff` times both levels flat on sign-off's own
-  SPEF and passes (t24: setup +0.044 ns at slow, hold +0.050 ns at fast).
-  Changing the views reruns the top from synthesis. The top's views carry
-  sign-off's corner scaling and were written from t24.
-* `flow/top/eco_clock.tcl` repeats the incremental placement and routing
-  of a round of `flow/top/eco.tcl` (about 70 lines, found by the
-  `duplicates` tool). Moving that round into one procedure changes
-  `eco.tcl`, whose content keys the ECO stages, and so reruns both ECO
-  stages and the clock ECO; it is left for the next run from the route
-  stage.
+* brx-1.1 is not built. It needs the antenna fix below, then `make
+  signoff` on a clean checkout of one commit with an empty `build/` (about
+  five and a half hours here), `signoff run --release` on both levels and
+  `make release RELEASE_NAME=brx-1.1`.
+* Setup at the top is met by 0.088 ns at slow in t25 (0.044 ns in t24),
+  on FS3's read path. The SRAMs keep 0.36 to 0.46 ns of lead
+  with the block's skew at 0.598 ns. The latest top registers still arrive
+  at 4.45 ns at slow: the clock gates with wide register groups now have a
+  tap of their own, but that group spreads by 0.38 ns inside itself. The
+  gain came from the capture rows, which now arrive 0.1 to 0.2 ns later,
+  so that the SRAMs' targets lie above the floor that the block's skew
+  sets (`runs/top_t25.rst`).
+* t24's GDS fails the stricter antenna deck of the sign-off tool's closing
+  help (92 gates, 78 over a ratio of 220, worst 1066.4 on Metal3, counted
+  on the cumulative ratio that the deck judges; an earlier hand count of
+  58 took single layers). They are the top's gates on partition outputs,
+  which sign-off's antenna check does not see, because the partition's
+  abstract carries no antenna figures and the kit's deck counts the
+  partition's driver as protection although only a higher metal joins it.
+  `make antenna-strict` now runs that deck on both levels' final GDS and
+  fails on any gate over 220. c9 passes it with no gate at all. The top's
+  flow now puts a diode beside each load of a partition output before
+  global routing and after each repair, and t25 is down to 23 gates, 16
+  over 220, worst 477.2 on Metal3, but still fails. The 16 are eight cells
+  with two gates each. Five are gates inside the partitions on an input
+  net whose first load alone has a diode there, and three are top buffers
+  on nets that a top cell drives into the partitions (`reg_wdata[11]` and
+  two repair buffers). The fix is a diode beside every load of every net
+  that crosses a partition's edge, on both sides, which reruns both levels.
+* The route stage no longer repairs clock-pin slew. The upsizing in
+  `repair_clock_pin_slew` goes round the resizer (`replace_cell`), and the
+  next estimate on the global route stopped with EST-0104 (inconsistent
+  parasitics state) in t25. The ECO repairs it on extracted wires.
+* The power of the block at each corner counts each partition copy with
+  the activity of `u_carrier0`, the busiest carrier, because sign-off's
+  activity covers that instance only. Glitch power is not counted.
+* The standalone SDC are written for the slow and fast corners, where
+  timing is signed off, and not for the typical corner.
+* Mutants: P15 (the FIFO read pointer's first synchronizer stage not
+  reset) has no case, because both FIFO sides leave reset together and no
+  port shows it. In c9's sign-off P11 survived, where sign-off's analysis
+  that sets it aside as equivalent did not finish. The second draw was not
+  run again with the new cases.
 * `make scan-sim` shifts the top's four chains on its final database since
   t23 (the partition's on its placed one), and `make x-check` runs in CI.
-* Four gcells over FS2 have no horizontal track left, and the global
-  router's incremental pass after repair routes four of FS3's nets through
-  them. A fresh global route moves FS3's nets round the macro and breaks
-  their timing (t14, t15). The route stage leaves up to ten such gcells to
-  the detailed router, which finished at 0 violations in t16 to t18. The cause
-  lies in FS3's capture row standing in the band beyond FS2.
 * The detailed router refuses guides that the global router marked
   congested (DRT-0352), so each detailed route reads its guides back from
   a file. This stands in for a router setting that the tool does not offer.
@@ -155,9 +164,6 @@ old one, and the bench passes unchanged.
   on `signoff` 1.6d, the mutants check passed at both levels
   (so_carrier_mut3, so_brx_mut3); one pass does not show that the race is
   gone.
-* Flat timing on t10 with c7 missed shift setup by 2.2 ns on `scan_in`
-  into the far partitions, before the scan input budget changed; on t19
-  flat shift timing meets setup at slow (`runs/handoff.rst`).
 * The spine carries 561 nets at 73% of the adjusted tracks rather than the
   planned half. Global and detailed routing of the top were clean at this
   width (runs t8 to t10, t16), so the outline stands.
@@ -175,11 +181,14 @@ OpenROAD-flow-scripts, Yosys, Verilator, KLayout and the IHP SG13G2 kit in
 | `make check` | the test command: what CI runs (`.ci/run` calls it) |
 | `make bench` | builds the testbench in Verilator and runs all twelve runs |
 | `make model` | the Murphi models of the merge's order and credit protocol (outside CI) |
-| `make signoff` | both levels from the RTL to GDS, `signoff run` on each (the partition first), the top's hand-off views and our own hand-off checks |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on each (the partition first), the top's hand-off views and our own hand-off checks, the standalone SDC, power and the stricter antenna deck |
 | `make carrier-place`, `make carrier-cts`, `make carrier-route`, `make carrier-gds`, `make carrier-views` | the partition's stages, each from the one before |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | the top's stages; they build the partition's views first |
 | `make views` | the top's hand-off views in `build/views`: GDS, LEF, netlist, SDC, and SPEF and Liberty of each corner |
 | `make handoff` | flat timing of both levels with the clock and per-lane skew report, the TopMetal2 check and the routed floorplan check, each also on a bad input |
+| `make antenna-strict` | the stricter antenna deck on both levels' final GDS; fails on a gate over a ratio of 220 |
+| `make sdc`, `make sdc-check` | the standalone SDC of both levels, one a mode and corner, each checked alone in `sta` against the project SDC |
+| `make power` | power of both levels and of the block at slow, typical and fast from sign-off's workload activity |
 | `make release` | the hand-off package in `build/release/brx-1.0`: both levels' GDS, abstracts, timing models, SPEF and routed databases, the per-lane skew report, the integration notes and a MANIFEST with each level's sign-off verdict |
 | `make scan-sim`, `make x-check` | the scan shift through every chain, and the four-state run after reset |
 
