@@ -92,11 +92,19 @@ views: top-gds
 
 signoff: signoff-top views handoff x-check scan-sim sdc-check sdc-fails power antenna-strict-fails antenna-strict
 
+# Cores of each sign-off run, and flags for both (SIGNOFF_FLAGS=--release
+# applies the release bars, --record writes runs/signoff.csv). Under make -j3
+# the partition's sign-off runs beside the top's flow, and the top's views,
+# scan shift and stricter antenna deck beside the top's sign-off.
+CARRIER_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
+
 signoff-carrier: carrier-views
-	signoff run signoff/brx_carrier.toml
+	signoff run signoff/brx_carrier.toml -j $(CARRIER_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-carrier top-gds
-	signoff run signoff/brx.toml
+	signoff run signoff/brx.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Placement picture of the top for the README (runs/brx_place.png)
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \

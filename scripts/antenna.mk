@@ -6,9 +6,10 @@ ANTENNA_TOP_GDS ?= $(BUILD)/brx/final.gds
 ANTENNA_THREADS ?= 1
 PYTHON_EXE ?= python3
 
-# The deck reads the GDS that sign-off has judged, so in make signoff it runs
-# after sign-off of its level. With ANTENNA_FLOW empty it reads the GDS that
-# is there and runs no flow or sign-off.
+# The deck reads the GDS that sign-off judges (each level's final.gds), so in
+# make signoff it runs once the GDS is written, beside that level's sign-off
+# run under make -j. With ANTENNA_FLOW empty it reads the GDS that is there
+# and runs no flow.
 ANTENNA_FLOW ?= 1
 
 ANTENNA_STRICT = env ANTENNA_THREADS=$(ANTENNA_THREADS) PYTHON_EXE=$(PYTHON_EXE) scripts/antenna_strict.sh
@@ -17,10 +18,10 @@ ANTENNA_STRICT = env ANTENNA_THREADS=$(ANTENNA_THREADS) PYTHON_EXE=$(PYTHON_EXE)
 
 antenna-strict: antenna-strict-carrier antenna-strict-top
 
-antenna-strict-carrier: $(if $(ANTENNA_FLOW),signoff-carrier)
+antenna-strict-carrier: $(if $(ANTENNA_FLOW),carrier-gds)
 	$(ANTENNA_STRICT) $(ANTENNA_CARRIER_GDS) brx_carrier $(ANTENNA_OUT)/antenna_carrier
 
-antenna-strict-top: $(if $(ANTENNA_FLOW),signoff-top)
+antenna-strict-top: $(if $(ANTENNA_FLOW),top-gds)
 	$(ANTENNA_STRICT) $(ANTENNA_TOP_GDS) brx $(ANTENNA_OUT)/antenna_top
 
 # The report reader on a small report with one gate at 236 on Metal2 and one

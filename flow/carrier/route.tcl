@@ -10,35 +10,25 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# The top's wires end on the partition's inputs, and the abstract that the
-# top routes against carries no antenna figures. A diode beside the first
-# gate of every input covers those wires.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set load ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set load $iterm
-            break
+# The top's wires end on the partition's ports, and the abstract that the
+# top routes against carries no antenna figures. Every gate on a port's net
+# gets a diode beside it (diodes_beside_loads), here and again after repair,
+# whose buffers are new loads. A diode beside the first gate of each input
+# alone left five gates of run t25 over the stricter deck's ratio.
+source [file join [file dirname [info script]] .. common edge_diodes.tcl]
+proc port_diodes {} {
+    set added 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            incr added [diodes_beside_loads $net port_diode]
         }
     }
-    if {$load eq ""} {
-        continue
-    }
-    set diode [odb::dbInst_create $block $diode_master port_diode_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation {*}[[$load getInst] getLocation]
-    $diode setPlacementStatus PLACED
-    incr diodes
+    return $added
 }
+puts "port diodes: [port_diodes]"
 detailed_placement
 global_connect
-puts "input diodes: $diodes"
 
 # Signals and clocks route on Metal2 to Metal5, with Metal1 for pin access
 # only.
@@ -72,7 +62,9 @@ set_clock_uncertainty -hold 0.35 $sram_clocks
 repair_timing -hold -hold_margin 0.1
 set_clock_uncertainty -hold 0.05 $sram_clocks
 global_route -start_incremental
+puts "port diodes after repair: [port_diodes]"
 detailed_placement
+global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 puts "global route after repair:"

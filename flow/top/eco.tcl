@@ -797,7 +797,7 @@ proc finish_eco_round {snapshot label} {
     global build stage
     set block [ord::get_db_block]
     lassign $snapshot cells pins_before
-    puts "$label: [partition_output_diodes] diodes beside new loads of partition outputs"
+    puts "$label: [partition_edge_diodes] diodes beside new loads of nets across partition edges"
 
     # Only new and resized cells move.
     set locked {}

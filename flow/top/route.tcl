@@ -66,7 +66,7 @@ foreach net [$block getNets] {
     }
 }
 puts "trunk diodes: $diodes"
-puts "partition output diodes: [partition_output_diodes]"
+puts "partition edge diodes: [partition_edge_diodes]"
 detailed_placement -max_displacement {1000 300}
 global_connect
 
@@ -135,7 +135,7 @@ proc route_overflow {} {
 
 file delete -force $build/reports/route_congestion.rpt
 global_route -start_incremental
-puts "partition output diodes after repair: [partition_output_diodes]"
+puts "partition edge diodes after repair: [partition_edge_diodes]"
 detailed_placement -max_displacement {1000 300}
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt

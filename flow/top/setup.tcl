@@ -372,51 +372,24 @@ proc repair_clock_pin_slew {parasitics} {
 
 # A partition's abstract has no antenna figures, and the kit's deck counts
 # its driver as protection although only a higher metal joins it, so the
-# top's gates on partition outputs broke the stricter deck's ratio (t24: 92
-# gates, worst 985 on Metal3) while check_antennas passed. Each such load
-# gets a diode beside it, unless one on its net stands within 10 um.
-proc partition_output_diodes {} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_antennanp]
+# top's gates on nets across a partition's edge broke the stricter deck's
+# ratio (t24: 92 gates, worst 1066 on Metal3) while check_antennas passed.
+# Every top gate on a net with a partition pin, input or output, gets a
+# diode beside it unless one on its net stands within 10 um. In t25 only the
+# loads of partition outputs had them, and three top buffers on nets into
+# the partitions stayed over the ratio.
+source $flow_dir/../common/edge_diodes.tcl
+proc partition_edge_diodes {} {
     set added 0
+    set done {}
     foreach inst [macros brx_carrier] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $done [$net getName]]} {
                 continue
             }
-            set diodes {}
-            set loads {}
-            foreach other [$net getITerms] {
-                set load [$other getInst]
-                if {[[$load getMaster] getName] eq "sg13g2_antennanp"} {
-                    lappend diodes [$load getLocation]
-                } elseif {[$other isInputSignal] && ![[$load getMaster] isBlock]} {
-                    lappend loads $load
-                }
-            }
-            foreach load $loads {
-                lassign [$load getLocation] x y
-                set covered 0
-                foreach location $diodes {
-                    if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= [dbu 10.0]} {
-                        set covered 1
-                    }
-                }
-                if {$covered} {
-                    continue
-                }
-                set index [llength [$block getInsts]]
-                while {[$block findInst partition_diode_$index] ne "NULL"} {
-                    incr index
-                }
-                set diode [odb::dbInst_create $block $master partition_diode_$index]
-                [$diode findITerm A] connect $net
-                $diode setLocation $x $y
-                $diode setPlacementStatus PLACED
-                lappend diodes [list $x $y]
-                incr added
-            }
+            dict set done [$net getName] 1
+            incr added [diodes_beside_loads $net partition_diode]
         }
     }
     return $added

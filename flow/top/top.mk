@@ -37,7 +37,7 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) THREADS=$(THREADS) \
           PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 TOP_OPENROAD = env $(TOP_ENV) openroad -no_init -threads $(THREADS) -exit
 
-TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl
+TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl flow/common/edge_diodes.tcl
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-report \
         top-check top-check-fails top-cts top-route top-eco top-eco_more top-eco_clock top-final top-gds top-picture top-fit-rc

@@ -181,7 +181,7 @@ OpenROAD-flow-scripts, Yosys, Verilator, KLayout and the IHP SG13G2 kit in
 | `make check` | the test command: what CI runs (`.ci/run` calls it) |
 | `make bench` | builds the testbench in Verilator and runs all twelve runs |
 | `make model` | the Murphi models of the merge's order and credit protocol (outside CI) |
-| `make signoff` | both levels from the RTL to GDS, `signoff run` on each (the partition first), the top's hand-off views and our own hand-off checks, the standalone SDC, power and the stricter antenna deck |
+| `make -j3 signoff` | both levels from the RTL to GDS, `signoff run` on each (the partition first; `SIGNOFF_FLAGS=--release` applies the release bars), the top's hand-off views and our own hand-off checks, the standalone SDC, power and the stricter antenna deck |
 | `make carrier-place`, `make carrier-cts`, `make carrier-route`, `make carrier-gds`, `make carrier-views` | the partition's stages, each from the one before |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | the top's stages; they build the partition's views first |
 | `make views` | the top's hand-off views in `build/views`: GDS, LEF, netlist, SDC, and SPEF and Liberty of each corner |
