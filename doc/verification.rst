@@ -432,14 +432,19 @@ and bench of this revision, and the second draw adds ``--seed 2``.
 level             lines                 branches              mutants     control     draw
 ================= ===================== ===================== =========== =========== ========
 ``brx``           100% (1087 of 1087)   99.8% (476 of 477)    30 of 30    20 of 20    default
-``brx``           100% (1087 of 1087)   99.8% (476 of 477)    27 of 30    17 of 20    seed 2
+``brx``           100% (1087 of 1087)   99.8% (476 of 477)    28 of 30    19 of 20    seed 2
 ``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    28 of 30    20 of 20    default
-``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    26 of 30    19 of 20    seed 2
+``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    28 of 30    19 of 20    seed 2
 ================= ===================== ===================== =========== =========== ========
 
-The seed 2 rows were measured before the cases for P9, P25, T25, T92 and
-T98 (below) were added. Those cases were checked one mutant at a time on a
-copy of the RTL, and the second draw has not been run again since.
+The seed 2 rows come from ``signoff run signoff/NAME.toml --only mutants
+--seed 2`` with the cases for P9, P25, T25, T92 and T98 (below) in the
+bench (runs so_c_seed2 and so_t_seed2, on the RTL and bench of c9 and
+t25). The lines and branches of those rows are the default draw's, since
+that run measures no coverage. Before those cases the same draw caught
+26 of 30 on the partition and 27 of 30 (17 of 20 in control) on the top.
+The survivors now are P12, P15 and P104 on the partition and T24, T30 and
+T101 on the top, each with its reason at the end of the next section.
 
 The bars are 90% of lines and of branches, 26 of 30 mutants over all
 modules and 14 of 20 in control logic. No coverage exclusion is used.

@@ -14,9 +14,13 @@ namespace eval edge_diodes {
 
 # A diode beside every input of a standard cell on net, unless a diode on
 # the net already stands within reach um of it. The diodes are placed at
-# their loads and need a detailed_placement and a global_connect after.
-# Returns the number added; their names are prefix_N.
-proc diodes_beside_loads {net prefix {reach 10.0}} {
+# their loads, which must be legal already, and need a detailed_placement
+# and a global_connect after. A diode that legalization moves past reach
+# gets a second one in the next call. Returns the number added; their names
+# are prefix_N. The reach was 10 um in c10 and t26; at 11 um a diode left
+# on a port net by a load that a hold buffer then replaced did not protect
+# the buffer.
+proc diodes_beside_loads {net prefix {reach 5.0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]

@@ -791,17 +791,11 @@ proc begin_eco_round {} {
     return [list $cells $pins]
 }
 
-# New and resized cells legalized, the nets that the round touched routed
-# again, and the stage saved and extracted
-proc finish_eco_round {snapshot label} {
-    global build stage
-    set block [ord::get_db_block]
-    lassign $snapshot cells pins_before
-    puts "$label: [partition_edge_diodes] diodes beside new loads of nets across partition edges"
-
-    # Only new and resized cells move.
+# Legalizes the cells that are not in cells (the round's snapshot of
+# names, places and masters) or changed master since, with the others held.
+proc legalize_new_cells {cells} {
     set locked {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]]
             && [lindex [dict get $cells [$inst getName]] 1] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
@@ -811,6 +805,27 @@ proc finish_eco_round {snapshot label} {
     detailed_placement -max_displacement {1000 300}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+}
+
+# New and resized cells legalized, the nets that the round touched routed
+# again, and the stage saved and extracted
+proc finish_eco_round {snapshot label} {
+    global build stage
+    set block [ord::get_db_block]
+    lassign $snapshot cells pins_before
+
+    # Only new and resized cells move. They are legalized before their
+    # diodes are placed, so that each diode goes beside its load's final
+    # place, and again after.
+    legalize_new_cells $cells
+    for {set round 1} {$round <= 3} {incr round} {
+        set added [partition_edge_diodes]
+        puts "$label: $added diodes beside new loads of nets across partition edges (round $round)"
+        if {$added == 0} {
+            break
+        }
+        legalize_new_cells $cells
     }
     check_placement -verbose
     global_connect

@@ -139,8 +139,10 @@ old one, and the bench passes unchanged.
 * Mutants: P15 (the FIFO read pointer's first synchronizer stage not
   reset) has no case, because both FIFO sides leave reset together and no
   port shows it. In c9's sign-off P11 survived, where sign-off's analysis
-  that sets it aside as equivalent did not finish. The second draw was not
-  run again with the new cases.
+  that sets it aside as equivalent did not finish. The second draw
+  (`--seed 2`) catches 28 of 30 on each level with the new cases; its six
+  survivors have written reasons and no case (verification document,
+  Second draw).
 * `make scan-sim` shifts the top's four chains on its final database since
   t23 (the partition's on its placed one), and `make x-check` runs in CI.
 * The detailed router refuses guides that the global router marked
