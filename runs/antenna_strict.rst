@@ -96,3 +96,24 @@ The fix is a diode beside every load of a net that crosses a partition's
 edge, on both sides, and it needs new runs of both levels. The deck was
 not run on t21. No marker of the via rules (Ant.d) or of the diode rules
 appeared on any level.
+
+c10 and t26
+-----------
+
+c10 and t26 come from ``make -j3 signoff`` of commit 0ecb2f1 in a clean
+checkout with an empty ``build/``. They carry a diode beside every gate on
+a net across the partition's edge: in c10, 136 beside the loads of the
+partition's ports after the tree and 50 more after repair; in t26, 1677
+beside the top's loads of nets on partition pins after the tree, 427 after
+repair and 133 in the ECO rounds. c10's GDS passes (224 s). t26's fails
+with 14 gates, 10 of them over 220, worst 353.7 on Metal2 at (4538.195,
+993.125) (625 s). No top gate is among them. All five cells are hold
+buffers inside the partitions, on the input nets ``dly_target[25]``
+(``hold9712``, in ``u_carrier1`` to ``u_carrier3``), ``reg_req``
+(``hold9705``, ``u_carrier2``) and ``reg_wdata[0]`` (``hold9679``,
+``u_carrier3``). Their diodes had been placed at the buffers' places as
+repair left them, before legalization, and stood 11 to 22 um away
+afterwards. c10's own run of the deck cannot show this, because the wires
+that break the ratio are the top's. The route stages and the ECO round now
+legalize the new cells first, place the diodes at their final places, and
+legalize again until no diode is added, with a reach of 5 um.

@@ -42,7 +42,7 @@ CARRIER_FLOORPLAN_KEY := $(call CARRIER_KEY,$(CARRIER_SYNTH_KEY) $(CARRIER_FLOW)
     $(CARRIER_FLOW)/floorplan.tcl $(CARRIER_FLOW)/pdn.tcl THREADS=$(CARRIER_THREADS) \
     have:$(wildcard $(CARRIER_BUILD)/2_floorplan.odb))
 CARRIER_PLACE_KEY := $(call CARRIER_KEY,$(CARRIER_FLOORPLAN_KEY) $(CARRIER_SDCS) \
-    $(CARRIER_FLOW)/global_place.tcl $(CARRIER_FLOW)/scan_stitch.tcl \
+    $(CARRIER_FLOW)/global_place.tcl $(CARRIER_FLOW)/scan_stitch.tcl $(ROOT)/flow/common/edge_diodes.tcl \
     $(CARRIER_FLOW)/detail_place.tcl $(CARRIER_FLOW)/report_place.tcl $(ROOT)/flow/common/spare_cells.tcl \
     have:$(wildcard $(CARRIER_BUILD)/3_place.odb))
 CARRIER_CTS_KEY := $(call CARRIER_KEY,$(CARRIER_PLACE_KEY) $(CARRIER_SDCS) \

@@ -5,6 +5,12 @@ read_db $build/2_floorplan.odb
 read_sdc $::env(CARRIER_SDC)
 set_carrier_rc
 
+# A fixed diode at each signal port's pin, before the cells take the rows
+# there (flow/common/edge_diodes.tcl)
+source [file join [file dirname [info script]] .. common edge_diodes.tcl]
+puts "pin diodes: [place_pin_diodes]"
+global_connect
+
 global_placement -timing_driven -routability_driven -density 0.62
 write_db $build/3_1_global_place.odb
 

@@ -11,11 +11,10 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # The top's wires end on the partition's ports, and the abstract that the
-# top routes against carries no antenna figures. Every gate on a port's net
-# gets a diode beside it (diodes_beside_loads), here and again after repair,
-# whose buffers are new loads. A diode beside the first gate of each input
-# alone left five gates of run t25 over the stricter deck's ratio. The
-# loads are legal here (after the tree), so each diode lands beside its own.
+# top routes against carries no antenna figures. Each port has had a fixed
+# diode at its pin since global placement (place_pin_diodes), and every gate
+# on a port's net gets a diode beside it as well (diodes_beside_loads), here
+# and again after repair, whose buffers are new loads.
 source [file join [file dirname [info script]] .. common edge_diodes.tcl]
 proc port_diodes {} {
     set added 0
@@ -30,6 +29,7 @@ proc port_diodes {} {
 puts "port diodes: [port_diodes]"
 detailed_placement
 global_connect
+puts "pin diodes, farthest from its pin: [pin_diode_reach]"
 
 # Signals and clocks route on Metal2 to Metal5, with Metal1 for pin access
 # only.
@@ -64,19 +64,12 @@ repair_timing -hold -hold_margin 0.1
 set_clock_uncertainty -hold 0.05 $sram_clocks
 global_route -start_incremental
 # The repair's cells are legalized first, so that each diode goes beside
-# its load's final place; with the diodes placed before legalization, c10
-# had three hold buffers on input nets 11 to 22 um from the nearest diode,
-# over the stricter deck's ratio in the merged top (up to 354 on Metal2).
+# its load's final place.
 detailed_placement
-for {set round 1} {$round <= 3} {incr round} {
-    set added [port_diodes]
-    puts "port diodes after repair, round $round: $added"
-    if {$added == 0} {
-        break
-    }
-    detailed_placement
-}
+puts "port diodes after repair: [port_diodes]"
+detailed_placement
 global_connect
+puts "pin diodes, farthest from its pin: [pin_diode_reach]"
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 puts "global route after repair:"

@@ -14,13 +14,10 @@ namespace eval edge_diodes {
 
 # A diode beside every input of a standard cell on net, unless a diode on
 # the net already stands within reach um of it. The diodes are placed at
-# their loads, which must be legal already, and need a detailed_placement
-# and a global_connect after. A diode that legalization moves past reach
-# gets a second one in the next call. Returns the number added; their names
-# are prefix_N. The reach was 10 um in c10 and t26; at 11 um a diode left
-# on a port net by a load that a hold buffer then replaced did not protect
-# the buffer.
-proc diodes_beside_loads {net prefix {reach 5.0}} {
+# their loads, which should be legal already, and need a detailed_placement
+# and a global_connect after. Returns the number added; their names are
+# prefix_N.
+proc diodes_beside_loads {net prefix {reach 10.0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
@@ -58,4 +55,107 @@ proc diodes_beside_loads {net prefix {reach 5.0}} {
         incr added
     }
     return $added
+}
+
+# The partition's side of the edge: one diode for each signal port, in the
+# row nearest to its pin, placed and fixed before global placement so that
+# the cells there cannot push it away. The top's wire comes in at the pin,
+# and a diode joined to the pin's own metal protects every gate on the net
+# from it. In c10 the diodes stood beside the loads alone, and three hold
+# buffers on input nets, whose diodes legalization had moved 11 to 22 um
+# away in the crowded rows under the pins, stood over the stricter deck's
+# ratio in the merged top (up to 354 on Metal2). Placed after the tree and
+# legalized, diodes at the pins ended 40 to 70 um from them.
+# Returns the number placed; their names are pin_diode_N.
+proc place_pin_diodes {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set width [$master getWidth]
+    set rows {}
+    foreach row [$block getRows] {
+        lappend rows $row
+    }
+    set taken {}
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        # rows by distance from the pin
+        set near {}
+        foreach row $rows {
+            set b [$row getBBox]
+            set dx [expr {$px < [$b xMin] ? [$b xMin] - $px : ($px > [$b xMax] ? $px - [$b xMax] : 0)}]
+            set dy [expr {$py < [$b yMin] ? [$b yMin] - $py : ($py > [$b yMax] ? $py - [$b yMax] : 0)}]
+            lappend near [list [expr {$dx + $dy}] $row]
+        }
+        set spot ""
+        foreach entry [lrange [lsort -integer -index 0 $near] 0 5] {
+            set row [lindex $entry 1]
+            set b [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set x0 [expr {min(max($px - $width / 2, [$b xMin]), [$b xMax] - $width)}]
+            set x0 [expr {[$b xMin] + ($x0 - [$b xMin]) / $site * $site}]
+            # nearest free place in the row, stepping a site at a time
+            for {set step 0} {$step < 20 && $spot eq ""} {incr step} {
+                foreach x [list [expr {$x0 + $step * $site}] [expr {$x0 - $step * $site}]] {
+                    if {$x < [$b xMin] || $x + $width > [$b xMax]} {
+                        continue
+                    }
+                    set free 1
+                    foreach other [dict get [dict merge [dict create [$b yMin] {}] $taken] [$b yMin]] {
+                        if {$x < [lindex $other 1] && [lindex $other 0] < $x + $width} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        set spot [list $x [$b yMin] [$row getOrient]]
+                        break
+                    }
+                }
+            }
+            if {$spot ne ""} {
+                break
+            }
+        }
+        if {$spot eq ""} {
+            error "pin diodes: no free place near [$bterm getName]"
+        }
+        lassign $spot x y orient
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        set diode [odb::dbInst_create $block $master pin_diode_$placed]
+        [$diode findITerm A] connect $net
+        $diode setOrient $orient
+        $diode setLocation $x $y
+        $diode setPlacementStatus FIRM
+        incr placed
+    }
+    return $placed
+}
+
+# The largest distance from a port's pin to its pin diode, for the log
+proc pin_diode_reach {} {
+    set block [ord::get_db_block]
+    set worst 0
+    set name ""
+    foreach inst [$block getInsts] {
+        if {![string match pin_diode_* [$inst getName]]} {
+            continue
+        }
+        set pin [lindex [[[$inst findITerm A] getNet] getBTerms] 0]
+        set box [$pin getBBox]
+        set cell [$inst getBBox]
+        set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2)
+            + abs(([$cell yMin] + [$cell yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)}]
+        if {$distance > $worst} {
+            set worst $distance
+            set name [$pin getName]
+        }
+    }
+    return [format "%.2f um (%s)" [expr {$worst / double([$block getDbUnitsPerMicron])}] $name]
 }

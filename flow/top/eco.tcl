@@ -819,12 +819,9 @@ proc finish_eco_round {snapshot label} {
     # diodes are placed, so that each diode goes beside its load's final
     # place, and again after.
     legalize_new_cells $cells
-    for {set round 1} {$round <= 3} {incr round} {
-        set added [partition_edge_diodes]
-        puts "$label: $added diodes beside new loads of nets across partition edges (round $round)"
-        if {$added == 0} {
-            break
-        }
+    set added [partition_edge_diodes]
+    puts "$label: $added diodes beside new loads of nets across partition edges"
+    if {$added > 0} {
         legalize_new_cells $cells
     }
     check_placement -verbose

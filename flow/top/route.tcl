@@ -136,17 +136,11 @@ proc route_overflow {} {
 file delete -force $build/reports/route_congestion.rpt
 global_route -start_incremental
 # The repair's cells are legalized first, so that each diode goes beside its
-# load's final place (as in the partition, where diodes placed before
-# legalization ended up to 22 um from their loads in c10).
+# load's final place (in the partition, diodes placed before legalization
+# ended up to 22 um from their loads in c10).
 detailed_placement -max_displacement {1000 300}
-for {set round 1} {$round <= 3} {incr round} {
-    set added [partition_edge_diodes]
-    puts "partition edge diodes after repair, round $round: $added"
-    if {$added == 0} {
-        break
-    }
-    detailed_placement -max_displacement {1000 300}
-}
+puts "partition edge diodes after repair: [partition_edge_diodes]"
+detailed_placement -max_displacement {1000 300}
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt
 set overflow [route_overflow]
