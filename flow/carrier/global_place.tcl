@@ -6,9 +6,16 @@ read_sdc $::env(CARRIER_SDC)
 set_carrier_rc
 
 # A fixed diode at each signal port's pin, before the cells take the rows
-# there (flow/common/edge_diodes.tcl)
+# there (flow/common/edge_diodes.tcl), except at the clock inputs
 source [file join [file dirname [info script]] .. common edge_diodes.tcl]
-puts "pin diodes: [place_pin_diodes]"
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+puts "clock ports without a pin diode: [lsort -unique $clock_ports]"
+puts "pin diodes: [place_pin_diodes $clock_ports]"
 global_connect
 
 global_placement -timing_driven -routability_driven -density 0.62

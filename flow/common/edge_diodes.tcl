@@ -66,8 +66,12 @@ proc diodes_beside_loads {net prefix {reach 10.0}} {
 # away in the crowded rows under the pins, stood over the stricter deck's
 # ratio in the merged top (up to 354 on Metal2). Placed after the tree and
 # legalized, diodes at the pins ended 40 to 70 um from them.
+# Ports in skip (the clock inputs) get none: the tree builder's latency
+# balancing crashed on a diode on a clock port's net (signal 11 in
+# LatencyBalancer::buildGraph); their root buffers get one beside them in
+# the route stage instead.
 # Returns the number placed; their names are pin_diode_N.
-proc place_pin_diodes {} {
+proc place_pin_diodes {{skip {}}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     set width [$master getWidth]
@@ -79,7 +83,7 @@ proc place_pin_diodes {} {
     set placed 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $skip} {
             continue
         }
         set box [$bterm getBBox]
