@@ -15,6 +15,9 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets scan_mode] \
     -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
+# The port buffers took the pin diodes along with the ports' loads.
+source [file join [file dirname [info script]] .. common edge_diodes.tcl]
+puts "pin diodes back on their ports' nets: [reconnect_pin_diodes]"
 
 repair_design
 write_db $build/3_3_repair.odb

@@ -26,6 +26,7 @@ proc port_diodes {} {
     }
     return $added
 }
+puts "pin diodes back on their ports' nets: [reconnect_pin_diodes]"
 puts "port diodes: [port_diodes]"
 detailed_placement
 global_connect
@@ -66,6 +67,7 @@ global_route -start_incremental
 # The repair's cells are legalized first, so that each diode goes beside
 # its load's final place.
 detailed_placement
+puts "pin diodes back on their ports' nets: [reconnect_pin_diodes]"
 puts "port diodes after repair: [port_diodes]"
 detailed_placement
 global_connect

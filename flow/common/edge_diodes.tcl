@@ -142,6 +142,68 @@ proc place_pin_diodes {{skip {}}} {
     return $placed
 }
 
+# buffer_ports and repair move a port's loads behind new buffers, and a pin
+# diode with them (265 of 269 on c10's netlist; on scan_en behind its whole
+# fanout tree, and on an output behind a repair buffer beside the port's
+# buffer). Each pin diode that is off its port's net goes back to it: the
+# port net found among the nets that buffers (sg13g2_buf_*, sg13g2_dlygate*)
+# join to the diode's net, in either direction, at most twelve buffers away.
+# Returns the number moved; fails on a diode that finds no port that way.
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]
+}
+proc pin_diode_port_net {net} {
+    set seen [dict create [$net getName] 1]
+    set front [list $net]
+    for {set depth 0} {$depth < 12 && [llength $front] > 0} {incr depth} {
+        set next {}
+        foreach current $front {
+            foreach iterm [$current getITerms] {
+                set cell [$iterm getInst]
+                if {![is_buffer $cell]} {
+                    continue
+                }
+                foreach other [$cell getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}
+                        || [dict exists $seen [$other_net getName]]} {
+                        continue
+                    }
+                    dict set seen [$other_net getName] 1
+                    if {[llength [$other_net getBTerms]] > 0} {
+                        return $other_net
+                    }
+                    lappend next $other_net
+                }
+            }
+        }
+        set front $next
+    }
+    return ""
+}
+proc reconnect_pin_diodes {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match pin_diode_* [$inst getName]]} {
+            continue
+        }
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set target [pin_diode_port_net $net]
+        if {$target eq ""} {
+            error "pin diodes: [$inst getName] on [$net getName] finds no port net"
+        }
+        $pin disconnect
+        $pin connect $target
+        incr moved
+    }
+    return $moved
+}
+
 # The largest distance from a port's pin to its pin diode, for the log
 proc pin_diode_reach {} {
     set block [ord::get_db_block]
@@ -152,6 +214,9 @@ proc pin_diode_reach {} {
             continue
         }
         set pin [lindex [[[$inst findITerm A] getNet] getBTerms] 0]
+        if {$pin eq ""} {
+            error "pin diodes: [$inst getName] is off its port's net"
+        }
         set box [$pin getBBox]
         set cell [$inst getBBox]
         set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2)
