@@ -5,7 +5,7 @@ read_db $build/2_floorplan.odb
 read_sdc $::env(CARRIER_SDC)
 set_carrier_rc
 
-# A fixed diode at each signal port's pin, before the cells take the rows
+# A fixed diode at each signal input's pin, before the cells take the rows
 # there (flow/common/edge_diodes.tcl), except at the clock inputs
 source [file join [file dirname [info script]] .. common edge_diodes.tcl]
 set clock_ports {}

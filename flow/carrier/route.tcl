@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # The top's wires end on the partition's ports, and the abstract that the
-# top routes against carries no antenna figures. Each port has had a fixed
+# top routes against carries no antenna figures. Each input has had a fixed
 # diode at its pin since global placement (place_pin_diodes), and every gate
 # on a port's net gets a diode beside it as well (diodes_beside_loads), here
 # and again after repair, whose buffers are new loads.

@@ -57,7 +57,7 @@ proc diodes_beside_loads {net prefix {reach 10.0}} {
     return $added
 }
 
-# The partition's side of the edge: one diode for each signal port, in the
+# The partition's side of the edge: one diode for each signal input, in the
 # row nearest to its pin, placed and fixed before global placement so that
 # the cells there cannot push it away. The top's wire comes in at the pin,
 # and a diode joined to the pin's own metal protects every gate on the net
@@ -66,7 +66,10 @@ proc diodes_beside_loads {net prefix {reach 10.0}} {
 # away in the crowded rows under the pins, stood over the stricter deck's
 # ratio in the merged top (up to 354 on Metal2). Placed after the tree and
 # legalized, diodes at the pins ended 40 to 70 um from them.
-# Ports in skip (the clock inputs) get none: the tree builder's latency
+# Outputs get none: the partition has no gate on an output's net, whose
+# driver is its port buffer, and with a diode there repair took 69 output
+# buffers out (c11), which sign-off's port_buffers check failed. Ports in
+# skip (the clock inputs) get none either: the tree builder's latency
 # balancing crashed on a diode on a clock port's net (signal 11 in
 # LatencyBalancer::buildGraph); their root buffers get one beside them in
 # the route stage instead.
@@ -83,7 +86,8 @@ proc place_pin_diodes {{skip {}}} {
     set placed 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $skip} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"
+            || [$bterm getName] in $skip} {
             continue
         }
         set box [$bterm getBBox]
