@@ -53,11 +53,15 @@ carrier_report_slack stdout
 
 # Repair on the routed estimates, then route the moved cells again. The
 # antenna diodes that follow add to their nets' load, and one enable net of a
-# clock gate then missed the slew limit (1.255 ns), hence the margins. The SRAM
+# clock gate then missed the slew limit (1.255 ns), hence the margins. With
+# the pin diodes, a margin of 30% left 7 pins over the limit at sign-off in
+# c12 (worst 1.355 ns, read_header[32], 290 um from an o21ai_1), so slew
+# keeps 50%, the margin that the sign-off tool's closing help gives for a
+# level full of diodes. The SRAM
 # inputs lost up to 0.37 ns of hold from this estimate to extracted wires
 # (+0.27 ns here, -0.10 ns extracted, on A_DIN), so their clock pins carry
 # 0.3 ns more hold uncertainty while they are repaired.
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 set sram_clocks [get_pins -hierarchical */u_macro/A_CLK]
 set_clock_uncertainty -hold 0.35 $sram_clocks
