@@ -235,6 +235,30 @@ level           groups  cells   placed beside
                                 store (2), time base (2)
 =============== ======= ======= ==================================================
 
+Antennas at the partition edge
+------------------------------
+
+The partition's abstract carries no antenna figures, so neither level's
+own antenna check sees the wires on the other side of the edge, and the
+kit's deck counts a driver that only a higher metal joins as protection.
+Both levels therefore carry ``sg13g2_antennanp`` diodes on every net that
+crosses the edge:
+
+* inside the partition, one fixed diode in the rows under each signal
+  input's pin except the clock inputs (``pin_diode_N``, placed before
+  global placement), and one beside each gate on a port's net
+  (``port_diode_N``), including the clock inputs' root buffers;
+* at the top, one beside each of the top's gates on a net with a partition
+  pin, input or output (``partition_diode_N``), placed before global
+  routing, after repair and in each ECO round.
+
+An integrator who routes to the partition's pins from another top should
+put a diode beside each gate of that top on those nets; the partition's
+own gates are covered by its pin diodes. ``make antenna-strict`` runs the
+stricter deck on the merged GDS. The pin diodes came after the last
+released partition (c8) and the last signed-off one (c9); the released
+package of brx-1.0 has neither them nor the top's diodes.
+
 Release contents
 ----------------
 

@@ -305,12 +305,58 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0 gcells
      - 0 (drc passes)
      - 608k um2, die 6426.2 x 1285.2 um
+   * - c10
+     - ``brx_carrier``, from ``make -j3 signoff`` of 0ecb2f1 in a clean checkout: a diode beside every gate on a port's net
+     - GDS, SIGNOFF PASS (recorded in that checkout only, then superseded); the stricter antenna deck passes alone
+     - +0.571
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 406k um2, die 978.7 x 990.4 um
+   * - t26
+     - ``brx``, the same run on c10: a diode beside every top gate on a net with a partition pin
+     - GDS; the flow's own timing after the clock ECO +0.323 ns setup, +0.077 ns hold at fast; the stricter antenna deck fails on five hold buffers inside the partitions (14 gates, 10 over 220, worst 353.7); the run was stopped during sign-off
+     - +0.323 (flow)
+     - 0
+     - +0.077 (flow)
+     - 0 gcells
+     - not run
+     - die 6426.2 x 1285.2 um
+   * - c11
+     - ``brx_carrier``, clean run of d6372b1: fixed diodes at every signal pin from global placement
+     - GDS, SIGNOFF FAIL: one spare tie net partly extracted, 13 pins over the slew limit, 69 output ports without their buffer; its top was stopped in the route stage
+     - +0.532
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 409k um2
+   * - c12
+     - ``brx_carrier``, diodes at the input pins only (0dd6df3), working build
+     - GDS, SIGNOFF FAIL: 7 pins over the slew limit (1.355 ns), and the record check against c9
+     - +0.827
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 406k um2
+   * - c13
+     - ``brx_carrier``, c12 with slew repaired at a 50% margin (f74338f), working build
+     - GDS, SIGNOFF FAIL: 4 pins over the slew limit (1.252 ns), and the record check against c9; the stricter deck passes alone and merged into t26
+     - +0.969
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 407k um2
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
-``top_t25.rst`` (c9 and t25).
+``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
+``release_brx-1.1.rst`` (c10 to c13, t26).
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

@@ -117,3 +117,62 @@ afterwards. c10's own run of the deck cannot show this, because the wires
 that break the ratio are the top's. The route stages and the ECO round now
 legalize the new cells first, place the diodes at their final places, and
 legalize again until no diode is added, with a reach of 5 um.
+
+Pin diodes, c11 to c13
+----------------------
+
+Diodes beside the loads end where legalization puts them, and in the
+crowded rows under the partition's pins that was up to 22 um away (c10).
+A loop that placed another diode wherever one had moved too far did not
+converge (74, 82 and 84 in three rounds), and diodes placed at the pins
+after the tree ended 40 to 70 um from them. The partition now places one
+diode for each signal input (``place_pin_diodes``, flow/common/
+edge_diodes.tcl) in the nearest free site of the rows under its pin,
+fixed before global placement: 133 of them, the farthest 18 um from its
+pin centre to centre. A diode joined to the pin's metal protects every
+gate on the net from the top's wires, wherever the gates stand. On the
+way:
+
+* the tree builder crashed (signal 11 in its latency balancing) on a diode
+  on ``core_clk``'s net, so the clock inputs get none before the tree;
+* ``buffer_ports`` moved 265 of the diodes behind the new port buffers
+  with the ports' loads, so ``reconnect_pin_diodes`` puts each back on its
+  port's net after it and at the route stage;
+* with diodes on the outputs' nets as well (c11), repair took 69 output
+  port buffers out and sign-off's port_buffers check failed, so the
+  outputs get none (their nets hold no gate of the partition);
+* c11 also failed sign-off's parasitics check on one spare tie net
+  (``spare_02_low``: the inputs of ``spare_02_5`` were not joined to the
+  tie in the extracted network, while LVS passed), which c12 and c13 did
+  not repeat;
+* c12 passes sign-off except for 7 pins over the 1 ns slew limit at slow
+  (worst 1.355 ns on ``read_header[32]``, 290 um from an ``o21ai_1``) and
+  the record check, which compares with c9's recorded figures. c13 repairs
+  slew at the route stage with a 50% margin instead of 30%, and still
+  fails the same way: 4 pins over, worst 1.252 ns on
+  ``u_delay_path/read_data[32]``, 280 um from an ``o21ai_1`` in the delay
+  line to a ``mux2_1`` in the release logic (setup +0.969 ns, hold
+  +0.074 ns). On the route stage's database after repair, the placement
+  estimate gives that pin 0.81 ns at slow, over the 0.5 ns that the margin
+  aims at, so the route stage's repair on global-route wires did not see
+  it. The cause is not settled; c10, without the pin diodes, had no such
+  net. c13 alone passes the deck (2 gates, none over 220, worst 200.2).
+
+No top was routed on these partitions in a clean run. To judge the pin
+diodes in the merged GDS, the partition cell of t26's GDS was replaced by
+each partition's GDS in KLayout (cell conflict set to overwrite; the pins
+and outline are the same) and the deck run on the result:
+
+===================== ===== ======== ====== ====== ======= ======
+merged GDS            gates over 220 worst  metal  verdict time
+===================== ===== ======== ====== ====== ======= ======
+t26 as routed (c10)   14    10       353.7  Metal2 FAIL    625 s
+t26 with c11          4     0        207.2  Metal4 pass    654 s
+t26 with c12          4     0        207.2  Metal4 pass    604 s
+t26 with c13          6     0        207.2  Metal4 pass    799 s
+===================== ===== ======== ====== ====== ======= ======
+
+The gates left lie outside the partitions (worst at (4232.45, 194.38)),
+under 220, and
+may stand. A top routed on the new partition has its own wires near the
+pins, so this merge stands in for that run and does not replace it.

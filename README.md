@@ -18,25 +18,32 @@ P1, the middle section with the four frame-store SRAMs standing on end
 around the merge band, P2 and P3 mirrored, and the spine along the north
 edge.
 
-**Status: both levels sign off on the current flow, and brx-1.0 is still
-the released design.** The partition `brx_carrier` passes sign-off in run
-c9 and the top `brx` in run t25 (`SIGNOFF PASS`, every check run, nothing
-pending, both recorded in `runs/signoff.csv`): setup +0.088 ns at slow,
-hold +0.081 ns at fast. t25 was built by make from synthesis with the flow
-of commit 7a86229, in an existing `build/`, on c9's views. c9 took c8's
-synthesis and floorplan stages through their content stamps. On t25's and c9's databases `make handoff`, the
-scan shift, the four-state run, the standalone SDC check and `make power`
-pass. The stricter antenna deck passes c9 and fails t25 on eight cells
-(see below), so t25 is not released. The RTL is frozen, with one change
-since (see below).
+**Status: brx-1.0 is still the released design; brx-1.1 is not built.**
+The last runs that sign off at both levels are c9 (`brx_carrier`) and t25
+(`brx`), `SIGNOFF PASS` with every check run and nothing pending, recorded
+in `runs/signoff.csv`: setup +0.088 ns at slow, hold +0.081 ns at fast.
+On their databases `make handoff`, the scan shift, the four-state run, the
+standalone SDC check and `make power` pass, but t25's merged GDS fails the
+stricter antenna deck, so it is not released.
+
+A clean `make -j3 signoff` of commit 0ecb2f1 (runs c10 and t26, from an
+empty `build/`) fixed the top's side of the partition edge: no top gate
+is left over the deck's ratio. It failed the deck on five hold buffers
+inside the partitions, whose diodes legalization had moved 11 to 22 um
+away. The partition now carries a fixed diode at each input's pin from
+global placement on, and t26's top with that partition merged in (c12,
+c13) passes the deck (none over 220, worst 207.2). No partition with the
+pin diodes signs off yet: c13, the latest, fails sign-off's slew limit on
+four pins (worst 1.252 ns against 1 ns), and no top has been built on it.
+The runs are in `runs/antenna_strict.rst`, `runs/release_brx-1.1.rst` and
+`runs/README.rst`.
 
 Since brx-1.0 the flow has gained spare cells on both levels, the
-partition's views on sign-off's corner RC, diodes beside the top's loads of
-partition outputs, no placement in the channels between the frame-store
+partition's views on sign-off's corner RC, antenna diodes on both sides of
+the partition edge, no placement in the channels between the frame-store
 SRAMs, a tap of its own for the clock gates with wide register groups,
 corner RC at the top's route stage, and the ECO's routing round as one
-procedure (`runs/top_t25.rst`). Release brx-1.1 needs the remaining
-antenna fix and then a clean `make signoff` of one commit.
+procedure (`runs/top_t25.rst`).
 
 ## Release brx-1.0
 
@@ -98,10 +105,13 @@ old one, and the bench passes unchanged.
 
 ## Open items and known weaknesses
 
-* brx-1.1 is not built. It needs the antenna fix below, then `make
-  signoff` on a clean checkout of one commit with an empty `build/` (about
-  five and a half hours here), `signoff run --release` on both levels and
-  `make release RELEASE_NAME=brx-1.1`.
+* brx-1.1 is not built. It needs a clean `make -j3 signoff` of one commit
+  from an empty `build/` that passes on both levels (about three and a half
+  hours here with the partition's sign-off beside the top's flow; c10 and
+  t26 reached the top's sign-off in 1 h 31 min), then `signoff run
+  --release` on both levels after the run has recorded its figures
+  (`--release` and `--record` refuse to run together) and `make release
+  RELEASE_NAME=brx-1.1`.
 * Setup at the top is met by 0.088 ns at slow in t25 (0.044 ns in t24),
   on FS3's read path. The SRAMs keep 0.36 to 0.46 ns of lead
   with the block's skew at 0.598 ns. The latest top registers still arrive
@@ -109,25 +119,28 @@ old one, and the bench passes unchanged.
   tap of their own, but that group spreads by 0.38 ns inside itself. The
   gain came from the capture rows, which now arrive 0.1 to 0.2 ns later,
   so that the SRAMs' targets lie above the floor that the block's skew
-  sets (`runs/top_t25.rst`).
-* t24's GDS fails the stricter antenna deck of the sign-off tool's closing
-  help (92 gates, 78 over a ratio of 220, worst 1066.4 on Metal3, counted
-  on the cumulative ratio that the deck judges; an earlier hand count of
-  58 took single layers). They are the top's gates on partition outputs,
-  which sign-off's antenna check does not see, because the partition's
-  abstract carries no antenna figures and the kit's deck counts the
-  partition's driver as protection although only a higher metal joins it.
-  `make antenna-strict` now runs that deck on both levels' final GDS and
-  fails on any gate over 220. c9 passes it with no gate at all. The top's
-  flow now puts a diode beside each load of a partition output before
-  global routing and after each repair, and t25 is down to 23 gates, 16
-  over 220, worst 477.2 on Metal3, but still fails. The 16 are eight cells
-  with two gates each. Five are gates inside the partitions on an input
-  net whose first load alone has a diode there, and three are top buffers
-  on nets that a top cell drives into the partitions (`reg_wdata[11]` and
-  two repair buffers). The fix is a diode beside every load of every net
-  that crosses a partition's edge, on both sides, which reruns both levels.
-* The route stage no longer repairs clock-pin slew. The upsizing in
+  sets (`runs/top_t25.rst`). t26's flow read +0.323 ns after its clock ECO;
+  it was not signed off.
+* Antennas at the partition edge: sign-off's antenna check does not see
+  nets that cross it, because the partition's abstract carries no antenna
+  figures and the kit's deck counts the partition's driver as protection
+  although only a higher metal joins it. `make antenna-strict` runs the
+  stricter deck of the sign-off tool's closing help on both levels' final
+  GDS and fails on any gate over 220. t24 failed it with 78 gates over
+  220, t25 with 16 and t26 with 10, and no signed-off top passes it yet.
+  The flow now puts a diode beside every top gate on a net with a
+  partition pin (t26: no top gate left), and a fixed diode at each of the
+  partition's input pins. t26's top with the partition of c12 merged in
+  passes (4 gates, worst 207.2, `runs/antenna_strict.rst`); this merge
+  stands in for a top routed on that partition, which has not been run.
+* The partition with pin diodes misses sign-off's 1 ns slew limit: c12 on
+  7 pins (1.355 ns), c13, with the route stage's slew margin raised from
+  30% to 50%, on 4 (1.252 ns on `u_delay_path/read_data[32]`, 280 um from
+  an `o21ai_1` in the delay line to the release logic). The placement
+  estimate after the route stage's repair already reads 0.81 ns on that
+  pin, so the repair on global-route wires misses it; the cause is not
+  settled. c10, before the pin diodes, passed.
+* The top's route stage no longer repairs clock-pin slew. The upsizing in
   `repair_clock_pin_slew` goes round the resizer (`replace_cell`), and the
   next estimate on the global route stopped with EST-0104 (inconsistent
   parasitics state) in t25. The ECO repairs it on extracted wires.
