@@ -50,6 +50,7 @@ CARRIER_CTS_KEY := $(call CARRIER_KEY,$(CARRIER_PLACE_KEY) $(CARRIER_SDCS) \
     have:$(wildcard $(CARRIER_BUILD)/4_cts.odb))
 CARRIER_ROUTE_KEY := $(call CARRIER_KEY,$(CARRIER_CTS_KEY) $(CARRIER_SDCS) \
     $(CARRIER_FLOW)/route.tcl $(CARRIER_FLOW)/report_clock.tcl $(ROOT)/flow/common/edge_diodes.tcl \
+    $(ROOT)/flow/top/corner_rc.tcl $(ROOT)/flow/top/layer_rc.tcl \
     have:$(wildcard $(CARRIER_BUILD)/final.odb))
 CARRIER_GDS_KEY := $(call CARRIER_KEY,$(CARRIER_ROUTE_KEY) $(CARRIER_GDS_FILES) \
     $(CARRIER_PLATFORM)/sg13g2.lyt $(FLOW_HOME)/util/def2stream.py \

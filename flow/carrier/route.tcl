@@ -6,6 +6,14 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(CARRIER_SDC)
 set_carrier_rc
+# Global-route estimates use the top's fit of each layer to the extraction
+# (flow/top/layer_rc.tcl), with capacitance scaled to sign-off's corner, as
+# the top's route stage does. On the platform's own figures (Metal5 at
+# 0.086 fF/um, against 0.204 fitted) the estimate of c13's
+# u_delay_path/read_data[32], 280 um from an o21ai_1, read 0.50 ns at slow,
+# so repair left it; sign-off read 1.252 ns, and this model reads 1.07 ns.
+source [file join [file dirname [info script]] .. top corner_rc.tcl]
+source_corner_rc [file join [file dirname [info script]] .. top layer_rc.tcl] $carrier_corners
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -55,9 +63,10 @@ carrier_report_slack stdout
 # antenna diodes that follow add to their nets' load, and one enable net of a
 # clock gate then missed the slew limit (1.255 ns), hence the margins. With
 # the pin diodes, a margin of 30% left 7 pins over the limit at sign-off in
-# c12 (worst 1.355 ns, read_header[32], 290 um from an o21ai_1), so slew
-# keeps 50%, the margin that the sign-off tool's closing help gives for a
-# level full of diodes. The SRAM
+# c12 (worst 1.355 ns, read_header[32], 290 um from an o21ai_1), and 50%
+# still left 4 in c13 on the platform's wire figures (above), so slew keeps
+# 50%, the margin that the sign-off tool's closing help gives for a level
+# full of diodes. The SRAM
 # inputs lost up to 0.37 ns of hold from this estimate to extracted wires
 # (+0.27 ns here, -0.10 ns extracted, on A_DIN), so their clock pins carry
 # 0.3 ns more hold uncertainty while they are repaired.

@@ -6,10 +6,15 @@
 # capacitance scaled so; resistance stays nominal, as there.
 set ::corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
-proc source_corner_rc {file} {
+# corners: those that the caller has defined (all three by default)
+proc source_corner_rc {file {corners {slow typ fast}}} {
+    set ::corner_rc_corners $corners
     rename ::set_layer_rc ::set_layer_rc_nominal
     proc ::set_layer_rc {args} {
         foreach {corner scale} $::corner_cap_scale {
+            if {$corner ni $::corner_rc_corners} {
+                continue
+            }
             set scaled {}
             for {set index 0} {$index < [llength $args]} {incr index} {
                 set word [lindex $args $index]
