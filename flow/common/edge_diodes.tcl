@@ -12,6 +12,41 @@ namespace eval edge_diodes {
     variable next 0
 }
 
+# A diode on net at (x, y) in database units, unless one of the diodes in
+# the list that diodes_var names stands within reach of it; the new one
+# joins that list. Returns 1 where one was added; its name is prefix_N.
+proc diode_near {net x y prefix reach diodes_var} {
+    upvar $diodes_var diodes
+    set block [ord::get_db_block]
+    foreach location $diodes {
+        if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $reach} {
+            return 0
+        }
+    }
+    while {[$block findInst ${prefix}_$::edge_diodes::next] ne "NULL"} {
+        incr ::edge_diodes::next
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] \
+        ${prefix}_$::edge_diodes::next]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diodes [list $x $y]
+    return 1
+}
+
+# The locations of the diodes on net
+proc net_diodes {net} {
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $master} {
+            lappend diodes [[$iterm getInst] getLocation]
+        }
+    }
+    return $diodes
+}
+
 # A diode beside every input of a standard cell on net, unless a diode on
 # the net already stands within reach um of it. The diodes are placed at
 # their loads, which should be legal already, and need a detailed_placement
@@ -21,38 +56,18 @@ proc diodes_beside_loads {net prefix {reach 10.0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
-    set diodes {}
+    set diodes [net_diodes $net]
     set loads {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$inst getMaster] eq $master} {
-            lappend diodes [$inst getLocation]
-        } elseif {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+        if {[$inst getMaster] ne $master && [$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
             lappend loads $inst
         }
     }
     set added 0
     foreach load $loads {
         lassign [$load getLocation] x y
-        set covered 0
-        foreach location $diodes {
-            if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $reach} {
-                set covered 1
-                break
-            }
-        }
-        if {$covered} {
-            continue
-        }
-        while {[$block findInst ${prefix}_$::edge_diodes::next] ne "NULL"} {
-            incr ::edge_diodes::next
-        }
-        set diode [odb::dbInst_create $block $master ${prefix}_$::edge_diodes::next]
-        [$diode findITerm A] connect $net
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        lappend diodes [list $x $y]
-        incr added
+        incr added [diode_near $net $x $y $prefix $reach diodes]
     }
     return $added
 }

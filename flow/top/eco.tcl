@@ -821,6 +821,9 @@ proc finish_eco_round {snapshot label} {
     legalize_new_cells $cells
     set added [partition_edge_diodes]
     puts "$label: $added diodes beside new loads of nets across partition edges"
+    set sram_added [sram_pin_diodes]
+    puts "$label: $sram_added diodes at SRAM pins on new nets"
+    incr added $sram_added
     if {$added > 0} {
         legalize_new_cells $cells
     }

@@ -67,8 +67,10 @@ foreach net [$block getNets] {
 }
 puts "trunk diodes: $diodes"
 puts "partition edge diodes: [partition_edge_diodes]"
+puts "SRAM pin diodes: [sram_pin_diodes]"
 detailed_placement -max_displacement {1000 300}
 global_connect
+puts "SRAM diodes, farthest from its pin: [sram_diode_reach]"
 
 # The trunk gets double width and spacing.
 create_ndr -name clock_trunk -spacing *2 -width *2
@@ -140,8 +142,10 @@ global_route -start_incremental
 # ended up to 22 um from their loads in c10).
 detailed_placement -max_displacement {1000 300}
 puts "partition edge diodes after repair: [partition_edge_diodes]"
+puts "SRAM pin diodes after repair: [sram_pin_diodes]"
 detailed_placement -max_displacement {1000 300}
 global_connect
+puts "SRAM diodes, farthest from its pin: [sram_diode_reach]"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt
 set overflow [route_overflow]
 puts "global route after repair: $overflow gcells over capacity"

@@ -394,3 +394,183 @@ proc partition_edge_diodes {} {
     }
     return $added
 }
+
+# The frame-store SRAMs' inputs: their LEF carries antenna figures, so
+# check_antennas passed them, but the stricter deck counts only diodes as
+# protection, and in t27 the gate behind one of FS1's address pins stood on
+# 63 times its area of Metal2 and 187 of Metal3 (251, over 220). Every SRAM
+# input that logic drives (ties left out) gets a diode in the free sites
+# nearest its pin, outside the macro's halo, fixed there, unless its net
+# holds one within 30 um already (repair can move a diode to the driver's
+# side of a new buffer). Left to the legalizer, such diodes ended up to
+# 249 um from their pins. Placed before global routing, after repair and
+# in each ECO round, as the partition-edge diodes are. Returns the number
+# added; their names are sram_diode_N.
+proc sram_pin_inputs {} {
+    set inputs {}
+    foreach inst [macros RM_IHPSG13_*] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}
+                || [string match *CLK [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]
+                    && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                    lappend inputs $iterm
+                    break
+                }
+            }
+        }
+    }
+    return $inputs
+}
+proc net_sram_diodes {net} {
+    set found {}
+    foreach other [$net getITerms] {
+        if {[string match sram_diode_* [[$other getInst] getName]]} {
+            lappend found [$other getInst]
+        }
+    }
+    return $found
+}
+proc sram_pin_diodes {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set width [$master getWidth]
+    set reach [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
+    set window [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
+    set inputs {}
+    foreach iterm [sram_pin_inputs] {
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set covered 0
+        foreach diode [net_sram_diodes [$iterm getNet]] {
+            lassign [$diode getLocation] dx dy
+            if {abs($dx - $px) + abs($dy - $py) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend inputs [list $iterm $px $py]
+        }
+    }
+    if {[llength $inputs] == 0} {
+        return 0
+    }
+    # rows and their taken stretches, within a window round the pins
+    set x0 [expr {[tcl::mathfunc::min {*}[lmap entry $inputs {lindex $entry 1}]] - $window}]
+    set x1 [expr {[tcl::mathfunc::max {*}[lmap entry $inputs {lindex $entry 1}]] + $window}]
+    set y0 [expr {[tcl::mathfunc::min {*}[lmap entry $inputs {lindex $entry 2}]] - $window}]
+    set y1 [expr {[tcl::mathfunc::max {*}[lmap entry $inputs {lindex $entry 2}]] + $window}]
+    set rows {}
+    foreach row [$block getRows] {
+        set b [$row getBBox]
+        if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
+            lappend rows $row
+        }
+    }
+    # rows stand on one grid of row heights
+    set height [[[lindex $rows 0] getSite] getHeight]
+    set base [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        set b [$inst getBBox]
+        if {[$b xMax] <= $x0 || [$b xMin] >= $x1 || [$b yMax] <= $y0 || [$b yMin] >= $y1} {
+            continue
+        }
+        set first [expr {max(0, ([$b yMin] - $base) / $height)}]
+        for {set y [expr {$base + $first * $height}]} {$y < [$b yMax]} {incr y $height} {
+            if {$y + $height > [$b yMin]} {
+                dict lappend taken $y [list [$b xMin] [$b xMax]]
+            }
+        }
+    }
+    # each diode in the nearest free sites to its pin, fixed there
+    set added 0
+    foreach entry $inputs {
+        lassign $entry iterm px py
+        set best ""
+        set best_distance $window
+        foreach row $rows {
+            set b [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set dy [expr {$py < [$b yMin] ? [$b yMin] - $py : ($py > [$b yMax] ? $py - [$b yMax] : 0)}]
+            if {$dy >= $best_distance} {
+                continue
+            }
+            set start [expr {min(max($px - $width / 2, [$b xMin]), [$b xMax] - $width)}]
+            set start [expr {[$b xMin] + ($start - [$b xMin]) / $site * $site}]
+            set stretches [expr {[dict exists $taken [$b yMin]] ? [dict get $taken [$b yMin]] : {}}]
+            for {set step 0} {$step * $site < $best_distance} {incr step} {
+                set found 0
+                foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                    if {$x < [$b xMin] || $x + $width > [$b xMax]} {
+                        continue
+                    }
+                    set free 1
+                    foreach stretch $stretches {
+                        if {$x < [lindex $stretch 1] && [lindex $stretch 0] < $x + $width} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        set distance [expr {abs($x + $width / 2 - $px) + $dy}]
+                        if {$distance < $best_distance} {
+                            set best_distance $distance
+                            set best [list $x [$b yMin] [$row getOrient]]
+                        }
+                        set found 1
+                    }
+                }
+                if {$found} {
+                    break
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "SRAM pin diodes: no free site within 60 um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lassign $best x y orient
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        set none {}
+        diode_near [$iterm getNet] $x $y sram_diode 0 none
+        set diode [$block findInst sram_diode_$::edge_diodes::next]
+        # the orientation first, as setOrient moves the cell about its origin
+        $diode setOrient $orient
+        $diode setLocation $x $y
+        $diode setPlacementStatus FIRM
+        incr added
+    }
+    return $added
+}
+
+# The largest distance from an SRAM input pin to its diode, for the log
+proc sram_diode_reach {} {
+    set worst 0
+    set name ""
+    foreach iterm [sram_pin_inputs] {
+        set box [$iterm getBBox]
+        set nearest ""
+        foreach diode [net_sram_diodes [$iterm getNet]] {
+            set cell [$diode getBBox]
+            set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2)
+                + abs(([$cell yMin] + [$cell yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest eq ""} {
+            error "SRAM pin diodes: none on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return [format "%.2f um (%s)" [expr {$worst / double([[ord::get_db_block] getDbUnitsPerMicron])}] $name]
+}
