@@ -35,29 +35,34 @@ CARRIER_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 CARRIER_ENV      = CARRIER_BUILD=$(CARRIER_BUILD) CARRIER_SDC=$(CARRIER_SDC) THREADS=$(CARRIER_THREADS)
 CARRIER_OPENROAD = openroad -no_init -threads $(CARRIER_THREADS) -exit
 
+# A stage whose output is missing runs again, and every stage after it:
+# their stamps go when make reads this file. The keys themselves hold
+# content alone. With the outputs' presence in the keys, as before, a second
+# make on a build that the first had filled from empty saw new keys and
+# built the partition again.
+CARRIER_OUTPUTS := synth:synth.v floorplan:2_floorplan.odb place:3_place.odb cts:4_cts.odb \
+    route:final.odb gds:final.gds views:brx_carrier.lef
+$(shell cd $(CARRIER_BUILD) 2>/dev/null && gone=; for pair in $(CARRIER_OUTPUTS); do \
+    [ -n "$$gone" ] || [ -e "$${pair#*:}" ] || gone=1; \
+    [ -z "$$gone" ] || rm -f "stamps/$${pair%%:*}".*; done)
+
 # stage keys
 CARRIER_SYNTH_KEY := $(call CARRIER_KEY,$(CARRIER_VERILOG) $(CARRIER_FLOW)/config.mk \
-    $(CARRIER_SDC) $(ROOT)/scripts/flow_hash.sh have:$(wildcard $(CARRIER_BUILD)/synth.v))
+    $(CARRIER_SDC) $(ROOT)/scripts/flow_hash.sh)
 CARRIER_FLOORPLAN_KEY := $(call CARRIER_KEY,$(CARRIER_SYNTH_KEY) $(CARRIER_FLOW)/setup.tcl \
-    $(CARRIER_FLOW)/floorplan.tcl $(CARRIER_FLOW)/pdn.tcl THREADS=$(CARRIER_THREADS) \
-    have:$(wildcard $(CARRIER_BUILD)/2_floorplan.odb))
+    $(CARRIER_FLOW)/floorplan.tcl $(CARRIER_FLOW)/pdn.tcl THREADS=$(CARRIER_THREADS))
 CARRIER_PLACE_KEY := $(call CARRIER_KEY,$(CARRIER_FLOORPLAN_KEY) $(CARRIER_SDCS) \
     $(CARRIER_FLOW)/global_place.tcl $(CARRIER_FLOW)/scan_stitch.tcl $(ROOT)/flow/common/edge_diodes.tcl \
-    $(CARRIER_FLOW)/detail_place.tcl $(CARRIER_FLOW)/report_place.tcl $(ROOT)/flow/common/spare_cells.tcl \
-    have:$(wildcard $(CARRIER_BUILD)/3_place.odb))
+    $(CARRIER_FLOW)/detail_place.tcl $(CARRIER_FLOW)/report_place.tcl $(ROOT)/flow/common/spare_cells.tcl)
 CARRIER_CTS_KEY := $(call CARRIER_KEY,$(CARRIER_PLACE_KEY) $(CARRIER_SDCS) \
-    $(CARRIER_FLOW)/cts.tcl $(CARRIER_FLOW)/report_clock.tcl \
-    have:$(wildcard $(CARRIER_BUILD)/4_cts.odb))
+    $(CARRIER_FLOW)/cts.tcl $(CARRIER_FLOW)/report_clock.tcl)
 CARRIER_ROUTE_KEY := $(call CARRIER_KEY,$(CARRIER_CTS_KEY) $(CARRIER_SDCS) \
     $(CARRIER_FLOW)/route.tcl $(CARRIER_FLOW)/report_clock.tcl $(ROOT)/flow/common/edge_diodes.tcl \
-    $(ROOT)/flow/top/corner_rc.tcl $(ROOT)/flow/top/layer_rc.tcl \
-    have:$(wildcard $(CARRIER_BUILD)/final.odb))
+    $(ROOT)/flow/top/corner_rc.tcl $(ROOT)/flow/top/layer_rc.tcl)
 CARRIER_GDS_KEY := $(call CARRIER_KEY,$(CARRIER_ROUTE_KEY) $(CARRIER_GDS_FILES) \
-    $(CARRIER_PLATFORM)/sg13g2.lyt $(FLOW_HOME)/util/def2stream.py \
-    have:$(wildcard $(CARRIER_BUILD)/final.gds))
+    $(CARRIER_PLATFORM)/sg13g2.lyt $(FLOW_HOME)/util/def2stream.py)
 CARRIER_VIEWS_KEY := $(call CARRIER_KEY,$(CARRIER_GDS_KEY) $(CARRIER_SDCS) \
-    $(CARRIER_FLOW)/abstract.tcl $(CARRIER_FLOW)/report_clock.tcl $(ROOT)/flow/common/extract_rc.tcl \
-    have:$(wildcard $(CARRIER_BUILD)/brx_carrier.lef))
+    $(CARRIER_FLOW)/abstract.tcl $(CARRIER_FLOW)/report_clock.tcl $(ROOT)/flow/common/extract_rc.tcl)
 
 .PHONY: carrier-synth carrier-floorplan carrier-place carrier-cts carrier-route carrier-gds carrier-views
 
