@@ -124,16 +124,21 @@ levels as follows:
 ==================  ==========================  ===========================
 figure              top, partition by Liberty   flat, both levels' SPEF
 ==================  ==========================  ===========================
+setup, func, slow   +0.037 ns (t27 on c14)      +0.037 ns
+hold, func, fast    +0.068 ns (t27 on c14)      +0.068 ns
 setup, func, slow   +0.088 ns (t25 on c9)       +0.088 ns
 hold, func, fast    +0.081 ns (t25 on c9)       +0.067 ns
 setup, func, slow   +0.044 ns (t24 on c8)       +0.044 ns
 hold, func, fast    +0.071 ns (t24 on c8)       +0.050 ns
 ==================  ==========================  ===========================
 
-The worst setup path lies in the top alone. Flat hold at fast is 14 ps
-tighter than the top's sign-off reads through the views on sign-off's RC
-(21 ps on the nominal views of c8), so an integrator who times the chip
-with the views should keep that margin.
+The worst setup path lies in the top alone. In t27 the worst hold path
+lies in the top as well, and flat timing agrees with the top's sign-off
+to the picosecond; inside the partitions flat hold at fast reads
++0.090 ns against +0.083 ns for the partition alone. In t25 flat hold at
+fast was 14 ps tighter than the top's sign-off read through the views on
+sign-off's RC (21 ps on the nominal views of c8), so an integrator who
+times the chip with the views should keep that margin.
 
 The per-lane skew report of the hand-off is the lane table of
 ``make handoff`` (``build/handoff/flat/func_CORNER/lanes.rpt``): for each
@@ -151,8 +156,8 @@ register arrival, which the sign-off tool measures on the layout while the
 SDC is read, so they need that tool's helper. For integration, ``make sdc``
 writes the SDC of both levels with these arrivals resolved, one file for
 each level, mode and corner, because the arrivals differ between corners
-(in t25 ``core_clk`` reaches the top's reference register 4.47 ns late at
-slow and 1.97 ns at fast).
+(in t27 ``core_clk`` reaches the top's reference register 4.38 ns late at
+slow and 1.90 ns at fast).
 
 ========================================== ============ =========== ================
 file                                       level        mode        corner
@@ -191,23 +196,23 @@ each corner's Liberty and SPEF. The top's own figure holds its cells and
 the four frame-store SRAMs. The partition's timing view has no power
 tables, so the block adds four copies of the partition's own figure, each
 with the activity of ``u_carrier0``, the busiest carrier. Glitch power is
-not counted. Figures in mW, runs t25 and c9:
+not counted. Figures in mW, runs t27 and c14:
 
 =========================== ======== ========= ======== ========
 level                       corner   dynamic   leakage  total
 =========================== ======== ========= ======== ========
-``brx``, own cells, SRAMs   slow     27.938    0.0518   27.990
-``brx``, own cells, SRAMs   typical  34.367    0.0106   34.378
-``brx``, own cells, SRAMs   fast     42.790    0.0232   42.813
-``brx_carrier``, one copy   slow     18.676    0.0301   18.705
-``brx_carrier``, one copy   typical  23.165    0.0064   23.171
-``brx_carrier``, one copy   fast     28.582    0.0142   28.596
-block                       slow     102.640   0.1720   102.812
-block                       typical  127.026   0.0361   127.062
-block                       fast     157.118   0.0801   157.198
+``brx``, own cells, SRAMs   slow     28.228    0.0526   28.281
+``brx``, own cells, SRAMs   typical  34.729    0.0108   34.740
+``brx``, own cells, SRAMs   fast     43.235    0.0235   43.259
+``brx_carrier``, one copy   slow     18.664    0.0305   18.695
+``brx_carrier``, one copy   typical  23.140    0.0065   23.146
+``brx_carrier``, one copy   fast     28.557    0.0144   28.572
+block                       slow     102.884   0.1747   103.059
+block                       typical  127.287   0.0366   127.324
+block                       fast     157.466   0.0812   157.547
 =========================== ======== ========= ======== ========
 
-The typical total equals sign-off's 127.1 mW. The fast corner draws the
+The typical total equals sign-off's 127.3 mW. The fast corner draws the
 most, at -40 C and 1.32 V.
 
 Spare cells
@@ -252,11 +257,18 @@ crosses the edge:
   pin, input or output (``partition_diode_N``), placed before global
   routing, after repair and in each ECO round.
 
+The frame-store SRAMs' inputs carry antenna figures in their LEF, which
+the top's ``check_antennas`` counts, but the stricter deck counts only
+diodes, and in t27 it found the gates behind one of FS1's address pins at
+251.2 on Metal3. The top's flow now also fixes one diode in the free
+sites nearest each SRAM input that logic drives (``sram_diode_N``, 304),
+before global routing, after repair and in each ECO round.
+
 An integrator who routes to the partition's pins from another top should
 put a diode beside each gate of that top on those nets; the partition's
 own gates are covered by its pin diodes. ``make antenna-strict`` runs the
 stricter deck on the merged GDS. The pin diodes came after the last
-released partition (c8) and the last signed-off one (c9); the released
+released partition (c8); c14 carries them and signs off. The released
 package of brx-1.0 has neither them nor the top's diodes.
 
 Release contents

@@ -350,13 +350,31 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0
      - 0
      - 407k um2
+   * - c14
+     - ``brx_carrier``, from ``make -j3 signoff`` of 042962d in a clean checkout: the route stage's global-route estimate on the top's layer fit at sign-off's corner RC
+     - GDS, SIGNOFF PASS (recorded), ``signoff run --release`` passes; the stricter antenna deck passes alone (no gate flagged)
+     - +1.062
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 410k um2, die 978.7 x 990.4 um
+   * - t27
+     - ``brx``, the same run on c14
+     - GDS, SIGNOFF PASS (build/signoff/brx, every check, recorded); ``make handoff``, scan shift, four-state run, standalone SDC and power pass; the stricter antenna deck fails on two gates inside FS1 (251.2 on Metal3)
+     - +0.037
+     - 0
+     - +0.068
+     - 0 gcells
+     - 0 (drc passes)
+     - 616k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c13, t26).
+``release_brx-1.1.rst`` (c10 to c14, t26, t27).
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

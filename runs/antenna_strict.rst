@@ -176,3 +176,35 @@ The gates left lie outside the partitions (worst at (4232.45, 194.38)),
 under 220, and
 may stand. A top routed on the new partition has its own wires near the
 pins, so this merge stands in for that run and does not replace it.
+
+Clean run of 042962d (c14, t27)
+-------------------------------
+
+c14 is c13 with the route stage's global-route estimate on the top's
+layer fit at sign-off's corner RC (``flow/carrier/route.tcl``). The fit
+reads ``u_delay_path/read_data[32]`` at 1.07 ns on c13's global route,
+where the platform's figures read 0.50 ns (Metal5 at 0.086 fF/um against
+0.204 fitted), so repair now sees such nets. c14 signs off (setup
++1.062 ns, hold +0.083 ns) and passes the deck alone with no gate at all.
+
+t27, the top routed on c14, has no top gate left on the partition edge,
+and none of the partitions' gates is flagged. The deck fails it on two
+gates inside the frame-store SRAM FS1 (``u_frame_store.bank_slice[1]``),
+at (3156.95, 408.41) and (3158.76, 408.41), ratio 251.2 on Metal3
+(Metal2 63.0, Metal3 187.3, no diode), and passes two more in FS1 at
+204.1 on Metal4 (3194.5, 613.1). The first two share one net, behind the
+address pins by FS1's east edge (``A_ADDR[5]`` to ``[7]`` stand at y 409
+to 411). The SRAM's LEF carries antenna figures for each pin (gate area
+0.20 um2 on ``A_DIN``), so ``check_antennas`` counts them and passed,
+while the kit's deck counts the top's driver as protection. The stricter
+deck counts diodes alone. The worst gate of the merged previews above
+(207.2 at (4232.45, 194.38)) is of the same kind, in FS3.
+
+The top now places a diode for each SRAM input that logic drives
+(``sram_pin_diodes``, flow/top/setup.tcl): 304 on the four SRAMs, ties
+left out. Left to the legalizer, diodes put at the pins ended up to
+249 um away, since the rows beside the pins are crowded, so each goes
+into the free sites nearest its pin, outside the 10 um halo, and is
+fixed there: the farthest is 26.3 um from its pin, centre to centre.
+The route stage places them before global routing and again after
+repair, and each ECO round for nets that it splits.

@@ -2,7 +2,8 @@ Towards release brx-1.1
 =======================
 
 brx-1.1 is not released. This record holds the clean runs made for it and
-what stopped each.
+what stopped each: c10 and t26 (0ecb2f1), c11 to c13, and c14 and t27
+(042962d).
 
 Clean run of 0ecb2f1 (c10, t26)
 -------------------------------
@@ -60,3 +61,81 @@ net). d6372b1's partition (c11) failed sign-off, and its top was stopped
 in its route stage. Each change is in runs/antenna_strict.rst. c12 (0dd6df3) and c13 (f74338f)
 were run in the working build, not from a clean checkout, to judge the
 partition before another clean run.
+
+Clean run of 042962d (c14, t27)
+-------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 042962d,
+with ``build/`` a link to an empty folder, on 4 threads for the partition
+and 8 for the top. 042962d estimates the partition's global-route wires
+on the top's layer fit at sign-off's corner RC, the fix for c13's slew
+misses (runs/antenna_strict.rst).
+
+* c14 signed off, every check run and nothing pending: setup +1.062 ns at
+  slow, hold +0.083 ns at fast, IR drop 0.078%, mutants 96.7% (control
+  100%). ``signoff run --release`` passed on it beside the top's flow,
+  with its record check against the figures that the run had just
+  written.
+* The stricter antenna deck passed on c14 alone (no gate flagged) and
+  failed on t27's merged GDS: two gates inside FS1 at 251.2 on Metal3.
+  make then started no further target and waited for the top's sign-off.
+* t27 signed off, every check run and nothing pending: setup +0.037 ns
+  at slow on FS3's read path, hold +0.068 ns at fast, IR drop 0.108%,
+  power 127.3 mW at typical, mutants and control mutants 100%. The
+  figures are recorded in runs/signoff.csv.
+* The hand-off checks that make had not reached were then run on that
+  build with the flow held (``make -j4 views handoff sdc-check sdc-fails
+  power HANDOFF_FLOW= ANTENNA_FLOW= SCAN_SIM_FLOW=``); the scan shift of
+  both levels and the four-state run had passed within the first make.
+  Flat timing of both levels' sign-off netlists and SPEF gives the same
+  setup (+0.037 ns, slow) and hold (+0.068 ns, fast) as the top's
+  sign-off through the partition's views; block skew 0.627 ns and
+  partition skew 0.371 ns at slow.
+
+No ``signoff run --release`` was run on t27, since the antenna deck stops
+it from being released.
+
+That second make started to build the partition again from synthesis,
+and was stopped in the partition's route stage. Each partition stage's
+key held whether its output existed, and in a build that the first make
+had filled from empty every key was new to the second. The keys now hold
+content alone, and a stage whose output is missing loses its stamp, and
+the stages after it theirs, when make reads ``flow/carrier/carrier.mk``.
+The rebuild had removed c14's ``final.odb`` from that build (sign-off's
+own copies of the netlist and parasitics stayed); the hand-off checks
+above had read their inputs before it.
+
+Wall time by stage of the first make, from the logs under that run's
+``build/`` (``scripts/stage_times.py BUILD --min 60 --exclude
+signoff_release``; generated, read before the second make rewrote the
+partition's logs). The row for the hand-off checks is left out, since it
+spans both makes, and so is c14's release run. Stages run side by side
+under make -j3, so the rows overlap. The line of short stages may count
+a few of the second make's first checks, which had started when the
+logs were read.
+
+.. code-block:: text
+
+    ======== ======== ========================================
+    start    wall     stage (below build/)
+    ======== ======== ========================================
+    0:01:25  0:02:03  brx_carrier/4_cts.log
+    0:03:27  0:14:23  brx_carrier/5_route.log
+    0:17:55  0:03:34  own_checks/antenna_carrier
+    0:18:42  0:17:36  signoff/brx_carrier
+    0:19:11  0:01:48  brx/logs/global_place.log
+    0:21:31  0:07:47  brx/logs/cts.log
+    0:29:18  0:23:52  brx/logs/route.log
+    0:53:11  0:26:06  brx/logs/eco.log
+    0:53:18  0:25:31  brx/logs/eco_extract.log
+    1:19:18  0:21:13  brx/logs/eco_more.log
+    1:19:26  0:20:36  brx/logs/eco_more_extract.log
+    1:40:33  0:09:38  brx/logs/eco_clock.log
+    1:40:42  0:08:58  brx/logs/eco_clock_extract.log
+    1:51:06  0:01:25  own_checks/scan_top
+    1:51:06  1:01:49  signoff/brx
+    1:52:28  0:15:53  own_checks/antenna_top
+             0:07:30  29 stages under 60 s each
+    ======== ======== ========================================
+
+    first log to the top's sign-off verdict: 2:52:55

@@ -11,39 +11,38 @@ in a frame store of four SRAMs and sends packets to the packet switch on a
 clock controls it. The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`.
 
-![Routed top, run t25](runs/brx_routed.png)
+![Routed top, run t27](runs/brx_routed.png)
 
-The picture shows the routed top (run t25): the west entry region, P0 and
+The picture shows the routed top (run t27): the west entry region, P0 and
 P1, the middle section with the four frame-store SRAMs standing on end
 around the merge band, P2 and P3 mirrored, and the spine along the north
 edge.
 
 **Status: brx-1.0 is still the released design; brx-1.1 is not built.**
-The last runs that sign off at both levels are c9 (`brx_carrier`) and t25
-(`brx`), `SIGNOFF PASS` with every check run and nothing pending, recorded
-in `runs/signoff.csv`: setup +0.088 ns at slow, hold +0.081 ns at fast.
-On their databases `make handoff`, the scan shift, the four-state run, the
-standalone SDC check and `make power` pass, but t25's merged GDS fails the
-stricter antenna deck, so it is not released.
+The last clean `make -j3 signoff` (commit 042962d, runs c14 and t27, from
+an empty `build/`) signs off at both levels, `SIGNOFF PASS` with every
+check run and nothing pending, recorded in `runs/signoff.csv`: the top at
++0.037 ns of setup at slow and +0.068 ns of hold at fast, the partition at
++1.062 and +0.083 ns. `signoff run --release` passed on c14. On t27's
+databases `make handoff`, the scan shift, the four-state run, the
+standalone SDC check and `make power` pass. The stricter antenna deck
+passes on the partition (no gate flagged) and fails t27's merged GDS on
+two gates inside a frame-store SRAM (ratio 251.2 against 220), so make
+stopped there and t27 is not released.
 
-A clean `make -j3 signoff` of commit 0ecb2f1 (runs c10 and t26, from an
-empty `build/`) fixed the top's side of the partition edge: no top gate
-is left over the deck's ratio. It failed the deck on five hold buffers
-inside the partitions, whose diodes legalization had moved 11 to 22 um
-away. The partition now carries a fixed diode at each input's pin from
-global placement on, and t26's top with that partition merged in (c12,
-c13) passes the deck (none over 220, worst 207.2). No partition with the
-pin diodes signs off yet: c13, the latest, fails sign-off's slew limit on
-four pins (worst 1.252 ns against 1 ns), and no top has been built on it.
-The runs are in `runs/antenna_strict.rst`, `runs/release_brx-1.1.rst` and
-`runs/README.rst`.
+The cause is the SRAMs' own inputs: their LEF carries antenna figures,
+which `check_antennas` counts, but the stricter deck counts only diodes.
+The top now fixes a diode beside each SRAM input that logic drives
+(304), placed before global routing (`runs/antenna_strict.rst`). A top
+built with it from t27's clock tree (t28, outside a clean run) is in
+`runs/README.rst`; no clean run of it has been made.
 
 Since brx-1.0 the flow has gained spare cells on both levels, the
 partition's views on sign-off's corner RC, antenna diodes on both sides of
-the partition edge, no placement in the channels between the frame-store
-SRAMs, a tap of its own for the clock gates with wide register groups,
-corner RC at the top's route stage, and the ECO's routing round as one
-procedure (`runs/top_t25.rst`).
+the partition edge and at the SRAM inputs, no placement in the channels
+between the frame-store SRAMs, a tap of its own for the clock gates with
+wide register groups, corner RC at both levels' route stages, and the
+ECO's routing round as one procedure (`runs/top_t25.rst`).
 
 ## Release brx-1.0
 
@@ -66,21 +65,21 @@ together in `sta`. Each run is recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, partition | slack >= 0 at 8.51 ns | +0.579 ns (c8: +0.585 ns) | c9 sign-off |
-| hold, partition | slack >= 0 | +0.057 ns (fast; c8: +0.041 ns) | c9 sign-off |
-| core_clk setup, top | slack >= 0 at 8.51 ns | +0.088 ns at sign-off (t24: +0.044 ns); +0.129 ns at global route | t25 |
-| hold, top | slack >= 0 | +0.081 ns at sign-off, fast (t24: +0.071 ns) | t25 |
-| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 141 ps at the slow corner after the clock ECO | t25 |
-| core_clk insertion / top register spread, global-route estimate | <= 5.1 / 0.8 ns | 4.52 / 0.41 ns (slow) | t25 route stage |
-| core_clk insertion from the top port | <= 5.1 ns | 4.67 ns (slow) | t25, `make handoff` |
-| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.598 / 0.443 ns (slow; t24: 0.686 / 0.453) | t25, `make handoff` |
-| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.34 ns (slow) | t25, `make handoff` |
-| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.08 ns slow, 0.02 ns fast | t25, `make handoff` |
-| static IR drop per rail | 1.5% partition + 1.5% top | 0.074% partition, 0.128% top | c9, t25 sign-off |
+| core_clk setup, partition | slack >= 0 at 8.51 ns | +1.062 ns (c9: +0.579 ns) | c14 sign-off |
+| hold, partition | slack >= 0 | +0.083 ns (fast; c9: +0.057 ns) | c14 sign-off |
+| core_clk setup, top | slack >= 0 at 8.51 ns | +0.037 ns at sign-off (t25: +0.088 ns); +0.150 ns at global route | t27 |
+| hold, top | slack >= 0 | +0.068 ns at sign-off, fast (t25: +0.081 ns) | t27 |
+| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 127 ps at the slow corner after the clock ECO | t27 |
+| core_clk insertion / top register spread, global-route estimate | <= 5.1 / 0.8 ns | 4.51 / 0.42 ns (slow) | t27 route stage |
+| core_clk insertion from the top port | <= 5.1 ns | 4.65 ns (slow) | t27, `make handoff` |
+| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.627 / 0.371 ns (slow; t25: 0.598 / 0.443) | t27, `make handoff` |
+| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.34 ns (slow) | t27, `make handoff` |
+| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.09 ns slow, 0.03 ns fast | t27, `make handoff` |
+| static IR drop per rail | 1.5% partition + 1.5% top | 0.078% partition, 0.108% top | c14, t27 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
-| delay-line read to egress, no contention | <= 11 cycles | 10 cycles (`FIGURE read_to_egress_cycles`) | bench `workload`, t25 sign-off |
-| power, bench `workload` activity | | 102.8 / 127.1 / 157.2 mW at slow / typical / fast (`make power`) | t25 and c9 |
+| delay-line read to egress, no contention | <= 11 cycles | 10 cycles (`FIGURE read_to_egress_cycles`) | bench `workload`, t27 sign-off |
+| power, bench `workload` activity | | 103.1 / 127.3 / 157.5 mW at slow / typical / fast (`make power`) | t27 and c14 |
 | partition utilization | 52% | 51.8% at the floorplan | c2, c8 |
 | partition outline | <= 970,000 um2 | 978.72 x 990.36 um (969,285 um2) | c8 |
 | top outline | <= 8,260,000 um2 | 6426.24 x 1285.20 um (8,258,804 um2) | t4 onwards |
@@ -88,8 +87,8 @@ together in `sta`. Each run is recorded in `runs/`.
 | partition cells at first synthesis | about 15,000 | 14,918 (history depth 12) | h1 |
 | top cells at synthesis | about 14,000 | 15,405 | t4 |
 | scan chains, four a level within 10% | | 831/832/831/832 and 1225/1225/1224/1225 | c7, t4 |
-| line / branch coverage | 90% / 90% | 100% / 99.8% top, 100% / 99.6% partition | t25 and c9 sign-off |
-| mutants caught (all / control), default draw | 85% / 70% | 100% / 100% top, 93% / 100% partition | t25 and c9 sign-off |
+| line / branch coverage | 90% / 90% | 100% / 99.8% top, 100% / 99.6% partition | t27 and c14 sign-off |
+| mutants caught (all / control), default draw | 85% / 70% | 100% / 100% top, 97% / 100% partition | t27 and c14 sign-off |
 
 ## RTL freeze
 
@@ -106,40 +105,34 @@ old one, and the bench passes unchanged.
 ## Open items and known weaknesses
 
 * brx-1.1 is not built. It needs a clean `make -j3 signoff` of one commit
-  from an empty `build/` that passes on both levels (about three and a half
-  hours here with the partition's sign-off beside the top's flow; c10 and
-  t26 reached the top's sign-off in 1 h 31 min), then `signoff run
-  --release` on both levels after the run has recorded its figures
-  (`--release` and `--record` refuse to run together) and `make release
+  from an empty `build/` that passes on both levels and the stricter
+  antenna deck (3 h 9 min here for 042962d up to the top's sign-off and
+  its own checks), then `signoff run --release` on both levels after the
+  run has recorded its figures (`--release` and `--record` refuse to run
+  together; the top's sign-off took 62 min in t27) and `make release
   RELEASE_NAME=brx-1.1`.
-* Setup at the top is met by 0.088 ns at slow in t25 (0.044 ns in t24),
-  on FS3's read path. The SRAMs keep 0.36 to 0.46 ns of lead
-  with the block's skew at 0.598 ns. The latest top registers still arrive
-  at 4.45 ns at slow: the clock gates with wide register groups now have a
-  tap of their own, but that group spreads by 0.38 ns inside itself. The
-  gain came from the capture rows, which now arrive 0.1 to 0.2 ns later,
-  so that the SRAMs' targets lie above the floor that the block's skew
-  sets (`runs/top_t25.rst`). t26's flow read +0.323 ns after its clock ECO;
-  it was not signed off.
-* Antennas at the partition edge: sign-off's antenna check does not see
-  nets that cross it, because the partition's abstract carries no antenna
-  figures and the kit's deck counts the partition's driver as protection
-  although only a higher metal joins it. `make antenna-strict` runs the
-  stricter deck of the sign-off tool's closing help on both levels' final
-  GDS and fails on any gate over 220. t24 failed it with 78 gates over
-  220, t25 with 16 and t26 with 10, and no signed-off top passes it yet.
-  The flow now puts a diode beside every top gate on a net with a
-  partition pin (t26: no top gate left), and a fixed diode at each of the
-  partition's input pins. t26's top with the partition of c12 merged in
-  passes (4 gates, worst 207.2, `runs/antenna_strict.rst`); this merge
-  stands in for a top routed on that partition, which has not been run.
-* The partition with pin diodes misses sign-off's 1 ns slew limit: c12 on
-  7 pins (1.355 ns), c13, with the route stage's slew margin raised from
-  30% to 50%, on 4 (1.252 ns on `u_delay_path/read_data[32]`, 280 um from
-  an `o21ai_1` in the delay line to the release logic). The placement
-  estimate after the route stage's repair already reads 0.81 ns on that
-  pin, so the repair on global-route wires misses it; the cause is not
-  settled. c10, before the pin diodes, passed.
+* Setup at the top is met by 0.037 ns at slow in t27 (0.088 ns in t25),
+  on FS3's read path (`A_DOUT[23]` to `capture_data[23]` through five
+  buffers; in flat timing the SRAM's clock arrives at 4.186 ns and that
+  flop's at 4.200 ns). The clock ECO holds the block's skew
+  under 0.8 ns by keeping every SRAM clock within 0.71 ns of the latest top
+  register (4.43 ns at slow), and that cut the SRAMs' lead from 0.64 to
+  0.80 ns to 0.30 to 0.43 ns; the issue's goal of 0.45 ns is not met.
+  The latest top registers sit behind the middle clock gates, whose
+  register groups spread by 0.40 ns inside themselves
+  (`build/brx/reports/eco_clock.rpt`).
+* Antennas: sign-off's antenna check does not see nets that cross the
+  partition edge, because the partition's abstract carries no antenna
+  figures, and the kit's deck counts a driver that only a higher metal
+  joins as protection. `make antenna-strict` runs the stricter deck of the
+  sign-off tool's closing help on both levels' final GDS and fails on any
+  gate over 220. t24 failed it with 78 gates over 220, t25 with 16, t26
+  with 10 and t27 with 2. t27 has no flagged gate on the partition edge on
+  either side; its two lie inside the frame-store SRAM FS1 (251.2 on
+  Metal3), behind address pins whose top wires are long. The top now
+  fixes a diode beside every SRAM input that logic drives; its effect on
+  a top built from t27's clock tree (t28) is in `runs/antenna_strict.rst`,
+  and it has not been through a clean run or sign-off.
 * The top's route stage no longer repairs clock-pin slew. The upsizing in
   `repair_clock_pin_slew` goes round the resizer (`replace_cell`), and the
   next estimate on the global route stopped with EST-0104 (inconsistent
