@@ -368,13 +368,23 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0 gcells
      - 0 (drc passes)
      - 616k um2, die 6426.2 x 1285.2 um
+   * - t28
+     - ``brx``, t27's route and ECO stages run again from its ``cts.odb`` with a fixed diode at each logic-driven SRAM input (ee06d5c), on c14, outside a clean run
+     - GDS; sign-off passes every check but record (315 excepted endpoints against t27's 317), so SIGNOFF FAIL; the stricter antenna deck passes with no gate flagged
+     - +0.032
+     - 0
+     - +0.080
+     - 0 gcells
+     - 0 (drc passes)
+     - 616k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c14, t26, t27).
+``release_brx-1.1.rst`` (c10 to c14, t26, t27); t28 is in
+``antenna_strict.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

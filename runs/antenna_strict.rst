@@ -208,3 +208,17 @@ into the free sites nearest its pin, outside the 10 um halo, and is
 fixed there: the farthest is 26.3 um from its pin, centre to centre.
 The route stage places them before global routing and again after
 repair, and each ECO round for nets that it splits.
+
+t28 is the top's route stage and ECO stages run again from t27's clock
+tree with the SRAM diodes, on c14, outside a clean run (the same stage
+scripts on 8 threads, from a copy of t27's ``cts.odb``). The route stage
+placed the 304 diodes before global routing and one more after repair;
+the ECO rounds split no SRAM input net. Global routing ended with no gcell
+over capacity and the detailed routes with no violation. The stricter
+deck on t28's merged GDS flags no gate at all (PASS, 0 gates); the SRAM
+gates of t27 and the worst gate of the merged previews are gone.
+Its sign-off (``signoff run`` of the top on t28's database and c14's
+views, from a clone of ee06d5c) passes every check but the record check,
+which compares it with t27's recorded figures and fails on one: 315
+excepted endpoints against 317. Setup is +0.032 ns at slow and hold
++0.080 ns at fast.

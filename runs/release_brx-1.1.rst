@@ -103,7 +103,11 @@ content alone, and a stage whose output is missing loses its stamp, and
 the stages after it theirs, when make reads ``flow/carrier/carrier.mk``.
 The rebuild had removed c14's ``final.odb`` from that build (sign-off's
 own copies of the netlist and parasitics stayed); the hand-off checks
-above had read their inputs before it.
+above had read their inputs before it. The failure cases of the hand-off
+and SDC checks (``make handoff-fails sdc-fails``, each check shown to fail
+on a bad input) then ran in a third make, with c14's ``final.odb`` put
+back from sign-off's copy (``build/signoff/brx_carrier/layout/
+final.odb``), and passed.
 
 Wall time by stage of the first make, from the logs under that run's
 ``build/`` (``scripts/stage_times.py BUILD --min 60 --exclude

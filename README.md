@@ -33,9 +33,14 @@ stopped there and t27 is not released.
 The cause is the SRAMs' own inputs: their LEF carries antenna figures,
 which `check_antennas` counts, but the stricter deck counts only diodes.
 The top now fixes a diode beside each SRAM input that logic drives
-(304), placed before global routing (`runs/antenna_strict.rst`). A top
-built with it from t27's clock tree (t28, outside a clean run) is in
-`runs/README.rst`; no clean run of it has been made.
+(304), placed before global routing (`runs/antenna_strict.rst`). t28, the
+top's route and ECO stages run again with them from t27's clock tree on
+c14 (outside a clean run), passes the stricter deck with no gate flagged
+and meets timing at sign-off (+0.032 ns setup at slow, +0.080 ns hold at
+fast). Its sign-off passes every check but the record check, which
+compares it with t27's recorded figures and fails on one (315 excepted
+endpoints against 317), so it is `SIGNOFF FAIL` and not signed off. No
+clean run of it has been made.
 
 Since brx-1.0 the flow has gained spare cells on both levels, the
 partition's views on sign-off's corner RC, antenna diodes on both sides of
@@ -106,8 +111,8 @@ old one, and the bench passes unchanged.
 
 * brx-1.1 is not built. It needs a clean `make -j3 signoff` of one commit
   from an empty `build/` that passes on both levels and the stricter
-  antenna deck (3 h 9 min here for 042962d up to the top's sign-off and
-  its own checks), then `signoff run --release` on both levels after the
+  antenna deck (2 h 53 min here for 042962d up to the top's sign-off
+  verdict), then `signoff run --release` on both levels after the
   run has recorded its figures (`--release` and `--record` refuse to run
   together; the top's sign-off took 62 min in t27) and `make release
   RELEASE_NAME=brx-1.1`.
@@ -117,7 +122,7 @@ old one, and the bench passes unchanged.
   flop's at 4.200 ns). The clock ECO holds the block's skew
   under 0.8 ns by keeping every SRAM clock within 0.71 ns of the latest top
   register (4.43 ns at slow), and that cut the SRAMs' lead from 0.64 to
-  0.80 ns to 0.30 to 0.43 ns; the issue's goal of 0.45 ns is not met.
+  0.80 ns to 0.30 to 0.43 ns, short of the 0.45 ns that the ECO aims at.
   The latest top registers sit behind the middle clock gates, whose
   register groups spread by 0.40 ns inside themselves
   (`build/brx/reports/eco_clock.rpt`).
@@ -130,9 +135,9 @@ old one, and the bench passes unchanged.
   with 10 and t27 with 2. t27 has no flagged gate on the partition edge on
   either side; its two lie inside the frame-store SRAM FS1 (251.2 on
   Metal3), behind address pins whose top wires are long. The top now
-  fixes a diode beside every SRAM input that logic drives; its effect on
-  a top built from t27's clock tree (t28) is in `runs/antenna_strict.rst`,
-  and it has not been through a clean run or sign-off.
+  fixes a diode beside every SRAM input that logic drives, and t28, built
+  so from t27's clock tree, passes with no gate flagged
+  (`runs/antenna_strict.rst`); it has not been through a clean run.
 * The top's route stage no longer repairs clock-pin slew. The upsizing in
   `repair_clock_pin_slew` goes round the resizer (`replace_cell`), and the
   next estimate on the global route stopped with EST-0104 (inconsistent
