@@ -89,6 +89,69 @@ foreach sink [clock_sinks core_clk] {
 }
 puts $clock_file ""
 
+# The top's clock gates: core_clk at each gate's clock pin and at the
+# registers behind it, with the buffer levels on the way. The taps balance
+# the gates at their clock pins, so a gate whose tree is deeper than the
+# others puts its registers late, and the latest of them set the block's
+# skew and the SRAMs' floor in the clock ECO.
+proc gated_sinks {net depth} {
+    set sinks {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match {sg13g2_buf_*} [get_property $cell ref_name]] ||
+            [string match {sg13g2_inv_*} [get_property $cell ref_name]]} {
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                # The tree builder's dummy loads (clkload*) leave their
+                # outputs open, and sta names that net NULL.
+                set next [get_nets -quiet -of_objects $out]
+                if {$next ni {"" NULL}} {
+                    lappend sinks {*}[gated_sinks $next [expr {$depth + 1}]]
+                }
+            }
+        } elseif {[get_property $pin is_register_clock]} {
+            lappend sinks [list $pin $depth]
+        }
+    }
+    return $sinks
+}
+puts $clock_file [format "%-52s %9s %5s %9s %9s %7s" "top clock gate" "gate late" sinks "late min" "late max" levels]
+set gate_rows {}
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
+    set gclk [get_pins -of_objects $gate -filter "direction == output"]
+    set clk {}
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            lappend clk $pin
+        }
+    }
+    set net [get_nets -quiet -of_objects $gclk]
+    if {$net eq "" || [llength $clk] != 1} {
+        continue
+    }
+    set times {}
+    set levels {}
+    foreach sink [gated_sinks $net 0] {
+        lassign $sink pin depth
+        lappend times [lindex [latency [list $pin rise] core_clk] 0]
+        lappend levels $depth
+    }
+    if {[llength $times] == 0} {
+        continue
+    }
+    lappend gate_rows [list [get_full_name $gate] [lindex [latency [list $clk rise] core_clk] 0] \
+        [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [tcl::mathfunc::max {*}$levels]]
+}
+# Latest registers first. A table for reading, not a check: the skew above
+# is what is judged.
+foreach row [lsort -real -decreasing -index 4 $gate_rows] {
+    puts $clock_file [format "%-52s %9.3f %5d %9.3f %9.3f %7d" {*}$row]
+}
+if {[llength $gate_rows] == 0} {
+    puts $clock_file "no clock gate of the top drives a register"
+}
+puts $clock_file ""
+
 # rx_clkN to each copy's capture flops, and the lane spread
 # The capture flops are the registers whose data pins the lane's 17 ports
 # reach. Spread is data arrival minus clock arrival at those flops, late

@@ -123,9 +123,24 @@ old one, and the bench passes unchanged.
   under 0.8 ns by keeping every SRAM clock within 0.71 ns of the latest top
   register (4.43 ns at slow), and that cut the SRAMs' lead from 0.64 to
   0.80 ns to 0.30 to 0.43 ns, short of the 0.45 ns that the ECO aims at.
-  The latest top registers sit behind the middle clock gates, whose
-  register groups spread by 0.40 ns inside themselves
-  (`build/brx/reports/eco_clock.rpt`).
+  The latest top registers sit behind the clock gates. The clock report
+  of `make handoff` (`clock.rpt`) now lists each top clock gate with the
+  latency at its clock pin and at its registers; read on t27's databases
+  in func mode at slow (late, with the SDC's derates), the taps hold all
+  55 gates' clock pins within 3.49 to 3.62 ns, but the trees that the
+  tree builder puts behind them differ: 0.56 to 0.61 ns and two buffer
+  levels for the 32 registers of each staging time word, 0.71 to 0.87 ns
+  and three or four levels for the other groups of 64 to 74 registers,
+  and 0.91 to 1.11 ns and five or six levels for FS2's and FS3's capture
+  rows and u_staging2's eight word gates. Of those ten, the six on the
+  middle gates' tap end at 4.53 to 4.57 ns and FS3's row, on the tap for
+  wide groups, at 4.65 ns: they set the block's latest register, where
+  the time words end at 4.16 to 4.21 ns. Only four of the ten (FS3's row
+  and u_staging2's words 1, 3 and 4) are on the wide tap, whose rule is a
+  spread over 600 um at the tree stage, and the clock ECO pads the SRAM
+  taps only, so no register tap is moved on extracted wires. Not yet
+  tried: giving the wide tap to every gate whose tree is five or more
+  levels deep, and balancing the register taps again in the clock ECO.
 * Antennas: sign-off's antenna check does not see nets that cross the
   partition edge, because the partition's abstract carries no antenna
   figures, and the kit's deck counts a driver that only a higher metal
