@@ -1,6 +1,8 @@
 # Clock ECO on the second ECO stage's database: the frame-store SRAMs'
 # clock taps are padded back to their lead on extracted wires, timing is
-# repaired, and the touched nets are routed again.
+# repaired, and the touched nets are routed again; while the extraction of
+# that round reads a setup or hold miss, repair rounds on the extracted
+# wires follow.
 #
 # The route stage balances each SRAM to its capture row less
 # sram_clock_lead (0.45 ns) on the global route's estimate. On t23's
@@ -23,6 +25,8 @@ set ::eco_rounds 0
 source [file dirname [info script]]/eco.tcl
 
 set skew_budget 0.71
+# Most repair rounds on the extracted wires after the clock round
+set clock_eco_rounds 2
 
 # Latest top register and the SRAM targets, at the slow corner
 set latest 0.0
@@ -49,8 +53,34 @@ repair_timing -hold -hold_margin 0.1
 
 finish_eco_round $snapshot "clock ECO"
 set misses [eco_misses]
+set clock_misses $misses
+puts "clock ECO, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
+
+# The round's repair times the nets of new and removed pads with no
+# parasitics, since they have none until the round is extracted, so the
+# extraction can read a path worse than the repair left it: in the clean
+# run of 77521d3, FS3's capture_data[23] read +0.070 ns after repair and
+# -0.012 ns once extracted, with FS3's tap 0.37 ns later. While setup or
+# hold is missed, rounds follow that repair on the extracted wires alone and
+# move no clock tap, as the first ECO's last round does. Other misses (an
+# SRAM output load in t27) do not start a round.
+proc timing_misses {misses} {
+    return [lsearch -all -inline -regexp $misses {^(setup|hold) }]
+}
+set rounds 0
+while {[llength [timing_misses $misses]] && $rounds < $clock_eco_rounds} {
+    incr rounds
+    set snapshot [begin_eco_round]
+    repair_design_all -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.1
+    finish_eco_round $snapshot "clock ECO round $rounds"
+    set misses [eco_misses]
+    puts "clock ECO round $rounds, extracted wires: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
+}
 
 write_eco_report [list "Clock ECO, extracted wires at sign-off's corner RC, 5% OCV" \
     [format "SRAM clocks no earlier than %.3f ns at slow (latest top register %.3f ns less %.2f)" \
         $floor $latest $skew_budget] \
-    "after the clock ECO: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"]
+    "after the clock round: [expr {[llength $clock_misses] ? [join $clock_misses {, }] : {no misses}}]" \
+    "after the clock ECO ($rounds repair rounds): [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"]
