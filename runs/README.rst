@@ -377,14 +377,41 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0 gcells
      - 0 (drc passes)
      - 616k um2, die 6426.2 x 1285.2 um
+   * - c15
+     - ``brx_carrier``, clean run of 77521d3 from an empty ``build/``
+     - GDS, SIGNOFF PASS (recorded, the figures of c14 to the last digit), ``signoff run --release`` passes
+     - +1.062
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 410k um2, die 978.7 x 990.4 um
+   * - t29
+     - ``brx``, the same run on c15
+     - GDS; the clock ECO ended at setup -0.012 ns at slow (flow's figure on extracted wires, FS3 ``capture_data[23]``); make stopped 5 minutes into the top's sign-off
+     - -0.012 (flow)
+     - -0.012 (flow)
+     - +0.096 (flow)
+     - 0 gcells
+     - not run
+     - 
+   * - t30
+     - ``brx``, t27's placement, clock tree and route stages of 6a79c1a with the wide tap from 450 um, outside a clean run
+     - global route (detailed route stopped); +0.238 ns setup and +0.063 ns hold at global route, against t27's +0.150 and +0.094
+     - +0.238 (GR)
+     - 0
+     - +0.063 (GR)
+     - 0 gcells
+     - not routed
+     - 
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c14, t26, t27); t28 is in
-``antenna_strict.rst``.
+``release_brx-1.1.rst`` (c10 to c15, t26, t27, t29); t28 is in
+``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
 trial global routes on the placed database.

@@ -143,3 +143,35 @@ logs were read.
     ======== ======== ========================================
 
     first log to the top's sign-off verdict: 2:52:55
+
+Clean run of 77521d3 (c15, t29)
+-------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 77521d3,
+with ``build/`` a link to an empty folder, on 4 threads for the partition
+and 8 for the top. 77521d3 adds the fixed diodes at the SRAM inputs
+(ba09fe9) and the content-only partition stage keys (ee06d5c) to 042962d.
+
+* c15 signed off with the figures of c14 to the last digit (setup
+  +1.062 ns, hold +0.083 ns; ``runs/signoff.csv`` came out unchanged), and
+  ``signoff run --release`` passed on it beside the top's flow.
+* t29's route stage gave t28's database: the two ``route.odb`` differ in
+  15 bytes, the checkout's path, and the global-route figures are the
+  same (+0.097 ns setup, +0.217 ns hold at slow). From the first ECO's
+  first extraction on, the two differ (t28: setup -0.133 ns, 55
+  capacitance misses; t29: 4 slew, 50 capacitance), with the same flow
+  scripts; the cause was not looked into.
+* The clock ECO padded FS3's tap 0.37 ns later (3.519 to 3.885 ns at
+  slow, for a lead of 0.46 ns), and its repair then read FS3's
+  ``capture_data[23]`` at +0.070 ns. That repair timed the nets of the
+  new and removed pads with no parasitics, since they have none until the
+  round is extracted; extracted, the path read -0.012 ns at slow. The
+  stage has no round after its first, so the flow went on to the GDS with
+  that miss. The make was stopped by hand 5 minutes into the top's
+  sign-off, and the next make (t31) rewrote the stricter antenna deck's
+  folder before its run on t29 had written a result, so neither gives a
+  figure of t29.
+
+The fix (2e0e5ee): while the extraction after the clock round reads a
+setup or hold miss, up to two rounds follow that repair on the extracted
+wires alone, with no clock tap moved.
