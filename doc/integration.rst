@@ -124,6 +124,8 @@ levels as follows:
 ==================  ==========================  ===========================
 figure              top, partition by Liberty   flat, both levels' SPEF
 ==================  ==========================  ===========================
+setup, func, slow   +0.075 ns (t31 on c15)      +0.075 ns
+hold, func, fast    +0.065 ns (t31 on c15)      +0.065 ns
 setup, func, slow   +0.037 ns (t27 on c14)      +0.037 ns
 hold, func, fast    +0.068 ns (t27 on c14)      +0.068 ns
 setup, func, slow   +0.088 ns (t25 on c9)       +0.088 ns
@@ -132,10 +134,10 @@ setup, func, slow   +0.044 ns (t24 on c8)       +0.044 ns
 hold, func, fast    +0.071 ns (t24 on c8)       +0.050 ns
 ==================  ==========================  ===========================
 
-The worst setup path lies in the top alone. In t27 the worst hold path
-lies in the top as well, and flat timing agrees with the top's sign-off
-to the picosecond; inside the partitions flat hold at fast reads
-+0.090 ns against +0.083 ns for the partition alone. In t25 flat hold at
+The worst setup path lies in the top alone. In t31, as in t27, the
+worst hold path lies in the top as well, and flat timing agrees with the
+top's sign-off to the picosecond; inside the partitions flat hold at fast
+reads +0.090 ns against +0.083 ns for the partition alone. In t25 flat hold at
 fast was 14 ps tighter than the top's sign-off read through the views on
 sign-off's RC (21 ps on the nominal views of c8), so an integrator who
 times the chip with the views should keep that margin.
@@ -156,8 +158,8 @@ register arrival, which the sign-off tool measures on the layout while the
 SDC is read, so they need that tool's helper. For integration, ``make sdc``
 writes the SDC of both levels with these arrivals resolved, one file for
 each level, mode and corner, because the arrivals differ between corners
-(in t27 ``core_clk`` reaches the top's reference register 4.38 ns late at
-slow and 1.90 ns at fast).
+(in t31 ``core_clk`` reaches the top's reference register 4.41 ns late at
+slow and 1.94 ns at fast).
 
 ========================================== ============ =========== ================
 file                                       level        mode        corner
@@ -196,20 +198,20 @@ each corner's Liberty and SPEF. The top's own figure holds its cells and
 the four frame-store SRAMs. The partition's timing view has no power
 tables, so the block adds four copies of the partition's own figure, each
 with the activity of ``u_carrier0``, the busiest carrier. Glitch power is
-not counted. Figures in mW, runs t27 and c14:
+not counted. Figures in mW, runs t31 and c15 (``make power``):
 
 =========================== ======== ========= ======== ========
 level                       corner   dynamic   leakage  total
 =========================== ======== ========= ======== ========
-``brx``, own cells, SRAMs   slow     28.228    0.0526   28.281
-``brx``, own cells, SRAMs   typical  34.729    0.0108   34.740
-``brx``, own cells, SRAMs   fast     43.235    0.0235   43.259
+``brx``, own cells, SRAMs   slow     28.174    0.0525   28.226
+``brx``, own cells, SRAMs   typical  34.662    0.0108   34.673
+``brx``, own cells, SRAMs   fast     43.157    0.0234   43.181
 ``brx_carrier``, one copy   slow     18.664    0.0305   18.695
 ``brx_carrier``, one copy   typical  23.140    0.0065   23.146
 ``brx_carrier``, one copy   fast     28.557    0.0144   28.572
-block                       slow     102.884   0.1747   103.059
-block                       typical  127.287   0.0366   127.324
-block                       fast     157.466   0.0812   157.547
+block                       slow     102.830   0.1746   103.004
+block                       typical  127.220   0.0366   127.257
+block                       fast     157.388   0.0811   157.468
 =========================== ======== ========= ======== ========
 
 The typical total equals sign-off's 127.3 mW. The fast corner draws the
@@ -268,7 +270,7 @@ An integrator who routes to the partition's pins from another top should
 put a diode beside each gate of that top on those nets; the partition's
 own gates are covered by its pin diodes. ``make antenna-strict`` runs the
 stricter deck on the merged GDS. The pin diodes came after the last
-released partition (c8); c14 carries them and signs off. The released
+released partition (c8); c14 to c16 carry them and sign off. The released
 package of brx-1.0 has neither them nor the top's diodes.
 
 Release contents

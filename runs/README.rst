@@ -404,13 +404,22 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0 gcells
      - not routed
      - 
+   * - t31
+     - ``brx``, t29's build with the clock ECO and the stages after it run again on 2e0e5ee (repair rounds on extracted wires after the clock round), on c15; not a clean run
+     - GDS, SIGNOFF PASS (every check); the stricter antenna deck (no gate flagged), ``make handoff``, scan shift, four-state run, standalone SDC, power and the failure cases pass
+     - +0.075
+     - 0
+     - +0.065
+     - 0 gcells
+     - 0 (drc passes)
+     - 616k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c15, t26, t27, t29); t28 is in
+``release_brx-1.1.rst`` (c10 to c15, t26, t27, t29, t31); t28 is in
 ``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from

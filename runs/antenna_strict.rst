@@ -222,3 +222,9 @@ views, from a clone of ee06d5c) passes every check but the record check,
 which compares it with t27's recorded figures and fails on one: 315
 excepted endpoints against 317. Setup is +0.032 ns at slow and hold
 +0.080 ns at fast.
+
+t31 (t29's build of 77521d3, clock ECO onward on 2e0e5ee; see
+release_brx-1.1.rst) is the first top with the SRAM diodes built from its
+own placement: the stricter deck on its merged GDS flags no gate (PASS,
+0 gates, 1,093 s on one thread), and the partition's GDS (c15) passes
+alone as c14 did.

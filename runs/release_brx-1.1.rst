@@ -2,8 +2,9 @@ Towards release brx-1.1
 =======================
 
 brx-1.1 is not released. This record holds the clean runs made for it and
-what stopped each: c10 and t26 (0ecb2f1), c11 to c13, and c14 and t27
-(042962d).
+what stopped each: c10 and t26 (0ecb2f1), c11 to c13, c14 and t27
+(042962d), c15 and t29 (77521d3) and c16 and t32 (2e0e5ee), and t31, the
+clock ECO onward again in t29's build.
 
 Clean run of 0ecb2f1 (c10, t26)
 -------------------------------
@@ -159,8 +160,9 @@ and 8 for the top. 77521d3 adds the fixed diodes at the SRAM inputs
   15 bytes, the checkout's path, and the global-route figures are the
   same (+0.097 ns setup, +0.217 ns hold at slow). From the first ECO's
   first extraction on, the two differ (t28: setup -0.133 ns, 55
-  capacitance misses; t29: 4 slew, 50 capacitance), with the same flow
-  scripts; the cause was not looked into.
+  capacitance misses; t29: 4 slew, 50 capacitance). t28 ran from the
+  working checkout of its time, and whether its scripts were those of
+  77521d3 to the byte was not checked; the cause was not looked into.
 * The clock ECO padded FS3's tap 0.37 ns later (3.519 to 3.885 ns at
   slow, for a lead of 0.46 ns), and its repair then read FS3's
   ``capture_data[23]`` at +0.070 ns. That repair timed the nets of the
@@ -175,3 +177,48 @@ and 8 for the top. 77521d3 adds the fixed diodes at the SRAM inputs
 The fix (2e0e5ee): while the extraction after the clock round reads a
 setup or hold miss, up to two rounds follow that repair on the extracted
 wires alone, with no clock tap moved.
+
+t31: the clock ECO onward again on 2e0e5ee, in t29's build
+-----------------------------------------------------------
+
+t29's clone was brought to 2e0e5ee (a fast-forward, no local change) and
+``make -j3 signoff SIGNOFF_FLAGS=--record`` run again in the same
+``build/``. The top's stage keys hold their inputs' content, so make
+rebuilt the clock ECO and the stages after it (final, GDS, views) and
+reran every sign-off run and own check; the partition's sign-off ran
+again on c15 and passed with the same figures. This is not a clean run.
+
+* Clock ECO: the clock round read -0.012 ns once extracted, as in t29
+  (the stage repeats to the ps on the same database); one repair round on
+  the extracted wires resized cells on the path and ended with no miss:
+  +0.075 ns setup at slow, +0.065 ns hold at fast on the flow's
+  extraction. SRAM leads over their capture rows 0.432 to 0.461 ns, the
+  latest top register at 4.430 ns (the ECO's report, no derate).
+* Sign-off: ``SIGNOFF PASS`` on the top, every check run and nothing
+  pending, setup +0.075 ns at slow, hold +0.065 ns at fast, IR drop
+  0.111%, power 127.26 mW at typical, mutants and control mutants 100%.
+  The top's sign-off took 64 minutes beside a second build's flow.
+* Own checks on t31's databases, all passing: the stricter antenna deck
+  on the top's merged GDS (no gate flagged; 1,093 s on one thread), flat
+  timing of both levels (setup +0.075 ns at slow, hold +0.065 ns at
+  fast, as sign-off; block skew 0.721 ns and partition skew 0.371 ns at
+  slow, insertion 4.652 ns, lane spread at most 0.093 ns), the scan
+  shift of both levels, the four-state run, the standalone SDC of both
+  levels and modes (8 files), ``make power`` (103.0 / 127.3 / 157.5 mW
+  at slow / typical / fast) and the failure case of each.
+
+The block skew rose from t27's 0.627 ns to 0.721 ns (limit 0.8), since the
+SRAMs now lead their rows by about 0.44 ns where t27's led by 0.30 to
+0.43.
+
+Clean run of 2e0e5ee (c16, t32)
+-------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 2e0e5ee,
+with ``build/`` a link to an empty folder, on 4 threads for the partition
+and 8 for the top, started while t31's sign-off ran.
+
+* c16 signed off with the figures of c14 and c15 to the last digit, and
+  ``signoff run --release`` passed on it.
+* t32's clock ECO read -0.012 ns after its clock round, as t29 did from
+  another clone: the top's flow repeats across checkouts.

@@ -11,36 +11,37 @@ in a frame store of four SRAMs and sends packets to the packet switch on a
 clock controls it. The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`.
 
-![Routed top, run t27](runs/brx_routed.png)
+![Routed top, run t31](runs/brx_routed.png)
 
-The picture shows the routed top (run t27): the west entry region, P0 and
+The picture shows the routed top (run t31): the west entry region, P0 and
 P1, the middle section with the four frame-store SRAMs standing on end
 around the merge band, P2 and P3 mirrored, and the spine along the north
 edge.
 
 **Status: brx-1.0 is still the released design; brx-1.1 is not built.**
-The last clean `make -j3 signoff` (commit 042962d, runs c14 and t27, from
-an empty `build/`) signs off at both levels, `SIGNOFF PASS` with every
-check run and nothing pending, recorded in `runs/signoff.csv`: the top at
-+0.037 ns of setup at slow and +0.068 ns of hold at fast, the partition at
-+1.062 and +0.083 ns. `signoff run --release` passed on c14. On t27's
-databases `make handoff`, the scan shift, the four-state run, the
-standalone SDC check and `make power` pass. The stricter antenna deck
-passes on the partition (no gate flagged) and fails t27's merged GDS on
-two gates inside a frame-store SRAM (ratio 251.2 against 220), so make
-stopped there and t27 is not released.
+Two clean `make -j3 signoff` runs since brx-1.0 ended with a top that was
+not signed off: 042962d (c14, t27), where the stricter antenna deck found
+two gates inside a frame-store SRAM over its ratio, and 77521d3 (c15,
+t29), whose clock ECO ended at -0.012 ns of setup on FS3's read path.
+Each fix is in: a fixed diode at each logic-driven SRAM input (ba09fe9),
+and repair rounds on extracted wires after the clock ECO's round
+(2e0e5ee). Both partitions signed off (c15 with c14's figures to the last
+digit) and passed `signoff run --release`.
 
-The cause is the SRAMs' own inputs: their LEF carries antenna figures,
-which `check_antennas` counts, but the stricter deck counts only diodes.
-The top now fixes a diode beside each SRAM input that logic drives
-(304), placed before global routing (`runs/antenna_strict.rst`). t28, the
-top's route and ECO stages run again with them from t27's clock tree on
-c14 (outside a clean run), passes the stricter deck with no gate flagged
-and meets timing at sign-off (+0.032 ns setup at slow, +0.080 ns hold at
-fast). Its sign-off passes every check but the record check, which
-compares it with t27's recorded figures and fails on one (315 excepted
-endpoints against 317), so it is `SIGNOFF FAIL` and not signed off. No
-clean run of it has been made.
+t31 is t29's build with the clock ECO and every stage after it run again
+on 2e0e5ee; make's content keys rebuilt only those. It signs off at both
+levels, `SIGNOFF PASS` with every check run and nothing pending: the top
+at +0.075 ns of setup at slow and +0.065 ns of hold at fast, the
+partition (c15) at +1.062 and +0.083 ns. On t31, the stricter antenna
+deck passes on both levels with no gate flagged, and `make handoff`
+(flat timing equal to sign-off's to the ps), the scan shift, the
+four-state run, the standalone SDC check, `make power` and the failure
+cases of the own checks all pass. t31 is not a clean run, so it is not
+released (`runs/release_brx-1.1.rst`).
+A clean run of 2e0e5ee (c16, t32) from an empty `build/` is the candidate
+for brx-1.1: c16 signed off with c14's figures and passed `signoff run
+--release`; t32's clock ECO read the same -0.012 ns as t29 after its clock
+round, and t32 had not reached its sign-off verdict when this was written.
 
 Since brx-1.0 the flow has gained spare cells on both levels, the
 partition's views on sign-off's corner RC, antenna diodes on both sides of
@@ -72,19 +73,19 @@ together in `sta`. Each run is recorded in `runs/`.
 |---|---|---|---|
 | core_clk setup, partition | slack >= 0 at 8.51 ns | +1.062 ns (c9: +0.579 ns) | c14 sign-off |
 | hold, partition | slack >= 0 | +0.083 ns (fast; c9: +0.057 ns) | c14 sign-off |
-| core_clk setup, top | slack >= 0 at 8.51 ns | +0.037 ns at sign-off (t25: +0.088 ns); +0.150 ns at global route | t27 |
-| hold, top | slack >= 0 | +0.068 ns at sign-off, fast (t25: +0.081 ns) | t27 |
-| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 127 ps at the slow corner after the clock ECO | t27 |
-| core_clk insertion / top register spread, global-route estimate | <= 5.1 / 0.8 ns | 4.51 / 0.42 ns (slow) | t27 route stage |
-| core_clk insertion from the top port | <= 5.1 ns | 4.65 ns (slow) | t27, `make handoff` |
-| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.627 / 0.371 ns (slow; t25: 0.598 / 0.443) | t27, `make handoff` |
-| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.34 ns (slow) | t27, `make handoff` |
-| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.09 ns slow, 0.03 ns fast | t27, `make handoff` |
-| static IR drop per rail | 1.5% partition + 1.5% top | 0.078% partition, 0.108% top | c14, t27 sign-off |
+| core_clk setup, top | slack >= 0 at 8.51 ns | +0.075 ns at sign-off (t27: +0.037 ns); +0.097 ns at global route | t31 |
+| hold, top | slack >= 0 | +0.065 ns at sign-off, fast (t27: +0.068 ns) | t31 |
+| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 139 ps at the slow corner after the clock ECO | t31 |
+| core_clk insertion / top register spread, global-route estimate | <= 5.1 / 0.8 ns | 4.51 / 0.42 ns (slow) | t31 route stage |
+| core_clk insertion from the top port | <= 5.1 ns | 4.65 ns (slow) | t31, `make handoff` |
+| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.721 / 0.371 ns (slow; t27: 0.627 / 0.371) | t31, `make handoff` |
+| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.34 ns (slow) | t31, `make handoff` |
+| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.09 ns slow, 0.03 ns fast | t31, `make handoff` |
+| static IR drop per rail | 1.5% partition + 1.5% top | 0.078% partition, 0.111% top | c14, t31 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
-| delay-line read to egress, no contention | <= 11 cycles | 10 cycles (`FIGURE read_to_egress_cycles`) | bench `workload`, t27 sign-off |
-| power, bench `workload` activity | | 103.1 / 127.3 / 157.5 mW at slow / typical / fast (`make power`) | t27 and c14 |
+| delay-line read to egress, no contention | <= 11 cycles | 10 cycles (`FIGURE read_to_egress_cycles`) | bench `workload`, t31 sign-off |
+| power, bench `workload` activity | | 103.0 / 127.3 / 157.5 mW at slow / typical / fast (`make power`) | t31 and c14 |
 | partition utilization | 52% | 51.8% at the floorplan | c2, c8 |
 | partition outline | <= 970,000 um2 | 978.72 x 990.36 um (969,285 um2) | c8 |
 | top outline | <= 8,260,000 um2 | 6426.24 x 1285.20 um (8,258,804 um2) | t4 onwards |
@@ -92,8 +93,8 @@ together in `sta`. Each run is recorded in `runs/`.
 | partition cells at first synthesis | about 15,000 | 14,918 (history depth 12) | h1 |
 | top cells at synthesis | about 14,000 | 15,405 | t4 |
 | scan chains, four a level within 10% | | 831/832/831/832 and 1225/1225/1224/1225 | c7, t4 |
-| line / branch coverage | 90% / 90% | 100% / 99.8% top, 100% / 99.6% partition | t27 and c14 sign-off |
-| mutants caught (all / control), default draw | 85% / 70% | 100% / 100% top, 97% / 100% partition | t27 and c14 sign-off |
+| line / branch coverage | 90% / 90% | 100% / 99.8% top, 100% / 99.6% partition | t31 and c14 sign-off |
+| mutants caught (all / control), default draw | 85% / 70% | 100% / 100% top, 97% / 100% partition | t31 and c14 sign-off |
 
 ## RTL freeze
 
@@ -116,13 +117,14 @@ old one, and the bench passes unchanged.
   run has recorded its figures (`--release` and `--record` refuse to run
   together; the top's sign-off took 62 min in t27) and `make release
   RELEASE_NAME=brx-1.1`.
-* Setup at the top is met by 0.037 ns at slow in t27 (0.088 ns in t25),
-  on FS3's read path (`A_DOUT[23]` to `capture_data[23]` through five
-  buffers; in flat timing the SRAM's clock arrives at 4.186 ns and that
-  flop's at 4.200 ns). The clock ECO holds the block's skew
-  under 0.8 ns by keeping every SRAM clock within 0.71 ns of the latest top
-  register (4.43 ns at slow), and that cut the SRAMs' lead from 0.64 to
-  0.80 ns to 0.30 to 0.43 ns, short of the 0.45 ns that the ECO aims at.
+* Setup at the top is met by 0.075 ns at slow in t31 (0.037 ns in t27),
+  on FS3's read path (`A_DOUT[23]` to `capture_data[23]`), which the
+  clock ECO's repair round closed after the SRAM's tap had moved 0.37 ns
+  later. The clock ECO holds the block's skew under 0.8 ns (0.721 ns in
+  t31's flat timing) by keeping every SRAM clock within 0.71 ns of the
+  latest top register (4.43 ns at slow), and so the SRAMs lead their rows
+  by 0.43 to 0.46 ns in t31 (0.30 to 0.43 ns in t27), not the full
+  0.45 ns at FS0 to FS2.
   The latest top registers sit behind the clock gates. The clock report
   of `make handoff` (`clock.rpt`) now lists each top clock gate with the
   latency at its clock pin and at its registers; read on t27's databases
@@ -147,12 +149,21 @@ old one, and the bench passes unchanged.
   joins as protection. `make antenna-strict` runs the stricter deck of the
   sign-off tool's closing help on both levels' final GDS and fails on any
   gate over 220. t24 failed it with 78 gates over 220, t25 with 16, t26
-  with 10 and t27 with 2. t27 has no flagged gate on the partition edge on
-  either side; its two lie inside the frame-store SRAM FS1 (251.2 on
-  Metal3), behind address pins whose top wires are long. The top now
-  fixes a diode beside every SRAM input that logic drives, and t28, built
-  so from t27's clock tree, passes with no gate flagged
-  (`runs/antenna_strict.rst`); it has not been through a clean run.
+  with 10 and t27 with 2, the last two inside the frame-store SRAM FS1
+  (251.2 on Metal3), behind address pins whose top wires are long. The
+  top now fixes a diode beside every SRAM input that logic drives, and
+  t28 and t31 pass with no gate flagged (`runs/antenna_strict.rst`).
+* Each ECO round adds 15 to 80 diodes beside loads of nets across the
+  partition edge, also in rounds that change few cells (22 in t31's
+  repair round, which resized two). A likely cause, not checked: the
+  legalizer moves a diode placed on its load more than the 10 um that
+  the next round accepts as beside it.
+* The ECO did not repeat between t28 and t29: their route stages gave the
+  same database (15 bytes apart, the checkout's path), and the first
+  ECO's first extraction already read different misses. t28 ran from the
+  working checkout of its time, which was not compared with 77521d3; the
+  cause was not looked into. The clock ECO repeated to the ps when run twice on
+  t29's database.
 * The top's route stage no longer repairs clock-pin slew. The upsizing in
   `repair_clock_pin_slew` goes round the resizer (`replace_cell`), and the
   next estimate on the global route stopped with EST-0104 (inconsistent
