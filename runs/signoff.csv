@@ -3,19 +3,19 @@ brx,bench_cycles,10875
 brx,bench_merge_load_pct,85.11
 brx,bench_read_to_egress_cycles,10
 brx,bench_release_to_egress_cycles,16
-brx,cell_area_um2,615760
+brx,cell_area_um2,615624
 brx,core_area_um2,8.0878e+06
 brx,die_area_um2,8.259e+06
-brx,excepted_endpoints,317
+brx,excepted_endpoints,314
 brx,exceptions,22
-brx,hold_slack_ns,0.067844
+brx,hold_slack_ns,0.065419
 brx,max_delays_ns,94.5106
 brx,period_ns,8.5106
-brx,power_mw,127.324
-brx,setup_slack_ns,0.036966
+brx,power_mw,127.257
+brx,setup_slack_ns,0.075229
 brx,synth_cells,17570
-brx,timed_endpoints,22671
-brx,wire_length_um,3.82222e+06
+brx,timed_endpoints,22668
+brx,wire_length_um,3.8281e+06
 brx_carrier,bench_cycles,10875
 brx_carrier,bench_merge_load_pct,85.11
 brx_carrier,bench_read_to_egress_cycles,10
