@@ -124,8 +124,8 @@ levels as follows:
 ==================  ==========================  ===========================
 figure              top, partition by Liberty   flat, both levels' SPEF
 ==================  ==========================  ===========================
-setup, func, slow   +0.075 ns (t31 on c15)      +0.075 ns
-hold, func, fast    +0.065 ns (t31 on c15)      +0.065 ns
+setup, func, slow   +0.075 ns (t32 on c16)      +0.075 ns
+hold, func, fast    +0.065 ns (t32 on c16)      +0.065 ns
 setup, func, slow   +0.037 ns (t27 on c14)      +0.037 ns
 hold, func, fast    +0.068 ns (t27 on c14)      +0.068 ns
 setup, func, slow   +0.088 ns (t25 on c9)       +0.088 ns
@@ -134,7 +134,7 @@ setup, func, slow   +0.044 ns (t24 on c8)       +0.044 ns
 hold, func, fast    +0.071 ns (t24 on c8)       +0.050 ns
 ==================  ==========================  ===========================
 
-The worst setup path lies in the top alone. In t31, as in t27, the
+The worst setup path lies in the top alone. In t32, as in t27, the
 worst hold path lies in the top as well, and flat timing agrees with the
 top's sign-off to the picosecond; inside the partitions flat hold at fast
 reads +0.090 ns against +0.083 ns for the partition alone. In t25 flat hold at
@@ -158,7 +158,7 @@ register arrival, which the sign-off tool measures on the layout while the
 SDC is read, so they need that tool's helper. For integration, ``make sdc``
 writes the SDC of both levels with these arrivals resolved, one file for
 each level, mode and corner, because the arrivals differ between corners
-(in t31 ``core_clk`` reaches the top's reference register 4.41 ns late at
+(in t32 ``core_clk`` reaches the top's reference register 4.41 ns late at
 slow and 1.94 ns at fast).
 
 ========================================== ============ =========== ================
@@ -198,7 +198,7 @@ each corner's Liberty and SPEF. The top's own figure holds its cells and
 the four frame-store SRAMs. The partition's timing view has no power
 tables, so the block adds four copies of the partition's own figure, each
 with the activity of ``u_carrier0``, the busiest carrier. Glitch power is
-not counted. Figures in mW, runs t31 and c15 (``make power``):
+not counted. Figures in mW, runs t32 and c16 (``make power``):
 
 =========================== ======== ========= ======== ========
 level                       corner   dynamic   leakage  total
@@ -276,8 +276,8 @@ package of brx-1.0 has neither them nor the top's diodes.
 Release contents
 ----------------
 
-The hand-off package is built by ``make release`` in
-``build/release/brx-1.0``. It first runs ``make carrier-views views
+The hand-off package is built by ``make release RELEASE_NAME=NAME`` in
+``build/release/NAME`` (brx-1.1 for this release). It first runs ``make carrier-views views
 handoff``, and with ``HANDOFF_FLOW`` empty it takes what the build holds
 and runs no flow. It stops without writing the package when a file is
 missing or when an SDC of the views differs from the checkout's.
@@ -310,7 +310,8 @@ file                               contents                                corne
 ``reports/lanes_*.rpt``            per-lane skew from flat timing          slow and fast,
                                                                            sign-off's RC
 ``reports/clock_*.rpt``            clock insertion and skew from flat      slow and fast,
-                                   timing                                  sign-off's RC
+                                   timing, and core_clk at each top clock  sign-off's RC
+                                   gate and its registers
 ``doc/integration.rst``            these notes
 ``MANIFEST``                       commit, sign-off verdicts, and the
                                    sha256, size and source of every file

@@ -413,13 +413,31 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0 gcells
      - 0 (drc passes)
      - 616k um2, die 6426.2 x 1285.2 um
+   * - c16
+     - ``brx_carrier``, clean run of 2e0e5ee from an empty ``build/``
+     - GDS, SIGNOFF PASS (recorded, the figures of c14 to the last digit), ``signoff run --release`` passes
+     - +1.062
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 410k um2, die 978.7 x 990.4 um
+   * - t32
+     - ``brx``, the same run on c16; the released top of brx-1.1
+     - GDS, SIGNOFF PASS (every check, recorded, the figures of t31), ``signoff run --release`` passes; the stricter antenna deck flags no gate
+     - +0.075
+     - 0
+     - +0.065
+     - 0 gcells
+     - 0 (drc passes)
+     - 616k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c15, t26, t27, t29, t31); t28 is in
+``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32); t28 is in
 ``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from

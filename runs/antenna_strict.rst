@@ -228,3 +228,6 @@ release_brx-1.1.rst) is the first top with the SRAM diodes built from its
 own placement: the stricter deck on its merged GDS flags no gate (PASS,
 0 gates, 1,093 s on one thread), and the partition's GDS (c15) passes
 alone as c14 did.
+
+t32, the top of the clean run of 2e0e5ee and of release brx-1.1, passes
+the same way: no gate flagged on its merged GDS, nor on c16's alone.

@@ -221,4 +221,46 @@ and 8 for the top, started while t31's sign-off ran.
 * c16 signed off with the figures of c14 and c15 to the last digit, and
   ``signoff run --release`` passed on it.
 * t32's clock ECO read -0.012 ns after its clock round, as t29 did from
-  another clone: the top's flow repeats across checkouts.
+  another clone, and its repair round ended with no miss; its report is
+  t31's to the byte, so the top's flow repeats across checkouts.
+* t32 signed off, every check run and nothing pending: setup +0.075 ns
+  at slow, hold +0.065 ns at fast. The run wrote the figures that t31
+  had written, so ``runs/signoff.csv`` came out unchanged.
+* ``signoff run --release`` on t32 ran beside its recorded sign-off, from
+  a clone of f610346 (the same flow, constraints and RTL as 2e0e5ee, with
+  t31's figures in ``runs/signoff.csv``) on the same ``build/``, and
+  passed, its record check included (19 figures).
+* The stricter antenna deck flags no gate on either level (c16 alone,
+  t32's merged GDS), and the scan shift of both levels and the four-state
+  run pass.
+
+Wall time by stage, from the logs under that run's ``build/``
+(``scripts/stage_times.py BUILD --min 60 --exclude signoff_release``;
+generated, read when the top's sign-off had ended and the hand-off checks
+were running, so their row is left out). Stages run side by side under
+make -j3, so the rows overlap. The top's sign-off shared the machine with
+a CI dry run for about 20 minutes and with its own release run for 25.
+
+.. code-block:: text
+
+    ======== ======== ========================================
+    start    wall     stage (below build/)
+    ======== ======== ========================================
+    0:02:05  0:03:00  brx_carrier/4_cts.log
+    0:05:04  0:20:41  brx_carrier/5_route.log
+    0:25:52  0:05:42  own_checks/antenna_carrier
+    0:27:04  0:20:47  signoff/brx_carrier
+    0:27:49  0:02:48  brx/logs/global_place.log
+    0:31:20  0:08:53  brx/logs/cts.log
+    0:40:13  0:26:12  brx/logs/route.log
+    1:06:27  0:19:47  brx/logs/eco.log
+    1:06:35  0:19:13  brx/logs/eco_extract.log
+    1:27:05  0:22:19  brx/logs/eco_clock.log
+    1:27:13  0:21:30  brx/logs/eco_clock_extract.log
+    1:50:33  0:02:06  own_checks/scan_top
+    1:50:34  1:24:11  signoff/brx
+    1:52:37  0:20:07  own_checks/antenna_top
+             0:11:22  31 stages under 60 s each
+    ======== ======== ========================================
+
+    first log to the top's sign-off verdict: 3:14:45

@@ -73,19 +73,19 @@ together in `sta`. Each run is recorded in `runs/`.
 |---|---|---|---|
 | core_clk setup, partition | slack >= 0 at 8.51 ns | +1.062 ns (c9: +0.579 ns) | c14 sign-off |
 | hold, partition | slack >= 0 | +0.083 ns (fast; c9: +0.057 ns) | c14 sign-off |
-| core_clk setup, top | slack >= 0 at 8.51 ns | +0.075 ns at sign-off (t27: +0.037 ns); +0.097 ns at global route | t31 |
-| hold, top | slack >= 0 | +0.065 ns at sign-off, fast (t27: +0.068 ns) | t31 |
-| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 139 ps at the slow corner after the clock ECO | t31 |
-| core_clk insertion / top register spread, global-route estimate | <= 5.1 / 0.8 ns | 4.51 / 0.42 ns (slow) | t31 route stage |
-| core_clk insertion from the top port | <= 5.1 ns | 4.65 ns (slow) | t31, `make handoff` |
-| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.721 / 0.371 ns (slow; t27: 0.627 / 0.371) | t31, `make handoff` |
-| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.34 ns (slow) | t31, `make handoff` |
-| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.09 ns slow, 0.03 ns fast | t31, `make handoff` |
-| static IR drop per rail | 1.5% partition + 1.5% top | 0.078% partition, 0.111% top | c14, t31 sign-off |
+| core_clk setup, top | slack >= 0 at 8.51 ns | +0.075 ns at sign-off (t27: +0.037 ns); +0.097 ns at global route | t32 |
+| hold, top | slack >= 0 | +0.065 ns at sign-off, fast (t27: +0.068 ns) | t32 |
+| clock-pin slew at the registers | <= 150 ps (typical) | pass at sign-off; 139 ps at the slow corner after the clock ECO | t32 |
+| core_clk insertion / top register spread, global-route estimate | <= 5.1 / 0.8 ns | 4.51 / 0.42 ns (slow) | t32 route stage |
+| core_clk insertion from the top port | <= 5.1 ns | 4.65 ns (slow) | t32, `make handoff` |
+| core_clk skew, block / partition | <= 0.8 / 0.5 ns | 0.721 / 0.371 ns (slow; t27: 0.627 / 0.371) | t32, `make handoff` |
+| rx_clk insertion from the top port, four instances | <= 2.7 ns | 1.34 ns (slow) | t32, `make handoff` |
+| lane spread, data minus clock, 17 flops | <= 0.6 ns at both corners | 0.09 ns slow, 0.03 ns fast | t32, `make handoff` |
+| static IR drop per rail | 1.5% partition + 1.5% top | 0.078% partition, 0.111% top | c14, t32 sign-off |
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench `workload` |
 | release to first egress word, no contention | <= 18 cycles at the ports | 16 cycles | bench `workload` |
-| delay-line read to egress, no contention | <= 11 cycles | 10 cycles (`FIGURE read_to_egress_cycles`) | bench `workload`, t31 sign-off |
-| power, bench `workload` activity | | 103.0 / 127.3 / 157.5 mW at slow / typical / fast (`make power`) | t31 and c14 |
+| delay-line read to egress, no contention | <= 11 cycles | 10 cycles (`FIGURE read_to_egress_cycles`) | bench `workload`, t32 sign-off |
+| power, bench `workload` activity | | 103.0 / 127.3 / 157.5 mW at slow / typical / fast (`make power`) | t32 and c14 |
 | partition utilization | 52% | 51.8% at the floorplan | c2, c8 |
 | partition outline | <= 970,000 um2 | 978.72 x 990.36 um (969,285 um2) | c8 |
 | top outline | <= 8,260,000 um2 | 6426.24 x 1285.20 um (8,258,804 um2) | t4 onwards |
@@ -93,8 +93,8 @@ together in `sta`. Each run is recorded in `runs/`.
 | partition cells at first synthesis | about 15,000 | 14,918 (history depth 12) | h1 |
 | top cells at synthesis | about 14,000 | 15,405 | t4 |
 | scan chains, four a level within 10% | | 831/832/831/832 and 1225/1225/1224/1225 | c7, t4 |
-| line / branch coverage | 90% / 90% | 100% / 99.8% top, 100% / 99.6% partition | t31 and c14 sign-off |
-| mutants caught (all / control), default draw | 85% / 70% | 100% / 100% top, 97% / 100% partition | t31 and c14 sign-off |
+| line / branch coverage | 90% / 90% | 100% / 99.8% top, 100% / 99.6% partition | t32 and c14 sign-off |
+| mutants caught (all / control), default draw | 85% / 70% | 100% / 100% top, 97% / 100% partition | t32 and c14 sign-off |
 
 ## RTL freeze
 
@@ -117,13 +117,13 @@ old one, and the bench passes unchanged.
   run has recorded its figures (`--release` and `--record` refuse to run
   together; the top's sign-off took 62 min in t27) and `make release
   RELEASE_NAME=brx-1.1`.
-* Setup at the top is met by 0.075 ns at slow in t31 (0.037 ns in t27),
+* Setup at the top is met by 0.075 ns at slow in t32 and t31 (0.037 ns in t27),
   on FS3's read path (`A_DOUT[23]` to `capture_data[23]`), which the
   clock ECO's repair round closed after the SRAM's tap had moved 0.37 ns
   later. The clock ECO holds the block's skew under 0.8 ns (0.721 ns in
-  t31's flat timing) by keeping every SRAM clock within 0.71 ns of the
+  t32's flat timing) by keeping every SRAM clock within 0.71 ns of the
   latest top register (4.43 ns at slow), and so the SRAMs lead their rows
-  by 0.43 to 0.46 ns in t31 (0.30 to 0.43 ns in t27), not the full
+  by 0.43 to 0.46 ns in t32 (0.30 to 0.43 ns in t27), not the full
   0.45 ns at FS0 to FS2.
   The latest top registers sit behind the clock gates. The clock report
   of `make handoff` (`clock.rpt`) now lists each top clock gate with the
@@ -152,7 +152,7 @@ old one, and the bench passes unchanged.
   with 10 and t27 with 2, the last two inside the frame-store SRAM FS1
   (251.2 on Metal3), behind address pins whose top wires are long. The
   top now fixes a diode beside every SRAM input that logic drives, and
-  t28 and t31 pass with no gate flagged (`runs/antenna_strict.rst`).
+  t28, t31 and t32 pass with no gate flagged (`runs/antenna_strict.rst`).
 * Each ECO round adds 15 to 80 diodes beside loads of nets across the
   partition edge, also in rounds that change few cells (22 in t31's
   repair round, which resized two). A likely cause, not checked: the
