@@ -1,7 +1,10 @@
-Towards release brx-1.1
-=======================
+Release brx-1.1
+===============
 
-brx-1.1 is not released. This record holds the clean runs made for it and
+brx-1.1 is released from the clean run of 2e0e5ee (c16, t32), gathered
+by ``make release RELEASE_NAME=brx-1.1 HANDOFF_FLOW=`` at 03be33c with
+``CARRIER_SIGNOFF`` and ``TOP_SIGNOFF`` at the ``--release`` runs (35
+files; MANIFEST in ``runs/release_brx-1.1.MANIFEST``). This record holds the clean runs made for it and
 what stopped each: c10 and t26 (0ecb2f1), c11 to c13, c14 and t27
 (042962d), c15 and t29 (77521d3) and c16 and t32 (2e0e5ee), and t31, the
 clock ECO onward again in t29's build.

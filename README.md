@@ -18,30 +18,25 @@ P1, the middle section with the four frame-store SRAMs standing on end
 around the merge band, P2 and P3 mirrored, and the spine along the north
 edge.
 
-**Status: brx-1.0 is still the released design; brx-1.1 is not built.**
-Two clean `make -j3 signoff` runs since brx-1.0 ended with a top that was
-not signed off: 042962d (c14, t27), where the stricter antenna deck found
-two gates inside a frame-store SRAM over its ratio, and 77521d3 (c15,
-t29), whose clock ECO ended at -0.012 ns of setup on FS3's read path.
-Each fix is in: a fixed diode at each logic-driven SRAM input (ba09fe9),
-and repair rounds on extracted wires after the clock ECO's round
-(2e0e5ee). Both partitions signed off (c15 with c14's figures to the last
-digit) and passed `signoff run --release`.
+**Status: brx-1.1 is released.** A clean `make -j3 signoff
+SIGNOFF_FLAGS=--record` of 2e0e5ee from an empty `build/` (runs c16 and
+t32) signs off at both levels, `SIGNOFF PASS` with every check run and
+nothing pending, recorded in `runs/signoff.csv`: the top at +0.075 ns of
+setup at slow and +0.065 ns of hold at fast, the partition at +1.062 and
++0.083 ns. `signoff run --release` passes on both levels. On t32's
+databases the stricter antenna deck flags no gate on either level, and
+`make handoff` (flat timing equal to sign-off's to the ps), the scan
+shift, the four-state run, the standalone SDC check, `make power` and the
+failure case of each pass. t32 repeats t31 (t29's build with the clock
+ECO onward run again on 2e0e5ee) to the last recorded figure.
 
-t31 is t29's build with the clock ECO and every stage after it run again
-on 2e0e5ee; make's content keys rebuilt only those. It signs off at both
-levels, `SIGNOFF PASS` with every check run and nothing pending: the top
-at +0.075 ns of setup at slow and +0.065 ns of hold at fast, the
-partition (c15) at +1.062 and +0.083 ns. On t31, the stricter antenna
-deck passes on both levels with no gate flagged, and `make handoff`
-(flat timing equal to sign-off's to the ps), the scan shift, the
-four-state run, the standalone SDC check, `make power` and the failure
-cases of the own checks all pass. t31 is not a clean run, so it is not
-released (`runs/release_brx-1.1.rst`).
-A clean run of 2e0e5ee (c16, t32) from an empty `build/` is the candidate
-for brx-1.1: c16 signed off with c14's figures and passed `signoff run
---release`; t32's clock ECO read the same -0.012 ns as t29 after its clock
-round, and t32 had not reached its sign-off verdict when this was written.
+The two clean runs before it stopped short: 042962d (c14, t27), where the
+stricter antenna deck found two gates inside a frame-store SRAM over its
+ratio, and 77521d3 (c15, t29), whose clock ECO ended at -0.012 ns of
+setup on FS3's read path. The fixes are a fixed diode at each
+logic-driven SRAM input (ba09fe9) and repair rounds on extracted wires
+after the clock ECO's round (2e0e5ee); `runs/release_brx-1.1.rst` has
+each run and its wall time by stage.
 
 Since brx-1.0 the flow has gained spare cells on both levels, the
 partition's views on sign-off's corner RC, antenna diodes on both sides of
@@ -49,6 +44,16 @@ the partition edge and at the SRAM inputs, no placement in the channels
 between the frame-store SRAMs, a tap of its own for the clock gates with
 wide register groups, corner RC at both levels' route stages, and the
 ECO's routing round as one procedure (`runs/top_t25.rst`).
+
+## Release brx-1.1
+
+| | |
+|---|---|
+| package | `brx-1.1`, 35 files, from `make release`; MANIFEST in `runs/release_brx-1.1.MANIFEST` |
+| commit | 2e0e5ee, built by one clean `make -j3 signoff` from an empty `build/`; gathered at 03be33c, which changes records and documents only against it |
+| signed off by | c16 (`brx_carrier`) and t32 (`brx`), each `SIGNOFF PASS`, recorded; `signoff run --release` passes on both levels |
+| closed | every sign-off check at both levels, nothing pending; the stricter antenna deck on both levels (no gate flagged); `make handoff`, the scan shift of both levels, `make x-check`, the standalone SDC check (8 files) and `make power` on t32; both levels' SDC in the package |
+| open | the SRAMs lead their capture rows by 0.43 to 0.46 ns, short of 0.45 ns at FS0 to FS2, because the latest top registers sit behind the deepest clock-gate trees (`runs/top_t30.rst`); each ECO round adds diodes at the partition edge again |
 
 ## Release brx-1.0
 
@@ -110,13 +115,6 @@ old one, and the bench passes unchanged.
 
 ## Open items and known weaknesses
 
-* brx-1.1 is not built. It needs a clean `make -j3 signoff` of one commit
-  from an empty `build/` that passes on both levels and the stricter
-  antenna deck (2 h 53 min here for 042962d up to the top's sign-off
-  verdict), then `signoff run --release` on both levels after the
-  run has recorded its figures (`--release` and `--record` refuse to run
-  together; the top's sign-off took 62 min in t27) and `make release
-  RELEASE_NAME=brx-1.1`.
 * Setup at the top is met by 0.075 ns at slow in t32 and t31 (0.037 ns in t27),
   on FS3's read path (`A_DOUT[23]` to `capture_data[23]`), which the
   clock ECO's repair round closed after the SRAM's tap had moved 0.37 ns
