@@ -146,3 +146,124 @@ cover it. Where that test does not exist yet, the last column says so.
        packet with an abort word on a gap and discards up to the next
        packet start.
      - bench run ``gap``
+
+Review of layout revision 2
+---------------------------
+
+The change request for layout revision 2 (the flag ``EGRESS_HELD`` and the
+new ``ID``) and the specification that carries it were reviewed by
+someone who got only those two documents. Cycles are numbered so that
+cycle n begins at core clock edge n. The last column describes the bench
+case that must cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The interface document said that software tells the revisions
+       apart by ``ID`` or by ``0x010``. A core reset ends in cycle 0, no
+       carrier sends, and a read of ``0x010`` with its access cycle at 40
+       returns 0 on layout revision 2, as it does on layout revision 1. A
+       driver that goes by ``0x010`` takes the new receiver for the old
+       one.
+     - minor
+     - Only the low byte of ``ID`` tells the revisions apart, and software
+       reads it before it relies on ``EGRESS_HELD``. The interface document
+       now says that a read of ``0x010`` can not.
+     - bench run registers: after a core reset with egress idle, reads of
+       ``ID`` and ``0x010`` on each layout revision, and on layout
+       revision 1 a write of ``0xFFFFFFFF`` to ``0x010`` that is
+       acknowledged and leaves it reading 0
+   * - E2
+     - The access cycle can not be found from the ports. The request is
+       seen through a synchronizer whose depth is not given. With
+       ``cfg_req`` first sampled high at edge 100 and two flops, the access
+       cycle is 102 and a hold-off in cycle 102 alone is not seen by the
+       read. With one flop more the access cycle is 103 and the read
+       returns 1. After a core reset, the interface document has a waiting
+       request accepted in cycle 0 (access cycle 1), but the reset also
+       clears the core side of the handshake, and a cleared two-flop
+       synchronizer gives access cycle 3.
+     - minor
+     - The section "Register port" of the specification now gives the
+       synchronizer as two flip-flops on ``core_clk`` that a core reset
+       clears. With ``cfg_req`` first sampled high at edge 100, the access
+       cycle is 102.
+     - bench run registers: a read and a write of ``EGRESS_HELD`` with a
+       one-cycle hold-off in the cycle before, in and after the access
+       cycle, with ``cfg_req`` changing away from the core clock edges,
+       and a read that waits through a core reset
+   * - E3
+     - A read of ``EGRESS_HELD`` has its access cycle at 100 with the flag
+       clear. The switch holds egress off in cycles 101 and 102, and a core
+       reset starts in cycle 110 after the ``cfg_clk`` side has seen the
+       acknowledge. The read completes with the held data, 0, but the
+       interface document said that it returns the flag as it stood
+       before the reset, which was 1.
+     - minor
+     - The held data is the flag as it stood at the start of the read's
+       access cycle.
+     - bench run reset sweep: a read of ``EGRESS_HELD`` with a hold-off
+       between its access cycle and a core reset that follows the
+       acknowledge
+   * - E4
+     - The section "Test" gives four top chains of similar length but not
+       whether the flag's flop, taken from a spare cell, is in one of
+       them. If it is, a top chain of layout revision 2 is one cell longer
+       and the patterns of layout revision 1 are one bit out from that
+       cell on. If it is not, the flop is not tested by scan and the
+       chains are those of layout revision 1.
+     - minor
+     - The section "Layout revisions" of the specification now says that
+       the flop is stitched into top chain 16 ahead of ``TARGET_MANUAL``
+       bit 0, so that this chain is one cell longer than in layout
+       revision 1 and its shift patterns change.
+     - scan shift simulation of every top chain of layout revision 2
+   * - E5
+     - ``ID`` was given as 2 "from brx-1.2 on". The change request names
+       no release, and a later layout revision would read 3 while the text
+       says 2, since the low byte is the layout revision.
+     - editorial
+     - ``ID`` is 1 in layout revision 1 (brx-1.0 and brx-1.1) and 2 in
+       layout revision 2. The section "Layout revisions" names no new
+       release.
+     - bench run registers: a read of ``ID`` that returns ``0x42525802``
+   * - E6
+     - A write to ``EGRESS_HELD`` has its access cycle at 200. Egress is
+       idle, with ``egr_valid`` and ``egr_ready`` low, from 200 to 299 and
+       offers one word in cycle 300 that the switch takes in that cycle.
+       A read with its access cycle at 320 must return 0, but the rule said
+       only when the flag reads 1.
+     - editorial
+     - The rule ends "and 0 otherwise".
+     - bench run registers: reads of ``EGRESS_HELD`` after idle cycles
+       with ``egr_ready`` low and after words taken in the cycle they are
+       offered, which return 0
+   * - E7
+     - A write clears the flag in cycle 100. Carrier 2 is held in reset
+       from cycle 120 to 400 while words of the other carriers leave the
+       frame store, and the switch holds egress off in cycle 150. A read
+       in cycle 410 returns 1, but "a carrier reset leaves the flag as it
+       was" reads as 0.
+     - editorial
+     - A carrier or register port reset does not clear the flag, and a
+       hold-off during it sets the flag as usual.
+     - bench run reset sweep: a carrier reset and a register port reset
+       with the flag set, which reads 1 afterwards, and a hold-off during
+       a carrier reset with the flag clear, which reads 1
+   * - E8
+     - The section "Egress" of the specification said that the flag shows
+       hold-offs since software last cleared it. After a core reset with
+       no write, it shows the hold-offs since the end of the reset, which
+       that sentence leaves out.
+     - editorial
+     - The flag shows hold-offs since it was last cleared by a write or a
+       core reset.
+     - bench run registers: a read of ``EGRESS_HELD`` after a core reset
+       and a hold-off, with no write between them, which returns 1

@@ -128,14 +128,16 @@ Top registers
 -------------
 
 Counters count up, stop at ``0xFFFFFFFF``, and are cleared by a write of
-any value. Every RW setting except ``CONTROL`` holds all 32 bits written.
+any value. A flag is a single bit 0, set by its event and cleared by a
+write of any value, and its bits 31:1 read 0. Every RW setting except
+``CONTROL`` holds all 32 bits written.
 
 ======= ================= ==== ============ =================================================
 address name              type reset        function
 ======= ================= ==== ============ =================================================
 0x000   STATUS            RO   see below    bit 0 core in reset; bits 4:1 carrier N's
                                             ``rx_rst_nN`` asserted; bit 5 always 1
-0x001   ID                RO   0x42525801   identification
+0x001   ID                RO   0x42525802   identification
 0x002   CONTROL           RW   0x000000F1   bit 0 automatic target; bits 7:4 carrier enable
 0x003   GUARD             RW   16           cycles added to the automatic target
 0x004   TARGET_MANUAL     RW   0            target in manual mode
@@ -150,7 +152,25 @@ address name              type reset        function
 0x00D   ABORTED           CNT  0            packets aborted on a fragment gap
 0x00E   DISCARDED         CNT  0            fragments discarded after a gap
 0x00F   MERGE_STALLS      CNT  0            cycles the merge waited for the frame store
+0x010   EGRESS_HELD       FLAG 0            bit 0 a word has waited for ``egr_ready``
 ======= ================= ==== ============ =================================================
+
+``EGRESS_HELD`` is set in every core cycle in which egress offers a word
+(``egr_valid`` high) and the packet switch holds ``egr_ready`` low. A read
+returns 1 if egress was held off in at least one cycle from the access cycle
+of the last write to the flag, or from the end of the last core reset if no
+write has followed it, up to the cycle before the read's own access cycle,
+and 0 otherwise. The specification's section "Register port" defines the
+access cycle.
+
+The low byte of ``ID`` is the layout revision of the top. It is 1 in layout
+revision 1 (brx-1.0 and brx-1.1) and 2 in layout revision 2, and the upper
+three bytes are always ``0x425258``. Layout revision 1 has no register at
+``0x010``, so it reads 0 there and ignores a write, as at any unused
+address. Software tells the two revisions apart by ``ID`` alone, and reads
+it before it relies on ``EGRESS_HELD``. A read of ``0x010`` can not tell
+them apart, because layout revision 2 also reads 0 there while the flag is
+clear.
 
 Partition registers
 -------------------
@@ -193,6 +213,19 @@ A register write and a counter update in the same cycle
     The write takes effect and the event is counted after it, so the counter
     reads 1 afterwards. A write to a read-only register is ignored.
 
+A write to ``EGRESS_HELD`` and a hold-off in the same cycle
+    As for a counter, the write takes effect and the hold-off sets the flag
+    after it, so the flag stays set and a read after the write returns 1.
+    While the switch holds egress off without a break, a write can therefore
+    not clear the flag.
+
+A read of ``EGRESS_HELD`` during a hold-off
+    The read returns the flag as it stands at the start of its access cycle.
+    A hold-off that began in an earlier cycle reads 1, and one that begins
+    in the access cycle itself is first seen by the next read. What egress
+    does after the access cycle, while the acknowledge crosses back, does
+    not change the value returned.
+
 A write to a setting while it is in use
     The new value applies from the next core cycle. A new
     ``SAMPLE_INTERVAL`` restarts the tick counter.
@@ -201,14 +234,24 @@ A read in the first cycle after a reset ends
     The core side accepts a request from the first cycle in which its reset
     pipeline has released, and returns reset values. A request that arrives
     earlier waits for that cycle. A register read of a partition register
-    in that cycle returns its reset value.
+    in that cycle returns its reset value. A read of ``EGRESS_HELD`` in
+    that cycle after a core reset returns 0. ``CONTROL`` has returned to
+    automatic mode, and the target is not valid until a carrier has
+    acquired, so no fragment has been released and egress has offered no
+    word. A carrier or register port reset alone does not clear the flag,
+    and a hold-off during it sets the flag as usual.
 
 A core reset during a register access
     The ``cfg_clk`` side keeps its request up. If the core side had already
     raised its acknowledge and the ``cfg_clk`` side had seen it, the access
     completes with the held read data, which no reset clears. Otherwise the
     access is performed again once the core leaves reset, so a write may be
-    performed twice and a read returns the value after the reset.
+    performed twice and a read returns the value after the reset. An access
+    to ``EGRESS_HELD`` leaves the flag at 0 in either case, since the reset
+    clears it and egress offers no word soon after, for the reason given in
+    the case above. A read that completes with the held data returns the
+    flag as it stood at the start of the read's access cycle, and a read
+    performed again returns 0.
 
 A delay-line read and write to one bank
     The read goes first and the write waits in the two-word buffer for its

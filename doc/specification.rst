@@ -294,6 +294,12 @@ fragment n of an open packet. On a gap:
 For example, with packet A in fragments A1 and A2 and packet B in B1, a lost
 A2 gives A1's payload, the abort word, then B1's payload with ``egr_last``.
 
+Egress records in the flag ``EGRESS_HELD`` whether the packet switch has
+held a word off since the flag was last cleared by a write or a core
+reset. The flag shows a hold-off even when the frame store has drained
+again by the time software looks, and the interface document gives its
+rules.
+
 Latency
 ~~~~~~~
 
@@ -317,10 +323,18 @@ Register port
 The register port runs a four-phase request and acknowledge on
 ``cfg_clk``. A request crosses to ``core_clk`` through one handshake, with
 address, write data and write enable held, and the read data held on the
-way back. A core-side register bus reaches the partitions. A request waits
-while the core is in reset. ``STATUS`` is answered on the ``cfg_clk`` side
-at once. The read data that the core side holds for the handshake has no
-reset, so a core reset during a read can not complete it with cleared data.
+way back. The core side takes the request in the first core cycle in which
+it sees it through its synchronizer, two flip-flops on ``core_clk`` that a
+core reset clears, and captures the held fields. A top
+register is read or written in the next cycle, which we call the access
+cycle, and a partition access is passed on in that cycle over a core-side
+register bus that reaches the partitions. A read of a top register returns
+the value that the register holds at the start of its access cycle, so an
+event in the access cycle itself is seen only by a later read. A request
+waits while the core is in reset. ``STATUS`` is answered on the ``cfg_clk``
+side at once. The read data that the core side holds for the handshake has
+no reset, so a core reset during a read can not complete it with cleared
+data.
 
 Clocks
 ------
@@ -456,3 +470,18 @@ others' length, with lockup latches where a chain passes from one clock
 tree to another. No chain ends on a synchronizer's first stage.
 ``scan_mode`` and ``scan_en`` stay static through a shift and pass through
 no chain cell.
+
+Layout revisions
+----------------
+
+The top has been revised in metal only. Layout revision 1 was released as
+brx-1.0 and brx-1.1. Layout revision 2 adds the register ``EGRESS_HELD``
+to the top and changes the value of ``ID``. The carrier partition is the
+same in both revisions. The interface document says how software tells the
+two apart.
+
+The flip-flop of ``EGRESS_HELD`` is a spare scan cell, stitched into top
+chain 16 (``scan_in[16]`` to ``scan_out[16]``) just ahead of the
+``TARGET_MANUAL`` bit 0 register. That chain is one cell longer in
+revision 2 than in revision 1, so shift patterns of revision 1 do not
+apply to it.
