@@ -1,0 +1,160 @@
+Open items and known weaknesses
+===============================
+
+Both levels of brx-1.1 sign off (runs c16 and t32), and the items below are
+the margins, flow steps and checks that are still weaker than we want.
+
+SRAM lead at the top
+--------------------
+
+Setup at the top is met by 0.075 ns at slow in t31 and t32 (0.037 ns in
+t27), on FS3's read path (``A_DOUT[23]`` to ``capture_data[23]``). The
+clock ECO's repair round closed that path after the SRAM's tap had moved
+0.37 ns later. The clock ECO holds the block's skew under 0.8 ns (0.721 ns
+in t32's flat timing) by keeping every SRAM clock within 0.71 ns of the
+latest top register (4.43 ns at slow). The SRAMs therefore lead their
+capture rows by 0.43 to 0.46 ns in t32 (0.30 to 0.43 ns in t27), short of
+the full 0.45 ns at FS0 to FS2.
+
+The latest top registers sit behind the clock gates. The clock report of
+``make handoff`` (``clock.rpt``) lists each top clock gate with the latency
+at its clock pin and at its registers. Read on t27's databases in func mode
+at slow (late, with the SDC's derates), the taps hold the clock pins of all
+55 gates within 3.49 to 3.62 ns, but the trees that the tree builder puts
+behind them differ.
+
+=================================================== ============== ============
+registers behind the gate                           tree delay     levels
+=================================================== ============== ============
+the 32 of each staging time word                    0.56 to 0.61   2
+the other groups of 64 to 74                        0.71 to 0.87   3 or 4
+FS2's and FS3's capture rows, ``u_staging2``'s      0.91 to 1.11   5 or 6
+eight word gates
+=================================================== ============== ============
+
+Of those last ten, the six on the middle gates' tap end at 4.53 to 4.57 ns,
+and FS3's row, on the tap for wide groups, ends at 4.65 ns. These set the
+block's latest register, while the time words end at 4.16 to 4.21 ns. Only
+four of the ten (FS3's row and ``u_staging2``'s words 1, 3 and 4) are on
+the wide tap, whose rule is a spread over 600 um at the tree stage. The
+clock ECO pads the SRAM taps only, so no register tap is moved on extracted
+wires. The reading of t27's report and a trial of the wide tap from 450 um
+(t30) are in the run record
+`The top's latest registers (t27 read again, t30) <../runs/top_t30.rst>`_.
+Two fixes have not been tried yet: giving the wide tap to every gate whose
+tree is five or more levels deep, and balancing the register taps again in
+the clock ECO.
+
+Antennas at the partition edge
+------------------------------
+
+Sign-off's antenna check does not see nets that cross the partition edge,
+because the partition's abstract carries no antenna figures, and the kit's
+deck counts a driver that only a higher metal joins as protection.
+``make antenna-strict`` runs the stricter deck of the sign-off tool's
+closing help on both levels' final GDS and fails on any gate over 220. t24
+failed it with 78 gates over 220, t25 with 16, t26 with 10 and t27 with 2.
+The last two lie inside the frame-store SRAM FS1 (251.2 on Metal3), behind
+address pins whose top wires are long. The top now fixes a diode beside
+every SRAM input that logic drives, and t28, t31 and t32 pass with no gate
+flagged. The runs are described in the run record
+`Stricter antenna deck on c8 and t24 <../runs/antenna_strict.rst>`_.
+
+Diodes in every ECO round
+-------------------------
+
+Each ECO round adds 15 to 80 diodes beside loads of nets across the
+partition edge, also in rounds that change few cells (22 in t31's repair
+round, which resized two). A likely cause, not checked, is that the
+legalizer moves a diode placed on its load by more than the 10 um that the
+next round accepts as beside it.
+
+ECO that did not repeat
+-----------------------
+
+The ECO did not repeat between t28 and t29. Their route stages gave the
+same database (15 bytes apart, the checkout's path), and the first ECO's
+first extraction already read different misses. t28 ran from the working
+checkout of its time, which was not compared with 77521d3, and the cause
+was not looked into. The clock ECO repeated to the ps when run twice on
+t29's database.
+
+Clock-pin slew at the top's route stage
+---------------------------------------
+
+The top's route stage no longer repairs clock-pin slew. The upsizing in
+``repair_clock_pin_slew`` goes round the resizer (``replace_cell``), and
+the next estimate on the global route stopped with EST-0104 (inconsistent
+parasitics state) in t25. The ECO repairs the slew on extracted wires.
+
+Power of the partition copies
+-----------------------------
+
+The power of the block at each corner counts each partition copy with the
+activity of ``u_carrier0``, the busiest carrier, because sign-off's
+activity covers that instance only. Glitch power is not counted.
+
+Standalone SDC at the typical corner
+------------------------------------
+
+The standalone SDC are written for the slow and fast corners, where timing
+is signed off, and not for the typical corner.
+
+Mutants without a case
+----------------------
+
+P15 (the first synchronizer stage of the FIFO read pointer not reset) has
+no case, because both FIFO sides leave reset together and no port shows
+it. In c9's sign-off P11 survived, because sign-off's analysis that sets it
+aside as equivalent did not finish. With the new cases, the second draw
+(``--seed 2``) catches 28 of 30 on each level. Its six survivors have
+written reasons and no case, given in the Verification document, section
+Second draw.
+
+Scan shift databases
+--------------------
+
+``make scan-sim`` shifts the top's four chains on its final database since
+t23, and the partition's chains on its placed database. ``make x-check``
+runs in CI.
+
+Guides of the detailed route
+----------------------------
+
+The detailed router refuses guides that the global router marked congested
+(DRT-0352), so each detailed route reads its guides back from a file. This
+stands in for a router setting that the tool does not offer.
+
+Density rules
+-------------
+
+The partition's DRC run leaves out the density rules.
+
+Text file busy in the mutants check
+-----------------------------------
+
+One CI dry run failed in ``signoff``'s mutants check with "Text file busy"
+while starting a bench run, and the same commit passed when run again. The
+cause lies in ``signoff``, not in the project. Its mutants check first runs
+each bench run on the bench binary. It then writes a wrapper script for it
+(``mutants/bench0/test=NAME.sh``, a CPU-time limit and an ``exec`` of the
+binary) and starts that script about 0.3 ms later, while other threads of
+the same process (24 of them with ``-j 4``) start other runs. A child
+forked by another thread in that gap holds the script open for writing
+until it calls ``exec``, and Linux refuses to run a file that is open for
+writing.
+
+The project gives no bench command and runs nothing beside ``signoff``, so
+CI can still fail now and then without a fault in the project. This is an
+open item of the tool (tool: the mutants check writes and executes each
+wrapper while other threads fork). It has no row in ``signoff/pending``,
+because a row under which nothing fails makes a full run fail. On
+``signoff`` 1.6d the mutants check passed at both levels (so_carrier_mut3,
+so_brx_mut3), but one pass does not show that the race is gone.
+
+Width of the spine
+------------------
+
+The spine carries 561 nets at 73% of the adjusted tracks rather than the
+planned half. Global and detailed routing of the top were clean at this
+width (runs t8 to t10 and t16), so the outline stands.
