@@ -48,7 +48,7 @@ handoff-flat.%: handoff-spef
 	    $(FLAT_TIMING) > $(HANDOFF)/flat_$*.log 2>&1
 
 handoff-gds: $(if $(HANDOFF_FLOW),signoff-top) | $(HANDOFF)
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(BUILD)/brx_carrier/final.gds $(BUILD)/brx/final.gds \
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(BUILD)/brx_carrier/final.gds $(TOP_OUT)/final.gds \
 	    > $(HANDOFF)/gds_layers.log 2>&1
 
 handoff-floorplan: $(if $(HANDOFF_FLOW),carrier-gds) | $(HANDOFF)

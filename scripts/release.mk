@@ -1,6 +1,6 @@
 # Release package for chip integration, gathered from the build
 
-RELEASE_NAME ?= brx-1.0
+RELEASE_NAME ?= brx-1.2
 RELEASE ?= $(BUILD)/release/$(RELEASE_NAME)
 RELEASE_STAGE = $(RELEASE).partial
 RELEASE_CORNERS := slow typ fast
@@ -20,7 +20,7 @@ RELEASE_SDC = $(foreach mode,func shift,top/brx.$(mode).sdc=$(VIEWS)/brx.$(mode)
 release_sdc_path = $(if $(filter brx,$(call sdc_level,$(1))),top,partition)/$(notdir $(call sdc_file,$(1)))
 RELEASE_WRITTEN_SDC = $(foreach set,$(SDC_SETS),$(call release_sdc_path,$(set))=$(call sdc_file,$(set)))
 RELEASE_SDC_CHECKS = $(foreach set,$(SDC_SETS),--sdc $(call release_sdc_path,$(set)) $(SDC_OUT)/logs/check_$(set).log)
-RELEASE_DATABASES = partition/brx_carrier.odb=$(CARRIER_VIEWS)/final.odb top/brx.odb=$(TOP_BUILD)/final.odb
+RELEASE_DATABASES = partition/brx_carrier.odb=$(CARRIER_VIEWS)/final.odb top/brx.odb=$(TOP_OUT)/final.odb
 RELEASE_REPORTS = $(foreach corner,$(FLAT_CORNERS),reports/lanes_$(corner).rpt=$(HANDOFF)/flat/func_$(corner)/lanes.rpt \
     reports/clock_$(corner).rpt=$(HANDOFF)/flat/func_$(corner)/clock.rpt)
 RELEASE_FILES = $(RELEASE_PARTITION) $(RELEASE_TOP) $(RELEASE_SDC) $(RELEASE_WRITTEN_SDC) $(RELEASE_DATABASES) $(RELEASE_REPORTS) \

@@ -12,6 +12,7 @@ TOP_STAGE := scripts/stage_top_run
 # first and takes those.
 CARRIER_VIEWS ?= $(BUILD)/brx_carrier
 TOP_ROUTED_GOALS := top-cts top-route top-eco top-eco_more top-eco_clock top-final top-gds top-picture views signoff signoff-top \
+                    rev2-synth rev2-eco rev2-gds signoff-base \
                     handoff handoff-spef handoff-gds handoff-flat all
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(or $(MAKECMDGOALS),all)),)
 CARRIER_LEF ?= $(CARRIER_VIEWS)/brx_carrier.lef
@@ -29,7 +30,11 @@ CARRIER_LIB ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier_slow.lib $(CA
 CARRIER_LIB_FAST ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier_fast.lib) $(CARRIER_LIB))
 CARRIER_LIB_TYP ?= $(firstword $(wildcard $(CARRIER_VIEWS)/brx_carrier_typ.lib) $(CARRIER_LIB))
 
-TOP_VERILOG ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
+# The base layout is synthesized from the RTL with layout revision 2's
+# blocks taken out, which is brx-1.1's RTL to the byte (top-base-rtl-check).
+TOP_RTL := $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
+TOP_BASE_RTL := $(TOP_BUILD)/base_rtl
+TOP_VERILOG ?= $(addprefix $(TOP_BASE_RTL)/,$(notdir $(TOP_RTL)))
 
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) THREADS=$(THREADS) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) CARRIER_LIB=$(abspath $(CARRIER_LIB)) \
@@ -46,7 +51,34 @@ $(TOP_ESTIMATE)/brx_carrier.lef $(TOP_ESTIMATE)/brx_carrier.lib: scripts/top_car
 	tclsh scripts/top_carrier_estimate.tcl $(TOP_ESTIMATE)
 
 # Synthesis in ORFS
-top-synth: $(TOP_CARRIER)
+.PHONY: top-base-rtl top-base-rtl-check top-base-rtl-fails top-base-rtl-hashes
+top-base-rtl:
+	python3 scripts/base_rtl.py write $(TOP_BASE_RTL) $(TOP_RTL)
+
+# The base text of the RTL must equal brx-1.1's, and a change outside the
+# revision's blocks must fail the check.
+top-base-rtl-check:
+	python3 scripts/base_rtl.py check $(TOP_FLOW)/base_rtl.sha256 $(TOP_RTL)
+
+# The table is written from the release commit's RTL.
+TOP_BASE_RELEASE := 2e0e5ee
+top-base-rtl-hashes:
+	rm -rf $(TOP_BUILD)/base_rtl_release && mkdir -p $(TOP_BUILD)/base_rtl_release
+	for file in $(TOP_RTL); do \
+	    git show $(TOP_BASE_RELEASE):$$file > $(TOP_BUILD)/base_rtl_release/$$(basename $$file) || exit 1; \
+	done
+	python3 scripts/base_rtl.py hashes --source "brx-1.1's RTL (commit $(TOP_BASE_RELEASE))" \
+	    $(addprefix $(TOP_BUILD)/base_rtl_release/,$(notdir $(TOP_RTL))) > $(TOP_FLOW)/base_rtl.sha256
+
+top-base-rtl-fails:
+	mkdir -p $(TOP_BUILD)/base_rtl_case
+	sed 's/32.h42525801/32'"'"'h42525803/' rtl/top/brx_core_regs.v > $(TOP_BUILD)/base_rtl_case/brx_core_regs.v
+	! python3 scripts/base_rtl.py check $(TOP_FLOW)/base_rtl.sha256 \
+	    $(filter-out rtl/top/brx_core_regs.v,$(TOP_RTL)) $(TOP_BUILD)/base_rtl_case/brx_core_regs.v \
+	    > $(TOP_BUILD)/base_rtl_case/check.log
+	grep -q 'brx_core_regs.v differs from the released base RTL' $(TOP_BUILD)/base_rtl_case/check.log
+
+top-synth: $(TOP_CARRIER) top-base-rtl
 	$(TOP_STAGE) $(TOP_BUILD)/synth.stamp $(TOP_BUILD)/synth.v \
 	    $(TOP_VERILOG) $(TOP_FLOW)/config.mk constraints/brx.func.sdc $(CARRIER_LEF) $(CARRIER_LIB) -- \
 	    $(TOP_FLOW)/synth.sh $(abspath $(TOP_ORFS)) $(abspath $(TOP_BUILD)/synth.v) \
@@ -125,6 +157,32 @@ top-check-fails: top-place
 
 # Picture of the routed top for the run records (runs/brx_routed.png)
 .PHONY: top-picture
-top-picture: top-gds
-	klayout -zz -rd gds=$(TOP_BUILD)/final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+top-picture: rev2-gds
+	klayout -zz -rd gds=$(TOP_OUT)/final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	    -rd out=runs/brx_routed.png -rd width=1400 -r $(TOP_FLOW)/picture.py
+
+# Layout revision 2: the changed RTL synthesized for sign-off's equivalence
+# checks, and brx-1.1's final database patched in metal (eco_rev2.tcl)
+REV2_BUILD := $(BUILD)/brx_rev2
+REV2_ORFS  := $(REV2_BUILD)/orfs
+
+.PHONY: rev2-synth rev2-eco rev2-gds
+rev2-synth: $(TOP_CARRIER)
+	$(TOP_STAGE) $(REV2_BUILD)/synth.stamp $(REV2_BUILD)/synth.v \
+	    $(TOP_RTL) $(TOP_FLOW)/config.mk constraints/brx.func.sdc $(CARRIER_LEF) $(CARRIER_LIB) -- \
+	    $(TOP_FLOW)/synth.sh $(abspath $(REV2_ORFS)) $(abspath $(REV2_BUILD)/synth.v) \
+	        DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) NUM_CORES=$(THREADS) \
+	        TOP_VERILOG="$(abspath $(TOP_RTL))" VERILOG_DEFINES="-D BRX_LAYOUT_REV2" \
+	        CARRIER_LEF=$(abspath $(CARRIER_LEF)) CARRIER_LIB=$(abspath $(CARRIER_LIB))
+
+rev2-eco: top-final
+	$(TOP_STAGE) $(REV2_BUILD)/eco.stamp $(REV2_BUILD)/final.odb \
+	    $(TOP_FLOW)/eco_rev2.tcl $(TOP_COMMON) flow/common/spare_cells.tcl $(TOP_BUILD)/final.odb -- \
+	    $(TOP_FLOW)/run.sh $(REV2_BUILD)/logs/eco.log env REV2_BUILD=$(abspath $(REV2_BUILD)) \
+	        $(TOP_OPENROAD) $(TOP_FLOW)/eco_rev2.tcl
+
+rev2-gds: rev2-eco rev2-synth $(TOP_CARRIER)
+	$(TOP_STAGE) $(REV2_BUILD)/gds.stamp $(REV2_BUILD)/final.gds \
+	    $(TOP_FLOW)/gds.sh $(REV2_BUILD)/final.def $(TOP_LEF_FILES) $(TOP_GDS_FILES) -- \
+	    $(TOP_FLOW)/run.sh $(REV2_BUILD)/logs/gds.log $(TOP_FLOW)/gds.sh $(abspath $(REV2_BUILD)) \
+	        "$(TOP_LEF_FILES)" "$(TOP_GDS_FILES)"
