@@ -27,10 +27,13 @@ scan-sim-top: $(if $(SCAN_SIM_FLOW),rev2-gds)
 	    > $(OWN_CHECKS)/scan_top_bad.log 2>&1
 	grep -q '^chain 16: FAIL.*comes back after' $(OWN_CHECKS)/scan_top/netlist_bad.sim.log
 
-# The run must fail when core_rst_n is left out of the first assertion.
+# The run must fail when core_rst_n is left out of the first assertion. It
+# runs on the RTL of layout revision 2.
+X_CHECK = env X_CHECK_DEFINES=-DBRX_LAYOUT_REV2 scripts/x_check.sh
+
 x-check:
-	scripts/x_check.sh $(OWN_CHECKS)/x_check
-	! scripts/x_check.sh $(OWN_CHECKS)/x_check core_rst_n > $(OWN_CHECKS)/x_check_bad.log 2>&1
+	$(X_CHECK) $(OWN_CHECKS)/x_check
+	! $(X_CHECK) $(OWN_CHECKS)/x_check core_rst_n > $(OWN_CHECKS)/x_check_bad.log 2>&1
 	grep -q '^control outputs unknown: [1-9]' $(OWN_CHECKS)/x_check/x_check_core_rst_n.log
 
 # The time base must be proven equal to its revision before the carry-select

@@ -11,7 +11,7 @@ cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 start=$(date +%s)
 
-iverilog -g2012 -DFUNCTIONAL -s x_check_tb -o "$out/x_check.vvp" \
+iverilog -g2012 -DFUNCTIONAL ${X_CHECK_DEFINES:-} -s x_check_tb -o "$out/x_check.vvp" \
     "$root/scripts/x_check_tb.v" "$root"/rtl/common/*.v "$root"/rtl/carrier/*.v "$root"/rtl/top/*.v \
     "$cells/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$cells/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$cells/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \

@@ -210,6 +210,13 @@ package brx_ref_pkg;
     bit last_abort = 0;
     int ambiguous = 0;
 
+    // EGRESS_HELD as the egress port shows it: hold-offs count from
+    // held_from, the access cycle of the last clearing write, and held_first
+    // is the first one since then
+    longint held_from = 0;
+    longint held_first = -1;
+    longint held_write_at = -1;
+
     function new();
       clear_counters();
     endfunction
@@ -570,6 +577,31 @@ package brx_ref_pkg;
       packet_open = 0;
       next_index = 0;
       clear_counters();
+      held_from = 0;
+      held_first = -1;
+      held_write_at = -1;
+    endfunction
+
+    // one core cycle at the egress port
+    function void egress_cycle(longint at, bit valid, bit ready);
+      if (held_write_at >= 0 && at >= held_write_at) begin
+        held_from = held_write_at;
+        held_first = -1;
+        held_write_at = -1;
+      end
+      if (valid && !ready && held_first < 0 && at >= held_from)
+        held_first = at;
+    endfunction
+
+    // A write to EGRESS_HELD clears it in its access cycle, and a hold-off
+    // in that same cycle sets it again.
+    function void held_write(longint access);
+      held_write_at = access;
+    endfunction
+
+    // a read returns the flag as it stands at the start of its access cycle
+    function bit held_at(longint access);
+      return held_first >= 0 && held_first < access;
     endfunction
 
     function bit part_ok(int n, int c, bit [31:0] value);

@@ -21,6 +21,9 @@ module brx_tb;
   localparam bit [11:0] A_ABORTED = 12'h00D;
   localparam bit [11:0] A_DISCARDED = 12'h00E;
   localparam bit [11:0] A_MERGE_STALLS = 12'h00F;
+`ifdef BRX_LAYOUT_REV2
+  localparam bit [11:0] A_EGRESS_HELD = 12'h010;
+`endif
 
   localparam int R_SAMPLE_INTERVAL = 8'h00;
   localparam int R_SAMPLE_TIMEOUT = 8'h01;
@@ -35,7 +38,12 @@ module brx_tb;
   localparam int R_STATE = 8'h0A;
   localparam int R_COUNTERS = 8'h10;
 
+  // the low byte is the layout revision of the top
+`ifdef BRX_LAYOUT_REV2
+  localparam bit [31:0] ID_VALUE = 32'h4252_5802;
+`else
   localparam bit [31:0] ID_VALUE = 32'h4252_5801;
+`endif
   localparam int TRANSFER_ALLOWANCE = 4 * 38 + 38 / 8;
   // samples in the tracker's window, as the specification sets it
   localparam int HISTORY_DEPTH = 12;
@@ -217,6 +225,7 @@ module brx_tb;
     word_time = ref_time;
     last_core_edge = $realtime;
     if (monitor_on) begin
+      model.egress_cycle(cycle, egr_valid, egr_ready);
       if (!core_rst_n) begin
         if (egr_valid)
           fail("egr_valid is high during core reset");
@@ -272,6 +281,7 @@ module brx_tb;
   localparam int READY_LOW = 2;
   localparam int READY_PULSE = 3;
   localparam int READY_FROM = 4;
+  localparam int READY_BEFORE = 5;
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   longint pulse_cycle = -1;
@@ -283,6 +293,7 @@ module brx_tb;
       READY_RANDOM: egr_ready = (rnd() % 100) < 32'(ready_percent);
       READY_PULSE: egr_ready = (cycle == pulse_cycle);
       READY_FROM: egr_ready = (cycle >= pulse_cycle);
+      READY_BEFORE: egr_ready = (cycle < pulse_cycle);
       default: egr_ready = 1'b0;
     endcase
   end
@@ -298,6 +309,30 @@ module brx_tb;
   int cfg_ack_wait = 0;
   realtime core_reset_time = -1000;
   bit cfg_monitor_on = 0;
+
+  // access cycle of the latest access, and the cycle its acknowledge was seen
+  longint access_cycle = -1;
+  longint access_done_cycle = -1;
+  bit access_exact = 0;
+  event request_taken;
+
+  // The cfg_clk side passes the request on at the first cfg_clk edge after
+  // cfg_req rises. The core side sees it through its two-flop synchronizer
+  // two core edges later and takes it in that cycle, and the next cycle is
+  // the access cycle. The cycle is known only with both clocks running, the
+  // core's reset pipeline long released and the two edges apart.
+  function automatic void note_request(bit we, bit [11:0] addr);
+    realtime since = $realtime - last_core_edge;
+    access_cycle = cycle + 3;
+    access_exact = core_rst_n && core_run && ref_time >= 8 && since > 0.1 && since < core_period - 0.1;
+`ifdef BRX_LAYOUT_REV2
+    if (we && addr == A_EGRESS_HELD) begin
+      if (!access_exact)
+        fail("bench: a write to EGRESS_HELD whose access cycle is not known");
+      model.held_write(access_cycle);
+    end
+`endif
+  endfunction
 
   task automatic cfg_access(input bit we, input bit [11:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output int status);
@@ -329,12 +364,18 @@ module brx_tb;
     forever begin
       @(posedge cfg_clk);
       cfg_ack_wait++;
+      if (cfg_ack_wait == 1) begin
+        note_request(we, addr);
+        -> request_taken;
+      end
       if (!cfg_rst_n) begin
         status = CFG_ABANDONED;
         break;
       end
-      if (cfg_ack)
+      if (cfg_ack) begin
+        access_done_cycle = cycle;
         break;
+      end
       if (core_rst_n && core_run)
         waited++;
       if (waited > cfg_limit) begin
@@ -885,6 +926,28 @@ module brx_tb;
                            "LINE_FULL", "LATE", "HEAD_DROPS", "RESET_DROPS"};
   string top_names[6] = '{"FRAGMENTS", "PACKETS", "CYCLIC", "ABORTED", "DISCARDED", "MERGE_STALLS"};
 
+`ifdef BRX_LAYOUT_REV2
+  // EGRESS_HELD against the model's flag at the read's access cycle. Where
+  // that cycle is known only to a range, either value the range allows is
+  // accepted. A case that needs one outcome gives it as expected.
+  function automatic void judge_held(bit [31:0] value, string when, int expected = -1);
+    bit early;
+    bit late;
+    early = model.held_at(access_cycle);
+    late = model.held_at(access_exact ? access_cycle : access_done_cycle);
+    if (value > 1 || (value[0] != early && value[0] != late))
+      fail($sformatf("%s: EGRESS_HELD reads %08h, the egress port gives %0d", when, value, early));
+    else if (expected >= 0 && value != 32'(expected))
+      fail($sformatf("%s: EGRESS_HELD reads %0d, the case needs %0d", when, value, expected));
+  endfunction
+
+  task automatic check_held(string when, int expected = -1);
+    bit [31:0] value;
+    cfg_read(A_EGRESS_HELD, value);
+    judge_held(value, when, expected);
+  endtask
+
+`endif
   task automatic check_counters(string when);
     bit [31:0] value;
     for (int n = 0; n < 4; n++)
@@ -900,6 +963,9 @@ module brx_tb;
         fail($sformatf("%s: top %s reads %0d, expected %s", when, top_names[c], value,
                        model.range_text(model.top_low[c], model.top_high[c])));
     end
+`ifdef BRX_LAYOUT_REV2
+    check_held(when);
+`endif
   endtask
 
   task automatic read_counter(int n, int c, output bit [31:0] value);
@@ -2289,10 +2355,104 @@ module brx_tb;
     manual_target(1200);
   endtask
 
+  // A new SAMPLE_INTERVAL written 500 cycles into an interval of 1,000
+  // restarts the tick counter, so the next ticks come one and two new
+  // intervals after the write. Around each, one-word fragments with one
+  // stamp reach the port every RESTART_GAP cycles, and only the first after
+  // the tick gives a sample. The stamps are lowered so that each group's
+  // sample is the window's highest, and the sample gives the cycle in which
+  // its header left the header check.
+  localparam int RESTART_INTERVAL = 400;
+  localparam int RESTART_GAP = 12;
+  localparam int RESTART_HEADERS = 10;
+
+  task automatic interval_restart();
+    longint written[4];
+    longint first_arrival[4][2];
+    bit [31:0] stamp[4][2];
+    bit [31:0] dly_max;
+    bit [31:0] period;
+    longint check_cycle;
+    int low[4];
+    int high[4];
+    int earliest;
+    int latest;
+    phase = "a new SAMPLE_INTERVAL restarts the tick counter";
+    for (int n = 0; n < 4; n++) begin
+      rx_period[n] = 10.0;
+      model.part_unknown(n, P_LATE);
+    end
+    manual_target(1200);
+    set_all(R_SAMPLE_LIMIT, 100000);
+    set_all(R_ACQUIRE_COUNT, 1);
+    for (int n = 0; n < 4; n++)
+      rx_reset(n, min_rx_reset(n));
+
+    // A fragment 300 cycles into the old interval takes any tick still
+    // waiting for a header.
+    for (int n = 0; n < 4; n++) begin
+      cfg_write(part_reg(n, R_SAMPLE_INTERVAL), 1000);
+      written[n] = access_cycle;
+      void'(fragment_at(n, written[n] + 300, farend_ts(written[n] + 300 - delay[n])));
+    end
+    for (int n = 0; n < 4; n++) begin
+      wait_cycle(written[n] + 500);
+      cfg_write(part_reg(n, R_SAMPLE_INTERVAL), RESTART_INTERVAL);
+      if (!access_exact)
+        fail("bench: the access cycle of a SAMPLE_INTERVAL write is not known");
+      written[n] = access_cycle;
+    end
+
+    // The second group starts half a gap later in its interval, so the two
+    // bound the tick from different sides.
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 2; k++) begin
+        first_arrival[n][k] = written[n] + (k + 1) * RESTART_INTERVAL - 60 + k * RESTART_GAP / 2;
+        stamp[n][k] = farend_ts(first_arrival[n][k] - delay[n]) - 32'(200 * (k + 1));
+        for (int j = 0; j < RESTART_HEADERS; j++)
+          void'(fragment_at(n, first_arrival[n][k] + j * RESTART_GAP, stamp[n][k]));
+      end
+
+    // Header j - 1 left the check RESTART_GAP cycles before header j, which
+    // took the sample, so the tick lies between the two, within a cycle.
+    low = '{-1000, -1000, -1000, -1000};
+    high = '{1000, 1000, 1000, 1000};
+    for (int k = 0; k < 2; k++) begin
+      wait_cycle(written[3] + (k + 1) * RESTART_INTERVAL + 100);
+      for (int n = 0; n < 4; n++) begin
+        cfg_read(part_reg(n, R_WORD_PERIOD), period);
+        cfg_read(part_reg(n, R_DLY_MAX), dly_max);
+        check_cycle = cycle + PARTITION_TIME_LAG
+                      + int'(dly_max - 32'(allowance_of(period)) + stamp[n][k] - 32'(ref_time));
+        earliest = int'(check_cycle - written[n]) - (k + 1) * RESTART_INTERVAL - RESTART_GAP;
+        latest = int'(check_cycle - written[n]) - (k + 1) * RESTART_INTERVAL + 1;
+        note($sformatf("carrier %0d tick %0d: %0d to %0d cycles after a full interval from the write", n, k + 1,
+                       earliest, latest));
+        if (earliest > low[n])
+          low[n] = earliest;
+        if (latest < high[n])
+          high[n] = latest;
+      end
+    end
+
+    // The partition takes the write within the two cycles before its
+    // acknowledge, and applies it from the next cycle.
+    for (int n = 0; n < 4; n++)
+      if (low[n] > high[n] || high[n] < 0 || low[n] > 5)
+        fail($sformatf("carrier %0d: the ticks after a new SAMPLE_INTERVAL lie %0d to %0d cycles after a full interval from its access cycle, the register bus allows 0 to 5",
+                       n, low[n], high[n]));
+    set_all(R_SAMPLE_LIMIT, 64);
+    set_all(R_ACQUIRE_COUNT, 3);
+    drain("after the restarted tick counter", 4000);
+    for (int n = 0; n < 4; n++)
+      adopt_counter(n, P_LATE);
+  endtask
+
   task automatic tracker_cases();
     bit [31:0] period[4];
     fragment f;
     watchdog_us = 2000;
+    interval_restart();
     window_ramp();
     single_sample_acquisition();
     window_maximum_during_scan();
@@ -2615,6 +2775,126 @@ module brx_tb;
     end
   endtask
 
+`ifdef BRX_LAYOUT_REV2
+  // A packet of three fragments on carriers 0 to 2. With hold_after >= 0,
+  // egr_ready is low for three cycles once hold_after of its payload words
+  // have left.
+  task automatic held_packet(int hold_after, string label);
+    fragment f;
+    longint start = egress_payload;
+    far_cursor = cycle;
+    for (int i = 0; i < 3; i++) begin
+      f = make_fragment(i, 4, i == 0, i == 2, i);
+      f.label = $sformatf("%s%0d", label, i + 1);
+      void'(far_next(i, f, 4));
+    end
+    if (hold_after >= 0) begin
+      wait (egress_payload == start + hold_after);
+      ready_mode = READY_LOW;
+      cycles(3);
+      ready_mode = READY_ALWAYS;
+    end
+    drain({"packet ", label}, 3000);
+  endtask
+
+  // Words wait at egress under egr_ready low, so egress is held off in
+  // every cycle until egr_ready rises.
+  task automatic hold_egress(int length);
+    ready_mode = READY_LOW;
+    for (int n = 0; n < 4; n++)
+      void'(far_send(n, make_fragment(n, length, 1, 1, 0, 7), cycle));
+    while (!egr_valid)
+      @(posedge core_clk);
+  endtask
+
+  task automatic egress_held_cases();
+    bit [31:0] value;
+    bit [31:0] results[$];
+    bit [11:0] neighbours[8] = '{12'h000, 12'h011, 12'h012, 12'h014, 12'h018, 12'h030, 12'h050, 12'h090};
+    manual_target(300);
+    ready_mode = READY_ALWAYS;
+
+    // cleared by a write of any value, and not set without a word waiting
+    phase = "EGRESS_HELD cleared";
+    cfg_write(A_EGRESS_HELD, 32'hFFFF_FFFF);
+    check_held("after a write of all ones", 0);
+    ready_mode = READY_LOW;
+    cycles(40);
+    ready_mode = READY_ALWAYS;
+    check_held("after egr_ready low with no word offered", 0);
+    held_packet(-1, "R");
+    check_held("after a packet sent with egr_ready high", 0);
+
+    // a hold-off in the middle of the second fragment
+    phase = "EGRESS_HELD set in mid-packet";
+    held_packet(6, "M");
+    check_held("after a hold-off in mid-packet", 1);
+
+    // Writes to other addresses, reads of the neighbouring ones and resets
+    // of other domains leave the flag alone.
+    phase = "EGRESS_HELD and other accesses";
+    foreach (neighbours[i]) begin
+      expect_reg(neighbours[i], (neighbours[i] == A_STATUS) ? 32'h20 : 32'h0, "address beside EGRESS_HELD");
+      cfg_write(neighbours[i], 32'hFFFF_FFFF);
+    end
+    cfg_write(A_GUARD, 16);
+    cfg_write(part_reg(0, R_COUNTERS), 32'h0);
+    model.part_set(0, P_FRAGMENTS, 0);
+    check_held("after writes to other addresses", 1);
+    rx_reset(0, min_rx_reset(0));
+    cfg_reset(min_cfg_reset());
+    check_held("after a carrier reset and a register port reset", 1);
+    cfg_write(A_EGRESS_HELD, 32'h0);
+    check_held("after a write of zero", 0);
+
+    // A clearing write whose access cycle lies 2 cycles after to 1 cycle
+    // before the last hold-off: the flag stays set when the two meet.
+    phase = "EGRESS_HELD written in the cycle of a hold-off";
+    for (int offset = -2; offset <= 1; offset++) begin
+      hold_egress(4);
+      cycles(8);
+      start_bg(1'b1, A_EGRESS_HELD, 32'h0);
+      @(request_taken);
+      pulse_cycle = access_cycle + offset + 1;
+      ready_mode = READY_FROM;
+      wait (bg_done);
+      cfg_read(A_EGRESS_HELD, value);
+      judge_held(value, $sformatf("write with the last hold-off %0d cycles from its access cycle", offset));
+      results.push_back(value);
+      ready_mode = READY_ALWAYS;
+      drain("after a write against a hold-off", 3000);
+    end
+    if (results.size() != 4 || results[0] != 0 || results[1] != 0 || results[2] != 1 || results[3] != 1)
+      fail($sformatf("EGRESS_HELD after a write, last hold-off 2 cycles before to 1 after: %p", results));
+
+    // A read whose access cycle lies 2 cycles after to 1 cycle before the
+    // first hold-off since the flag was cleared. Egress streams a backlog
+    // of long fragments with egr_ready high until the hold-off.
+    phase = "EGRESS_HELD read as a hold-off begins";
+    results.delete();
+    for (int offset = -2; offset <= 1; offset++) begin
+      hold_egress(16);
+      cycles(300);
+      ready_mode = READY_ALWAYS;
+      cfg_write(A_EGRESS_HELD, 32'h0);
+      start_bg(1'b0, A_EGRESS_HELD, 32'h0);
+      @(request_taken);
+      pulse_cycle = access_cycle + offset;
+      ready_mode = READY_BEFORE;
+      wait (bg_done);
+      judge_held(bg_value, $sformatf("read with the first hold-off %0d cycles from its access cycle", offset));
+      if (model.held_first != access_cycle + offset)
+        fail($sformatf("no word was offered at egress in cycle %0d of the read", offset));
+      results.push_back(bg_value);
+      ready_mode = READY_ALWAYS;
+      drain("after a read against a hold-off", 3000);
+    end
+    if (results.size() != 4 || results[0] != 1 || results[1] != 1 || results[2] != 0 || results[3] != 0)
+      fail($sformatf("EGRESS_HELD read with the first hold-off 2 cycles before to 1 after its access: %p", results));
+    cfg_write(A_EGRESS_HELD, 32'h0);
+  endtask
+
+`endif
   // one more than the 13 bits that every shorter run stays within
   localparam int LONG_ACQUIRE = 8193;
   bit long_feed = 0;
@@ -2626,8 +2906,14 @@ module brx_tb;
     int transitions;
     longint anchor;
     fragment f;
+`ifdef BRX_LAYOUT_REV2
+    bit [11:0] unused_addresses[12] = '{12'h011, 12'h0FF, 12'h10B, 12'h10F, 12'h119, 12'h1FF, 12'h20C, 12'h3F0,
+                                         12'h4FF, 12'h500, 12'h7A5, 12'hFFF};
+`else
+    // layout revision 1 has no register at 0x010
     bit [11:0] unused_addresses[12] = '{12'h010, 12'h0FF, 12'h10B, 12'h10F, 12'h119, 12'h1FF, 12'h20C, 12'h3F0,
                                          12'h4FF, 12'h500, 12'h7A5, 12'hFFF};
+`endif
     bit [11:0] read_only[5] = '{A_ID, A_TARGET, A_CARRIER_STATE, A_FS_LEVEL, A_STATUS};
     bit [31:0] part_reset[11] = '{1024, 16, 64, 8192, 3, 0, 0, 0, 38, 0, 0};
     string part_reg_names[11] = '{"SAMPLE_INTERVAL", "SAMPLE_TIMEOUT", "SAMPLE_LIMIT", "RELEASE_LIMIT", "ACQUIRE_COUNT",
@@ -2649,6 +2935,9 @@ module brx_tb;
     expect_reg(A_FS_LEVEL, 0, "FS_LEVEL");
     for (int c = 0; c < T_COUNTERS; c++)
       expect_reg(A_FRAGMENTS + 12'(c), 0, {"top ", top_names[c]});
+`ifdef BRX_LAYOUT_REV2
+    check_held("reset value", 0);
+`endif
     for (int n = 0; n < 4; n++) begin
       for (int r = 0; r < 11; r++)
         expect_reg(part_reg(n, r), part_reset[r], $sformatf("carrier %0d %s", n, part_reg_names[r]));
@@ -2895,6 +3184,9 @@ module brx_tb;
     drain("after the racing writes");
     model.top_set(T_PACKETS, 0);
     adopt_top(T_PACKETS);
+`ifdef BRX_LAYOUT_REV2
+    egress_held_cases();
+`endif
 
     // scan_mode holds every internal reset inactive, so a core reset pulse
     // under it leaves the settings and the time base as they were
@@ -3056,6 +3348,26 @@ module brx_tb;
       wait_state(32'h1F, 32'h1F, 3000, "carrier acquires again");
     end
 
+`ifdef BRX_LAYOUT_REV2
+    // a core reset in traffic clears EGRESS_HELD, and a read of it waits
+    // for the reset's end
+    phase = "core reset with EGRESS_HELD set";
+    check_held("in traffic under a random egr_ready", 1);
+    assert_core_reset();
+    fork
+      begin
+        #300;
+        release_core_reset();
+      end
+    join_none
+    cycles(4);
+    check_held("in the first access after a core reset", 0);
+    if ($realtime < core_reset_time + 300)
+      fail("an EGRESS_HELD read completed during core reset");
+    manual_target(520);
+    cycles(600);
+
+`endif
     // core reset alone, with a read waiting for its end
     phase = "core reset";
     cfg_write(part_reg(1, R_SAMPLE_INTERVAL), 256);
