@@ -176,10 +176,8 @@ case that must cover each finding.
      - Only the low byte of ``ID`` tells the revisions apart, and software
        reads it before it relies on ``EGRESS_HELD``. The interface document
        now says that a read of ``0x010`` can not.
-     - bench run registers: after a core reset with egress idle, reads of
-       ``ID`` and ``0x010`` on each layout revision, and on layout
-       revision 1 a write of ``0xFFFFFFFF`` to ``0x010`` that is
-       acknowledged and leaves it reading 0
+     - bench run ``registers``: reads of ``ID`` and ``0x010`` after reset
+       on each layout revision
    * - E2
      - The access cycle can not be found from the ports. The request is
        seen through a synchronizer whose depth is not given. With
@@ -195,10 +193,9 @@ case that must cover each finding.
        synchronizer as two flip-flops on ``core_clk`` that a core reset
        clears. With ``cfg_req`` first sampled high at edge 100, the access
        cycle is 102.
-     - bench run registers: a read and a write of ``EGRESS_HELD`` with a
-       one-cycle hold-off in the cycle before, in and after the access
-       cycle, with ``cfg_req`` changing away from the core clock edges,
-       and a read that waits through a core reset
+     - bench run ``registers``: a clearing write and a read of
+       ``EGRESS_HELD`` with the hold-off 2 cycles before to 1 cycle after
+       the access cycle
    * - E3
      - A read of ``EGRESS_HELD`` has its access cycle at 100 with the flag
        clear. The switch holds egress off in cycles 101 and 102, and a core
@@ -209,9 +206,8 @@ case that must cover each finding.
      - minor
      - The held data is the flag as it stood at the start of the read's
        access cycle.
-     - bench run reset sweep: a read of ``EGRESS_HELD`` with a hold-off
-       between its access cycle and a core reset that follows the
-       acknowledge
+     - not covered yet: no bench case reads ``EGRESS_HELD`` across a core
+       reset that follows the acknowledge
    * - E4
      - The section "Test" gives four top chains of similar length but not
        whether the flag's flop, taken from a spare cell, is in one of
@@ -224,7 +220,8 @@ case that must cover each finding.
        the flop is stitched into top chain 16 ahead of ``TARGET_MANUAL``
        bit 0, so that this chain is one cell longer than in layout
        revision 1 and its shift patterns change.
-     - scan shift simulation of every top chain of layout revision 2
+     - ``make scan-sim`` on the revision's database (chain 16 shifts 1226
+       cells)
    * - E5
      - ``ID`` was given as 2 "from brx-1.2 on". The change request names
        no release, and a later layout revision would read 3 while the text
@@ -233,7 +230,7 @@ case that must cover each finding.
      - ``ID`` is 1 in layout revision 1 (brx-1.0 and brx-1.1) and 2 in
        layout revision 2. The section "Layout revisions" names no new
        release.
-     - bench run registers: a read of ``ID`` that returns ``0x42525802``
+     - bench run ``registers``: ``ID`` reads ``0x42525802``
    * - E6
      - A write to ``EGRESS_HELD`` has its access cycle at 200. Egress is
        idle, with ``egr_valid`` and ``egr_ready`` low, from 200 to 299 and
@@ -242,9 +239,9 @@ case that must cover each finding.
        only when the flag reads 1.
      - editorial
      - The rule ends "and 0 otherwise".
-     - bench run registers: reads of ``EGRESS_HELD`` after idle cycles
-       with ``egr_ready`` low and after words taken in the cycle they are
-       offered, which return 0
+     - bench run ``registers``: ``EGRESS_HELD`` reads 0 after
+       ``egr_ready`` low with no word offered and after a packet sent
+       with ``egr_ready`` high
    * - E7
      - A write clears the flag in cycle 100. Carrier 2 is held in reset
        from cycle 120 to 400 while words of the other carriers leave the
@@ -254,9 +251,9 @@ case that must cover each finding.
      - editorial
      - A carrier or register port reset does not clear the flag, and a
        hold-off during it sets the flag as usual.
-     - bench run reset sweep: a carrier reset and a register port reset
-       with the flag set, which reads 1 afterwards, and a hold-off during
-       a carrier reset with the flag clear, which reads 1
+     - bench run ``registers``: the flag reads 1 after a carrier reset
+       and a register port reset; a hold-off during a carrier reset is
+       not covered yet
    * - E8
      - The section "Egress" of the specification said that the flag shows
        hold-offs since software last cleared it. After a core reset with
@@ -265,5 +262,5 @@ case that must cover each finding.
      - editorial
      - The flag shows hold-offs since it was last cleared by a write or a
        core reset.
-     - bench run registers: a read of ``EGRESS_HELD`` after a core reset
-       and a hold-off, with no write between them, which returns 1
+     - bench run ``reset_domains``: after a core reset and traffic under
+       a random ``egr_ready``, with no write, the flag reads 1

@@ -242,6 +242,26 @@ level           groups  cells   placed beside
                                 store (2), time base (2)
 =============== ======= ======= ==================================================
 
+Layout revision 2
+-----------------
+
+Layout revision 2 adds the top register ``EGRESS_HELD`` at ``0x010`` and
+reads ``ID`` as ``0x42525802``. It is a metal-only change to brx-1.1's
+top: 16 spare cells of groups 00, 01, 03, 04, 14 and 20 were reconnected
+(one of them the flag's flip-flop), and three pins of existing cells moved
+to new nets. No cell was added, removed, moved or resized, so the front-end
+layers (Activ, GatPoly and the implants) and Metal1 inside the cells are
+brx-1.1's, and only the metal and via layers of the routing change. The
+clock trunk nets were routed again on their old guides, with their
+non-default rule. The flag's flip-flop joins top chain 16 ahead of
+``TARGET_MANUAL`` bit 0, which makes that chain 1226 cells long.
+
+The partition is unchanged: its GDS, LEF, Liberty, SPEF and netlist in a
+revision 2 package are brx-1.1's. The top's views (GDS, LEF, netlist,
+Liberty and SPEF of each corner) are rebuilt from the patched database.
+The spare cells and their ECO are listed in the run record "ECO of layout
+revision 2".
+
 Antennas at the partition edge
 ------------------------------
 

@@ -664,13 +664,60 @@ equivalent unless the reason says so.
   reset, so after a core reset of the specified length with ``core_clk``
   running it is low. We expect no port to show it.
 
+Layout revision 2
+-----------------
+
+The bench runs on both layout revisions. With ``BRX_LAYOUT_REV2`` defined
+(``designs/brx_rev2.json``) it expects ``ID`` ``0x42525802`` and checks
+``EGRESS_HELD``; without it, ``ID`` ``0x42525801`` and 0 at ``0x010``. The
+model predicts the flag from the egress port and the access cycle of each
+register access.
+
+* ``test=registers`` reads the reset value and checks that a write of any
+  value clears the flag, that ``egr_ready`` low with no word offered and a
+  packet sent with ``egr_ready`` high leave it clear, and that a hold-off in
+  the middle of a packet sets it. Writes to other addresses and a carrier
+  and register port reset leave it set. A clearing write and a read are
+  then swept from 2 cycles before to 1 cycle after a hold-off, so the write
+  and the hold-off meet in one cycle.
+* ``test=reset_domains`` sets the flag in traffic under a random
+  ``egr_ready``, applies a core reset, and reads 0 in the first access after
+  the reset ends.
+* ``test=target_rate`` writes a new ``SAMPLE_INTERVAL`` 500 cycles into an
+  interval of 1,000 and checks, from the samples that the window registers
+  show, that the next ticks come one and two new intervals after the
+  write's access cycle.
+
+Sign-off of the revision's RTL (``signoff/brx_rev2.toml``, run e3 in
+"Release brx-1.2") passed the bench, coverage and both mutant draws with
+these cases. A read of the flag that completes with held data across a
+core reset, and a hold-off during a carrier reset, have no case yet
+(design review E3 and E7).
+
+Saturating counters
+-------------------
+
+The bench can not reach 2^32 events, so the saturating counters are proven
+instead. ``make counter-proof`` runs SymbiYosys in prove mode (k-induction
+to depth 4, smtbmc on z3) on ``brx_cfg_counter`` and
+``brx_carrier_counter``. Each module sits in a wrapper under
+``tests/formal/`` that states the counter rules of the interface document
+and starts from any state. Reset and the cycle after it give 0. An event
+below all ones adds exactly 1, an event at all ones leaves the count there,
+and the count holds without an event and never decreases without a write.
+A write gives 0, or 1 with an event in the same cycle. ``brx_cfg_counter``
+registers its event input, so we take that cycle as the one in which the
+event reaches the count, one cycle after it arrives at the port. Both
+proofs finish in about a second. ``make counter-proof-fails`` runs the same
+proofs on copies of both modules that wrap to zero at all ones, and passes
+only when both fail the saturation assertion.
+
 Not covered
 -----------
 
-Saturating counters, a change of ``SAMPLE_INTERVAL`` restarting the tick
-counter, and the scan chains are not exercised by this bench. The extra
-credit that the message model catches runs between the top and the
-partitions, so no port shows it.
+The scan chains are not exercised by this bench; ``make scan-sim`` shifts
+them on the layout. The extra credit that the message model catches runs
+between the top and the partitions, so no port shows it.
 
 Design faults found
 -------------------
