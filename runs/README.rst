@@ -431,13 +431,58 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0 gcells
      - 0 (drc passes)
      - 616k um2, die 6426.2 x 1285.2 um
+   * - e1
+     - ``brx``, layout revision 2 on t32's final database, jumper repair before the detailed route
+     - detailed route stuck at 4648 violations on the changed nets (the repair's wires taken as routed), then DRT-1231; stopped
+     - 
+     - 
+     - 
+     - 
+     - 4648
+     - 
+   * - e2
+     - ``brx``, e1 without the jumper repair
+     - routed, 0 router violations; ``signoff --only``: equiv, rtl, frozen, slack pass; 15 trunk nets open, 1 antenna, the flag's SCD undriven
+     - +0.075
+     - 0
+     - +0.055
+     - 
+     - opens on 15 trunk nets
+     - 616k um2
+   * - e3
+     - ``brx``, revision 2 as ``flow/top/eco_rev2.tcl`` stands (read term beside the flag, jumper guides kept, trunk routed afresh)
+     - GDS; sign-off (recorded): every check passes but ``levels``, whose partition run predates the RTL change; ``levels`` alone passes against c17's partition sign-off; stricter antenna deck flags no gate; scan shift passes
+     - +0.075
+     - 0
+     - +0.065
+     - 
+     - 0 (drc passes)
+     - 616k um2, die 6426.2 x 1285.2 um
+   * - e4
+     - ``brx``, e3 again from the same start at eight threads
+     - the same ``final.odb``, DEF, netlist and ECO reports as e3, to the byte
+     - +0.075
+     - 0
+     - +0.065
+     - 
+     - 
+     - 
+   * - c17
+     - ``brx_carrier``, clean run of bdb6267 from an empty ``build/`` (``/work/rel8``)
+     - GDS, SIGNOFF PASS (record passes); GDS equal to c16's in content (``strmcmp``), not in bytes; the top's synthesis stopped once on an ORFS race (``mem_dump.py``) and was started again
+     - +1.062
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 410k um2, die 978.7 x 990.4 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32); t28 is in
+``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e4, c17); t28 is in
 ``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from

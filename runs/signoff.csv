@@ -16,6 +16,23 @@ brx,setup_slack_ns,0.075229
 brx,synth_cells,17570
 brx,timed_endpoints,22668
 brx,wire_length_um,3.8281e+06
+brx-rev2,bench_cycles,10896
+brx-rev2,bench_merge_load_pct,85.11
+brx-rev2,bench_read_to_egress_cycles,10
+brx-rev2,bench_release_to_egress_cycles,16
+brx-rev2,cell_area_um2,615624
+brx-rev2,core_area_um2,8.0878e+06
+brx-rev2,die_area_um2,8.259e+06
+brx-rev2,excepted_endpoints,314
+brx-rev2,exceptions,22
+brx-rev2,hold_slack_ns,0.065407
+brx-rev2,max_delays_ns,94.5106
+brx-rev2,period_ns,8.5106
+brx-rev2,power_mw,127.233
+brx-rev2,setup_slack_ns,0.075161
+brx-rev2,synth_cells,17406
+brx-rev2,timed_endpoints,22673
+brx-rev2,wire_length_um,3.83176e+06
 brx_carrier,bench_cycles,10875
 brx_carrier,bench_merge_load_pct,85.11
 brx_carrier,bench_read_to_egress_cycles,10

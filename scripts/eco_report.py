@@ -81,6 +81,11 @@ def main(argv):
             "pins changed. The detailed router may also have moved wires of neighbouring",
             "nets, which sign-off's frozen figures count.", ""]
     out += ["::", ""] + [f"    {name}" for name in nets] + [""]
+    trunk_path = os.path.join(reports, "eco_rev2_trunk.txt")
+    with open(trunk_path, encoding="utf-8") as source:
+        trunk = [line.strip() for line in source if line.strip()]
+    out += [f"The {len(trunk)} clock trunk nets, which have a non-default rule, were also",
+            "routed afresh on their guides (eco_rev2_trunk.txt in the stage's reports).", ""]
     out += ["Frozen figures", "--------------", ""]
     out += table(["figure", after_run],
                  [[name, str(after["figures"].get(name, "not reported"))] for name in FROZEN])

@@ -18,10 +18,15 @@ The routed top of run t31, whose figures t32 repeats, shows the entry
 region at the west end, P0 and P1, the frame store around the merge band,
 P2 and P3 mirrored, and the spine along the north edge.
 
-**Status: brx-1.1 is released.** In the clean run of 2e0e5ee (partition
-c16, top t32) both levels give `SIGNOFF PASS` with every check run and
-nothing pending, `signoff run --release` passes on both, and every own
-hand-off check passes on t32.
+**Status: brx-1.1 is released; brx-1.2 is signed off on brx-1.1's database
+but not yet released.** brx-1.2 is layout revision 2, a metal-only change to
+the top (register `EGRESS_HELD`, `ID` `0x42525802`) made by reconnecting
+spare cells on brx-1.1's final database (run e3 on t32). Sign-off of the
+revision gives the verdict recorded in [Release brx-1.2](runs/release_brx-1.2.rst).
+The release needs one clean `make signoff` of the release commit, which
+rebuilds brx-1.1's layout before the change (c17); it has not finished.
+brx-1.1 stays buildable from its commit 2e0e5ee, and the base layout is
+synthesized from RTL that `make top-base-rtl-check` holds to brx-1.1's.
 
 ## Targets
 
@@ -59,6 +64,7 @@ together, and cycle counts from the bench run `workload`. The runs are listed in
 
 | release | commit | signed off by | top setup / hold | package |
 |---|---|---|---|---|
+| brx-1.2 | not released: the clean run c17 has not finished | (e3 on t32, not a clean run) | see [Release brx-1.2](runs/release_brx-1.2.rst) | |
 | brx-1.1 | 2e0e5ee, gathered at 03be33c | c16, t32 | +0.075 / +0.065 ns | 35 files, [MANIFEST](runs/release_brx-1.1.MANIFEST) |
 | brx-1.0 | ba1a815, flow of 5d50e3b | c8, t24 | +0.044 / +0.071 ns | 27 files, [MANIFEST](runs/release_brx-1.0.MANIFEST) |
 
@@ -70,6 +76,8 @@ and left open in [Repository](doc/repository.rst), section Releases.
 
 Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 
+* brx-1.2's clean run (c17) has not finished, so brx-1.2 is not released.
+* Design review E3 and E7 (a read across a core reset after the acknowledge, a hold-off during a carrier reset) have no bench case.
 * The frame-store SRAMs lead their capture rows by less than 0.45 ns at FS0 to FS2.
 * Sign-off's antenna check misses nets across the partition edge.
 * Each ECO round adds 15 to 80 diodes at the partition edge.
@@ -88,7 +96,7 @@ Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 
 The project needs `signoff` (the installed sign-off command), OpenROAD with
 OpenSTA (`sta`) and OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog,
-KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs rumur
+KLayout, SymbiYosys with z3 (`make counter-proof`) and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs rumur
 (Debian package `rumur`).
 
 ## Use
@@ -98,8 +106,9 @@ KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs rumur
 | `make check` | the test command, which CI runs (`.ci/run` calls it) |
 | `make bench` | the testbench in Verilator, all twelve runs |
 | `make model` | the Murphi models of the merge protocol (outside CI) |
-| `make -j3 signoff` | both levels from RTL to GDS, `signoff run` on each, our own hand-off checks |
-| `make release RELEASE_NAME=brx-1.1` | the hand-off package in `build/release/brx-1.1`, as released |
+| `make -j3 signoff` | both levels from RTL to GDS, brx-1.1's top patched to layout revision 2 (`make rev2-eco`), `signoff run` on the partition and the revision, our own hand-off checks on the revision |
+| `make signoff-base` | `signoff run` on brx-1.1's top layout (`signoff/brx.toml`) |
+| `make release RELEASE_NAME=brx-1.2` | the hand-off package in `build/release/brx-1.2`; brx-1.1's is built from its commit |
 
 Every target, what `make check` runs, the build folder and the
 repository's layout are described in [Repository](doc/repository.rst).
