@@ -130,8 +130,13 @@ equals c16's in content (``strmcmp`` finds no difference) but not in bytes,
 since 1242 bytes of time stamps differ, so a package rebuilt this way does
 not carry brx-1.1's partition GDS byte for byte. The top's ORFS synthesis
 then stopped once, on a JSON file that two of its steps wrote at the same
-time (``mem_dump.py``: ``JSONDecodeError``), and was started again. It had
-not reached the top's final stage when this record was written. Its stages key on
+time (``mem_dump.py``: ``JSONDecodeError``), and was started again. On the
+second start the top's netlist, synthesized from the base RTL that
+``scripts/base_rtl.py`` writes, equalled t32's line for line once the
+source paths in its attributes are set aside (17,570 cells), and the scan
+stage's chain list equalled t32's byte for byte. The run was in the clock
+tree stage when this record was written, so the comparison of the clock
+ECO report with t32's (``make top-start-check``) has not run yet. Its stages key on
 content, so it can go on from the same ``build/`` in the same folder once
 the release commit is checked out there, and the rev2 stages and both
 sign-offs follow.
