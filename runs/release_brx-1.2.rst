@@ -113,11 +113,12 @@ power                             PASS: 102.99 / 127.23 / 157.44 mW at slow / ty
                                   / fast, the top and four partitions
 ================================= ==================================================
 
-These ran in a build whose partition views and sign-off were c17's (equal
-in content to c16's). The standalone SDC check was started with them but
-had not finished when this record was written, and the top's hand-off
-views (``make views``) were not written for e3: both belong to the clean
-run.
+The standalone SDC check passes on all eight written files (both levels,
+both modes, slow and fast, 18 checks each). These ran in a build whose
+partition views and sign-off were c17's, which equal c16's in content. The
+last failure cases of ``make handoff`` were still running when this record
+was written. The top's hand-off views (``make views``) were not written
+for e3, since they belong to the clean run.
 
 The clean run (c17)
 -------------------
