@@ -206,8 +206,9 @@ case that must cover each finding.
      - minor
      - The held data is the flag as it stood at the start of the read's
        access cycle.
-     - not covered yet: no bench case reads ``EGRESS_HELD`` across a core
-       reset that follows the acknowledge
+     - bench run ``registers``: a read of ``EGRESS_HELD`` acknowledged
+       before a core reset, with the first hold-off 2 cycles before and 1
+       cycle after its access cycle, returns 1 and 0
    * - E4
      - The section "Test" gives four top chains of similar length but not
        whether the flag's flop, taken from a spare cell, is in one of
@@ -252,8 +253,8 @@ case that must cover each finding.
      - A carrier or register port reset does not clear the flag, and a
        hold-off during it sets the flag as usual.
      - bench run ``registers``: the flag reads 1 after a carrier reset
-       and a register port reset; a hold-off during a carrier reset is
-       not covered yet
+       and a register port reset, and a hold-off while carrier 2 is in
+       reset sets it
    * - E8
      - The section "Egress" of the specification said that the flag shows
        hold-offs since software last cleared it. After a core reset with

@@ -59,6 +59,18 @@ Register master
     starts are allowed for an acknowledge that the core had already
     raised. ``cfg_rdata`` must hold while ``cfg_ack`` is high on a read.
 
+Access cycle
+    The master works out the access cycle of each request from the ports,
+    as the register port section of the specification describes it. The
+    ``cfg_clk`` side passes the request on at the first ``cfg_clk`` edge
+    after ``cfg_req`` rises, the two-flop synchronizer samples it at the
+    next two core edges, and the core side takes it in the cycle after
+    that. The access cycle is the one that follows. The cycle counts as
+    known only while both clocks run, at least eight cycles after the
+    core's reset, and with the ``cfg_clk`` edge more than 0.1 ns from a
+    core edge. Otherwise it is known only to lie between that count and the
+    acknowledge.
+
 Time
     The release rule is evaluated with ``tb_time`` taken as the number of
     ``core_clk`` rising edges since ``core_rst_n`` was first sampled high,
@@ -108,13 +120,25 @@ sample drifts with the far end's rate offset, a snapshot can straddle a
 sample tick, and it is then judged within 8 cycles. A carrier whose frozen
 delay held the target would miss by hundreds of cycles.
 
+For ``EGRESS_HELD`` the model watches ``egr_valid`` and ``egr_ready`` in
+every core cycle and keeps the first hold-off since the flag was last
+cleared, by the access cycle of a write or by a core reset. A read is
+judged against the flag at the start of its access cycle. Where the access
+cycle is known only to a range, either value that the range allows passes,
+and every case that needs one outcome names it.
+
+The bench runs on both layout revisions. With ``BRX_LAYOUT_REV2`` defined,
+as the metal revision's design file sets it for the bench, it expects
+``ID`` to read ``0x42525802`` and checks ``EGRESS_HELD``. Without it, it
+expects ``0x42525801`` and 0 at ``0x010``, which also ignores a write.
+
 Runs
 ----
 
 Every run starts from a reset with every clock running, and every run ends
 by waiting for all fragments that egress owes and comparing all 42
-counters with the model. The scoreboard checks every egress word in every
-run.
+counters with the model, and on layout revision 2 ``EGRESS_HELD`` as well.
+The scoreboard checks every egress word in every run.
 
 =============================== ======================================================== ==============
 run                             what it checks                                           review cases
@@ -170,8 +194,9 @@ run                             what it checks                                  
                                 and with carrier 3 at 50 MHz, then carriers 0 and 2 at
                                 50 MHz as well. ``WORD_PERIOD`` (37 to 38, 74 to 76),
                                 the 33-word allowance in ``DLY_MAX``, no new ``LATE``.
-                                Then the tracker cases below: a ramp of samples, an
-                                acquisition restarted by a disagreeing sample,
+                                Then the tracker cases below: a new
+                                ``SAMPLE_INTERVAL`` in mid-interval, a ramp of samples,
+                                an acquisition restarted by a disagreeing sample,
                                 acquisition on six samples and on one, word periods
                                 with a pause of 1,100 and 66,000 cycles, a bad CRC
                                 behind a short fragment, the target held through a scan
@@ -204,13 +229,18 @@ run                             what it checks                                  
                                 writes. A core reset under
                                 ``scan_mode`` clears no setting and does not restart
                                 ``TIME``, and a fragment right after a carrier reset
-                                under ``scan_mode`` passes whole.
+                                under ``scan_mode`` passes whole. On layout revision 2   E1, E2, E3,
+                                the ``EGRESS_HELD`` cases below.                         E5, E6, E7
 ``test=reset_domains``          Each carrier reset alone in the middle of a fragment     (resets)
                                 (``RESET_DROPS``, a fragment sent during the reset is
                                 discarded, one sent at once after it may pass whole),
                                 core reset alone with a read, a partition read and a
                                 write waiting for its end, ``cfg_rst_n`` alone late and
-                                early in a write.
+                                early in a write. On layout revision 2, first a core     E8
+                                reset in traffic under a random ``egr_ready``, with
+                                ``EGRESS_HELD`` set since the run's first reset and no
+                                write, and a read of it that waits for the reset's end
+                                and must return 0.
 ``test=reset_minimum,seed=1``   Random start (delays, rates, load, CRC errors, ready,    (resets)
 ``test=reset_minimum,seed=2``   settings), then core, each carrier, cfg, all together,
                                 and core with one carrier, each at its minimum length at
@@ -279,6 +309,29 @@ good. The base of a carrier is its ``WINDOW_MIN`` after three samples at
 offset 0. Every reading is judged within 6 cycles, because a header's
 crossing of the carrier FIFO moves its sample by a cycle or two.
 
+New interval
+    This case comes first and checks the restart that the others rely on.
+    After a carrier reset, with ``ACQUIRE_COUNT`` at 1 and ``SAMPLE_LIMIT``
+    at 100,000, each carrier gets a ``SAMPLE_INTERVAL`` of 1,000, a fragment
+    300 cycles later that takes any tick still waiting for a header, and
+    500 cycles into the interval a new ``SAMPLE_INTERVAL`` of 400. Around
+    one and two new intervals after that write's access cycle, ten one-word
+    fragments with one timestamp reach the port 12 cycles apart, starting 60
+    cycles early (the second group 6 cycles later in its interval). Only the
+    first header after a tick gives a sample, and the timestamps are lowered
+    by 200 and 400 so that the group's sample is the window's highest. From
+    ``DLY_MAX`` less the allowance, the timestamp and the partition's time
+    lag, the bench knows the cycle in which that header left the header
+    check, so the tick lies within the 12 cycles before it. The ranges of
+    the two groups must overlap, and the overlap must meet 0 to 5 cycles
+    after a full interval from the access cycle, because the partition
+    takes the write over the register bus within the two cycles before its
+    acknowledge and applies it from the next one. On this RTL the overlap
+    is 2 cycles before to 5 cycles after on carriers 1 to 3, and 1 before
+    to 6 after on carrier 0. A tick counter that kept its old phase or
+    counted the new interval from the last tick would put the ticks
+    hundreds of cycles off.
+
 Ramp
     Offsets 0, 0 and 0, then up by 40 to 560 and down by 40 to 0 again, 31
     samples in all. After each sample from the third on, ``WINDOW_MIN``,
@@ -341,7 +394,7 @@ Acquisition behind a running scan
     The bench knows the 16-cycle tick phase only to a few cycles, so each
     carrier runs the train at four offsets, four cycles apart.
 
-Two more cases sit in other runs.
+Three more cases sit in other runs.
 
 FIFO exactly full (``test=errors``)
     In each of four rounds, with every FIFO empty, ``core_clk`` is stopped
@@ -363,6 +416,30 @@ Past 8,192 events (``test=registers``)
     40 ticks before the 8,193rd sample and all four 40 ticks after it, and
     ``HEAD_DROPS`` must count every fragment, about 14,000 on each carrier.
     This phase takes most of the run's time.
+
+``EGRESS_HELD`` (``test=registers``, layout revision 2)
+    The flag reads 0 after reset and after a write of all ones, after
+    ``egr_ready`` low with no word offered, and after a three-fragment
+    packet sent with ``egr_ready`` high. The same packet with ``egr_ready``
+    low for three cycles after its sixth payload word sets it, and it
+    reads exactly 1. Reads of ``0x000``, ``0x011``, ``0x012``, ``0x014``,
+    ``0x018``, ``0x030``, ``0x050`` and ``0x090`` and writes to them, to
+    ``GUARD`` and to carrier 0's ``FRAGMENTS``, a carrier reset and a
+    register port reset leave it set, and a write of zero clears it. A
+    hold-off while carrier 2 is in reset sets it again. For the exact cycles,
+    words wait at egress under ``egr_ready`` low, so egress is held off in
+    every cycle until ``egr_ready`` rises. In four rounds, a clearing
+    write's last hold-off lies 2 cycles before to 1 cycle after its access
+    cycle, and the flag must read 0, 0, 1 and 1. In four more, egress
+    streams a backlog of 16-word fragments with ``egr_ready`` high after a
+    clearing write, and ``egr_ready`` falls 2 cycles before to 1 cycle
+    after the access cycle of a read, which must return 1, 1, 0 and 0. The
+    model must see the first hold-off in exactly that cycle. Last, a read
+    whose first hold-off lies 2 cycles before or 1 cycle after its access
+    cycle is acknowledged, and a core reset follows at once. The read must
+    return 1 and 0, the flag as it stood at the start of its access cycle,
+    although egress was held off before the reset in both rounds, and a
+    read after the reset returns 0.
 
 Readings of the specification
 -----------------------------
@@ -417,6 +494,18 @@ The bench takes these readings where the documents leave a choice.
   the counter at 0 or 1, never at the old value plus one. Whether the event
   was counted in the write's cycle or the next cannot be told from the
   ports.
+* The specification gives the core side's synchronizer as two flops but
+  does not say when the ``cfg_clk`` side passes a request on. The bench
+  takes it as the first ``cfg_clk`` edge after ``cfg_req`` rises, with the
+  previous acknowledge long gone. For ``EGRESS_HELD`` the access cycle is
+  then exact, since the flag is a top register.
+* For a partition register the specification places only the bus request
+  in the access cycle and the acknowledge two cycles after the request at
+  the partition pins. The bench reads that as the partition taking the
+  write within those cycles, so a restarted tick is judged 0 to 5 cycles
+  after a full interval from the access cycle.
+* A tick is taken by the first good header that leaves the header check in
+  the tick's cycle or later. The bench allows a cycle either way.
 
 Coverage and mutants
 --------------------
@@ -435,6 +524,8 @@ level             lines                 branches              mutants     contro
 ``brx``           100% (1087 of 1087)   99.8% (476 of 477)    28 of 30    19 of 20    seed 2
 ``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    28 of 30    20 of 20    default
 ``brx_carrier``   100% (641 of 641)     99.6% (268 of 269)    28 of 30    19 of 20    seed 2
+``brx`` layout 2  100% (1095 of 1095)   99.8% (481 of 482)    30 of 30    19 of 20    default
+``brx`` layout 2  100% (1095 of 1095)   99.8% (481 of 482)    28 of 30    19 of 20    seed 2
 ================= ===================== ===================== =========== =========== ========
 
 The seed 2 rows come from ``signoff run signoff/NAME.toml --only mutants
@@ -445,6 +536,8 @@ that run measures no coverage. Before those cases the same draw caught
 26 of 30 on the partition and 27 of 30 (17 of 20 in control) on the top.
 The survivors now are P12, P15 and P104 on the partition and T24, T30 and
 T101 on the top, each with its reason at the end of the next section.
+The ``layout 2`` rows are the bench on the metal revision's RTL, described
+in the section "Metal revision" below.
 
 The bars are 90% of lines and of branches, 26 of 30 mutants over all
 modules and 14 of 20 in control logic. No coverage exclusion is used.
@@ -664,35 +757,52 @@ equivalent unless the reason says so.
   reset, so after a core reset of the specified length with ``core_clk``
   running it is low. We expect no port to show it.
 
-Layout revision 2
------------------
+Metal revision
+--------------
 
-The bench runs on both layout revisions. With ``BRX_LAYOUT_REV2`` defined
-(``designs/brx_rev2.json``) it expects ``ID`` ``0x42525802`` and checks
-``EGRESS_HELD``; without it, ``ID`` ``0x42525801`` and 0 at ``0x010``. The
-model predicts the flag from the egress port and the access cycle of each
-register access.
+The figures of this section come from the bench on the metal revision's
+RTL: ``signoff run signoff/brx_rev2.toml --only
+design,bench,coverage,mutants`` and the same with ``--only mutants --seed
+2``, with every case above in the bench. The base layout's configuration,
+``signoff/brx.toml``, passes design and bench on its own RTL with the same
+bench. The CPU times are Verilator's own, from the two runs made side by
+side on one machine, and vary with its load by a third or so.
 
-* ``test=registers`` reads the reset value and checks that a write of any
-  value clears the flag, that ``egr_ready`` low with no word offered and a
-  packet sent with ``egr_ready`` high leave it clear, and that a hold-off in
-  the middle of a packet sets it. Writes to other addresses and a carrier
-  and register port reset leave it set. A clearing write and a read are
-  then swept from 2 cycles before to 1 cycle after a hold-off, so the write
-  and the hold-off meet in one cycle.
-* ``test=reset_domains`` sets the flag in traffic under a random
-  ``egr_ready``, applies a core reset, and reads 0 in the first access after
-  the reset ends.
-* ``test=target_rate`` writes a new ``SAMPLE_INTERVAL`` 500 cycles into an
-  interval of 1,000 and checks, from the samples that the window registers
-  show, that the next ticks come one and two new intervals after the
-  write's access cycle.
+================================== ================= =================
+figure                             metal revision    base layout
+================================== ================= =================
+bench, CPU time of the twelve runs 18.7 s            21.7 s
+``test=registers``                 7.3 s             9.5 s
+``test=target_rate``               2.9 s             4.3 s
+``test=reset_domains``             0.7 s             0.7 s
+lines                              1095 of 1095      not run
+branches                           481 of 482        not run
+mutants, default draw              30 of 30, 19 of   not run
+                                   20 in control
+mutants, seed 2                    28 of 30, 19 of   not run
+                                   20 in control
+================================== ================= =================
 
-Sign-off of the revision's RTL (``signoff/brx_rev2.toml``, run e3 in
-"Release brx-1.2") passed the bench, coverage and both mutant draws with
-these cases. A read of the flag that completes with held data across a
-core reset, and a hold-off during a carrier reset, have no case yet
-(design review E3 and E7).
+The open branch is the tracker's one above. The mutant draws differ from
+the base layout's, since the new register adds expressions to draw from.
+Two mutants fell in the new logic, ``egress_holdoff`` stuck at 1 in the
+default draw and ``egr_valid`` inverted in it in the second. Sign-off
+names ``test=reset_sweep`` for both, whose counter checks read the flag as
+1 where egress was never held off. The second draw leaves the three
+survivors of the base layout's second draw, here numbered 25, 31 and 101
+(T24, T30 and T101 above, with the reasons given there). The default draw
+leaves one new survivor.
+
+``brx_tracker.v:522``, ``measuring`` of carrier 1 not reset (95)
+    The flag marks a word period measurement in progress, and it stays set
+    after a fragment shorter than eight payload words. Unreset, it can be
+    set when a core reset ends, so the period timer counts from then on.
+    The core reset also clears the gearbox and the header check, and the
+    carrier starts again at its next strobe, so the first word that
+    reaches the tracker after the reset is a good header. That header sets
+    the flag, clears the payload count and restarts the timer in any case,
+    and ``WORD_PERIOD`` is written only at the eighth payload word behind
+    it. We found no port that shows the mutant.
 
 Saturating counters
 -------------------

@@ -2375,6 +2375,7 @@ module brx_tb;
     longint check_cycle;
     int low[4];
     int high[4];
+    string seen[4];
     int earliest;
     int latest;
     phase = "a new SAMPLE_INTERVAL restarts the tick counter";
@@ -2426,8 +2427,7 @@ module brx_tb;
                       + int'(dly_max - 32'(allowance_of(period)) + stamp[n][k] - 32'(ref_time));
         earliest = int'(check_cycle - written[n]) - (k + 1) * RESTART_INTERVAL - RESTART_GAP;
         latest = int'(check_cycle - written[n]) - (k + 1) * RESTART_INTERVAL + 1;
-        note($sformatf("carrier %0d tick %0d: %0d to %0d cycles after a full interval from the write", n, k + 1,
-                       earliest, latest));
+        seen[n] = {seen[n], $sformatf(" tick %0d at %0d to %0d", k + 1, earliest, latest)};
         if (earliest > low[n])
           low[n] = earliest;
         if (latest < high[n])
@@ -2439,8 +2439,10 @@ module brx_tb;
     // acknowledge, and applies it from the next cycle.
     for (int n = 0; n < 4; n++)
       if (low[n] > high[n] || high[n] < 0 || low[n] > 5)
-        fail($sformatf("carrier %0d: the ticks after a new SAMPLE_INTERVAL lie %0d to %0d cycles after a full interval from its access cycle, the register bus allows 0 to 5",
-                       n, low[n], high[n]));
+        fail($sformatf("carrier %0d after a new SAMPLE_INTERVAL, in cycles after one and two intervals from its access cycle:%s; the register bus allows 0 to 5",
+                       n, seen[n]));
+      else
+        note($sformatf("carrier %0d after a new SAMPLE_INTERVAL:%s", n, seen[n]));
     set_all(R_SAMPLE_LIMIT, 64);
     set_all(R_ACQUIRE_COUNT, 3);
     drain("after the restarted tick counter", 4000);
@@ -2809,6 +2811,7 @@ module brx_tb;
 
   task automatic egress_held_cases();
     bit [31:0] value;
+    bit expected;
     bit [31:0] results[$];
     bit [11:0] neighbours[8] = '{12'h000, 12'h011, 12'h012, 12'h014, 12'h018, 12'h030, 12'h050, 12'h090};
     manual_target(300);
@@ -2846,6 +2849,16 @@ module brx_tb;
     check_held("after a carrier reset and a register port reset", 1);
     cfg_write(A_EGRESS_HELD, 32'h0);
     check_held("after a write of zero", 0);
+
+    // a hold-off while carrier 2 is in reset sets the flag as usual
+    assert_rx_reset(2);
+    hold_egress(4);
+    cycles(8);
+    ready_mode = READY_ALWAYS;
+    cycles(40);
+    release_rx_reset(2);
+    drain("after a hold-off during a carrier reset", 3000);
+    check_held("after a hold-off during a carrier reset", 1);
 
     // A clearing write whose access cycle lies 2 cycles after to 1 cycle
     // before the last hold-off: the flag stays set when the two meet.
@@ -2891,6 +2904,34 @@ module brx_tb;
     end
     if (results.size() != 4 || results[0] != 1 || results[1] != 1 || results[2] != 0 || results[3] != 0)
       fail($sformatf("EGRESS_HELD read with the first hold-off 2 cycles before to 1 after its access: %p", results));
+
+    // A read that the cfg_clk side has acknowledged before a core reset
+    // returns the flag as it stood at the start of its access cycle, set
+    // there in one round and clear there but set before the reset in the
+    // other.
+    phase = "EGRESS_HELD read across a core reset";
+    for (int offset = -2; offset <= 1; offset += 3) begin
+      hold_egress(16);
+      cycles(300);
+      ready_mode = READY_ALWAYS;
+      cfg_write(A_EGRESS_HELD, 32'h0);
+      start_bg(1'b0, A_EGRESS_HELD, 32'h0);
+      @(request_taken);
+      pulse_cycle = access_cycle + offset;
+      ready_mode = READY_BEFORE;
+      wait (cfg_ack);
+      expected = model.held_at(access_cycle);
+      if (!model.held_at(cycle))
+        fail("bench: egress was not held off before the core reset");
+      core_reset(min_core_reset());
+      ready_mode = READY_ALWAYS;
+      wait (bg_done);
+      if (bg_status != CFG_OK || bg_value != 32'(expected) || expected != (offset < 0))
+        fail($sformatf("read acknowledged before a core reset, first hold-off %0d cycles from its access cycle: status %0d, EGRESS_HELD %08h, the egress port gives %0d",
+                       offset, bg_status, bg_value, expected));
+      check_held("after a core reset that followed a read", 0);
+      manual_target(300);
+    end
     cfg_write(A_EGRESS_HELD, 32'h0);
   endtask
 

@@ -77,7 +77,6 @@ and left open in [Repository](doc/repository.rst), section Releases.
 Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 
 * brx-1.2's clean run (c17) has not finished, so brx-1.2 is not released.
-* Design review E3 and E7 (a read across a core reset after the acknowledge, a hold-off during a carrier reset) have no bench case.
 * The frame-store SRAMs lead their capture rows by less than 0.45 ns at FS0 to FS2.
 * Sign-off's antenna check misses nets across the partition edge.
 * Each ECO round adds 15 to 80 diodes at the partition edge.
