@@ -103,7 +103,7 @@ views: rev2-gds
 .PHONY: signoff signoff-carrier signoff-top signoff-base
 
 signoff: signoff-top views handoff x-check scan-sim sdc-check sdc-fails power antenna-strict-fails antenna-strict \
-         top-start-check top-start-fails
+         top-start-check top-start-fails mask-diff mask-diff-fails
 
 # Cores of each sign-off run, and flags for both (SIGNOFF_FLAGS=--release
 # applies the release bars, --record writes runs/signoff.csv). Under make -j3

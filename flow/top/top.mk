@@ -12,7 +12,7 @@ TOP_STAGE := scripts/stage_top_run
 # first and takes those.
 CARRIER_VIEWS ?= $(BUILD)/brx_carrier
 TOP_ROUTED_GOALS := top-cts top-route top-eco top-eco_more top-eco_clock top-final top-gds top-picture views signoff signoff-top \
-                    rev2-synth rev2-eco rev2-gds signoff-base \
+                    rev2-synth rev2-eco rev2-gds signoff-base mask-diff mask-diff-fails \
                     handoff handoff-spef handoff-gds handoff-flat all
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(or $(MAKECMDGOALS),all)),)
 CARRIER_LEF ?= $(CARRIER_VIEWS)/brx_carrier.lef
@@ -80,7 +80,7 @@ top-base-rtl-fails:
 
 top-synth: $(TOP_CARRIER) top-base-rtl
 	$(TOP_STAGE) $(TOP_BUILD)/synth.stamp $(TOP_BUILD)/synth.v \
-	    $(TOP_VERILOG) $(TOP_FLOW)/config.mk constraints/brx.func.sdc $(CARRIER_LEF) $(CARRIER_LIB) -- \
+	    $(TOP_VERILOG) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.sh constraints/brx.func.sdc $(CARRIER_LEF) $(CARRIER_LIB) -- \
 	    $(TOP_FLOW)/synth.sh $(abspath $(TOP_ORFS)) $(abspath $(TOP_BUILD)/synth.v) \
 	        DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) NUM_CORES=$(THREADS) \
 	        TOP_VERILOG="$(abspath $(TOP_VERILOG))" \
@@ -169,7 +169,7 @@ REV2_ORFS  := $(REV2_BUILD)/orfs
 .PHONY: rev2-synth rev2-eco rev2-gds
 rev2-synth: $(TOP_CARRIER)
 	$(TOP_STAGE) $(REV2_BUILD)/synth.stamp $(REV2_BUILD)/synth.v \
-	    $(TOP_RTL) $(TOP_FLOW)/config.mk constraints/brx.func.sdc $(CARRIER_LEF) $(CARRIER_LIB) -- \
+	    $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.sh constraints/brx.func.sdc $(CARRIER_LEF) $(CARRIER_LIB) -- \
 	    $(TOP_FLOW)/synth.sh $(abspath $(REV2_ORFS)) $(abspath $(REV2_BUILD)/synth.v) \
 	        DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) NUM_CORES=$(THREADS) \
 	        TOP_VERILOG="$(abspath $(TOP_RTL))" VERILOG_DEFINES="-D BRX_LAYOUT_REV2" \
