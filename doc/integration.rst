@@ -256,11 +256,28 @@ clock trunk nets were routed again on their old guides, with their
 non-default rule. The flag's flip-flop joins top chain 16 ahead of
 ``TARGET_MANUAL`` bit 0, which makes that chain 1226 cells long.
 
-The partition is unchanged: its GDS, LEF, Liberty, SPEF and netlist in a
-revision 2 package are brx-1.1's. The top's views (GDS, LEF, netlist,
-Liberty and SPEF of each corner) are rebuilt from the patched database.
-The spare cells and their ECO are listed in the run record "ECO of layout
-revision 2".
+The masks that change are the metal and via layers alone.
+``reports/mask_diff.rpt`` in the package is a hierarchical XOR
+(``make mask-diff``) of brx-1.1's top GDS, built again from brx-1.1's RTL,
+and the revision's. It lists every layer with a difference; each is one of
+Metal1 to Metal5 or Via1 to Via4, and the check fails on any other. Every
+other layer is brx-1.1's, among them Activ, GatPoly, the implants, Cont,
+TopVia1, TopMetal1, TopVia2 and TopMetal2.
+
+The partition is unchanged. A revision 2 package takes every partition
+file (GDS, LEF, netlist, Liberty and SPEF of each corner, database and
+written SDC) from brx-1.1's package, with the sha256 that brx-1.1's
+MANIFEST gives it, and its MANIFEST names brx-1.1's partition sign-off.
+``reports/partition_same.rpt`` shows that the partition that the release
+commit builds from its own files equals those: the LEF, netlist, Liberty
+and SDC to the byte, the GDS per object (the GDS writer stamps the time of
+writing), the SPEF in every line but ``*DATE``, and the database in every
+byte outside the source paths that name the checkout's folder. The
+revision's top was signed off with that rebuilt partition.
+
+The top's views (GDS, LEF, netlist, Liberty and SPEF of each corner) are
+rebuilt from the patched database. The spare cells and their ECO are listed
+in the run record "ECO of layout revision 2".
 
 Antennas at the partition edge
 ------------------------------

@@ -75,6 +75,19 @@ Make targets
        abstracts, timing models, SPEF and routed databases, the per-lane
        skew report, the integration notes and a MANIFEST with each level's
        sign-off verdict
+   * - ``make release RELEASE_NAME=brx-1.2 PARTITION_FROM=DIR
+       PARTITION_MANIFEST=runs/release_brx-1.1.MANIFEST
+       PARTITION_SIGNOFF=FILE``
+     - the same, with every partition file taken from brx-1.1's package in
+       ``DIR`` once ``scripts/partition_same.py`` has held it to brx-1.1's
+       MANIFEST and to the partition of this build (``make partition-same``,
+       and ``make partition-same-fails`` on four bad inputs); ``FILE`` is
+       the ``report.json`` of brx-1.1's partition sign-off
+   * - ``make mask-diff``
+     - the layers in which the revision's top GDS differs from brx-1.1's,
+       rebuilt, by a hierarchical XOR (``scripts/mask_diff.py``); fails on
+       any layer but metal and via, and ``make mask-diff-fails`` on an
+       Activ shape
    * - ``make scan-sim``, ``make x-check``
      - the scan shift through every chain, and the four-state run after
        reset
@@ -90,8 +103,8 @@ our own gates is also run on a bad input from ``tests/cases/`` and must
 fail there.
 
 brx-1.1 was gathered by ``make release RELEASE_NAME=brx-1.1 HANDOFF_FLOW=``
-into ``build/release/brx-1.1``. ``RELEASE_NAME`` defaults to brx-1.0, so a
-release run must give it.
+into ``build/release/brx-1.1``, from its own commit. ``RELEASE_NAME``
+defaults to brx-1.2.
 
 RTL freeze
 ----------

@@ -468,21 +468,39 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 
      - 
    * - c17
-     - ``brx_carrier``, clean run of bdb6267 from an empty ``build/`` (``/work/rel8``)
-     - GDS, SIGNOFF PASS (record passes); GDS equal to c16's in content (``strmcmp``), not in bytes; the top's synthesis stopped once on an ORFS race (``mem_dump.py``) and was started again
+     - ``brx_carrier``, clean run of bdb6267 from an empty ``build/`` (``/work/rel8``), signed off again at 7c53af4 in the same ``build/``
+     - GDS, SIGNOFF PASS at bdb6267 and at 7c53af4 (recorded; ``runs/signoff.csv`` unchanged), ``signoff run --release`` passes; every partition file equals brx-1.1's (``scripts/partition_same.py``: the LEF, netlist, Liberty and SDC to the byte, the GDS per object, the SPEF but its date, the database but its source paths); the top's synthesis stopped once on an ORFS race (``mem_dump.py``) and was started again
      - +1.062
      - 0
      - +0.083
      - 0
      - 0
      - 410k um2, die 978.7 x 990.4 um
+   * - t33
+     - ``brx``, brx-1.1's top rebuilt in c17's clean run from the base RTL (bdb6267; synthesis again at 7c53af4, one job at a time, with the same netlist)
+     - final database, not signed off on its own (its final DEF and netlist equal t32's, ``cmp``); its clock ECO report equals t32's to the byte (``make top-start-check``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 616k um2, die 6426.2 x 1285.2 um
+   * - e5
+     - ``brx``, layout revision 2 by ``make rev2-eco`` on t33 in the clean run (7c53af4)
+     - GDS, SIGNOFF PASS (recorded) and ``signoff run --release`` passes, every check run and nothing pending; final DEF and netlist equal e3's
+     - +0.075
+     - 0
+     - +0.065
+     - 
+     - 0 (drc passes)
+     - 616k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e4, c17); t28 is in
+``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33); t28 is in
 ``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
