@@ -1,8 +1,11 @@
 Open items and known weaknesses
 ===============================
 
-Both levels of brx-1.1 sign off (runs c16 and t32), and the items below are
-the margins, flow steps and checks that are still weaker than we want.
+Both levels of brx-1.1 sign off (runs c16 and t32), and so do the
+partition and the revised top of brx-1.2 (runs c17 and e5). The items below
+are the margins, flow steps and checks that are still weaker than we want.
+brx-1.2 changes only metal and via layers, so the items of brx-1.1's layout
+stand for it too.
 
 SRAM lead at the top
 --------------------
@@ -110,6 +113,22 @@ aside as equivalent did not finish. With the new cases, the second draw
 (``--seed 2``) catches 28 of 30 on each level. Its six survivors have
 written reasons and no case, given in the Verification document, section
 Second draw.
+
+On the revision's RTL the default draw leaves survivor 95 (``measuring``
+of carrier 1's tracker not reset) and the second draw the three survivors
+of the base layout's; their reasons are in the Verification document,
+section "Metal revision".
+
+Partition bytes in a revision package
+-------------------------------------
+
+A partition written again differs from brx-1.1's in its GDS time stamps,
+its SPEF dates and the database's source paths, though not in content. A
+brx-1.2 package holds brx-1.1's partition bytes only when
+``make release`` is given brx-1.1's package (``PARTITION_FROM``); on a
+machine without it, the package would carry the rebuilt files, equal in
+content, and its MANIFEST would differ from brx-1.1's in those lines. The
+writers' time stamps and paths are not pinned.
 
 Scan shift databases
 --------------------

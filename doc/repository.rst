@@ -130,6 +130,23 @@ Releases
      - signed off by
      - closed
      - open
+   * - brx-1.2
+     - 37 files from ``make release`` with ``PARTITION_FROM`` at brx-1.1's
+       package, MANIFEST in ``runs/release_brx-1.2.MANIFEST``. Built from
+       7c53af4 by one clean ``make -j3 signoff`` (begun at bdb6267 in the
+       same ``build/``, whose stages key on content), and gathered at
+       6167e67, which changes only records and documents against it.
+     - c17 (``brx_carrier``) and e5 (``brx``, layout revision 2 on t33),
+       each ``SIGNOFF PASS`` and recorded; ``signoff run --release``
+       passes on both levels. The package names brx-1.1's partition
+       sign-off (c16) as well.
+     - Layout revision 2 in metal alone: 16 spare cells, no cell added,
+       removed, moved or resized, only metal and via layers changed. Every
+       sign-off check and every own check on the revision; the start shown
+       to be brx-1.1's top; the ECO stage repeats; brx-1.1's partition
+       files in the package, held to brx-1.1's MANIFEST.
+     - The items of brx-1.1 stand. The partition's bytes come from
+       brx-1.1's package, which a new machine would not have.
    * - brx-1.1
      - 35 files from ``make release``, MANIFEST in
        ``runs/release_brx-1.1.MANIFEST``. Built from 2e0e5ee by one clean

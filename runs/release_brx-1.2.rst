@@ -10,9 +10,11 @@ before it writes the database. Sign-off runs on ``signoff/brx_rev2.toml``,
 which includes the same locked top limits and holds ``[frozen]`` against
 brx-1.1's final database.
 
-Runs e1 to e4 started from t32's final database (brx-1.1), in the build
-of the clean run of 2e0e5ee, at eight threads. They are not the clean
-run that a release needs, which is c17 below.
+brx-1.2 is released from the clean run of 7c53af4 (c17, t33, e5), gathered
+by ``make release RELEASE_NAME=brx-1.2 HANDOFF_FLOW=`` with
+``PARTITION_FROM`` at brx-1.1's package at 6167e67 (37 files; MANIFEST in
+``runs/release_brx-1.2.MANIFEST``). Runs e1 to e4 came before it, on t32's
+final database in the build of brx-1.1's clean run.
 
 The patch
 ---------
@@ -120,24 +122,187 @@ last failure cases of ``make handoff`` were still running when this record
 was written. The top's hand-off views (``make views``) were not written
 for e3, since they belong to the clean run.
 
-The clean run (c17)
--------------------
+The clean run (c17, t33, e5)
+----------------------------
 
-``make signoff`` needs brx-1.1's layout built again from its own RTL. c17
-is a clean run of bdb6267 in ``/work/rel8`` from an empty ``build/``,
-started with ``make -j3 top-final signoff-carrier``. The partition's flow
-and sign-off finished (SIGNOFF PASS, with the recorded figures). Its GDS
-equals c16's in content (``strmcmp`` finds no difference) but not in bytes,
-since 1242 bytes of time stamps differ, so a package rebuilt this way does
-not carry brx-1.1's partition GDS byte for byte. The top's ORFS synthesis
-then stopped once, on a JSON file that two of its steps wrote at the same
-time (``mem_dump.py``: ``JSONDecodeError``), and was started again. On the
-second start the top's netlist, synthesized from the base RTL that
-``scripts/base_rtl.py`` writes, equalled t32's line for line once the
-source paths in its attributes are set aside (17,570 cells), and the scan
-stage's chain list equalled t32's byte for byte. The run was in the clock
-tree stage when this record was written, so the comparison of the clock
-ECO report with t32's (``make top-start-check``) has not run yet. Its stages key on
-content, so it can go on from the same ``build/`` in the same folder once
-the release commit is checked out there, and the rev2 stages and both
-sign-offs follow.
+c17 is a clean run in ``/work/rel8`` from an empty ``build/``. It started
+at bdb6267 with ``make -j3 top-final signoff-carrier`` and went on at
+7c53af4 with ``make -j3 signoff SIGNOFF_FLAGS=--record`` in the same
+``build/``, since the stages key on content. The commits between change
+the bench, the records, the top's synthesis script and the own checks; no
+stage of either level's layout had to run again except the top's two
+syntheses, whose key now holds ``flow/top/synth.sh``. Both gave the netlists
+that they had given before, so no later stage ran again.
+
+* The partition (c17) signed off at bdb6267 and again at 7c53af4, both
+  times with c16's figures (setup +1.062 ns, hold +0.083 ns, IR drop
+  0.078%; ``runs/signoff.csv`` unchanged). ``signoff run --release`` passed
+  on it (30 checks).
+* The base top (t33) was synthesized from the RTL that
+  ``scripts/base_rtl.py`` writes and built through the clock ECO and the
+  final stage. Its netlist at synthesis equals t32's but for the source
+  paths in its attributes (17,570 cells), its scan chain list and its
+  clock ECO report equal t32's to the byte (``make top-start-check``), and
+  its final DEF and netlist equal t32's (``cmp``). t33 was not signed off
+  on its own.
+* The revision (e5) is ``make rev2-eco`` on t33's final database. Its
+  final DEF, netlist and ECO reports equal e3's to the byte, so the stage
+  repeats from a rebuilt start too. ``signoff run signoff/brx_rev2.toml
+  --record`` gave SIGNOFF PASS with every check run and nothing pending,
+  ``levels`` and ``frozen`` included, and wrote e3's figures
+  (``runs/signoff.csv`` unchanged). ``signoff run --release`` passed, its
+  record check included (19 figures).
+
+=========================================== ==============================================
+figure of e5                                value
+=========================================== ==============================================
+setup, slow corner                          +0.075 ns
+hold, fast corner                           +0.065 ns
+block skew                                  0.602 ns
+static IR drop                              0.112%
+``frozen``                                  0 cells added, removed, moved or resized;
+                                            95 nets rerouted
+=========================================== ==============================================
+
+Own checks of ``make signoff`` on e5's databases, all passed:
+
+================================= ==================================================
+check                             result on e5
+================================= ==================================================
+flat timing (``make handoff``)    func: setup +0.075 ns at slow, hold +0.065 ns at
+                                  fast; shift: setup +10.753 ns at slow, hold
+                                  +0.065 ns at fast; lane and clock reports written;
+                                  every failure case fails
+TopMetal2 check                   no shape on TopMetal2 in either GDS
+scan shift (``scan-sim``)         chains 16 to 19 shift 1226, 1225, 1224 and 1225
+                                  cells; the bypassed copy fails on chain 16
+four-state run (``x-check``)      passes on the revision's RTL and fails without
+                                  ``core_rst_n``
+stricter antenna deck             no gate flagged on either level (911 s on the
+                                  top's GDS)
+standalone SDC check              all eight written files pass (18 checks each);
+                                  every failure case fails
+power                             102.99 / 127.23 / 157.44 mW at slow / typical /
+                                  fast, the top and four partitions; the typical
+                                  figure is sign-off's within 0.0001%
+start check (``top-start-check``) t33's clock ECO report equals t32's to the byte,
+                                  and a changed copy fails
+masks (``make mask-diff``)        only Metal1 to Metal5 and Via1 to Via4 differ
+                                  from t33's GDS; a copy with an Activ shape fails
+================================= ==================================================
+
+Masks
+-----
+
+``make mask-diff`` XORs t33's top GDS, which is brx-1.1's built again, with
+e5's, hierarchically (KLayout's ``strmxor -u``), and names each layer from
+the kit's layer properties. The same XOR against brx-1.1's released top GDS
+gave the same nine layers and counts:
+
+======== ================ ===========
+layer    name             differences
+======== ================ ===========
+8/0      Metal1           35
+10/0     Metal2           3525
+19/0     Via1             414
+29/0     Via2             769
+30/0     Metal3           2127
+49/0     Via3             159
+50/0     Metal4           575
+66/0     Via4             72
+67/0     Metal5           116
+======== ================ ===========
+
+No other layer differs: Activ, GatPoly, the implants, Cont, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are brx-1.1's.
+
+The partition
+-------------
+
+A GDS written again carries the time of writing, a SPEF its date and a
+database the source paths of the checkout that built it. So c17's
+partition equals c16's in content but not in bytes (the GDS in 1242 bytes,
+each SPEF in its ``*DATE`` line, the database in 17 path strings). The
+package therefore takes every partition file from brx-1.1's package, and
+``scripts/partition_same.py`` (``make partition-same``) first holds each
+one to the sha256 and size in ``runs/release_brx-1.1.MANIFEST`` and to the
+file that c17 built: 14 of 14 pass (the LEF, netlist, three Liberty views
+and four written SDC to the byte, the GDS per object by ``strmcmp``, the
+three SPEF but their date line, the database outside its 17 source paths).
+``make partition-same-fails`` sees it fail on a LEF with one more line, on
+another GDS, on the fast SPEF given for the slow one and on the placed
+database given for the routed one. The package's MANIFEST names brx-1.1's
+partition sign-off (``--release`` on c16), judged on the packaged
+database, and c17's, judged on the rebuilt one.
+
+This needs brx-1.1's package at hand. On a new machine the partition
+would be rebuilt, content-equal but not byte-equal, and the package would
+have to be built with the rebuilt files (``PARTITION_FROM`` empty); its
+MANIFEST would then differ from brx-1.1's in the GDS, SPEF and database
+lines.
+
+Wall time by stage
+------------------
+
+Condensed from ``scripts/stage_times.py build/`` on c17's build, with
+each stage's start counted from its first log; the rows are the script's,
+grouped by level. The build ran in two parts: the partition and the base
+top ran at bdb6267 (0:00 to 2:30), the rest at 7c53af4 (from 3:00 on).
+Stages under 30 s are counted in the last row. The syntheses are among
+them, at 10 and 15 s, which is not their wall time: their logs were written
+again later (the top's two by their second run at 7c53af4), so the table
+does not give the syntheses' time.
+
+======== ======== ========================================
+start    wall     stage (below build/)
+======== ======== ========================================
+0:00:11  0:00:40  brx_carrier/3_1_global_place.log
+0:00:51  0:00:38  brx_carrier/3_3_detail_place.log
+0:01:36  0:02:33  brx_carrier/4_cts.log
+0:04:08  0:16:33  brx_carrier/5_route.log
+1:09:17  0:02:34  brx/logs/global_place.log
+1:11:51  0:00:33  brx/logs/place.log
+1:12:24  0:08:08  brx/logs/cts.log
+1:20:32  0:28:04  brx/logs/route.log
+1:48:38  0:20:04  brx/logs/eco.log
+2:08:44  0:01:00  brx/logs/eco_more.log
+2:09:44  0:20:02  brx/logs/eco_clock.log
+2:29:47  0:00:37  brx/logs/final.log
+3:00:45  0:03:56  brx_rev2/logs/eco.log
+3:15:28  0:21:54  signoff/brx_carrier
+3:37:24  1:03:52  signoff/brx-rev2 (drc 3832 s of it)
+3:41:43  0:21:22  signoff_release/brx_carrier
+4:12:17  0:18:14  signoff_release/brx-rev2
+3:15:43  0:05:25  own_checks/antenna_carrier
+3:20:14  0:14:56  own_checks/antenna_top
+3:18:23  0:01:51  own_checks/scan_top
+3:16:26  1:35:46  handoff (first log to last, failure cases included)
+3:37:23  1:07:06  own_checks/power (first log to last)
+4:41:18  0:03:23  sdc
+         0:04:09  27 stages under 30 s each
+======== ======== ========================================
+
+The extraction logs of the ECO stages (``eco_extract.log``,
+``eco_clock_extract.log``) lie inside their stages' rows. The top's
+recorded sign-off took 64 minutes, 56 of them in one DRC deck; the
+``--release`` run beside it took 18.
+
+What brx-1.2 closes and leaves open
+-----------------------------------
+
+Closed: the change in metal alone on brx-1.1's top, its sign-off at both
+levels with nothing pending, a repeatable ECO stage (e3, e4 and e5 give
+the same DEF and netlist), a start shown to be brx-1.1's top, the masks shown to
+be metal and via alone, and brx-1.1's partition files in the package.
+
+Open, each described in "Open items and known weaknesses":
+
+* The package's partition files can be brx-1.1's bytes only where brx-1.1's
+  package is at hand (above).
+* The open items of brx-1.1 stand, since the base layers are its own: the
+  SRAM lead at FS0 to FS2, the antennas at the partition edge that
+  sign-off does not see, diodes in each ECO round, the ECO that did not
+  repeat between t28 and t29, and the rest of the README's list.
+* The default mutant draw on the revision leaves survivor 95
+  (``measuring`` of carrier 1's tracker not reset), with its reason in
+  "Verification", section "Metal revision".

@@ -18,15 +18,16 @@ The routed top of run t31, whose figures t32 repeats, shows the entry
 region at the west end, P0 and P1, the frame store around the merge band,
 P2 and P3 mirrored, and the spine along the north edge.
 
-**Status: brx-1.1 is released; brx-1.2 is signed off on brx-1.1's database
-but not yet released.** brx-1.2 is layout revision 2, a metal-only change to
-the top (register `EGRESS_HELD`, `ID` `0x42525802`) made by reconnecting
-spare cells on brx-1.1's final database (run e3 on t32). Sign-off of the
-revision gives the verdict recorded in [Release brx-1.2](runs/release_brx-1.2.rst).
-The release needs one clean `make signoff` of the release commit, which
-rebuilds brx-1.1's layout before the change (c17); it has not finished.
-brx-1.1 stays buildable from its commit 2e0e5ee, and the base layout is
-synthesized from RTL that `make top-base-rtl-check` holds to brx-1.1's.
+**Status: brx-1.2 is released.** brx-1.2 is layout revision 2, a metal-only
+change to brx-1.1's top (register `EGRESS_HELD`, `ID` `0x42525802`). One
+clean `make signoff` of 7c53af4 rebuilt brx-1.1's layout from its own RTL
+(c17, t33; t33's clock ECO report, DEF and netlist equal t32's), patched it
+by reconnecting 16 spare cells (e5) and gave SIGNOFF PASS on the partition
+and the revision, with every own check passing. Only Metal1 to Metal5 and
+Via1 to Via4 change (`make mask-diff`), and the package carries brx-1.1's
+partition files. The runs are recorded in [Release brx-1.2](runs/release_brx-1.2.rst)
+and the change in [ECO of layout revision 2](runs/eco_brx-1.2.rst). brx-1.1
+stays buildable from its commit 2e0e5ee.
 
 ## Targets
 
@@ -56,6 +57,12 @@ together, and cycle counts from the bench run `workload`. The runs are listed in
 | top outline | <= 8,260,000 um2 | 6426.24 x 1285.20 um (8,259,004 um2) | t32 |
 | channels between partitions | <= 40 um | 20.16 um | t32 |
 | cells at synthesis, no buffers or ties, partition / top | about 15,000 / 14,000 | 15,001 / 16,224 | c16, t32 |
+
+brx-1.2's top (e5) keeps t32's layout but for the metal change. Its
+sign-off gives setup +0.075 ns and hold +0.065 ns, block skew 0.602 ns,
+IR drop 0.112% and 103.0 / 127.2 / 157.4 mW (top and four partitions);
+its partition figures are c17's, equal to c16's. The other figures above
+are t32's and c16's.
 | scan chains, four a level within 10% | | 831/832/831/832 and 1225/1225/1224/1225 | c16, t32 |
 | line / branch coverage, partition / top | 90% / 90% | 100% / 99.6%, 100% / 99.8% | c16, t32 |
 | mutants caught (all / control), partition / top | 85% / 70% | 97% / 100%, 100% / 100% | c16, t32 |
@@ -64,19 +71,20 @@ together, and cycle counts from the bench run `workload`. The runs are listed in
 
 | release | commit | signed off by | top setup / hold | package |
 |---|---|---|---|---|
-| brx-1.2 | not released: the clean run c17 has not finished | (e3 on t32, not a clean run) | see [Release brx-1.2](runs/release_brx-1.2.rst) | |
+| brx-1.2 | 7c53af4, gathered at 6167e67 | c17, e5 (on t33) | +0.075 / +0.065 ns | 37 files, [MANIFEST](runs/release_brx-1.2.MANIFEST) |
 | brx-1.1 | 2e0e5ee, gathered at 03be33c | c16, t32 | +0.075 / +0.065 ns | 35 files, [MANIFEST](runs/release_brx-1.1.MANIFEST) |
 | brx-1.0 | ba1a815, flow of 5d50e3b | c8, t24 | +0.044 / +0.071 ns | 27 files, [MANIFEST](runs/release_brx-1.0.MANIFEST) |
 
-The runs behind brx-1.1 are recorded in
-[Release brx-1.1](runs/release_brx-1.1.rst), and what each release closed
-and left open in [Repository](doc/repository.rst), section Releases.
+The runs behind each release are recorded in [Release brx-1.2](runs/release_brx-1.2.rst)
+and [Release brx-1.1](runs/release_brx-1.1.rst), and what each release
+closed and left open there and in [Repository](doc/repository.rst),
+section Releases.
 
 ## Open items and known weaknesses
 
 Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 
-* brx-1.2's clean run (c17) has not finished, so brx-1.2 is not released.
+* brx-1.2's package holds brx-1.1's partition bytes only where brx-1.1's package is at hand.
 * The frame-store SRAMs lead their capture rows by less than 0.45 ns at FS0 to FS2.
 * Sign-off's antenna check misses nets across the partition edge.
 * Each ECO round adds 15 to 80 diodes at the partition edge.
@@ -107,7 +115,8 @@ KLayout, SymbiYosys with z3 (`make counter-proof`) and the IHP SG13G2 kit in `$P
 | `make model` | the Murphi models of the merge protocol (outside CI) |
 | `make -j3 signoff` | both levels from RTL to GDS, brx-1.1's top patched to layout revision 2 (`make rev2-eco`), `signoff run` on the partition and the revision, our own hand-off checks on the revision |
 | `make signoff-base` | `signoff run` on brx-1.1's top layout (`signoff/brx.toml`) |
-| `make release RELEASE_NAME=brx-1.2` | the hand-off package in `build/release/brx-1.2`; brx-1.1's is built from its commit |
+| `make mask-diff` | the layers in which the revision's top GDS differs from brx-1.1's; fails on any but metal and via |
+| `make release RELEASE_NAME=brx-1.2 PARTITION_FROM=...` | the hand-off package in `build/release/brx-1.2`, with brx-1.1's partition files (see [Repository](doc/repository.rst)); brx-1.1's is built from its commit |
 
 Every target, what `make check` runs, the build folder and the
 repository's layout are described in [Repository](doc/repository.rst).
