@@ -169,7 +169,11 @@ open item of the tool (tool: the mutants check writes and executes each
 wrapper while other threads fork). It has no row in ``signoff/pending``,
 because a row under which nothing fails makes a full run fail. On
 ``signoff`` 1.6d the mutants check passed at both levels (so_carrier_mut3,
-so_brx_mut3), but one pass does not show that the race is gone.
+so_brx_mut3), and again in every run made for brx-1.2: the revision's
+function checks, the recorded and ``--release`` sign-offs of c17 and e5,
+and a CI dry run of 7c53af4 (partition and revision), eight passes in all
+with no "Text file busy". That makes the race rare, not gone, so the item
+stays open.
 
 Width of the spine
 ------------------

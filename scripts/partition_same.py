@@ -18,19 +18,13 @@
 # entry of the MANIFEST must be named. Exit status 0 only if every file
 # passes; the report lists each file with its verdict.
 
-import hashlib
 import os
 import re
 import subprocess
 import sys
 
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as file:
-        for block in iter(lambda: file.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from release_manifest import sha256  # noqa: E402  (the MANIFEST's own digest)
 
 
 def manifest_entries(manifest):
