@@ -171,7 +171,7 @@ because a row under which nothing fails makes a full run fail. On
 ``signoff`` 1.6d the mutants check passed at both levels (so_carrier_mut3,
 so_brx_mut3), and again in every run made for brx-1.2: the revision's
 function checks, the recorded and ``--release`` sign-offs of c17 and e5,
-and a CI dry run of 7c53af4 (partition and revision), eight passes in all
+and a CI dry run of 7c53af4 (partition and revision), seven passes in all
 with no "Text file busy". That makes the race rare, not gone, so the item
 stays open.
 
