@@ -45,9 +45,9 @@ CI_PLACE_CHECK = env CI_ODB=$(BUILD)/brx_carrier/3_place.odb openroad -no_init -
 check: check-function check-flow check-early check-floorplan x-check scan-sim-carrier equiv-time-base \
        top-base-rtl-check top-base-rtl-fails counter-proof counter-proof-fails
 
-# The bench, coverage and mutants on the RTL of layout revision 2; the
-# bench also on brx-1.1's RTL, which the base layout is built from.
-check-function:
+# The bench, coverage and mutants on the RTL of layout revision 2 (the
+# patched copy); the bench also on brx-1.1's RTL, which is rtl/ itself.
+check-function: rev2-rtl
 	signoff run signoff/brx_carrier.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/brx_carrier
 	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/brx-rev2
 	signoff run signoff/brx.toml --only lock,design,bench --out $(CI_OUT)/brx

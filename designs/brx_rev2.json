@@ -1,34 +1,34 @@
 {
   "top": "brx",
   "files": [
-    "rtl/common/brx_clock_gate.v",
-    "rtl/common/brx_clock_mux.v",
-    "rtl/common/brx_reset_sync.v",
-    "rtl/common/brx_sram_512x64.v",
-    "rtl/common/brx_sync.v",
-    "rtl/carrier/brx_async_fifo.v",
-    "rtl/carrier/brx_carrier.v",
-    "rtl/carrier/brx_carrier_counter.v",
-    "rtl/carrier/brx_carrier_regs.v",
-    "rtl/carrier/brx_delay_line.v",
-    "rtl/carrier/brx_delay_path.v",
-    "rtl/carrier/brx_gearbox.v",
-    "rtl/carrier/brx_head_buffer.v",
-    "rtl/carrier/brx_header_check.v",
-    "rtl/carrier/brx_release.v",
-    "rtl/carrier/brx_rx_capture.v",
-    "rtl/carrier/brx_tracker.v",
-    "rtl/top/brx.v",
-    "rtl/top/brx_carry_select_adder.v",
-    "rtl/top/brx_cfg_counter.v",
-    "rtl/top/brx_cfg_port.v",
-    "rtl/top/brx_core_regs.v",
-    "rtl/top/brx_core_reset.v",
-    "rtl/top/brx_egress.v",
-    "rtl/top/brx_frame_store.v",
-    "rtl/top/brx_merge.v",
-    "rtl/top/brx_staging.v",
-    "rtl/top/brx_time_base.v"
+    "build/rev2_rtl/rtl/common/brx_clock_gate.v",
+    "build/rev2_rtl/rtl/common/brx_clock_mux.v",
+    "build/rev2_rtl/rtl/common/brx_reset_sync.v",
+    "build/rev2_rtl/rtl/common/brx_sram_512x64.v",
+    "build/rev2_rtl/rtl/common/brx_sync.v",
+    "build/rev2_rtl/rtl/carrier/brx_async_fifo.v",
+    "build/rev2_rtl/rtl/carrier/brx_carrier.v",
+    "build/rev2_rtl/rtl/carrier/brx_carrier_counter.v",
+    "build/rev2_rtl/rtl/carrier/brx_carrier_regs.v",
+    "build/rev2_rtl/rtl/carrier/brx_delay_line.v",
+    "build/rev2_rtl/rtl/carrier/brx_delay_path.v",
+    "build/rev2_rtl/rtl/carrier/brx_gearbox.v",
+    "build/rev2_rtl/rtl/carrier/brx_head_buffer.v",
+    "build/rev2_rtl/rtl/carrier/brx_header_check.v",
+    "build/rev2_rtl/rtl/carrier/brx_release.v",
+    "build/rev2_rtl/rtl/carrier/brx_rx_capture.v",
+    "build/rev2_rtl/rtl/carrier/brx_tracker.v",
+    "build/rev2_rtl/rtl/top/brx.v",
+    "build/rev2_rtl/rtl/top/brx_carry_select_adder.v",
+    "build/rev2_rtl/rtl/top/brx_cfg_counter.v",
+    "build/rev2_rtl/rtl/top/brx_cfg_port.v",
+    "build/rev2_rtl/rtl/top/brx_core_regs.v",
+    "build/rev2_rtl/rtl/top/brx_core_reset.v",
+    "build/rev2_rtl/rtl/top/brx_egress.v",
+    "build/rev2_rtl/rtl/top/brx_frame_store.v",
+    "build/rev2_rtl/rtl/top/brx_merge.v",
+    "build/rev2_rtl/rtl/top/brx_staging.v",
+    "build/rev2_rtl/rtl/top/brx_time_base.v"
   ],
   "inc": [],
   "clocks": [
@@ -142,8 +142,5 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  },
-  "defines": [
-    "BRX_LAYOUT_REV2"
-  ]
+  }
 }

@@ -127,10 +127,13 @@ judged against the flag at the start of its access cycle. Where the access
 cycle is known only to a range, either value that the range allows passes,
 and every case that needs one outcome names it.
 
-The bench runs on both layout revisions. With ``BRX_LAYOUT_REV2`` defined,
-as the metal revision's design file sets it for the bench, it expects
-``ID`` to read ``0x42525802`` and checks ``EGRESS_HELD``. Without it, it
-expects ``0x42525801`` and 0 at ``0x010``, which also ignores a write.
+The bench runs on both layout revisions. ``rtl/`` holds brx-1.1's RTL,
+and the revision's change is a patch (``eco/rev2_rtl.patch``) that make
+applies to a copy under ``build/rev2_rtl`` (``make rev2-rtl``). The
+revision's design file names that copy and defines ``BRX_LAYOUT_REV2`` for
+the bench, which then expects ``ID`` to read ``0x42525802`` and checks
+``EGRESS_HELD``. Without the define, on ``rtl/``, it expects
+``0x42525801`` and 0 at ``0x010``, which also ignores a write.
 
 Runs
 ----

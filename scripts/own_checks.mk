@@ -29,9 +29,9 @@ scan-sim-top: $(if $(SCAN_SIM_FLOW),rev2-gds)
 
 # The run must fail when core_rst_n is left out of the first assertion. It
 # runs on the RTL of layout revision 2.
-X_CHECK = env X_CHECK_DEFINES=-DBRX_LAYOUT_REV2 scripts/x_check.sh
+X_CHECK = env X_CHECK_RTL=$(abspath $(REV2_RTL))/rtl scripts/x_check.sh
 
-x-check:
+x-check: rev2-rtl
 	$(X_CHECK) $(OWN_CHECKS)/x_check
 	! $(X_CHECK) $(OWN_CHECKS)/x_check core_rst_n > $(OWN_CHECKS)/x_check_bad.log 2>&1
 	grep -q '^control outputs unknown: [1-9]' $(OWN_CHECKS)/x_check/x_check_core_rst_n.log

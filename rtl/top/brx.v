@@ -446,9 +446,6 @@ module brx (
         .event_aborted(event_aborted),
         .event_discarded(event_discarded),
         .event_stall(event_stall),
-`ifdef BRX_LAYOUT_REV2
-        .egress_holdoff(egr_valid && !egr_ready),
-`endif
         .reg_req(reg_req),
         .reg_we(reg_we),
         .reg_addr(reg_addr),

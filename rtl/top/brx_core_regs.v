@@ -38,10 +38,6 @@ module brx_core_regs (
     input  wire         event_aborted,
     input  wire         event_discarded,
     input  wire         event_stall,
-`ifdef BRX_LAYOUT_REV2
-    // egress offers a word and the packet switch holds it off
-    input  wire         egress_holdoff,
-`endif
 
     // core register bus, partition N on bit N
     output reg  [3:0]   reg_req,
@@ -58,12 +54,7 @@ module brx_core_regs (
     localparam RESPOND   = 3'd3;
     localparam HOLD      = 3'd4;
 
-`ifdef BRX_LAYOUT_REV2
-    // The low byte is the layout revision: 2 from the metal revision on.
-    localparam [31:0] ID_VALUE = 32'h42525802;
-`else
     localparam [31:0] ID_VALUE = 32'h42525801;
-`endif
 
     wire req_seen;
 
@@ -117,9 +108,6 @@ module brx_core_regs (
     wire [31:0] aborted;
     wire [31:0] discarded;
     wire [31:0] merge_stalls;
-`ifdef BRX_LAYOUT_REV2
-    reg         egress_held;
-`endif
 
     brx_cfg_counter u_fragments (
         .clk(clk),
@@ -189,27 +177,10 @@ module brx_core_regs (
             8'h0D: top_rdata = aborted;
             8'h0E: top_rdata = discarded;
             8'h0F: top_rdata = merge_stalls;
-`ifdef BRX_LAYOUT_REV2
-            8'h10: top_rdata = {31'd0, egress_held};
-`endif
             default: top_rdata = 32'd0;
         endcase
     end
 
-`ifdef BRX_LAYOUT_REV2
-    // EGRESS_HELD: set in every cycle in which egress is held off, cleared
-    // by a write of any value; a hold-off in the cycle of the write wins.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            egress_held <= 1'b0;
-        end else if (egress_holdoff) begin
-            egress_held <= 1'b1;
-        end else if (top_write && access_addr[7:0] == 8'h10) begin
-            egress_held <= 1'b0;
-        end
-    end
-
-`endif
     // Settings
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
