@@ -12,11 +12,11 @@ clock controls it. The design is described in
 [Bonding receiver specification](doc/specification.rst), and its ports and
 registers in [Interface of the bonding receiver](doc/interface.rst).
 
-![Routed top, run t31](runs/brx_routed.png)
+![Routed top of brx-1.2, run e5](runs/brx_routed.png)
 
-The routed top of run t31, whose figures t32 repeats, shows the entry
-region at the west end, P0 and P1, the frame store around the merge band,
-P2 and P3 mirrored, and the spine along the north edge.
+The routed top of brx-1.2 (run e5, layout revision 2 on t33) shows the
+entry region at the west end, P0 and P1, the frame store around the merge
+band, P2 and P3 mirrored, and the spine along the north edge.
 
 **Status: brx-1.2 is released.** brx-1.2 is layout revision 2, a metal-only
 change to brx-1.1's top (register `EGRESS_HELD`, `ID` `0x42525802`). One
@@ -57,15 +57,15 @@ together, and cycle counts from the bench run `workload`. The runs are listed in
 | top outline | <= 8,260,000 um2 | 6426.24 x 1285.20 um (8,259,004 um2) | t32 |
 | channels between partitions | <= 40 um | 20.16 um | t32 |
 | cells at synthesis, no buffers or ties, partition / top | about 15,000 / 14,000 | 15,001 / 16,224 | c16, t32 |
+| scan chains, four a level within 10% | | 831/832/831/832 and 1225/1225/1224/1225 | c16, t32 |
+| line / branch coverage, partition / top | 90% / 90% | 100% / 99.6%, 100% / 99.8% | c16, t32 |
+| mutants caught (all / control), partition / top | 85% / 70% | 97% / 100%, 100% / 100% | c16, t32 |
 
 brx-1.2's top (e5) keeps t32's layout but for the metal change. Its
 sign-off gives setup +0.075 ns and hold +0.065 ns, block skew 0.602 ns,
 IR drop 0.112% and 103.0 / 127.2 / 157.4 mW (top and four partitions);
 its partition figures are c17's, equal to c16's. The other figures above
 are t32's and c16's.
-| scan chains, four a level within 10% | | 831/832/831/832 and 1225/1225/1224/1225 | c16, t32 |
-| line / branch coverage, partition / top | 90% / 90% | 100% / 99.6%, 100% / 99.8% | c16, t32 |
-| mutants caught (all / control), partition / top | 85% / 70% | 97% / 100%, 100% / 100% | c16, t32 |
 
 ## Releases
 
