@@ -21,7 +21,8 @@ folder           contents
 ``signoff/``     sign-off configuration, locked limits and the pending list
 ``designs/``     the design descriptions that sign-off reads
 ``doc/``         specification, interface, design review, verification,
-                 protocol model, integration notes and these notes
+                 protocol model, integration notes, physical design and
+                 these notes
 ``runs/``        the table of runs and a record of each
 ================ ==============================================================
 
