@@ -15,8 +15,7 @@ it. The last section derives the compact derivative brx-2.0 by the same
 formulas.
 
 Three pictures go with this page. ``runs/brx_routed.png`` shows Metal2 to
-TopMetal1 of the routed top of t31, whose database t32 repeats, with west
-at the left. ``runs/brx_place.png`` shows the placed top of t4, which has
+TopMetal1 of brx-1.2's routed top (e5, on t33), with west at the left. ``runs/brx_place.png`` shows the placed top of t4, which has
 the same outline and arrangement. The blockages over the entry region and
 the spine are hatched, and the band's cells form a T over the middle
 section. ``runs/brx_carrier_routed.png`` shows the routed partition of c6,
