@@ -130,6 +130,25 @@ machine without it, the package would carry the rebuilt files, equal in
 content, and its MANIFEST would differ from brx-1.1's in those lines. The
 writers' time stamps and paths are not pinned.
 
+Clock trunk nets in the revision's ECO
+--------------------------------------
+
+The metal revision (e5) reroutes 95 nets whose pins change, and it also
+destroys and routes afresh all 255 nets of the core clock trunk, which
+carry a non-default rule (``eco_rev2_trunk.txt`` in the stage's reports).
+In the first trial of the ECO, the incremental detailed route left 15 of
+those nets open at their pins although the revision touches none of them,
+so the stage routes every trunk net afresh on its guides, as brx-1.1's own
+ECO rounds do. e5 passes sign-off with them, but their wires are new, so a
+revision does not leave the clock tree's metal as it was.
+
+Leaving them alone would take a detailed route that does not open an
+untouched net with a non-default rule. Short of a fix in the router, the
+ECO could route the touched nets on a copy of the database and move only
+their wires back onto the start database, then prove with sign-off's
+routing, drc and lvs checks that every other net kept its wires. That has
+not been tried.
+
 Scan shift databases
 --------------------
 

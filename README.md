@@ -98,6 +98,7 @@ Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 * The partition's DRC run leaves out the density rules.
 * `signoff`'s mutants check fails now and then ("Text file busy").
 * The spine carries 561 nets at 73% of the adjusted tracks.
+* The metal revision's ECO routes all 255 clock trunk nets afresh.
 
 ## Tools
 
