@@ -163,14 +163,18 @@ write has followed it, up to the cycle before the read's own access cycle,
 and 0 otherwise. The specification's section "Register port" defines the
 access cycle.
 
-The low byte of ``ID`` is the layout revision of the top. It is 1 in layout
-revision 1 (brx-1.0 and brx-1.1) and 2 in layout revision 2, and the upper
-three bytes are always ``0x425258``. Layout revision 1 has no register at
-``0x010``, so it reads 0 there and ignores a write, as at any unused
-address. Software tells the two revisions apart by ``ID`` alone, and reads
-it before it relies on ``EGRESS_HELD``. A read of ``0x010`` can not tell
-them apart, because layout revision 2 also reads 0 there while the flag is
-clear.
+The low byte of ``ID`` counts revisions of the register map. It is 1 in
+layout revision 1 (brx-1.0 and brx-1.1) and 2 from layout revision 2 on
+(brx-1.2 and the compact derivative brx-2.0), and the upper three bytes are
+always ``0x425258``. Layout revision 1 has no register at ``0x010``, so
+it reads 0 there and ignores a write, as at any unused address. Software
+tells the two register maps apart by ``ID`` alone, and reads it before it
+relies on ``EGRESS_HELD``. A read of ``0x010`` can not tell them apart,
+because revision 2 also reads 0 there while the flag is clear.
+
+Software can not tell brx-2.0 from brx-1.2 by ``ID`` or by any other
+register, since both have the same register map. The chip's own
+identification tells the two products apart.
 
 Partition registers
 -------------------

@@ -485,3 +485,10 @@ chain 16 (``scan_in[16]`` to ``scan_out[16]``) just ahead of the
 ``TARGET_MANUAL`` bit 0 register. That chain is one cell longer in
 revision 2 than in revision 1, so shift patterns of revision 1 do not
 apply to it.
+
+brx-2.0 is a derivative of brx-1.2 in a smaller outline. It has revision
+2's function, ports and registers, and a layout of its own, built from the
+RTL with its scan chains stitched afresh, so neither revision's shift
+patterns apply to it. The low byte of ``ID`` counts revisions of the
+register map (1 in brx-1.0 and brx-1.1, 2 from ``EGRESS_HELD`` on), not
+layouts, so brx-2.0 reads ``0x42525802`` as brx-1.2 does.
