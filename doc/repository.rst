@@ -29,6 +29,29 @@ folder           contents
 Build results go to ``build/``, which is never committed. Stages rerun when
 the content of their inputs changes.
 
+Two layouts are built from the same scripts, chosen by ``LAYOUT``. The
+default, ``LAYOUT=compact``, is brx-2.0: the partition with a 240 um
+interface column and the top built from the revision's RTL in a strip of
+6,142.56 x 1,228.50 um, under ``build/compact``. ``LAYOUT=base`` is
+brx-1.1's layout (180 um column) under ``build/``, with the metal revision
+of its top as the top that is judged, which is brx-1.2. Sign-off writes its
+runs to ``build/signoff`` for both, under the configuration's name.
+
+=================== ============================== ==============================
+``LAYOUT``          partition                      top
+=================== ============================== ==============================
+``compact``         ``signoff/brx_carrier_compact``  ``signoff/brx_compact``
+                    (``brx_carrier-compact``)      (``brx-compact``)
+``base``            ``signoff/brx_carrier``        ``signoff/brx_rev2``
+                    (``brx_carrier``)              (``brx-rev2``), on the base
+                                                   top ``signoff/brx``
+=================== ============================== ==============================
+
+``rtl/`` holds brx-1.1's RTL, held to it by ``eco/base_rtl.sha256``.
+Layout revision 2's change is ``eco/rev2_rtl.patch``, which ``make
+rev2-rtl`` applies to a copy in ``build/rev2_rtl``. The revision's design
+file, its synthesis and the compact top read that copy.
+
 Make targets
 ------------
 
@@ -37,7 +60,7 @@ Make targets
 
    * - command
      - what it does
-   * - ``make check``
+   * - ``make -j3 check``
      - the test command, which CI runs (``.ci/run`` calls it)
    * - ``make bench``
      - builds the testbench in Verilator and runs all twelve runs
@@ -49,6 +72,11 @@ Make targets
        partition first, and ``SIGNOFF_FLAGS=--release`` applies the release
        bars), the top's hand-off views and our own hand-off checks, the
        standalone SDC, power and the stricter antenna deck
+   * - ``make -j3 signoff-brx-1.2``
+     - the same for brx-1.2 (``LAYOUT=base``): brx-1.1's layout rebuilt,
+       its metal revision, and the checks of the revision's start and masks
+   * - ``make top-spine``
+     - global-route use of the spine at the middle section's two edges
    * - ``make carrier-place``, ``make carrier-cts``, ``make carrier-route``,
        ``make carrier-gds``, ``make carrier-views``
      - the partition's stages, each from the one before
@@ -94,18 +122,22 @@ Make targets
        reset
 
 ``make check`` runs ``signoff run --only lock,design,bench,coverage,mutants``
-on both levels, places the partition and holds it to its constraints,
-macros and supplies (``scripts/ci_place_check.tcl``), runs ``signoff run
---early`` on the placed partition and on the top's synthesized netlist, and
-checks the floorplan and scan targets (``scripts/check_floorplan.tcl``). It
-also runs the four-state run after reset, the partition's scan shift and
-the equivalence proof of the time base (``make equiv-time-base``). Each of
-our own gates is also run on a bad input from ``tests/cases/`` and must
-fail there.
+on the partition and on the revision, and ``--only lock,design,bench`` on
+brx-1.1's top. The compact configurations share those design files, so
+these runs cover them too: ``brx_carrier`` covers ``brx_carrier-compact``
+and ``brx-rev2`` covers ``brx-compact``. For each layout it then places the
+partition and holds it to its constraints, macros and supplies
+(``scripts/ci_place_check.tcl``), runs ``signoff run --early`` on the
+placed partition and on each top's synthesized netlist, checks the
+floorplan and scan targets (``scripts/check_floorplan.tcl``) and shifts the
+placed partition's chains. It also runs the four-state run after reset,
+the equivalence proof of the time base (``make equiv-time-base``) and the
+check that ``rtl/`` is brx-1.1's RTL. Each of our own gates is also run on
+a bad input from ``tests/cases/`` and must fail there.
 
 brx-1.1 was gathered by ``make release RELEASE_NAME=brx-1.1 HANDOFF_FLOW=``
 into ``build/release/brx-1.1``, from its own commit. ``RELEASE_NAME``
-defaults to brx-1.2.
+defaults to brx-2.0, and to brx-1.2 with ``LAYOUT=base``.
 
 RTL freeze
 ----------

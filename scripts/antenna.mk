@@ -21,7 +21,7 @@ antenna-strict: antenna-strict-carrier antenna-strict-top
 antenna-strict-carrier: $(if $(ANTENNA_FLOW),carrier-gds)
 	$(ANTENNA_STRICT) $(ANTENNA_CARRIER_GDS) brx_carrier $(ANTENNA_OUT)/antenna_carrier
 
-antenna-strict-top: $(if $(ANTENNA_FLOW),rev2-gds)
+antenna-strict-top: $(if $(ANTENNA_FLOW),$(TOP_DONE))
 	$(ANTENNA_STRICT) $(ANTENNA_TOP_GDS) brx $(ANTENNA_OUT)/antenna_top
 
 # The report reader on a small report with one gate at 236 on Metal2 and one

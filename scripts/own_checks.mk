@@ -21,7 +21,7 @@ scan-sim-carrier: $(if $(SCAN_SIM_FLOW),carrier-place)
 
 # The top's chains shift on its final database, where the route stage and
 # the ECO have added buffers on the scan paths.
-scan-sim-top: $(if $(SCAN_SIM_FLOW),rev2-gds)
+scan-sim-top: $(if $(SCAN_SIM_FLOW),$(TOP_DONE))
 	scripts/scan_sim.sh brx $(TOP_OUT)/final.odb $(OWN_CHECKS)/scan_top
 	! scripts/scan_sim.sh brx $(TOP_OUT)/final.odb $(OWN_CHECKS)/scan_top bad \
 	    > $(OWN_CHECKS)/scan_top_bad.log 2>&1

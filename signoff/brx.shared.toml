@@ -15,11 +15,13 @@ sdc = ["constraints/brx.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition of the configuration's layout and its own sign-off run
 [[macro]]
 name = "brx_carrier"
-lef = "build/brx_carrier/brx_carrier.lef"
-gds = "build/brx_carrier/final.gds"
-lib = { slow = "build/brx_carrier/brx_carrier_slow.lib", typical = "build/brx_carrier/brx_carrier_typ.lib", fast = "build/brx_carrier/brx_carrier_fast.lib" }
+lef = "$build/brx_carrier/brx_carrier.lef"
+gds = "$build/brx_carrier/final.gds"
+lib = { slow = "$build/brx_carrier/brx_carrier_slow.lib", typical = "$build/brx_carrier/brx_carrier_typ.lib", fast = "$build/brx_carrier/brx_carrier_fast.lib" }
+report = "build/signoff/$partition/report.json"
 
 # Shift-mode budgets of our own: the tester's pins, at the 40 ns scan clock.
 # Scan inputs come within 4 ns, so that the top's path to the far

@@ -3,6 +3,10 @@ include = ["signoff/brx.limits.toml", "signoff/brx.shared.toml"]
 name = "brx-rev2"
 design = "designs/brx_rev2.json"
 
+[vars]
+build = "build"
+partition = "brx_carrier"
+
 [files]
 synth = "build/brx_rev2/synth.v"
 odb = "build/brx_rev2/final.odb"

@@ -32,7 +32,8 @@ CARRIER_GDS_FILES = $(CARRIER_PLATFORM)/gds/sg13g2_stdcell.gds \
 # The SRAM's GDS leaves these bit-cell frames empty.
 CARRIER_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-CARRIER_ENV      = CARRIER_BUILD=$(CARRIER_BUILD) CARRIER_SDC=$(CARRIER_SDC) THREADS=$(CARRIER_THREADS)
+CARRIER_ENV      = CARRIER_BUILD=$(CARRIER_BUILD) CARRIER_SDC=$(CARRIER_SDC) THREADS=$(CARRIER_THREADS) \
+                   CARRIER_LAYOUT=$(LAYOUT)
 CARRIER_OPENROAD = openroad -no_init -threads $(CARRIER_THREADS) -exit
 
 # A stage whose output is missing runs again, and every stage after it:
@@ -50,7 +51,7 @@ $(shell cd $(CARRIER_BUILD) 2>/dev/null && gone=; for pair in $(CARRIER_OUTPUTS)
 CARRIER_SYNTH_KEY := $(call CARRIER_KEY,$(CARRIER_VERILOG) $(CARRIER_FLOW)/config.mk \
     $(CARRIER_SDC) $(ROOT)/scripts/flow_hash.sh)
 CARRIER_FLOORPLAN_KEY := $(call CARRIER_KEY,$(CARRIER_SYNTH_KEY) $(CARRIER_FLOW)/setup.tcl \
-    $(CARRIER_FLOW)/floorplan.tcl $(CARRIER_FLOW)/pdn.tcl THREADS=$(CARRIER_THREADS))
+    $(CARRIER_FLOW)/floorplan.tcl $(CARRIER_FLOW)/pdn.tcl THREADS=$(CARRIER_THREADS) LAYOUT=$(LAYOUT))
 CARRIER_PLACE_KEY := $(call CARRIER_KEY,$(CARRIER_FLOORPLAN_KEY) $(CARRIER_SDCS) \
     $(CARRIER_FLOW)/global_place.tcl $(CARRIER_FLOW)/scan_stitch.tcl $(ROOT)/flow/common/edge_diodes.tcl \
     $(CARRIER_FLOW)/detail_place.tcl $(CARRIER_FLOW)/report_place.tcl $(ROOT)/flow/common/spare_cells.tcl)

@@ -67,16 +67,29 @@ foreach inst [dict values $group] {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set side [expr {max($register_port_box, sqrt($area / $register_port_density))}]
+set box_width $side
+set box_height $side
 set columns [expr {int(ceil(sqrt([dict size $group])))}]
-set pitch [expr {$side / $columns}]
+set pitch_x [expr {$side / $columns}]
+set pitch_y $pitch_x
+
+# a lower box of the same area, where the settings give its height
+if {[info exists register_port_height]} {
+    set box_height $register_port_height
+    set box_width [expr {$side * $side / $box_height}]
+    set columns [expr {int(ceil(sqrt([dict size $group] * $box_width / $box_height)))}]
+    set pitch_x [expr {$box_width / $columns}]
+    set pitch_y [expr {$box_height / int(ceil(double([dict size $group]) / $columns))}]
+}
+
 set index 0
 foreach inst [dict values $group] {
-    set x [expr {$box_x + ($index % $columns + 0.5) * $pitch}]
-    set y [expr {$box_y + ($index / $columns + 0.5) * $pitch}]
+    set x [expr {$box_x + ($index % $columns + 0.5) * $pitch_x}]
+    set y [expr {$box_y + ($index / $columns + 0.5) * $pitch_y}]
     $inst setLocation [dbu $x] [dbu $y]
     incr index
 }
-puts [format "register port group: %d registers and %d cells of their logic, %.0f um2, moved into %.0f um at %.1f %.1f" \
-    $registers [expr {[dict size $group] - $registers}] $area $side $box_x $box_y]
+puts [format "register port group: %d registers and %d cells of their logic, %.0f um2, moved into %.0f x %.0f um at %.1f %.1f" \
+    $registers [expr {[dict size $group] - $registers}] $area $box_width $box_height $box_x $box_y]
 
 save_stage global_place

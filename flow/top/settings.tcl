@@ -1,5 +1,8 @@
 # Settings of the top's stages
 
+# base (brx-1.1's layout) or compact (brx-2.0's)
+set layout $::env(TOP_LAYOUT)
+
 # outline
 set aspect_ratio 5.0
 set core_margin_x 10.08
@@ -44,6 +47,13 @@ set macro_halo 10.0
 set register_port_box 160.0
 set register_port_density 0.45
 
+# The compact layout's partitions are 57 um lower, and a square box 20 um
+# above FS0 would reach 30 um over their north edge, where the spine's west
+# buses turn down into the band. There the box keeps its area at 125 um high.
+if {$layout eq "compact"} {
+    set register_port_height 125.0
+}
+
 # Repeaters, broadcast registers and the clock trunk only, in the spine over
 # the partitions
 set spine_max_density 15.0
@@ -82,6 +92,13 @@ set wide_gate_extent 600.0
 # core_clk pin at the slow corner, 1.64 ns on the mean. The top's registers
 # are aimed at that mean, so that the block's registers all arrive together.
 set partition_core_insertion 1.64
+
+# The compact partition's registers arrive 0.095 ns later on the mean (1.670
+# against 1.575 ns in the routed partition's own clock report), so the top
+# aims its registers that much later there.
+if {$layout eq "compact"} {
+    set partition_core_insertion 1.735
+}
 
 # Each frame-store SRAM clock leads its read capture row by this much at the
 # slow corner. The read path has only about 0.6 ns to spare, and at 0.3 ns

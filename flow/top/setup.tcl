@@ -327,7 +327,7 @@ proc odb_inst {name} {
 proc repair_clock_pin_slew {parasitics} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set block [ord::get_db_block]
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= 4} {incr round} {
         estimate $parasitics
         set over {}
         foreach pin [all_registers -clock_pins] {
@@ -346,7 +346,15 @@ proc repair_clock_pin_slew {parasitics} {
             if {$index >= 0 && $index < [llength $sizes] - 1} {
                 replace_cell $name [lindex $sizes [expr {$index + 1}]]
                 incr upsized
-                continue
+            }
+        }
+
+        # Buffers wait for a round without upsizing: after replace_cell and
+        # insert_buffer in one round, the next estimate stopped with EST-0104
+        # (inconsistent parasitics state) in the compact top's tree stage.
+        dict for {name pins} $over {
+            if {$upsized > 0} {
+                break
             }
             set x 0.0
             set y 0.0

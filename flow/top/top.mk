@@ -37,7 +37,7 @@ REV2_RTL := build/rev2_rtl
 REV2_VERILOG := $(addprefix $(REV2_RTL)/,$(TOP_RTL))
 TOP_VERILOG ?= $(TOP_RTL)
 
-TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) THREADS=$(THREADS) \
+TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) THREADS=$(THREADS) TOP_LAYOUT=$(LAYOUT) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) CARRIER_LIB=$(abspath $(CARRIER_LIB)) \
           CARRIER_LIB_FAST=$(abspath $(CARRIER_LIB_FAST)) CARRIER_LIB_TYP=$(abspath $(CARRIER_LIB_TYP)) \
           PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
@@ -79,11 +79,10 @@ top-base-rtl-hashes:
 # at no fuzz. The copy is replaced only when its text changes, since
 # checks of both layouts may read it at once.
 rev2-rtl:
-	rm -rf $(REV2_RTL).new && mkdir -p $(REV2_RTL).new
-	cp -r rtl $(REV2_RTL).new/
-	patch -d $(REV2_RTL).new -p1 -F0 --no-backup-if-mismatch --quiet < eco/rev2_rtl.patch
-	if diff -r -q $(REV2_RTL).new $(REV2_RTL) > /dev/null 2>&1; then rm -rf $(REV2_RTL).new; \
-	else rm -rf $(REV2_RTL) && mv $(REV2_RTL).new $(REV2_RTL); fi
+	copy=$(REV2_RTL).new.$$$$; rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
+	patch -d $$copy -p1 -F0 --no-backup-if-mismatch --quiet < eco/rev2_rtl.patch && \
+	if diff -r -q $$copy $(REV2_RTL) > /dev/null 2>&1; then rm -rf $$copy; \
+	else rm -rf $(REV2_RTL) && mv $$copy $(REV2_RTL); fi
 
 # Synthesis in ORFS
 top-synth: $(TOP_CARRIER) $(if $(filter $(REV2_RTL)/%,$(TOP_VERILOG)),rev2-rtl)
@@ -165,7 +164,7 @@ top-check-fails: top-place
 
 # Picture of the routed top for the run records (runs/brx_routed.png)
 .PHONY: top-picture
-top-picture: rev2-gds
+top-picture: $(TOP_DONE)
 	klayout -zz -rd gds=$(TOP_OUT)/final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	    -rd out=runs/brx_routed.png -rd width=1400 -r $(TOP_FLOW)/picture.py
 
@@ -194,3 +193,13 @@ rev2-gds: rev2-eco rev2-synth $(TOP_CARRIER)
 	    $(TOP_FLOW)/gds.sh $(REV2_BUILD)/final.def $(TOP_LEF_FILES) $(TOP_GDS_FILES) -- \
 	    $(TOP_FLOW)/run.sh $(REV2_BUILD)/logs/gds.log $(TOP_FLOW)/gds.sh $(abspath $(REV2_BUILD)) \
 	        "$(TOP_LEF_FILES)" "$(TOP_GDS_FILES)"
+
+# Global-route use of the spine at the middle section's two edges, from the
+# route stage's first guides
+.PHONY: top-spine
+top-spine: top-route
+	env SPINE_ODB=$(TOP_BUILD)/route.odb SPINE_CUTS=$(TOP_BUILD)/reports/spine_cuts.txt \
+	    openroad -no_init -exit scripts/spine_cut.tcl > $(TOP_BUILD)/logs/spine.log 2>&1
+	set -o pipefail; while read -r side x low high; do \
+	    python3 scripts/spine_use.py $(TOP_BUILD)/route_first.guide $$x $$low $$high "$$side edge" || exit 1; \
+	done < $(TOP_BUILD)/reports/spine_cuts.txt | tee $(TOP_BUILD)/reports/spine_use.rpt

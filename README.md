@@ -111,13 +111,19 @@ KLayout, SymbiYosys with z3 (`make counter-proof`) and the IHP SG13G2 kit in `$P
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, which CI runs (`.ci/run` calls it) |
+| `make -j3 check` | the test command, which CI runs (`.ci/run` calls it) |
 | `make bench` | the testbench in Verilator, all twelve runs |
 | `make model` | the Murphi models of the merge protocol (outside CI) |
-| `make -j3 signoff` | both levels from RTL to GDS, brx-1.1's top patched to layout revision 2 (`make rev2-eco`), `signoff run` on the partition and the revision, our own hand-off checks on the revision |
-| `make signoff-base` | `signoff run` on brx-1.1's top layout (`signoff/brx.toml`) |
-| `make mask-diff` | the layers in which the revision's top GDS differs from brx-1.1's; fails on any but metal and via |
-| `make release RELEASE_NAME=brx-1.2 PARTITION_FROM=...` | the hand-off package in `build/release/brx-1.2`, with brx-1.1's partition files (see [Repository](doc/repository.rst)); brx-1.1's is built from its commit |
+| `make -j3 signoff` | the compact layout (brx-2.0, `LAYOUT=compact`, the default): both levels from RTL to GDS in `build/compact`, `signoff run` on `brx_carrier-compact` and `brx-compact`, our own hand-off checks |
+| `make -j3 signoff-brx-1.2` | brx-1.2 (`LAYOUT=base`): brx-1.1's layout from its RTL in `build/`, patched to layout revision 2 (`make rev2-eco` on the RTL copy of `make rev2-rtl`), `signoff run` on the partition and the revision, our own hand-off checks on the revision |
+| `make LAYOUT=base signoff-base` | `signoff run` on brx-1.1's top layout (`signoff/brx.toml`) |
+| `make LAYOUT=base mask-diff` | the layers in which the revision's top GDS differs from brx-1.1's; fails on any but metal and via |
+| `make LAYOUT=base release RELEASE_NAME=brx-1.2 PARTITION_FROM=...` | the hand-off package in `build/release/brx-1.2`, with brx-1.1's partition files (see [Repository](doc/repository.rst)); brx-1.1's is built from its commit |
+
+`make check` runs each bench once for the RTL it tests. `brx_carrier-compact`
+has the partition's design file, so `brx_carrier`'s bench, coverage and
+mutants cover it, and `brx-compact` has the revision's, so `brx-rev2`'s
+cover it. brx-1.1's top (`brx`) runs its bench on `rtl/` itself.
 
 Every target, what `make check` runs, the build folder and the
 repository's layout are described in [Repository](doc/repository.rst).
