@@ -41,9 +41,9 @@ set row_height 3.78
 set utilization 0.52
 set halo 10.0
 # The interface column's width is the layout's setting: 180 um in brx-1.1's
-# partition (base), 240 um in the compact derivative's lower, wider one,
-# which needs 245 rows at 52% and stays 189 um2 under the specification's
-# 970,000 um2. A 250 um column would pass that ceiling.
+# partition (base), 240 um in the compact derivative's lower, wider one. At
+# 52% the compact partition then needs 245 rows and stays under the
+# specification's 970,000 um2; at 230 um it would need 248 rows and more.
 set column_width [dict get {base 180.0 compact 240.0} $::env(CARRIER_LAYOUT)]
 set margin_x [expr {4 * $site_width}]
 set margin_y $row_height
