@@ -265,3 +265,156 @@ case that must cover each finding.
        core reset.
      - bench run ``reset_domains``: after a core reset and traffic under
        a random ``egr_ready``, with no write, the flag reads 1
+
+Review of the compact outline
+-----------------------------
+
+The compact derivative brx-2.0 changes the floorplan alone, so its
+physical plan (Physical design, section Compact outline (brx-2.0)) was
+reviewed by someone who got only the requirements and that plan. D1 to D4
+were found on the plan before the layout work and C1 to C10 by that
+review. The compact partition was first built as run c18 and the compact
+top as run t34, and the last column names the run or check that covers
+each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At 52% the partition's cells with a 240 um column need 245 rows, so
+       the partition is 933.66 um high, not 932, and the top 6,142.56 x
+       1,228.50 um (7,546,135 um2). One more partition row adds about
+       46,000 um2 at the top, so an area goal near the planned outline
+       would be missed by a few percent of cell growth.
+     - serious
+     - The plan states the derived figures and stops at a 240 um column,
+       and the top's own goal is 7,600,000 um2, one row above the plan.
+     - the floorplan reports of c18 (1,038.72 x 933.66 um, 51.8%) and
+       t34 (6,142.56 x 1,228.50 um), and ``die_area_um2`` under each
+       compact configuration's goal in sign-off
+   * - D2
+     - The register port's core-side box, 160 um square and 20 um above
+       FS0, ends about 30 um above the partitions' north edge, where the
+       spine's west buses turn down into the band.
+     - minor
+     - The box keeps its area at 125 um high (205 x 125 um in t34),
+       which ends 4.2 um below that edge.
+     - t34's global route: no overflow on any layer, and 616 nets over
+       the middle section's west edge on Metal3 and Metal5 (53% of their
+       tracks), against 626 (53%) in t33 (``make top-spine``)
+   * - D3
+     - West of the middle the trunk shortens by about 500 um and east of
+       it the run grows by about 220 um, and P0 moves west, nearer the
+       clock pins, against 0.079 ns of spare block skew in t32.
+     - minor
+     - P0 and P3 stay at the ends of the trunk's two branches and need no
+       pad. P1 and P2 are padded, as in t32, and the top's registers aim
+       at the compact partition's own insertion.
+     - t34's clock report (partition pins 2.848 to 2.885 ns at the tree
+       stage, P0 and P3 unpadded) and flat timing (insertion at each
+       partition pin, block skew)
+   * - D4
+     - brx-2.0 and brx-1.2 both read ``ID`` 0x42525802 although their
+       layouts differ.
+     - minor
+     - The ``ID`` stays, since the ports and registers are brx-1.2's. The
+       specification says that its low byte counts revisions of the
+       register map, and the interface document and the integration notes
+       say that software can not tell brx-2.0 from brx-1.2 by it.
+     - the bench run ``registers`` on ``brx-compact``'s netlists in
+       sign-off (``ID`` reads 0x42525802)
+   * - C1
+     - The partition's core needs 244.53 rows and gets 245, so about
+       960 um2 (0.3%) more partition cells would add a row and pass the
+       specification's 970,000 um2.
+     - serious
+     - The partition's netlist is the one synthesized for brx-1.1 from
+       unchanged RTL and settings (15,001 cells at synthesis), so its cell
+       area does not grow. A change to the partition's RTL or synthesis
+       must be judged against this margin first.
+     - ``die_area_um2`` in the partition's sign-off (969,811 um2 in c18)
+   * - C2
+     - FS3's read path closed at +0.075 ns in t32, after a repair round,
+       and a capture row in the wider band lies about 50 um further from
+       FS3. The clock ECO's floor takes lead from FS0 to FS2.
+     - serious
+     - Read the frame-store read paths and the SRAM leads at global
+       route first, before any detailed route.
+     - t34's global route: setup +0.153 ns at slow, SRAM leads 0.443 to
+       0.498 ns; the clock ECO report and sign-off's setup on the final
+       database
+   * - C3
+     - The partition's logic band loses 57 um of height while its cells
+       stay tied to the SRAM pin edges, so its density rises by about
+       11%.
+     - serious
+     - Measure the partition's routing before the top is built on it.
+     - c18: detailed route with no violation, setup +1.135 ns and hold
+       +0.177 ns in the flow's own report at slow; sign-off's routing
+       and drc checks
+   * - C4
+     - The plan leaves the box between 125 and 128 um high, and
+       ``global_place.tcl`` still built a square.
+     - minor
+     - ``global_place.tcl`` takes the box's height from the settings
+       (125 um for the compact layout) and keeps its area.
+     - t34's global place log (205 x 125 um at 2,278.9, 838.5 um) and
+       global route (D2)
+   * - C5
+     - The plan's 2.9 um of entry region per 1,000 um2 of top cells uses
+       brx-1.1's band height. With the compact band it is 2.46 um, so the
+       entry region reaches its 40 um column at about 44,000 um2 (10.7%)
+       of growth.
+     - minor
+     - The plan's figure is corrected. The floorplan stage warns when the
+       entry region would fall under its column.
+     - t34's floorplan report (top cells 412,264 um2, entry region
+       151.20 um, no warning)
+   * - C6
+     - The top aims its registers at a partition insertion of 1.64 ns,
+       which the compact partition's rebuilt tree need not keep.
+     - minor
+     - The compact layout's setting takes the routed partition's mean,
+       0.095 ns later than brx-1.1's (1.670 against 1.575 ns).
+     - c18's clock report, and the block skew in flat timing
+   * - C7
+     - The outer partitions' words travel up to 140 um further, about
+       0.065 ns, and the plan gives no slack against the top's 6.5 ns share.
+     - minor
+     - None beyond the flow's repair.
+     - flat timing of P0's and P3's word and credit paths (``make
+       handoff``)
+   * - C8
+     - The partition's straps go from 13 to 14 a net, and the top's
+       straps cross the frame-store supply pins at new places.
+     - minor
+     - None; the grid's rules are brx-1.1's.
+     - sign-off's grid, ir and drc checks at both levels
+   * - C9
+     - The tap table counts 4,851 top registers and the chains hold
+       4,803, so some registers are on no chain.
+     - minor
+     - Those are spare flops, which are tied off and left out of the
+       chains. e5 has 52, and layout revision 2 stitched one of them into
+       chain 16, so 4,900 of its 4,951 scan flops are on chains and the
+       51 others are spares. The clock report's count also holds the
+       lockup latch.
+     - ``make scan-sim`` on the final databases (every chain shifts, and
+       the chain lengths are within 10%)
+   * - C10
+     - The trial floorplan is not a recorded run, the area goals are not
+       in the requirements, and 52% is the plan's count while sign-off
+       reads a higher utilization.
+     - minor
+     - The compact figures name c18 and t34. The partition's ceiling is
+       the specification's locked limit, and the top's goal is the
+       derivative's own, in its sign-off configuration. The plan counts
+       standard cells over the core less the SRAMs and halos at the
+       floorplan, before scan, repair and the tree add cells.
+     - the floorplan check of ``make check`` and ``make handoff``

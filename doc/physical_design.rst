@@ -627,11 +627,11 @@ width, 46,879 um2 (1,232.28 x 6,161.76 um). The plan's goal for the top,
 7,600,000 um2, leaves 53,865 um2 above the planned outline, which is room for one such
 row and not two. The entry region depends on the top's cell area, since
 the band takes what its cells need. It is 148.8 um at t32's 413,362 um2,
-and every 1,000 um2 more takes 2.9 um from it, so the plan's "about 145
-um" corresponds to about 1,300 um2 more top cells. About 9% of growth
-(37,800 um2) would bring it down to its 40 um column. The cell area of
-brx-1.2's function at the top will be known only from the compact top's
-synthesis.
+and every 1,000 um2 more takes 1,000 x 1.15 / 0.5 / 933.66 = 2.46 um from
+it, so the entry region would reach its 40 um column at about 44,000 um2
+(10.7%) of growth. The compact top t34 synthesized brx-1.2's function to
+412,264 um2, and its floorplan gave a band of 890.10 um and an entry
+region of 151.20 um.
 
 Register port box
 ~~~~~~~~~~~~~~~~~
