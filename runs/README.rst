@@ -494,13 +494,22 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 
      - 0 (drc passes)
      - 616k um2, die 6426.2 x 1285.2 um
+   * - e6
+     - ``brx``, layout revision 2 again on t33 (copied from the clean run), synthesized from the patched RTL copy of f5c622a
+     - GDS, SIGNOFF PASS (recorded; ``runs/signoff.csv`` unchanged); final DEF, netlist and ECO reports equal e5's
+     - +0.075
+     - 0
+     - +0.065
+     - 
+     - 0 (drc passes)
+     - 616k um2, die 6426.2 x 1285.2 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33); t28 is in
+``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33), ``rev2_patch.rst`` (e6); t28 is in
 ``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
