@@ -3,7 +3,10 @@
 FORMAL_OUT := $(BUILD)/formal
 COUNTER_SBY := tests/formal/brx_counter.sby
 COUNTER_WRAP := $(FORMAL_OUT)/wrap
-COUNTER_RUN = env COUNTER_WRAP=$(COUNTER_WRAP) sby -f --prefix $(FORMAL_OUT)/counter $(COUNTER_SBY)
+# sby takes job tokens from make's jobserver when it finds one in MAKEFLAGS,
+# and under make -j3 a task waited for a token past its 60 s time-out, so
+# it runs outside the jobserver.
+COUNTER_RUN = env -u MAKEFLAGS -u MFLAGS COUNTER_WRAP=$(COUNTER_WRAP) sby -f --prefix $(FORMAL_OUT)/counter $(COUNTER_SBY)
 COUNTER_TOOLS := sby yosys yosys-smtbmc z3
 
 .PHONY: counter-proof counter-proof-fails counter-tools
