@@ -149,12 +149,14 @@ their wires back onto the start database, then prove with sign-off's
 routing, drc and lvs checks that every other net kept its wires. That has
 not been tried.
 
-Scan shift databases
---------------------
+Scan shift in CI
+----------------
 
-``make scan-sim`` shifts the top's four chains on its final database since
-t23, and the partition's chains on its placed database. ``make x-check``
-runs in CI.
+``make scan-sim`` shifts both levels' chains on their final databases (the
+top's since t23, the partition's since c17). CI builds the partition only
+through placement, so its scan shift reads the placed database, whose scan
+paths lack the hold delay cells of the later stages. ``make x-check`` runs
+in CI.
 
 Guides of the detailed route
 ----------------------------

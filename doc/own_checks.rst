@@ -4,7 +4,7 @@ Own checks
 Sign-off judges each level alone, and the top sees a partition only
 through its timing views. A few targets of the specification fall outside
 it, and our own scripts cover them. ``make scan-sim`` shifts a pattern
-through every chain of the placed netlists, and ``make x-check`` runs the
+through every chain of the routed netlists, and ``make x-check`` runs the
 RTL in four-state Icarus through the resets and looks for unknown outputs.
 Both write under ``build/own_checks/``. ``make handoff`` times the whole
 block flat across both levels, reports the clock insertion, skew and
@@ -16,7 +16,7 @@ fail there with its own message.
 Scan shift
 ----------
 
-``scripts/scan_sim.sh`` reads a placed database in OpenROAD
+``scripts/scan_sim.sh`` reads a placed or routed database in OpenROAD
 (``scripts/scan_sim.tcl``), writes its netlist with ``write_verilog`` and
 traces every chain from ``scan_in`` to ``scan_out``. A step of the trace
 goes from a net to the ``SCD`` pin of the next scan cell, to the ``D`` pin of
@@ -25,6 +25,16 @@ through any buffers, delay cells and inverters on the way. A net that leads
 to more than one of these, or to none, or a cell that is reached twice,
 stops the check. The trace gives each chain's length and polarity, which
 the testbench (``scripts/scan_shift_tb.v``) then expects.
+
+``make scan-sim``, which ``make signoff`` runs, shifts both levels on their
+final databases (``build/brx_carrier/final.odb`` and
+``build/brx_rev2/final.odb``). There the scan paths carry what the clock
+tree and route stages added: in the partition, 252 hold delay cells
+(``sg13g2_dlygate4sd3_1``) and 186 buffers lie between chain cells, where the
+placed database has 186 buffers and no delay cell. CI builds the partition
+only through placement, so ``make check`` runs ``make scan-sim-carrier`` on
+``3_place.odb``. ``make scan-sim-carrier-final`` is the partition's part of
+``make scan-sim``.
 
 The testbench holds the level in shift mode: ``scan_mode`` and ``scan_en``
 high, every reset inactive, ``core_clk`` at 40 ns (25 MHz) and ``rx_clk``
@@ -37,7 +47,7 @@ chain that fails is searched for the delay that it does give, which
 usually names the fault.
 
 Inputs change a quarter period before the rising edge, after the falling
-edge. Chain 0 of the partition starts with the 153 cells of the FIFO's write
+edge. Chain 0 of the partition starts with the 154 cells of the FIFO's write
 side (storage, write pointer, read-pointer synchronizer and the carrier's
 reset synchronizer), which are clocked on the falling edge of ``rx_clk``.
 A falling-edge cell at the head of a chain takes its bit half a cycle
@@ -51,8 +61,8 @@ The netlist runs on the kit's cell models (``-DFUNCTIONAL`` for the SRAM).
 In zero delay, a flop behind a clock tree sees its clock a few events late
 and can take the bit that its neighbour has just shifted. The script
 therefore gives every flop and latch output of a run-time copy of the cell
-models a delay of 0.1 ns. The placed databases have no tree yet, and the
-partition also passed with the unchanged models. The kit's
+models a delay of 0.1 ns. The routed databases carry the clock trees that
+this delay is for. The kit's
 ``sg13g2_slgcp_1`` model simulates in Icarus as it is, so we wrote no
 model of our own.
 
@@ -64,38 +74,41 @@ the middle of the first chain takes its ``SCD`` from the net that feeds the
 middle cell, so the middle cell drops out and the chain is one cell
 shorter. The make target runs it and requires that chain to fail.
 
+Results on the final databases of c17 and e5:
+
 ========================= ===== ===== ============= ======= ====== ======== ======
 database                  chain cells falling edge  lockups shifts compared result
 ========================= ===== ===== ============= ======= ====== ======== ======
-brx_carrier/3_place.odb   0     831   153           1       1088   257      pass
-brx_carrier/3_place.odb   1     831   0             0       1088   257      pass
-brx_carrier/3_place.odb   2     831   0             0       1088   257      pass
-brx_carrier/3_place.odb   3     832   0             0       1088   256      pass
-brx/place.odb             16    1225  0             1       1481   256      pass
-brx/place.odb             17    1225  0             0       1481   256      pass
-brx/place.odb             18    1224  0             0       1481   257      pass
-brx/place.odb             19    1225  0             0       1481   256      pass
+brx_carrier/final.odb     0     831   154           1       1088   257      pass
+brx_carrier/final.odb     1     832   0             0       1088   256      pass
+brx_carrier/final.odb     2     831   0             0       1088   257      pass
+brx_carrier/final.odb     3     832   0             0       1088   256      pass
+brx_rev2/final.odb        16    1226  0             1       1482   256      pass
+brx_rev2/final.odb        17    1225  0             0       1482   257      pass
+brx_rev2/final.odb        18    1224  0             0       1482   258      pass
+brx_rev2/final.odb        19    1225  0             0       1482   257      pass
 ========================= ===== ===== ============= ======= ====== ======== ======
 
-The databases are ``build/brx_carrier/3_place.odb`` and
-``build/brx/place.odb``. The traced lengths agree with the stitching logs
-(3,325 cells in the partition and 4,899 at the top), and no chain is
-inverted. The chains of a level differ by one cell, well inside the 10%
-that the specification allows. One run took 12 to 17 s for the partition
-and 22 to 28 s for the top, nearly all of it in Icarus.
+The partition's ``3_place.odb`` gives the same chains and results. The
+traced lengths agree with the stitching logs (3,326 cells in the partition
+and 4,899 at the top, where layout revision 2 adds one flop to chain 16),
+and no chain is inverted. The chains of a level differ by at most two
+cells, well inside the 10% that the specification allows. One run took 16
+to 23 s for the partition and 43 to 51 s for the top, nearly all of it in
+Icarus.
 
-============================================================ ======================================================
-broken input                                                 result
-============================================================ ======================================================
-partition, ``u_header_check/out_data[28]`` bypassed          chain 0 fails, 125 of 257 bits wrong, back after 830
-top, ``u_core_regs.u_aborted.value[11]`` bypassed            chain 16 fails, 124 of 256 bits wrong, back after 1224
-============================================================ ======================================================
+======================================================================== ======================================================
+broken input                                                             result
+======================================================================== ======================================================
+partition final, ``u_tracker/word_held[28]`` bypassed                    chain 0 fails, 125 of 257 bits wrong, back after 830
+top final, ``u_core_regs.u_fragments.value[28]`` bypassed                chain 16 fails, 124 of 256 bits wrong, back after 1225
+======================================================================== ======================================================
 
 The shift leaves out the following:
 
 * capture, and every path that shift mode does not use;
-* the routed netlist and the clock tree, since the check runs on the placed
-  databases, and timing, since the models have no delays beyond the 0.1 ns;
+* timing, since the models have no delays beyond the 0.1 ns, so the clock
+  trees are in the netlists but their skew is not;
 * the partitions' chains as seen from the top ports (``scan_in[15:0]``),
   which are checked in the partition's own netlist only;
 * that ``scan_mode`` and ``scan_en`` reach no chain cell, and that no chain

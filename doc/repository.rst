@@ -118,8 +118,8 @@ Make targets
        any layer but metal and via, and ``make mask-diff-fails`` on an
        Activ shape
    * - ``make scan-sim``, ``make x-check``
-     - the scan shift through every chain, and the four-state run after
-       reset
+     - the scan shift through every chain of both levels' final
+       databases, and the four-state run after reset
 
 ``make check`` runs ``signoff run --only lock,design,bench,coverage,mutants``
 on the partition and on the revision, and ``--only lock,design,bench`` on

@@ -93,7 +93,7 @@ Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 * Block power uses `u_carrier0`'s activity for every partition copy.
 * The standalone SDC cover the slow and fast corners only.
 * A few mutants have no case, each with a written reason.
-* The partition's scan shift runs on its placed database only.
+* CI shifts the partition's scan chains on its placed database only.
 * Each detailed route reads its guides back from a file (DRT-0352).
 * The partition's DRC run leaves out the density rules.
 * `signoff`'s mutants check fails now and then ("Text file busy").
