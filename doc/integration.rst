@@ -192,30 +192,34 @@ Power
 -----
 
 Sign-off gives power at the typical corner. ``make power`` computes it at
-each corner in ``sta`` from the activity that sign-off applied, the bench
-run ``test=workload`` (0 to 92,554 ns at the 8.5106 ns core period), on
-each corner's Liberty and SPEF. The top's own figure holds its cells and
-the four frame-store SRAMs. The partition's timing view has no power
-tables, so the block adds four copies of the partition's own figure, each
-with the activity of ``u_carrier0``, the busiest carrier. Glitch power is
-not counted. Figures in mW, runs t32 and c16 (``make power``):
+each corner in ``sta`` from the workload run that sign-off applied
+(``test=workload`` at the 8.5106 ns core period), on each corner's Liberty
+and SPEF. The top's own figure holds its cells and the four frame-store
+SRAMs, with the activity of the top's run (0 to 92,734 ns). The
+partition's timing view has no power tables, so the block adds the figure
+of each copy. Sign-off keeps the activity of ``u_carrier0`` alone, so the
+partition's run (0 to 92,554 ns) is made again with the nets of every copy
+counted, and there ``u_carrier0`` gives sign-off's figure to four
+decimals. Glitch power is not counted. Totals in mW, runs e5 and c17
+(``make power``):
 
-=========================== ======== ========= ======== ========
-level                       corner   dynamic   leakage  total
-=========================== ======== ========= ======== ========
-``brx``, own cells, SRAMs   slow     28.174    0.0525   28.226
-``brx``, own cells, SRAMs   typical  34.662    0.0108   34.673
-``brx``, own cells, SRAMs   fast     43.157    0.0234   43.181
-``brx_carrier``, one copy   slow     18.664    0.0305   18.695
-``brx_carrier``, one copy   typical  23.140    0.0065   23.146
-``brx_carrier``, one copy   fast     28.557    0.0144   28.572
-block                       slow     102.830   0.1746   103.004
-block                       typical  127.220   0.0366   127.257
-block                       fast     157.388   0.0811   157.468
-=========================== ======== ========= ======== ========
+=========================== ======== ======== ========
+part                        slow     typical  fast
+=========================== ======== ======== ========
+``brx``, own cells, SRAMs   28.208   34.649   43.150
+``u_carrier0``              18.695   23.146   28.572
+``u_carrier1``              18.666   23.114   28.528
+``u_carrier2``              18.635   23.074   28.481
+``u_carrier3``              18.586   23.014   28.407
+block                       102.790  126.998  157.139
+=========================== ======== ======== ========
 
-The typical total equals sign-off's 127.3 mW. The fast corner draws the
-most, at -40 C and 1.32 V.
+Leakage is 0.0525, 0.0108 and 0.0234 mW of the top's own figure and
+0.0305, 0.0065 and 0.0144 mW of each copy at slow, typical and fast.
+``u_carrier0``, whose ``rx_clk`` toggles about 3% more often than the
+others' in this run, draws the most. Sign-off's 127.233 mW for the block
+counts every copy at ``u_carrier0``'s figure, 0.235 mW more than the block
+above. The fast corner draws the most, at -40 C and 1.32 V.
 
 Spare cells
 -----------

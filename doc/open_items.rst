@@ -90,13 +90,6 @@ The top's route stage no longer repairs clock-pin slew. The upsizing in
 the next estimate on the global route stopped with EST-0104 (inconsistent
 parasitics state) in t25. The ECO repairs the slew on extracted wires.
 
-Power of the partition copies
------------------------------
-
-The power of the block at each corner counts each partition copy with the
-activity of ``u_carrier0``, the busiest carrier, because sign-off's
-activity covers that instance only. Glitch power is not counted.
-
 Standalone SDC at the typical corner
 ------------------------------------
 

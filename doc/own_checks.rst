@@ -6,12 +6,13 @@ through its timing views. A few targets of the specification fall outside
 it, and our own scripts cover them. ``make scan-sim`` shifts a pattern
 through every chain of the routed netlists, and ``make x-check`` runs the
 RTL in four-state Icarus through the resets and looks for unknown outputs.
-Both write under ``build/own_checks/``. ``make handoff`` times the whole
-block flat across both levels, reports the clock insertion, skew and
-per-lane spread that go with the hand-off, looks for TopMetal2 in both
-GDS files, and runs the floorplan check on the routed partition. It writes
-under ``build/handoff/``. Each check also runs on a broken input and must
-fail there with its own message.
+``make power`` gives the power of the top and of each partition copy at
+three corners. All three write under ``build/own_checks/``. ``make
+handoff`` times the whole block flat across both levels, reports the clock
+insertion, skew and per-lane spread that go with the hand-off, looks for
+TopMetal2 in both GDS files, and runs the floorplan check on the routed
+partition. It writes under ``build/handoff/``. Each check also runs on a
+broken input and must fail there with its own message.
 
 Scan shift
 ----------
@@ -170,6 +171,88 @@ The reset check leaves out the following:
 * traffic, register accesses and resets in the middle of a transfer, which
   the testbench covers in two states;
 * other clock phases and rates, and scan mode.
+
+Power of each copy
+------------------
+
+Sign-off gives the power of each level at the typical corner, from the
+testbench's workload run. ``make power`` computes it again in ``sta`` at
+the slow, typical and fast corners (``scripts/power_corners.tcl``), on the
+netlist and SPEF of each level's sign-off run, and adds up the block
+(``scripts/power_table.tcl``). The run record Power at each corner gives
+the method.
+
+The partition's sign-off run simulates the top's RTL with the partition's
+final netlist in all four copies, but keeps the activity of ``u_carrier0``
+alone. The copies carry different traffic, so we make that run again with
+every copy counted. ``scripts/power_replay.sh`` takes the bench's plusargs
+from sign-off's ``activity/run.log.cmd`` (``+test=workload
++period_ns=8.5106 +verilator+seed+1``) and the files from
+``designs/brx_carrier.json``, and builds the bench in Verilator with the
+flags of ``tb/bench.mk``. The partition's ``layout/final.v`` stands in for
+its RTL. The cells are modelled by Yosys from the typical Liberty, except
+the clock gate ``sg13g2_slgcp_1``, whose Liberty function is a state table
+and which ``scripts/power_replay.sv`` models. The kit's own cell models
+cannot be used here. Verilator leaves the delayed reset of their
+``$recrem`` check undriven, which holds every resettable flop in reset.
+
+A probe is bound into each copy. ``scripts/power_probe.py`` writes the
+bind statement with every net of the partition, 22,331 in c17, and
+``scripts/power_counts.cpp`` counts each net's toggles and high time. A
+value counts once time has moved on, so the steps of one instant make no
+toggle, which is how sign-off counts. ``power_probe.py`` then turns each
+copy's counts into a Tcl file of net activity (toggles per ns and duty), and
+``power_corners.tcl`` gives every pin of a net its net's activity.
+
+The replay must be sign-off's run. Its ``FIGURE`` lines must equal those
+of sign-off's run log and it must end in ``BENCH PASS``, each copy's counts
+must cover the run's length to 1 ps, and 95% of the pins must be annotated
+as for the levels. The replayed ``u_carrier0`` must come within 0.1% of
+its power from sign-off's own activity at every corner. In c17 it does to
+four decimals, and every pin of each copy is annotated.
+
+The build takes about 20 minutes, nearly all of it in compiling the
+bench's main process, and is kept until an input changes. The run itself
+takes 16 to 22 s. The integration notes give the results, and the run
+record Power of each partition copy tells why the replay counts with a
+probe and not with Verilator's trace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken input
+     - expected failure
+   * - activity file that does not exist
+     - ``missing input``
+   * - sign-off's activity with three lines of four dropped
+     - activity on less than 95% of the pins
+   * - replay log with ``FIGURE cycles 10874``
+     - the replay does not repeat sign-off's run
+   * - a copy's activity with half the run's length
+     - the activity does not cover the run
+   * - sign-off run folder that does not exist
+     - ``missing input``
+   * - ``+so_from_ns=2000`` in sign-off's command
+     - the replay refuses a window
+   * - partition netlist cut after 2 MB
+     - the Verilator build fails
+   * - ``+test=nosuch`` in sign-off's command
+     - ``BENCH FAIL`` in the replay
+   * - probe of a module that the netlist lacks
+     - no nets of module ``brx_nosuch``
+   * - counts of ``u_carrier4``, which does not exist
+     - no counts for ``u_carrier4``
+   * - counts with a word in a count's place, and counts cut after 999 nets
+     - not a count, and too few counts
+   * - power file with ``total_mw 2.29e+01.5``
+     - no number for ``total_mw``
+   * - ``u_carrier0``'s replayed total raised by 1% at fast
+     - the replay is 1% from sign-off's activity
+
+The check leaves out glitch power, since the runs have no cell delays.
+Note also that the top's own figure comes from the top's sign-off run of
+layout revision 2, while the copies' come from the partition's run, whose
+bench has brx-1.1's top RTL. Sign-off adds the two levels in the same way.
 
 Flat timing
 -----------

@@ -97,8 +97,9 @@ Make targets
      - the standalone SDC of both levels, one a mode and corner, each
        checked alone in ``sta`` against the project SDC
    * - ``make power``
-     - power of both levels and of the block at slow, typical and fast from
-       sign-off's workload activity
+     - power of the top, of each partition copy and of the block at slow,
+       typical and fast, from sign-off's workload run, which is made again
+       with every copy counted
    * - ``make release RELEASE_NAME=NAME``
      - the hand-off package in ``build/release/NAME``: both levels' GDS,
        abstracts, timing models, SPEF and routed databases, the per-lane

@@ -2,14 +2,15 @@
 #
 # usage: POWER_LEVEL=brx|brx_carrier POWER_CORNER=slow_1p08V_125C|typ_1p20V_25C|fast_1p32V_m40C \
 #        POWER_SIGNOFF=dir POWER_RUN=name POWER_OUT=dir [POWER_CARRIER_VIEWS=dir] [POWER_ACTIVITY=tcl] \
-#        sta -no_init -threads 1 -exit scripts/power_corners.tcl
+#        [POWER_REPLAY=dir POWER_COPY=u_carrierN] sta -no_init -threads 1 -exit scripts/power_corners.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set level $::env(POWER_LEVEL)
 set corner $::env(POWER_CORNER)
 set signoff $::env(POWER_SIGNOFF)
 set run $::env(POWER_RUN)
-set out [file join $::env(POWER_OUT) ${level}_$corner]
+set copy_name [expr {[info exists ::env(POWER_COPY)] ? $::env(POWER_COPY) : ""}]
+set out [file join $::env(POWER_OUT) [join [concat $level $copy_name $corner] _]]
 file mkdir $out
 set failures {}
 
@@ -67,12 +68,26 @@ if {$level eq "brx"} {
 }
 set netlist [file join $signoff layout final.v]
 set spef [file join $signoff parasitics $corner.spef]
-set activity [expr {[info exists ::env(POWER_ACTIVITY)] ? $::env(POWER_ACTIVITY) : [file join $signoff activity activity.tcl]}]
+if {$copy_name ne ""} {
+    set activity [file join $::env(POWER_REPLAY) $copy_name.tcl]
+} elseif {[info exists ::env(POWER_ACTIVITY)]} {
+    set activity $::env(POWER_ACTIVITY)
+} else {
+    set activity [file join $signoff activity activity.tcl]
+}
 set bench_command [file join $signoff activity run.log.cmd]
 set report [file join $signoff report.json]
+set inputs [concat [list $cell_lib] $macro_libs [list $netlist $spef $activity $bench_command $report]]
+
+# A copy's activity comes from the replayed run, whose log lies beside it.
+if {$copy_name ne ""} {
+    set replay_log [file join $::env(POWER_REPLAY) run.log]
+    set signoff_log [file join $signoff activity run.log]
+    lappend inputs $replay_log $signoff_log
+}
 
 set missing 0
-foreach file [concat [list $cell_lib] $macro_libs [list $netlist $spef $activity $bench_command $report]] {
+foreach file $inputs {
     if {![file readable $file] || [file size $file] == 0} {
         fail "missing input $file"
         incr missing
@@ -102,11 +117,34 @@ set source "bench run test=$test, $from_ns to $to_ns ns"
 if {$level ne "brx"} {
     set design [file join $root designs $level.json]
     if {[file readable $design] && [regexp {"instance":\s*"([^"]+)"} [read_text $design] -> instance]} {
+        if {$copy_name ne ""} {
+            set instance [regsub {[^.]+$} $instance $copy_name]
+            set source "replay of $source"
+        }
         append source ", $instance"
     } else {
         fail "no bench instance for $level in $design"
     }
 }
+
+# A replay must repeat sign-off's run: the same figures, and activity over
+# the run's whole length.
+if {$copy_name ne ""} {
+    set expected [regexp -all -inline -line {^FIGURE .*$} [read_text $signoff_log]]
+    set replay_text [read_text $replay_log]
+    set replayed [regexp -all -inline -line {^FIGURE .*$} $replay_text]
+    if {[llength $expected] == 0 || $replayed ne $expected || ![regexp -line {^BENCH PASS$} $replay_text]} {
+        fail "replay $replay_log does not repeat sign-off's run: [join $replayed {, }] against [join $expected {, }]"
+    }
+    if {[catch { source $activity } message]} {
+        fail "activity $activity: $message"
+        finish
+    }
+    if {![info exists replay_ns] || ![string is double -strict $to_ns] || abs($replay_ns - ($to_ns - $from_ns)) > 0.001} {
+        fail "activity $activity covers [expr {[info exists replay_ns] ? $replay_ns : {?}}] ns, sign-off's run $from_ns to $to_ns ns"
+    }
+}
+
 set verdict ?
 regexp {"verdict":\s*"([A-Z]+)"} $report_text -> verdict
 if {[llength $failures] > 0} {
@@ -192,7 +230,22 @@ set_load 0.010 [all_outputs]
 
 # Activity
 namespace eval ::so {}
-if {[catch { source $activity } message]} {
+if {$copy_name ne ""} {
+    foreach net [get_nets *] {
+        if {[info exists replay_nets([get_name $net])]} {
+            lassign $replay_nets([get_name $net]) density duty
+            foreach pin [get_pins -quiet -of_objects $net] {
+                set_power_activity -pins $pin -density $density -duty $duty
+            }
+        }
+    }
+    foreach port [all_inputs] {
+        if {[info exists replay_nets([get_name $port])]} {
+            lassign $replay_nets([get_name $port]) density duty
+            set_power_activity -input_ports $port -density $density -duty $duty
+        }
+    }
+} elseif {[catch { source $activity } message]} {
     fail "activity $activity: $message"
     finish
 }

@@ -1,10 +1,10 @@
-# Power table of both levels and the whole block at each corner
+# Power table of the top, each partition copy and the whole block at each corner
 #
 # usage: POWER_OUT=dir POWER_TOP_SIGNOFF=dir POWER_CARRIER_SIGNOFF=dir sta -no_init -exit scripts/power_table.tcl
 
 set out $::env(POWER_OUT)
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
-set copies 4
+set copies {u_carrier0 u_carrier1 u_carrier2 u_carrier3}
 set failures {}
 
 proc fail {message} {
@@ -38,11 +38,11 @@ proc number {text key file} {
     return ""
 }
 
-# Results of each level and corner
+# Results of each level, copy and corner
 set results {}
-foreach level {brx brx_carrier} {
+foreach row [concat brx brx_carrier [lmap copy $copies { string cat brx_carrier_$copy }]] {
     foreach corner $corners {
-        set file [file join $out ${level}_$corner power.txt]
+        set file [file join $out ${row}_$corner power.txt]
         if {![file readable $file]} {
             fail "missing result $file"
             continue
@@ -53,10 +53,10 @@ foreach level {brx brx_carrier} {
                 fail "no $key in $file"
                 set value ?
             }
-            dict set results $level $corner $key $value
+            dict set results $row $corner $key $value
         }
         foreach name {internal switching leakage total} {
-            dict set results $level $corner $name [number $text ${name}_mw $file]
+            dict set results $row $corner $name [number $text ${name}_mw $file]
         }
     }
 }
@@ -66,23 +66,47 @@ if {[llength $failures] > 0} {
 
 # Whole block
 # The top's own figure holds its cells and its four SRAMs. The partition's
-# timing view carries no power, so each copy is added with the partition's
-# own figure at the same corner.
+# timing view carries no power, so each copy is added with its own figure.
+# Sign-off counts every copy at the partition's figure instead, which the
+# row "brx + 4x" repeats for the comparison below.
 foreach corner $corners {
     foreach name {internal switching leakage total} {
-        dict set results block $corner $name [expr {[dict get $results brx $corner $name] + \
-            $copies * [dict get $results brx_carrier $corner $name]}]
+        set sum [dict get $results brx $corner $name]
+        foreach copy $copies {
+            set sum [expr {$sum + [dict get $results brx_carrier_$copy $corner $name]}]
+        }
+        dict set results block $corner $name $sum
+        dict set results fourfold $corner $name [expr {[dict get $results brx $corner $name] + \
+            [llength $copies] * [dict get $results brx_carrier $corner $name]}]
     }
-    dict set results block $corner run "[dict get $results brx $corner run] + $copies x [dict get $results brx_carrier $corner run]"
-    dict set results block $corner source "as brx and brx_carrier"
+    dict set results block $corner run "[dict get $results brx $corner run] + replay of [dict get $results brx_carrier $corner run]"
+    dict set results block $corner source "as brx and each copy"
+    dict set results fourfold $corner run "[dict get $results brx $corner run] + [llength $copies] x [dict get $results brx_carrier $corner run]"
+    dict set results fourfold $corner source "as brx and brx_carrier"
+}
+
+# Replay against sign-off's activity
+# The copy that sign-off traced must give its power again from the replay.
+set tolerance_pct 0.1
+set comparison {}
+foreach corner $corners {
+    set replayed [dict get $results brx_carrier_u_carrier0 $corner total]
+    set signed [dict get $results brx_carrier $corner total]
+    set off_pct [expr {100.0 * ($replayed - $signed) / $signed}]
+    set line [format "u_carrier0 %s: %.4f mW replayed, %.4f mW from sign-off's activity (%+.4f %%)" \
+        $corner $replayed $signed $off_pct]
+    lappend comparison $line
+    puts $line
+    if {abs($off_pct) > $tolerance_pct} {
+        fail [format "u_carrier0 %s power of the replay is %+.3f %% from sign-off's activity, over %.1f %%" \
+            $corner $off_pct $tolerance_pct]
+    }
 }
 
 # Typical against sign-off
-# Sign-off's figure for the top already counts each partition copy with the
-# partition's own typical power, so it is compared with the whole block.
-set tolerance_pct 0.1
-set comparison {}
-foreach {level row variable} {brx block POWER_TOP_SIGNOFF brx_carrier brx_carrier POWER_CARRIER_SIGNOFF} {
+# Sign-off's figure for the top counts each partition copy with the
+# partition's own typical power, so it is compared with "brx + 4x".
+foreach {level row variable} {brx fourfold POWER_TOP_SIGNOFF brx_carrier brx_carrier POWER_CARRIER_SIGNOFF} {
     set report [file join $::env($variable) report.json]
     if {![file readable $report]} {
         fail "missing input $report"
@@ -104,9 +128,14 @@ foreach {level row variable} {brx block POWER_TOP_SIGNOFF brx_carrier brx_carrie
 
 # Table
 set table [open [file join $out power.rpt] w]
-set format "%-12s %-16s %9s %9s %9s %9s  %-50s %s"
+set format "%-12s %-16s %9s %9s %9s %9s  %-68s %s"
 puts $table [format $format level corner internal switching leakage total "activity source" run]
-foreach {row label} [list brx brx brx_carrier brx_carrier block "brx + ${copies}x"] {
+set rows [list brx brx brx_carrier brx_carrier]
+foreach copy $copies {
+    lappend rows brx_carrier_$copy $copy
+}
+lappend rows block block fourfold "brx + [llength $copies]x"
+foreach {row label} $rows {
     foreach corner $corners {
         set figures [dict get $results $row $corner]
         puts $table [format $format $label $corner \

@@ -62,10 +62,11 @@ together, and cycle counts from the bench run `workload`. The runs are listed in
 | mutants caught (all / control), partition / top | 85% / 70% | 97% / 100%, 100% / 100% | c16, t32 |
 
 brx-1.2's top (e5) keeps t32's layout but for the metal change. Its
-sign-off gives setup +0.075 ns and hold +0.065 ns, block skew 0.602 ns,
-IR drop 0.112% and 103.0 / 127.2 / 157.4 mW (top and four partitions);
-its partition figures are c17's, equal to c16's. The other figures above
-are t32's and c16's.
+sign-off gives setup +0.075 ns and hold +0.065 ns, block skew 0.602 ns
+and IR drop 0.112%, and `make power` gives 102.8 / 127.0 / 157.1 mW at
+slow / typical / fast, with each partition copy at its own activity. Its
+partition figures are c17's, equal to c16's. The other figures above are
+t32's and c16's.
 
 ## Releases
 
@@ -90,7 +91,6 @@ Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 * Each ECO round adds 15 to 80 diodes at the partition edge.
 * The ECO did not repeat between t28 and t29.
 * The top's route stage leaves clock-pin slew to the ECO.
-* Block power uses `u_carrier0`'s activity for every partition copy.
 * The standalone SDC cover the slow and fast corners only.
 * A few mutants have no case, each with a written reason.
 * CI shifts the partition's scan chains on its placed database only.
