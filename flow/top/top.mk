@@ -162,11 +162,12 @@ top-check: top-place
 top-check-fails: top-place
 	! env CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl $(TOP_CHECK)
 
-# Picture of the routed top for the run records (runs/brx_routed.png)
+# Picture of the routed top for the run records, one a layout
+TOP_PICTURE := runs/$(if $(filter base,$(LAYOUT)),brx_routed.png,brx_compact_routed.png)
 .PHONY: top-picture
 top-picture: $(TOP_DONE)
 	klayout -zz -rd gds=$(TOP_OUT)/final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	    -rd out=runs/brx_routed.png -rd width=1400 -r $(TOP_FLOW)/picture.py
+	    -rd out=$(TOP_PICTURE) -rd width=1400 -r $(TOP_FLOW)/picture.py
 
 # Layout revision 2: the changed RTL synthesized for sign-off's equivalence
 # checks, and brx-1.1's final database patched in metal (eco_rev2.tcl)
