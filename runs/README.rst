@@ -503,13 +503,31 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 
      - 0 (drc passes)
      - 616k um2, die 6426.2 x 1285.2 um
+   * - c18
+     - ``brx_carrier``, compact layout (240 um column), working build at e209d4b
+     - GDS, SIGNOFF PASS (recorded), every check run
+     - +0.932
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 414k um2, die 1038.7 x 933.7 um
+   * - t34
+     - ``brx``, compact top on c18 from the revision's RTL copy, working build at e209d4b
+     - GDS; sign-off fails on electrical alone (one net to ``cfg_rdata[26]`` at 317.6 fF, limit 300), drc passes
+     - +0.101
+     - 0
+     - +0.045
+     - 0
+     - 0 (drc passes)
+     - 614k um2, die 6142.6 x 1228.5 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33), ``rev2_patch.rst`` (e6); t28 is in
+``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33), ``rev2_patch.rst`` (e6), ``compact_brx-2.0.rst`` (c18, t34); t28 is in
 ``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from
