@@ -195,3 +195,30 @@ Width of the spine
 The spine carries 561 nets at 73% of the adjusted tracks rather than the
 planned half. Global and detailed routing of the top were clean at this
 width (runs t8 to t10 and t16), so the outline stands.
+
+Compact layout (brx-2.0)
+------------------------
+
+The first build of the compact layout (c18, t34) is recorded in the run
+record "Compact layout, first build". Three items stay open on it.
+
+* The top misses the 300 fF capacitance limit on one net, ``wire16937`` to
+  the output port ``cfg_rdata[26]`` (317.6 fF at slow). The ECO splits only
+  nets with cell loads, so a net whose only load is a port stays whole.
+  The split must also cut toward a port, and the ECO stages and sign-off
+  must run again.
+* The clock ECO leaves the frame-store SRAMs 0.26 to 0.43 ns ahead of
+  their capture rows, short of the plan's 0.45 ns at every bank. Nine
+  clock gates span more than 600 um in the wider band, and their trees set
+  the latest registers, which the SRAMs' floor follows. Setup is met by
+  +0.101 ns. The two fixes named under "SRAM lead at the top" are still
+  untried.
+* The stricter antenna deck passes with no gate over 220, but flags 4
+  gates of the partition and 6 of the top between 200 and 220, where
+  brx-1.2 flagged none.
+
+The comment on the interface column in ``flow/carrier/floorplan.tcl``
+says that a 230 um column would need 248 rows. With the partition's
+331,048 um2 of cells it needs 247 (968,177 um2). The comment is part of
+the partition's stage key, so it is corrected with the next rebuild of
+the partition.

@@ -18,7 +18,15 @@ The routed top of brx-1.2 (run e5, layout revision 2 on t33) shows the
 entry region at the west end, P0 and P1, the frame store around the merge
 band, P2 and P3 mirrored, and the spine along the north edge.
 
-**Status: brx-1.2 is released.** brx-1.2 is layout revision 2, a metal-only
+**Status: brx-2.0, the compact derivative, is not signed off yet.** Its
+first build (c18, t34; [Compact layout, first build](runs/compact_brx-2.0.rst))
+puts the block in 6,142.56 x 1,228.50 um (7,546,135 um2, against 8,259,004
+for brx-1.1). The compact partition signs off. The compact top passes every
+sign-off check but one: a net to the output port `cfg_rdata[26]` carries
+317.6 fF against 300, which `signoff/pending` lists. The physical plan is
+derived in [Physical design](doc/physical_design.rst).
+
+**brx-1.2 is released.** brx-1.2 is layout revision 2, a metal-only
 change to brx-1.1's top (register `EGRESS_HELD`, `ID` `0x42525802`). One
 clean `make signoff` of 7c53af4 rebuilt brx-1.1's layout from its own RTL
 (c17, t33; t33's clock ECO report, DEF and netlist equal t32's), patched it
@@ -99,6 +107,9 @@ Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 * `signoff`'s mutants check fails now and then ("Text file busy").
 * The spine carries 561 nets at 73% of the adjusted tracks.
 * The metal revision's ECO routes all 255 clock trunk nets afresh.
+* brx-2.0's top: one net to an output port over 300 fF, since the ECO splits only nets with cell loads.
+* brx-2.0's frame-store SRAMs lead their capture rows by 0.26 to 0.43 ns.
+* brx-2.0: the stricter antenna deck flags gates between 200 and 220 (4 in the partition, 6 at the top).
 
 ## Tools
 
