@@ -575,12 +575,13 @@ structure are brx-1.1's. The top carries brx-1.2's function. The plan for
 the derivative is in the Bonding receiver architecture, section Compact
 outline (brx-2.0). The figures below follow from the scripts' formulas
 with t32's top cell area, and the text says where they differ from the
-plan's. No run
-of the compact layout exists yet, so every figure here is planned, and the
-measured ones will be added beside them. A trial floorplan of the compact
-partition, not a recorded run, printed "cell area 331048 um2, core 1034.88
-x 926.10 um, die 1038.72 x 933.66 um, utilization 51.8%", which the
-derivation repeats.
+plan's. The figures marked planned
+come from the formulas. The first build of the compact layout (c18 and
+t34, run record "Compact layout, first build") gave the planned
+outline, with the band and entry region set by its own cell area: the partition 1,038.72 x 933.66 um at 51.8%, the top
+6,142.56 x 1,228.50 um with a band of 890.10 um and an entry region of
+151.20 um at 412,264 um2 of top cells, the register port's box 205 x 125
+um, and P0 and P3 unpadded at the ends of the trunk's branches.
 
 ======================================= =========================== ============================
 figure                                  brx-1.1 (c16, t32)          compact, planned
