@@ -86,5 +86,28 @@ the partition and 6 at the top between 200 and 220 and none over 220. The
 scan shift passes on both final databases (chains of 831, 832, 831 and 832
 cells, and 1225 each at the top) and so does the four-state run.
 
-Not run on t34: the flat timing of ``make handoff`` (started after the
-sign-off, not read here), the standalone SDC check and ``make power``.
+Flat timing
+-----------
+
+``make handoff`` timed both levels' sign-off netlists and SPEF flat. The
+t32 figures other than setup and hold are its flat ones from the README's
+targets table. It passes in both modes at both corners, and the TopMetal2 check and the
+routed partition's floorplan check pass.
+
+================================== ============= ============= ==========
+figure                             t32           t34 (flat)    limit
+================================== ============= ============= ==========
+setup, slow (t32: sign-off)        +0.075 ns     +0.101 ns     0
+hold, fast (t32: sign-off)         +0.065 ns     +0.045 ns     0
+core_clk insertion, latest         4.65 ns       4.807 ns      5.1 ns
+core_clk skew, block               0.721 ns      0.676 ns      0.8 ns
+core_clk skew, partition           0.371 ns      0.348 ns      0.5 ns
+rx_clk insertion, capture flops    1.34 ns       1.38 ns       2.7 ns
+lane spread, late, slow / fast     0.09 / 0.03   0.108 / 0.035 0.6 ns
+================================== ============= ============= ==========
+
+The latest register is behind FS3's capture gate (seven levels, 4.807 ns).
+The lane spread is read from the lanes report (late data less late clock,
+over the 17 flops of each lane).
+
+Not run on t34: the standalone SDC check and ``make power``.
