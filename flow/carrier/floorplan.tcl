@@ -42,8 +42,10 @@ set utilization 0.52
 set halo 10.0
 # The interface column's width is the layout's setting: 180 um in brx-1.1's
 # partition (base), 240 um in the compact derivative's lower, wider one. At
-# 52% the compact partition then needs 245 rows and stays under the
-# specification's 970,000 um2; at 230 um it would need 248 rows and more.
+# 52% and c18's 331,048 um2 of cells the compact partition then needs 245
+# rows (969,811 um2, under the specification's 970,000 um2), and about
+# 960 um2 more cells would add a row. A 230 um column needs 247 rows
+# (968,177 um2), and 137 um2 more cells would add a 248th; 250 um misses.
 set column_width [dict get {base 180.0 compact 240.0} $::env(CARRIER_LAYOUT)]
 set margin_x [expr {4 * $site_width}]
 set margin_y $row_height

@@ -449,6 +449,118 @@ proc slew_misses {limit} {
     return $lines
 }
 
+# Cut points on the way from a driver at (dx, dy) to the centre (gx, gy)
+# of a group of its loads, nearest the loads first. One buffer halfway left
+# long nets over the limit for the next round, three rounds in a row in t19
+# (0.33 pF on 1450 um in the band, two thirds of it coupling). The way is
+# therefore cut into segments of at most 0.18 pF of the group's share of
+# the net and at most 450 um.
+proc cut_points {dx dy gx gy share} {
+    set length [expr {abs($gx - $dx) + abs($gy - $dy)}]
+    set segments [expr {max(2, int(ceil($share / 0.18)), int(ceil($length / 450.0)))}]
+    set points {}
+    for {set cut $segments} {[incr cut -1] >= 1} {} {
+        set fraction [expr {$cut / double($segments)}]
+        # Where the straight line enters a macro, the wire runs round
+        # it, and the cut goes at the same fraction of the way round.
+        lassign [round_macro $dx $dy $gx $gy $fraction] x y
+        if {$x eq ""} {
+            set x [expr {$dx + ($gx - $dx) * $fraction}]
+            set y [expr {$dy + ($gy - $dy) * $fraction}]
+        }
+        lassign [outside_macros $x $y $dx $dy] x y
+        if {abs($x - $dx) + abs($y - $dy) < 30.0} {
+            continue
+        }
+        # none within 30 um of the one nearer the loads
+        if {[llength $points] && abs($x - [lindex $points end 0]) + abs($y - [lindex $points end 1]) < 30.0} {
+            continue
+        }
+        lappend points [list $x $y]
+    }
+    return $points
+}
+
+# A buffer of the given cell at each point, from the loads (pins) back to
+# the driver: each buffer drives the one after it
+proc buffer_chain {pins points cell} {
+    set block [ord::get_db_block]
+    foreach point $points {
+        set number 0
+        while {[$block findInst cap_split_buffer_$number] ne "NULL"} {
+            incr number
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $point \
+            -buffer_name cap_split_buffer_$number -net_name cap_split_net_$number
+        # insert_buffer appends a number to the name that it is
+        # given: the new buffer is found as the loads' driver.
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+        if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne $cell} {
+            error "split: no new $cell drives [get_full_name [lindex $pins 0]]"
+        }
+        set pins [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    }
+}
+
+# A net whose only load is one output port, split as a net with one load.
+# insert_buffer takes no port as a load, so the buffer nearest the port is
+# made in the database: it takes over the port's net, and the driver gets a
+# new net to the buffer's input. Without this, t34's wire16937 drove
+# cfg_rdata[26] alone over about 1,300 um round the west partition, at
+# 317.6 fF against 300 at sign-off. Antenna diodes nearer the driver than
+# the port move with the driver. Returns 1 where the net was split.
+proc split_port_net {iterm cell cap limit diodes} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set ports {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend ports $bterm
+        }
+    }
+    if {[llength $ports] != 1} {
+        return 0
+    }
+    set bterm [lindex $ports 0]
+    set box [$bterm getBBox]
+    set px [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set py [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [$iterm getAvgXY] found driver_x driver_y
+    set dx [um $driver_x]
+    set dy [um $driver_y]
+    set points [cut_points $dx $dy $px $py $cap]
+    if {![llength $points]} {
+        return 0
+    }
+
+    set number 0
+    while {[$block findInst port_split_buffer_$number] ne "NULL"
+           || [$block findNet port_split_net_$number] ne "NULL"} {
+        incr number
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_split_buffer_$number]
+    set input [odb::dbNet_create $block port_split_net_$number]
+    $iterm disconnect
+    $iterm connect $input
+    foreach diode $diodes {
+        lassign $diode pin x y
+        if {abs($dx - $x) + abs($dy - $y) < abs($px - $x) + abs($py - $y)} {
+            set diode_iterm [sta::sta_to_db_pin $pin]
+            $diode_iterm disconnect
+            $diode_iterm connect $input
+        }
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    lassign [lindex $points 0] x y
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+
+    buffer_chain [get_pins port_split_buffer_$number/A] [lrange $points 1 end] $cell
+    puts "net of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.3f $cap] pF, over [format %.3f $limit] pF: output port [$bterm getName] alone, [llength $points] buffers"
+    return 1
+}
+
 proc split_capacitance_misses {limit} {
     set block [ord::get_db_block]
     set clocks [clock_nets]
@@ -488,10 +600,14 @@ proc split_capacitance_misses {limit} {
             }
             lappend loads [list $pin [um $x] [um $y]]
         }
+        lassign [$iterm getAvgXY] found driver_x driver_y
         if {![llength $loads]} {
+            if {![dict exists $clocks [[$iterm getNet] getName]]
+                && [split_port_net $iterm $cell $cap $limit $diodes]} {
+                incr split
+            }
             continue
         }
-        lassign [$iterm getAvgXY] found driver_x driver_y
         if {[llength $loads] == 1} {
             set groups [list $loads]
         } else {
@@ -571,51 +687,8 @@ proc split_capacitance_misses {limit} {
             set pins [concat [lmap load $group {lindex $load 0}] [lindex $group_diodes $index]]
             set gx [expr "([join [lmap load $group {lindex $load 1}] +]) / double([llength $group])"]
             set gy [expr "([join [lmap load $group {lindex $load 2}] +]) / double([llength $group])"]
-            # One buffer halfway left long nets over the limit for the next
-            # round, three rounds in a row in t19 (0.33 pF on 1450 um in
-            # the band, two thirds of it coupling). The way to the group is
-            # cut into segments of at most 0.18 pF of the group's share of
-            # the net and at most 450 um, with a buffer at each cut.
-            set share [expr {$cap / [llength $groups]}]
-            set length [expr {abs($gx - $dx) + abs($gy - $dy)}]
-            set segments [expr {max(2, int(ceil($share / 0.18)), int(ceil($length / 450.0)))}]
-            set points {}
-            for {set cut $segments} {[incr cut -1] >= 1} {} {
-                set fraction [expr {$cut / double($segments)}]
-                # Where the straight line enters a macro, the wire runs round
-                # it, and the cut goes at the same fraction of the way round.
-                lassign [round_macro $dx $dy $gx $gy $fraction] x y
-                if {$x eq ""} {
-                    set x [expr {$dx + ($gx - $dx) * $fraction}]
-                    set y [expr {$dy + ($gy - $dy) * $fraction}]
-                }
-                lassign [outside_macros $x $y $dx $dy] x y
-                if {abs($x - $dx) + abs($y - $dy) < 30.0} {
-                    continue
-                }
-                # none within 30 um of the one nearer the loads
-                if {[llength $points] && abs($x - [lindex $points end 0]) + abs($y - [lindex $points end 1]) < 30.0} {
-                    continue
-                }
-                lappend points [list $x $y]
-            }
-            # from the loads back to the driver: each buffer drives the one
-            # after it
-            foreach point $points {
-                set number 0
-                while {[$block findInst cap_split_buffer_$number] ne "NULL"} {
-                    incr number
-                }
-                insert_buffer -buffer_cell $cell -load_pins $pins -location $point \
-                    -buffer_name cap_split_buffer_$number -net_name cap_split_net_$number
-                # insert_buffer appends a number to the name that it is
-                # given: the new buffer is found as the loads' driver.
-                set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
-                if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne $cell} {
-                    error "split: no new $cell drives [get_full_name [lindex $pins 0]]"
-                }
-                set pins [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
-            }
+            set points [cut_points $dx $dy $gx $gy [expr {$cap / [llength $groups]}]]
+            buffer_chain $pins $points $cell
         }
         puts "net of $name/$term at [format %.3f $cap] pF, over [format %.3f $limit] pF: [llength $loads] loads in [llength $groups] groups"
         incr split
