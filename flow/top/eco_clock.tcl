@@ -1,5 +1,6 @@
 # Clock ECO on the second ECO stage's database: the frame-store SRAMs'
-# clock taps are padded back to their lead on extracted wires, timing is
+# clock taps, and where needed their capture rows, are padded back to their
+# lead on extracted wires, timing is
 # repaired, and the touched nets are routed again; while the extraction of
 # that round reads a setup or hold miss, repair rounds on the extracted
 # wires follow.
@@ -48,6 +49,117 @@ dict for {tap pins} $balance_srams {
     set target [expr {max($first - $sram_clock_lead, $floor + $balance_tolerance)}]
     pad_tap $tap [list $macro] $target extracted
 }
+
+# Where the floor holds an SRAM too close to its capture row, the row moves
+# later instead. In t34 the latest top register stood at 4.578 ns (five
+# registers behind a clock-pin slew buffer), so FS0's and FS1's SRAMs could
+# come no earlier than 3.91 ns on the estimate, and their rows, which begin
+# at 4.24 and 4.28 ns, led by 0.26 and 0.32 ns once extracted, while FS2's
+# and FS3's rows begin at 4.36 and 4.39 ns. Each row is the tree of one clock
+# gate (the bank's capture_clk), so a pad on that gate's clock input moves
+# the row (and any spare flops on its tree) by the same delay at every
+# register. A row that leads by less than the lead and one tolerance is
+# padded to its SRAM's arrival plus the lead and one tolerance, which the extraction
+# of the new pads and wires has taken back in part (0.03 to 0.07 ns on the
+# SRAM taps in t34), and its latest register stays at or below the latest
+# top register, so the block's skew does not grow.
+proc row_gate {row} {
+    set pin [lindex $row 0]
+    set inst [odb_inst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set iterm [$inst findITerm A]
+    }
+    if {![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    # the gate must clock the row and nothing else but spare flops (the
+    # tree builder hangs two on each of FS0's and FS3's gates in t34)
+    set sinks 0
+    set pending [list [$driver getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] && ![$load isClocked]} {
+                continue
+            }
+            set cell [$load getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$cell getMaster] getName]]} {
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$cell getMaster] getName] ne "sg13g2_antennanp"
+                      && ![string match spare_* [$cell getName]]} {
+                incr sinks
+            }
+        }
+    }
+    if {$sinks != [llength $row]} {
+        puts "capture row of [llength $row] registers: gate [$inst getName] clocks $sinks sinks, not padded"
+        return ""
+    }
+    return [$inst getName]
+}
+
+proc pad_row {tap macro row latest} {
+    global pad_cells sram_clock_lead balance_tolerance
+    set block [ord::get_db_block]
+    set sram [clock_arrival $macro core_clk]
+    set want [expr {$sram + $sram_clock_lead + $balance_tolerance}]
+    set times [lmap pin $row {clock_arrival $pin core_clk}]
+    set first [tcl::mathfunc::min {*}$times]
+    set first_before $first
+    if {$first >= $want} {
+        return
+    }
+    set gate [row_gate $row]
+    if {$gate eq ""} {
+        puts [format "capture row of %s: lead %.3f ns, no gate of its own, not padded" $tap [expr {$first - $sram}]]
+        return
+    }
+    set location [lmap value [[$block findInst $gate] getLocation] {um $value}]
+    foreach cell $pad_cells {
+        while {$first < $want} {
+            set index 0
+            while {[$block findInst row_pad_$index] ne "NULL"} {
+                incr index
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -location $location \
+                -buffer_name row_pad_$index -net_name row_pad_net_$index
+            set times [lmap pin $row {clock_arrival $pin core_clk}]
+            if {[tcl::mathfunc::max {*}$times] > $latest || [tcl::mathfunc::min {*}$times] > $want + $balance_tolerance} {
+                # insert_buffer appends a number to the name that it is given
+                set pad [[[[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput] getInst] getName]
+                if {![string match row_pad_* $pad]} {
+                    error "pad_row: the clock input of $gate is driven by $pad, not by a row pad"
+                }
+                remove_buffers $pad
+                break
+            }
+            set first [tcl::mathfunc::min {*}$times]
+        }
+    }
+    set times [lmap pin $row {clock_arrival $pin core_clk}]
+    puts [format "capture row of %s: gate %s, row from %.3f to %.3f ns, SRAM %.3f, lead %.3f (was %.3f)" \
+        $tap $gate [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sram \
+        [expr {[tcl::mathfunc::min {*}$times] - $sram}] [expr {$first_before - $sram}]]
+}
+dict for {tap pins} $balance_srams {
+    lassign $pins macro row
+    pad_row $tap $macro $row $latest
+}
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 
