@@ -129,26 +129,42 @@ proc pad_row {tap macro row latest} {
         return
     }
     set location [lmap value [[$block findInst $gate] getLocation] {um $value}]
-    foreach cell $pad_cells {
-        while {$first < $want} {
-            set index 0
-            while {[$block findInst row_pad_$index] ne "NULL"} {
-                incr index
+    # A pad that moves the row too far takes the next smaller cell in its
+    # place, and only where the smallest is still too much is it removed,
+    # with no pad after it. A net that a row pad's removal left between the
+    # gate and a later pad was not routed in t35's first build: in the
+    # incremental global route the insertions and removals lost track of it.
+    set cells $pad_cells
+    while {$first < $want} {
+        set index 0
+        while {[$block findInst row_pad_$index] ne "NULL"} {
+            incr index
+        }
+        insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $gate/CLK] -location $location \
+            -buffer_name row_pad_$index -net_name row_pad_net_$index
+        # insert_buffer appends a number to the name that it is given
+        set pad [[[[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput] getInst] getName]
+        if {![string match row_pad_* $pad]} {
+            error "pad_row: the clock input of $gate is driven by $pad, not by a row pad"
+        }
+        set kept ""
+        foreach cell $cells {
+            if {$cell ne [[[$block findInst $pad] getMaster] getName]} {
+                replace_cell $pad $cell
             }
-            insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -location $location \
-                -buffer_name row_pad_$index -net_name row_pad_net_$index
             set times [lmap pin $row {clock_arrival $pin core_clk}]
-            if {[tcl::mathfunc::max {*}$times] > $latest || [tcl::mathfunc::min {*}$times] > $want + $balance_tolerance} {
-                # insert_buffer appends a number to the name that it is given
-                set pad [[[[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput] getInst] getName]
-                if {![string match row_pad_* $pad]} {
-                    error "pad_row: the clock input of $gate is driven by $pad, not by a row pad"
-                }
-                remove_buffers $pad
+            if {[tcl::mathfunc::max {*}$times] <= $latest
+                && [tcl::mathfunc::min {*}$times] <= $want + $balance_tolerance} {
+                set kept $cell
                 break
             }
-            set first [tcl::mathfunc::min {*}$times]
         }
+        if {$kept eq ""} {
+            remove_buffers $pad
+            break
+        }
+        set first [tcl::mathfunc::min {*}$times]
+        set cells [lrange $cells [lsearch -exact $cells $kept] end]
     }
     set times [lmap pin $row {clock_arrival $pin core_clk}]
     puts [format "capture row of %s: gate %s, row from %.3f to %.3f ns, SRAM %.3f, lead %.3f (was %.3f)" \
@@ -162,6 +178,21 @@ dict for {tap pins} $balance_srams {
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+
+# Every net with two pins or more and no wire is reconnected at one pin,
+# which puts it on the incremental global route's list of changed nets.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr unrouted
+}
+puts "clock ECO: $unrouted nets without wires, each reconnected at one pin before the global route"
 
 finish_eco_round $snapshot "clock ECO"
 set misses [eco_misses]
