@@ -129,42 +129,48 @@ proc pad_row {tap macro row latest} {
         return
     }
     set location [lmap value [[$block findInst $gate] getLocation] {um $value}]
-    # A pad that moves the row too far takes the next smaller cell in its
-    # place, and only where the smallest is still too much is it removed,
-    # with no pad after it. A net that a row pad's removal left between the
-    # gate and a later pad was not routed in t35's first build: in the
-    # incremental global route the insertions and removals lost track of it.
-    set cells $pad_cells
-    while {$first < $want} {
-        set index 0
-        while {[$block findInst row_pad_$index] ne "NULL"} {
-            incr index
-        }
-        insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $gate/CLK] -location $location \
-            -buffer_name row_pad_$index -net_name row_pad_net_$index
-        # insert_buffer appends a number to the name that it is given
-        set pad [[[[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput] getInst] getName]
-        if {![string match row_pad_* $pad]} {
-            error "pad_row: the clock input of $gate is driven by $pad, not by a row pad"
-        }
-        set kept ""
-        foreach cell $cells {
-            if {$cell ne [[[$block findInst $pad] getMaster] getName]} {
-                replace_cell $pad $cell
-            }
-            set times [lmap pin $row {clock_arrival $pin core_clk}]
-            if {[tcl::mathfunc::max {*}$times] <= $latest
-                && [tcl::mathfunc::min {*}$times] <= $want + $balance_tolerance} {
-                set kept $cell
-                break
-            }
-        }
-        if {$kept eq ""} {
-            remove_buffers $pad
+    # One pad a row, and no pad is removed: in t35's first two builds the
+    # net between a gate and its first pad was left unrouted wherever a
+    # second pad had been inserted and removed again (the incremental
+    # global route lost track of it). The pad starts as the smallest cell
+    # and takes the next larger one while the row is still short of its
+    # target, and goes back to the one before where the row would pass its
+    # target by more than the tolerance or its latest register would pass
+    # the latest top register. A row within 0.10 ns of the latest top
+    # register (more than the 0.08 ns that a sg13g2_buf_2 pad added in t35)
+    # gets no pad.
+    set times [lmap pin $row {clock_arrival $pin core_clk}]
+    if {[tcl::mathfunc::max {*}$times] + 0.10 > $latest} {
+        puts [format "capture row of %s: lead %.3f ns, latest register %.3f ns within 0.10 ns of %.3f, not padded" \
+            $tap [expr {$first - $sram}] [tcl::mathfunc::max {*}$times] $latest]
+        return
+    }
+    set cells [lreverse $pad_cells]
+    set index 0
+    while {[$block findInst row_pad_$index] ne "NULL"} {
+        incr index
+    }
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $gate/CLK] -location $location \
+        -buffer_name row_pad_$index -net_name row_pad_net_$index
+    # insert_buffer appends a number to the name that it is given
+    set pad [[[[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput] getInst] getName]
+    if {![string match row_pad_* $pad]} {
+        error "pad_row: the clock input of $gate is driven by $pad, not by a row pad"
+    }
+    set kept [lindex $cells 0]
+    foreach cell [lrange $cells 1 end] {
+        set times [lmap pin $row {clock_arrival $pin core_clk}]
+        if {[tcl::mathfunc::min {*}$times] >= $want} {
             break
         }
-        set first [tcl::mathfunc::min {*}$times]
-        set cells [lrange $cells [lsearch -exact $cells $kept] end]
+        replace_cell $pad $cell
+        set times [lmap pin $row {clock_arrival $pin core_clk}]
+        if {[tcl::mathfunc::max {*}$times] > $latest
+            || [tcl::mathfunc::min {*}$times] > $want + $balance_tolerance} {
+            replace_cell $pad $kept
+            break
+        }
+        set kept $cell
     }
     set times [lmap pin $row {clock_arrival $pin core_clk}]
     puts [format "capture row of %s: gate %s, row from %.3f to %.3f ns, SRAM %.3f, lead %.3f (was %.3f)" \
@@ -178,21 +184,6 @@ dict for {tap pins} $balance_srams {
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
-
-# Every net with two pins or more and no wire is reconnected at one pin,
-# which puts it on the incremental global route's list of changed nets.
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"
-        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr unrouted
-}
-puts "clock ECO: $unrouted nets without wires, each reconnected at one pin before the global route"
 
 finish_eco_round $snapshot "clock ECO"
 set misses [eco_misses]
