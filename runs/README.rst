@@ -521,13 +521,58 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0
      - 0 (drc passes)
      - 614k um2, die 6142.6 x 1228.5 um
+   * - t34a
+     - ``brx``, clock ECO alone again on a copy of t34's second ECO database, capture rows padded (5f0f6e2's rule)
+     - clock ECO; SRAM leads 0.441 to 0.551 ns at slow (flow's extraction), not carried on
+     - +0.101
+     - 0
+     - +0.040
+     - 
+     - 
+     - 
+   * - t34b
+     - ``brx``, as t34a with the SRAM targets a tolerance lower and rows padded only below the lead
+     - clock ECO; SRAM leads 0.418 to 0.551 ns, not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - t35
+     - ``brx``, ECO stages again on t34's routed database (port split, capture-row pads), working build, c18 rebuilt at bf96540
+     - GDS at 79a36b3 (5f0f6e2 and 01cf5ae stopped in the final stage on an unrouted row-pad net); final DEF equals t36's
+     - +0.083
+     - 0
+     - +0.049
+     - 
+     - 
+     - 
+   * - c19
+     - ``brx_carrier``, compact layout, clean run begun at bf96540 (release brx-2.0)
+     - GDS, SIGNOFF PASS (recorded) and ``--release`` PASS; final DEF equals c18's rebuild
+     - +0.932
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 414k um2, die 1038.7 x 933.7 um
+   * - t36
+     - ``brx``, compact top on c19, clean run ended at 79a36b3 (release brx-2.0)
+     - GDS, SIGNOFF PASS (recorded) and ``--release`` PASS, every own check passes; final DEF equals t35's
+     - +0.083
+     - 0
+     - +0.049
+     - 0
+     - 0 (drc passes)
+     - 614k um2, die 6142.6 x 1228.5 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33), ``rev2_patch.rst`` (e6), ``compact_brx-2.0.rst`` (c18, t34); t28 is in
+``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33), ``rev2_patch.rst`` (e6), ``compact_brx-2.0.rst`` (c18, t34, t34a, t34b, t35), ``release_brx-2.0.rst`` (c19, t36); t28 is in
 ``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from

@@ -1,11 +1,15 @@
-Compact layout, first build (c18, t34)
-======================================
+Compact layout, builds before the release (c18, t34, t34a, t34b, t35)
+=====================================================================
 
 c18 and t34 are the first build of the compact layout (``LAYOUT=compact``)
 in the working ``build/`` at e209d4b, with the top's clock-pin slew repair
 fixed in its first tree stage (below). They are not a clean run. c18
-signs off. t34 passes every sign-off check but one capacitance limit, so
-brx-2.0 is not released yet.
+signs off. t34 passes every sign-off check but one capacitance limit.
+t34a and t34b run the clock ECO again on t34's second ECO database with
+the capture-row pads, and t35 runs the top's ECO stages again on t34's
+routed database with the split toward a port and the pads (sections at
+the end). The clean run that followed, c19 and t36, is in
+`Release brx-2.0 <release_brx-2.0.rst>`_.
 
 Floorplan
 ---------
@@ -111,3 +115,76 @@ The lane spread is read from the lanes report (late data less late clock,
 over the 17 flops of each lane).
 
 Not run on t34: the standalone SDC check and ``make power``.
+
+Capture rows padded in the clock ECO (t34a, t34b)
+-------------------------------------------------
+
+In t34 the floor of the SRAM clocks (the latest top register less
+0.71 ns, for the block's skew limit) held FS0's and FS1's SRAMs at
+3.91 ns on the estimate, while their capture rows begin at 4.24 and
+4.28 ns; FS2's and FS3's rows begin 0.1 ns later. Each capture row is the
+tree of one clock gate (the bank's ``u_capture_gate``), with two spare
+flops on FS0's and FS3's trees as well, so the clock ECO now pads a row
+that leads its SRAM by less than 0.45 ns plus the 0.05 ns tolerance at
+that gate's clock input, up to the latest top register
+(``flow/top/eco_clock.tcl``). t34a and t34b ran the clock ECO stage alone
+on a copy of t34's build (``eco_more.odb`` and its extraction, c18's
+views, 4 threads), so their databases were not carried on.
+
+================== ============= ============= ============= =============
+SRAM lead, slow    FS0           FS1           FS2           FS3
+================== ============= ============= ============= =============
+t34                0.321         0.263         0.418         0.432
+t34a               0.551         0.500         0.539         0.441
+t34b               0.551         0.505         0.418         0.432
+================== ============= ============= ============= =============
+
+t34a pads FS0's to FS2's rows (a delay cell on FS1's, a ``sg13g2_buf_2``
+on the others) and left setup at +0.101 ns at slow and hold at +0.040 ns
+at fast on its extraction (t34: +0.101 and +0.045). The latest top
+register moved from 4.578 to 4.586 ns. FS3's row holds the block's latest
+registers, so it takes no pad. t34b also aimed the SRAM targets a
+tolerance below the lead and padded only rows below the lead itself; FS2
+then took no pad and lost its gain, so t34a's rule was kept.
+
+ECO stages again with the split toward a port (t35)
+---------------------------------------------------
+
+t35 is the working build again: c18 rebuilt at bf96540 (the floorplan
+comment only; its final DEF equals the clean run's c19), and the top's ECO
+stages from t34's routed database, which did not change.
+
+* The first ECO's second round split ``wire16937``'s net at 0.320 pF
+  toward ``cfg_rdata[26]`` with two buffers. After the first ECO one net
+  stood over 290 fF, and after the second ECO two, among them
+  ``u_carrier1/out_data[12]`` at the 300 fF limit; after the clock ECO no
+  pin is over 300 fF at slow (one over 290 fF).
+* The first clock ECO with row pads (5f0f6e2) stopped when its script was
+  edited while it ran, since OpenROAD reads a script as it runs; it is not
+  counted. Run again, it and the next version (01cf5ae) each left one row
+  pad's net unrouted (``row_pad_net_017712``, ``row_pad_net_017705``),
+  and the final stage stopped on it. In both, a pad had been inserted and
+  removed again at the same gate within the incremental global route; in
+  01cf5ae, putting every net without wires back on the incremental route's
+  list did not mend it. The clean run's first two attempts stopped the
+  same way.
+* 79a36b3 gives each row one pad, sized up from ``sg13g2_buf_2`` and never
+  removed, and no pad where the row's latest register lies within 0.10 ns
+  of the latest top register (FS3). The final stage and the GDS then ran
+  through. Its final DEF, netlist and clock ECO report equal the clean
+  run's t36.
+
+================================ ============= ============= =============
+figure (flow, extracted, slow)   t34           t35           limit
+================================ ============= ============= =============
+SRAM lead FS0 / FS1              0.321 / 0.263 0.463 / 0.523 plan 0.45
+SRAM lead FS2 / FS3              0.418 / 0.432 0.545 / 0.441 plan 0.45
+latest top register              4.578 ns      4.599 ns
+earliest SRAM clock              3.946 ns      3.953 ns
+setup, slow                      +0.101 ns     +0.083 ns     0
+hold, fast                       +0.045 ns     +0.049 ns     0
+pins over 300 fF                 1             0             0
+================================ ============= ============= =============
+
+FS3 stays 9 ps short of the plan's lead: its row holds the block's latest
+registers, and its SRAM stands at the floor.
