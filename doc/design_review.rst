@@ -348,7 +348,9 @@ each finding.
        route first, before any detailed route.
      - t34's global route: setup +0.153 ns at slow, SRAM leads 0.443 to
        0.498 ns; the clock ECO report and sign-off's setup on the final
-       database
+       database (t36: setup +0.083 ns, on the register port's write data;
+       SRAM leads 0.463, 0.523, 0.545 and 0.441 ns with the capture-row
+       pads)
    * - C3
      - The partition's logic band loses 57 um of height while its cells
        stay tied to the SRAM pin edges, so its density rises by about

@@ -290,23 +290,23 @@ brx-2.0 is brx-1.2 in a smaller outline. Its function, ports, pin order,
 pin edges, timing budgets and SDC are brx-1.2's, and so are the partition's
 netlist, pins and budgets. Every mask layer is new, since both levels are
 placed and routed afresh. ``ID`` reads ``0x42525802`` as on brx-1.2, so
-software can not tell the two apart by any register. brx-2.0 is not
-released yet; the figures below are those of its first build (c18, t34),
-from the views that ``make views`` writes.
+software can not tell the two apart by any register. The figures below
+are read from the released views (c19, t36), whose LEFs equal those of
+the first build (c18, t34).
 
-=============================== ======================= =======================
-figure                          brx-1.2                 brx-2.0 (c18, t34)
-=============================== ======================= =======================
-top (``brx.lef``)               6426.24 x 1285.20 um    6142.56 x 1228.50 um
-partition (``brx_carrier.lef``) 978.72 x 990.36 um      1038.72 x 933.66 um
-``rx_clk0`` to ``rx_clk3`` (x)  under each partition    1067.5, 2126.4, 4167.4
-                                                        and 5226.2 um
-``core_clk`` (y, west edge)                             1147.9 um
-``cfg_clk`` (y, west edge)                              585.9 um
-``egr_valid`` (x, north edge)                           3074.9 um
-partition ``rx_clk`` (x, south)                         906.2 um
-partition ``core_clk`` (x, north)                       803.5 um
-=============================== ======================= =======================
+================================= ==================== ======================
+figure                            brx-1.2              brx-2.0 (c19, t36)
+================================= ==================== ======================
+top (``brx.lef``)                 6426.24 x 1285.20 um 6142.56 x 1228.50 um
+partition (``brx_carrier.lef``)   978.72 x 990.36 um   1038.72 x 933.66 um
+``rx_clk0`` to ``rx_clk3`` (x)    under each partition 1067.5, 2126.4, 4167.4
+                                                       and 5226.2 um
+``core_clk`` (y, west edge)                            1147.9 um
+``cfg_clk`` (y, west edge)                             585.9 um
+``egr_valid`` (x, north edge)                          3074.9 um
+partition ``rx_clk`` (x, south)                        906.2 um
+partition ``core_clk`` (x, north)                      803.5 um
+================================= ==================== ======================
 
 Each carrier group keeps its order around its ``rx_clk`` pin, and the
 egress, clock, test and register-port groups keep theirs, so the pins

@@ -199,26 +199,30 @@ width (runs t8 to t10 and t16), so the outline stands.
 Compact layout (brx-2.0)
 ------------------------
 
-The first build of the compact layout (c18, t34) is recorded in the run
-record "Compact layout, first build". Three items stay open on it.
+The builds of the compact layout are recorded in the run records "Compact
+layout, builds before the release" and "Release brx-2.0".
 
-* The top misses the 300 fF capacitance limit on one net, ``wire16937`` to
-  the output port ``cfg_rdata[26]`` (317.6 fF at slow). The ECO splits only
-  nets with cell loads, so a net whose only load is a port stays whole.
-  The split must also cut toward a port, and the ECO stages and sign-off
-  must run again.
-* The clock ECO leaves the frame-store SRAMs 0.26 to 0.43 ns ahead of
-  their capture rows, short of the plan's 0.45 ns at every bank. Nine
-  clock gates span more than 600 um in the wider band, and their trees set
-  the latest registers, which the SRAMs' floor follows. Setup is met by
-  +0.101 ns. The two fixes named under "SRAM lead at the top" are still
-  untried.
-* The stricter antenna deck passes with no gate over 220, but flags 4
-  gates of the partition and 6 of the top between 200 and 220, where
-  brx-1.2 flagged none.
-
-The comment on the interface column in ``flow/carrier/floorplan.tcl``
-says that a 230 um column would need 248 rows. With the partition's
-331,048 um2 of cells it needs 247 (968,177 um2). The comment is part of
-the partition's stage key, so it is corrected with the next rebuild of
-the partition.
+* FS3's SRAM leads its capture row by 0.441 ns at slow in t35 and t36,
+  9 ps short of the plan's 0.45 ns; FS0 to FS2 lead by 0.463 to 0.545 ns
+  since the clock ECO pads their rows. FS3's row holds the block's latest
+  registers (4.599 ns), and its SRAM stands at the floor that the block's
+  skew limit sets (the latest top register less 0.71 ns), so neither can
+  move. What would: the wide tap for every gate whose tree is five or more
+  levels deep (see "SRAM lead at the top"), which would take the latest
+  registers, and with them the floor, earlier.
+* The stricter antenna deck passes with no gate over 220, but flags four
+  gate shapes between 200 and 220, where brx-1.2 flagged none. All four
+  are inside the partition's delay-line SRAMs, two behind ``A_ADDR[5]`` of
+  each bank (Metal3, 215.3 at (399.68, 150) um in ``u_bank1`` and 206.4 at
+  (399.68, 783) um in ``u_bank0``), and the top's GDS flags the same four
+  and none of its own (t36; t34 flagged one more, at 208.1 on Metal2). The
+  address net of ``u_bank1`` runs about 400 um from its driver, a
+  placement buffer, and ``check_antennas`` reads 144.7 on the same net.
+  The top places a diode at every SRAM input that logic drives
+  (``sram_pin_diodes``), the partition does not. Doing the same in the
+  partition's route stage would rebuild both levels, and was not tried.
+* Clock row pads are sized and never removed, since a pad inserted and
+  removed again at one gate left a net unrouted twice (t35). The cause in
+  the incremental global route was not found; the pads of the SRAM taps
+  (``pad_tap``) still insert and remove, and no SRAM tap net has been left
+  unrouted in any run.

@@ -577,7 +577,7 @@ outline (brx-2.0). The figures below follow from the scripts' formulas
 with t32's top cell area, and the text says where they differ from the
 plan's. The figures marked planned
 come from the formulas. The first build of the compact layout (c18 and
-t34, run record "Compact layout, first build") gave the planned
+t34, run record "Compact layout, builds before the release") gave the planned
 outline, with the band and entry region set by its own cell area: the partition 1,038.72 x 933.66 um at 51.8%, the top
 6,142.56 x 1,228.50 um with a band of 890.10 um and an entry region of
 151.20 um at 412,264 um2 of top cells, the register port's box 205 x 125
@@ -698,3 +698,20 @@ FS3, whose read path is the top's closest margin (+0.075 ns in t32), so
 that path is the first one to read at placement. The carrier capture keeps
 its place under the rx pins at the south end of the column, so the rx
 trees and the lane spread keep their structure.
+
+Capture rows in the compact top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wider band puts more of the top's registers behind gates whose trees
+span over 600 um, and the latest top register moved from 4.430 ns
+(t32, clock ECO, slow) to 4.578 ns in t34. The SRAM floor, 0.71 ns below
+it, then held FS0's and FS1's SRAMs later than their rows less the lead,
+and they led by 0.32 and 0.26 ns. Each capture row is the tree of one clock
+gate, so the clock ECO of the compact top pads that gate's clock input
+until the row leads its SRAM by the lead and the tolerance, one pad a row
+and no later than the latest top register. In t35 and t36 the SRAMs lead
+by 0.463, 0.523, 0.545 and 0.441 ns (FS0 to FS3), with setup at +0.083 ns
+on the flow's extraction. FS3's row holds the latest registers and takes
+no pad. Sign-off's worst setup path in t36 (+0.083 ns at slow) runs from
+the register port's request synchronizer to its held write data, not from
+a capture row.

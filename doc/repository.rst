@@ -37,15 +37,15 @@ brx-1.1's layout (180 um column) under ``build/``, with the metal revision
 of its top as the top that is judged, which is brx-1.2. Sign-off writes its
 runs to ``build/signoff`` for both, under the configuration's name.
 
-=================== ============================== ==============================
-``LAYOUT``          partition                      top
-=================== ============================== ==============================
-``compact``         ``signoff/brx_carrier_compact``  ``signoff/brx_compact``
-                    (``brx_carrier-compact``)      (``brx-compact``)
-``base``            ``signoff/brx_carrier``        ``signoff/brx_rev2``
-                    (``brx_carrier``)              (``brx-rev2``), on the base
-                                                   top ``signoff/brx``
-=================== ============================== ==============================
+=========== =============================== ===========================
+``LAYOUT``  partition                       top
+=========== =============================== ===========================
+``compact`` ``signoff/brx_carrier_compact`` ``signoff/brx_compact``
+            (``brx_carrier-compact``)       (``brx-compact``)
+``base``    ``signoff/brx_carrier``         ``signoff/brx_rev2``
+            (``brx_carrier``)               (``brx-rev2``), on the base
+                                            top ``signoff/brx``
+=========== =============================== ===========================
 
 ``rtl/`` holds brx-1.1's RTL, held to it by ``eco/base_rtl.sha256``.
 Layout revision 2's change is ``eco/rev2_rtl.patch``, which ``make
@@ -164,6 +164,22 @@ Releases
      - signed off by
      - closed
      - open
+   * - brx-2.0
+     - 35 files from ``make release``, MANIFEST in
+       ``runs/release_brx-2.0.MANIFEST``. Built by one clean ``make -j3
+       signoff`` (begun at bf96540 in the same ``build/``, whose stages key
+       on content, and ended at 79a36b3), and gathered at the commit that
+       records it, which changes only records and documents.
+     - c19 (``brx_carrier-compact``) and t36 (``brx-compact``), each
+       ``SIGNOFF PASS`` and recorded; ``signoff run --release`` passes on
+       both levels.
+     - The compact outline (7,546,135 um2 against 8,259,004), with every
+       target of brx-1.1 held on both levels and every own check passing;
+       the six findings on brx-1.2; the split toward an output port in the
+       ECO; capture-row pads in the clock ECO.
+     - FS3's SRAM lead (0.441 ns); four gate shapes inside the partition's
+       SRAMs between 200 and 220 on the stricter antenna deck; row pads are
+       never removed, in place of a cause that was not found.
    * - brx-1.2
      - 37 files from ``make release`` with ``PARTITION_FROM`` at brx-1.1's
        package, MANIFEST in ``runs/release_brx-1.2.MANIFEST``. Built from

@@ -103,22 +103,22 @@ Results
 -------
 
 =====================================  ==================  ==================
-figure                                  c5, first sign-off  c6
+figure                                 c5, first sign-off  c6
 =====================================  ==================  ==================
-setup func slow / fast (ns)             +0.656 / +1.297     +0.605 / +1.280
-hold func slow / fast (ns)              -0.052 / -0.079     +0.205 / +0.061
-setup shift slow (ns)                   +3.001              +1.075
-hold shift slow / fast (ns)             -2.372 / -1.072     +0.205 / +0.061
-global route overflow                   0                   0
-router violations, DRC markers          0, 0                0, 0
-core_clk registers, slow (ns)           1.48 to 1.70        1.48 to 1.72
-rx insertion at capture, slow / fast    1.10 / 0.47         1.11 / 0.48
-rx lane spread, slow / fast (ns)        0.03 / 0.01         0.03 / 0.01
-port skew core / rx / scan, slow (ns)   0.15 / 0.03 / 2.49  0.14 / 0.03 / 0.52
-cell area without fill (um2)            402,390             401,461
-utilization with macros                 73.3%               73.2%
-static IR drop                          0.08%               0.08%
-power, workload (mW)                    23.6                23.1
+setup func slow / fast (ns)            +0.656 / +1.297     +0.605 / +1.280
+hold func slow / fast (ns)             -0.052 / -0.079     +0.205 / +0.061
+setup shift slow (ns)                  +3.001              +1.075
+hold shift slow / fast (ns)            -2.372 / -1.072     +0.205 / +0.061
+global route overflow                  0                   0
+router violations, DRC markers         0, 0                0, 0
+core_clk registers, slow (ns)          1.48 to 1.70        1.48 to 1.72
+rx insertion at capture, slow / fast   1.10 / 0.47         1.11 / 0.48
+rx lane spread, slow / fast (ns)       0.03 / 0.01         0.03 / 0.01
+port skew core / rx / scan, slow (ns)  0.15 / 0.03 / 2.49  0.14 / 0.03 / 0.52
+cell area without fill (um2)           402,390             401,461
+utilization with macros                73.3%               73.2%
+static IR drop                         0.08%               0.08%
+power, workload (mW)                   23.6                23.1
 =====================================  ==================  ==================
 
 Clock arrivals and the lane spread are from the flow's extracted views

@@ -26,8 +26,8 @@ final DEF, netlist (``cmp``)        equal, byte for byte
 ECO reports (6 files)               equal, byte for byte
 synthesized netlist                 equal but for the ``src`` attributes,
                                     which name the patched copy
-``signoff run signoff/brx_rev2.toml SIGNOFF PASS, 31 checks passed, drc
---record``                          included (3,630 s at ``-j 4``)
+``signoff run`` with ``--record``   SIGNOFF PASS, 31 checks passed, drc
+on ``signoff/brx_rev2.toml``        included (3,630 s at ``-j 4``)
 ``runs/signoff.csv``                unchanged: the 17 figures equal e5's
 mutants                             2 of 2 passed, survivor 95 as before
 =================================== =====================================

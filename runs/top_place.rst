@@ -71,16 +71,16 @@ add, mapped as a ripple-carry chain of about 40 gates:
    u_time_base.low[24]$_DFF_P_/D (sg13g2_sdfrbpq_1)    7.89    8.25   -0.36 (VIOLATED)
    class: merge compare stage     2.601 ns  u_staging3.time_read_pointer[0] -> u_merge.order[4]
 
-========================  ============  ============
-path                      t3 (ns)       t4 (ns)
-========================  ============  ============
-worst (WNS)               -0.13         -0.36
-merge compare             -0.13         +2.60
-time base add             not worst     -0.36
-SRAM read, FS0 to FS3     +0.57 to +0.64 +0.62 to +0.74
-``egr_ready``             +1.0          +1.54
-egress outputs            +2.9          +2.98
-========================  ============  ============
+=====================  ==============  ==============
+path                   t3 (ns)         t4 (ns)
+=====================  ==============  ==============
+worst (WNS)            -0.13           -0.36
+merge compare          -0.13           +2.60
+time base add          not worst       -0.36
+SRAM read, FS0 to FS3  +0.57 to +0.64  +0.62 to +0.74
+``egr_ready``          +1.0            +1.54
+egress outputs         +2.9            +2.98
+=====================  ==============  ==============
 
 Both are inside the 5% of the period aimed at for placement. The time
 base's add can be split over two cycles, since the target changes only
