@@ -13,7 +13,8 @@ t35) are in `Compact layout, builds before the release
 <compact_brx-2.0.rst>`_.
 
 brx-2.0 is released from the clean run c19 and t36 at 79a36b3, gathered by
-``make release RELEASE_NAME=brx-2.0 HANDOFF_FLOW=`` with
+``make release RELEASE_NAME=brx-2.0 HANDOFF_FLOW=`` at 544fa2a, which
+changes only records and documents against 79a36b3, with
 ``CARRIER_SIGNOFF`` and ``TOP_SIGNOFF`` at the ``--release`` runs (35
 files; MANIFEST in ``runs/release_brx-2.0.MANIFEST``).
 
