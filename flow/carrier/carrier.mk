@@ -1,6 +1,6 @@
 # Carrier partition: ORFS synthesis, then our own OpenROAD stages.
 #
-# The checkout is laid anew for every session, so file dates mean nothing.
+# A checkout may be laid anew at any time, so file dates mean nothing.
 # Each stage leaves a stamp named by a key of its inputs' content (and of the
 # stage before it), and runs again only when that key changes or its output
 # is missing.
