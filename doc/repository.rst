@@ -168,8 +168,8 @@ Releases
      - 35 files from ``make release``, MANIFEST in
        ``runs/release_brx-2.0.MANIFEST``. Built by one clean ``make -j3
        signoff`` (begun at bf96540 in the same ``build/``, whose stages key
-       on content, and ended at 79a36b3), and gathered at the commit that
-       records it, which changes only records and documents.
+       on content, and ended at 79a36b3), and gathered at 544fa2a, which
+       changes only records and documents against it.
      - c19 (``brx_carrier-compact``) and t36 (``brx-compact``), each
        ``SIGNOFF PASS`` and recorded; ``signoff run --release`` passes on
        both levels.
