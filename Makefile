@@ -15,7 +15,6 @@ CARRIER_SIGNOFF := build/signoff/brx_carrier-compact
 TOP_CONFIG := signoff/brx_compact.toml
 TOP_OUT := $(BUILD)/brx
 TOP_SIGNOFF := build/signoff/brx-compact
-TOP_VERILOG = $(REV2_VERILOG)
 TOP_DONE := top-gds
 else ifeq ($(LAYOUT),base)
 BUILD := build

@@ -14,7 +14,6 @@ module brx_async_fifo (
     output reg  [16:0] read_beat
 );
 
-    reg  [3:0]   write_binary;
     reg  [3:0]   write_gray;
     reg  [3:0]   read_binary;
     reg  [3:0]   read_gray;
@@ -23,6 +22,14 @@ module brx_async_fifo (
     wire [135:0] storage;
 
     // write side
+    // The write side leaves reset on core_clk, so a carrier clock edge may
+    // meet the release. Only the Gray pointer's bit 0 can change on the first
+    // edge after it, and the binary count is decoded from the Gray register,
+    // so the pointer either steps or stays and never splits.
+    wire [3:0] write_binary = {write_gray[3],
+                               write_gray[3] ^ write_gray[2],
+                               write_gray[3] ^ write_gray[2] ^ write_gray[1],
+                               write_gray[3] ^ write_gray[2] ^ write_gray[1] ^ write_gray[0]};
     wire [3:0] write_binary_next = write_binary + 4'd1;
     wire       full = (write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]});
     wire       strobe = write_beat[16];
@@ -46,10 +53,8 @@ module brx_async_fifo (
 
     always @(posedge write_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
-            write_binary <= 4'd0;
             write_gray <= 4'd0;
         end else if (write_enable) begin
-            write_binary <= write_binary_next;
             write_gray <= write_binary_next ^ {1'b0, write_binary_next[3:1]};
         end
     end

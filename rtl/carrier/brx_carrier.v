@@ -77,8 +77,7 @@ module brx_carrier #(
 
     // carrier clock and resets
     wire rx_clock;
-    wire rx_side_rst_n;
-    wire fifo_read_rst_n;
+    wire fifo_rst_n;
     wire carrier_reset;
 
     brx_clock_mux u_rx_clock_mux (
@@ -94,18 +93,13 @@ module brx_carrier #(
 
     wire carrier_or_core_rst_n = rx_rst_n & rst_n;
 
-    brx_reset_sync u_rx_reset_sync (
-        .clk(rx_clock_fall),
-        .rst_in_n(carrier_or_core_rst_n),
-        .scan_mode(scan_mode),
-        .rst_out_n(rx_side_rst_n)
-    );
-
-    brx_reset_sync u_fifo_read_reset_sync (
+    // Both FIFO sides leave reset on core_clk. A demodulator with nothing to send stops its clock,
+    // so a release timed by rx_clk would swallow the first beats after it.
+    brx_reset_sync u_fifo_reset_sync (
         .clk(core_clk),
         .rst_in_n(carrier_or_core_rst_n),
         .scan_mode(scan_mode),
-        .rst_out_n(fifo_read_rst_n)
+        .rst_out_n(fifo_rst_n)
     );
 
     brx_sync u_carrier_reset_sync (
@@ -129,10 +123,10 @@ module brx_carrier #(
 
     brx_async_fifo u_fifo (
         .write_clk(rx_clock_fall),
-        .write_rst_n(rx_side_rst_n),
+        .write_rst_n(fifo_rst_n),
         .write_beat(captured_beat),
         .read_clk(core_clk),
-        .read_rst_n(fifo_read_rst_n),
+        .read_rst_n(fifo_rst_n),
         .test_enable(scan_en),
         .read_valid(beat_valid),
         .read_beat(beat)

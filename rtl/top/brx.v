@@ -446,6 +446,7 @@ module brx (
         .event_aborted(event_aborted),
         .event_discarded(event_discarded),
         .event_stall(event_stall),
+        .egress_holdoff(egr_valid && !egr_ready),
         .reg_req(reg_req),
         .reg_we(reg_we),
         .reg_addr(reg_addr),

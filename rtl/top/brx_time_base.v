@@ -79,16 +79,26 @@ module brx_time_base (
     reg signed [31:0] offset1;
     reg signed [31:0] offset2;
     reg signed [31:0] offset3;
-    reg        [31:0] reference;
+    reg        [31:0] reference_guard;
     reg               any_offset;
     reg               all_offset;
+
+    // GUARD joins the reference here, so both bounds below carry it
+    wire [31:0] guard_sum;
+
+    brx_carry_select_adder u_guard_sum (
+        .a(reference_in),
+        .b(cfg_guard),
+        .carry_in(1'b0),
+        .sum(guard_sum)
+    );
 
     always @(posedge clk) begin
         offset0 <= valid_in[0] ? difference[31:0] : 32'd0;
         offset1 <= valid_in[1] ? difference[63:32] : 32'd0;
         offset2 <= valid_in[2] ? difference[95:64] : 32'd0;
         offset3 <= valid_in[3] ? difference[127:96] : 32'd0;
-        reference <= reference_in;
+        reference_guard <= guard_sum;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -132,18 +142,10 @@ module brx_time_base (
                               | ({32{bottom[2]}} & offset2)
                               | ({32{bottom[3]}} & offset3);
 
-    wire [31:0] guard_sum;
     wire [31:0] hold_sum;
 
-    brx_carry_select_adder u_guard_sum (
-        .a(reference),
-        .b(cfg_guard),
-        .carry_in(1'b0),
-        .sum(guard_sum)
-    );
-
     brx_carry_select_adder u_hold_sum (
-        .a(reference),
+        .a(reference_guard),
         .b(cfg_hold_span),
         .carry_in(1'b0),
         .sum(hold_sum)
@@ -151,7 +153,7 @@ module brx_time_base (
 
     reg [31:0] high_offset;
     reg [31:0] low_offset;
-    reg [31:0] reference_guard;
+    reg [31:0] reference_high;
     reg [31:0] reference_hold;
     reg        any_extreme;
     reg        all_extreme;
@@ -159,7 +161,7 @@ module brx_time_base (
     always @(posedge clk) begin
         high_offset <= top_offset;
         low_offset <= bottom_offset;
-        reference_guard <= guard_sum;
+        reference_high <= reference_guard;
         reference_hold <= hold_sum;
     end
 
@@ -173,12 +175,12 @@ module brx_time_base (
         end
     end
 
-    // Wrapped maximum plus GUARD, wrapped minimum plus HOLD_SPAN
+    // Wrapped maximum plus GUARD, wrapped minimum plus HOLD_SPAN and GUARD
     wire [31:0] high_sum;
     wire [31:0] low_sum;
 
     brx_carry_select_adder u_high_sum (
-        .a(reference_guard),
+        .a(reference_high),
         .b(high_offset),
         .carry_in(1'b0),
         .sum(high_sum)

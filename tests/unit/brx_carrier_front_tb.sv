@@ -26,8 +26,7 @@ module brx_carrier_front_tb;
     logic        line_full_event = 1'b0;
 
     // chain under test, wired as in the partition
-    wire        rx_side_rst_n;
-    wire        fifo_read_rst_n;
+    wire        fifo_rst_n;
     wire        carrier_reset;
     wire [16:0] captured_beat;
     wire        beat_valid;
@@ -46,15 +45,14 @@ module brx_carrier_front_tb;
     wire        dly_valid;
     wire [15:0] word_period;
 
-    brx_reset_sync u_rx_reset_sync (.clk(~rx_clk), .rst_in_n(rx_rst_n & rst_n), .scan_mode(1'b0), .rst_out_n(rx_side_rst_n));
-    brx_reset_sync u_fifo_reset_sync (.clk(core_clk), .rst_in_n(rx_rst_n & rst_n), .scan_mode(1'b0), .rst_out_n(fifo_read_rst_n));
+    brx_reset_sync u_fifo_reset_sync (.clk(core_clk), .rst_in_n(rx_rst_n & rst_n), .scan_mode(1'b0), .rst_out_n(fifo_rst_n));
     brx_sync u_carrier_reset_sync (.clk(core_clk), .rst_n(rst_n), .d(~rx_rst_n), .q(carrier_reset));
 
     brx_rx_capture u_capture (.clk(rx_clk), .rx_data(rx_data), .rx_frame(rx_frame), .beat(captured_beat));
 
     brx_async_fifo u_fifo (
-        .write_clk(~rx_clk), .write_rst_n(rx_side_rst_n), .write_beat(captured_beat),
-        .read_clk(core_clk), .read_rst_n(fifo_read_rst_n), .test_enable(1'b0),
+        .write_clk(~rx_clk), .write_rst_n(fifo_rst_n), .write_beat(captured_beat),
+        .read_clk(core_clk), .read_rst_n(fifo_rst_n), .test_enable(1'b0),
         .read_valid(beat_valid), .read_beat(beat));
 
     brx_gearbox u_gearbox (
@@ -301,9 +299,15 @@ module brx_carrier_front_tb;
         rx_rst_n = 1'b0;
         repeat (4) send_beat(1'b0, 16'h0000);
         wait_cycles(16);
+        @(posedge core_clk);
         rst_n = 1'b1;
         rx_rst_n = 1'b1;
-        repeat (4) send_beat(1'b0, 16'h0000);
+
+        // the first fragment after the release, with the carrier clock stopped since the reset
+        wait_cycles(6);
+        send_fragment(tb_time, 1, 1'b1, 1, 0, 1'b1);
+        wait_cycles(20);
+        check(expected.size() == 0, "first fragment after a core and carrier reset");
         write_register(8'h00, 32'hFFFF_FFFF);
 
         // good fragment, and the time from send to the header check
@@ -330,7 +334,7 @@ module brx_carrier_front_tb;
         expect_register(8'h11, 32'd2, "CRC_ERRORS");
         expect_register(8'h13, 32'd1, "CUT_SHORT");
         expect_register(8'h12, 32'd1, "LENGTH_ERRORS");
-        expect_register(8'h10, 32'd4, "FRAGMENTS");
+        expect_register(8'h10, 32'd5, "FRAGMENTS");
 
         // A burst at 250 MHz overflows the FIFO and is cut by the next strobe. The write side still
         // sees the FIFO full after the clock pause, so the next fragment may be lost as well.
