@@ -57,10 +57,10 @@ set resets [get_ports {core_rst_n cfg_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst
 set_max_delay 40.0 -from [get_ports {core_rst_n cfg_rst_n}] -to [get_clocks scan_clk] -ignore_clock_latency
 set_false_path -hold -from $resets
 
-# A carrier reset also clears the rx side's synchronizer in its partition,
-# which runs on the falling edge, so it gets half the cycle (20 ns). The top
-# keeps 16 ns of that up to the partition pin and the partition 4 ns behind
-# it. In flat timing the 20 ns bounds the whole path.
+# A carrier reset reaches rising-edge registers only, but keeps half the
+# cycle (20 ns), which leaves the partition its functional 4 ns behind the
+# pin and the top 16 ns up to it. In flat timing the 20 ns bounds the whole
+# path.
 set carrier_resets [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 set_max_delay 20.0 -from $carrier_resets -to [get_clocks scan_clk] -ignore_clock_latency
 set_max_delay 16.0 -from $carrier_resets -to [get_pins {u_carrier*/rx_rst_n}] -ignore_clock_latency

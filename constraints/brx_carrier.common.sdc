@@ -32,10 +32,12 @@ set_timing_derate -late -net_delay 1.05
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
 
-# Carrier reset is asynchronous and enters reset synchronizers on both sides.
-# The bound keeps the two copies within half a core cycle of each other. An
-# arrival at the edge of the clock on the core_clk port (core_clk, or
-# scan_clk in shift) gives the bound a start to time from.
+# Carrier reset is asynchronous and enters the FIFO's reset synchronizer and
+# the carrier-reset synchronizer, both on core_clk. The bound keeps its
+# release within two core cycles of the port, which sets the first cycle in
+# which a strobe is accepted. An arrival at the edge of the clock on the
+# core_clk port (core_clk, or scan_clk in shift) gives the bound a start to
+# time from.
 set reset_clock core_clk
 foreach clock [all_clocks] {
     if {[get_name $clock] eq "scan_clk"} {

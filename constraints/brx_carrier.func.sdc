@@ -77,8 +77,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [dict get $core_to_rx gray]
 # core reset into the rx side
 set core_reset_to_rx [carrier_crossing_pins core_clk rx_clk async]
 if {[llength $core_reset_to_rx]} {
-    # The rx reset synchronizer clears at once and releases on rx_clk, so the
-    # clear only needs a bound.
+    # The FIFO's write side leaves reset with its read side, from the core_clk
+    # synchronizer. A carrier edge that meets the release can only step the
+    # Gray pointer or leave it, so the clear only needs a bound, which keeps
+    # the release within half a core cycle.
     set_max_delay 4.0 -ignore_clock_latency -from [get_clocks core_clk] -to $core_reset_to_rx
     # Removal is not checked across, because release is resynchronized.
     set_false_path -hold -from [get_clocks core_clk] -to $core_reset_to_rx

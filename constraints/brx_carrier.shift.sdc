@@ -43,9 +43,8 @@ set_output_delay {*}$scan_arrival -min 0.0 $shift_outputs
 
 # Carrier reset
 # scan_mode holds the synchronizers' outputs inactive, so the pin reaches only
-# their own clears, and the two copies need not meet within half a core
-# cycle here. A change made at a rising edge must settle at every clear
-# before the falling edge that clocks the rx side, which is 20 ns. The top
-# takes 16 ns of that up to this pin and the partition keeps 4 ns from it,
-# its share in func mode as well. This replaces the common bound.
+# their own clears and the carrier-reset synchronizer's input, all on the
+# rising edge. The whole path keeps 20 ns, half the cycle: the top takes
+# 16 ns of that up to this pin and the partition keeps 4 ns from it, its
+# share in func mode as well. This replaces the common bound.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports rx_rst_n]
