@@ -217,7 +217,7 @@ is always valid. In automatic mode it is computed from the enabled carriers
   maximum of their ``dly_max`` plus ``GUARD``.
 * Some enabled carriers have ``dly_valid`` and some do not: the target is
   the larger of that value and the wrapped minimum of the valid carriers'
-  ``dly_max`` plus ``HOLD_SPAN``. A carrier that returns after a quiet
+  ``dly_max`` plus ``HOLD_SPAN`` plus ``GUARD``. A carrier that returns after a quiet
   period, up to ``HOLD_SPAN`` cycles behind the fastest one, is then still
   in order.
 * No enabled carrier has ``dly_valid``: the target holds its last value,
@@ -389,6 +389,14 @@ cfg_rst_n      the ``cfg_clk`` side of the register port        4 ``cfg_clk`` an
                                                                 16 ``core_clk`` cycles
 ============== =============================================== =========================
 
+A carrier needs no clock edge after a release. It stores every beat whose
+rising edge of ``rx_clkN`` comes at or after the eighth rising edge of
+``core_clk`` after ``core_rst_n`` rises and at or after the fifth after
+``rx_rst_nN`` rises, so a demodulator may start a fragment on that edge
+with its clock stopped since the reset. The counts cover the reset
+synchronizers and the release bounds given under reset timing. Earlier
+beats are discarded.
+
 A reset of one domain alone:
 
 * ``rx_rst_nN``: the carrier's partial fragment is dropped and counted in
@@ -415,8 +423,8 @@ reset              reaches                                          bound    top
 ``core_rst_n``     the top's reset synchronizer, its two top stages 8.51 ns  8.51 ns  none
                    and the four partition copies
 ``cfg_rst_n``      the ``cfg_clk`` reset synchronizer                20 ns    20 ns    none
-``rx_rst_nN``      partition N's rx-side, core-side and             14 ns    10 ns    4 ns
-                   carrier-reset synchronizers
+``rx_rst_nN``      partition N's FIFO and carrier-reset             14 ns    10 ns    4 ns
+                   synchronizers
 ``rx_rst_nN``      its ``STATUS`` flag synchronizer (``cfg_clk``)    10 ns    10 ns    none
 ================== ================================================ ======== ======== =========
 
@@ -426,13 +434,13 @@ partition's copy in the top's reset pipeline, so it is an ordinary core
 input there, with 5.0 ns for the top and the rest of the cycle for the
 partition.
 
-A carrier reset clears the two sides of the carrier FIFO through separate
-synchronized copies. Both copies must see the assertion within half a core
-cycle of each other, so that each side is in reset before the other side's
-pointer, now jumping to zero, can pass its synchronizer. The copies share
-the path up to the partition pin, so the partition's 4 ns from its pin
-holds that alone. The top's 10 ns up to the pin is one ``rx_clk`` period.
-Flat timing checks the 14 ns through the pin.
+Both sides of the carrier FIFO leave reset together from one synchronizer
+on ``core_clk``. Its write side runs on ``rx_clkN``, so a carrier edge can
+meet the release, and the write pointer is held in Gray code alone so that
+such an edge either steps it or leaves it. The 14 ns from ``rx_rst_nN``
+(10 ns up to the partition pin, 4 ns behind it) keeps the release within
+two core cycles, which sets the fifth edge above. Flat timing checks the
+14 ns through the pin.
 
 In shift mode ``scan_mode`` holds every synchronized reset inactive, so a
 reset port reaches only the synchronizer flops' own clears. Those flops are
@@ -446,17 +454,14 @@ reset              reaches in shift mode                            bound    top
 ================== ================================================ ======== ======== =========
 ``core_rst_n``     the clears of the top's reset pipeline           40 ns    40 ns    none
 ``cfg_rst_n``      the clears of the ``cfg_clk`` reset synchronizer  40 ns    40 ns    none
-``rx_rst_nN``      partition N's three synchronizers and its        20 ns    16 ns    4 ns
+``rx_rst_nN``      partition N's two synchronizers and its          20 ns    16 ns    4 ns
                    ``STATUS`` flag synchronizer
 ================== ================================================ ======== ======== =========
 
-``core_rst_n`` and ``cfg_rst_n`` clear only registers on the rising edge,
-which gives them the whole 40 ns cycle. A carrier reset also clears the
-rx-side synchronizer, which runs on the falling edge in shift mode, so it
-has half the cycle. The half-cycle rule between the two copies does not
-apply here, because neither copy clears anything. The partition keeps its
-4 ns all the same, since its wire from the pin is the same in both modes,
-and the top gets the remaining 16 ns. A partition's ``core_rst_n`` pin is
+Every reset port reaches only registers on the rising edge, which gives
+``core_rst_n`` and ``cfg_rst_n`` the whole 40 ns cycle. A carrier reset is
+held to half of it, so that the partition keeps its functional 4 ns behind
+the pin, where the wire is the same in both modes, and the top gets 16 ns. A partition's ``core_rst_n`` pin is
 held high by ``scan_mode`` at the top and is not a reset during a shift.
 
 Test
