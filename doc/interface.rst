@@ -138,7 +138,8 @@ address name              type reset        function
 0x000   STATUS            RO   see below    bit 0 core in reset; bits 4:1 carrier N's
                                             ``rx_rst_nN`` asserted; bit 5 always 1
 0x001   ID                RO   0x42525802   identification
-0x002   CONTROL           RW   0x000000F1   bit 0 automatic target; bits 7:4 carrier enable
+0x002   CONTROL           RW   0x000000F1   bit 0 automatic target; bits 7:4 carriers that
+                                            set the automatic target
 0x003   GUARD             RW   16           cycles added to the automatic target
 0x004   TARGET_MANUAL     RW   0            target in manual mode
 0x005   HOLD_SPAN         RW   4096         span held for a carrier without ``dly_valid``
@@ -147,13 +148,18 @@ address name              type reset        function
 0x008   CARRIER_STATE     RO   0            bits 3:0 ``dly_valid``; bit 4 target valid
 0x009   FS_LEVEL          RO   0            words held in the frame store
 0x00A   FRAGMENTS         CNT  0            fragments forwarded by the merge
-0x00B   PACKETS           CNT  0            packets completed on egress
+0x00B   PACKETS           CNT  0            packets completed on egress, each counted in
+                                            the second cycle after its last word is
+                                            transferred
 0x00C   CYCLIC            CNT  0            merge choices made with a cyclic order
 0x00D   ABORTED           CNT  0            packets aborted on a fragment gap
 0x00E   DISCARDED         CNT  0            fragments discarded after a gap
 0x00F   MERGE_STALLS      CNT  0            cycles the merge waited for the frame store
 0x010   EGRESS_HELD       FLAG 0            bit 0 a word has waited for ``egr_ready``
 ======= ================= ==== ============ =================================================
+
+In ``CONTROL``, bits 7:4 choose the carriers that set the automatic
+target. Every carrier's traffic is delivered whatever its bit.
 
 ``EGRESS_HELD`` is set in every core cycle in which egress offers a word
 (``egr_valid`` high) and the packet switch holds ``egr_ready`` low. A read
@@ -179,6 +185,10 @@ identification tells the two products apart.
 Partition registers
 -------------------
 
+Every RW setting holds all 32 bits written. ``SAMPLE_LIMIT`` and
+``RELEASE_LIMIT`` are unsigned. ``SAMPLE_TIMEOUT`` and ``ACQUIRE_COUNT`` of
+0 act as 1.
+
 ======= ================= ==== ============ =================================================
 address name              type reset        function
 ======= ================= ==== ============ =================================================
@@ -193,7 +203,8 @@ address name              type reset        function
 0x08    WORD_PERIOD       RO   38           core cycles from a header to its 8th payload word
 0x09    LINE_LEVEL        RO   0            words held in the delay line
 0x0A    STATE             RO   0            bit 0 ``dly_valid``; bit 1 carrier in reset;
-                                            bit 2 release waiting for a valid target
+                                            bit 2 a fragment waits in the release register
+                                            for a valid target
 0x10    FRAGMENTS         CNT  0            fragments written to the delay line
 0x11    CRC_ERRORS        CNT  0            headers dropped for their CRC
 0x12    LENGTH_ERRORS     CNT  0            runs of beats beyond a fragment's length

@@ -51,9 +51,10 @@ Rates
 
 A carrier at 100 MHz delivers 25 M words/s. The core runs at 117.5 MHz, so
 four carriers at full rate fill 85.1% of the merge's cycles. The merge moves
-one word per cycle and switches between fragments with no idle cycle,
-because a fragment has at least two words and one idle cycle per fragment
-would need 127.7% of the cycles.
+one word per cycle and switches between the carriers' fragments with no
+idle cycle while several carriers have fragments waiting, because a
+fragment has at least two words and one idle cycle per fragment would need
+127.7% of the cycles.
 
 Carrier partition
 -----------------
@@ -90,7 +91,9 @@ are discarded. The header is checked as soon as its fourth beat is in:
 * a header that arrives before the previous fragment's last word drops the
   previous fragment (``CUT_SHORT``), and the new header is checked normally.
 
-After a dropped header the gearbox waits for the next strobe.
+A strobe before a header's fourth beat discards the partial header without
+a count. After a dropped header the gearbox waits for the next strobe.
+Extra beats behind a dropped fragment are discarded without a count.
 
 Tracker
 ~~~~~~~
@@ -132,17 +135,22 @@ Tracking
     While ``dly_valid`` is high, a header whose sample lies more than
     ``SAMPLE_LIMIT`` below the window minimum or above the window maximum
     is dropped with its fragment, counted in ``OUTLIERS``, and gives no
-    sample. A real step of the delay therefore drops the carrier's traffic
-    until the timeout clears the history and the carrier acquires again.
+    sample. Every header is checked this way, not only the one that gives
+    the tick's sample. A real step of the delay therefore drops the
+    carrier's traffic until the timeout clears the history and the carrier
+    acquires again.
 
 Timeout
     When ``SAMPLE_TIMEOUT`` ticks pass with no accepted sample, the history
-    and ``dly_valid`` are cleared. A carrier that stops can therefore not
-    hold the target up.
+    and ``dly_valid`` are cleared. It also restarts an acquisition in
+    progress. A carrier that stops can therefore not hold the target up.
 
 The carrier's reset (``rx_rst_n``, seen through its synchronizer) also
-clears the history and ``dly_valid``. While no window is held, ``dly_max``
-reads 0. ``dly_valid`` rises when the first window is published, a few tens
+clears the history and ``dly_valid``. While a carrier acquires,
+``DLY_MAX``, ``WINDOW_MIN`` and ``RATE`` show the newest agreeing samples
+taken so far, and a disagreeing sample starts them again from itself.
+After the history is cleared they read 0 until the next sample is
+published. ``dly_valid`` rises when the first window is published, a few tens
 of cycles after the header that completed the acquisition.
 
 Delay line
@@ -154,7 +162,8 @@ Words are written as they arrive. A fragment's words become visible to the
 read side only when its last word is written, so a dropped fragment leaves
 nothing behind. At its header, a fragment that does not fit in the free
 space (its length plus one word) is dropped whole and counted in
-``LINE_FULL``.
+``LINE_FULL``. ``LINE_LEVEL`` and the free space count the words in the
+SRAMs, not a header held in the release register.
 
 The line therefore covers (1024 - 33) words, which is 39.6 us at full rate,
 less the guard. Reads have priority over writes. A write that meets a read
@@ -222,7 +231,8 @@ is always valid. In automatic mode it is computed from the enabled carriers
   in order.
 * No enabled carrier has ``dly_valid``: the target holds its last value,
   and is not valid if it was never computed since reset. Partitions
-  release nothing while the target is not valid.
+  release nothing while the target is not valid. With no carrier enabled,
+  the target holds as in this case.
 
 Wrapped maximum and minimum are taken relative to the valid ``dly_max`` of
 the lowest-numbered carrier. The target is held in the register
@@ -252,7 +262,9 @@ lower carrier i only when ``ts_j - ts_i`` is negative as a signed 32-bit
 number.
 
 A fragment is forwarded whole, header first, one word per cycle. The merge
-stalls while the frame store is full (``MERGE_STALLS``).
+stalls once the frame store holds 2047 words (``MERGE_STALLS``). A word
+that it has already moved still fills the 2048th place, so ``FS_LEVEL``
+reads 2047 or 2048 while it stalls.
 
 The choice is made in the cycle in which the current fragment's last word
 leaves, or at once when the merge is idle. After an idle choice the header
@@ -262,8 +274,11 @@ backlogged. When a partition releases two due fragments back to back into
 empty staging, the second header lands one cycle after the last word of the
 first. The merge therefore holds its choice, for at most two cycles, while
 the carrier it has just forwarded may still have a header behind its last
-word that is not yet in the order matrix. This costs at most one idle cycle
-when staging runs empty and none under backlog.
+word that is not yet in the order matrix. This costs one idle cycle after
+each fragment while the merge forwards one carrier alone as fast as its
+words arrive, so such a carrier moves fragments of n words, header
+included, at no less than n words in n + 1 cycles. With several carriers
+backlogged there is none.
 
 Frame store
 ~~~~~~~~~~~
@@ -321,7 +336,8 @@ Register port
 ~~~~~~~~~~~~~
 
 The register port runs a four-phase request and acknowledge on
-``cfg_clk``. A request crosses to ``core_clk`` through one handshake, with
+``cfg_clk``. The ``cfg_clk`` side passes a request on at the first rising
+edge of ``cfg_clk`` at which ``cfg_req`` is high. A request crosses to ``core_clk`` through one handshake, with
 address, write data and write enable held, and the read data held on the
 way back. The core side takes the request in the first core cycle in which
 it sees it through its synchronizer, two flip-flops on ``core_clk`` that a
@@ -401,7 +417,11 @@ A reset of one domain alone:
 
 * ``rx_rst_nN``: the carrier's partial fragment is dropped and counted in
   ``RESET_DROPS``. Whole fragments already in the delay line are released as
-  usual. The carrier leaves the target until it acquires again.
+  usual. A beat captured at least 4 ``rx_clkN`` and 12 ``core_clk`` cycles
+  before ``rx_rst_nN`` falls has reached the delay path: a fragment whose
+  last beat is that early is in the delay line, and one whose header is
+  that early is the partial fragment. Beats closer to the reset may be lost
+  with it. The carrier leaves the target until it acquires again.
 * ``core_rst_n``: all traffic in the core and the delay lines is lost.
   Carriers start again at their next strobe. A register access in flight
   behaves as the interface document says.

@@ -452,7 +452,6 @@ The bench takes these readings where the documents leave a choice.
 * Every rising edge of ``rx_clk`` is a beat, as above.
 * ``WORD_PERIOD`` resets to 38, as the tracker section says. The register
   table gives 0.
-* ``DLY_MAX``, ``WINDOW_MIN`` and ``RATE`` read 0 before any sample.
 * Once a manual target has been in force, switching back to automatic mode
   with no carrier valid holds that target, and it stays valid.
 * A partition's ``FRAGMENTS`` counts fragments that are written whole into
@@ -472,9 +471,7 @@ The bench takes these readings where the documents leave a choice.
 * A write from ``cfg_clk`` that ``cfg_rst_n`` meets four cycles after the
   request has been completed by the core side. One that it meets within a
   nanosecond may or may not be.
-* A fragment whose last beat was captured up to four ``rx_clk`` and twelve
-  ``core_clk`` cycles before a carrier reset may still be crossing into the
-  core, and may be lost whole. A fragment that starts within 16 core cycles
+* A fragment that starts within 16 core cycles
   after a reset ends may be lost whole. Every later one must pass.
 * ``STATUS`` answers within three ``cfg_clk`` cycles, and its bit 0 is set
   whenever ``core_rst_n`` is low, also with ``core_clk`` stopped.
@@ -497,11 +494,6 @@ The bench takes these readings where the documents leave a choice.
   the counter at 0 or 1, never at the old value plus one. Whether the event
   was counted in the write's cycle or the next cannot be told from the
   ports.
-* The specification gives the core side's synchronizer as two flops but
-  does not say when the ``cfg_clk`` side passes a request on. The bench
-  takes it as the first ``cfg_clk`` edge after ``cfg_req`` rises, with the
-  previous acknowledge long gone. For ``EGRESS_HELD`` the access cycle is
-  then exact, since the flag is a top register.
 * For a partition register the specification places only the bus request
   in the access cycle and the acknowledge two cycles after the request at
   the partition pins. The bench reads that as the partition taking the
