@@ -89,11 +89,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the rx and core clock trees"
 
-# Carrier FIFO pointers. The top bit of the Gray read pointer equals the
-# binary one, and synthesis keeps only the binary register.
+# Carrier FIFO pointers. The top bit of a Gray pointer equals the binary one,
+# and synthesis names that register after the binary count.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_binary[3]"]
+from = ["u_fifo.write_gray", "u_fifo.write_binary[3]", "u_fifo.read_gray", "u_fifo.read_binary[3]"]
 reason = "Gray-coded FIFO pointers into two-stage synchronizers"
 
 [[crossing]]
@@ -106,6 +106,19 @@ reason = "FIFO words read only behind the synchronized write pointer"
 # scan simulation covers.
 [[crossing]]
 scheme = "reset"
-from = ["rx_rst_n", "reset_stage"]
+from = ["rx_rst_n"]
 modes = ["func"]
-reason = "carrier and core resets asserted asynchronously and released through synchronizers"
+reason = "carrier reset asserted asynchronously and released through synchronizers on core_clk"
+
+# The FIFO's write side leaves reset with its read side on core_clk, so that
+# it needs no carrier clock edge after a release. At the first carrier edge
+# after the release only the write pointer's bit 0 can change, since the FIFO
+# is empty and both synchronizers hold zero, so an edge that meets the release
+# steps the pointer or leaves it. The bench releases every reset with the
+# carrier clock stopped and with it running.
+[[crossing]]
+scheme = "other"
+from = ["u_fifo_reset_sync.stage2"]
+to = ["u_fifo.discarding", "u_fifo.u_read_pointer_sync.stage1", "u_fifo.u_read_pointer_sync.stage2", "u_fifo.write_binary", "u_fifo.write_gray"]
+modes = ["func"]
+reason = "FIFO write side released on core_clk, where only the Gray pointer's bit 0 can change at the first carrier edge"
