@@ -225,10 +225,12 @@ is always valid. In automatic mode it is computed from the enabled carriers
 * All enabled carriers have ``dly_valid``: the target is the wrapped
   maximum of their ``dly_max`` plus ``GUARD``.
 * Some enabled carriers have ``dly_valid`` and some do not: the target is
-  the larger of that value and the wrapped minimum of the valid carriers'
-  ``dly_max`` plus ``HOLD_SPAN`` plus ``GUARD``. A carrier that returns after a quiet
-  period, up to ``HOLD_SPAN`` cycles behind the fastest one, is then still
-  in order.
+  the later, under wrap (a signed 32-bit difference), of that value and
+  the wrapped minimum of the valid carriers' ``dly_max`` plus
+  ``HOLD_SPAN`` plus ``GUARD``. A carrier that returns after a quiet
+  period with a ``dly_max`` up to ``HOLD_SPAN`` above the smallest valid
+  one is then still in order. Its ``dly_max`` holds the allowance for its
+  own word period, so a slower carrier is that much further behind.
 * No enabled carrier has ``dly_valid``: the target holds its last value,
   and is not valid if it was never computed since reset. Partitions
   release nothing while the target is not valid. With no carrier enabled,
@@ -374,6 +376,8 @@ rx_clkN      core_clk       asynchronous FIFO, Gray pointers synchronized
 cfg_clk      core_clk       four-phase handshake, request synchronized,
                             address and data held
 core_clk     cfg_clk        acknowledge synchronized, read data held
+core_clk     rx_clkN        FIFO write side's reset release, bounded to
+                            4 ns, which steps the Gray pointer or leaves it
 resets       every domain   reset synchronizers
 ============ ============== ==============================================
 
@@ -398,7 +402,7 @@ core_rst_n     every core flop, delay lines, frame store,       16 ``core_clk`` 
                staging, credits, the time base, both sides of    4 cycles of every running
                each carrier FIFO, the core side of the           ``rx_clk`` and 4
                register handshake                                ``cfg_clk`` cycles
-rx_rst_nN      carrier N's capture and FIFO (both sides), its   4 ``rx_clkN`` and
+rx_rst_nN      carrier N's FIFO (both sides), its               4 ``rx_clkN`` and
                gearbox, and its tracker history and             16 ``core_clk`` cycles
                ``dly_valid``
 cfg_rst_n      the ``cfg_clk`` side of the register port        4 ``cfg_clk`` and
@@ -409,9 +413,12 @@ A carrier needs no clock edge after a release. It stores every beat whose
 rising edge of ``rx_clkN`` comes at or after the eighth rising edge of
 ``core_clk`` after ``core_rst_n`` rises and at or after the fifth after
 ``rx_rst_nN`` rises, so a demodulator may start a fragment on that edge
-with its clock stopped since the reset. The counts cover the reset
-synchronizers and the release bounds given under reset timing. Earlier
-beats are discarded.
+with its clock stopped since the reset. After ``core_rst_n`` the release
+passes six flops (the top's two-flop synchronizer, the partition's copy in
+the reset pipeline, the partition's local stage and the FIFO's two-flop
+synchronizer), and after ``rx_rst_nN`` the FIFO's synchronizer alone. The
+counts also cover the release bounds given under reset timing. A beat
+between the release and that edge may be stored or lost.
 
 A reset of one domain alone:
 
