@@ -11,8 +11,18 @@ reference=${EQUIV_REFERENCE:-5d2ca37}
 work=$out/$variant
 mkdir -p "$work"
 
+# The reference revision is given the time base's later change of function,
+# in plain sums. GUARD joins one stage earlier, so the register reference
+# becomes reference_guard (reference_in plus GUARD), the former
+# reference_guard becomes its copy reference_high, and HOLD_SPAN is added to
+# reference_guard.
 git -C "$root" show "$reference:rtl/top/brx_time_base.v" \
-    | sed 's/^module brx_time_base\b/module brx_time_base_reference/' > "$work/reference.v"
+    | sed -e 's/^module brx_time_base\b/module brx_time_base_reference/' \
+          -e 's/\breference_guard\b/reference_high/g' \
+          -e 's/\breference\b/reference_guard/g' \
+          -e 's/reference_guard <= reference_in;/reference_guard <= reference_in + cfg_guard;/' \
+          -e 's/reference_high <= reference_guard + cfg_guard;/reference_high <= reference_guard;/' \
+    > "$work/reference.v"
 cp "$root/rtl/top/brx_time_base.v" "$work/"
 cp "$root/rtl/top/brx_carry_select_adder.v" "$work/"
 
