@@ -117,6 +117,9 @@
       "+test=reset_minimum +seed=1",
       "+test=reset_minimum +seed=2",
       "+test=reset_sweep"
+    ],
+    "defines": [
+      "BRX_LAYOUT_REV2"
     ]
   },
   "spec": "doc/specification.rst",

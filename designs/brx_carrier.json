@@ -83,6 +83,9 @@
       "+test=reset_minimum +seed=2",
       "+test=reset_sweep"
     ],
+    "defines": [
+      "BRX_LAYOUT_REV2"
+    ],
     "instance": "dut.u_carrier0"
   },
   "spec": "doc/specification.rst",

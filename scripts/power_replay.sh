@@ -44,6 +44,9 @@ for name in bench["files"]:
     print(name)')
 parent=${bench[0]}
 bench=("${bench[@]:1}")
+mapfile -t defines < <(cd "$root" && python3 -c 'import json
+for name in json.load(open("designs/brx_carrier.json"))["bench"].get("defines", []):
+    print("+define+" + name)')
 
 # Cell models from the typical Liberty. Yosys skips the clock gate, whose
 # function is a statetable, so power_replay.sv models it.
@@ -65,7 +68,7 @@ sources=("$out/cells.v" "$root/scripts/power_replay.sv" "$root/scripts/power_cou
          "$netlist" "${bench[@]/#/$root/}" "$out/probe_bind.sv")
 flags=(--binary --timing --timescale 1ns/1ps --top-module brx_tb
        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD
-       +define+FUNCTIONAL --x-initial unique --x-assign unique
+       +define+FUNCTIONAL "${defines[@]}" --x-initial unique --x-assign unique
        -CFLAGS -O1 --output-split-cfuncs 1000)
 key=$( (echo "${flags[*]}"; cat "${sources[@]}") | sha256sum | cut -c1-16)
 if [[ ! -x $build/replay || $(cat "$build/replay.key" 2>/dev/null) != "$key" ]]; then

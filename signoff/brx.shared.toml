@@ -1,5 +1,5 @@
-# The top's modes, macros, budgets and allowances, shared by the base layout
-# and its metal revision
+# The top's modes, macros, budgets and allowances, shared by every
+# configuration of the top
 
 # 8.3 mm2: the DRC run alone takes over an hour on four cores
 patience = 4

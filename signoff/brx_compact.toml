@@ -2,7 +2,7 @@
 # around the compact partition, built from RTL
 include = ["signoff/brx.limits.toml", "signoff/brx.shared.toml"]
 name = "brx-compact"
-design = "designs/brx_rev2.json"
+design = "designs/brx.json"
 
 [vars]
 build = "build/compact"

@@ -27,10 +27,11 @@ BENCH_CELLS := \
 BENCH_RTL   := $(wildcard rtl/common/*.v) $(wildcard rtl/carrier/*.v) $(wildcard rtl/top/*.v)
 BENCH_FILES := tb/brx_ref_model.sv tb/brx_tb.sv
 
-# uninitialised state starts random, as in sign-off
+# uninitialised state starts random, as in sign-off; rtl/ is layout
+# revision 2, which the bench checks under its define
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps --top-module brx_tb \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-	+define+FUNCTIONAL --x-initial unique --x-assign unique \
+	+define+FUNCTIONAL +define+BRX_LAYOUT_REV2 --x-initial unique --x-assign unique \
 	-j $(BENCH_JOBS) -CFLAGS -O1
 
 .PHONY: bench bench-build
