@@ -3,12 +3,14 @@
 SHELL := /bin/bash
 ROOT  := $(CURDIR)
 
-# Layout: compact is brx-2.0's outline, built from RTL under build/compact.
-# base is brx-1.1's layout, built under build/, with its metal revision 2
-# (brx-1.2) as the top that is judged. Both come from the same scripts, which
-# read the setting. Sign-off writes its runs under build/signoff for both.
+# Layout: brx-2.0's compact outline, built from rtl/ under build/compact.
+# The flow scripts read the setting, which also names brx-1.1's layout
+# (base). That layout and its metal revision 2 (brx-1.2) are built from
+# commit a668660, since rtl/ now holds the revision and the later fixes.
 LAYOUT ?= compact
-ifeq ($(LAYOUT),compact)
+ifneq ($(LAYOUT),compact)
+$(error LAYOUT=$(LAYOUT) is not built from this commit: brx-1.1 and brx-1.2 are built from a668660)
+endif
 BUILD := build/compact
 CARRIER_CONFIG := signoff/brx_carrier_compact.toml
 CARRIER_SIGNOFF := build/signoff/brx_carrier-compact
@@ -16,17 +18,6 @@ TOP_CONFIG := signoff/brx_compact.toml
 TOP_OUT := $(BUILD)/brx
 TOP_SIGNOFF := build/signoff/brx-compact
 TOP_DONE := top-gds
-else ifeq ($(LAYOUT),base)
-BUILD := build
-CARRIER_CONFIG := signoff/brx_carrier.toml
-CARRIER_SIGNOFF := build/signoff/brx_carrier
-TOP_CONFIG := signoff/brx_rev2.toml
-TOP_OUT := $(BUILD)/brx_rev2
-TOP_SIGNOFF := build/signoff/brx-rev2
-TOP_DONE := rev2-gds
-else
-$(error LAYOUT is base or compact, not $(LAYOUT))
-endif
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -52,32 +43,21 @@ all: views
 -include scripts/sdc.mk
 -include scripts/formal.mk
 
-# CI: function checks, each layout's partition through placement, early
-# sign-off on every level, and our own floorplan and constraint gates. The
-# compact levels share their RTL and benches with brx-1.2's (the partition's
-# design file and the revision's), so the benches run once, in check-function.
-# The base layout's checks run in a make of their own, which may run beside
-# the compact ones under make -j once the revision's RTL copy is written.
+# CI: function checks of both levels, the partition through placement,
+# early sign-off on every level, and our own floorplan and constraint gates
 CI_OUT := $(BUILD)/ci
 CI_PLACE_CHECK = env CI_ODB=$(BUILD)/brx_carrier/3_place.odb openroad -no_init -threads $(THREADS) \
                  -exit scripts/ci_place_check.tcl
 
-.PHONY: check check-layout check-base-layout check-function check-flow check-early check-floorplan
+.PHONY: check check-layout check-function check-flow check-early check-floorplan
 
-check: check-function check-layout check-base-layout equiv-time-base top-base-rtl-check top-base-rtl-fails \
-       counter-proof counter-proof-fails x-check
+check: check-function check-layout equiv-time-base counter-proof counter-proof-fails x-check
 
 check-layout: check-flow check-early check-floorplan scan-sim-carrier
 
-check-base-layout: rev2-rtl
-	$(MAKE) LAYOUT=base check-layout
-
-# The bench, coverage and mutants on the RTL of layout revision 2 (the
-# patched copy); the bench also on brx-1.1's RTL, which is rtl/ itself.
-check-function: rev2-rtl
-	signoff run signoff/brx_carrier.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/brx_carrier
-	signoff run signoff/brx_rev2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/brx-rev2
-	signoff run signoff/brx.toml --only lock,design,bench --out $(CI_OUT)/brx
+check-function:
+	signoff run $(CARRIER_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/brx_carrier-compact
+	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/brx-compact
 
 check-flow: carrier-place
 	env CI_SDC=constraints/brx_carrier.func.sdc $(CI_PLACE_CHECK)
@@ -85,16 +65,9 @@ check-flow: carrier-place
 	! env CI_SDC=tests/cases/ci_bad_names.sdc $(CI_PLACE_CHECK) > $(CI_OUT)/ci_bad_names.log 2>&1
 	grep -q "port 'rx_valid' not found" $(CI_OUT)/ci_bad_names.log
 
-ifeq ($(LAYOUT),compact)
 check-early: carrier-place top-synth
 	signoff run $(CARRIER_CONFIG) --early $(BUILD)/brx_carrier/3_place.odb --out $(CI_OUT)/brx_carrier-compact.early
 	signoff run $(TOP_CONFIG) --early $(BUILD)/brx/synth.v --out $(CI_OUT)/brx-compact.early
-else
-check-early: carrier-place top-synth rev2-synth
-	signoff run signoff/brx_carrier.toml --early $(BUILD)/brx_carrier/3_place.odb --out $(CI_OUT)/brx_carrier.early
-	signoff run signoff/brx.toml --early $(BUILD)/brx/synth.v --out $(CI_OUT)/brx.early
-	signoff run signoff/brx_rev2.toml --early $(BUILD)/brx_rev2/synth.v --out $(CI_OUT)/brx-rev2.early
-endif
 
 CARRIER_CHECK = env CHECK_LEVEL=brx_carrier CHECK_ODB=$(BUILD)/brx_carrier/3_place.odb \
                 CHECK_SIZING_ODB=$(BUILD)/brx_carrier/2_floorplan.odb \
@@ -132,16 +105,10 @@ views: $(TOP_DONE)
 	    -a -s $(VIEWS)/brx_typ.lib -a -s $(VIEWS)/brx_fast.lib
 
 # Both levels from the RTL to GDS, sign-off of each (the partition first: the
-# top's levels check reads its run), and our own hand-off checks. On the
-# base layout the revision's start and masks are checked against brx-1.1's.
-# signoff-brx-1.2 is the same for brx-1.2, in build/.
-.PHONY: signoff signoff-carrier signoff-top signoff-base signoff-brx-1.2
+# top's levels check reads its run), and our own hand-off checks
+.PHONY: signoff signoff-carrier signoff-top
 
-signoff: signoff-top views handoff x-check scan-sim sdc-check sdc-fails power antenna-strict-fails antenna-strict \
-         $(if $(filter base,$(LAYOUT)),top-start-check top-start-fails mask-diff mask-diff-fails)
-
-signoff-brx-1.2:
-	$(MAKE) LAYOUT=base signoff
+signoff: signoff-top views handoff x-check scan-sim sdc-check sdc-fails power antenna-strict-fails antenna-strict
 
 # Cores of each sign-off run, and flags for both (SIGNOFF_FLAGS=--release
 # applies the release bars, --record writes runs/signoff.csv). Under make -j3
@@ -156,20 +123,6 @@ signoff-carrier: carrier-views
 
 signoff-top: signoff-carrier $(TOP_DONE)
 	signoff run $(TOP_CONFIG) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-base: signoff-carrier top-gds
-	signoff run signoff/brx.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# The revision's start must be brx-1.1's top: its clock ECO report equals
-# the one of brx-1.1's clean run (t32) to the byte, and a changed copy fails.
-.PHONY: top-start-check top-start-fails
-top-start-check: top-final
-	cmp $(BUILD)/brx/reports/eco_clock.rpt runs/brx-1.1_eco_clock.rpt
-	@echo "top start: the clock ECO report equals brx-1.1's (t32)"
-
-top-start-fails: top-final
-	sed '1s/^/changed /' $(BUILD)/brx/reports/eco_clock.rpt > $(BUILD)/brx/reports/eco_clock_changed.rpt
-	! cmp -s $(BUILD)/brx/reports/eco_clock_changed.rpt runs/brx-1.1_eco_clock.rpt
 
 # Placement picture of the top for the README (runs/brx_place.png)
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \

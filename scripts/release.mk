@@ -1,6 +1,6 @@
 # Release package for chip integration, gathered from the build
 
-RELEASE_NAME ?= $(if $(filter base,$(LAYOUT)),brx-1.2,brx-2.0)
+RELEASE_NAME ?= brx-2.0
 RELEASE ?= $(BUILD)/release/$(RELEASE_NAME)
 RELEASE_STAGE = $(RELEASE).partial
 RELEASE_CORNERS := slow typ fast
@@ -24,7 +24,7 @@ RELEASE_DATABASES = partition/brx_carrier.odb=$(CARRIER_VIEWS)/final.odb top/brx
 RELEASE_REPORTS = $(foreach corner,$(FLAT_CORNERS),reports/lanes_$(corner).rpt=$(HANDOFF)/flat/func_$(corner)/lanes.rpt \
     reports/clock_$(corner).rpt=$(HANDOFF)/flat/func_$(corner)/clock.rpt)
 RELEASE_BUILT = $(RELEASE_PARTITION) $(RELEASE_TOP) $(RELEASE_SDC) $(RELEASE_WRITTEN_SDC) $(RELEASE_DATABASES) $(RELEASE_REPORTS) \
-    $(if $(filter base,$(LAYOUT)),reports/mask_diff.rpt=$(MASK_DIFF)/mask_diff.rpt) doc/integration.rst=doc/integration.rst
+    doc/integration.rst=doc/integration.rst
 
 # A metal revision carries the partition of an earlier release unchanged.
 # PARTITION_FROM names that release's package, PARTITION_MANIFEST its
@@ -76,10 +76,8 @@ release: $(if $(HANDOFF_FLOW),release-build) $(if $(PARTITION_FROM),partition-sa
 # The top's stages take the partition's own views, rather than the
 # estimate, only when a routed goal is named on make's command line
 # (flow/top/top.mk), so the flow runs in a make of its own with those goals.
-# The masks are held to brx-1.1's on the base layout only, since every mask
-# of the compact layout is new.
 release-build:
-	$(MAKE) carrier-views views handoff sdc-check $(if $(filter base,$(LAYOUT)),mask-diff)
+	$(MAKE) carrier-views views handoff sdc-check
 
 partition-same:
 	@[ -n "$(PARTITION_MANIFEST)" -a -n "$(PARTITION_SIGNOFF)" ] || \
