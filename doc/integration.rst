@@ -262,8 +262,8 @@ non-default rule. The flag's flip-flop joins top chain 16 ahead of
 
 The masks that change are the metal and via layers alone.
 ``reports/mask_diff.rpt`` in the package is a hierarchical XOR
-(``make mask-diff``) of brx-1.1's top GDS, built again from brx-1.1's RTL,
-and the revision's. It lists every layer with a difference; each is one of
+(``make mask-diff`` at commit a668660) of brx-1.1's top GDS, built again
+from brx-1.1's RTL, and the revision's. It lists every layer with a difference; each is one of
 Metal1 to Metal5 or Via1 to Via4, and the check fails on any other. Every
 other layer is brx-1.1's, among them Activ, GatPoly, the implants, Cont,
 TopVia1, TopMetal1, TopVia2 and TopMetal2.

@@ -29,28 +29,24 @@ folder           contents
 Build results go to ``build/``, which is never committed. Stages rerun when
 the content of their inputs changes.
 
-Two layouts are built from the same scripts, chosen by ``LAYOUT``. The
-default, ``LAYOUT=compact``, is brx-2.0: the partition with a 240 um
-interface column and the top built from the revision's RTL in a strip of
-6,142.56 x 1,228.50 um, under ``build/compact``. ``LAYOUT=base`` is
-brx-1.1's layout (180 um column) under ``build/``, with the metal revision
-of its top as the top that is judged, which is brx-1.2. Sign-off writes its
-runs to ``build/signoff`` for both, under the configuration's name.
+One layout is built, brx-2.0's (``LAYOUT=compact``, the default and the
+only value): the partition with a 240 um interface column and the top
+in a strip of 6,142.56 x 1,228.50 um, both from ``rtl/``, under
+``build/compact``. Sign-off writes its runs to ``build/signoff`` under the
+configuration's name, ``brx_carrier-compact``
+(``signoff/brx_carrier_compact.toml``) and ``brx-compact``
+(``signoff/brx_compact.toml``).
 
-=========== =============================== ===========================
-``LAYOUT``  partition                       top
-=========== =============================== ===========================
-``compact`` ``signoff/brx_carrier_compact`` ``signoff/brx_compact``
-            (``brx_carrier-compact``)       (``brx-compact``)
-``base``    ``signoff/brx_carrier``         ``signoff/brx_rev2``
-            (``brx_carrier``)               (``brx-rev2``), on the base
-                                            top ``signoff/brx``
-=========== =============================== ===========================
-
-``rtl/`` holds brx-1.1's RTL, held to it by ``eco/base_rtl.sha256``.
-Layout revision 2's change is ``eco/rev2_rtl.patch``, which ``make
-rev2-rtl`` applies to a copy in ``build/rev2_rtl``. The revision's design
-file, its synthesis and the compact top read that copy.
+``rtl/`` holds layout revision 2's function with the fixes that came after
+it. brx-1.1's layout (``LAYOUT=base``) and its metal revision 2 (brx-1.2)
+are built from commit a668660, where ``rtl/`` is brx-1.1's RTL and ``make
+rev2-rtl`` applies the revision's patch to a copy. Their files stay in the
+tree and no make target or CI step here reads them: ``eco/rev2_rtl.patch``,
+``eco/base_rtl.sha256``, ``flow/top/eco_rev2.tcl``,
+``scripts/mask_diff.py``, ``scripts/eco_report.py``, ``signoff/brx.toml``,
+``signoff/brx_rev2.toml``, ``signoff/brx_carrier.toml`` and
+``designs/brx_rev2.json``. The flow scripts keep their settings for
+``base``.
 
 Make targets
 ------------
@@ -72,9 +68,6 @@ Make targets
        partition first, and ``SIGNOFF_FLAGS=--release`` applies the release
        bars), the top's hand-off views and our own hand-off checks, the
        standalone SDC, power and the stricter antenna deck
-   * - ``make -j3 signoff-brx-1.2``
-     - the same for brx-1.2 (``LAYOUT=base``): brx-1.1's layout rebuilt,
-       its metal revision, and the checks of the revision's start and masks
    * - ``make top-spine``
      - global-route use of the spine at the middle section's two edges
    * - ``make carrier-place``, ``make carrier-cts``, ``make carrier-route``,
@@ -105,40 +98,33 @@ Make targets
        abstracts, timing models, SPEF and routed databases, the per-lane
        skew report, the integration notes and a MANIFEST with each level's
        sign-off verdict
-   * - ``make release RELEASE_NAME=brx-1.2 PARTITION_FROM=DIR
-       PARTITION_MANIFEST=runs/release_brx-1.1.MANIFEST
-       PARTITION_SIGNOFF=FILE``
-     - the same, with every partition file taken from brx-1.1's package in
-       ``DIR`` once ``scripts/partition_same.py`` has held it to brx-1.1's
-       MANIFEST and to the partition of this build (``make partition-same``,
-       and ``make partition-same-fails`` on four bad inputs); ``FILE`` is
-       the ``report.json`` of brx-1.1's partition sign-off
-   * - ``make mask-diff``
-     - the layers in which the revision's top GDS differs from brx-1.1's,
-       rebuilt, by a hierarchical XOR (``scripts/mask_diff.py``); fails on
-       any layer but metal and via, and ``make mask-diff-fails`` on an
-       Activ shape
+   * - ``make release RELEASE_NAME=NAME PARTITION_FROM=DIR
+       PARTITION_MANIFEST=MANIFEST PARTITION_SIGNOFF=FILE``
+     - the same for a metal revision, with every partition file taken from
+       an earlier release's package in ``DIR`` once
+       ``scripts/partition_same.py`` has held it to that release's
+       ``MANIFEST`` and to the partition of this build (``make
+       partition-same``, and ``make partition-same-fails`` on four bad
+       inputs); ``FILE`` is the ``report.json`` of that release's partition
+       sign-off
    * - ``make scan-sim``, ``make x-check``
      - the scan shift through every chain of both levels' final
        databases, and the four-state run after reset
 
 ``make check`` runs ``signoff run --only lock,design,bench,coverage,mutants``
-on the partition and on the revision, and ``--only lock,design,bench`` on
-brx-1.1's top. The compact configurations share those design files, so
-these runs cover them too: ``brx_carrier`` covers ``brx_carrier-compact``
-and ``brx-rev2`` covers ``brx-compact``. For each layout it then places the
+on ``brx_carrier-compact`` and ``brx-compact``. It then places the
 partition and holds it to its constraints, macros and supplies
 (``scripts/ci_place_check.tcl``), runs ``signoff run --early`` on the
-placed partition and on each top's synthesized netlist, checks the
+placed partition and on the top's synthesized netlist, checks the
 floorplan and scan targets (``scripts/check_floorplan.tcl``) and shifts the
 placed partition's chains. It also runs the four-state run after reset,
 the equivalence proof of the time base (``make equiv-time-base``) and the
-check that ``rtl/`` is brx-1.1's RTL. Each of our own gates is also run on
-a bad input from ``tests/cases/`` and must fail there.
+proofs of the register counters (``make counter-proof``). Each of our own
+gates is also run on a bad input from ``tests/cases/`` and must fail there.
 
 brx-1.1 was gathered by ``make release RELEASE_NAME=brx-1.1 HANDOFF_FLOW=``
 into ``build/release/brx-1.1``, from its own commit. ``RELEASE_NAME``
-defaults to brx-2.0, and to brx-1.2 with ``LAYOUT=base``.
+defaults to brx-2.0.
 
 RTL freeze
 ----------
@@ -150,8 +136,9 @@ Design faults found). After the freeze an RTL change needs a reason from a
 report, a review or a failing test. One has been made. The time base's
 32-bit sums are carry-select adders (commit d6093da), because the area
 mapping turned them into 30-level ripple chains that missed the period at
-global route (t8). ``make equiv-time-base`` proves the new module equal to
-the old one, and the bench passes unchanged.
+global route (t8). ``make equiv-time-base`` proves the module equal to the
+old one, into whose text a sed writes the later change of the hold floor
+in plain sums (GUARD joins the reference one stage earlier).
 
 Releases
 --------

@@ -31,11 +31,15 @@ and the physical plan is derived in [Physical design](doc/physical_design.rst).
 Every mask layer is new; function, pins, pin order, edges, budgets and SDC
 are brx-1.2's ([Integration notes](doc/integration.rst)).
 
-brx-1.2 (layout revision 2 on brx-1.1's layout, a metal-only change) stays
-buildable from the same checkout (`make -j3 signoff-brx-1.2`); its runs are
-in [Release brx-1.2](runs/release_brx-1.2.rst) and the change in
-[ECO of layout revision 2](runs/eco_brx-1.2.rst). brx-1.1 stays buildable
-from its commit 2e0e5ee.
+brx-1.1's layout and its metal-only revision 2 (brx-1.2) are built from
+commit a668660 (`make -j3 signoff-brx-1.2`), because `rtl/` now holds
+revision 2. Their patch and scripts stay in the tree for that commit and are
+read by no make target here: `eco/rev2_rtl.patch`, `eco/base_rtl.sha256`,
+`flow/top/eco_rev2.tcl`, `scripts/mask_diff.py`, `scripts/eco_report.py`, `signoff/brx.toml`,
+`signoff/brx_rev2.toml`, `signoff/brx_carrier.toml` and
+`designs/brx_rev2.json`. brx-1.2's runs are in
+[Release brx-1.2](runs/release_brx-1.2.rst) and the change in
+[ECO of layout revision 2](runs/eco_brx-1.2.rst).
 
 ## Targets
 
@@ -129,16 +133,10 @@ KLayout, SymbiYosys with z3 (`make counter-proof`) and the IHP SG13G2 kit in `$P
 | `make bench` | the testbench in Verilator, all twelve runs |
 | `make model` | the Murphi models of the merge protocol (outside CI) |
 | `make -j3 signoff` | the compact layout (brx-2.0, `LAYOUT=compact`, the default): both levels from RTL to GDS in `build/compact`, `signoff run` on `brx_carrier-compact` and `brx-compact`, our own hand-off checks |
-| `make -j3 signoff-brx-1.2` | brx-1.2 (`LAYOUT=base`): brx-1.1's layout from its RTL in `build/`, patched to layout revision 2 (`make rev2-eco` on the RTL copy of `make rev2-rtl`), `signoff run` on the partition and the revision, our own hand-off checks on the revision |
-| `make LAYOUT=base signoff-base` | `signoff run` on brx-1.1's top layout (`signoff/brx.toml`) |
-| `make LAYOUT=base mask-diff` | the layers in which the revision's top GDS differs from brx-1.1's; fails on any but metal and via |
 | `make release` | the hand-off package of brx-2.0 in `build/compact/release/brx-2.0` (GDS, LEF, Liberty, netlist, SPEF, SDC and databases of both levels, flat clock and lane reports, MANIFEST) |
-| `make LAYOUT=base release RELEASE_NAME=brx-1.2 PARTITION_FROM=...` | the hand-off package in `build/release/brx-1.2`, with brx-1.1's partition files (see [Repository](doc/repository.rst)); brx-1.1's is built from its commit |
 
-`make check` runs each bench once for the RTL it tests. `brx_carrier-compact`
-has the partition's design file, so `brx_carrier`'s bench, coverage and
-mutants cover it, and `brx-compact` has the revision's, so `brx-rev2`'s
-cover it. brx-1.1's top (`brx`) runs its bench on `rtl/` itself.
+`make check` runs the bench, coverage and mutants of `brx_carrier-compact`
+and `brx-compact`, both on `rtl/`.
 
 Every target, what `make check` runs, the build folder and the
 repository's layout are described in [Repository](doc/repository.rst).
