@@ -43,7 +43,7 @@ TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl flow/common/edge_di
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-report \
         top-check top-check-fails top-cts top-route top-eco top-eco_more top-eco_clock top-final top-gds top-picture top-fit-rc
 
-$(TOP_ESTIMATE)/brx_carrier.lef $(TOP_ESTIMATE)/brx_carrier.lib: scripts/top_carrier_estimate.tcl
+$(TOP_ESTIMATE)/brx_carrier.lef $(TOP_ESTIMATE)/brx_carrier.lib &: scripts/top_carrier_estimate.tcl
 	tclsh scripts/top_carrier_estimate.tcl $(TOP_ESTIMATE)
 
 # Synthesis in ORFS
