@@ -33,12 +33,12 @@ are brx-1.2's ([Integration notes](doc/integration.rst)).
 
 brx-1.1's layout and its metal-only revision 2 (brx-1.2) are built from
 commit a668660 (`make -j3 signoff-brx-1.2`), because `rtl/` now holds
-revision 2. Their patch and scripts stay in the tree for that commit and are
-read by no make target here: `eco/rev2_rtl.patch`, `eco/base_rtl.sha256`,
-`flow/top/eco_rev2.tcl`, `scripts/mask_diff.py`, `scripts/eco_report.py`, `signoff/brx.toml`,
-`signoff/brx_rev2.toml`, `signoff/brx_carrier.toml` and
-`designs/brx_rev2.json`. brx-1.2's runs are in
-[Release brx-1.2](runs/release_brx-1.2.rst) and the change in
+revision 2. Their patch and scripts stay in the tree for that commit and
+are read by no make target here: `eco/rev2_rtl.patch`,
+`eco/base_rtl.sha256`, `flow/top/eco_rev2.tcl`, `scripts/mask_diff.py`,
+`scripts/eco_report.py`, `signoff/brx.toml`, `signoff/brx_rev2.toml`,
+`signoff/brx_carrier.toml` and `designs/brx_rev2.json`. brx-1.2's runs are
+in [Release brx-1.2](runs/release_brx-1.2.rst) and the change in
 [ECO of layout revision 2](runs/eco_brx-1.2.rst).
 
 ## Targets
