@@ -27,14 +27,21 @@ Carriers
     The carrier port has no valid signal, so we read the specification as
     saying that every rising edge of ``rx_clk`` carries one beat. A carrier
     with nothing to send therefore stops its clock, and idle cycles between
-    beats are gaps in the clock. During a reset that clears the carrier's
-    gearbox, and for twelve cycles after it, the clock runs with idle beats
-    (``rx_frame`` low), because the reset's minimum length counts
-    ``rx_clk`` cycles. Data and frame change 2.0 ns to 3.8 ns (one value
-    per carrier) after the edge that precedes their capture edge. The
-    driver adds the faults that a test asks for: a flipped header bit
-    after the CRC, a fragment cut short by the next strobe, extra beats
-    after a fragment, and a timestamp offset with a good CRC.
+    beats are gaps in the clock. At the start of a reset that clears the
+    carrier's gearbox the clock gives four to six idle beats (``rx_frame``
+    low), which the reset discards, because the reset's minimum length
+    counts ``rx_clk`` cycles. From the end of that minimum length the clock
+    stays stopped until the carrier's next fragment: a fragment on its way
+    in when a core reset starts stops there, and a carrier reset stops it
+    at once. The first edge of a fragment after a release comes no earlier
+    than the specification allows, the eighth ``core_clk`` rising edge
+    after ``core_rst_n`` rises and the fifth after ``rx_rst_nN`` rises, and
+    0.1 ns after that edge unless a case sets another phase in that cycle.
+    Data and frame change 2.0 ns to 3.8 ns (one value per carrier) after
+    the edge that precedes their capture edge. The driver adds the faults
+    that a test asks for: a flipped header bit after the CRC, a fragment
+    cut short by the next strobe, extra beats after a fragment, and a
+    timestamp offset with a good CRC.
 
 Far end
     Timestamps come from a far-end time base that can run at a rate offset
@@ -112,8 +119,9 @@ only the counter that it touches.
 
 The model also holds the release rule (``tb_time - timestamp -
 dly_target`` not negative, the release limit) and the automatic target rule
-(wrapped maximum plus ``GUARD``, the ``HOLD_SPAN`` floor when some enabled
-carriers have no ``dly_valid``, and the held value when none has). The
+(wrapped maximum plus ``GUARD``, the floor of the wrapped minimum plus
+``HOLD_SPAN`` plus ``GUARD`` when some enabled carriers have no
+``dly_valid``, and the held value when none has). The
 bench checks ``TARGET`` against the rule on snapshots of ``DLY_MAX`` and
 ``CARRIER_STATE`` that did not change between two reads. Where every
 sample drifts with the far end's rate offset, a snapshot can straddle a
@@ -127,21 +135,20 @@ judged against the flag at the start of its access cycle. Where the access
 cycle is known only to a range, either value that the range allows passes,
 and every case that needs one outcome names it.
 
-The bench runs on both layout revisions. ``rtl/`` holds brx-1.1's RTL,
-and the revision's change is a patch (``eco/rev2_rtl.patch``) that make
-applies to a copy under ``build/rev2_rtl`` (``make rev2-rtl``). The
-revision's design file names that copy and defines ``BRX_LAYOUT_REV2`` for
-the bench, which then expects ``ID`` to read ``0x42525802`` and checks
-``EGRESS_HELD``. Without the define, on ``rtl/``, it expects
-``0x42525801`` and 0 at ``0x010``, which also ignores a write.
+``rtl/`` holds layout revision 2, so the bench expects ``ID`` to read
+``0x42525802`` and checks ``EGRESS_HELD`` (``BRX_LAYOUT_REV2``, which the
+bench defines itself). With ``BRX_LAYOUT_REV1`` defined it expects
+revision 1's map instead: ``0x42525801``, and 0 at ``0x010``, which also
+ignores a write.
 
 Runs
 ----
 
-Every run starts from a reset with every clock running, and every run ends
-by waiting for all fragments that egress owes and comparing all 42
-counters with the model, and on layout revision 2 ``EGRESS_HELD`` as well.
-The scoreboard checks every egress word in every run.
+Every run starts from a reset with ``core_clk`` and ``cfg_clk`` running
+and each carrier clock giving its idle beats, and every run ends by
+waiting for all fragments that egress owes and comparing all 42 counters
+with the model, and on layout revision 2 ``EGRESS_HELD`` as well. The
+scoreboard checks every egress word in every run.
 
 =============================== ======================================================== ==============
 run                             what it checks                                           review cases
@@ -215,7 +222,18 @@ run                             what it checks                                  
                                 F2 (3,525 cycles later in delay) and F3 leave in that
                                 order. Then a ``SAMPLE_INTERVAL`` of 16, the smallest
                                 allowed, with a header at least every second tick: no
-                                carrier times out.
+                                carrier times out. Last, the hold floor: carriers 0 (F)
+                                and 1 (R) enabled alone, ``GUARD`` 16, R never
+                                acquiring (``ACQUIRE_COUNT`` 1000), F acquiring on four
+                                one-word fragments with a delay of 200. ``TARGET``
+                                must be F's ``DLY_MAX`` plus ``HOLD_SPAN`` plus
+                                ``GUARD``. Then 40 pairs 400 cycles apart at 100 MHz: X
+                                on R with 32 payload words, stamped ts, first beat
+                                ``HOLD_SPAN`` cycles later than F's delay, and Y on F
+                                with one word, stamped ts + 1 + (k mod 12). X must
+                                leave before Y, and ``LATE`` stays 0. ``HOLD_SPAN`` is
+                                1000, then 999. This case fails on the time base whose
+                                floor had no ``GUARD`` (before ``f3b4201``).
 ``test=gap``                    A2 lost after A1 (abort word, then B1), a lost middle    (egress rule)
                                 fragment, a cut-short fragment inside a packet, a lost
                                 first fragment (discards with no abort), a lost last
@@ -236,18 +254,36 @@ run                             what it checks                                  
                                 the ``EGRESS_HELD`` cases below.                         E5, E6, E7
 ``test=reset_domains``          Each carrier reset alone in the middle of a fragment     (resets)
                                 (``RESET_DROPS``, a fragment sent during the reset is
-                                discarded, one sent at once after it may pass whole),
+                                discarded, one on the first edge allowed after it and
+                                one later must pass whole),
                                 core reset alone with a read, a partition read and a
                                 write waiting for its end, ``cfg_rst_n`` alone late and
                                 early in a write. On layout revision 2, first a core     E8
                                 reset in traffic under a random ``egr_ready``, with
                                 ``EGRESS_HELD`` set since the run's first reset and no
                                 write, and a read of it that waits for the reset's end
-                                and must return 0.
+                                and must return 0. Last, the first fragments after a
+                                release: four carriers at 100 MHz under
+                                ``TARGET_MANUAL`` 1500, stamps 300 to 690 cycles before
+                                the first beat. Four core resets of 16 core cycles in
+                                traffic, each after every carrier clock stopped (all
+                                inside a fragment once, all between once), with no
+                                carrier clock during the reset; ``CONTROL`` and
+                                ``TARGET_MANUAL`` written again, and a fragment on every
+                                carrier from the first edge allowed, the 8th
+                                ``core_clk`` edge. Then each carrier reset between
+                                fragments: 4 to 6 idle beats, 17 core cycles with the
+                                clock stopped, and a fragment of two payload words from
+                                the 5th edge. Every fragment must pass. These cases
+                                fail on the FIFO whose write side left reset on the
+                                carrier clock (before ``f3b4201``).
 ``test=reset_minimum,seed=1``   Random start (delays, rates, load, CRC errors, ready,    (resets)
 ``test=reset_minimum,seed=2``   settings), then core, each carrier, cfg, all together,
                                 and core with one carrier, each at its minimum length at
-                                a random phase, with ID reads running throughout.
+                                a random phase, with ID reads running throughout. After
+                                each reset but cfg's, a fragment on every carrier that
+                                it cleared, whose first edge comes at a random phase of
+                                the first cycle allowed after it, must pass whole.
 ``test=reset_sweep``            Core reset in each of 36 cycles of a register read and   R5, R10
                                 of a write, ``cfg_rst_n`` in each of 30 cycles of a read
                                 and of a write, a carrier reset swept over the last
@@ -471,8 +507,6 @@ The bench takes these readings where the documents leave a choice.
 * A write from ``cfg_clk`` that ``cfg_rst_n`` meets four cycles after the
   request has been completed by the core side. One that it meets within a
   nanosecond may or may not be.
-* A fragment that starts within 16 core cycles
-  after a reset ends may be lost whole. Every later one must pass.
 * ``STATUS`` answers within three ``cfg_clk`` cycles, and its bit 0 is set
   whenever ``core_rst_n`` is low, also with ``core_clk`` stopped.
 * The 33-word allowance in ``DLY_MAX`` is computed from the value that
@@ -510,7 +544,10 @@ with every instance of a module counted as one, and draws its mutants from
 the RTL. The partition is measured with the same bench, through its four
 instances in ``dut``. The default-draw figures below come from
 ``signoff run signoff/NAME.toml --only bench,coverage,mutants`` on the RTL
-and bench of this revision, and the second draw adds ``--seed 2``.
+and bench of this revision, and the second draw adds ``--seed 2``. They
+are from the previous runs: the RTL before ``f3b4201`` and the bench
+before the cases of the first fragment after a release and of the hold
+floor, and have not been measured again since.
 
 ================= ===================== ===================== =========== =========== ========
 level             lines                 branches              mutants     control     draw
@@ -761,7 +798,9 @@ design,bench,coverage,mutants`` and the same with ``--only mutants --seed
 2``, with every case above in the bench. The base layout's configuration,
 ``signoff/brx.toml``, passes design and bench on its own RTL with the same
 bench. The CPU times are Verilator's own, from the two runs made side by
-side on one machine, and vary with its load by a third or so.
+side on one machine, and vary with its load by a third or so. They are
+from the previous runs, before the cases of the first fragment after a
+release and of the hold floor, and were not measured again with them.
 
 ================================== ================= =================
 figure                             metal revision    base layout

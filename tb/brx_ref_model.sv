@@ -280,7 +280,9 @@ package brx_ref_pkg;
       return release_wait(tb_time, ts, target) > int'(limit);
     endfunction
 
-    // automatic target from the carriers' delay maxima
+    // automatic target from the carriers' delay maxima: the wrapped maximum
+    // plus GUARD, and where an enabled carrier has no dly_valid at least the
+    // wrapped minimum plus HOLD_SPAN plus GUARD
     function bit [31:0] auto_target(bit [3:0] enable, bit [3:0] valid, bit [31:0] dly_max[4],
                                     bit [31:0] guard, bit [31:0] hold_span, bit [31:0] previous,
                                     bit previous_valid, output bit target_valid);
@@ -310,7 +312,7 @@ package brx_ref_pkg;
         end
       target = reference + highest + guard;
       if ((enable & ~valid) != 0) begin
-        held = reference + lowest + hold_span;
+        held = reference + lowest + hold_span + guard;
         if (wrap_diff(held, target) > 0)
           target = held;
       end

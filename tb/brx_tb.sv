@@ -1,6 +1,14 @@
 // Self-checking testbench of the bonding receiver
 `timescale 1ns/1ps
 
+// rtl/ holds layout revision 2 (EGRESS_HELD, ID 0x42525802). BRX_LAYOUT_REV1
+// selects the register map of revision 1 instead.
+`ifndef BRX_LAYOUT_REV1
+`ifndef BRX_LAYOUT_REV2
+`define BRX_LAYOUT_REV2
+`endif
+`endif
+
 module brx_tb;
   import brx_ref_pkg::*;
 
@@ -495,12 +503,36 @@ module brx_tb;
   bit [16:0] beat_list[4][$];
   int beat_pos[4] = '{0, 0, 0, 0};
   bit rx_stop[4] = '{0, 0, 0, 0};
-  bit rx_force[4] = '{0, 0, 0, 0};
   realtime force_until[4] = '{0, 0, 0, 0};
   bit rx_hold[4] = '{0, 0, 0, 0};
   bit rx_in_reset[4] = '{0, 0, 0, 0};
   bit core_in_reset = 0;
-  longint maybe_until[4] = '{0, 0, 0, 0};
+
+  // After a release a carrier stores every beat whose rx_clk edge comes at
+  // or after the 8th core_clk edge after core_rst_n rises and the 5th after
+  // its rx_rst_n rises, with no clock edge needed in between. The first
+  // edge of a fragment waits for that time (plus strobe_lag), and the clock
+  // stays stopped until then. During a reset a carrier's clock gives four
+  // to six idle beats (none while reset_clock is low), all before the end of
+  // the reset's minimum length, and a fragment that was on its way in at a
+  // core reset stops there too.
+  localparam realtime NEVER = 1.0e15;
+  localparam int CORE_STROBE_EDGE = 8;
+  localparam int RX_STROBE_EDGE = 5;
+  realtime core_strobe_from = 0;
+  realtime rx_strobe_from[4] = '{0, 0, 0, 0};
+  realtime strobe_lag[4] = '{0.1, 0.1, 0.1, 0.1};
+  int core_release_count = 0;
+  int rx_release_count[4] = '{0, 0, 0, 0};
+  bit reset_clock = 1;
+  int idle_beats[4] = '{0, 0, 0, 0};
+  realtime idle_until[4] = '{0, 0, 0, 0};
+  fragment cut_fragment[4] = '{null, null, null, null};
+  realtime cut_at[4] = '{0, 0, 0, 0};
+  realtime first_edge_at[4] = '{0, 0, 0, 0};
+  bit first_pending[4] = '{0, 0, 0, 0};
+  fragment strobe_probe[4] = '{null, null, null, null};
+  int strobe_probes = 0;
   int delay[4] = '{100, 100, 100, 100};
   longint far_free[4] = '{0, 0, 0, 0};
   longint far_cursor = 0;
@@ -580,19 +612,39 @@ module brx_tb;
     f.sent_cycle = cycle;
     if (rx_hold[n] && (f.fate == FATE_DELIVER || f.fate == FATE_MAYBE))
       f.fate = FATE_LOST;
-    else if (cycle < maybe_until[n] && f.fate == FATE_DELIVER)
-      f.fate = FATE_MAYBE;
     beat_list[n] = f.beats();
     beat_pos[n] = 0;
     start_edges[n] = rx_edges[n];
     current[n] = f;
+    // a fragment sent during a reset goes at once; any other waits for the first edge allowed
+    first_edge_at[n] = rx_hold[n] ? 0 : strobe_edge(n) + strobe_lag[n];
+    first_pending[n] = 1;
     model.register(f);
+  endfunction
+
+  // the first rx_clk edge at which carrier n stores beats again after its resets
+  function automatic realtime strobe_edge(int n);
+    return (core_strobe_from > rx_strobe_from[n]) ? core_strobe_from : rx_strobe_from[n];
+  endfunction
+
+  // A fragment starts in the core cycle before its first edge at the latest
+  function automatic bit may_start(int n);
+    if (rx_hold[n])
+      return job_q[n][0].fate == FATE_LOST;
+    return $realtime + rx_period[n] - rx_offset[n] + core_period > strobe_edge(n) + strobe_lag[n];
   endfunction
 
   function automatic bit next_beat(int n, output bit [16:0] beat);
     beat = 17'h0;
     if (rx_stop[n])
       return 0;
+    // a fragment on its way in at a core reset stops at the end of the reset's minimum length
+    if (current[n] != null && current[n] == cut_fragment[n] && $realtime >= cut_at[n]) begin
+      beat_pos[n] = beat_list[n].size();
+      current[n] = null;
+      cut_fragment[n] = null;
+      return 0;
+    end
     if (current[n] != null && beat_pos[n] < beat_list[n].size()) begin
       beat = beat_list[n][beat_pos[n]];
       beat_pos[n]++;
@@ -603,13 +655,18 @@ module brx_tb;
       return 1;
     end
     current[n] = null;
-    if (job_q[n].size() > 0 && job_q[n][0].start_cycle <= cycle && (!rx_hold[n] || job_q[n][0].fate == FATE_LOST)) begin
+    if (job_q[n].size() > 0 && job_q[n][0].start_cycle <= cycle && may_start(n)) begin
       start_fragment(n);
       beat = beat_list[n][0];
       beat_pos[n] = 1;
       return 1;
     end
-    if (rx_force[n] || $realtime < force_until[n]) begin
+    if (idle_beats[n] > 0 && $realtime < idle_until[n]) begin
+      idle_beats[n]--;
+      beat = {1'b0, 16'(rnd())};
+      return 1;
+    end
+    if ($realtime < force_until[n]) begin
       beat = {1'b0, 16'(rnd())};
       return 1;
     end
@@ -621,6 +678,8 @@ module brx_tb;
   task automatic carrier_run(int n);
     bit [16:0] beat;
     bit more;
+    fragment f;
+    realtime lead;
     forever begin
       while (!next_beat(n, beat)) begin
         if (core_run)
@@ -628,9 +687,29 @@ module brx_tb;
         else
           #5;
       end
+      // the first edge of a fragment comes no earlier than allowed after a reset
+      f = current[n];
+      lead = rx_period[n] - rx_offset[n];
+      if (f != null && first_pending[n]) begin
+        // times below the 1 ps precision round to no delay at all
+        while (current[n] == f && $realtime + lead < first_edge_at[n] - 0.0005) begin
+          if (first_edge_at[n] - $realtime - lead > core_period)
+            @(posedge core_clk);
+          else
+            #(first_edge_at[n] - $realtime - lead);
+        end
+        // withdrawn by a reset before it reached the port
+        if (current[n] != f)
+          continue;
+        first_pending[n] = 0;
+      end
       rx_data[n] = beat[15:0];
       rx_frame[n] = beat[16];
-      #(rx_period[n] - rx_offset[n]);
+      #(lead);
+      if (f != null && f == strobe_probe[n]) begin
+        check_strobe_edge(n, f);
+        strobe_probe[n] = null;
+      end
       forever begin
         rx_clk[n] = 1'b1;
         rx_edges[n]++;
@@ -671,7 +750,9 @@ module brx_tb;
   // the fragment in progress on carrier n is not finished
   function automatic void abandon(int n, fate_t fate);
     if (current[n] != null) begin
-      model.change_fate(current[n], fate);
+      // a fragment still waiting for its first edge never reaches the port
+      model.change_fate(current[n], first_pending[n] ? FATE_LOST : fate);
+      first_pending[n] = 0;
       beat_pos[n] = beat_list[n].size();
       current[n] = null;
     end
@@ -809,30 +890,75 @@ module brx_tb;
 
   function automatic void carrier_gate(int n);
     rx_hold[n] = core_in_reset || rx_in_reset[n];
-    rx_force[n] = rx_hold[n];
+  endfunction
+
+  // During a reset of minimum length `length` the carrier's clock gives four
+  // to six idle beats, which the reset discards, and stops by the end of
+  // that length at the latest.
+  function automatic void reset_burst(int n, real length);
+    if ($realtime + length > cut_at[n])
+      cut_at[n] = $realtime + length;
+    idle_until[n] = cut_at[n];
+    idle_beats[n] = reset_clock ? rnd_range(4, 6) : 0;
+  endfunction
+
+  // Counts the edges of core_clk after a release. The first allowed edge is
+  // known two cycles ahead, so a carrier can start its fragment in time.
+  task automatic count_release_edges(int n, int edges, int count);
+    for (int k = 1; k <= edges; k++) begin
+      @(posedge core_clk);
+      if ((n < 0) ? core_release_count != count : rx_release_count[n] != count)
+        return;
+      if (k >= edges - 2) begin
+        if (n < 0)
+          core_strobe_from = $realtime + (edges - k) * core_period;
+        else
+          rx_strobe_from[n] = $realtime + (edges - k) * core_period;
+      end
+    end
+  endtask
+
+  // the first edge of a fragment checked against the specification's count
+  function automatic void check_strobe_edge(int n, fragment f);
+    realtime allowed = strobe_edge(n);
+    realtime edge_time = $realtime;
+    strobe_probes++;
+    if (edge_time < allowed || edge_time >= allowed + core_period)
+      fail($sformatf("bench: the first edge of %s came %0.2f ns after the first allowed edge, not in its cycle",
+                     f.describe(), edge_time - allowed));
   endfunction
 
   function automatic void assert_core_reset();
     core_rst_n = 1'b0;
     core_in_reset = 1;
     core_reset_time = $realtime;
+    core_release_count++;
+    core_strobe_from = NEVER;
     model.core_reset();
     for (int n = 0; n < 4; n++) begin
+      // a fragment that has not reached the port is withdrawn; one on its way
+      // in stops at the end of the reset's minimum length
+      if (current[n] != null && first_pending[n]) begin
+        beat_pos[n] = beat_list[n].size();
+        current[n] = null;
+        first_pending[n] = 0;
+      end
+      cut_fragment[n] = (current[n] != null && beat_pos[n] < beat_list[n].size()) ? current[n] : null;
       cancel_jobs(n);
       carrier_gate(n);
+      reset_burst(n, min_core_reset());
     end
   endfunction
 
   function automatic void release_core_reset();
     core_rst_n = 1'b1;
     core_in_reset = 0;
-    for (int n = 0; n < 4; n++) begin
+    core_release_count++;
+    fork
+      count_release_edges(-1, CORE_STROBE_EDGE, core_release_count);
+    join_none
+    for (int n = 0; n < 4; n++)
       carrier_gate(n);
-      if (!rx_hold[n]) begin
-        maybe_until[n] = cycle + 16;
-        force_until[n] = $realtime + 12 * rx_period[n];
-      end
-    end
   endfunction
 
   // A fragment whose last beat was captured just before a carrier reset may
@@ -843,21 +969,38 @@ module brx_tb;
       note($sformatf("carrier %0d reset %0.1f ns after the last beat of %s", n, since, last_done[n].describe()));
       make_maybe(last_done[n]);
     end
+    // the demodulator stops a fragment that the reset meets
+    abandon(n, FATE_RESET);
     rx_rst_n[n] = 1'b0;
     rx_in_reset[n] = 1;
+    rx_release_count[n]++;
+    rx_strobe_from[n] = NEVER;
     cancel_jobs(n);
     rx_stop[n] = 0;
     carrier_gate(n);
+    reset_burst(n, min_rx_reset(n));
   endfunction
 
   function automatic void release_rx_reset(int n);
+    automatic int c = n;
     rx_rst_n[n] = 1'b1;
     rx_in_reset[n] = 0;
+    rx_release_count[n]++;
+    fork
+      count_release_edges(c, RX_STROBE_EDGE, rx_release_count[c]);
+    join_none
     carrier_gate(n);
-    if (!rx_hold[n]) begin
-      maybe_until[n] = cycle + 16;
-      force_until[n] = $realtime + 12 * rx_period[n];
-    end
+  endfunction
+
+  // A fragment on carrier n that starts on the first edge allowed after the
+  // reset just released. It must reach egress whole.
+  function automatic fragment first_strobe(int n, int length, string label);
+    fragment f;
+    f = make_fragment(n, length, 1, 1, 0, 7);
+    f.label = label;
+    void'(far_send(n, f, cycle - delay[n]));
+    strobe_probe[n] = f;
+    return f;
   endfunction
 
   function automatic void assert_cfg_reset();
@@ -1035,17 +1178,21 @@ module brx_tb;
   // bring-up
 
   task automatic bring_up();
-    // resets fall just after time zero so that every asynchronous reset acts
-    for (int n = 0; n < 4; n++)
-      rx_force[n] = 1;
+    // resets fall just after time zero so that every asynchronous reset acts;
+    // each carrier clock gives its idle beats inside them
     #1;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     for (int n = 0; n < 4; n++)
       rx_rst_n[n] = 1'b0;
     core_in_reset = 1;
-    for (int n = 0; n < 4; n++)
+    core_strobe_from = NEVER;
+    for (int n = 0; n < 4; n++) begin
       rx_in_reset[n] = 1;
+      rx_strobe_from[n] = NEVER;
+      carrier_gate(n);
+      reset_burst(n, min_rx_reset(n));
+    end
     repeat (4) @(posedge core_clk);
     monitor_on = 1;
     cfg_monitor_on = 1;
@@ -2665,6 +2812,7 @@ module brx_tb;
     manual_target(0);
     drain("after the quiet period", 9000);
     check_counters("after the live target cases");
+    hold_floor_cases();
   endtask
 
   // ==================================================================
@@ -3379,9 +3527,9 @@ module brx_tb;
       wait (current[n] == null && job_q[n].size() == 0);
       #(min_rx_reset(n));
       release_rx_reset(n);
-      // a fragment in the first cycle after the reset, then one that must pass
-      f = make_fragment(n, 1, 1, 1, 0, 7);
-      job_q[n].push_back(f);
+      // a fragment on the first edge allowed after the reset, with the clock
+      // stopped since the discarded one, and one after it; both must pass
+      void'(first_strobe(n, 1, "first after a carrier reset"));
       void'(far_send(n, make_fragment(n, 2), cycle + 20));
       cycles(20);
       expect_reg(A_STATUS, 32'h20, "STATUS after a carrier reset");
@@ -3486,6 +3634,7 @@ module brx_tb;
     cycles(600);
     drain("after the domain resets", 8000);
     check_counters("after the domain resets");
+    reset_release_cases();
   endtask
 
   // ==================================================================
@@ -3554,6 +3703,9 @@ module brx_tb;
       cycles(rnd_range(500, 2000));
       #(real'(rnd_range(0, 199)) / 10.0);
       n = rnd_range(0, 3);
+      // the first edge of each carrier's next fragment at a random phase of its first allowed cycle
+      for (int c = 0; c < 4; c++)
+        strobe_lag[c] = real'(rnd_range(1, int'(core_period * 10.0) - 5)) / 10.0;
       case (kind)
         0: begin
           phase = "core reset at its minimum";
@@ -3590,6 +3742,10 @@ module brx_tb;
           release_core_reset();
         end
       endcase
+      // a fragment on every carrier that the reset cleared, on its first allowed edge
+      for (int c = 0; c < 4; c++)
+        if (kind == 0 || kind >= 6 || c == kind - 1)
+          void'(first_strobe(c, rnd_range(1, 8), $sformatf("first after %s", phase)));
       if (kind == 0 || kind >= 6) begin
         // the first access after the core reset sees reset values
         expect_reg(A_GUARD, 16, "GUARD after a core reset");
@@ -3780,6 +3936,216 @@ module brx_tb;
       void'(far_send(n, make_fragment(n, rnd_range(1, 8)), cycle + 5));
     drain("after core reset with core_clk stopped", 3000);
     check_counters("after core reset with core_clk stopped");
+  endtask
+
+  // ==================================================================
+  // the first fragment after a release, every carrier clock stopped since the reset
+
+  // the far end's time follows tb_time, so a stamp lies delay[n] cycles before its first beat
+  function automatic void align_far_end();
+    far_rate = 0.0;
+    far_base = longint'(ref_time) - cycle;
+  endfunction
+
+  task automatic check_reached(fragment list[$], string when);
+    foreach (list[i])
+      if (!first_word_time.exists(list[i].id))
+        fail($sformatf("%s: %s never left egress", when, list[i].describe()));
+  endtask
+
+  task automatic reset_release_cases();
+    fragment firsts[$];
+    int mid;
+    int between;
+    int mid_rounds = 0;
+    int between_rounds = 0;
+    int values[4] = '{300, 430, 560, 690};
+    int probes_before = strobe_probes;
+    watchdog_us = $realtime / 1000.0 + 300.0;
+    phase = "release setup";
+    // every stamp 300 to 700 cycles before its first beat, under a manual target of 1500
+    wait_carriers_idle();
+    for (int n = 0; n < 4; n++)
+      set_delay(n, values[n]);
+    ready_mode = READY_ALWAYS;
+    align_far_end();
+    target_manual = 1500;
+    enable_mask = 4'hF;
+    cfg_write(A_TARGET_MANUAL, 32'd1500);
+    cfg_write(A_CONTROL, 32'hF0);
+    for (int n = 0; n < 4; n++) begin
+      gen_len_low[n] = 1;
+      gen_len_high[n] = 16;
+      gen_gap_low[n] = 10;
+      gen_gap_high[n] = 60;
+    end
+    start_traffic(4'hF);
+    cycles(2500);
+
+    // Core reset in mid-traffic: every demodulator stops its clock, in the
+    // middle of a fragment or between two, core_rst_n is low for 16 core
+    // cycles with no carrier clock running, and each carrier sends again
+    // from the first edge allowed after the release.
+    for (int round = 0; round < 4; round++) begin
+      phase = $sformatf("core reset %0d with every carrier clock stopped", round);
+      cycles(rnd_range(200, 800));
+      // round 1 stops every carrier inside a 32-word fragment, round 2 all between fragments
+      if (round == 1 || round == 2) begin
+        stop_traffic(4'hF);
+        wait_generators();
+        wait_carriers_idle();
+        if (round == 1)
+          for (int n = 0; n < 4; n++)
+            void'(far_send(n, make_fragment(n, 32), cycle - delay[n]));
+        cycles(rnd_range(20, 100));
+      end
+      #(real'(rnd_range(0, 99)) / 10.0);
+      mid = 0;
+      between = 0;
+      for (int n = 0; n < 4; n++) begin
+        rx_stop[n] = 1;
+        if (current[n] != null && beat_pos[n] < beat_list[n].size())
+          mid++;
+        else
+          between++;
+      end
+      if (mid == 4)
+        mid_rounds++;
+      if (between == 4)
+        between_rounds++;
+      note($sformatf("%s: %0d carriers stopped inside a fragment, %0d between", phase, mid, between));
+      // the clock cycle in progress ends before the reset
+      #(1.5 * max_rx_period() + 1.0);
+      reset_clock = 0;
+      assert_core_reset();
+      #1;
+      if (egr_valid)
+        fail("egr_valid high 1 ns after core_rst_n fell");
+      #(16 * core_period + 0.01 - 1);
+      // the demodulators give up the fragments they stopped in
+      for (int n = 0; n < 4; n++) begin
+        beat_pos[n] = beat_list[n].size();
+        current[n] = null;
+        cut_fragment[n] = null;
+        rx_stop[n] = 0;
+      end
+      release_core_reset();
+      reset_clock = 1;
+      align_far_end();
+      for (int n = 0; n < 4; n++)
+        firsts.push_back(first_strobe(n, rnd_range(1, 16), $sformatf("first after core reset %0d", round)));
+      // TARGET_MANUAL first, so that no fragment is released under a target of 0
+      cfg_write(A_TARGET_MANUAL, 32'd1500);
+      cfg_write(A_CONTROL, 32'hF0);
+      start_traffic(4'hF);
+      cycles(rnd_range(1500, 2500));
+    end
+    if (mid_rounds == 0 || between_rounds == 0)
+      fail($sformatf("bench: %0d core resets with every carrier inside a fragment and %0d with all between, one of each needed",
+                     mid_rounds, between_rounds));
+
+    // Carrier reset between fragments: the clock gives 4 to 6 beats, which
+    // the reset discards, and stops; rx_rst_n is low for 17 core cycles, and
+    // the carrier's next fragment of two payload words starts on the first
+    // edge allowed after it.
+    for (int n = 0; n < 4; n++) begin
+      phase = $sformatf("carrier %0d reset with its clock stopped", n);
+      stop_traffic(4'(1 << n));
+      wait_generator(n);
+      while (current[n] != null || job_q[n].size() > 0)
+        @(posedge core_clk);
+      cycles(rnd_range(20, 40));
+      #(real'(rnd_range(0, 84)) / 10.0);
+      assert_rx_reset(n);
+      #(17 * core_period);
+      release_rx_reset(n);
+      firsts.push_back(first_strobe(n, 2, "first after a carrier reset"));
+      cycles(rnd_range(100, 300));
+      start_traffic(4'(1 << n));
+    end
+    cycles(500);
+    drain("after the releases", 6000);
+    check_reached(firsts, "after the releases");
+    if (strobe_probes - probes_before != firsts.size())
+      fail($sformatf("bench: %0d of %0d first fragments had their first edge checked", strobe_probes - probes_before,
+                     firsts.size()));
+    check_counters("after the first fragments after releases");
+  endtask
+
+  // ==================================================================
+  // the hold floor: a carrier without dly_valid exactly HOLD_SPAN behind
+
+  task automatic hold_floor_cases();
+    int F = 0;
+    int R = 1;
+    int D = 200;
+    int spans[2] = '{1000, 999};
+    int span;
+    bit [31:0] dly_max;
+    bit [31:0] target;
+    longint tau;
+    fragment x;
+    fragment y;
+    fragment pairs[$];
+    watchdog_us = $realtime / 1000.0 + 500.0;
+    phase = "hold floor setup";
+    wait_carriers_idle();
+    align_far_end();
+    // fragments wait under a manual target until F has acquired
+    manual_target(3000);
+    // both histories have timed out since the carriers fell quiet
+    wait_state(32'h03, 32'h00, 2000, "F and R without dly_valid");
+    cfg_write(A_GUARD, 16);
+    cfg_write(part_reg(F, R_SAMPLE_INTERVAL), 64);
+    // F must not time out while egress drains between the two phases
+    cfg_write(part_reg(F, R_SAMPLE_TIMEOUT), 256);
+    // R never acquires, so its carrier holds the floor up
+    cfg_write(part_reg(R, R_ACQUIRE_COUNT), 1000);
+    cfg_write(A_HOLD_SPAN, spans[0]);
+    // LATE counts from here, and must stay 0
+    for (int n = F; n <= R; n++) begin
+      cfg_write(part_reg(n, R_COUNTERS + P_LATE), 0);
+      model.part_set(n, P_LATE, 0);
+    end
+    auto_target(4'h3);
+    // F's first beat D cycles after its stamp
+    set_delay(F, D);
+    for (int i = 0; i < 4; i++) begin
+      void'(far_send(F, make_fragment(F, 1, 1, 1, 0, 7), cycle));
+      cycles(100);
+    end
+    wait_state(32'h13, 32'h11, 3000, "F acquires alone");
+    expect_reg(part_reg(F, R_WORD_PERIOD), 38, "F WORD_PERIOD after one-word fragments");
+
+    // R exactly HOLD_SPAN later than F, at 1000 and at 999
+    foreach (spans[b]) begin
+      span = spans[b];
+      phase = $sformatf("R %0d cycles behind F under HOLD_SPAN %0d", span, span);
+      cfg_write(A_HOLD_SPAN, span);
+      wait_state(32'h13, 32'h11, 10, "F valid and R not");
+      check_target_rule(phase, 16, span, target);
+      cfg_read(part_reg(F, R_DLY_MAX), dly_max);
+      if (target != dly_max + 32'(span) + 32'd16)
+        fail($sformatf("%s: TARGET %08h, F's DLY_MAX %08h plus HOLD_SPAN %0d plus GUARD 16 gives %08h", phase, target,
+                       dly_max, span, dly_max + 32'(span) + 32'd16));
+      set_delay(R, D + span);
+      // Y is due 1 to 12 cycles after X, whose last word comes 33 words after its first beat
+      for (int k = 0; k < 40; k++) begin
+        tau = cycle;
+        x = make_fragment(R, 32, 1, 1, 0, 7);
+        x.label = $sformatf("X%0d", k);
+        void'(far_send(R, x, tau));
+        y = make_fragment(F, 1, 1, 1, 0, 7);
+        y.label = $sformatf("Y%0d", k);
+        void'(far_send(F, y, tau + 1 + k % 12));
+        pairs.push_back(x);
+        pairs.push_back(y);
+        cycles(400);
+      end
+      drain(phase, 4000);
+      check_reached(pairs, phase);
+    end
+    check_counters("after the hold floor cases");
   endtask
 
   // ==================================================================
