@@ -420,3 +420,81 @@ each finding.
        standard cells over the core less the SRAMs and halos at the
        floorplan, before scan, repair and the tree add cells.
      - the floorplan check of ``make check`` and ``make handoff``
+
+Review of the receive mends
+---------------------------
+
+The mends of the first fragment after a reset and of the hold floor change
+the specification's sections Resets, Reset timing and Release target.
+Those sections were reviewed by someone who got only the requirements,
+the specification and the interface document. M1 to M7 are that review's
+findings, worked against the changed text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - The release from the FIFO's ``core_clk`` synchronizer into the write
+       side's clears (``rx_clkN``) is a crossing that the crossing table
+       leaves out, and nothing bounds it, so the stated first edge can not
+       be checked.
+     - serious
+     - Listed in the crossing table. The partition's functional SDC bounds
+       every ``core_clk`` path into an ``rx_clk`` clear to 4 ns, and the
+       partition's sign-off lists the crossing with its reason.
+     - sign-off's timing and crossings checks on c20
+   * - M2
+     - "Earlier beats are discarded" is false: with the release just ahead
+       of a core edge, the write side is free about two core cycles after
+       ``rx_rst_nN`` rises, and beats from then on are stored.
+     - minor
+     - The text says that a beat between the release and the stated edge
+       may be stored or lost.
+     - none needed; the bench sends on the stated edge
+   * - M3
+     - If ``rx_rst_nN`` cleared the capture flops, a release that meets a
+       capture edge could store a beat with some bits cleared, and one such
+       mix passes the header CRC.
+     - minor
+     - The capture flops have no reset. The Resets table named them among
+       what a carrier reset clears, and no longer does.
+     - none needed
+   * - M4
+     - A carrier reset's minimum asks for 4 ``rx_clkN`` cycles, which a
+       demodulator with its clock stopped does not give.
+     - minor
+     - None. The minimum is kept as it was, although the FIFO no longer
+       needs carrier edges in reset. Listed in the open items.
+     - the bench's carrier resets give 4 to 6 beats
+   * - M5
+     - A carrier at 50 MHz returning with a header delay exactly
+       ``HOLD_SPAN`` beyond the fastest carrier's is released late, since
+       its 33-word fragment takes about 300 cycles against the fastest
+       carrier's allowance of 156.
+     - serious
+     - The rule is stated in ``dly_max``, which holds each carrier's own
+       allowance: a carrier whose ``dly_max`` is up to ``HOLD_SPAN`` above
+       the smallest valid one stays in order.
+     - the bench's case of a carrier returning ``HOLD_SPAN`` and
+       ``HOLD_SPAN - 1`` behind (``target_live``)
+   * - M6
+     - A carrier that returns 4,000 cycles ahead gets a floor near 8,268,
+       so its short fragments wait past ``RELEASE_LIMIT`` (8,192) and are
+       dropped at the head until it acquires.
+     - minor
+     - None in this change. The settings are the user's, and the open
+       items list the missing limit.
+     - none
+   * - M7
+     - "The larger of" the two bounds is not said to be a wrapped compare,
+       and near the wrap an unsigned compare picks the wrong one.
+     - minor
+     - The text says the later under wrap, as a signed 32-bit difference,
+       which the time base computes.
+     - the time base's equivalence check (``make equiv-time-base``)

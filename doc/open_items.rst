@@ -226,3 +226,30 @@ layout, builds before the release" and "Release brx-2.0".
   the incremental global route was not found; the pads of the SRAM taps
   (``pad_tap``) still insert and remove, and no SRAM tap net has been left
   unrouted in any run.
+
+Mended RTL (c20, t37)
+---------------------
+
+The RTL that mends the first fragment after a reset and the hold floor is
+laid out as c20 and t37 (run record "Receive mends").
+
+* The top's sign-off on t37, and a sign-off of both levels with the
+  testbench that tests the two mends, have not finished. The partition
+  passed every check that does not run the testbench. Until both levels
+  pass, brx-2.0 (c19, t36) is the signed-off design, with both faults.
+* FS3's SRAM leads its capture row by 0.383 ns at slow in t37, further
+  below the plan's 0.45 ns than t36's 0.441 ns.
+* The crossing from the FIFO's ``core_clk`` reset synchronizer into the
+  write side's clears is listed in the partition's sign-off as scheme
+  ``other``, which is taken on its reason. The reason (only the Gray
+  pointer's bit 0 can change at the first carrier edge after the release)
+  rests on the bench and on reading the RTL, not on a proof.
+* A carrier that returns ahead of the others gets a floor of its own
+  ``dly_max`` plus ``HOLD_SPAN`` plus ``GUARD``. With a lead of thousands of
+  cycles its short fragments can then wait longer than ``RELEASE_LIMIT``
+  and be dropped at the head until it has acquired again, and a large
+  ``HOLD_SPAN`` can overfill the fastest carrier's delay line. The
+  specification gives no limit on the settings for this.
+* The specification keeps 4 ``rx_clkN`` cycles in a carrier reset's
+  minimum, which the FIFO no longer needs, since its write side is cleared
+  and released on ``core_clk``.
