@@ -233,10 +233,11 @@ Mended RTL (c20, t37)
 The RTL that mends the first fragment after a reset and the hold floor is
 laid out as c20 and t37 (run record "Receive mends").
 
-* The top's sign-off on t37, and a sign-off of both levels with the
-  testbench that tests the two mends, have not finished. The partition
-  passed every check that does not run the testbench. Until both levels
-  pass, brx-2.0 (c19, t36) is the signed-off design, with both faults.
+* The top's drc, lvs, power, ir and levels checks on t37 have not run
+  (they need the partition's finished run), nor have the own hand-off
+  checks of ``make signoff``. Every other check of both levels passed.
+  Until both levels pass, brx-2.0 (c19, t36) is the signed-off design,
+  with both faults.
 * FS3's SRAM leads its capture row by 0.383 ns at slow in t37, further
   below the plan's 0.45 ns than t36's 0.441 ns.
 * The crossing from the FIFO's ``core_clk`` reset synchronizer into the

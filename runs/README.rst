@@ -577,10 +577,10 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 411k um2, die 1038.7 x 933.7 um
    * - t37
      - ``brx``, compact top of the mended RTL (hold floor with ``GUARD``) on c20, clean run at 6b176ca
-     - GDS; sign-off not finished
-     - +0.016 (flow)
+     - GDS; sign-off passes 25 checks, drc, lvs, power, ir and levels not run (the partition's run had not ended)
+     - +0.016
      - 0
-     - +0.059 (flow)
+     - +0.059
      - 
      - 
      - die 6142.6 x 1228.5 um (cell area not read)

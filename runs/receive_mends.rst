@@ -67,8 +67,29 @@ clock ECO's own report on extracted wires. The top's worst path at global
 route was the reset recovery from ``u_core_reset.top_stage2`` into
 egress, and the clock ECO ended with no misses after 0 repair rounds.
 
+Sign-off
+--------
+
+Both levels were signed off at 10a9a0d (the testbench of the mends
+included) with ``--record``, the partition and the top started together.
+
+* The top (t37) passed 25 checks, among them slack (setup +0.016 ns at
+  slow, hold +0.059 ns), bench (20 of 20), coverage, mutants, gatesim,
+  equiv, rtl, crossings, routing and antenna. drc, lvs, power, ir and
+  levels stopped with ``there is no file
+  build/signoff/brx_carrier-compact/report.json``, because they read the
+  partition's run, which had not finished. They were not run again.
+* The partition (c20) had passed every check up to antenna when this
+  record was written; its run had not ended.
+
 Not done
 --------
+
+* drc, lvs, power, ir and levels of the top's sign-off, after the
+  partition's run (see above), and the own hand-off checks of
+  ``make signoff`` (flat timing, scan shift on the final databases, the
+  four-state run, the standalone SDC, power at three corners, the stricter
+  antenna deck). So neither level is signed off yet.
 
 * The partition's crossing from the ``core_clk`` reset synchronizer into
   the write side's clears is listed as scheme ``other``, which sign-off

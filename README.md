@@ -36,12 +36,12 @@ first fragment after every reset when a demodulator has stopped its clock,
 and lets a carrier exactly `HOLD_SPAN` behind be overtaken. `rtl/` mends
 both (the carrier FIFO leaves reset on `core_clk`, and the target's floor
 carries `GUARD`), and the testbench now tests both. Both levels were laid
-out again from that RTL (c20, t37, at 6b176ca): the partition passes
-every sign-off check that does not run the testbench (setup +0.685 ns,
-hold +0.097 ns), and the top reached GDS with the flow's own +0.016 ns
-setup and +0.059 ns hold. The top's sign-off and a sign-off of both levels
-with the new testbench have not finished, so the targets below are still
-brx-2.0's. The runs are in [Receive mends](runs/receive_mends.rst).
+out again from that RTL (c20, t37, at 6b176ca). The partition passes
+every sign-off check that had run (setup +0.685 ns, hold +0.097 ns). The
+top passes 25 checks, with setup +0.016 ns and hold +0.059 ns and the
+bench, coverage and mutants, but its drc, lvs, power, ir and levels
+checks read the partition's run, which had not finished, and were not run
+again. So the targets below are still brx-2.0's. The runs are in [Receive mends](runs/receive_mends.rst).
 
 brx-1.1's layout and its metal-only revision 2 (brx-1.2) are built from
 commit a668660 (`make -j3 signoff-brx-1.2`), because `rtl/` now holds
@@ -112,7 +112,7 @@ section Releases.
 
 Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 
-* The mended RTL (c20, t37) is not signed off yet: the top's sign-off and the new testbench's runs on both levels have not finished.
+* The mended RTL (c20, t37) is not signed off yet: the top's drc, lvs, power, ir and levels checks and the own hand-off checks have not run.
 * FS3's SRAM lead is 0.383 ns in t37, below the plan's 0.45 ns.
 * The FIFO's reset crossing into the carrier clock is listed as scheme `other`, taken on its reason.
 * The settings can give a carrier that returns ahead a floor beyond `RELEASE_LIMIT`, and the specification sets no limit for it.
