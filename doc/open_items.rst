@@ -235,7 +235,8 @@ laid out as c20 and t37 (run record "Receive mends").
 
 * The top's drc, lvs, power, ir and levels checks on t37 have not run
   (they need the partition's finished run), nor have the own hand-off
-  checks of ``make signoff``. Every other check of both levels passed.
+  checks of ``make signoff``. The partition (c20) signs off, and every
+  other check of the top passed.
   Until both levels pass, brx-2.0 (c19, t36) is the signed-off design,
   with both faults.
 * FS3's SRAM leads its capture row by 0.383 ns at slow in t37, further

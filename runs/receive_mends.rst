@@ -60,10 +60,8 @@ SRAM leads FS0 to FS3 (slow)   0.463 / 0.523 /       0.442 / 0.510 /
                                0.545 / 0.441 ns      0.560 / 0.383 ns
 ============================== ===================== =====================
 
-The partition's figures are sign-off's (a run with ``--only`` left out
-nothing but was made before the testbench change, so its bench, coverage,
-mutants and gate-level runs failed on the old bench). The top's are the
-clock ECO's own report on extracted wires. The top's worst path at global
+The partition's figures are sign-off's. The top's are the clock ECO's own
+report on extracted wires, equal to sign-off's to the ps. The top's worst path at global
 route was the reset recovery from ``u_core_reset.top_stage2`` into
 egress, and the clock ECO ended with no misses after 0 repair rounds.
 
@@ -79,8 +77,10 @@ included) with ``--record``, the partition and the top started together.
   levels stopped with ``there is no file
   build/signoff/brx_carrier-compact/report.json``, because they read the
   partition's run, which had not finished. They were not run again.
-* The partition (c20) had passed every check up to antenna when this
-  record was written; its run had not ended.
+* The partition (c20) gave ``SIGNOFF PASS brx_carrier-compact: 29
+  passed; not applicable: frozen, rebuilt, levels, faults, record``, with
+  bench 16 of 16, coverage, mutants, gatesim, drc, lvs and slack, and
+  wrote its figures to ``runs/signoff.csv``.
 
 Not done
 --------
@@ -89,7 +89,7 @@ Not done
   partition's run (see above), and the own hand-off checks of
   ``make signoff`` (flat timing, scan shift on the final databases, the
   four-state run, the standalone SDC, power at three corners, the stricter
-  antenna deck). So neither level is signed off yet.
+  antenna deck). So the top is not signed off yet.
 
 * The partition's crossing from the ``core_clk`` reset synchronizer into
   the write side's clears is listed as scheme ``other``, which sign-off
