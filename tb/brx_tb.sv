@@ -3955,6 +3955,10 @@ module brx_tb;
 
   task automatic reset_release_cases();
     fragment firsts[$];
+    fragment followers[$];
+    fragment early;
+    realtime next_core_edge;
+    longint edge_mark;
     int mid;
     int between;
     int mid_rounds = 0;
@@ -4063,9 +4067,42 @@ module brx_tb;
       cycles(rnd_range(100, 300));
       start_traffic(4'(1 << n));
     end
+
+    // Header strobe captured while rx_rst_n is still low. The beat is written
+    // on the falling edge, which comes after the first core_clk edge after the
+    // release, and it must still be discarded with the reset. The rest of the
+    // header and its payload then find no fragment open.
+    for (int n = 0; n < 4; n++) begin
+      phase = $sformatf("carrier %0d strobe captured just before its reset ends", n);
+      stop_traffic(4'(1 << n));
+      wait_generator(n);
+      while (current[n] != null || job_q[n].size() > 0)
+        @(posedge core_clk);
+      cycles(rnd_range(20, 40));
+      reset_clock = 0;
+      assert_rx_reset(n);
+      reset_clock = 1;
+      #(17 * core_period);
+      @(negedge core_clk);
+      early = make_fragment(n, 1, 1, 1, 0, 7, FATE_LOST);
+      early.label = "strobe during a carrier reset";
+      edge_mark = rx_edges[n];
+      send_now(n, early);
+      wait (rx_edges[n] > edge_mark);
+      next_core_edge = last_core_edge + core_period;
+      if ($realtime + rx_period[n] / 2 <= next_core_edge)
+        fail($sformatf("bench: carrier %0d writes its strobe beat before the first core_clk edge after the release", n));
+      #((next_core_edge - $realtime) / 2);
+      release_rx_reset(n);
+      followers.push_back(make_fragment(n, 2, 1, 1, 0, 7));
+      void'(far_send(n, followers[$], cycle - delay[n]));
+      cycles(rnd_range(100, 300));
+      start_traffic(4'(1 << n));
+    end
     cycles(500);
     drain("after the releases", 6000);
     check_reached(firsts, "after the releases");
+    check_reached(followers, "after a strobe during a carrier reset");
     if (strobe_probes - probes_before != firsts.size())
       fail($sformatf("bench: %0d of %0d first fragments had their first edge checked", strobe_probes - probes_before,
                      firsts.size()));
