@@ -51,7 +51,8 @@ CI_PLACE_CHECK = env CI_ODB=$(BUILD)/brx_carrier/3_place.odb openroad -no_init -
 
 .PHONY: check check-layout check-function check-flow check-early check-floorplan
 
-check: check-function check-layout equiv-time-base counter-proof counter-proof-fails x-check
+check: check-function check-layout equiv-time-base counter-proof counter-proof-fails \
+       write-buffer-proof write-buffer-proof-fails x-check
 
 check-layout: check-flow check-early check-floorplan scan-sim-carrier
 

@@ -119,7 +119,8 @@ placed partition and on the top's synthesized netlist, checks the
 floorplan and scan targets (``scripts/check_floorplan.tcl``) and shifts the
 placed partition's chains. It also runs the four-state run after reset,
 the equivalence proof of the time base (``make equiv-time-base``) and the
-proofs of the register counters (``make counter-proof``). Each of our own
+proofs of the register counters (``make counter-proof``) and of the delay
+line's write buffer (``make write-buffer-proof``). Each of our own
 gates is also run on a bad input from ``tests/cases/`` and must fail there.
 
 brx-1.1 was gathered by ``make release RELEASE_NAME=brx-1.1 HANDOFF_FLOW=``

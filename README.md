@@ -139,8 +139,9 @@ Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 
 The project needs `signoff` (the installed sign-off command), OpenROAD with
 OpenSTA (`sta`) and OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog,
-KLayout, SymbiYosys with z3 (`make counter-proof`) and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs rumur
-(Debian package `rumur`).
+KLayout, SymbiYosys with z3 and Yosys's ABC (`make counter-proof`,
+`make write-buffer-proof`) and the IHP SG13G2 kit in `$PDK_ROOT`. `make model`
+needs rumur (Debian package `rumur`).
 
 ## Use
 
