@@ -1,6 +1,6 @@
 # Fill and the final database, DEF and netlist of the top
 source [file dirname [info script]]/setup.tcl
-load_stage eco_clock 0
+load_stage eco_antenna 0
 
 # Fill, without decap cells: their Metal1 breaks M1.b beside routed wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -11,7 +11,7 @@ TOP_STAGE := scripts/stage_top_run
 # exists. Any goal past placement builds the routed partition and its views
 # first and takes those.
 CARRIER_VIEWS ?= $(BUILD)/brx_carrier
-TOP_ROUTED_GOALS := top-cts top-route top-eco top-eco_more top-eco_clock top-final top-gds top-picture views signoff signoff-top \
+TOP_ROUTED_GOALS := top-cts top-route top-eco top-eco_more top-eco_clock top-eco_antenna top-final top-gds top-picture views signoff signoff-top \
                     handoff handoff-spef handoff-gds handoff-flat all
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(or $(MAKECMDGOALS),all)),)
 CARRIER_LEF ?= $(CARRIER_VIEWS)/brx_carrier.lef
@@ -41,7 +41,7 @@ TOP_OPENROAD = env $(TOP_ENV) openroad -no_init -threads $(THREADS) -exit
 TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl flow/common/edge_diodes.tcl
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-report \
-        top-check top-check-fails top-cts top-route top-eco top-eco_more top-eco_clock top-final top-gds top-picture top-fit-rc
+        top-check top-check-fails top-cts top-route top-eco top-eco_more top-eco_clock top-eco_antenna top-final top-gds top-picture top-fit-rc
 
 $(TOP_ESTIMATE)/brx_carrier.lef $(TOP_ESTIMATE)/brx_carrier.lib &: scripts/top_carrier_estimate.tcl
 	tclsh scripts/top_carrier_estimate.tcl $(TOP_ESTIMATE)
@@ -80,7 +80,10 @@ $(eval $(call top_stage,eco_more,top-eco,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco.tc
 $(eval $(call top_stage,eco_clock,top-eco_more,$(TOP_BUILD)/eco_more.odb $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/clock_taps.tcl \
     $(TOP_FLOW)/report_clock.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl $(TOP_FLOW)/extract.tcl flow/common/extract_rc.tcl \
     constraints/brx.func.sdc))
-$(eval $(call top_stage,final,top-eco_clock,$(TOP_BUILD)/eco_clock.odb flow/common/spare_cells.tcl))
+$(eval $(call top_stage,eco_antenna,top-eco_clock,$(TOP_BUILD)/eco_clock.odb $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/clock_taps.tcl \
+    $(TOP_FLOW)/report_clock.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/corner_rc.tcl $(TOP_FLOW)/extract.tcl flow/common/extract_rc.tcl \
+    constraints/brx.func.sdc $(CARRIER_VIEWS)/final.odb))
+$(eval $(call top_stage,final,top-eco_antenna,$(TOP_BUILD)/eco_antenna.odb flow/common/spare_cells.tcl))
 
 # GDS: the top's DEF with the cells', SRAM's and partition's GDS merged in
 TOP_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
