@@ -338,9 +338,22 @@ diodes, and in t27 it found the gates behind one of FS1's address pins at
 sites nearest each SRAM input that logic drives (``sram_diode_N``, 304),
 before global routing, after repair and in each ECO round.
 
+The router may join a pin diode to its pin through Metal3, and where the
+first gate inside sits on the pin's own Metal2, the top's Metal2 on that
+pin then counts against the gate alone. On c20 this holds for four inputs,
+each with a hold buffer right under its pin: ``reg_wdata[21]``,
+``reg_wdata[22]``, ``tb_time[18]`` and ``tb_time[29]``. In t37 the
+stricter deck read 351.8 and 300.9 on Metal2 at two of them, under 175 and
+148 um of the top's Metal2. The top's antenna ECO stage
+(``flow/top/eco_antenna.tcl``) finds such pins in the partition's routed
+database and fixes a diode (``partition_pin_diode_N``) beside each of them
+on every copy, then checks that the diode stands on the pin's Metal2 after
+the route.
+
 An integrator who routes to the partition's pins from another top should
-put a diode beside each gate of that top on those nets; the partition's
-own gates are covered by its pin diodes. ``make antenna-strict`` runs the
+put a diode beside each gate of that top on those nets, and a diode on the
+Metal2 at each of the four pins above, or keep that Metal2 under 40 um.
+The partition's other gates are covered by its pin diodes. ``make antenna-strict`` runs the
 stricter deck on the merged GDS. The pin diodes came after the last
 released partition (c8); c14 to c16 carry them and sign off. The released
 package of brx-1.0 has neither them nor the top's diodes.

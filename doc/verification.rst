@@ -276,7 +276,11 @@ run                             what it checks                                  
                                 clock stopped, and a fragment of two payload words from
                                 the 5th edge. Every fragment must pass. These cases
                                 fail on the FIFO whose write side left reset on the
-                                carrier clock (before ``f3b4201``).
+                                carrier clock (before ``f3b4201``). Last, on each
+                                carrier, a header strobe captured 0.25 to 1.15 ns
+                                before ``rx_rst_n`` rises, with the first ``core_clk``
+                                edge after the release ahead of its falling edge. That
+                                fragment must be lost and the next one must pass.
 ``test=reset_minimum,seed=1``   Random start (delays, rates, load, CRC errors, ready,    (resets)
 ``test=reset_minimum,seed=2``   settings), then core, each carrier, cfg, all together,
                                 and core with one carrier, each at its minimum length at
@@ -618,7 +622,8 @@ fragment into a nearly full delay line   ``brx_delay_line.v:46``, the header che
 ``LATE`` counted before clearing         ``brx_carrier_counter.v:16``, bit 9 of the increment    ``registers``
                                          of ``LATE`` stuck at 1 (P93)
 carrier reset under ``scan_mode``        ``brx_reset_sync.v:23``, ``scan_mode`` stuck at 0 in    ``registers``
-                                         carrier 3's rx-side reset synchronizer (T1)
+                                         carrier 3's rx-side reset synchronizer, removed
+                                         since (T1)
 acquisition on six samples               ``brx_tracker.v:299``, bit 2 of the agreeing-sample     ``target_rate``
                                          count's increment stuck at 1 (P101, seed 2)
 word period over a bad CRC               ``brx_header_check.v:57``, payload words of a dropped   ``target_rate``
@@ -754,8 +759,12 @@ with seven or more beats in a stalled FIFO, and T92 and T98 move the target
 for about one scan, a dozen cycles, which the register reads could not
 resolve. The new cases look at egress instead, where a cycle shows.
 
-These survivors of the second draw remain. None is claimed to be
-equivalent unless the reason says so.
+These survivors of the second draw remained on the RTL before
+``f3b4201``. None is claimed to be equivalent unless the reason says so.
+P12 and P15 lay in the FIFO's write-side reset synchronizer on the falling
+carrier clock, which that commit removed, so the text below describes the
+previous FIFO. The survivors on the current RTL are listed in the section
+"Mutants of the mended RTL" below.
 
 * ``brx_sram_512x64.v:16``, ``A_REN`` stuck at 1 on bank 1 (P104). The
   same write-through as P11 above, which no port shows.
@@ -855,6 +864,38 @@ event reaches the count, one cycle after it arrives at the port. Both
 proofs finish in about a second. ``make counter-proof-fails`` runs the same
 proofs on copies of both modules that wrap to zero at all ones, and passes
 only when both fail the saturation assertion.
+
+Write buffer of the delay line
+------------------------------
+
+Mutant 110 of the top's default draw (``brx_delay_line.v:102``,
+``slot_in == slot`` stuck at 1 in the clock enable of write-buffer slot 0
+of carrier 3) loads slot 0 at every push. That matters only when a push
+into slot 1 meets a word in slot 0 that is not written to its bank in the
+same cycle, so we proved that this never happens. ``make
+write-buffer-proof`` runs two SymbiYosys proofs (abc pdr). The first takes
+``brx_gearbox`` and ``brx_header_check`` with any beats, carrier resets and
+core resets, and proves that both put out words at least four cycles
+apart. The second takes ``brx_delay_line`` and ``brx_release`` with
+fragment words at least four cycles apart and every other input free
+(flags, data, abort, time base, target, release limit and head-buffer
+pops). It proves that the write buffer is empty at every push and that no
+word waits more than two cycles for its bank. Cover tasks reach two words
+exactly four cycles apart, a word that waits two cycles, and a pair read
+that holds a buffered word back, so the bounds are tight.
+
+Both proofs read ``rtl/`` unchanged. The clock gate is replaced by a model
+of its function (a latch and an AND, in multiclock mode), and each SRAM
+bank by a model that may return any word on every read. Three steps were
+read from the RTL and are not proved. The tracker passes the header
+check's words on after a fixed four cycles and only removes words, so the
+spacing carries over to ``frag_valid``. The four blocks share the
+partition's ``rst_n``. Under the mutant, slot 0 differs only while it is
+empty, and its word then reaches only SRAM pins that the macro ignores in
+that cycle. We therefore take the mutant to be invisible at every port.
+``make write-buffer-proof-fails`` runs the second proof with words three
+cycles apart and passes only when the assertion ``empty_at_push`` fails.
+Both targets are part of ``make check`` and take about 35 s together.
 
 Not covered
 -----------
