@@ -227,19 +227,16 @@ layout, builds before the release" and "Release brx-2.0".
   (``pad_tap``) still insert and remove, and no SRAM tap net has been left
   unrouted in any run.
 
-Mended RTL (c20, t37)
----------------------
+Mended RTL (c20, t37a)
+----------------------
 
 The RTL that mends the first fragment after a reset and the hold floor is
-laid out as c20 and t37 (run record "Receive mends").
+laid out as c20 and t37, and t37a adds the top's antenna ECO (run record
+"Receive mends"). Both levels sign off.
 
-* The top's drc, lvs, power, ir and levels checks on t37 have not run
-  (they need the partition's finished run), nor have the own hand-off
-  checks of ``make signoff``. The partition (c20) signs off, and every
-  other check of the top passed.
-  Until both levels pass, brx-2.0 (c19, t36) is the signed-off design,
-  with both faults.
-* FS3's SRAM leads its capture row by 0.383 ns at slow in t37, further
+* The top has had no ``--release`` run, so the mended RTL is not released
+  and brx-2.0 (c19, t36), with both faults, is the latest release.
+* FS3's SRAM leads its capture row by 0.383 ns at slow in t37a, further
   below the plan's 0.45 ns than t36's 0.441 ns.
 * The crossing from the FIFO's ``core_clk`` reset synchronizer into the
   write side's clears is listed in the partition's sign-off as scheme
@@ -255,3 +252,15 @@ laid out as c20 and t37 (run record "Receive mends").
 * The specification keeps 4 ``rx_clkN`` cycles in a carrier reset's
   minimum, which the FIFO no longer needs, since its write side is cleared
   and released on ``core_clk``.
+* The specification, section Resets, discards a carrier's beats during its
+  ``rx_rst_nN``. The FIFO writes a beat on the falling edge of the cycle in
+  which it is captured and leaves reset at the second ``core_clk`` edge
+  after the release, at least 8.51 ns after it. At 100 MHz the falling
+  edge comes 5 ns after the capture, so a beat captured during the reset is
+  never stored, and ``test=reset_domains`` checks this on every carrier.
+  With a slower carrier clock (below about 58.75 MHz), or a clock stopped
+  high after that edge, the falling edge can come after the FIFO's release,
+  and the beat is stored. A run of the bench changed to send carrier 0 at
+  50 MHz, not kept in the repository, showed that fragment at egress.
+  The specification names 100 MHz as the highest carrier rate and gives no
+  lowest one, so either the rule or the RTL has to change.

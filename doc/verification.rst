@@ -798,6 +798,46 @@ previous FIFO. The survivors on the current RTL are listed in the section
   reset, so after a core reset of the specified length with ``core_clk``
   running it is low. We expect no port to show it.
 
+Mutants of the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default draw on the RTL of ``f3b4201`` (the FIFO reset on
+``core_clk`` and ``GUARD`` in the hold floor), with every case of this
+document in the bench, comes from the recorded sign-off runs of c20 and
+t37a. The second draw has not been run on this RTL.
+
+================= ===================== ===================== =========== ===========
+level             lines                 branches              mutants     control
+================= ===================== ===================== =========== ===========
+``brx``           100% (1093 of 1093)   99.8% (481 of 482)    30 of 30    19 of 20
+``brx_carrier``   100% (639 of 639)     99.6% (268 of 269)    28 of 30    20 of 20
+================= ===================== ===================== =========== ===========
+
+The open branch is the tracker's one above, on both levels.
+
+* ``brx_reset_sync.v:13``, ``stage1`` stuck at 1 in the FIFO's reset
+  synchronizer (P14), releases both FIFO sides one ``core_clk`` edge
+  early. Storing more of the beats before the fifth edge is allowed, but
+  the write side writes on the falling edge of ``rx_clkN``, so the early
+  release also stores a beat captured while ``rx_rst_nN`` was still low.
+  It survived the bench of c20's first sign-off. The case of a header
+  strobe captured just before a carrier reset ends (``test=reset_domains``)
+  now catches it. With the mutant applied by hand to a copy of the RTL
+  the run failed with "carrier 2 strobe captured just before its reset
+  ends: expected word 0 of fragment 1091 (carrier 0 ...), seen ... word 0
+  of fragment 1090 strobe during a carrier reset (carrier 0 ...)", and it
+  passed without it. The lost fragment is carrier 0's, which leaves the
+  delay line during carrier 2's case.
+* ``brx_delay_line.v:102``, slot 0 of carrier 3's write buffer loaded at
+  every push (T110), survives. It is proved invisible at the ports, as
+  described in the section "Write buffer of the delay line" below.
+* ``brx_sram_512x64.v:12``, ``A_REN`` stuck at 1 on bank 1 (P10), is the
+  write-through of P11 above, which no port shows.
+* ``brx_clock_mux.v:9``, the test clock inverted at the carrier's rx clock
+  mux (P16), acts only under ``scan_mode``, as P16 of the earlier draw.
+  The FIFO's reset synchronizer now runs on ``core_clk`` and is held
+  inactive by ``scan_mode`` as before.
+
 Metal revision
 --------------
 

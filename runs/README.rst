@@ -568,7 +568,7 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 614k um2, die 6142.6 x 1228.5 um
    * - c20
      - ``brx_carrier``, compact layout of the mended RTL (FIFO reset on ``core_clk``), clean run at 6b176ca
-     - GDS, SIGNOFF PASS (recorded)
+     - GDS, SIGNOFF PASS (recorded) and ``--release`` PASS, both again with the testbench of 8171386
      - +0.685
      - 0
      - +0.097
@@ -577,20 +577,29 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 411k um2, die 1038.7 x 933.7 um
    * - t37
      - ``brx``, compact top of the mended RTL (hold floor with ``GUARD``) on c20, clean run at 6b176ca
-     - GDS; sign-off passes 25 checks, drc, lvs, power, ir and levels not run (the partition's run had not ended)
+     - GDS; sign-off passes 25 checks, drc, lvs, power, ir and levels not run (the partition's run had not ended); stricter antenna deck fails (four gate shapes at 300.9 and 351.8 on Metal2)
      - +0.016
      - 0
      - +0.059
      - 
      - 
      - die 6142.6 x 1228.5 um (cell area not read)
+   * - t37a
+     - ``brx``, t37 with the antenna ECO stage (a diode at partition input pins whose first gate is unprotected on Metal2), at 38b0634 with the testbench of 8171386
+     - GDS, SIGNOFF PASS (recorded), every own check passes but power at three corners, which had not finished
+     - +0.072
+     - 0
+     - +0.100
+     - 0
+     - 0 (drc passes)
+     - 614k um2, die 6142.6 x 1228.5 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33), ``rev2_patch.rst`` (e6), ``compact_brx-2.0.rst`` (c18, t34, t34a, t34b, t35), ``release_brx-2.0.rst`` (c19, t36), ``receive_mends.rst`` (c20, t37); t28 is in
+``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33), ``rev2_patch.rst`` (e6), ``compact_brx-2.0.rst`` (c18, t34, t34a, t34b, t35), ``release_brx-2.0.rst`` (c19, t36), ``receive_mends.rst`` (c20, t37, t37a); t28 is in
 ``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from

@@ -65,34 +65,120 @@ report on extracted wires, equal to sign-off's to the ps. The top's worst path a
 route was the reset recovery from ``u_core_reset.top_stage2`` into
 egress, and the clock ECO ended with no misses after 0 repair rounds.
 
+Antenna ECO (t37a)
+------------------
+
+The own checks on t37 found the stricter antenna deck failing on the top's
+GDS, while the partition's own GDS passed with no gate flagged:
+
+.. code-block:: text
+
+    FAIL: gate at (1063.885, 953.36) in brx, ratio 351.8 on Metal2
+    FAIL: gate at (2047.405, 953.36) in brx, ratio 300.9 on Metal2
+    antenna_strict: brx FAIL, 4 of 4 gates over 220
+
+Both gates are hold buffers inside the partition right under an input pin
+(``hold9386`` on ``tb_time[18]`` in ``u_carrier0``, ``hold9317`` on
+``reg_wdata[21]`` in ``u_carrier1``), taking their input on the pin's own
+Metal2. The router had joined the pin diode of each to the net through
+Metal3, so at the Metal2 level the gate saw the top's Metal2 alone: 174.7
+and 147.5 um of it straight up from the pin towards the spine. In the
+partition's routed database four inputs are built like this
+(``reg_wdata[21]``, ``reg_wdata[22]``, ``tb_time[18]``, ``tb_time[29]``);
+on the other copies the top's Metal2 there happened to be short enough.
+
+The fix is a stage of the top between the clock ECO and the final stage
+(``flow/top/eco_antenna.tcl``, ``38b0634``). It reads the partition's
+database for such pins, fixes a diode in the free site nearest each of them
+on every copy, routes those nets again, and then runs the first ECO's
+rounds while a miss stays. The first attempt ended with two rerouted
+partition-input nets at 0.31 and 0.32 pF, over the limit of 0.30 pF; the
+stage now splits them as the first ECO does. It fails where a pin with
+40 um or more of the top's Metal2 has no diode on that Metal2.
+
+===================================== ===================== =====================
+figure                                t37                   t37a
+===================================== ===================== =====================
+stricter deck, top                    4 gates over 220      none flagged
+diodes at partition input pins        0                     15 on their pin's
+                                                            Metal2, one pin with
+                                                            11 um needs none
+setup / hold, flow's own              +0.016 / +0.059 ns    +0.072 / +0.100 ns
+ECO rounds after the diodes                                 2, no misses left
+===================================== ===================== =====================
+
 Sign-off
 --------
 
-Both levels were signed off at 10a9a0d (the testbench of the mends
-included) with ``--record``, the partition and the top started together.
+A first sign-off of both levels at 10a9a0d, started together, left the
+top's drc, lvs, power, ir and levels unrun, because they read the
+partition's run, which had not yet finished. Its other 25 checks passed
+on t37.
 
-* The top (t37) passed 25 checks, among them slack (setup +0.016 ns at
-  slow, hold +0.059 ns), bench (20 of 20), coverage, mutants, gatesim,
-  equiv, rtl, crossings, routing and antenna. drc, lvs, power, ir and
-  levels stopped with ``there is no file
-  build/signoff/brx_carrier-compact/report.json``, because they read the
-  partition's run, which had not finished. They were not run again.
-* The partition (c20) gave ``SIGNOFF PASS brx_carrier-compact: 29
-  passed; not applicable: frozen, rebuilt, levels, faults, record``, with
-  bench 16 of 16, coverage, mutants, gatesim, drc, lvs and slack, and
-  wrote its figures to ``runs/signoff.csv``.
+The final runs were made at 38b0634 (the antenna ECO stage) with the
+testbench of 8171386, which adds the case of a header strobe captured just
+before a carrier reset ends:
+
+.. code-block:: text
+
+    SIGNOFF PASS brx_carrier-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS brx_carrier-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+    SIGNOFF PASS brx-compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The partition's recorded run wrote the same figures as before. The top's
+wrote t37a's, and its drc took 6,300 s. No ``--release`` run of the top was
+made, so the mended RTL is not released.
+
+============================== ===================== =====================
+figure                         c19 / t36 (brx-2.0)   c20 / t37a
+============================== ===================== =====================
+top setup / hold               +0.083 / +0.049 ns    +0.072 / +0.100 ns
+top IR drop, VDD / VSS         0.095%                0.098% / 0.091%
+top power (typical, sign-off)  128.07 mW             126.71 mW
+top cell area                  614,477 um2           613,528 um2
+mutants, partition / top       97% / 100%, 100% /    93% / 100%, 100% /
+(all / control)                95%                   95%
+bench cycles (``workload``)    10,896                10,889
+============================== ===================== =====================
+
+Own checks of ``make signoff`` on c20's and t37a's databases (``make views
+scan-sim antenna-strict handoff sdc-check sdc-fails power`` with
+``HANDOFF_FLOW`` empty, after both sign-offs):
+
+================================= ==================================================
+check                             result
+================================= ==================================================
+flat timing (``make handoff``)    func: setup +0.072 ns at slow, hold +0.098 ns at
+                                  fast; shift passes at both corners; core_clk
+                                  skew 0.685 ns over the block and 0.438 ns in a
+                                  partition (slow); every failure case fails
+TopMetal2 check, floorplan check  no TopMetal2 in either GDS; the partition meets
+                                  its floorplan and scan targets
+scan shift, final databases       partition chains 830, 830, 830 and 831 cells; top
+                                  chains 16 to 19 at 1225 each; the bypassed copies
+                                  fail
+four-state run (``x-check``)      passes, fails without ``core_rst_n``
+stricter antenna deck             passes on both levels with no gate flagged (t37:
+                                  four gate shapes at 300.9 and 351.8)
+standalone SDC check              all eight written files pass (18 checks each);
+                                  every failure case fails
+power, three corners              each level alone passes at every corner (the
+                                  top's own cells 27.67 / 33.97 / 42.28 mW at
+                                  slow / typical / fast); the table with each partition copy at its
+                                  own activity waits for a Verilator build of the
+                                  bench that had run 45 minutes and not finished
+================================= ==================================================
 
 Not done
 --------
 
-* drc, lvs, power, ir and levels of the top's sign-off, after the
-  partition's run (see above), and the own hand-off checks of
-  ``make signoff`` (flat timing, scan shift on the final databases, the
-  four-state run, the standalone SDC, power at three corners, the stricter
-  antenna deck). So the top is not signed off yet.
-
+* No ``--release`` run of the top and no package. The top's drc alone
+  takes about 105 minutes.
 * The partition's crossing from the ``core_clk`` reset synchronizer into
   the write side's clears is listed as scheme ``other``, which sign-off
   takes on its reason and does not verify.
 * FS3's SRAM lead fell from 0.441 to 0.383 ns, further below the plan's
   0.45 ns.
+* A beat captured while ``rx_rst_nN`` is low can still be stored when the
+  carrier clock is slower than about 58.75 MHz or stops high (see the
+  open items).

@@ -16,23 +16,23 @@ brx,setup_slack_ns,0.075229
 brx,synth_cells,17570
 brx,timed_endpoints,22668
 brx,wire_length_um,3.8281e+06
-brx-compact,bench_cycles,10896
+brx-compact,bench_cycles,10889
 brx-compact,bench_merge_load_pct,85.11
 brx-compact,bench_read_to_egress_cycles,10
 brx-compact,bench_release_to_egress_cycles,16
-brx-compact,cell_area_um2,614477
+brx-compact,cell_area_um2,613528
 brx-compact,core_area_um2,7.38251e+06
 brx-compact,die_area_um2,7.54613e+06
-brx-compact,excepted_endpoints,318
+brx-compact,excepted_endpoints,319
 brx-compact,exceptions,22
-brx-compact,hold_slack_ns,0.04933
+brx-compact,hold_slack_ns,0.100044
 brx-compact,max_delays_ns,94.5106
 brx-compact,period_ns,8.5106
-brx-compact,power_mw,128.068
-brx-compact,setup_slack_ns,0.082717
-brx-compact,synth_cells,17406
+brx-compact,power_mw,126.71
+brx-compact,setup_slack_ns,0.072405
+brx-compact,synth_cells,17306
 brx-compact,timed_endpoints,22677
-brx-compact,wire_length_um,3.83419e+06
+brx-compact,wire_length_um,3.9068e+06
 brx-rev2,bench_cycles,10896
 brx-rev2,bench_merge_load_pct,85.11
 brx-rev2,bench_read_to_egress_cycles,10

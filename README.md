@@ -12,11 +12,12 @@ clock controls it. The design is described in
 [Bonding receiver specification](doc/specification.rst), and its ports and
 registers in [Interface of the bonding receiver](doc/interface.rst).
 
-![Routed top of brx-2.0, run t36](runs/brx_compact_routed.png)
+![Routed top of the mended RTL, run t37a](runs/brx_compact_routed.png)
 
-The routed top of brx-2.0 (run t36, the compact layout) shows the entry
-region at the west end, P0 and P1, the frame store around the merge band,
-P2 and P3 mirrored, and the spine along the north edge.
+The routed top of the mended RTL (run t37a, the compact layout, as in
+brx-2.0) shows the entry region at the west end, P0 and P1, the frame
+store around the merge band, P2 and P3 mirrored, and the spine along the
+north edge.
 
 **brx-2.0 is released.** brx-2.0 is brx-1.2's function (layout revision 2,
 `ID` `0x42525802`) in a lower, wider partition and a shorter strip:
@@ -31,17 +32,21 @@ and the physical plan is derived in [Physical design](doc/physical_design.rst).
 Every mask layer is new; function, pins, pin order, edges, budgets and SDC
 are brx-1.2's ([Integration notes](doc/integration.rst)).
 
-**The mended RTL is laid out but not yet signed off.** brx-2.0 loses the
-first fragment after every reset when a demodulator has stopped its clock,
-and lets a carrier exactly `HOLD_SPAN` behind be overtaken. `rtl/` mends
-both (the carrier FIFO leaves reset on `core_clk`, and the target's floor
-carries `GUARD`), and the testbench now tests both. Both levels were laid
-out again from that RTL (c20, t37, at 6b176ca). The partition gives
-SIGNOFF PASS (recorded, setup +0.685 ns, hold +0.097 ns). The
-top passes 25 checks, with setup +0.016 ns and hold +0.059 ns and the
-bench, coverage and mutants, but its drc, lvs, power, ir and levels
-checks read the partition's run, which had not finished, and were not run
-again. So the targets below are still brx-2.0's. The runs are in [Receive mends](runs/receive_mends.rst).
+**The mended RTL signs off (c20, t37a); it is not released yet.** brx-2.0
+loses the first fragment after every reset when a demodulator has stopped
+its clock, and lets a carrier exactly `HOLD_SPAN` behind be overtaken.
+`rtl/` mends both (the carrier FIFO leaves reset on `core_clk`, and the
+target's floor carries `GUARD`), and the testbench tests both. Both levels
+were laid out again from that RTL (c20, t37, at 6b176ca). The stricter
+antenna deck then failed on the top's GDS at two hold buffers under
+partition input pins, so a new stage of the top (the antenna ECO) puts a
+diode at such pins and gives t37a. Both levels give SIGNOFF PASS
+(recorded) with the final testbench, and every own check that finished
+passes; power at three corners with each copy at its own activity had not
+finished when this was written. The
+figures below are c20's and t37a's where the row names them. The runs are
+in [Receive mends](runs/receive_mends.rst). brx-2.0 stays the latest
+release until the mended RTL is released.
 
 brx-1.1's layout and its metal-only revision 2 (brx-1.2) are built from
 commit a668660 (`make -j3 signoff-brx-1.2`), because `rtl/` now holds
@@ -57,35 +62,36 @@ in [Release brx-1.2](runs/release_brx-1.2.rst) and the change in
 
 Figures are sign-off's, on extracted wires with propagated clocks, 5% OCV
 and the specification's uncertainties, with setup at the slow corner
-(1.08 V, 125 C) and hold at the worst corner, for brx-2.0 (partition c19,
-top t36). Global-route figures are the flow's own, flat figures come from
+(1.08 V, 125 C) and hold at the worst corner, for the mended RTL (partition
+c20, top t37a) where the run column names them, and for brx-2.0 (c19, t36)
+elsewhere. Global-route figures are the flow's own, flat figures come from
 `make handoff`, which times both levels together, and cycle counts from
 the bench run `workload`. The runs are listed in [Runs](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup / hold, partition | slack >= 0 at 8.51 ns | +0.932 / +0.081 ns | c19 |
-| setup / hold, top | slack >= 0 at 8.51 ns | +0.083 / +0.049 ns (+0.153 ns setup at global route) | t36 |
-| clock-pin slew at the registers | <= 150 ps (typical) | 80 ps, and 131 ps at slow after the clock ECO | t36 |
-| core_clk insertion / top register spread at global route | <= 5.1 / 0.8 ns | 4.65 / 0.52 ns (slow) | t36 |
-| core_clk insertion from the top port, flat | <= 5.1 ns | 4.83 ns (slow) | t36 |
-| core_clk skew, block / partition, flat | <= 0.8 / 0.5 ns | 0.705 / 0.348 ns (slow) | t36 |
-| rx_clk insertion from the top port, flat | <= 2.7 ns | 1.38 ns (slow) | t36 |
-| lane spread over 17 capture flops, flat | <= 0.6 ns at both corners | 0.108 ns slow, 0.035 ns fast | t36 |
-| static IR drop per rail, partition / top | 1.5% / 1.5% | 0.064% / 0.095% | c19, t36 |
-| merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench, t36 |
-| release to first egress word, no contention | <= 18 cycles | 16 cycles | bench, t36 |
-| delay-line read to egress, no contention | <= 11 cycles | 10 cycles | bench, t36 |
+| setup / hold, partition | slack >= 0 at 8.51 ns | +0.685 / +0.097 ns | c20 |
+| setup / hold, top | slack >= 0 at 8.51 ns | +0.072 / +0.100 ns (+0.027 ns setup at global route) | t37a |
+| clock-pin slew at the registers | <= 150 ps (typical) | 82 ps, and 132 ps at slow after the ECO stages | t37a |
+| core_clk insertion / top register spread at global route | <= 5.1 / 0.8 ns | 4.66 / 0.49 ns (slow) | t37 |
+| core_clk insertion from the top port, flat | <= 5.1 ns | 4.81 ns (slow) | t37a |
+| core_clk skew, block / partition, flat | <= 0.8 / 0.5 ns | 0.685 / 0.438 ns (slow) | t37a |
+| rx_clk insertion from the top port, flat | <= 2.7 ns | 1.36 ns (slow) | t37a |
+| lane spread over 17 capture flops, flat | <= 0.6 ns at both corners | 0.143 ns late / 0.108 ns early at slow, 0.043 / 0.032 ns at fast | t37a |
+| static IR drop per rail, partition / top | 1.5% / 1.5% | 0.070% / 0.098% | c20, t37a |
+| merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench, t37a |
+| release to first egress word, no contention | <= 18 cycles | 16 cycles | bench, t37a |
+| delay-line read to egress, no contention | <= 11 cycles | 10 cycles | bench, t37a |
 | power, `workload` activity, each copy at its own | | 103.5 / 127.8 / 158.1 mW at slow / typical / fast | t36, c19 |
-| partition utilization at the floorplan | 52% | 51.8% | c19 |
-| partition outline | <= 970,000 um2 | 1,038.72 x 933.66 um (969,811 um2) | c19 |
-| top outline | <= 8,260,000 um2 (goal 7,600,000) | 6,142.56 x 1,228.50 um (7,546,135 um2) | t36 |
-| channels between partitions | <= 40 um | 20.16 um | t36 |
-| frame-store SRAM lead over the capture row (plan) | 0.45 ns | 0.463 / 0.523 / 0.545 / 0.441 ns, FS0 to FS3 (slow) | t36 |
+| partition utilization at the floorplan | 52% | 51.7% | c20 |
+| partition outline | <= 970,000 um2 | 1,038.72 x 933.66 um (969,811 um2) | c20 |
+| top outline | <= 8,260,000 um2 (goal 7,600,000) | 6,142.56 x 1,228.50 um (7,546,135 um2) | t37a |
+| channels between partitions | <= 40 um | 20.16 um | t37a |
+| frame-store SRAM lead over the capture row (plan) | 0.45 ns | 0.442 / 0.510 / 0.561 / 0.383 ns, FS0 to FS3 (slow) | t37a |
 | cells at synthesis, no buffers or ties, partition / top | about 15,000 / 14,000 | 15,001 / 15,958 | c19, t36 |
-| scan chains, four a level within 10% | | 831/832/831/832 and 1225/1225/1225/1225 | c19, t36 |
-| line / branch coverage, partition / top | 90% / 90% | 100% / 99.6%, 100% / 99.8% | c19, t36 |
-| mutants caught (all / control), partition / top | 85% / 70% | 97% / 100%, 100% / 95% | c19, t36 |
+| scan chains, four a level within 10% | | 830/830/830/831 and 1225/1225/1225/1225 | c20, t37a |
+| line / branch coverage, partition / top | 90% / 90% | 100% / 99.6%, 100% / 99.8% | c20, t37a |
+| mutants caught (all / control), partition / top | 85% / 70% | 93% / 100%, 100% / 95% | c20, t37a |
 
 brx-1.1's figures (c16, t32) stand beside these in the before-and-after
 table of [Release brx-2.0](runs/release_brx-2.0.rst). brx-1.2's top (e5)
@@ -112,8 +118,9 @@ section Releases.
 
 Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 
-* The mended RTL (c20, t37) is not signed off yet: the top's drc, lvs, power, ir and levels checks and the own hand-off checks have not run.
-* FS3's SRAM lead is 0.383 ns in t37, below the plan's 0.45 ns.
+* The mended RTL (c20, t37a) signs off but is not released: the top has had no `--release` run.
+* FS3's SRAM lead is 0.383 ns in t37a, below the plan's 0.45 ns.
+* A beat captured during a carrier reset can still be stored when the carrier clock is below about 58.75 MHz or stops high.
 * The FIFO's reset crossing into the carrier clock is listed as scheme `other`, taken on its reason.
 * The settings can give a carrier that returns ahead a floor beyond `RELEASE_LIMIT`, and the specification sets no limit for it.
 
