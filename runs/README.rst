@@ -586,7 +586,7 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - die 6142.6 x 1228.5 um (cell area not read)
    * - t37a
      - ``brx``, t37 with the antenna ECO stage (a diode at partition input pins whose first gate is unprotected on Metal2), at 38b0634 with the testbench of 8171386
-     - GDS, SIGNOFF PASS (recorded), every own check passes but power at three corners, which had not finished
+     - GDS, SIGNOFF PASS (recorded), every own check passes
      - +0.072
      - 0
      - +0.100

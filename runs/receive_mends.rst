@@ -162,11 +162,10 @@ stricter antenna deck             passes on both levels with no gate flagged (t3
                                   four gate shapes at 300.9 and 351.8)
 standalone SDC check              all eight written files pass (18 checks each);
                                   every failure case fails
-power, three corners              each level alone passes at every corner (the
-                                  top's own cells 27.67 / 33.97 / 42.28 mW at
-                                  slow / typical / fast); the table with each partition copy at its
-                                  own activity waits for a Verilator build of the
-                                  bench that had run 45 minutes and not finished
+power, three corners              102.34 / 126.43 / 156.37 mW at slow / typical /
+                                  fast, each partition copy at its own activity;
+                                  the typical figure with four copies of sign-off's
+                                  partition is sign-off's within 0.0001%
 ================================= ==================================================
 
 Not done

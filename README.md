@@ -41,9 +41,7 @@ were laid out again from that RTL (c20, t37, at 6b176ca). The stricter
 antenna deck then failed on the top's GDS at two hold buffers under
 partition input pins, so a new stage of the top (the antenna ECO) puts a
 diode at such pins and gives t37a. Both levels give SIGNOFF PASS
-(recorded) with the final testbench, and every own check that finished
-passes; power at three corners with each copy at its own activity had not
-finished when this was written. The
+(recorded) with the final testbench, and every own check passes. The
 figures below are c20's and t37a's where the row names them. The runs are
 in [Receive mends](runs/receive_mends.rst). brx-2.0 stays the latest
 release until the mended RTL is released.
@@ -82,7 +80,7 @@ the bench run `workload`. The runs are listed in [Runs](runs/README.rst).
 | merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench, t37a |
 | release to first egress word, no contention | <= 18 cycles | 16 cycles | bench, t37a |
 | delay-line read to egress, no contention | <= 11 cycles | 10 cycles | bench, t37a |
-| power, `workload` activity, each copy at its own | | 103.5 / 127.8 / 158.1 mW at slow / typical / fast | t36, c19 |
+| power, `workload` activity, each copy at its own | | 102.3 / 126.4 / 156.4 mW at slow / typical / fast | t37a, c20 |
 | partition utilization at the floorplan | 52% | 51.7% | c20 |
 | partition outline | <= 970,000 um2 | 1,038.72 x 933.66 um (969,811 um2) | c20 |
 | top outline | <= 8,260,000 um2 (goal 7,600,000) | 6,142.56 x 1,228.50 um (7,546,135 um2) | t37a |
