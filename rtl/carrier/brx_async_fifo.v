@@ -1,12 +1,13 @@
 // Eight-entry asynchronous FIFO of 17-bit beats from the carrier clock into the core clock.
-// Every write-clock edge stores one beat unless the FIFO is full, in which case the beat is lost,
-// and so is every beat after it up to the next frame strobe (bit 16).
+// Every write-clock edge stores one beat while write_armed is high, unless the FIFO is full, in
+// which case the beat is lost, and so is every beat after it up to the next frame strobe (bit 16).
 // The pointers cross as Gray code through two-flop synchronizers, and the read side moves one
 // beat per cycle into its output register whenever the FIFO is not empty.
 module brx_async_fifo (
     input  wire        write_clk,
     input  wire        write_rst_n,
     input  wire [16:0] write_beat,
+    input  wire        write_armed,
     input  wire        read_clk,
     input  wire        read_rst_n,
     input  wire        test_enable,
@@ -34,7 +35,7 @@ module brx_async_fifo (
     wire       full = (write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]});
     wire       strobe = write_beat[16];
     reg        discarding;
-    wire       write_enable = ~full & (~discarding | strobe);
+    wire       write_enable = write_armed & ~full & (~discarding | strobe);
     wire [7:0] write_select = 8'd1 << write_binary[2:0];
 
     // After a lost beat, nothing more is stored until a strobe. The full flag

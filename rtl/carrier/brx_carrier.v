@@ -102,6 +102,20 @@ module brx_carrier #(
         .rst_out_n(fifo_rst_n)
     );
 
+    // A beat captured on a rising edge during a reset is written on the falling edge that follows,
+    // which may come after the write side's release when the carrier clock is slow or stopped high.
+    // capture_armed is cleared with the write side and set by the first rising edge that finds it
+    // released, so it is high after an edge only if that edge came with the FIFO out of reset. A beat
+    // captured in reset is never stored, and one on the first edge after the release is.
+    reg capture_armed;
+
+    always @(posedge rx_clock or negedge fifo_rst_n) begin
+        if (!fifo_rst_n)
+            capture_armed <= 1'b0;
+        else
+            capture_armed <= 1'b1;
+    end
+
     brx_sync u_carrier_reset_sync (
         .clk(core_clk),
         .rst_n(rst_n),
@@ -125,6 +139,7 @@ module brx_carrier #(
         .write_clk(rx_clock_fall),
         .write_rst_n(fifo_rst_n),
         .write_beat(captured_beat),
+        .write_armed(capture_armed),
         .read_clk(core_clk),
         .read_rst_n(fifo_rst_n),
         .test_enable(scan_en),

@@ -6,7 +6,8 @@ module brx_rx_capture (
     output reg  [16:0] beat
 );
 
-    // No reset: the FIFO write side takes nothing from these flops while it is in reset
+    // No reset: the FIFO stores a beat only when the partition's capture_armed flop shows that
+    // its edge came with the write side out of reset
     always @(posedge clk) begin
         beat <= {rx_frame, rx_data};
     end

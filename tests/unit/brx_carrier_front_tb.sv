@@ -50,8 +50,13 @@ module brx_carrier_front_tb;
 
     brx_rx_capture u_capture (.clk(rx_clk), .rx_data(rx_data), .rx_frame(rx_frame), .beat(captured_beat));
 
+    logic capture_armed;
+    always @(posedge rx_clk or negedge fifo_rst_n)
+        if (!fifo_rst_n) capture_armed <= 1'b0;
+        else capture_armed <= 1'b1;
+
     brx_async_fifo u_fifo (
-        .write_clk(~rx_clk), .write_rst_n(fifo_rst_n), .write_beat(captured_beat),
+        .write_clk(~rx_clk), .write_rst_n(fifo_rst_n), .write_beat(captured_beat), .write_armed(capture_armed),
         .read_clk(core_clk), .read_rst_n(fifo_rst_n), .test_enable(1'b0),
         .read_valid(beat_valid), .read_beat(beat));
 
