@@ -63,9 +63,12 @@ Capture and crossing
 ~~~~~~~~~~~~~~~~~~~~
 
 The 17 carrier inputs are captured on the rising edge of ``rx_clk`` by
-flops at the pins. Each beat (data and frame bit) is written into an
-eight-entry asynchronous FIFO whose Gray pointers cross through two-flop
-synchronizers. The core side reads one beat per cycle whenever the FIFO is
+flops at the pins. Each beat (data and frame bit) is written on the
+following falling edge into an eight-entry asynchronous FIFO whose Gray
+pointers cross through two-flop synchronizers. A beat is written only if
+its rising edge found the FIFO's write side out of reset: an arming flop on
+the rising edge, cleared with the write side, is set by the first edge
+after the release and enables the write. The core side reads one beat per cycle whenever the FIFO is
 not empty. At 100 MHz against 117.5 MHz the FIFO never fills in normal
 operation. If it is full, the beat is lost, and the write side then stores
 nothing until the next beat with the frame bit set. The fragment that lost
@@ -377,7 +380,9 @@ cfg_clk      core_clk       four-phase handshake, request synchronized,
                             address and data held
 core_clk     cfg_clk        acknowledge synchronized, read data held
 core_clk     rx_clkN        FIFO write side's reset release, bounded to
-                            4 ns, which steps the Gray pointer or leaves it
+                            4 ns, which steps the Gray pointer or leaves it,
+                            and the same release into the arming flop,
+                            which arms the write at that edge or the next
 resets       every domain   reset synchronizers
 ============ ============== ==============================================
 
@@ -409,7 +414,10 @@ cfg_rst_n      the ``cfg_clk`` side of the register port        4 ``cfg_clk`` an
                                                                 16 ``core_clk`` cycles
 ============== =============================================== =========================
 
-A carrier needs no clock edge after a release. It stores every beat whose
+A beat whose rising edge of ``rx_clkN`` comes while ``rx_rst_nN`` or
+``core_rst_n`` is low is never stored, however slow the carrier clock or
+late the falling edge that follows. A carrier needs no clock edge after a
+release. It stores every beat whose
 rising edge of ``rx_clkN`` comes at or after the eighth rising edge of
 ``core_clk`` after ``core_rst_n`` rises and at or after the fifth after
 ``rx_rst_nN`` rises, so a demodulator may start a fragment on that edge
@@ -464,7 +472,11 @@ partition.
 Both sides of the carrier FIFO leave reset together from one synchronizer
 on ``core_clk``. Its write side runs on ``rx_clkN``, so a carrier edge can
 meet the release, and the write pointer is held in Gray code alone so that
-such an edge either steps it or leaves it. The 14 ns from ``rx_rst_nN``
+such an edge either steps it or leaves it. The same release clears the
+arming flop, which a rising edge that meets it sets at once or at the next
+edge. The flop has the rest of the half cycle, up to the falling edge that
+writes, to settle, and the beat on that edge lies before the fifth edge
+above, where it may be stored or lost. The 14 ns from ``rx_rst_nN``
 (10 ns up to the partition pin, 4 ns behind it) keeps the release within
 two core cycles, which sets the fifth edge above. Flat timing checks the
 14 ns through the pin.

@@ -114,11 +114,15 @@ reason = "carrier reset asserted asynchronously and released through synchronize
 # it needs no carrier clock edge after a release. At the first carrier edge
 # after the release only the write pointer's bit 0 can change, since the FIFO
 # is empty and both synchronizers hold zero, so an edge that meets the release
-# steps the pointer or leaves it. The bench releases every reset with the
-# carrier clock stopped and with it running.
+# steps the pointer or leaves it. The same release clears capture_armed on
+# the rising edge, which enables every write: an edge that meets the release
+# sets it at once or at the next edge, and it has the rest of the half cycle
+# to the writing falling edge to settle. The bench releases every reset with
+# the carrier clock stopped and with it running, and at 50, 25 and 10 MHz
+# with a strobe captured just before the release.
 [[crossing]]
 scheme = "other"
 from = ["u_fifo_reset_sync.stage2"]
-to = ["u_fifo.discarding", "u_fifo.u_read_pointer_sync.stage1", "u_fifo.u_read_pointer_sync.stage2", "u_fifo.write_binary", "u_fifo.write_gray"]
+to = ["capture_armed", "u_fifo.discarding", "u_fifo.u_read_pointer_sync.stage1", "u_fifo.u_read_pointer_sync.stage2", "u_fifo.write_binary", "u_fifo.write_gray"]
 modes = ["func"]
-reason = "FIFO write side released on core_clk, where only the Gray pointer's bit 0 can change at the first carrier edge"
+reason = "FIFO write side and its arming flop released on core_clk; only the Gray pointer's bit 0 can change at the first carrier edge, and the arming flop settles within the half cycle before the write"

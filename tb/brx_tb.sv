@@ -4107,6 +4107,201 @@ module brx_tb;
       fail($sformatf("bench: %0d of %0d first fragments had their first edge checked", strobe_probes - probes_before,
                      firsts.size()));
     check_counters("after the first fragments after releases");
+    slow_clock_reset_cases();
+  endtask
+
+  // ==================================================================
+  // beats captured during a reset with a slow carrier clock
+
+  // One beat driven on carrier n's pins: the data settle 2 ns before the
+  // rising edge, and the clock stays high for `high` ns.
+  task automatic direct_edge(int n, bit [16:0] beat, real high);
+    rx_data[n] = beat[15:0];
+    rx_frame[n] = beat[16];
+    #2.0;
+    rx_clk[n] = 1'b1;
+    rx_edges[n]++;
+    #(high);
+    rx_clk[n] = 1'b0;
+  endtask
+
+  // The beats of f after its first, without the frame bit, at `period` ns
+  task automatic direct_rest(int n, fragment f, real period);
+    bit [16:0] beats[$];
+    beats = f.beats();
+    for (int i = 1; i < beats.size(); i++) begin
+      direct_edge(n, {1'b0, beats[i][15:0]}, period / 2);
+      #(period / 2 - 2.0);
+    end
+  endtask
+
+  // A header strobe whose rising edge of rx_clk comes during a reset is
+  // discarded at any carrier clock rate, however late its falling edge comes
+  // after the release. The rest of its fragment follows the release without
+  // a frame bit and finds no fragment open, so nothing is stored, counted or
+  // sent. Each carrier's pins are driven here directly, with no fragment
+  // registered with the model, so any word of it at egress and any count
+  // fails the run. A fragment sent afterwards on each carrier must arrive.
+  task automatic slow_clock_reset_cases();
+    fragment lost[4];
+    fragment followers[$];
+    bit [16:0] first_beats[$];
+    bit [15:0] strobe_data[4];
+    real periods[2] = '{20.0, 40.0};
+    real lead;
+    realtime asserted;
+    realtime release_at;
+    watchdog_us = $realtime / 1000.0 + 400.0;
+    wait_carriers_idle();
+    align_far_end();
+    target_manual = 1500;
+    enable_mask = 4'hF;
+    cfg_write(A_TARGET_MANUAL, 32'd1500);
+    cfg_write(A_CONTROL, 32'hF0);
+
+    // Carrier reset at 50 and 25 MHz on every carrier: four idle beats during
+    // the reset, then the strobe's rising edge 0.9 ns before rx_rst_n rises,
+    // and the release 0.1 to 0.4 ns before a rising edge of core_clk. The
+    // clock falls half a period after the strobe's edge, after the FIFO's
+    // synchronizer has released its write side.
+    foreach (periods[p]) begin
+      for (int n = 0; n < 4; n++) begin
+        phase = $sformatf("carrier %0d strobe 0.9 ns before its reset ends, at %0.0f MHz", n, 1000.0 / periods[p]);
+        stop_traffic(4'(1 << n));
+        wait_generator(n);
+        while (current[n] != null || job_q[n].size() > 0)
+          @(posedge core_clk);
+        cycles(rnd_range(20, 40));
+        rx_period[n] = periods[p];
+        reset_clock = 0;
+        assert_rx_reset(n);
+        reset_clock = 1;
+        asserted = $realtime;
+        for (int k = 0; k < 4; k++) begin
+          direct_edge(n, {1'b0, 16'(rnd())}, periods[p] / 2);
+          #(periods[p] / 2 - 2.0);
+        end
+        // the release 0.1 to 0.4 ns ahead of a core edge, with the reset at least its minimum
+        @(posedge core_clk);
+        while ($realtime + core_period - 0.5 - asserted < min_rx_reset(n))
+          @(posedge core_clk);
+        lead = 0.1 + 0.1 * n;
+        lost[n] = make_fragment(n, 2, 1, 1, 0, 7, FATE_LOST);
+        lost[n].ts = farend_ts(cycle - delay[n]);
+        first_beats = lost[n].beats();
+        rx_data[n] = first_beats[0][15:0];
+        rx_frame[n] = 1'b1;
+        #(core_period - lead - 0.9);
+        rx_clk[n] = 1'b1;
+        rx_edges[n]++;
+        #0.9;
+        release_at = $realtime;
+        release_rx_reset(n);
+        #(periods[p] / 2 - 0.9);
+        rx_clk[n] = 1'b0;
+        rx_frame[n] = 1'b0;
+        if ($realtime - release_at <= lead + core_period)
+          fail($sformatf("bench: carrier %0d strobe fell %0.2f ns after the release, before the FIFO's release",
+                         n, $realtime - release_at));
+        // the rest of the fragment from the fifth core edge after the release
+        while ($realtime < release_at + lead + 4 * core_period - 0.01)
+          @(posedge core_clk);
+        direct_rest(n, lost[n], periods[p]);
+        rx_period[n] = 10.0;
+        cycles(rnd_range(20, 40));
+        followers.push_back(make_fragment(n, 2, 1, 1, 0, 7));
+        followers[$].label = "after a strobe during a slow carrier's reset";
+        void'(far_send(n, followers[$], cycle - delay[n]));
+        cycles(rnd_range(100, 300));
+        start_traffic(4'(1 << n));
+      end
+    end
+    cycles(500);
+    drain("after strobes during slow carriers' resets", 6000);
+    check_reached(followers, "after a strobe during a slow carrier's reset");
+    check_counters("after strobes during slow carriers' resets");
+
+    // Core reset of the minimum length with every carrier at 10 MHz: three
+    // idle beats, then each carrier's strobe 1, 2, 4 and 6 ns before
+    // core_rst_n rises, 0.3 ns ahead of a core edge. The clock falls 50 ns
+    // after the strobe, after the six flops that the release passes.
+    phase = "strobes during a core reset at 10 MHz";
+    stop_traffic(4'hF);
+    wait_generators();
+    wait_carriers_idle();
+    cycles(rnd_range(20, 40));
+    for (int n = 0; n < 4; n++)
+      rx_period[n] = 100.0;
+    reset_clock = 0;
+    assert_core_reset();
+    reset_clock = 1;
+    asserted = $realtime;
+    for (int n = 0; n < 4; n++)
+      lost[n] = make_fragment(n, 2, 1, 1, 0, 7, FATE_LOST);
+    for (int n = 0; n < 4; n++) begin
+      fork
+        automatic int c = n;
+        for (int k = 0; k < 3; k++) begin
+          direct_edge(c, {1'b0, 16'(rnd())}, 50.0);
+          #48.0;
+        end
+      join_none
+    end
+    #1;
+    if (egr_valid)
+      fail("egr_valid high 1 ns after core_rst_n fell");
+    @(posedge core_clk);
+    while ($realtime + core_period - 0.3 - asserted < min_core_reset() + 20.0)
+      @(posedge core_clk);
+    release_at = $realtime + core_period - 0.3;
+    for (int n = 0; n < 4; n++) begin
+      lost[n].ts = farend_ts(cycle - delay[n]);
+      first_beats = lost[n].beats();
+      strobe_data[n] = first_beats[0][15:0];
+    end
+    for (int n = 0; n < 4; n++) begin
+      fork
+        automatic int c = n;
+        automatic real early = (c == 0) ? 1.0 : (c == 1) ? 2.0 : (c == 2) ? 4.0 : 6.0;
+        begin
+          rx_data[c] = strobe_data[c];
+          rx_frame[c] = 1'b1;
+          #(release_at - early - $realtime);
+          rx_clk[c] = 1'b1;
+          rx_edges[c]++;
+          #50.0;
+          rx_clk[c] = 1'b0;
+          rx_frame[c] = 1'b0;
+        end
+      join_none
+    end
+    #(release_at - $realtime);
+    release_core_reset();
+    // the rest of each fragment from the eighth core edge after the release
+    while ($realtime < release_at + 0.3 + 7 * core_period - 0.01)
+      @(posedge core_clk);
+    for (int n = 0; n < 4; n++) begin
+      fork
+        automatic int c = n;
+        direct_rest(c, lost[c], 100.0);
+      join_none
+    end
+    #(6 * 100.0);
+    for (int n = 0; n < 4; n++)
+      rx_period[n] = 10.0;
+    align_far_end();
+    cfg_write(A_TARGET_MANUAL, 32'd1500);
+    cfg_write(A_CONTROL, 32'hF0);
+    followers.delete();
+    for (int n = 0; n < 4; n++) begin
+      followers.push_back(make_fragment(n, 2, 1, 1, 0, 7));
+      followers[$].label = "after strobes during a core reset at 10 MHz";
+      void'(far_send(n, followers[$], cycle - delay[n]));
+    end
+    cycles(2500);
+    drain("after strobes during a core reset at 10 MHz", 6000);
+    check_reached(followers, "after strobes during a core reset at 10 MHz");
+    check_counters("after strobes during a core reset at 10 MHz");
   endtask
 
   // ==================================================================
