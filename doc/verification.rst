@@ -281,6 +281,26 @@ run                             what it checks                                  
                                 before ``rx_rst_n`` rises, with the first ``core_clk``
                                 edge after the release ahead of its falling edge. That
                                 fragment must be lost and the next one must pass.
+                                Then slow carriers, with each carrier's pins driven
+                                by the case and no fragment given to the model, so
+                                that any word at egress or any count fails: on every
+                                carrier at 50 and at 25 MHz, four idle beats during
+                                the carrier reset, a header strobe 0.9 ns before
+                                ``rx_rst_n`` rises, the release 0.1 to 0.4 ns ahead
+                                of a ``core_clk`` edge and the clock falling half a
+                                period after the strobe, and the header's other
+                                beats and two payload words without the frame bit
+                                from the 5th edge; then a core reset of its minimum
+                                length with every carrier at 10 MHz, three idle beats,
+                                strobes 1, 2, 4 and 6 ns before ``core_rst_n`` rises
+                                and the rest from the 8th edge. Nothing may be
+                                stored, counted or sent, and a fragment afterwards
+                                on each carrier must pass. On the RTL before the
+                                capture's arming flop (``bd6bd84``) the run fails:
+                                four of the strobes' fragments leave egress as words
+                                of no known fragment, and the run stops at its limit
+                                of 40 errors in the 25 MHz cases, before the core
+                                reset case, which was therefore not seen to fail.
 ``test=reset_minimum,seed=1``   Random start (delays, rates, load, CRC errors, ready,    (resets)
 ``test=reset_minimum,seed=2``   settings), then core, each carrier, cfg, all together,
                                 and core with one carrier, each at its minimum length at
