@@ -4383,6 +4383,8 @@ module brx_tb;
   // ==================================================================
   // main
 
+  bit brought_up = 0;
+
   initial begin
     string text;
     if ($value$plusargs("test=%s", test_name) == 0)
@@ -4406,25 +4408,115 @@ module brx_tb;
         carrier_run(c);
       join_none
     end
-    bring_up();
     case (test_name)
-      "workload": test_workload();
-      "errors": test_errors();
-      "overflow": test_overflow();
-      "order": test_order();
-      "target_rate": test_target_rate();
-      "target_live": test_target_live();
-      "gap": test_gap();
-      "registers": test_registers();
-      "reset_domains": test_reset_domains();
-      "reset_minimum": test_reset_minimum();
-      "reset_sweep": test_reset_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload", "errors", "overflow", "order", "target_rate", "target_live", "gap", "registers",
+      "reset_domains", "reset_minimum", "reset_sweep": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
+    bring_up();
+    brought_up = 1;
+  end
+
+  // Each test runs in an initial block of its own once the bring-up is
+  // done. Verilator builds every initial block, with the tasks that it calls
+  // inlined, as one C++ function, which takes the compiler far longer when
+  // all the tests share one.
+  task automatic end_test();
     phase = "end";
     if (model.ambiguous > 0)
       fail($sformatf("%0d expectations were ambiguous", model.ambiguous));
     finish_run();
+  endtask
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "errors") begin
+      test_errors();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "overflow") begin
+      test_overflow();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "order") begin
+      test_order();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "target_rate") begin
+      test_target_rate();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "target_live") begin
+      test_target_live();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "gap") begin
+      test_gap();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "registers") begin
+      test_registers();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "reset_domains") begin
+      test_reset_domains();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "reset_minimum") begin
+      test_reset_minimum();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (brought_up);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      end_test();
+    end
   end
 
   // watchdog
