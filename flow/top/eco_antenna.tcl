@@ -5,7 +5,7 @@
 # (place_pin_diodes in flow/common/edge_diodes.tcl), but the router may join
 # it to the pin through Metal3, while a hold buffer right under the pin
 # takes its input on the pin's own Metal2. The partition's own GDS shows
-# nothing, since its Metal2 there is 9 to 22 um long. In the merged GDS of
+# nothing, since its Metal2 there is 4 to 57 um long. In the merged GDS of
 # t37 the top's Metal2 from the pin up to the spine adds to it: the
 # stricter antenna deck read 351.8 on Metal2 at u_carrier0's tb_time[18]
 # (174.7 um of the top's Metal2 on the pin) and 300.9 at u_carrier1's
@@ -14,14 +14,19 @@
 #
 # The pins are found in the partition's routed database: an input whose
 # Metal2 island (the Metal2 joined to the pin on Metal2) carries a Via1
-# into a gate and none into a diode. On c20 they are reg_wdata[21],
-# reg_wdata[22], tb_time[18] and tb_time[29]. On each partition copy, such
-# a pin gets a fixed diode in the top's free site nearest to it, and its
-# net is routed again. After the route the stage checks that each new
-# diode stands on the pin's Metal2 island, and fails where one does not,
+# into a gate and none into a diode. On c21 they are dly_target[14],
+# dly_target[16], dly_target[17], dly_target[19], reg_wdata[1],
+# reg_wdata[15], rx_data[14] and tb_time[29], with 9.78 to 56.34 um of
+# the partition's Metal2. On each partition copy, such a pin gets a fixed
+# diode in the top's free site nearest to it, and its net is routed again.
+# After the route the stage checks that each new diode stands on the pin's
+# Metal2 island. Where the router joined it through Metal3 instead, a
+# second diode goes where the island's longest vertical run of the top's
+# Metal2 crosses a row, its input under the run, and the net is routed
+# again. The stage fails where a pin still has no diode on its island,
 # unless the top's Metal2 on the pin is under 40 um. With the partition's
-# own 22 um at most, a hold buffer's input (0.107 um2 of gate, from the
-# ratio of 351.8 on 188.7 um of 0.2 um wire) then stays under 120.
+# own 56.34 um at most, a hold buffer's input (0.107 um2 of gate, from the
+# ratio of 351.8 on 188.7 um of 0.2 um wire) then stays under 180.
 set ::eco_from eco_clock
 set ::eco_to eco_antenna
 set ::eco_rounds 0
@@ -247,6 +252,116 @@ if {[llength $new_diodes] != $added} {
 puts "antenna ECO: $added diodes at partition input pins: [join $new_diodes {, }]"
 finish_eco_round $snapshot "antenna ECO"
 
+# The pins whose island carries no diode and 40 um or more of the top's
+# Metal2, as {iterm length island}
+proc unjoined_partition_pins {} {
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set found {}
+    foreach iterm $::partition_pin_inputs {
+        set net [$iterm getNet]
+        lassign [metal2_island $net [$iterm getBBox]] length island vias
+        lassign [cells_at $net $vias $diode_master] diodes gates
+        if {![llength $diodes] && $length >= 40.0} {
+            lappend found [list $iterm $length $island]
+        }
+    }
+    return $found
+}
+
+# A fixed diode in a free site whose input (Metal1 from 0.38 to 1.05 um
+# of the cell's left edge) lies under a vertical Metal2 segment of the
+# island, in a row that the segment crosses whole, nearest the pin.
+# Returns the diode's name.
+proc diode_under_island {iterm island} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set width [$master getWidth]
+    set pin [$iterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    foreach segment $island {
+        lassign $segment x0 y0 x1 y1
+        if {$x0 != $x1} {
+            continue
+        }
+        set low [expr {min($y0, $y1)}]
+        set high [expr {max($y0, $y1)}]
+        foreach row [$block getRows] {
+            set b [$row getBBox]
+            if {[$b yMin] < $low || [$b yMax] > $high || $x0 < [$b xMin] || $x0 > [$b xMax]} {
+                continue
+            }
+            set site [[$row getSite] getWidth]
+            # sites whose input covers the segment's centre line
+            set first [expr {[$b xMin] + int(ceil(($x0 - [dbu 1.05] - [$b xMin]) / double($site))) * $site}]
+            for {set x $first} {$x + [dbu 0.38] <= $x0} {incr x $site} {
+                if {$x < [$b xMin] || $x + $width > [$b xMax]} {
+                    continue
+                }
+                set box [list $x [$b yMin] [expr {$x + $width}] [$b yMax]]
+                set free 1
+                foreach inst [$block getInsts] {
+                    set c [$inst getBBox]
+                    if {[$c xMin] < [lindex $box 2] && [lindex $box 0] < [$c xMax]
+                        && [$c yMin] < [lindex $box 3] && [lindex $box 1] < [$c yMax]} {
+                        set free 0
+                        break
+                    }
+                }
+                foreach blockage [$block getBlockages] {
+                    set c [$blockage getBBox]
+                    if {$free && [$c xMin] < [lindex $box 2] && [lindex $box 0] < [$c xMax]
+                        && [$c yMin] < [lindex $box 3] && [lindex $box 1] < [$c yMax]} {
+                        set free 0
+                    }
+                }
+                if {!$free} {
+                    continue
+                }
+                set distance [expr {abs($x - $px) + abs([$b yMin] - $py)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $x [$b yMin] [$row getOrient]]
+                }
+            }
+        }
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best eq ""} {
+        error "antenna ECO: no free site under the top's Metal2 on $name"
+    }
+    lassign $best distance x y orient
+    set index 0
+    while {[$block findInst partition_pin_diode_$index] ne "NULL"} {
+        incr index
+    }
+    set diode [odb::dbInst_create $block $master partition_pin_diode_$index]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus FIRM
+    puts [format "antenna ECO: %s, diode %s at (%.2f, %.2f) under the top's Metal2" \
+        $name [$diode getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    return [$diode getName]
+}
+
+# Up to two rounds of a second diode under the island, each routed again
+set second_rounds 0
+set unjoined_pins [unjoined_partition_pins]
+while {[llength $unjoined_pins] && $second_rounds < 2} {
+    incr second_rounds
+    set snapshot [begin_eco_round]
+    foreach entry $unjoined_pins {
+        lassign $entry iterm length island
+        puts [format "antenna ECO: %s/%s, %.2f um of the top's Metal2 and no diode on it after the route" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $length]
+        lappend new_diodes [diode_under_island $iterm $island]
+        incr added
+    }
+    finish_eco_round $snapshot "antenna ECO, diodes under the island"
+    set unjoined_pins [unjoined_partition_pins]
+}
+
 # Misses after the round, on its extraction, get the first ECO's rounds:
 # splits and repair, and the last round repairs timing alone. In the first
 # attempt the rerouted nets of two partition inputs read 0.31 and 0.32 pF,
@@ -295,7 +410,7 @@ foreach line $lines {
     puts "antenna ECO: $line"
 }
 
-write_eco_report [list "Antenna ECO: $added diodes at partition input pins, then $rounds ECO rounds" \
+write_eco_report [list "Antenna ECO: $added diodes at partition input pins ($second_rounds rounds of diodes under an island), then $rounds ECO rounds" \
     {*}$lines \
     "after the ECO: [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"]
 if {$unjoined} {
