@@ -20,19 +20,19 @@ brx-compact,bench_cycles,10889
 brx-compact,bench_merge_load_pct,85.11
 brx-compact,bench_read_to_egress_cycles,10
 brx-compact,bench_release_to_egress_cycles,16
-brx-compact,cell_area_um2,613528
+brx-compact,cell_area_um2,609520
 brx-compact,core_area_um2,7.38251e+06
 brx-compact,die_area_um2,7.54613e+06
-brx-compact,excepted_endpoints,319
+brx-compact,excepted_endpoints,315
 brx-compact,exceptions,22
-brx-compact,hold_slack_ns,0.100044
+brx-compact,hold_slack_ns,0.091473
 brx-compact,max_delays_ns,94.5106
 brx-compact,period_ns,8.5106
-brx-compact,power_mw,126.71
-brx-compact,setup_slack_ns,0.072405
+brx-compact,power_mw,126.829
+brx-compact,setup_slack_ns,0.128026
 brx-compact,synth_cells,17306
-brx-compact,timed_endpoints,22677
-brx-compact,wire_length_um,3.9068e+06
+brx-compact,timed_endpoints,22674
+brx-compact,wire_length_um,3.8924e+06
 brx-rev2,bench_cycles,10896
 brx-rev2,bench_merge_load_pct,85.11
 brx-rev2,bench_read_to_egress_cycles,10
