@@ -71,16 +71,16 @@ brx_carrier-compact,bench_cycles,10889
 brx_carrier-compact,bench_merge_load_pct,85.11
 brx_carrier-compact,bench_read_to_egress_cycles,10
 brx_carrier-compact,bench_release_to_egress_cycles,16
-brx_carrier-compact,cell_area_um2,410535
+brx_carrier-compact,cell_area_um2,410862
 brx_carrier-compact,core_area_um2,958402
 brx_carrier-compact,die_area_um2,969811
 brx_carrier-compact,excepted_endpoints,203
 brx_carrier-compact,exceptions,20
-brx_carrier-compact,hold_slack_ns,0.096629
+brx_carrier-compact,hold_slack_ns,0.05552
 brx_carrier-compact,max_delays_ns,34
 brx_carrier-compact,period_ns,8.5106
-brx_carrier-compact,power_mw,23.1859
-brx_carrier-compact,setup_slack_ns,0.685157
-brx_carrier-compact,synth_cells,15697
-brx_carrier-compact,timed_endpoints,15075
-brx_carrier-compact,wire_length_um,1.21102e+06
+brx_carrier-compact,power_mw,23.1595
+brx_carrier-compact,setup_slack_ns,0.911827
+brx_carrier-compact,synth_cells,15692
+brx_carrier-compact,timed_endpoints,15077
+brx_carrier-compact,wire_length_um,1.21128e+06
