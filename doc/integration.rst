@@ -340,19 +340,23 @@ before global routing, after repair and in each ECO round.
 
 The router may join a pin diode to its pin through Metal3, and where the
 first gate inside sits on the pin's own Metal2, the top's Metal2 on that
-pin then counts against the gate alone. On c20 this holds for four inputs,
-each with a hold buffer right under its pin: ``reg_wdata[21]``,
-``reg_wdata[22]``, ``tb_time[18]`` and ``tb_time[29]``. In t37 the
-stricter deck read 351.8 and 300.9 on Metal2 at two of them, under 175 and
-148 um of the top's Metal2. The top's antenna ECO stage
-(``flow/top/eco_antenna.tcl``) finds such pins in the partition's routed
-database and fixes a diode (``partition_pin_diode_N``) beside each of them
-on every copy, then checks that the diode stands on the pin's Metal2 after
-the route.
+pin then counts against the gate alone. On c21 this holds for eight
+inputs, each with a hold buffer or an input buffer on the pin's Metal2,
+9.78 to 56.34 um of it inside the partition: ``dly_target[14]``,
+``dly_target[16]``, ``dly_target[17]``, ``dly_target[19]``,
+``reg_wdata[1]``, ``reg_wdata[15]``, ``rx_data[14]`` and ``tb_time[29]``.
+In t37 (on c20, with four other pins) the stricter deck read 351.8 and
+300.9 on Metal2 at two of them, under 175 and 148 um of the top's Metal2.
+The top's antenna ECO stage (``flow/top/eco_antenna.tcl``) finds such
+pins in the partition's routed database and fixes a diode
+(``partition_pin_diode_N``) beside each of them on every copy, then
+checks that the diode stands on the pin's Metal2 after the route. Where
+the router joined it through Metal3 instead, a second diode goes under
+the pin's vertical Metal2 run and the net is routed again.
 
 An integrator who routes to the partition's pins from another top should
 put a diode beside each gate of that top on those nets, and a diode on the
-Metal2 at each of the four pins above, or keep that Metal2 under 40 um.
+Metal2 at each of the eight pins above, or keep that Metal2 under 40 um.
 The partition's other gates are covered by its pin diodes. ``make antenna-strict`` runs the
 stricter deck on the merged GDS. The pin diodes came after the last
 released partition (c8); c14 to c16 carry them and sign off. The released

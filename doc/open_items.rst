@@ -227,22 +227,34 @@ layout, builds before the release" and "Release brx-2.0".
   (``pad_tap``) still insert and remove, and no SRAM tap net has been left
   unrouted in any run.
 
-Mended RTL (c20, t37a)
-----------------------
+brx-2.1 (c21, t38)
+------------------
 
-The RTL that mends the first fragment after a reset and the hold floor is
-laid out as c20 and t37, and t37a adds the top's antenna ECO (run record
-"Receive mends"). Both levels sign off.
+The RTL that mends the first fragment after a reset and the hold floor was
+laid out as c20 and t37 (t37a with the top's antenna ECO, run record
+"Receive mends"). The arming flop that keeps a beat captured during a
+reset out of the carrier FIFO came after, and both levels were laid out
+again as c21 and t38, released as brx-2.1 (run record "Release
+brx-2.1"). Both levels sign off.
 
-* The top has had no ``--release`` run, so the mended RTL is not released
-  and brx-2.0 (c19, t36), with both faults, is the latest release.
-* FS3's SRAM leads its capture row by 0.383 ns at slow in t37a, further
-  below the plan's 0.45 ns than t36's 0.441 ns.
+* FS2's SRAM leads its capture row by 0.406 ns at slow in t38, below the
+  plan's 0.45 ns; FS0, FS1 and FS3 lead by 0.586, 0.565 and 0.453 ns
+  (t37a: FS3 at 0.383 ns).
 * The crossing from the FIFO's ``core_clk`` reset synchronizer into the
-  write side's clears is listed in the partition's sign-off as scheme
-  ``other``, which is taken on its reason. The reason (only the Gray
-  pointer's bit 0 can change at the first carrier edge after the release)
-  rests on the bench and on reading the RTL, not on a proof.
+  write side's clears and the arming flop's clear is listed in the
+  partition's sign-off as scheme ``other``, which is taken on its reason.
+  The reason (only the Gray pointer's bit 0 can change at the first
+  carrier edge after the release, and the arming flop has the half cycle
+  up to the writing edge to settle) rests on the bench and on reading the
+  RTL, not on a proof.
+* With the arming flop, the first stage of the FIFO's reset synchronizer
+  stuck at 1 (a release one ``core_clk`` edge early) survives the
+  partition's mutants. Its only effect at the ports is on beats between
+  the release and the first edge that the specification gives, which may
+  be stored or lost; the case that caught it on c20's RTL found a strobe
+  stored, which the arming flop now prevents in either case. It has no
+  case, and its reason is in the Verification document, section
+  "Mutants of the arming flop's RTL".
 * A carrier that returns ahead of the others gets a floor of its own
   ``dly_max`` plus ``HOLD_SPAN`` plus ``GUARD``. With a lead of thousands of
   cycles its short fragments can then wait longer than ``RELEASE_LIMIT``
@@ -252,15 +264,3 @@ laid out as c20 and t37, and t37a adds the top's antenna ECO (run record
 * The specification keeps 4 ``rx_clkN`` cycles in a carrier reset's
   minimum, which the FIFO no longer needs, since its write side is cleared
   and released on ``core_clk``.
-* The specification, section Resets, discards a carrier's beats during its
-  ``rx_rst_nN``. The FIFO writes a beat on the falling edge of the cycle in
-  which it is captured and leaves reset at the second ``core_clk`` edge
-  after the release, at least 8.51 ns after it. At 100 MHz the falling
-  edge comes 5 ns after the capture, so a beat captured during the reset is
-  never stored, and ``test=reset_domains`` checks this on every carrier.
-  With a slower carrier clock (below about 58.75 MHz), or a clock stopped
-  high after that edge, the falling edge can come after the FIFO's release,
-  and the beat is stored. A run of the bench changed to send carrier 0 at
-  50 MHz, not kept in the repository, showed that fragment at egress.
-  The specification names 100 MHz as the highest carrier rate and gives no
-  lowest one, so either the rule or the RTL has to change.

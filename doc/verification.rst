@@ -300,7 +300,12 @@ run                             what it checks                                  
                                 four of the strobes' fragments leave egress as words
                                 of no known fragment, and the run stops at its limit
                                 of 40 errors in the 25 MHz cases, before the core
-                                reset case, which was therefore not seen to fail.
+                                reset case. A scratch copy of the bench without the
+                                carrier reset cases failed on that RTL in the core
+                                reset case with 17 errors: each strobe was stored
+                                and joined its follower (``CRC_ERRORS`` and
+                                ``CUT_SHORT`` 1 on every carrier), and the
+                                followers never left egress.
 ``test=reset_minimum,seed=1``   Random start (delays, rates, load, CRC errors, ready,    (resets)
 ``test=reset_minimum,seed=2``   settings), then core, each carrier, cfg, all together,
                                 and core with one carrier, each at its minimum length at
@@ -857,6 +862,45 @@ The open branch is the tracker's one above, on both levels.
   mux (P16), acts only under ``scan_mode``, as P16 of the earlier draw.
   The FIFO's reset synchronizer now runs on ``core_clk`` and is held
   inactive by ``scan_mode`` as before.
+
+Mutants of the arming flop's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default draw on the RTL of ``23fa047`` (the arming flop before the
+carrier FIFO's write), with every case of this document in the bench,
+comes from the recorded and ``--release`` sign-off runs of c21 and the
+``--release`` run of t38. The second draw has not been run on this RTL.
+
+================= ===================== ===================== =========== ===========
+level             lines                 branches              mutants     control
+================= ===================== ===================== =========== ===========
+``brx``           100% (1097 of 1097)   99.8% (483 of 484)    30 of 30    20 of 20
+``brx_carrier``   100% (643 of 643)     99.6% (270 of 271)    27 of 30    20 of 20
+================= ===================== ===================== =========== ===========
+
+The open branch is the tracker's one above, on both levels. On the
+partition sign-off counts three more mutants as proved equivalent, and on
+the top one more, with two more in control and one set aside by its rule
+(an SRAM's idle pins, unused reads, order of words or scan mode).
+
+* ``brx_reset_sync.v:13``, ``stage1`` stuck at 1 in the FIFO's reset
+  synchronizer (partition 14), survives again. It releases both FIFO sides
+  one ``core_clk`` edge early. On c20's RTL that stored a strobe captured
+  while ``rx_rst_nN`` was low, which the case of a strobe captured just
+  before a carrier reset ends caught. The arming flop now keeps such a
+  beat out however early the release comes, since the release still
+  follows the rising edge of ``rx_rst_nN`` and the flop is set only by a
+  carrier edge after it. What is left is a write side free one core cycle
+  sooner, so that a beat between the release and the first edge that the
+  specification gives may be stored where it would otherwise be lost, and
+  the specification allows either. The stage is there for metastability,
+  which the bench does not model. We expect no port to show it, and have
+  not proved that none does.
+* ``brx_sram_512x64.v:12``, ``A_REN`` stuck at 1 on bank 1 (partition 10),
+  is the write-through of P11 above, which no port shows.
+* ``brx_clock_mux.v:9``, the test clock inverted at the carrier's rx clock
+  mux (partition 16), acts only under ``scan_mode``, as P16 of the earlier
+  draw.
 
 Metal revision
 --------------

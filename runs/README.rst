@@ -593,13 +593,31 @@ ideal clocks before the tree. Area is standard-cell area without fill.
      - 0
      - 0 (drc passes)
      - 614k um2, die 6142.6 x 1228.5 um
+   * - c21
+     - ``brx_carrier``, compact layout with the capture's arming flop, clean run at 3b2230f (release brx-2.1)
+     - GDS, SIGNOFF PASS (recorded) and ``--release`` PASS
+     - +0.912
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 411k um2, die 1038.7 x 933.7 um
+   * - t38
+     - ``brx``, compact top on c21, clean run at 3b2230f to the clock ECO, antenna ECO onward at 63897a3 (a second diode under the pin's Metal2) (release brx-2.1)
+     - GDS, SIGNOFF PASS (recorded with ``--only`` on the figures' checks) and ``--release`` PASS, every own check passes; the first antenna ECO attempt stopped on one pin without a diode on its Metal2
+     - +0.128
+     - 0
+     - +0.091
+     - 0
+     - 0 (drc passes)
+     - 610k um2, die 6142.6 x 1228.5 um
 
 Records: ``carrier_place.rst`` (c1, h1, c2), ``carrier_route.rst`` (c3 to
 c7, with c3 to c5 as steps towards c6), ``signoff_brx_carrier.rst`` (c8),
 ``top_place.rst`` (t1 to t4), ``top_route.rst`` (t5 to t10) and
 ``top_closure.rst`` (t11 to t19), ``top_eco.rst`` (t20 to t24) and
 ``top_t25.rst`` (c9 and t25), ``antenna_strict.rst`` and
-``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33), ``rev2_patch.rst`` (e6), ``compact_brx-2.0.rst`` (c18, t34, t34a, t34b, t35), ``release_brx-2.0.rst`` (c19, t36), ``receive_mends.rst`` (c20, t37, t37a); t28 is in
+``release_brx-1.1.rst`` (c10 to c16, t26, t27, t29, t31, t32), ``release_brx-1.2.rst`` and ``eco_brx-1.2.rst`` (e1 to e5, c17, t33), ``rev2_patch.rst`` (e6), ``compact_brx-2.0.rst`` (c18, t34, t34a, t34b, t35), ``release_brx-2.0.rst`` (c19, t36), ``receive_mends.rst`` (c20, t37, t37a), ``release_brx-2.1.rst`` (c21, t38); t28 is in
 ``antenna_strict.rst`` and t30 in ``top_t30.rst``.
 Routed figures are sign-off's, on extracted wires with propagated clocks,
 hold at the worst corner. The overflow figures of t1 to t4 come from

@@ -1,6 +1,6 @@
 # Release package for chip integration, gathered from the build
 
-RELEASE_NAME ?= brx-2.0
+RELEASE_NAME ?= brx-2.1
 RELEASE ?= $(BUILD)/release/$(RELEASE_NAME)
 RELEASE_STAGE = $(RELEASE).partial
 RELEASE_CORNERS := slow typ fast

@@ -12,39 +12,42 @@ clock controls it. The design is described in
 [Bonding receiver specification](doc/specification.rst), and its ports and
 registers in [Interface of the bonding receiver](doc/interface.rst).
 
-![Routed top of the mended RTL, run t37a](runs/brx_compact_routed.png)
+![Routed top of brx-2.1, run t38](runs/brx_compact_routed.png)
 
-The routed top of the mended RTL (run t37a, the compact layout, as in
-brx-2.0) shows the entry region at the west end, P0 and P1, the frame
+The routed top of brx-2.1 (run t38, the compact layout, as in brx-2.0)
+shows the entry region at the west end, P0 and P1, the frame
 store around the merge band, P2 and P3 mirrored, and the spine along the
 north edge.
 
-**brx-2.0 is released.** brx-2.0 is brx-1.2's function (layout revision 2,
-`ID` `0x42525802`) in a lower, wider partition and a shorter strip:
-6,142.56 x 1,228.50 um (7,546,135 um2) against brx-1.1's 6,426.24 x
-1,285.20 um (8,259,004 um2), 8.6% less. One clean `make signoff` of
-79a36b3 built both levels from RTL to GDS (c19, t36) and gave SIGNOFF PASS
-on both, with every own check passing and `signoff/pending` empty, and
-`signoff run --release` passed on both. The runs and a before-and-after
-table against brx-1.1 are in [Release brx-2.0](runs/release_brx-2.0.rst),
-the builds before it in [Compact layout, builds before the release](runs/compact_brx-2.0.rst),
-and the physical plan is derived in [Physical design](doc/physical_design.rst).
-Every mask layer is new; function, pins, pin order, edges, budgets and SDC
-are brx-1.2's ([Integration notes](doc/integration.rst)).
+**brx-2.1 is released.** brx-2.1 is brx-2.0's outline, pins, budgets, SDC
+and `ID` (`0x42525802`, so software can not tell the two apart by it) with three faults of its function mended in the
+RTL of both levels: the first fragment after every reset was lost when a
+demodulator had stopped its clock, a carrier exactly `HOLD_SPAN` behind
+could be overtaken, and a beat captured during a carrier or core reset was
+stored when the carrier clock was slow (below about 58.75 MHz) or stopped
+high. The carrier FIFO leaves reset on `core_clk`, the target's floor
+carries `GUARD`, and an arming flop lets the FIFO store only beats whose
+rising edge of `rx_clkN` came with its write side out of reset. The
+testbench tests all three; the test of the third fails on the RTL before
+its mend and passes after.
+Both levels were laid out from that RTL (c21 at 3b2230f, t38 with the
+antenna ECO of 63897a3). Each gives SIGNOFF PASS recorded and
+`signoff run --release` passes on both, every own check passes, and
+`signoff/pending` is empty. The figures below are c21's and t38's where
+the row names them. The runs are in
+[Release brx-2.1](runs/release_brx-2.1.rst) and
+[Receive mends](runs/receive_mends.rst) (c20, t37, t37a, the first two
+mends).
 
-**The mended RTL signs off (c20, t37a); it is not released yet.** brx-2.0
-loses the first fragment after every reset when a demodulator has stopped
-its clock, and lets a carrier exactly `HOLD_SPAN` behind be overtaken.
-`rtl/` mends both (the carrier FIFO leaves reset on `core_clk`, and the
-target's floor carries `GUARD`), and the testbench tests both. Both levels
-were laid out again from that RTL (c20, t37, at 6b176ca). The stricter
-antenna deck then failed on the top's GDS at two hold buffers under
-partition input pins, so a new stage of the top (the antenna ECO) puts a
-diode at such pins and gives t37a. Both levels give SIGNOFF PASS
-(recorded) with the final testbench, and every own check passes. The
-figures below are c20's and t37a's where the row names them. The runs are
-in [Receive mends](runs/receive_mends.rst). brx-2.0 stays the latest
-release until the mended RTL is released.
+brx-2.0 (c19, t36) was brx-1.2's function in a lower, wider partition and a
+shorter strip: 6,142.56 x 1,228.50 um (7,546,135 um2) against brx-1.1's
+6,426.24 x 1,285.20 um (8,259,004 um2), 8.6% less. Its runs and a
+before-and-after table against brx-1.1 are in
+[Release brx-2.0](runs/release_brx-2.0.rst), the builds before it in
+[Compact layout, builds before the release](runs/compact_brx-2.0.rst),
+and the physical plan is derived in [Physical design](doc/physical_design.rst).
+Every mask layer of brx-2.0 was new; function, pins, pin order, edges,
+budgets and SDC were brx-1.2's ([Integration notes](doc/integration.rst)).
 
 brx-1.1's layout and its metal-only revision 2 (brx-1.2) are built from
 commit a668660 (`make -j3 signoff-brx-1.2`), because `rtl/` now holds
@@ -60,36 +63,36 @@ in [Release brx-1.2](runs/release_brx-1.2.rst) and the change in
 
 Figures are sign-off's, on extracted wires with propagated clocks, 5% OCV
 and the specification's uncertainties, with setup at the slow corner
-(1.08 V, 125 C) and hold at the worst corner, for the mended RTL (partition
-c20, top t37a) where the run column names them, and for brx-2.0 (c19, t36)
+(1.08 V, 125 C) and hold at the worst corner, for brx-2.1 (partition c21,
+top t38) where the run column names them, and for brx-2.0 (c19, t36)
 elsewhere. Global-route figures are the flow's own, flat figures come from
 `make handoff`, which times both levels together, and cycle counts from
 the bench run `workload`. The runs are listed in [Runs](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup / hold, partition | slack >= 0 at 8.51 ns | +0.685 / +0.097 ns | c20 |
-| setup / hold, top | slack >= 0 at 8.51 ns | +0.072 / +0.100 ns (+0.027 ns setup at global route) | t37a |
-| clock-pin slew at the registers | <= 150 ps (typical) | 82 ps, and 132 ps at slow after the ECO stages | t37a |
-| core_clk insertion / top register spread at global route | <= 5.1 / 0.8 ns | 4.66 / 0.49 ns (slow) | t37 |
-| core_clk insertion from the top port, flat | <= 5.1 ns | 4.81 ns (slow) | t37a |
-| core_clk skew, block / partition, flat | <= 0.8 / 0.5 ns | 0.685 / 0.438 ns (slow) | t37a |
-| rx_clk insertion from the top port, flat | <= 2.7 ns | 1.36 ns (slow) | t37a |
-| lane spread over 17 capture flops, flat | <= 0.6 ns at both corners | 0.143 ns late / 0.108 ns early at slow, 0.043 / 0.032 ns at fast | t37a |
-| static IR drop per rail, partition / top | 1.5% / 1.5% | 0.070% / 0.098% | c20, t37a |
-| merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench, t37a |
-| release to first egress word, no contention | <= 18 cycles | 16 cycles | bench, t37a |
-| delay-line read to egress, no contention | <= 11 cycles | 10 cycles | bench, t37a |
-| power, `workload` activity, each copy at its own | | 102.3 / 126.4 / 156.4 mW at slow / typical / fast | t37a, c20 |
-| partition utilization at the floorplan | 52% | 51.7% | c20 |
-| partition outline | <= 970,000 um2 | 1,038.72 x 933.66 um (969,811 um2) | c20 |
-| top outline | <= 8,260,000 um2 (goal 7,600,000) | 6,142.56 x 1,228.50 um (7,546,135 um2) | t37a |
-| channels between partitions | <= 40 um | 20.16 um | t37a |
-| frame-store SRAM lead over the capture row (plan) | 0.45 ns | 0.442 / 0.510 / 0.561 / 0.383 ns, FS0 to FS3 (slow) | t37a |
+| setup / hold, partition | slack >= 0 at 8.51 ns | +0.912 / +0.056 ns | c21 |
+| setup / hold, top | slack >= 0 at 8.51 ns | +0.128 / +0.091 ns (+0.075 ns setup at global route) | t38 |
+| clock-pin slew at the registers | <= 150 ps (typical) | 99 ps, and 146 ps at slow after the ECO stages | t38 |
+| core_clk insertion / top register spread at global route | <= 5.1 / 0.8 ns | 4.71 / 0.47 ns (slow) | t38 |
+| core_clk insertion from the top port, flat | <= 5.1 ns | 4.82 ns (slow) | t38 |
+| core_clk skew, block / partition, flat | <= 0.8 / 0.5 ns | 0.715 / 0.475 ns (slow) | t38 |
+| rx_clk insertion from the top port, flat | <= 2.7 ns | 1.33 ns (slow) | t38 |
+| lane spread over 17 capture flops, flat | <= 0.6 ns at both corners | 0.100 ns late / 0.077 ns early at slow, 0.031 / 0.023 ns at fast | t38 |
+| static IR drop per rail, partition / top | 1.5% / 1.5% | 0.076% / 0.088% | c21, t38 |
+| merge load, four carriers at 100 MHz | >= 85% | 85.11% | bench, t38 |
+| release to first egress word, no contention | <= 18 cycles | 16 cycles | bench, t38 |
+| delay-line read to egress, no contention | <= 11 cycles | 10 cycles | bench, t38 |
+| power, `workload` activity, each copy at its own | | 102.5 / 126.6 / 156.5 mW at slow / typical / fast | t38, c21 |
+| partition utilization at the floorplan | 52% | 51.7% | c21 |
+| partition outline | <= 970,000 um2 | 1,038.72 x 933.66 um (969,811 um2) | c21 |
+| top outline | <= 8,260,000 um2 (goal 7,600,000) | 6,142.56 x 1,228.50 um (7,546,135 um2) | t38 |
+| channels between partitions | <= 40 um | 20.16 um | t38 |
+| frame-store SRAM lead over the capture row (plan) | 0.45 ns | 0.586 / 0.565 / 0.406 / 0.453 ns, FS0 to FS3 (slow) | t38 |
 | cells at synthesis, no buffers or ties, partition / top | about 15,000 / 14,000 | 15,001 / 15,958 | c19, t36 |
-| scan chains, four a level within 10% | | 830/830/830/831 and 1225/1225/1225/1225 | c20, t37a |
-| line / branch coverage, partition / top | 90% / 90% | 100% / 99.6%, 100% / 99.8% | c20, t37a |
-| mutants caught (all / control), partition / top | 85% / 70% | 93% / 100%, 100% / 95% | c20, t37a |
+| scan chains, four a level within 10% | | 830/831/830/831 and 1225/1225/1225/1225 | c21, t38 |
+| line / branch coverage, partition / top | 90% / 90% | 100% / 99.6%, 100% / 99.8% | c21, t38 |
+| mutants caught (all / control), partition / top | 85% / 70% | 90% / 100%, 100% / 100% | c21, t38 |
 
 brx-1.1's figures (c16, t32) stand beside these in the before-and-after
 table of [Release brx-2.0](runs/release_brx-2.0.rst). brx-1.2's top (e5)
@@ -106,7 +109,8 @@ keeps t32's layout but for the metal change: setup +0.075 ns, hold
 | brx-1.1 | 2e0e5ee, gathered at 03be33c | c16, t32 | +0.075 / +0.065 ns | 35 files, [MANIFEST](runs/release_brx-1.1.MANIFEST) |
 | brx-1.0 | ba1a815, flow of 5d50e3b | c8, t24 | +0.044 / +0.071 ns | 27 files, [MANIFEST](runs/release_brx-1.0.MANIFEST) |
 
-The runs behind each release are recorded in [Release brx-2.0](runs/release_brx-2.0.rst),
+The runs behind each release are recorded in [Release brx-2.1](runs/release_brx-2.1.rst),
+[Release brx-2.0](runs/release_brx-2.0.rst),
 [Release brx-1.2](runs/release_brx-1.2.rst)
 and [Release brx-1.1](runs/release_brx-1.1.rst), and what each release
 closed and left open there and in [Repository](doc/repository.rst),
@@ -116,10 +120,9 @@ section Releases.
 
 Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 
-* The mended RTL (c20, t37a) signs off but is not released: the top has had no `--release` run.
-* FS3's SRAM lead is 0.383 ns in t37a, below the plan's 0.45 ns.
-* A beat captured during a carrier reset can still be stored when the carrier clock is below about 58.75 MHz or stops high.
-* The FIFO's reset crossing into the carrier clock is listed as scheme `other`, taken on its reason.
+* FS2's SRAM lead is 0.406 ns in t38, below the plan's 0.45 ns.
+* The FIFO's reset crossing into the carrier clock and the arming flop is listed as scheme `other`, taken on its reason.
+* The first stage of the FIFO's reset synchronizer stuck at 1 survives the partition's mutants, with a written reason and no case.
 * The settings can give a carrier that returns ahead a floor beyond `RELEASE_LIMIT`, and the specification sets no limit for it.
 
 * brx-1.2's package holds brx-1.1's partition bytes only where brx-1.1's package is at hand.
@@ -155,8 +158,8 @@ needs rumur (Debian package `rumur`).
 | `make -j3 check` | the test command, which CI runs (`.ci/run` calls it) |
 | `make bench` | the testbench in Verilator, all twelve runs |
 | `make model` | the Murphi models of the merge protocol (outside CI) |
-| `make -j3 signoff` | the compact layout (brx-2.0, `LAYOUT=compact`, the default): both levels from RTL to GDS in `build/compact`, `signoff run` on `brx_carrier-compact` and `brx-compact`, our own hand-off checks |
-| `make release` | the hand-off package of brx-2.0 in `build/compact/release/brx-2.0` (GDS, LEF, Liberty, netlist, SPEF, SDC and databases of both levels, flat clock and lane reports, MANIFEST) |
+| `make -j3 signoff` | the compact layout (brx-2.1, `LAYOUT=compact`, the default): both levels from RTL to GDS in `build/compact`, `signoff run` on `brx_carrier-compact` and `brx-compact`, our own hand-off checks |
+| `make release` | the hand-off package of brx-2.1 in `build/compact/release/brx-2.1` (GDS, LEF, Liberty, netlist, SPEF, SDC and databases of both levels, flat clock and lane reports, MANIFEST) |
 
 `make check` runs the bench, coverage and mutants of `brx_carrier-compact`
 and `brx-compact`, both on `rtl/`.
