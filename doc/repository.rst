@@ -152,6 +152,25 @@ Releases
      - signed off by
      - closed
      - open
+   * - brx-2.1
+     - 35 files from ``make release``, MANIFEST in
+       ``runs/release_brx-2.1.MANIFEST``. Built by ``make -j3 top-gds``
+       from an empty ``build/`` at 3b2230f up to the top's clock ECO, and
+       from the top's antenna ECO on at 63897a3 in the same ``build/``,
+       whose stages key on content; gathered at 8c5f00f, which changes only
+       records, documents and the package's name against 63897a3.
+     - c21 (``brx_carrier-compact``) and t38 (``brx-compact``), each
+       ``SIGNOFF PASS`` and recorded (the top's record with ``--only`` on
+       the checks that give the figures); ``signoff run --release`` passes
+       on both levels.
+     - A beat captured during a carrier or core reset is never stored,
+       with a test that fails on the RTL before the mend; with it the mends of
+       c20 and t37a (the first fragment after a reset, the hold floor with
+       ``GUARD``). Every own check passes, and the stricter antenna deck
+       flags no gate on either level.
+     - FS2's SRAM lead (0.406 ns); the FIFO's reset crossing taken as
+       scheme ``other`` on its reason; one partition mutant with a written
+       reason and no case; the second mutant draw not run on this RTL.
    * - brx-2.0
      - 35 files from ``make release``, MANIFEST in
        ``runs/release_brx-2.0.MANIFEST``. Built by one clean ``make -j3

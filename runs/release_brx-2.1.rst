@@ -212,6 +212,14 @@ power, three corners              102.49 / 126.57 / 156.51 mW at slow / typical 
                                   partition is sign-off's within 0.0002%
 ================================= ==================================================
 
+Release
+-------
+
+``make release HANDOFF_FLOW= CARRIER_SIGNOFF=build/signoff/carrier_release``
+at 8c5f00f gathered 35 files into ``build/compact/release/brx-2.1``, with
+the partition's and the top's ``--release`` runs named in the MANIFEST
+(``runs/release_brx-2.1.MANIFEST``) and every written SDC's check.
+
 Not done
 --------
 

@@ -104,6 +104,7 @@ keeps t32's layout but for the metal change: setup +0.075 ns, hold
 
 | release | commit | signed off by | top setup / hold | package |
 |---|---|---|---|---|
+| brx-2.1 | 3b2230f to the top's clock ECO and 63897a3 from its antenna ECO, in one build; `--release` runs at d31b7c6 and f87ef6e; gathered at 8c5f00f | c21, t38 | +0.128 / +0.091 ns | 35 files, [MANIFEST](runs/release_brx-2.1.MANIFEST) |
 | brx-2.0 | 79a36b3 (clean run begun at bf96540 in the same build), gathered at 544fa2a | c19, t36 | +0.083 / +0.049 ns | 35 files, [MANIFEST](runs/release_brx-2.0.MANIFEST) |
 | brx-1.2 | 7c53af4, gathered at 6167e67 | c17, e5 (on t33) | +0.075 / +0.065 ns | 37 files, [MANIFEST](runs/release_brx-1.2.MANIFEST) |
 | brx-1.1 | 2e0e5ee, gathered at 03be33c | c16, t32 | +0.075 / +0.065 ns | 35 files, [MANIFEST](runs/release_brx-1.1.MANIFEST) |
