@@ -255,6 +255,8 @@ brx-2.1"). Both levels sign off.
   stored, which the arming flop now prevents in either case. It has no
   case, and its reason is in the Verification document, section
   "Mutants of the arming flop's RTL".
+* The second mutant draw (``--seed 2``) has not been run on this RTL, nor
+  on c20's.
 * A carrier that returns ahead of the others gets a floor of its own
   ``dly_max`` plus ``HOLD_SPAN`` plus ``GUARD``. With a lead of thousands of
   cycles its short fragments can then wait longer than ``RELEASE_LIMIT``

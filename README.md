@@ -20,8 +20,8 @@ store around the merge band, P2 and P3 mirrored, and the spine along the
 north edge.
 
 **brx-2.1 is released.** brx-2.1 is brx-2.0's outline, pins, budgets, SDC
-and `ID` (`0x42525802`, so software can not tell the two apart by it) with three faults of its function mended in the
-RTL of both levels: the first fragment after every reset was lost when a
+and `ID` (`0x42525802`, so software can not tell the two apart by it)
+with three faults of its function mended in the RTL of both levels: the first fragment after every reset was lost when a
 demodulator had stopped its clock, a carrier exactly `HOLD_SPAN` behind
 could be overtaken, and a beat captured during a carrier or core reset was
 stored when the carrier clock was slow (below about 58.75 MHz) or stopped
@@ -29,8 +29,7 @@ high. The carrier FIFO leaves reset on `core_clk`, the target's floor
 carries `GUARD`, and an arming flop lets the FIFO store only beats whose
 rising edge of `rx_clkN` came with its write side out of reset. The
 testbench tests all three; the test of the third fails on the RTL before
-its mend and passes after.
-Both levels were laid out from that RTL (c21 at 3b2230f, t38 with the
+its mend and passes after. Both levels were laid out from that RTL (c21 at 3b2230f, t38 with the
 antenna ECO of 63897a3). Each gives SIGNOFF PASS recorded and
 `signoff run --release` passes on both, every own check passes, and
 `signoff/pending` is empty. The figures below are c21's and t38's where
@@ -124,6 +123,7 @@ Each item is described in [Open items and known weaknesses](doc/open_items.rst).
 * FS2's SRAM lead is 0.406 ns in t38, below the plan's 0.45 ns.
 * The FIFO's reset crossing into the carrier clock and the arming flop is listed as scheme `other`, taken on its reason.
 * The first stage of the FIFO's reset synchronizer stuck at 1 survives the partition's mutants, with a written reason and no case.
+* The second mutant draw (`--seed 2`) has not been run on brx-2.1's RTL.
 * The settings can give a carrier that returns ahead a floor beyond `RELEASE_LIMIT`, and the specification sets no limit for it.
 
 * brx-1.2's package holds brx-1.1's partition bytes only where brx-1.1's package is at hand.
